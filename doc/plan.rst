@@ -1,0 +1,642 @@
+=====================
+Orangutan-LZD engine
+=====================
+
+Orangutan-LZD decompresses LZ4 block and Snappy raw streams for the offload
+accelerator of a server processor, which carries four engines, one per
+accelerator cluster. The fetch unit sends compressed 64-byte beats in on the
+west edge. A dispatcher binds each stream to one of four lanes, each lane
+rebuilds its stream from a 64 KB history of its own output, and a packer
+hands 64-byte beats, tagged with their stream ID, to the write-back unit on
+the east edge. Control runs over a daisy-chained register ring on its own
+clock. The engine is built for ASAP7 at 1.0 GHz at the slow corner (SS, 0.63
+V, 100 C), with about 120,000 placed cells and 144 SRAM macros.
+
+What the ports and registers show, the stream formats and the error rules
+are given in the interface specification.
+
+
+Levels
+======
+
+The engine is built in two levels. The lane ``lzd_lane`` is hardened once
+and placed four times (``u_lane0`` to ``u_lane3``, north to south). The top
+``lzd_top`` holds the four lanes, the lane FIFOs, the dispatcher, the
+packer, the counters and the ring endpoint.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Level
+     - Cells (estimate)
+     - Macros
+     - Contents
+   * - ``lzd_lane``
+     - 26,000 each
+     - 32 ``fakeram_256x64``
+     - Parse window, parser, literal shifter, scoreboard, bank control,
+       history, rotate crossbar, output assembler.
+   * - ``lzd_top``
+     - 16,000
+     - 8 ``fakeregfile_128x64``, 8 ``fakeregfile_64x64``
+     - Dispatcher, input and output FIFOs, packer, counters, ring node,
+       configuration and status crossings.
+
+The history moved from the withdrawn 256x128 macro to 256x64 banks. A lane
+therefore has 32 banks where it had 16, at the same latency and throughput.
+No netlist may instantiate ``fakeram_256x128``, and the kit set-up removes
+its views from the run-time copy of the platform.
+
+
+Lane
+====
+
+A lane takes 16 compressed bytes a cycle from its input FIFO and produces up
+to 16 output bytes a cycle. The parser splits tokens out of a 32-byte
+window, up to ``TOKENS_PER_CYCLE`` a cycle (planned 3, accepted 2 to 4).
+Literals go to the literal shifter, which aligns them to the output
+position. A match becomes a copy command, one 16-byte output word at a time,
+whose source is read from the history banks or from the recent-output
+register. The output assembler builds each output word from literals and
+copy bytes, sends it to the output FIFO, and writes each complete 8-byte
+word back into the history.
+
+
+Pipeline
+--------
+
+.. list-table:: Lane pipeline
+   :header-rows: 1
+   :widths: 8 8 28 56
+
+   * - Stage
+     - Cycle
+     - Unit
+     - Work
+   * - L0
+     - 0
+     - port
+     - Input handshake, word registered.
+   * - L1
+     - 1
+     - ``lzd_window``
+     - Word appended to the 32-byte parse window.
+   * - L2
+     - 2
+     - ``lzd_parser``
+     - Prefix sums of token lengths, up to ``TOKENS_PER_CYCLE`` token
+       starts.
+   * - L3
+     - 3
+     - ``lzd_parser``, ``lzd_literal_shifter``
+     - Field decode, copy commands with source position, literals shifted to
+       output alignment.
+   * - L4
+     - 4
+     - ``lzd_scoreboard``, ``lzd_bank_ctrl``
+     - Hit and stall decision, bank selects, rows and enables to the macro
+       pins.
+   * - L5
+     - 5
+     - ``lzd_history``, ``lzd_rotate_xbar``
+     - SRAM read, three-bank select (first in each group of eight banks,
+       then at the center), byte select indices for L6.
+   * - L6
+     - 6
+     - ``lzd_rotate_xbar``, ``lzd_out_asm``
+     - Output word built from literals, bank bytes, the recent-output
+       register and the word's own earlier bytes. Recent-output register
+       updated.
+   * - L7
+     - 7
+     - ``lzd_out_asm``
+     - Output word register, whole 8-byte history write words.
+   * - L8
+     - 8
+     - port
+     - ``out_valid`` with the copy's first bytes, history write at the macro
+       pins.
+
+Latency. Take the LZ4 literals "abc" followed by a match at offset 3, with
+the offset's last byte in the word accepted in cycle 0. The word enters the
+parse window in cycle 1, the token is found in cycle 2 and decoded in cycle
+3, and in cycle 4 the scoreboard sees that the source lies inside the word
+being built. The crossbar forms the byte indices in cycle 5, the word
+"abcabcabcabcabca" is built in cycle 6 and registered in cycle 7, and
+``out_valid`` rises in cycle 8. The bound is 9 cycles, which leaves one
+spare cycle. It may be spent once, for example on registered bank rows
+beside the macros, as long as ``match_latency_cycles`` stays at 9 or less.
+
+Throughput. Inside a literal run the input carries only literals, and 16
+bytes in give 16 bytes out each cycle. Inside a long copy the parser is idle
+and the copy issues one 16-byte source read a cycle, which needs three banks
+at most, while the history write of the same cycle needs one even and one
+odd bank at most. With 32 banks the two sets are apart except in the
+conflict case described below, and the copy also retires 16 bytes a cycle.
+Short tokens are where ``TOKENS_PER_CYCLE`` counts, since a cycle can start
+no more tokens than that.
+
+
+History and bank mapping
+------------------------
+
+The history is 64 KB in 32 banks of ``fakeram_256x64`` (256 rows of 8 bytes
+each), each behind ``lzd_history_bank``. Byte address ``a`` (the low 16 bits
+of the output position) maps to bank ``a[7:3]`` and row ``a[15:8]``. Eight
+consecutive bytes thus share a bank row, and consecutive 8-byte words go to
+consecutive banks.
+
+An unaligned 16-byte read starting in bank b covers banks b, b+1 and b+2
+(modulo 32), and a bank numbered below b reads row+1. For example, a read of
+the 16 bytes at 0x12FD takes bytes 5 to 7 of bank 31, row 0x12, all of bank
+0, row 0x13, and bytes 0 to 4 of bank 1, row 0x13. The crossbar selects
+those three banks' 24 bytes in the order b, b+1, b+2 and shifts them down by
+``a[2:0]`` (5 here) to give the 16 source bytes in order.
+
+Only complete 8-byte words are written, because the macro has no byte write
+mask. A 16-byte output word completes at most two of them, one at an even
+bank and one at an odd one, because ``a[3]`` alternates. Even banks
+therefore always take the even word of the output pair, and the write data
+needs no mux at the banks. A stream's old bytes are overwritten only after
+they have left the 64 KB window, which lets offsets up to 65,535 read
+correct data.
+
+A single-port bank either reads or writes in a cycle. When a copy read and a
+history write want the same bank, the write wins and the read waits a cycle.
+For example, a copy at offset 320 whose write runs four words (64 bytes)
+behind its read finds its source 256 bytes behind the word being written, in
+the same banks, and its words stall. Such copies are outside the throughput
+figure. The offsets that conflict move by 16 if the spare cycle is spent on
+the read side, and the offsets that the figure uses beyond the register's
+reach (128, 255, 256, 4,096 and 65,535) keep apart from the writes in either
+case.
+
+
+Recent-output register
+----------------------
+
+A word's history write is sampled at the end of L8, while reads are sampled
+at the end of L4. A written word is therefore first seen by the read of the
+fifth word after it. Seen from the word at L4, the four words at L5 to L8
+and the word itself are not in the banks yet, which is 80 bytes, and neither
+is the 8-byte word that straddles the oldest of them, because it is written
+only once it is complete. A copy can need any of those bytes, and without
+another source a copy at an offset from 16 to about 80 would stall on each
+word.
+
+We keep the last 96 output bytes in the recent-output register of
+``lzd_out_asm``, updated at L6 in a one-cycle loop so that each word sees
+the word built just before it. Behind the word being built, up to 71 bytes
+are unreadable (64 in flight and 7 of the straddling word). A source with
+even one byte in that span must come whole from the register, and the
+register must therefore reach 71 + 15 = 86 bytes back. Six whole words (96
+bytes) cover that and keep the register's update a plain word shift. A
+source within 96 bytes, including the copy's own literals and, for offsets
+under 16, the word being built, comes from the register or the word. As a
+result no offset stalls a long copy.
+
+Copy at offset 20. The stream has produced bytes 0 to 999, and a match of
+length 48 at offset 20 starts at byte 1,000. The first word (bytes 1,000 to
+1,015) needs bytes 980 to 995. The register holds 904 to 999, and the word
+is built at once. The next word (1,016 to 1,031) needs 996 to 1,011, and the
+register has taken the first word at L6 a cycle before and now holds 920 to
+1,015, which covers this word as well. The third word follows in the same
+way. Bytes 980 to 995 lie in the two words just before the copy, which are
+still at L5 and L6 while its first word is at L4, and no bank read could
+have seen them.
+
+Copy at offset 3. The stream "abc" followed by a match at offset 3 of length
+13 puts the literals in bytes 0 to 2 of the word, and byte k of the word (k
+from 3 to 15) takes byte k-3 of the same word. The crossbar resolves that
+chain to byte (k mod 3), and the word reads "abcabcabcabcabca" in one pass.
+A following word of the same copy takes its bytes from the register's last
+three bytes with the phase carried on.
+
+
+Scoreboard and stall
+--------------------
+
+``lzd_scoreboard`` compares each copy word's source range with the committed
+history pointer, below which all 8-byte words have been written. In the same
+cycle it chooses the recent-output register (source within 96 bytes), the
+banks (source below the committed pointer and no bank conflict), or a stall.
+An SVA assertion in ``lzd_scoreboard`` states that the decision takes one
+cycle, and another that a bank read does not reach the committed pointer.
+
+A stall holds the command register at L4 and gates the read enables of that
+cycle. The parser stops one cycle later, through a two-entry skid buffer
+between L3 and L4. The stall's one-cycle fanout is thus the command register
+and 32 bank enables only. The offset checks (zero, above ``cfg_window``,
+before the stream's first byte) are made on the copy command, and a faulty
+token stops before any of its match bytes is read.
+
+
+Output words
+------------
+
+The output assembler sends full 16-byte words. It flushes a short word only
+when no further byte for it is ready, which keeps bytes from waiting for
+input. On an error it stops writing output and closes the stream with an
+error word, then the parser discards input up to the ``in_last`` word. The
+exact rules are in the interface specification.
+
+
+Top units
+=========
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``lzd_dispatch``
+     - Input register with a skid register behind a registered ``in_ready``.
+       Looks each beat's stream up in a four-entry table, binds a new stream
+       to the lowest free lane, and holds one 64-byte beat per lane. A width
+       converter writes that beat into the lane's input FIFO as four 16-byte
+       words. Drives the registered lane-state outputs. Marks a stream in
+       error on a short beat and discards its later beats.
+   * - ``lzd_in_fifo``
+     - One per lane. 128 words of 16 bytes (2 KB) in two
+       ``fakeregfile_128x64`` side by side, behind ``lzd_fifo_ram``. The
+       last-word marker and byte count sit in a register beside it, since a
+       lane holds one stream at a time.
+   * - ``lzd_out_fifo``
+     - One per lane. 64 words of 16 bytes (1 KB) in two
+       ``fakeregfile_64x64``. Each word's count, last and error flags are
+       kept beside it in registers.
+   * - ``lzd_packer``
+     - An eight-word prefetch buffer per lane, filled by FIFO reads on
+       credits. Gathers up to four words of one lane into a beat and sends
+       beats round robin, tagged with the lane's stream.
+   * - ``lzd_ring_node``
+     - Ring input and output registers, frame decode, the FORMAT, WINDOW and
+       STATUS registers.
+   * - ``lzd_cfg_cdc``
+     - Copies all four lanes' configuration to ``core_clk`` again and again,
+       with a free-running request and acknowledge.
+   * - ``lzd_stat_cdc``
+     - Takes a request and acknowledge snapshot of all four lanes' counters
+       and error events back to ``ring_clk``.
+   * - counters
+     - IN_BYTES, OUT_BYTES and STREAMS per lane, counted at the FIFO
+       interfaces in the core domain.
+
+A FIFO does not read an entry in the cycle it is written, because a read and
+a write of one address in one cycle return the old data. The reader's empty
+test uses the write pointer registered after the write.
+
+The packer's prefetch covers the read round trip to the farthest output
+FIFO, 230 um away for lane 0. The read request is registered at the packer
+and again at the FIFO, the macro returns data the cycle after, and the data
+is registered at the FIFO and again at the packer. A word thus arrives five
+cycles after its request. Five words in flight keep one word a cycle coming,
+and three more let the packer take four words at once for a beat, which
+gives eight.
+
+Throughput. The input port carries 64 bytes a cycle and each lane takes 16,
+so a fetch unit that interleaves four streams feeds all four lanes. The
+packer sends one beat a cycle, and each lane fills a beat in four cycles,
+which lets the engine sustain 64 bytes a cycle inside long runs. The fetch
+unit's rule in the interface specification is what keeps a lane in a long
+copy from holding up the other three.
+
+Configuration and status. FORMAT, WINDOW and the STATUS error bit live in
+the ring domain. ``lzd_cfg_cdc`` keeps copying the configuration, and the
+next copy repairs a reset of either domain alone. Its core side resets to
+the defaults. After a core reset ``in_ready`` waits for the first copy. The
+counters and each lane's error count and last cause live in the core domain
+and come back through ``lzd_stat_cdc``. The ring side sets the sticky error
+bit when a snapshot shows a new error.
+
+
+Floorplan
+=========
+
+Lane floorplan
+--------------
+
+The outline follows from the macros and the starting utilization of 53%,
+counted as cells plus macros over the core.
+
+.. list-table:: Lane outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - Bank macro, ``fakeram_256x64``
+     - 16.72 x 42.0 um, 702 um\ :sup:`2`
+   * - 32 banks
+     - 22,472 um\ :sup:`2`
+   * - Standard cells (estimate, 26,000 cells)
+     - 3,000 um\ :sup:`2`
+   * - Core at 53%
+     - 25,472 / 0.53 = 48,060 um\ :sup:`2`
+   * - Core at two to one
+     - 310 x 155 um
+   * - Outline with a 1 um core margin
+     - 312 x 157 um
+
+We stand the banks in two rows of 16, one along the north edge and one along
+the south edge, in facing pairs. In each pair the west bank is mirrored (MY)
+and the east bank is unmirrored (R0), and both sets of pins face one
+vertical channel. Across the 310 um width this gives:
+
+.. list-table:: Bank row, west to east
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Width
+   * - 16 banks of 16.72 um
+     - 267.5 um
+   * - 8 pin channels of 4 um inside the pairs
+     - 32.0 um
+   * - 7 gaps of 1 um between pairs (no pins)
+     - 7.0 um
+   * - 2 end margins
+     - 3.5 um
+   * - Total
+     - 310.0 um
+
+A pin channel needs room only for the M4 pin stubs and their vias to M5,
+since the buses themselves run on M5 and M6 over the banks, which block M1
+to M4. Channels and gaps carry a placement blockage. The two rows take 84 um
+of the 155 um height and leave a center band of 71 um. The parser sits at
+its west end, the scoreboard, bank control and crossbar in the middle, and
+the output assembler at the east end. Each row of 16 is split into two
+groups of eight with a local preselect, and 4 x 3 x 64 bits, not 32 x 64,
+converge on the center.
+
+The lane's data pins sit on its west (``in_``, ``cfg_``, ``stat_``, 156
+pins) and east (``out_``, 137 pins) edges within the center band, on M4 and
+M6. The clock, reset and scan pins sit on the north edge above the westmost
+pin channel, on M5. The lane routes on M1 to M6.
+
+
+Top floorplan
+-------------
+
+The four lanes stack in one column. A west strip of 40 um holds the input
+register, the dispatcher and, beside each lane's west edge, that lane's beat
+buffer and input FIFO. An east strip of 40 um holds each lane's output FIFO
+beside its east edge, and the packer at mid-height next to the ``out_``
+pins. A north strip holds the ring node, both crossings, the counters, the
+reset synchronizers, and the clock and scan entry.
+
+.. list-table:: Top outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - Width, 4 + 40 + 312 + 40 + 4 um
+     - 400 um
+   * - Height, 4 + 4 x 157 + 3 x 10 + 28 um
+     - 690 um
+   * - Channels between lanes
+     - 10 um (at most 12)
+   * - North strip
+     - 28 um
+   * - Die margin
+     - 4 um
+
+We keep the channels between lanes free of cells, because rows under 14 um
+beside a block get no well taps. They carry the lanes' north-edge pins and
+the top's wiring. The ``in_`` pins sit on the west edge and the ``out_``
+pins on the east edge, each in a band of about 300 um centered on
+mid-height, at about one pin a micron on each of M4 and M6. The ring, clock,
+reset and scan pins sit on the north edge.
+
+The four 128-bit lane outputs run the column height in the east strip to the
+packer and are registered at both ends. At about 550 wires on M5 and M7 they
+take under half of the strip's vertical tracks. Counter increments go to the
+north strip as registered values, and no long wire ends on a counter. The
+top routes on M1 to M7, and M8 and M9 carry power only.
+
+
+Clocking
+========
+
+``core_clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to
+each other. Both enter on the north edge.
+
+Each lane takes ``core_clk`` at its north edge. The top's trunk runs from
+the north strip down the west and east strips, with a buffer beside each
+lane's north-west corner that drives the short wire in the channel to the
+lane's clock pin. The top's tree is balanced to each lane's insertion delay
+as its timing view gives it. The top's registers at the lane ports then see
+the same arrival as the lane's port registers. Each corner's view is written
+in a session of its own, from an SDC without the clock port's driving cell,
+which would add about 25 ps to every arc and hide hold misses at the top.
+Flat timing is run at each corner before the top's tree is accepted.
+``ring_clk`` drives only the north strip.
+
+Clock gates sit behind ``lzd_clock_gate`` with the test enable on
+``scan_en``, synchronizers behind ``lzd_sync`` and ``lzd_reset_sync``, and
+SRAMs behind ``lzd_history_bank`` and ``lzd_fifo_ram``. Resets are
+synchronous and active low. Each pin passes its own domain's
+``lzd_reset_sync`` and then a pipelined tree, and the lane pipes the top's
+synchronized ``core_rst_n`` through a tree of its own.
+
+
+Modes and scan
+==============
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Mode
+     - Conditions
+   * - ``func``
+     - ``core_clk`` at 1.0 GHz, ``ring_clk`` at 100 MHz, ``scan_en`` low.
+   * - ``shift``
+     - Both clocks at 100 MHz, ``scan_en`` high, all chains shifting.
+
+Scan is full. Each lane has four chains of equal length. The top has 15
+core-domain chains, none longer than a lane's, and one ``ring_clk`` chain,
+so ``SCAN_CHAINS`` = 32 (``scan_in[31:0]``, ``scan_out[31:0]``, assigned in
+the interface specification). No chain mixes clocks or ends on a
+synchronizer's first stage. Flops are swapped for scan flops after the
+floorplan, and the chains are stitched by location after a first global
+placement.
+
+
+Power
+=====
+
+The lane carries the standard-cell rails on M1 and M2 and straps on M5 and
+M6, with its supply pins on M6. The M5 straps cross the banks and connect to
+their M4 supply pins. The top adds M7 straps, which also reach the lanes' M6
+pins, and a mesh on M8 and M9 fed at the processor's bump sites.
+
+.. list-table:: Bump sites on M9
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Net
+     - x (um)
+     - y (um)
+   * - VDD
+     - 25, 125, 225, 325
+     - 45 to 645 in steps of 100
+   * - VSS
+     - 75, 175, 275, 375
+     - 45 to 645 in steps of 100
+
+The M9 stripes of each net pass over its 28 sites. The static drop budget of
+2.5% per rail is shared between the levels, since their drops add. A lane
+gets 1.0% (6.3 mV), measured from its M6 pins, and the top gets 1.5% (9.45
+mV), from the bumps to the lane pins and to the top's own cells. SRAM power
+for the drop is 1.5 mW per ``fakeram_256x64`` and 1.0 mW per register-file
+macro at 1 GHz. These are estimates, as are all figures that rest on the
+macros' typical-only views.
+
+
+Budgets
+=======
+
+.. list-table:: Budgets
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Figure
+   * - Period
+     - 1.0 ns ``core_clk`` and 10 ns ``ring_clk`` in ``func``, 10 ns both in
+       ``shift``.
+   * - Uncertainty
+     - Setup 30 ps on ``core_clk`` and 300 ps on ``ring_clk``, hold 8 ps on
+       both.
+   * - Derates
+     - 5% early and late on cells and nets. 10% on the macros, which have
+       only a typical view.
+   * - West ports of the top
+     - 400 ps outside share for inputs and outputs, 5 fF load.
+   * - East ports of the top
+     - 450 ps outside share for inputs and outputs, 10 fF load.
+   * - Ring ports
+     - 5 ns outside share each way in both modes, 10 fF load.
+   * - Other ports in ``func``, and all but the ring ports in ``shift``
+     - 40% of the period outside, 5 fF load.
+   * - Port drive
+     - ``BUFx4_ASAP7_75t_R``.
+   * - Lane ports
+     - 40% of the period outside (400 ps in ``func``), the rest inside.
+   * - Clock-domain crossings
+     - Data and synchronizer inputs bounded at 1.0 ns by ``set_max_delay``
+       with ``-ignore_clock_latency``, hold not checked.
+   * - Timing corners
+     - Setup at SS with 5% OCV, hold at SS and FF.
+   * - SLVT share
+     - At most 32% of cells at each level.
+   * - Cell limits
+     - 52,000 per lane and 32,000 at the top, twice the estimates.
+
+The crossings' bound of one core period holds because the receiving side
+loads the data at least two of its own cycles after the request or
+acknowledge starts through its synchronizer.
+
+The L5 path sets the lane's tightest budget. A bank's read data leaves the
+macro 218 ps after the clock in its typical view, 240 ps with the 10%
+derate, which leaves about 700 ps for the wire to the group preselect, the
+8-to-1 select and the center's 4-to-1 select before the setup of the L5
+register. The lane ports land in and leave from registers. The top side of
+each lane path therefore holds only a FIFO macro's access or setup time and
+a short wire.
+
+
+Flow
+====
+
+Synthesis is followed by scan insertion by database script, floorplan, power
+grid, placement, clock tree, routing and an ECO stage, one Tcl script each,
+each saving a database. The lane is built and signed off first, and the top
+reads its LEF and a timing view per corner. The tools that run each step are
+listed in the README under tools/.
+
+
+First synthesis
+===============
+
+To be measured at the first full synthesis of both levels.
+
+.. list-table:: Cell counts at first synthesis
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Plan
+     - Measured
+   * - ``lzd_lane`` cells
+     - 26,000
+     - to be measured
+   * - ``lzd_lane`` cell area
+     - 3,000 um\ :sup:`2`
+     - to be measured
+   * - ``lzd_top`` cells
+     - 16,000
+     - to be measured
+   * - ``TOKENS_PER_CYCLE`` chosen
+     - 3
+     - to be measured
+
+
+RTL freeze
+==========
+
+To be recorded at RTL freeze, when the lane outline is fixed and joins the
+limits.
+
+.. list-table:: Figures at RTL freeze
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Plan
+     - Measured
+   * - Lane flops, and scan chain length
+     - to be measured
+     - to be measured
+   * - Top core flops, and longest top chain
+     - to be measured
+     - to be measured
+   * - ``match_latency_cycles``
+     - 8 (bound 9)
+     - to be measured
+   * - ``literal_bytes_per_cycle``, ``copy_bytes_per_cycle``
+     - 16
+     - to be measured
+   * - ``engine_bytes_per_cycle``
+     - 64
+     - to be measured
+
+
+Outlines as built
+=================
+
+To be measured on the routed databases.
+
+.. list-table:: Outlines as built
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Plan
+     - Measured
+   * - Lane outline
+     - 312 x 157 um
+     - to be measured
+   * - Lane utilization
+     - 53%
+     - to be measured
+   * - Top die
+     - 400 x 690 um
+     - to be measured
+   * - Channel between lanes
+     - 10 um
+     - to be measured
