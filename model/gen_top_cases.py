@@ -1,0 +1,442 @@
+#!/usr/bin/env python3
+"""Writes the engine testbench's case files, tests/cases/top_NAME.hex.
+
+Each file is read with $readmemh into a memory of 512-bit lines, one line as
+128 hex digits after a first comment line. Byte k of a line is bits 8k+7:8k,
+so the first byte in stream order is the rightmost pair of digits, and a
+32-bit field k of a line is bits 32k+31:32k.
+
+Line 0 is the header: field 0 the magic 0x4C5A4454, field 1 the number of
+streams, field 2 the number of lines. Line 1+s describes stream s:
+
+| field | meaning |
+| --- | --- |
+| 0 | stream ID |
+| 1 | format the expectations assume (0 LZ4, 1 Snappy) |
+| 2 | window the expectations assume |
+| 3 | compressed bytes |
+| 4 | first line of the compressed bytes, 64 a line |
+| 5 | expected output bytes |
+| 6 | first line of the expected output, 64 a line |
+| 7 | STATUS cause of the error end, or 0xffffffff for none |
+| 8 | beat sent short with in_last low, or 0xffffffff |
+| 9 | byte count of that short beat |
+| 10 | first line of the input gap table |
+| 11 | number of input gaps |
+| 12 | flags: bit 0, the result is the same for any window of 64 or more |
+
+The gap table holds eight 64-bit entries a line: bits 31:0 the beat after
+which the fetch unit pauses, bits 63:32 the output bytes that the input up to
+and including that beat determines. Bytes after the end of a stream in its
+last line are random, so a lane that reads past in_count sees garbage.
+"""
+
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+from lzd_model import LZ4, SNAPPY, build_lz4, build_snappy, decode, encode_lz4, encode_snappy  # noqa: E402
+
+MAGIC = 0x4C5A4454
+NONE = 0xFFFFFFFF
+ANY_WINDOW = 1
+LINE = 64
+
+WORDS = ("the of and to in is that for it as with was on be by this are from at or an have not which "
+         "but were all they their has been one more when will would there what so if out about up "
+         "into them can only other new some could time these two may then do first any my now such "
+         "like our over man me even most made after also did many before must through back years where "
+         "much your way well down should because each just those people how too little state good very "
+         "make world still own see men work long get here between both life being under never day same "
+         "another know while last might us great old year off come since against go came right used take "
+         "three stream lane window offset literal copy engine beat packer register ring clock reset").split()
+
+
+def text(rng, size):
+    out = bytearray()
+    while len(out) < size:
+        word = rng.choice(WORDS)
+        if rng.random() < 0.08:
+            word = word.capitalize()
+        out += word.encode()
+        roll = rng.random()
+        out += b". " if roll < 0.06 else b", " if roll < 0.12 else b"\n" if roll < 0.14 else b" "
+    return bytes(out[:size])
+
+
+def binary(rng, size):
+    return bytes(rng.randrange(256) for _ in range(size))
+
+
+def mixed_items(rng, size, max_offset=65535, produced=0):
+    """Short literals and matches giving exactly size output bytes."""
+    items = []
+    total = 0
+    while total < size:
+        left = size - total
+        if produced + total < 16 or rng.random() < 0.45 or left < 4:
+            count = min(left, rng.randint(1, 40))
+            items.append(("lit", text(rng, count)))
+            total += count
+        else:
+            offset = rng.randint(1, min(max_offset, produced + total))
+            length = min(left, rng.randint(4, 36))
+            if left - length and left - length < 4:
+                length = left
+            items.append(("copy", offset, length))
+            total += length
+    return items
+
+
+class Stream:
+    def __init__(self, ident, data, fmt=LZ4, window=65535, short=None, gaps=(), any_window=False):
+        self.ident = ident
+        self.data = bytes(data)
+        self.fmt = fmt
+        self.window = window
+        self.short = short
+        self.any_window = any_window
+        received = self.data
+        if short is not None:
+            beat, count = short
+            assert 0 < count < LINE and (beat + 1) * LINE < len(self.data)
+            received = self.data[:beat * LINE + count]
+        result = decode(received, fmt, window)
+        self.output = result.output
+        self.cause = result.error
+        if short is not None and self.cause is None:
+            self.cause = 3
+        if any_window:
+            for other in (64, 65535):
+                check = decode(received, fmt, other)
+                assert (check.output, check.error) == (result.output, result.error), f"stream {ident:#x} depends on the window"
+        self.gaps = []
+        beats = (len(self.data) + LINE - 1) // LINE
+        for beat in gaps:
+            assert beat < beats - 1
+            due = decode(self.data[:(beat + 1) * LINE], fmt, window).output
+            assert self.output.startswith(due)
+            self.gaps.append((beat, len(due)))
+
+
+def lines_of(data, rng):
+    padded = bytearray(data)
+    if len(padded) % LINE:
+        padded += binary(rng, LINE - len(padded) % LINE)
+    if not padded:
+        padded = bytearray(binary(rng, LINE))
+    return [bytes(padded[k:k + LINE]) for k in range(0, len(padded), LINE)]
+
+
+def fields(values):
+    raw = bytearray()
+    for value in values:
+        raw += (value & 0xFFFFFFFF).to_bytes(4, "little")
+    return bytes(raw.ljust(LINE, b"\0"))
+
+
+def write_case(name, streams, seed):
+    rng = random.Random(seed)
+    body = []
+    descriptors = []
+    base = 1 + len(streams)
+    for stream in streams:
+        input_line = base + len(body)
+        body += lines_of(stream.data, rng)
+        output_line = base + len(body)
+        if stream.output:
+            body += [bytes(stream.output[k:k + LINE]).ljust(LINE, b"\0") for k in range(0, len(stream.output), LINE)]
+        gap_line = base + len(body)
+        for k in range(0, len(stream.gaps), 8):
+            entry = bytearray()
+            for beat, due in stream.gaps[k:k + 8]:
+                entry += beat.to_bytes(4, "little") + due.to_bytes(4, "little")
+            body.append(bytes(entry.ljust(LINE, b"\0")))
+        short_beat, short_count = stream.short if stream.short else (NONE, 0)
+        descriptors.append(fields([
+            stream.ident, stream.fmt, stream.window, len(stream.data), input_line, len(stream.output), output_line,
+            NONE if stream.cause is None else stream.cause, short_beat, short_count, gap_line, len(stream.gaps),
+            ANY_WINDOW if stream.any_window else 0]))
+    lines = [fields([MAGIC, len(streams), base + len(body)])] + descriptors + body
+    path = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / f"top_{name}.hex"
+    with open(path, "w") as out:
+        out.write(f"// Generated by model/gen_top_cases.py from the reference model ({name}); do not edit\n")
+        for line in lines:
+            out.write(line[::-1].hex() + "\n")
+    print(f"{path.name}: {len(streams)} streams, {len(lines)} lines")
+
+
+def long_run_stream(rng, ident, run, run_bytes, edge_bytes=512):
+    """Mixed tokens, one long run, mixed tokens."""
+    items = mixed_items(rng, edge_bytes)
+    if run == "literal":
+        items.append(("lit", text(rng, run_bytes)))
+    else:
+        items.append(("copy", run, run_bytes))
+    items += mixed_items(rng, edge_bytes, produced=edge_bytes + run_bytes)
+    return Stream(ident, build_lz4(items))
+
+
+def window_probe(rng, ident, offset, window, fmt=LZ4):
+    """Output long enough for the probe offset, then a copy at it."""
+    seed = binary(rng, 64)
+    items = [("lit", seed), ("copy", 64, offset + 16), ("copy", offset, 32), ("lit", text(rng, 24))]
+    builder = build_lz4 if fmt == LZ4 else build_snappy
+    return Stream(ident, builder(items), fmt=fmt, window=window)
+
+
+def case_workload():
+    rng = random.Random(11)
+    streams = [long_run_stream(rng, 0x20, "literal", 8192), long_run_stream(rng, 0x21, 40, 8192),
+               long_run_stream(rng, 0x22, "literal", 8192), long_run_stream(rng, 0x23, 256, 8192)]
+    write_case("workload", streams, 11)
+
+
+def case_rule():
+    rng = random.Random(12)
+    # The copy stream goes on with literals, so its input FIFO fills while the lane copies
+    items = mixed_items(rng, 512) + [("copy", 255, 6144), ("lit", text(rng, 4096))]
+    streams = [Stream(0x30, build_lz4(items))]
+    streams += [long_run_stream(rng, 0x31 + k, "literal", 6144) for k in range(3)]
+    streams += [Stream(0x34 + k, encode_lz4(text(rng, 2048))) for k in range(2)]
+    write_case("rule", streams, 12)
+
+
+def aligned_beats(rng, beats):
+    """Each 64-byte beat is ten 6-byte sequences and one 4-byte sequence, so every beat ends on a token."""
+    data = bytearray()
+    produced = 0
+    for _ in range(beats):
+        for k in range(11):
+            literals = 3 if k < 10 else 1
+            data += build_lz4([("lit", text(rng, literals)), ("copy", rng.randint(1, produced + literals), 4)])
+            produced += literals + 4
+    return bytes(data)
+
+
+def case_gaps():
+    rng = random.Random(13)
+    streams = []
+    data = build_lz4(mixed_items(rng, 900))
+    beats = (len(data) + 63) // 64
+    streams.append(Stream(0x50, data, gaps=range(beats - 1)))
+    data = aligned_beats(rng, 6)
+    streams.append(Stream(0x51, data, gaps=range(5)))
+    items = [("lit", text(rng, 100)), ("copy", 7, 4), ("lit", text(rng, 90)), ("copy", 1, 5), ("lit", text(rng, 70)),
+             ("copy", 33, 6), ("lit", text(rng, 5))]
+    data = build_lz4(items)
+    beats = (len(data) + 63) // 64
+    streams.append(Stream(0x52, data, gaps=range(beats - 1)))
+    items = []
+    for _ in range(40):
+        items += [("lit", b"\0"), ("copy", 1, 4)]
+    data = build_lz4(items)
+    beats = (len(data) + 63) // 64
+    streams.append(Stream(0x53, data, gaps=range(beats - 1)))
+    items = []
+    for _ in range(30):
+        items += [("lit", text(rng, 3)), ("copy", 3, 4)]
+    data = build_lz4(items)
+    beats = (len(data) + 63) // 64
+    streams.append(Stream(0x54, data, gaps=range(0, beats - 1, 2)))
+    write_case("gaps", streams, 13)
+
+
+def case_short_beat():
+    rng = random.Random(14)
+    streams = []
+    streams.append(Stream(0x60, encode_lz4(text(rng, 600)), short=(1, 24)))
+    sequences = b"".join(build_lz4([("lit", text(rng, 5)), ("copy", 3, 6)]) for _ in range(5))
+    assert len(sequences) == 40
+    streams.append(Stream(0x61, sequences + encode_lz4(text(rng, 150)), short=(0, 40)))
+    streams.append(Stream(0x62, build_lz4([("lit", text(rng, 10)), ("copy", 500, 8), ("lit", text(rng, 200))]),
+                          short=(1, 30)))
+    streams.append(Stream(0x63, build_lz4([("lit", text(rng, 250))]), short=(2, 1)))
+    streams.append(Stream(0x64, encode_lz4(text(rng, 190)), short=(1, 63)))
+    streams.append(Stream(0x60, encode_lz4(text(rng, 180))))
+    streams.append(Stream(0x65, build_lz4([("lit", text(rng, 150)), ("copy", 40, 20), ("lit", text(rng, 70)),
+                                           ("copy", 0, 9), ("lit", text(rng, 100))])))
+    assert [s.cause for s in streams] == [3, 3, 2, 3, 3, None, 0], [s.cause for s in streams]
+    assert len(streams[4].data) <= 192
+    write_case("short_beat", streams, 14)
+
+
+def case_early_error():
+    rng = random.Random(15)
+    streams = [
+        Stream(7, build_lz4([("lit", text(rng, 80)), ("copy", 0, 8), ("lit", text(rng, 2500))])),
+        Stream(7, encode_lz4(text(rng, 1500))),
+        Stream(9, build_lz4([("lit", text(rng, 1260)), ("copy", 1000, 3000)])),
+        Stream(9, encode_lz4(text(rng, 400))),
+        Stream(11, build_lz4([("lit", text(rng, 20)), ("copy", 100, 8), ("lit", text(rng, 1900))])),
+        Stream(12, build_lz4(mixed_items(rng, 3000))),
+        Stream(7, build_lz4([("lit", text(rng, 100)), ("copy", 600, 8), ("lit", text(rng, 1900))])),
+        Stream(7, encode_lz4(text(rng, 900))),
+        Stream(13, build_lz4(mixed_items(rng, 2500))),
+        Stream(14, encode_lz4(text(rng, 2000))),
+    ]
+    assert [s.cause for s in streams] == [0, None, None, None, 2, None, 2, None, None, None]
+    write_case("early_error", streams, 15)
+
+
+def background(rng, ident, size):
+    return Stream(ident, build_lz4(mixed_items(rng, size, max_offset=64)), any_window=True)
+
+
+def case_core_reset():
+    rng = random.Random(16)
+    streams = [background(rng, 0x40 + k, 3072) for k in range(4)]
+    streams += [background(rng, 0x44 + k, 1536) for k in range(2)]
+    streams += [background(rng, 0x46 + k, 3072) for k in range(2)]
+    streams.append(window_probe(rng, 0x4A, 3000, 1000))
+    streams.append(window_probe(rng, 0x4B, 2500, 2000))
+    streams.append(window_probe(rng, 0x4C, 1500, 2000))
+    streams.append(window_probe(rng, 0x4D, 3000, 65535))
+    assert [s.cause for s in streams[8:]] == [1, 1, None, None]
+    assert decode(streams[11].data, LZ4, 2000).error == 1
+    assert decode(streams[8].data, LZ4, 40000).error is None and decode(streams[8].data, LZ4, 65535).error is None
+    assert decode(streams[9].data, LZ4, 65535).error is None and decode(streams[10].data, LZ4, 1000).error == 1
+    write_case("core_reset", streams, 16)
+
+
+def case_ring_reset():
+    rng = random.Random(17)
+    streams = [window_probe(rng, 0x70, 3000, 1000), background(rng, 0x71, 2048), window_probe(rng, 0x72, 3000, 65535),
+               window_probe(rng, 0x73, 3000, 1000), background(rng, 0x74, 2048), window_probe(rng, 0x75, 3000, 65535)]
+    assert [s.cause for s in streams] == [1, None, None, 1, None, None]
+    write_case("ring_reset", streams, 17)
+
+
+def case_ring_frames():
+    rng = random.Random(18)
+    streams = [window_probe(rng, 0x78, 800, 65535), window_probe(rng, 0x79, 800, 777), window_probe(rng, 0x7A, 650, 600)]
+    assert [s.cause for s in streams] == [None, 1, 1]
+    assert decode(streams[2].data, LZ4, 777).error is None
+    write_case("ring_frames", streams, 18)
+
+
+def case_backpressure():
+    rng = random.Random(19)
+    streams = []
+    for k in range(6):
+        items = mixed_items(rng, 600)
+        items.append(("copy", rng.choice([3, 17, 64, 300]), 600))
+        items += mixed_items(rng, 1500, produced=1200)
+        items.append(("lit", text(rng, 700)))
+        streams.append(Stream(0x80 + k, build_lz4(items)))
+    write_case("backpressure", streams, 19)
+
+
+def case_formats():
+    rng = random.Random(20)
+    streams = []
+    words = text(rng, 900)
+    streams.append(Stream(0x90, encode_snappy(words + text(rng, 600) + words[:700] + text(rng, 500)), fmt=SNAPPY))
+    items = [("lit", text(rng, 10), 0), ("lit", text(rng, 70), 1), ("lit", text(rng, 300), 2),
+             ("lit", text(rng, 20), 3), ("lit", text(rng, 5), 4), ("copy", 5, 7, 1), ("copy", 300, 40, 2),
+             ("lit", binary(rng, 700)), ("copy", 1000, 64, 2), ("copy", 17, 3, 3), ("copy", 1100, 11, 1),
+             ("copy", 1, 64, 2), ("copy", 1200, 200), ("lit", text(rng, 9))]
+    streams.append(Stream(0x91, build_snappy(items), fmt=SNAPPY))
+    streams.append(Stream(0x92, build_snappy([]), fmt=SNAPPY))
+    streams.append(Stream(0x93, build_snappy([("lit", text(rng, 20)), ("copy", 0, 8, 2), ("lit", text(rng, 10))]), fmt=SNAPPY))
+    streams.append(Stream(0x94, build_snappy([("lit", text(rng, 30)), ("copy", 70000, 10, 3), ("lit", text(rng, 5))]), fmt=SNAPPY))
+    streams.append(Stream(0x95, build_snappy([("lit", text(rng, 200))])[:150], fmt=SNAPPY))
+    streams.append(Stream(0x96, build_snappy([("lit", text(rng, 10)), ("copy", 50, 8, 1)]), fmt=SNAPPY))
+    streams.append(Stream(0x97, build_snappy([("lit", text(rng, 40)), ("copy", 20, 30)], length=5), fmt=SNAPPY))
+    streams.append(Stream(0x98, encode_snappy(text(rng, 300) * 8), fmt=SNAPPY))
+    streams.append(Stream(0x99, build_snappy([("lit", text(rng, 30)), ("copy", 20, 9, 2)])[:-1], fmt=SNAPPY))
+    streams.append(Stream(0x9A, build_snappy([("lit", text(rng, 30)), ("copy", 20, 9, 3)])[:-2], fmt=SNAPPY))
+    streams.append(Stream(0x9B, build_snappy([("lit", text(rng, 30)), ("lit", text(rng, 300), 2)])[:34], fmt=SNAPPY))
+    streams.append(Stream(0x9C, build_snappy([("lit", text(rng, 30)), ("copy", 20, 9, 1)])[:-1], fmt=SNAPPY))
+    assert [s.cause for s in streams] == [None, None, None, 0, 1, 3, 2, None, None, 3, 3, 3, 3], [s.cause for s in streams]
+    snappy_total = len(streams)
+
+    window = 4000
+    lz4 = [
+        b"\x00",
+        build_lz4([("lit", text(rng, 15)), ("copy", 15, 19), ("lit", text(rng, 270)), ("copy", 270, 300),
+                   ("lit", text(rng, 64))]),
+        build_lz4([("lit", text(rng, 20)), ("copy", 0, 8), ("lit", text(rng, 30))]),
+        build_lz4([("lit", text(rng, 100)), ("copy", 5000, 8), ("lit", text(rng, 30))]),
+        build_lz4([("lit", text(rng, 100)), ("copy", 3000, 8), ("lit", text(rng, 30))]),
+        build_lz4([("lit", text(rng, 20)), ("copy", 5, 4)])[:-1],
+        build_lz4([("lit", text(rng, 300))])[:2],
+        build_lz4([("lit", text(rng, 10)), ("copy", 10, 30)]),
+        None,
+        build_lz4([("lit", binary(rng, 64)), ("copy", 64, 4000), ("copy", window, 20), ("lit", text(rng, 8))]),
+        build_lz4([("lit", binary(rng, 64)), ("copy", 64, 4100), ("copy", window + 1, 20), ("lit", text(rng, 8))]),
+        build_lz4([("lit", text(rng, 40)), ("copy", 30, 700)])[:-2],
+    ]
+    exact = bytearray()
+    while len(exact) < 128 - 20:
+        exact += build_lz4([("lit", text(rng, 6)), ("copy", rng.randint(1, 6), 5)])
+    left = 128 - len(exact)
+    exact += build_lz4([("lit", text(rng, left - 1 if left <= 15 else left - 2))])
+    assert len(exact) == 128
+    lz4[8] = bytes(exact)
+    for k, data in enumerate(lz4):
+        streams.append(Stream(0xA0 + k, data, window=window))
+    causes = [s.cause for s in streams[snappy_total:]]
+    assert causes == [None, None, 0, 1, 2, 3, 3, None, None, None, 1, 3], causes
+    assert streams[snappy_total].output == b""
+
+    # One stream per lane, each lane with its own format and window
+    placed = [
+        Stream(0xB0, encode_snappy(text(rng, 900) * 2), fmt=SNAPPY, window=65535),
+        Stream(0xB1, build_lz4([("lit", binary(rng, 64)), ("copy", 64, 4500), ("copy", 4500, 20), ("lit", text(rng, 8))]),
+               window=4000),
+        Stream(0xB2, build_snappy([("lit", binary(rng, 64)), ("copy", 64, 700), ("copy", 600, 20, 2), ("lit", text(rng, 8))]),
+               fmt=SNAPPY, window=500),
+        Stream(0xB3, build_lz4([("lit", binary(rng, 64)), ("copy", 64, 4500), ("copy", 4500, 20), ("lit", text(rng, 8))]),
+               window=65535),
+    ]
+    assert [s.cause for s in placed] == [None, 1, 1, None]
+    for k, stream in enumerate(placed):
+        for other in placed:
+            if (other.fmt, other.window) != (stream.fmt, stream.window):
+                result = decode(stream.data, other.fmt, other.window)
+                assert (result.output, result.error) != (stream.output, stream.cause), k
+    streams += placed
+    write_case("formats", streams, 20)
+
+
+def case_mixed():
+    rng = random.Random(21)
+    streams = []
+    for k in range(28):
+        ident = 0xB0 + rng.randrange(6)
+        roll = rng.random()
+        size = rng.randint(60, 1600)
+        if roll < 0.5:
+            data = encode_lz4(text(rng, size))
+        elif roll < 0.65:
+            data = encode_lz4(binary(rng, size))
+        elif roll < 0.85:
+            data = build_lz4(mixed_items(rng, size))
+        else:
+            items = mixed_items(rng, size // 2)
+            items.append(("copy", rng.choice([0, size, 60000]), 8))
+            items.append(("lit", text(rng, size // 2)))
+            data = build_lz4(items)
+        streams.append(Stream(ident, data))
+    write_case("mixed", streams, 21)
+
+
+def main():
+    case_workload()
+    case_rule()
+    case_gaps()
+    case_short_beat()
+    case_early_error()
+    case_core_reset()
+    case_ring_reset()
+    case_ring_frames()
+    case_backpressure()
+    case_formats()
+    case_mixed()
+
+
+if __name__ == "__main__":
+    main()
