@@ -1,0 +1,654 @@
+// Token parser
+// Each cycle we decode the element at the front of the parse window and hand
+// the segmenter a command: up to 16 literals followed by an optional copy. A
+// whole LZ4 token, or a short Snappy literal with the copy behind it, leaves
+// in one cycle. Long literal runs leave as chunks that end on output block
+// boundaries, so a run moves 16 bytes a cycle, and length bytes of 255 are
+// summed one a cycle.
+module lzd_parser (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [255:0] window_data,
+  input  logic [5:0]   window_count,
+  input  logic         window_last,
+  input  logic         window_open,
+  input  logic         stream_format,
+  input  logic [15:0]  stream_window,
+  input  logic         preamble_done,
+  input  logic         command_ready,
+  input  logic         drop_request,
+  input  logic         drop_parity,
+  output logic [5:0]   consume,
+  output logic         stream_done,
+  output logic         command_valid,
+  output logic [127:0] command_literals,
+  output logic [4:0]   command_literal_count,
+  output logic         command_copy,
+  output logic [15:0]  command_distance,
+  output logic         command_distance_big,
+  output logic [15:0]  command_window,
+  output logic [31:0]  command_length,
+  output logic         command_last,
+  output logic         command_truncated,
+  output logic         command_parity
+);
+
+  typedef enum logic [2:0] {
+    S_START   = 3'd0,
+    S_HEADER  = 3'd1,
+    S_LITERAL = 3'd2,
+    S_LENGTH  = 3'd3,
+    S_MATCH   = 3'd4,
+    S_DROP    = 3'd5
+  } parse_state_t;
+
+  parse_state_t state;
+  parse_state_t state_next;
+  logic [31:0]  literal_left;
+  logic [31:0]  literal_left_next;
+  logic [3:0]   match_nibble;
+  logic [3:0]   match_nibble_next;
+  logic [15:0]  saved_distance;
+  logic [15:0]  saved_distance_next;
+  logic [31:0]  match_total;
+  logic [31:0]  match_total_next;
+  logic [3:0]   block_room;
+  logic         parity;
+
+  logic [7:0]   window_byte [32];
+  logic [5:0]   count;
+  logic         lz4;
+  logic         snappy;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      window_byte[i] = window_data[8*i +: 8];
+    end
+  end
+
+  assign count = window_count;
+  assign lz4 = ~stream_format;
+  assign snappy = stream_format;
+
+  // LZ4 token fields
+  logic [3:0] literal_nibble;
+  logic [3:0] header_nibble;
+  logic       lz4_header;
+
+  assign literal_nibble = window_byte[0][7:4];
+  assign header_nibble = window_byte[0][3:0];
+  assign lz4_header = lz4 & ((state == S_START) | (state == S_HEADER));
+
+  // LZ4 offset and match length after the literals. The header path looks
+  // one byte further, past the token. Byte and fill lookups index shifted
+  // copies of the window by the literal count, so no adder sits in front of
+  // the multiplexers.
+  logic [32:0] count_at_least;
+  logic [15:0] header_short_fits;
+  logic [15:0] header_long_fits;
+  logic [31:0] literal_short_fits;
+  logic [31:0] literal_long_fits;
+  logic [7:0]  header_low [16];
+  logic [7:0]  header_high [16];
+  logic [7:0]  literal_low [32];
+  logic [7:0]  literal_high [32];
+  logic [15:0] header_extra_full;
+  logic [31:0] literal_extra_full;
+  logic [8:0]  header_long_length [16];
+  logic [8:0]  literal_long_length [32];
+
+  always_comb begin
+    for (int k = 0; k <= 32; k++) begin
+      count_at_least[k] = (count >= 6'(k));
+    end
+    for (int k = 0; k < 16; k++) begin
+      header_short_fits[k] = count_at_least[k + 3];
+      header_long_fits[k] = count_at_least[k + 4];
+      header_low[k] = window_byte[k + 1];
+      header_high[k] = window_byte[k + 2];
+      header_extra_full[k] = (window_byte[k + 3] == 8'hFF);
+      header_long_length[k] = 9'd19 + {1'b0, window_byte[k + 3]};
+    end
+    // Runs longer than 16 bytes never reach the offset here, so the lookups
+    // are padded to a power of two with entries that are never chosen.
+    for (int k = 0; k < 32; k++) begin
+      literal_short_fits[k] = 1'b0;
+      literal_long_fits[k] = 1'b0;
+      literal_low[k] = 8'h00;
+      literal_high[k] = 8'h00;
+      literal_extra_full[k] = 1'b0;
+      literal_long_length[k] = 9'd0;
+    end
+    for (int k = 0; k < 17; k++) begin
+      literal_short_fits[k] = count_at_least[k + 2];
+      literal_long_fits[k] = count_at_least[k + 3];
+      literal_low[k] = window_byte[k];
+      literal_high[k] = window_byte[k + 1];
+      literal_extra_full[k] = (window_byte[k + 2] == 8'hFF);
+      literal_long_length[k] = 9'd19 + {1'b0, window_byte[k + 2]};
+    end
+  end
+
+  logic [4:0]  tail_literals;
+  logic [4:0]  literal_index;
+  logic [4:0]  tail_base;
+  logic [3:0]  tail_nibble;
+  logic        tail_long_nibble;
+  logic [7:0]  tail_offset_low;
+  logic [7:0]  tail_offset_high;
+  logic [5:0]  tail_need;
+  logic        tail_present;
+  logic        tail_complete;
+  logic        tail_extended;
+  logic [31:0] tail_length;
+
+  assign literal_index = (literal_left[4:0] > 5'd16) ? 5'd16 : literal_left[4:0];
+  assign tail_literals = lz4_header ? {1'b0, literal_nibble} : literal_left[4:0];
+  assign tail_base = tail_literals + {4'd0, lz4_header};
+  assign tail_nibble = lz4_header ? header_nibble : match_nibble;
+  assign tail_long_nibble = (tail_nibble == 4'd15);
+  assign tail_offset_low = lz4_header ? header_low[literal_nibble] : literal_low[literal_index];
+  assign tail_offset_high = lz4_header ? header_high[literal_nibble] : literal_high[literal_index];
+  assign tail_need = {1'b0, tail_base} + 6'd2 + {5'd0, tail_long_nibble};
+
+  always_comb begin
+    if (lz4_header) begin
+      tail_present = tail_long_nibble ? header_long_fits[literal_nibble] : header_short_fits[literal_nibble];
+    end else begin
+      tail_present = tail_long_nibble ? literal_long_fits[literal_index] : literal_short_fits[literal_index];
+    end
+  end
+
+  // Byte tests and long lengths are formed at every position ahead of the
+  // multiplexers to keep the parse loop short.
+  logic       tail_extra_full;
+  logic [8:0] tail_long_length;
+
+  assign tail_extra_full = lz4_header ? header_extra_full[literal_nibble] : literal_extra_full[literal_index];
+  assign tail_long_length = lz4_header ? header_long_length[literal_nibble] : literal_long_length[literal_index];
+  assign tail_complete = tail_present & (~tail_long_nibble | ~tail_extra_full);
+  assign tail_extended = tail_present & tail_long_nibble & tail_extra_full;
+  assign tail_length = tail_long_nibble ? {23'd0, tail_long_length} : 32'd4 + {28'd0, tail_nibble};
+
+  // Snappy tag fields
+  logic [1:0]  tag_kind;
+  logic [5:0]  tag_upper;
+  logic [2:0]  literal_head;
+  logic [31:0] length_extra;
+  logic [31:0] snappy_literal_length;
+  logic [2:0]  copy_head;
+  logic [15:0] snappy_distance;
+  logic        snappy_distance_big;
+  logic [31:0] snappy_copy_length;
+
+  assign tag_kind = window_byte[0][1:0];
+  assign tag_upper = window_byte[0][7:2];
+
+  always_comb begin
+    case (tag_upper)
+      6'd60: begin
+        literal_head = 3'd2;
+        length_extra = {24'd0, window_byte[1]};
+      end
+      6'd61: begin
+        literal_head = 3'd3;
+        length_extra = {16'd0, window_byte[2], window_byte[1]};
+      end
+      6'd62: begin
+        literal_head = 3'd4;
+        length_extra = {8'd0, window_byte[3], window_byte[2], window_byte[1]};
+      end
+      6'd63: begin
+        literal_head = 3'd5;
+        length_extra = {window_byte[4], window_byte[3], window_byte[2], window_byte[1]};
+      end
+      default: begin
+        literal_head = 3'd1;
+        length_extra = {26'd0, tag_upper};
+      end
+    endcase
+  end
+
+  assign snappy_literal_length = length_extra + 32'd1;
+
+  always_comb begin
+    case (tag_kind)
+      2'd1: begin
+        copy_head = 3'd2;
+        snappy_distance = {5'd0, window_byte[0][7:5], window_byte[1]};
+        snappy_distance_big = 1'b0;
+        snappy_copy_length = 32'd4 + {29'd0, window_byte[0][4:2]};
+      end
+      2'd2: begin
+        copy_head = 3'd3;
+        snappy_distance = {window_byte[2], window_byte[1]};
+        snappy_distance_big = 1'b0;
+        snappy_copy_length = 32'd1 + {26'd0, tag_upper};
+      end
+      default: begin
+        copy_head = 3'd5;
+        snappy_distance = {window_byte[2], window_byte[1]};
+        snappy_distance_big = (window_byte[3] != 8'h00) | (window_byte[4] != 8'h00);
+        snappy_copy_length = 32'd1 + {26'd0, tag_upper};
+      end
+    endcase
+  end
+
+  // Snappy copy right behind a short literal: with tag length field n the
+  // literal ends at n + 2, so one small decoder per n stands ready.
+  logic [15:0] follow_complete;
+  logic [2:0]  follow_head [16];
+  logic [15:0] follow_distance [16];
+  logic [15:0] follow_big;
+  logic [6:0]  follow_length [16];
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      logic [7:0] tag;
+
+      tag = window_byte[n + 2];
+      follow_big[n] = 1'b0;
+      case (tag[1:0])
+        2'd1: begin
+          follow_head[n] = 3'd2;
+          follow_complete[n] = count_at_least[n + 4];
+          follow_distance[n] = {5'd0, tag[7:5], window_byte[n + 3]};
+          follow_length[n] = 7'd4 + {4'd0, tag[4:2]};
+        end
+        2'd2: begin
+          follow_head[n] = 3'd3;
+          follow_complete[n] = count_at_least[n + 5];
+          follow_distance[n] = {window_byte[n + 4], window_byte[n + 3]};
+          follow_length[n] = 7'd1 + {1'b0, tag[7:2]};
+        end
+        2'd3: begin
+          follow_head[n] = 3'd5;
+          follow_complete[n] = count_at_least[n + 7];
+          follow_distance[n] = {window_byte[n + 4], window_byte[n + 3]};
+          follow_big[n] = (window_byte[n + 5] != 8'h00) | (window_byte[n + 6] != 8'h00);
+          follow_length[n] = 7'd1 + {1'b0, tag[7:2]};
+        end
+        default: begin
+          follow_head[n] = 3'd0;
+          follow_complete[n] = 1'b0;
+          follow_distance[n] = {window_byte[n + 4], window_byte[n + 3]};
+          follow_length[n] = 7'd1 + {1'b0, tag[7:2]};
+        end
+      endcase
+    end
+  end
+
+  logic [3:0]  short_field;
+  logic [15:0] short_literal_fits;
+
+  assign short_field = tag_upper[3:0];
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      short_literal_fits[n] = count_at_least[n + 2];
+    end
+  end
+
+  // Snappy preamble: the varint ends at the first byte with bit 7 clear
+  logic [3:0] preamble_take;
+  logic       preamble_end;
+
+  always_comb begin
+    preamble_end = 1'b0;
+    preamble_take = (count < 6'd8) ? count[3:0] : 4'd8;
+    for (int i = 7; i >= 0; i--) begin
+      if ((6'(i) < count) && !window_byte[i][7]) begin
+        preamble_end = 1'b1;
+        preamble_take = 4'(i + 1);
+      end
+    end
+  end
+
+  // Literal chunk bounded by the output block, the window and the run
+  logic [4:0]  block_space;
+  logic [4:0]  chunk;
+  logic        literal_small;
+
+  // Bytes left in the output block, kept as 16 minus the phase (0 for 16)
+  assign block_space = {(block_room == 4'd0), block_room};
+  assign literal_small = (literal_left[31:5] == 27'd0) & (literal_left[4:0] <= block_space);
+
+  // The three comparisons run side by side
+  logic space_within_count;
+  logic space_within_left;
+  logic count_within_left;
+
+  assign space_within_count = ({1'b0, block_space} <= count);
+  assign space_within_left = (literal_left[31:5] != 27'd0) | (block_space <= literal_left[4:0]);
+  assign count_within_left = (literal_left[31:6] != 26'd0) | (count <= literal_left[5:0]);
+
+  always_comb begin
+    if (space_within_count && space_within_left) begin
+      chunk = block_space;
+    end else if (!space_within_count && count_within_left) begin
+      chunk = count[4:0];
+    end else begin
+      chunk = literal_left[4:0];
+    end
+  end
+
+  // First chunk of a literal run behind a token and one length byte
+  logic [4:0] extended_chunk;
+
+  logic space_within_room;
+
+  assign space_within_room = ({1'b0, block_space} + 6'd2 <= count);
+
+  always_comb begin
+    if (space_within_room) begin
+      extended_chunk = ((window_byte[1] == 8'd0) && (block_space == 5'd16)) ? 5'd15 : block_space;
+    end else begin
+      extended_chunk = 5'(count - 6'd2);
+    end
+  end
+
+  // Action of this cycle
+  logic        want_emit;
+  logic [5:0]  take;
+  logic        finish;
+  logic [2:0]  literal_start;
+  logic [4:0]  literal_count;
+  logic        emit_copy;
+  logic [15:0] emit_distance;
+  logic        emit_distance_big;
+  logic [31:0] emit_length;
+  logic        emit_last;
+  logic        emit_truncated;
+
+  always_comb begin
+    want_emit = 1'b0;
+    take = 6'd0;
+    finish = 1'b0;
+    literal_start = 3'd0;
+    literal_count = 5'd0;
+    emit_copy = 1'b0;
+    emit_distance = {tail_offset_high, tail_offset_low};
+    emit_distance_big = 1'b0;
+    emit_length = tail_length;
+    emit_last = 1'b0;
+    emit_truncated = 1'b0;
+    state_next = state;
+    literal_left_next = literal_left;
+    match_nibble_next = match_nibble;
+    saved_distance_next = saved_distance;
+    match_total_next = match_total;
+
+    if (!window_open) begin
+      state_next = state;
+    end else if (state == S_DROP) begin
+      take = count;
+      if (window_last) begin
+        want_emit = 1'b1;
+        emit_last = 1'b1;
+        finish = 1'b1;
+      end
+    end else if ((state == S_START) && snappy && !preamble_done) begin
+      if (preamble_end) begin
+        take = {2'd0, preamble_take};
+        state_next = S_HEADER;
+      end else if (count != 6'd0) begin
+        take = {2'd0, preamble_take};
+      end else if (window_last) begin
+        want_emit = 1'b1;
+        emit_last = 1'b1;
+        emit_truncated = 1'b1;
+        finish = 1'b1;
+      end
+    end else if (lz4_header) begin
+      literal_start = 3'd1;
+      if (count == 6'd0) begin
+        if (window_last) begin
+          want_emit = 1'b1;
+          emit_last = 1'b1;
+          finish = 1'b1;
+        end
+      end else if (literal_nibble == 4'd15) begin
+        if ((count >= 6'd3) && (window_byte[1] != 8'hFF)) begin
+          // A single length byte lets the first literals leave at once
+          want_emit = 1'b1;
+          literal_start = 3'd2;
+          literal_count = extended_chunk;
+          take = {1'b0, extended_chunk} + 6'd2;
+          literal_left_next = 32'd15 + {24'd0, window_byte[1]} - {27'd0, extended_chunk};
+          match_nibble_next = header_nibble;
+          state_next = S_LITERAL;
+        end else if (count >= 6'd2) begin
+          take = 6'd2;
+          literal_left_next = 32'd15 + {24'd0, window_byte[1]};
+          match_nibble_next = header_nibble;
+          state_next = (window_byte[1] == 8'hFF) ? S_LENGTH : S_LITERAL;
+        end else if (window_last) begin
+          want_emit = 1'b1;
+          emit_last = 1'b1;
+          emit_truncated = 1'b1;
+          take = count;
+          finish = 1'b1;
+        end
+      end else if (tail_complete) begin
+        want_emit = 1'b1;
+        literal_count = {1'b0, literal_nibble};
+        emit_copy = 1'b1;
+        take = tail_need;
+        state_next = S_HEADER;
+      end else if (tail_extended) begin
+        want_emit = (literal_nibble != 4'd0);
+        literal_count = {1'b0, literal_nibble};
+        saved_distance_next = {tail_offset_high, tail_offset_low};
+        match_total_next = 32'd274;
+        take = tail_need;
+        state_next = S_MATCH;
+      end else if (window_last) begin
+        want_emit = 1'b1;
+        emit_last = 1'b1;
+        finish = 1'b1;
+        take = count;
+        if (count == 6'd1 + {2'd0, literal_nibble}) begin
+          literal_count = {1'b0, literal_nibble};
+        end else begin
+          emit_truncated = 1'b1;
+          literal_count = (count > {2'd0, literal_nibble}) ? {1'b0, literal_nibble} : 5'(count - 6'd1);
+        end
+      end else if (count > 6'd16) begin
+        // The window cannot grow past 32 bytes, so a token longer than
+        // what it holds continues as a literal run.
+        take = 6'd1;
+        literal_left_next = {28'd0, literal_nibble};
+        match_nibble_next = header_nibble;
+        state_next = S_LITERAL;
+      end
+    end else if ((state == S_HEADER) || (state == S_START)) begin
+      state_next = S_HEADER;
+      if (count == 6'd0) begin
+        if (window_last) begin
+          want_emit = 1'b1;
+          emit_last = 1'b1;
+          finish = 1'b1;
+        end
+      end else if (tag_kind == 2'd0) begin
+        if (count >= {3'd0, literal_head}) begin
+          if ((tag_upper < 6'd16) && follow_complete[short_field]) begin
+            // literal and the copy behind it leave as one command
+            want_emit = 1'b1;
+            literal_start = 3'd1;
+            literal_count = {1'b0, short_field} + 5'd1;
+            emit_copy = 1'b1;
+            emit_distance = follow_distance[short_field];
+            emit_distance_big = follow_big[short_field];
+            emit_length = {25'd0, follow_length[short_field]};
+            take = {2'd0, short_field} + 6'd2 + {3'd0, follow_head[short_field]};
+          end else if ((tag_upper < 6'd16) && short_literal_fits[short_field]) begin
+            want_emit = 1'b1;
+            literal_start = 3'd1;
+            literal_count = {1'b0, short_field} + 5'd1;
+            take = {2'd0, short_field} + 6'd2;
+          end else begin
+            take = {3'd0, literal_head};
+            literal_left_next = snappy_literal_length;
+            state_next = S_LITERAL;
+          end
+        end else if (window_last) begin
+          want_emit = 1'b1;
+          emit_last = 1'b1;
+          emit_truncated = 1'b1;
+          take = count;
+          finish = 1'b1;
+        end
+      end else begin
+        emit_distance = snappy_distance;
+        emit_distance_big = snappy_distance_big;
+        emit_length = snappy_copy_length;
+        if (count >= {3'd0, copy_head}) begin
+          want_emit = 1'b1;
+          emit_copy = 1'b1;
+          take = {3'd0, copy_head};
+        end else if (window_last) begin
+          want_emit = 1'b1;
+          emit_last = 1'b1;
+          emit_truncated = 1'b1;
+          take = count;
+          finish = 1'b1;
+        end
+      end
+    end else if (state == S_LITERAL) begin
+      if (lz4 && literal_small && tail_complete) begin
+        want_emit = 1'b1;
+        literal_count = literal_left[4:0];
+        emit_copy = 1'b1;
+        take = tail_need;
+        literal_left_next = 32'd0;
+        state_next = S_HEADER;
+      end else if (lz4 && literal_small && tail_extended) begin
+        want_emit = (literal_left[4:0] != 5'd0);
+        literal_count = literal_left[4:0];
+        saved_distance_next = {tail_offset_high, tail_offset_low};
+        match_total_next = 32'd274;
+        take = tail_need;
+        literal_left_next = 32'd0;
+        state_next = S_MATCH;
+      end else if (literal_left == 32'd0) begin
+        if (window_last) begin
+          want_emit = 1'b1;
+          emit_last = 1'b1;
+          emit_truncated = (count != 6'd0);
+          take = count;
+          finish = 1'b1;
+        end
+      end else if (count == 6'd0) begin
+        if (window_last) begin
+          want_emit = 1'b1;
+          emit_last = 1'b1;
+          emit_truncated = 1'b1;
+          finish = 1'b1;
+        end
+      end else begin
+        want_emit = 1'b1;
+        literal_count = chunk;
+        take = {1'b0, chunk};
+        literal_left_next = literal_left - {27'd0, chunk};
+        if (snappy && (literal_left == {27'd0, chunk})) begin
+          state_next = S_HEADER;
+        end
+      end
+    end else if (state == S_LENGTH) begin
+      if (count != 6'd0) begin
+        take = 6'd1;
+        literal_left_next = literal_left + {24'd0, window_byte[0]};
+        if (window_byte[0] != 8'hFF) begin
+          state_next = S_LITERAL;
+        end
+      end else if (window_last) begin
+        want_emit = 1'b1;
+        emit_last = 1'b1;
+        emit_truncated = 1'b1;
+        finish = 1'b1;
+      end
+    end else if (state == S_MATCH) begin
+      emit_distance = saved_distance;
+      emit_length = match_total + {24'd0, window_byte[0]};
+      if (count != 6'd0) begin
+        take = 6'd1;
+        if (window_byte[0] == 8'hFF) begin
+          match_total_next = match_total + 32'd255;
+        end else begin
+          want_emit = 1'b1;
+          emit_copy = 1'b1;
+          state_next = S_HEADER;
+        end
+      end else if (window_last) begin
+        want_emit = 1'b1;
+        emit_last = 1'b1;
+        emit_truncated = 1'b1;
+        finish = 1'b1;
+      end
+    end
+  end
+
+  // A command that empties the final window at a token boundary closes the
+  // stream itself, so its last word needs no separate end marker.
+  logic end_clean;
+  logic close_here;
+
+  assign end_clean = (state_next == S_HEADER) | (lz4 & (state_next == S_LITERAL) & (literal_left_next == 32'd0));
+  assign close_here = want_emit & ~emit_last & window_last & (take == count) & end_clean & (state != S_DROP);
+
+  // A command waits until the segmenter can take it
+  logic act;
+
+  assign act = ~want_emit | command_ready;
+  assign consume = act ? take : 6'd0;
+  assign stream_done = act & (finish | close_here);
+  assign command_valid = want_emit & command_ready;
+  assign command_literals = window_data[8*literal_start +: 128];
+  assign command_literal_count = literal_count;
+  assign command_copy = emit_copy;
+  assign command_distance = emit_distance;
+  assign command_distance_big = emit_distance_big;
+  assign command_window = stream_window;
+  assign command_length = emit_length;
+  assign command_last = emit_last | close_here;
+  assign command_truncated = emit_truncated;
+  assign command_parity = parity;
+
+  // State
+  logic drop_hit;
+
+  assign drop_hit = drop_request & (drop_parity == parity) & (state != S_DROP);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= S_START;
+      literal_left <= 32'd0;
+      match_nibble <= 4'd0;
+      saved_distance <= 16'd0;
+      match_total <= 32'd0;
+      block_room <= 4'd0;
+      parity <= 1'b0;
+    end else if (stream_done) begin
+      state <= S_START;
+      literal_left <= 32'd0;
+      block_room <= 4'd0;
+      parity <= ~parity;
+    end else begin
+      if (drop_hit) begin
+        state <= S_DROP;
+      end else if (act) begin
+        state <= state_next;
+      end
+      if (act) begin
+        literal_left <= literal_left_next;
+        match_nibble <= match_nibble_next;
+        saved_distance <= saved_distance_next;
+        match_total <= match_total_next;
+      end
+      if (command_valid) begin
+        block_room <= block_room - literal_count[3:0] - (emit_copy ? emit_length[3:0] : 4'd0);
+      end
+    end
+  end
+
+endmodule

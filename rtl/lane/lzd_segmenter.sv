@@ -1,0 +1,321 @@
+// Command segmenter
+// We cut each parser command into block-bounded segments: one segment covers
+// output lanes [low, high) of one 16-byte output block, literals first, then
+// copy bytes. A long copy repeats here one block per cycle while the parser
+// waits. The offset checks run when a copy starts, and a failing copy ends the
+// stream with an error marker after its literals.
+module lzd_segmenter
+  import lzd_lane_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         command_valid,
+  input  logic [127:0] command_literals,
+  input  logic [4:0]   command_literal_count,
+  input  logic         command_copy,
+  input  logic [15:0]  command_distance,
+  input  logic         command_distance_big,
+  input  logic [15:0]  command_window,
+  input  logic [31:0]  command_length,
+  input  logic         command_last,
+  input  logic         command_truncated,
+  input  logic         command_parity,
+  output logic         command_ready,
+  output logic         drop_request,
+  output logic         drop_parity,
+  input  logic         item_ready,
+  output logic         item_valid,
+  output item_t        item
+);
+
+  // Current command
+  logic         current_valid;
+  logic [127:0] current_literals;
+  logic [4:0]   current_literal_count;
+  logic [4:0]   current_literal_left;
+  logic         current_copy;
+  logic [15:0]  current_distance;
+  logic         current_big;
+  logic [15:0]  current_window;
+  logic         current_zero;
+  logic         current_over;
+  logic [31:0]  current_copy_left;
+  logic         current_copy_started;
+  logic         current_last;
+  logic         current_truncated;
+  logic         current_parity;
+
+  // Spare command
+  logic         spare_valid;
+  logic [127:0] spare_literals;
+  logic [4:0]   spare_literal_count;
+  logic         spare_copy;
+  logic [15:0]  spare_distance;
+  logic         spare_big;
+  logic [15:0]  spare_window;
+  logic [31:0]  spare_length;
+  logic         spare_last;
+  logic         spare_truncated;
+  logic         spare_parity;
+
+  // Stream state
+  logic [15:0]  position;
+  logic         far;
+  logic         dirty;
+  logic         pending_end;
+  logic         pending_error;
+  logic [1:0]   pending_cause;
+  logic         dropping;
+
+  // Segment arithmetic
+  logic [3:0]   low;
+  logic [4:0]   space;
+  logic         literals_done;
+  logic [4:0]   literal_take;
+  logic         copy_now;
+  logic [16:0]  start_sum;
+  logic         before_start;
+  logic         copy_error;
+  logic [1:0]   error_cause;
+  logic [4:0]   room;
+  logic         copy_fits;
+  logic [4:0]   copy_take;
+  logic         finishing;
+  logic [4:0]   segment_bytes;
+  logic [4:0]   middle;
+  logic [4:0]   high;
+  logic [16:0]  position_sum;
+
+  // Offset checks, in their order of precedence: zero, above the window
+  // (Snappy offsets above 65,535 included), before the stream's first byte
+  assign current_zero = (current_distance == 16'd0) & ~current_big;
+  assign current_over = current_big | (current_distance > current_window);
+  assign low = position[3:0];
+  assign space = 5'd16 - {1'b0, low};
+  assign literals_done = (current_literal_left <= space);
+  assign literal_take = literals_done ? current_literal_left : space;
+  assign copy_now = current_copy & literals_done;
+  assign start_sum = {1'b0, position} + {12'd0, current_literal_left};
+  assign before_start = ~far & ~start_sum[16] & (start_sum[15:0] < current_distance);
+  assign copy_error = copy_now & ~current_copy_started & (current_zero | current_over | before_start);
+  assign error_cause = current_zero ? 2'd0 : (current_over ? 2'd1 : 2'd2);
+  assign room = space - literal_take;
+  assign copy_fits = (current_copy_left[31:5] == 27'd0) & (current_copy_left[4:0] <= room);
+  assign copy_take = (copy_now & ~copy_error) ? (copy_fits ? current_copy_left[4:0] : room) : 5'd0;
+  assign finishing = literals_done & (~current_copy | copy_error | copy_fits);
+  assign segment_bytes = literal_take + copy_take;
+  assign middle = {1'b0, low} + literal_take;
+  assign high = middle + copy_take;
+  assign position_sum = {1'b0, position} + {12'd0, segment_bytes};
+
+  // Item choice: end marker, command, then flush marker
+  logic select_end;
+  logic select_drop;
+  logic select_segment;
+  logic select_flush;
+  logic segment_empty;
+  logic segment_closes;
+  logic closing_error;
+  logic [1:0] closing_cause;
+  logic consumed;
+  logic advance;
+
+  assign select_end = pending_end;
+  assign select_drop = ~pending_end & current_valid & dropping;
+  assign select_segment = ~pending_end & current_valid & ~dropping;
+  assign select_flush = ~pending_end & ~current_valid & dirty;
+  assign segment_empty = (segment_bytes == 5'd0);
+  assign closing_error = copy_error | current_truncated;
+  assign closing_cause = copy_error ? error_cause : 2'd3;
+  assign segment_closes = current_last | closing_error;
+
+  // A command always brings bytes or closes its stream, so an item leaves
+  // whenever one is selected.
+  assign item_valid = select_end | select_flush | select_segment;
+  assign advance = item_ready;
+  assign consumed = select_drop | (select_segment & advance & finishing);
+  assign command_ready = ~spare_valid;
+
+  // Literal lanes
+  logic [3:0]   literal_rotate;
+  logic [127:0] literal_lanes;
+
+  assign literal_rotate = low - (current_literal_count[3:0] - current_literal_left[3:0]);
+
+  lzd_literal_shifter u_literal_shifter (
+    .literals (current_literals),
+    .rotate   (literal_rotate),
+    .lanes    (literal_lanes)
+  );
+
+  // Banks b, b+1 and, for an unaligned source, b+2 (mod 32), worked out
+  // here so that the stall decision at L4 is a plain AND-OR
+  logic [15:0] source;
+  logic [63:0] read_window;
+
+  assign source = {position[15:4], 4'd0} - current_distance;
+  assign read_window = {32'd0, 29'd0, (source[2:0] != 3'd0), 2'b11} << source[7:3];
+
+  // Item fields
+  always_comb begin
+    item = '0;
+    if (select_end) begin
+      item.kind = ITEM_END;
+      item.error = pending_error;
+      item.cause = pending_cause;
+    end else if (select_segment && segment_empty) begin
+      item.kind = ITEM_END;
+      item.error = closing_error;
+      item.cause = closing_cause;
+    end else if (select_segment) begin
+      item.kind = ITEM_SEGMENT;
+      item.block = position[15:4];
+      item.low = low;
+      item.middle = middle;
+      item.high = high;
+      item.literals = literal_lanes;
+      item.distance = current_distance;
+      item.source = source;
+      item.bank_read = (copy_take != 5'd0) & ({1'b0, current_distance} > 17'd96 + {12'd0, middle});
+      item.banks = item.bank_read ? (read_window[31:0] | read_window[63:32]) : 32'd0;
+      item.flush = finishing & ~spare_valid & ~command_valid;
+      item.last = finishing & current_last & ~closing_error;
+    end else begin
+      item.kind = ITEM_FLUSH;
+    end
+  end
+
+  // Command register with a spare entry, so the parser sees a registered
+  // ready. A command goes straight to the command register when it is free.
+  logic         current_free;
+  logic         current_load;
+  logic         spare_load;
+
+  assign current_free = ~current_valid | consumed;
+  assign current_load = current_free & (spare_valid | command_valid);
+  assign spare_load = ~current_free & command_valid;
+
+  logic current_clk;
+  logic spare_clk;
+
+  lzd_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (current_load),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  lzd_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_literals <= command_literals;
+    spare_literal_count <= command_literal_count;
+    spare_copy <= command_copy;
+    spare_distance <= command_distance;
+    spare_big <= command_distance_big;
+    spare_window <= command_window;
+    spare_length <= command_length;
+    spare_last <= command_last;
+    spare_truncated <= command_truncated;
+    spare_parity <= command_parity;
+  end
+
+  always_ff @(posedge current_clk) begin
+    current_literals <= spare_valid ? spare_literals : command_literals;
+    current_literal_count <= spare_valid ? spare_literal_count : command_literal_count;
+    current_copy <= spare_valid ? spare_copy : command_copy;
+    current_distance <= spare_valid ? spare_distance : command_distance;
+    current_big <= spare_valid ? spare_big : command_distance_big;
+    current_window <= spare_valid ? spare_window : command_window;
+    current_last <= spare_valid ? spare_last : command_last;
+    current_truncated <= spare_valid ? spare_truncated : command_truncated;
+    current_parity <= spare_valid ? spare_parity : command_parity;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+      current_valid <= 1'b0;
+      current_literal_left <= 5'd0;
+      current_copy_left <= 32'd0;
+      current_copy_started <= 1'b0;
+    end else if (current_load) begin
+      spare_valid <= 1'b0;
+      current_valid <= 1'b1;
+      current_literal_left <= spare_valid ? spare_literal_count : command_literal_count;
+      current_copy_left <= spare_valid ? spare_length : command_length;
+      current_copy_started <= 1'b0;
+    end else begin
+      if (spare_load) begin
+        spare_valid <= 1'b1;
+      end
+      if (consumed) begin
+        current_valid <= 1'b0;
+      end
+      if (select_segment && advance) begin
+        current_literal_left <= current_literal_left - literal_take;
+        current_copy_left <= current_copy_left - {27'd0, copy_take};
+        current_copy_started <= current_copy_started | copy_now;
+      end
+    end
+  end
+
+  // Stream position, markers and discard
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position <= 16'd0;
+      far <= 1'b0;
+      dirty <= 1'b0;
+      pending_end <= 1'b0;
+      pending_error <= 1'b0;
+      pending_cause <= 2'd0;
+      dropping <= 1'b0;
+      drop_parity <= 1'b0;
+    end else begin
+      if (select_end && advance) begin
+        pending_end <= 1'b0;
+        pending_error <= 1'b0;
+        position <= 16'd0;
+        far <= 1'b0;
+        dirty <= 1'b0;
+      end else if (select_segment && advance && segment_empty) begin
+        position <= 16'd0;
+        far <= 1'b0;
+        dirty <= 1'b0;
+      end else if (select_segment && advance) begin
+        position <= position_sum[15:0];
+        far <= far | position_sum[16];
+        dirty <= ~(finishing & current_last & ~closing_error);
+        if (finishing && segment_closes) begin
+          pending_end <= 1'b1;
+          pending_error <= closing_error;
+          pending_cause <= closing_cause;
+        end
+      end else if (select_flush && advance) begin
+        dirty <= 1'b0;
+      end
+
+      if (select_segment && advance && finishing && copy_error && !current_last) begin
+        dropping <= 1'b1;
+        drop_parity <= current_parity;
+      end else if (select_drop && current_last) begin
+        dropping <= 1'b0;
+      end
+    end
+  end
+
+  assign drop_request = dropping;
+
+  // Every command brings bytes or closes its stream.
+  command_not_empty : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    (select_segment && segment_empty) |-> segment_closes
+  );
+
+endmodule
