@@ -1,0 +1,68 @@
+# Top power grid: rails, M5 to M7 straps, lane and FIFO connections, M8 and M9 mesh on the bump sites
+source $::env(FLOW_DIR)/top/stage.tcl
+load_stage 2_pins
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Strap offsets count from the core's lower left corner to a strap's center.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_lx [ord::dbu_to_microns [$core xMin]]
+set core_ly [ord::dbu_to_microns [$core yMin]]
+
+# Core grid
+# M5 and M6 feed the strips' rows and stop at the lanes, which have their own
+# grid up to M6. M7 runs the die height at the lanes' M6 pitch and lands on
+# their M6 supply pins.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.36 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.352 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset 1.0
+
+# Upper mesh
+# M9 stripes run over the bump sites, VDD and VSS 50 um apart on a 100 um
+# pitch. M8 crosses them every 20 um, with a VDD stripe under each row of
+# bumps.
+set m9_offset [expr {[lindex $vdd_bump_x 0] - $core_lx}]
+set m9_spacing [expr {[lindex $vss_bump_x 0] - [lindex $vdd_bump_x 0] - $upper_strap_width}]
+set m8_offset [expr {[lindex $bump_y 0] - $core_ly}]
+while {$m8_offset >= $m8_pitch} {
+  set m8_offset [expr {$m8_offset - $m8_pitch}]
+}
+add_pdn_stripe -grid top -layer M8 -width $upper_strap_width -spacing [expr {$m8_pitch / 2 - $upper_strap_width}] \
+  -pitch $m8_pitch -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $upper_strap_width -spacing $m9_spacing \
+  -pitch $bump_pitch -offset $m9_offset -starts_with POWER
+
+# The deck's via spacing above M6 needs cut pitches wider than pdngen's arrays.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Lanes
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master \
+  -halo [list $lane_row_halo $lane_row_halo $lane_row_halo $lane_row_halo]
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+# FIFO macros
+# Their supply pins are M4 bars across the macro. The macros are narrower
+# than the core's M5 pitch, so each gets M5 straps of its own.
+define_pdn_grid -name fifos -voltage_domains CORE -macro -cells $fifo_macros \
+  -halo [list $macro_row_halo $macro_row_halo $macro_row_halo $macro_row_halo]
+add_pdn_stripe -grid fifos -layer M5 -width 0.12 -spacing 0.36 -pitch 2.88 -offset 0.96
+add_pdn_connect -grid fifos -layers {M4 M5}
+add_pdn_connect -grid fifos -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_grid

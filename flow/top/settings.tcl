@@ -1,0 +1,77 @@
+# Top level settings, by stage
+
+# Views
+set analysis_corner SS
+set threshold_flavors {RVT LVT SLVT}
+set fifo_macros {fakeregfile_128x64 fakeregfile_64x64}
+set lane_master lzd_lane
+set lane_count 4
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG*}
+
+# Floorplan
+# Sites are 0.054 um and rows 0.27 um, so the 4 um margin becomes 15 rows and
+# 75 sites. A lane corner on a 0.432 um step in x and a 0.192 um step in y
+# keeps the lane's pins on the top's M4, M5 and M6 tracks and its edges on
+# whole sites.
+set site_width 0.054
+set row_height 0.27
+set die_margin 4.05
+set strip_width 40.0
+set lane_channel 10.1
+set north_strip 28.0
+set lane_step_x 0.432
+set lane_step_y 0.192
+
+# FIFO macros stand in a column beside their lane, one channel of pin access
+# away from its edge, with their pins facing the strip's logic.
+set fifo_lane_gap 4.32
+set fifo_gap 2.16
+set macro_row_halo 1.08
+set lane_row_halo 1.08
+set row_min_width 14.0
+set tap_distance 25
+
+# Pins
+# Bands of 300 um centered on mid-height, about one pin a micron on each of
+# M4 and M6; 0.96 um is a whole number of tracks on both.
+set pin_band 300.0
+set pin_spacing 0.96
+set pin_layers_horizontal {M4 M6}
+set pin_layer_vertical M5
+
+# Power grid
+set m7_pitch 10.8
+set m8_pitch 20.0
+set bump_pitch 100.0
+set vdd_bump_x {25 125 225 325}
+set vss_bump_x {75 175 275 375}
+set bump_y {45 145 245 345 445 545 645}
+set upper_strap_width 1.6
+
+# Scan
+set core_scan_chains 15
+set first_core_chain 16
+set ring_scan_chain 31
+set sync_first_stage {\.stage1(\\?\[[0-9]+\\?\])?(\$|$)}
+
+# Placement
+set place_density 0.55
+set fence_depth 8.1
+set north_modules {^(u_ring_node|u_cfg_cdc|u_stat_cdc|u_ring_reset|u_core_reset\.u_sync)\.}
+
+# Clock tree
+set clock_skew 30
+set clock_cluster_size 24
+set hold_margin 10
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+# Fill after routing is plain filler in every flavor, because the placer
+# fills each gap with its neighbours' implant and decap cells added after
+# routing can break spacing to the wires.
+set fill_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
