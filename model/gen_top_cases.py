@@ -106,7 +106,7 @@ class Stream:
         result = decode(received, fmt, window)
         self.output = result.output
         self.cause = result.error
-        if short is not None and self.cause is None:
+        if short is not None:
             self.cause = 3
         if any_window:
             for other in (64, 65535):
@@ -258,7 +258,7 @@ def case_short_beat():
     streams.append(Stream(0x60, encode_lz4(text(rng, 180))))
     streams.append(Stream(0x65, build_lz4([("lit", text(rng, 150)), ("copy", 40, 20), ("lit", text(rng, 70)),
                                            ("copy", 0, 9), ("lit", text(rng, 100))])))
-    assert [s.cause for s in streams] == [3, 3, 2, 3, 3, None, 0], [s.cause for s in streams]
+    assert [s.cause for s in streams] == [3, 3, 3, 3, 3, None, 0], [s.cause for s in streams]
     assert len(streams[4].data) <= 192
     write_case("short_beat", streams, 14)
 
