@@ -1,12 +1,12 @@
-// Input dispatcher. A two-entry input buffer takes 64-byte beats from the
-// fetch unit; each beat is looked up in the four-entry stream table as it is
-// accepted and tagged with its lane, binding a new stream to the lowest free
-// lane. The head of the buffer moves into that lane's beat buffer, and the
-// width converter writes the beat into the lane's input FIFO as 16-byte words.
-// A beat that cannot be placed when it arrives (no free lane, or its ID still
-// draining on a lane) is tagged to wait and looked up again at the head; while
-// such a beat is queued, later beats wait behind it so that lookups stay in
-// arrival order.
+// Input dispatcher. Each 64-byte beat from the fetch unit lands in a port
+// register, is looked up there in the four-entry stream table and moves,
+// tagged with its lane, into a two-entry buffer; a new stream is bound to the
+// lowest free lane. The head of the buffer moves into that lane's beat buffer,
+// and the width converter writes the beat into the lane's input FIFO as
+// 16-byte words. A beat that cannot be placed when it is looked up (no free
+// lane, or its ID still draining on a lane) is tagged to wait and looked up
+// again at the head; while such a beat is queued, later beats wait behind it
+// so that lookups stay in arrival order.
 module lzd_dispatch (
   input  logic         clk,
   input  logic         rst_n,
@@ -37,7 +37,13 @@ module lzd_dispatch (
   output logic [3:0]   stream_error
 );
 
-  // Input buffer: main is the head, skid the second entry
+  // Port register, then the buffer: main is the head, skid the second entry
+  logic         port_valid;
+  logic [511:0] port_data;
+  logic [7:0]   port_stream;
+  logic         port_last;
+  logic [6:0]   port_count;
+
   logic         main_valid;
   logic [511:0] main_data;
   logic [7:0]   main_stream;
@@ -75,12 +81,45 @@ module lzd_dispatch (
   // Free input FIFO words beyond those reserved
   logic signed [8:0] credits [4];
 
-  logic accept;
-  assign accept = in_valid & in_ready;
+  // Every in_* input goes straight to the port register, which loads whenever
+  // in_ready is high. in_ready promises an empty skid entry, so a beat in the
+  // port register always moves on in a cycle with in_ready high, and it waits
+  // there only while in_ready is low.
+  logic port_clk;
 
-  // Lookups. A beat is looked up at the port as it is accepted, or again at
-  // the head while it waits there. The two lookups never happen in one cycle
-  // and are built apart, so the port's ID and valid pass no select.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else if (in_ready) begin
+      port_valid <= in_valid;
+    end
+  end
+
+  lzd_clock_gate u_port_gate (
+    .clk        (clk),
+    .enable     (in_ready & in_valid),
+    .test_enable(scan_en),
+    .gated_clk  (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= in_data;
+    port_stream <= in_stream;
+    port_last <= in_last;
+    port_count <= in_count;
+  end
+
+  logic accept;
+  assign accept = port_valid & ~skid_valid;
+
+  port_moves_on : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    in_ready |-> !skid_valid
+  );
+
+  // Lookups. A beat is looked up in the port register as it moves on, or
+  // again at the head while it waits there. The two lookups never happen in
+  // one cycle and are built apart, so the port's ID and valid pass no select.
   logic       any_wait;
   logic       lookup_head;
   logic       lookup_port;
@@ -90,8 +129,8 @@ module lzd_dispatch (
   assign any_wait = (main_valid & main_wait) | (skid_valid & skid_wait);
   assign lookup_head = main_valid & main_wait;
   assign lookup_port = accept & ~any_wait;
-  assign lookup_stream = lookup_head ? main_stream : in_stream;
-  assign lookup_last = lookup_head ? main_last : in_last;
+  assign lookup_stream = lookup_head ? main_stream : port_stream;
+  assign lookup_last = lookup_head ? main_last : port_last;
 
   logic [3:0] lowest_free;
   logic       any_free;
@@ -124,12 +163,12 @@ module lzd_dispatch (
   logic [1:0] source_wait;
 
   assign source_valid = {lookup_head, lookup_port};
-  assign source_last = {main_last, in_last};
-  assign source_short = {~main_count[6], ~in_count[6]};
+  assign source_last = {main_last, port_last};
+  assign source_short = {~main_count[6], ~port_count[6]};
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      source_equal[0][i] = stream_id[i] == in_stream;
+      source_equal[0][i] = stream_id[i] == port_stream;
       source_equal[1][i] = stream_id[i] == main_stream;
     end
     for (int k = 0; k < 2; k++) begin
@@ -171,7 +210,7 @@ module lzd_dispatch (
 
   assign port_route = (any_wait | source_wait[0]) ? 4'b0000 : source_take[0];
   assign port_wait = any_wait | source_wait[0];
-  assign port_close = in_last | ~in_count[6];
+  assign port_close = port_last | ~port_count[6];
   assign head_route = source_wait[1] ? 4'b0000 : source_take[1];
   assign head_close = main_last | ~main_count[6];
 
@@ -274,31 +313,33 @@ module lzd_dispatch (
       main_last <= skid_last;
       main_count <= skid_count;
     end else begin
-      main_data <= in_data;
-      main_stream <= in_stream;
-      main_last <= in_last;
-      main_count <= in_count;
+      main_data <= port_data;
+      main_stream <= port_stream;
+      main_last <= port_last;
+      main_count <= port_count;
     end
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
-    skid_stream <= in_stream;
-    skid_last <= in_last;
-    skid_count <= in_count;
+    skid_data <= port_data;
+    skid_stream <= port_stream;
+    skid_last <= port_last;
+    skid_count <= port_count;
   end
 
   // Lane space. A beat reserves four words when it is tagged and gives back
   // the words it does not use when its beat buffer finishes. A lane shows
-  // space when a beat accepted now would move from the input register into
-  // its beat buffer in the next cycle without waiting: at most two words of
-  // the beat before it are left to write, and the input FIFO has room for
-  // them. Every beat accepted up to the previous cycle is counted, and space
-  // stays low after a reset until in_ready first rises. A free lane always
-  // shows space; the first beat of its next stream may then wait up to three
-  // cycles behind the last beat of the stream before.
+  // space when a beat accepted now would reach the head two cycles later and
+  // move into its beat buffer without waiting: at most three words are left
+  // to write, and the input FIFO has room for them. Beats are counted from
+  // the cycle they are tagged in the port register, so the beats of this
+  // cycle and the one before are not, and a busy lane never shows space in
+  // two cycles in a row, which leaves at most one uncounted beat. Space stays
+  // low after a reset until in_ready first rises. A free lane always shows
+  // space; the first beat of its next stream may then wait up to three cycles
+  // behind the last beat of the stream before.
   // A beat's reservation is added in the cycle after it is tagged, so the
-  // lookup at the port reaches only the space flag itself.
+  // lookup reaches only the space flag itself.
   logic [4:0]        pending [4];
   logic [4:0]        pending_base [4];
   logic signed [8:0] credits_base [4];
@@ -315,8 +356,8 @@ module lzd_dispatch (
         pending_base[i] = pending_base[i] - 5'd3 + {3'd0, beat_final_index[i]};
         credits_base[i] = credits_base[i] + 9'sd3 - {7'd0, beat_final_index[i]};
       end
-      room[i] = (pending_base[i] <= 5'd2) & (credits_base[i] >= 9'sd0);
-      space_next[i] = config_landed & ~take[i] & (room[i] | ~busy_next[i]);
+      room[i] = (pending_base[i] <= 5'd3) & (credits_base[i] >= 9'sd0);
+      space_next[i] = config_landed & ~take[i] & ((room[i] & ~in_lane_space[i]) | ~busy_next[i]);
     end
   end
 

@@ -5,7 +5,9 @@
 // and in order within a lane, and each row that leaves is returned to its
 // output FIFO as a credit. Two rows cover the credit loop (three cycles from
 // a FIFO read to a closed row, two from a sent row to the next read) at one
-// word per lane per cycle.
+// word per lane per cycle. A row leaves into the out_* register, or into a
+// skid register while out_* waits, so rows move on a registered ready and
+// out_ready reaches only the load enables of the output stage.
 module lzd_packer #(
   parameter int ROWS = 2
 ) (
@@ -88,8 +90,10 @@ module lzd_packer #(
     end
   end
 
+  logic skid_valid;
+
   assign load_out = ~out_valid | out_ready;
-  assign pop = load_out & |head_ready;
+  assign pop = ~skid_valid & |head_ready;
 
   // Prefetch rows per lane
   for (genvar i = 0; i < 4; i++) begin : g_lane
@@ -175,30 +179,42 @@ module lzd_packer #(
     end
   end
 
-  // Output beat register
+  // Skid register
+  logic         skid_load;
+  logic         skid_clk;
+  logic [511:0] skid_data;
+  logic [6:0]   skid_count;
+  logic [7:0]   skid_stream;
+  logic         skid_last;
+  logic         skid_error;
+  logic [1:0]   skid_lane;
+  logic         skid_short;
+
+  // Next beat, from the skid register or the granted lane's row
   logic [511:0] head_data;
   logic [6:0]   head_count;
   logic         head_last;
   logic         head_error;
   logic [7:0]   head_stream;
 
-  // One-hot choice of lane and row, so the beat is one AND-OR deep
+  // One-hot choice of lane and row, so the beat is one AND-OR deep. A beat
+  // waiting in the skid register is the ninth choice, ahead of the rows.
   logic [ROWS-1:0] choose [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int r = 0; r < ROWS; r++) begin
-        choose[i][r] = grant[i] & (read_row[i] == ROW_BITS'(r));
+        choose[i][r] = ~skid_valid & grant[i] & (read_row[i] == ROW_BITS'(r));
       end
     end
   end
 
   always_comb begin
-    head_data = '0;
-    head_count = '0;
-    head_last = 1'b0;
-    head_error = 1'b0;
-    head_stream = '0;
+    head_data = skid_valid ? skid_data : '0;
+    head_count = skid_valid ? skid_count : '0;
+    head_last = skid_valid & skid_last;
+    head_error = skid_valid & skid_error;
+    head_stream = skid_valid ? skid_stream : '0;
     for (int i = 0; i < 4; i++) begin
       for (int r = 0; r < ROWS; r++) begin
         if (choose[i][r]) begin
@@ -210,17 +226,41 @@ module lzd_packer #(
           head_error = head_error | (row_last[i][r] & (row_error[i][r] | lane_stream_error_q[i]));
         end
       end
-      if (grant[i]) begin
+      if (grant[i] & ~skid_valid) begin
         head_stream = head_stream | lane_stream_q[8*i +: 8];
       end
     end
   end
 
+  // Skid register, loaded from the rows when a row leaves while out_* waits
+  assign skid_load = pop & ~load_out;
+
+  lzd_clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (skid_load),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= head_data;
+    skid_count <= head_count;
+    skid_stream <= head_stream;
+    skid_last <= head_last;
+    skid_error <= head_error;
+    skid_lane <= grant_index;
+    skid_short <= lane_stream_error_q[grant_index];
+  end
+
+  // Output beat register
+  logic out_load;
   logic out_clk;
+
+  assign out_load = load_out & (skid_valid | pop);
 
   lzd_clock_gate u_out_gate (
     .clk        (clk),
-    .enable     (pop),
+    .enable     (out_load),
     .test_enable(scan_en),
     .gated_clk  (out_clk)
   );
@@ -232,8 +272,8 @@ module lzd_packer #(
     out_data <= head_data;
     out_count <= head_count;
     out_stream <= head_stream;
-    out_lane <= grant_index;
-    out_short <= lane_stream_error_q[grant_index];
+    out_lane <= skid_valid ? skid_lane : grant_index;
+    out_short <= skid_valid ? skid_short : lane_stream_error_q[grant_index];
   end
 
   always_ff @(posedge clk) begin
@@ -241,12 +281,16 @@ module lzd_packer #(
       out_valid <= 1'b0;
       out_last <= 1'b0;
       out_error <= 1'b0;
+      skid_valid <= 1'b0;
       last_grant <= 2'd0;
     end else begin
       if (load_out) begin
-        out_valid <= pop;
-        out_last <= pop & head_last;
-        out_error <= pop & head_error;
+        out_valid <= skid_valid | pop;
+        out_last <= head_last;
+        out_error <= head_error;
+        skid_valid <= 1'b0;
+      end else if (pop) begin
+        skid_valid <= 1'b1;
       end
       if (pop) begin
         last_grant <= grant_index;
@@ -255,10 +299,15 @@ module lzd_packer #(
   end
 
   // Stream ends at the output. The lane stays busy until its stream's last
-  // beat has transferred here.
-  logic out_end;
+  // beat has transferred here. The lane of a waiting last beat is decoded
+  // from registers, and out_ready only qualifies the load.
+  logic [3:0] out_ending;
 
-  assign out_end = out_valid & out_ready & out_last;
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      out_ending[i] = out_valid & out_last & (out_lane == 2'(i));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -266,10 +315,8 @@ module lzd_packer #(
       error_end <= 4'b0000;
       error_end_short <= 1'b0;
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        beat_last_sent[i] <= out_end & (out_lane == 2'(i));
-        error_end[i] <= out_end & out_error & (out_lane == 2'(i));
-      end
+      beat_last_sent <= out_ready ? out_ending : 4'b0000;
+      error_end <= out_ready & out_error ? out_ending : 4'b0000;
       error_end_short <= out_short;
     end
   end

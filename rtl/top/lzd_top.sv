@@ -42,7 +42,7 @@ module lzd_top #(
 );
 
   // Reset trees
-  localparam int CORE_RESETS = 19;
+  localparam int CORE_RESETS = 23;
 
   logic [CORE_RESETS-1:0] core_rst_tree_n;
   logic [2:0]             ring_rst_tree_n;
@@ -69,6 +69,7 @@ module lzd_top #(
   logic       packer_rst_n;
   logic [3:0] lane_rst_n;
   logic [3:0] stats_rst_n;
+  logic [3:0] counters_rst_n;
   logic       core_cdc_rst_n;
   logic       ring_node_rst_n;
   logic       ring_cfg_rst_n;
@@ -81,6 +82,7 @@ module lzd_top #(
   assign lane_rst_n = core_rst_tree_n[13:10];
   assign stats_rst_n = core_rst_tree_n[17:14];
   assign core_cdc_rst_n = core_rst_tree_n[18];
+  assign counters_rst_n = core_rst_tree_n[22:19];
   assign ring_node_rst_n = ring_rst_tree_n[0];
   assign ring_cfg_rst_n = ring_rst_tree_n[1];
   assign ring_stat_rst_n = ring_rst_tree_n[2];
@@ -203,6 +205,27 @@ module lzd_top #(
     logic         lane_out_ready;
     logic         lane_stat_error;
     logic [1:0]   lane_stat_cause;
+    logic [3:0]   lane_scan_in;
+    logic [3:0]   lane_scan_out;
+    logic [4:0]   in_increment;
+    logic [4:0]   out_increment;
+    logic         stream_increment;
+    logic         lane_error;
+    logic [1:0]   lane_cause;
+
+    // Scan port flops in the north strip. They are the first and last stages
+    // of the lane's chains and belong to none of the top's own, so the chain
+    // from scan_in[4i+j] to scan_out[4i+j] is two flops longer than the
+    // lane's chain j.
+    lzd_scan_port_stage #(
+      .CHAINS(4)
+    ) u_scan_stage (
+      .clk          (core_clk),
+      .port_scan_in (scan_in[4*i +: 4]),
+      .port_scan_out(scan_out[4*i +: 4]),
+      .lane_scan_in (lane_scan_in),
+      .lane_scan_out(lane_scan_out)
+    );
 
     lzd_in_fifo u_in_fifo (
       .clk        (core_clk),
@@ -239,22 +262,37 @@ module lzd_top #(
     );
 
     lzd_lane_stats u_stats (
-      .clk            (core_clk),
-      .rst_n          (stats_rst_n[i]),
-      .in_write       (fifo_write[i]),
-      .in_write_count (fifo_write_count[5*i +: 5]),
-      .out_write      (lane_out_valid & lane_out_ready),
-      .out_write_count(lane_out_count),
-      .out_write_last (lane_out_last),
-      .lane_error     (lane_stat_error),
-      .lane_cause     (lane_stat_cause),
-      .error_end      (error_end[i]),
-      .error_end_short(error_end_short),
-      .in_bytes       (core_counters[96*i +: 32]),
-      .out_bytes      (core_counters[96*i + 32 +: 32]),
-      .streams        (core_counters[96*i + 64 +: 32]),
-      .error_ends     (core_errors[10*i +: 8]),
-      .cause          (core_errors[10*i + 8 +: 2])
+      .clk             (core_clk),
+      .rst_n           (stats_rst_n[i]),
+      .in_write        (fifo_write[i]),
+      .in_write_count  (fifo_write_count[5*i +: 5]),
+      .out_write       (lane_out_valid & lane_out_ready),
+      .out_write_count (lane_out_count),
+      .out_write_last  (lane_out_last),
+      .stat_error      (lane_stat_error),
+      .stat_cause      (lane_stat_cause),
+      .in_increment    (in_increment),
+      .out_increment   (out_increment),
+      .stream_increment(stream_increment),
+      .lane_error      (lane_error),
+      .lane_cause      (lane_cause)
+    );
+
+    lzd_lane_counters u_counters (
+      .clk             (core_clk),
+      .rst_n           (counters_rst_n[i]),
+      .in_increment    (in_increment),
+      .out_increment   (out_increment),
+      .stream_increment(stream_increment),
+      .lane_error      (lane_error),
+      .lane_cause      (lane_cause),
+      .error_end       (error_end[i]),
+      .error_end_short (error_end_short),
+      .in_bytes        (core_counters[96*i +: 32]),
+      .out_bytes       (core_counters[96*i + 32 +: 32]),
+      .streams         (core_counters[96*i + 64 +: 32]),
+      .error_ends      (core_errors[10*i +: 8]),
+      .cause           (core_errors[10*i + 8 +: 2])
     );
   end
 
@@ -263,8 +301,8 @@ module lzd_top #(
     .core_clk  (core_clk),
     .core_rst_n(lane_rst_n[0]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[3:0]),
-    .scan_out  (scan_out[3:0]),
+    .scan_in   (g_lane[0].lane_scan_in),
+    .scan_out  (g_lane[0].lane_scan_out),
     .in_valid  (g_lane[0].lane_in_valid),
     .in_data   (g_lane[0].lane_in_data),
     .in_last   (g_lane[0].lane_in_last),
@@ -286,8 +324,8 @@ module lzd_top #(
     .core_clk  (core_clk),
     .core_rst_n(lane_rst_n[1]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[7:4]),
-    .scan_out  (scan_out[7:4]),
+    .scan_in   (g_lane[1].lane_scan_in),
+    .scan_out  (g_lane[1].lane_scan_out),
     .in_valid  (g_lane[1].lane_in_valid),
     .in_data   (g_lane[1].lane_in_data),
     .in_last   (g_lane[1].lane_in_last),
@@ -309,8 +347,8 @@ module lzd_top #(
     .core_clk  (core_clk),
     .core_rst_n(lane_rst_n[2]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[11:8]),
-    .scan_out  (scan_out[11:8]),
+    .scan_in   (g_lane[2].lane_scan_in),
+    .scan_out  (g_lane[2].lane_scan_out),
     .in_valid  (g_lane[2].lane_in_valid),
     .in_data   (g_lane[2].lane_in_data),
     .in_last   (g_lane[2].lane_in_last),
@@ -332,8 +370,8 @@ module lzd_top #(
     .core_clk  (core_clk),
     .core_rst_n(lane_rst_n[3]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[15:12]),
-    .scan_out  (scan_out[15:12]),
+    .scan_in   (g_lane[3].lane_scan_in),
+    .scan_out  (g_lane[3].lane_scan_out),
     .in_valid  (g_lane[3].lane_in_valid),
     .in_data   (g_lane[3].lane_in_data),
     .in_last   (g_lane[3].lane_in_last),
