@@ -1,0 +1,116 @@
+# The project's own checks, beside the sign-off command
+# Each prints one result line and fails the target on a miss. The *-faults
+# targets feed each check a bad input and pass only when the check rejects it.
+
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_KIT ?= $(KIT_DIR)
+LANE_BUILD ?= $(LANE_DIR)/layout
+TOP_BUILD ?= $(TOP_DIR)/layout
+SIGNOFF_OUT ?= $(BUILD)/signoff
+
+LANE_FINAL_NETLIST ?= $(LANE_BUILD)/final.v
+LANE_FINAL_SPEF ?= $(LANE_BUILD)/final.spef
+TOP_FINAL_NETLIST ?= $(TOP_BUILD)/final.v
+TOP_FINAL_SPEF ?= $(TOP_BUILD)/final.spef
+LANE_REPORT ?= $(SIGNOFF_OUT)/lzd_lane/report.json
+TOP_REPORT ?= $(SIGNOFF_OUT)/lzd_top/report.json
+
+LANE_MACRO_MODELS := tb/macros/fakeram_256x64.v
+TOP_MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
+LANE_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
+
+# The SLVT share is counted on the final netlist, or on the placed one
+# while the level has not been finished.
+LANE_SLVT_NETLIST ?= $(firstword $(wildcard $(LANE_FINAL_NETLIST) $(LANE_BUILD)/6_place.v) $(LANE_FINAL_NETLIST))
+TOP_SLVT_NETLIST ?= $(firstword $(wildcard $(TOP_FINAL_NETLIST) $(TOP_BUILD)/7_place.v) $(TOP_FINAL_NETLIST))
+
+OWN_CHECKS ?= check-scan-lane check-scan-top check-xcheck-lane check-xcheck-top \
+              check-slvt-lane check-slvt-top check-ir-sum check-flat-top
+OWN_CHECK_FAULTS ?= check-scan-faults check-xcheck-faults check-slvt-faults check-ir-faults check-flat-faults
+
+SIGNOFF_CHECKS += own-checks
+
+.PHONY: own-checks own-check-faults $(OWN_CHECKS) $(OWN_CHECK_FAULTS) check-flat-lane top-stand-in
+
+# Scan shift at 100 MHz through every chain
+check-scan-lane:
+	python3 scripts/check_scan_shift.py --top lzd_lane --chains 4 --netlist $(LANE_FINAL_NETLIST) \
+	  $(addprefix --model ,$(LANE_MACRO_MODELS)) --work $(CHECKS_DIR)/lzd_lane/scan
+
+check-scan-top:
+	python3 scripts/check_scan_shift.py --top lzd_top --chains 32 --netlist $(TOP_FINAL_NETLIST) \
+	  --netlist $(LANE_FINAL_NETLIST) $(addprefix --model ,$(TOP_MACRO_MODELS)) --work $(CHECKS_DIR)/lzd_top/scan
+
+check-scan-faults:
+	python3 tests/own/scan_faults.py --top lzd_lane --chains 4 --netlist $(LANE_FINAL_NETLIST) \
+	  $(addprefix --model ,$(LANE_MACRO_MODELS)) --work $(CHECKS_DIR)/lzd_lane/scan_faults
+
+# Four-state RTL runs: control outputs known from reset on
+check-xcheck-lane:
+	python3 scripts/check_xprop.py --top lzd_lane --work $(CHECKS_DIR)/lzd_lane/xcheck
+
+check-xcheck-top:
+	python3 scripts/check_xprop.py --top lzd_top --cycles 3000 --work $(CHECKS_DIR)/lzd_top/xcheck
+
+check-xcheck-faults:
+	python3 tests/own/xcheck_faults.py --top lzd_lane --work $(CHECKS_DIR)/lzd_lane/xcheck_faults
+	python3 tests/own/xcheck_faults.py --top lzd_top --work $(CHECKS_DIR)/lzd_top/xcheck_faults
+
+# SLVT share of each level's standard cells
+check-slvt-lane:
+	python3 scripts/check_slvt_share.py --top lzd_lane $(LANE_SLVT_NETLIST)
+
+check-slvt-top:
+	python3 scripts/check_slvt_share.py --top lzd_top $(TOP_SLVT_NETLIST)
+
+check-slvt-faults:
+	! python3 scripts/check_slvt_share.py --top lzd_lane tests/own/slvt/over_limit.v
+	python3 scripts/check_slvt_share.py --top lzd_lane tests/own/slvt/fill_only_slvt.v
+
+# Static IR drop of lane and top together, per rail
+check-ir-sum:
+	python3 scripts/check_ir_sum.py --lane $(LANE_REPORT) --top $(TOP_REPORT)
+
+check-ir-faults:
+	python3 tests/own/ir_cases.py --work $(CHECKS_DIR)/ir_cases
+
+# Flat timing at SS and FF, the lanes' netlists and parasitics under the top
+FLAT_TIMING_ARGS = --sdc func constraints/$(1)_func.sdc --sdc shift constraints/$(1)_shift.sdc \
+  --platform $(CHECKS_KIT) --work $(CHECKS_DIR)/$(1)/flat
+
+check-flat-top:
+	python3 scripts/check_flat_timing.py --top lzd_top --netlist $(LANE_FINAL_NETLIST) --netlist $(TOP_FINAL_NETLIST) \
+	  --spef $(TOP_FINAL_SPEF) $(foreach lane,$(LANE_INSTANCES),--block $(lane) $(LANE_FINAL_SPEF)) \
+	  --macro fakeram_256x64 --macro fakeregfile_128x64 --macro fakeregfile_64x64 \
+	  --report $(TOP_REPORT) $(call FLAT_TIMING_ARGS,lzd_top)
+
+# The lane alone against its own report, which tries the flat run where no top exists
+check-flat-lane:
+	python3 scripts/check_flat_timing.py --top lzd_lane --netlist $(LANE_FINAL_NETLIST) --spef $(LANE_FINAL_SPEF) \
+	  --macro fakeram_256x64 --report $(LANE_REPORT) $(call FLAT_TIMING_ARGS,lzd_lane)
+
+check-flat-faults:
+	python3 tests/own/flat_faults.py --netlist $(LANE_FINAL_NETLIST) --spef $(LANE_FINAL_SPEF) \
+	  --report $(LANE_REPORT) --platform $(CHECKS_KIT) --work $(CHECKS_DIR)/lzd_lane/flat_faults
+
+# Stand-in top around the routed lane
+# It lets the top's scan and flat runs go through the hierarchy before the top
+# is routed, with TOP_FINAL_NETLIST, TOP_FINAL_SPEF and TOP_REPORT set to its
+# files. Its own chains and port timing are made up, so only what the lanes
+# give counts.
+TOP_STAND_IN := $(CHECKS_DIR)/top_stand_in
+
+top-stand-in:
+	python3 tests/own/top_stub.py --lane-report $(LANE_REPORT) --work $(TOP_STAND_IN)
+
+# All checks, each run even after a failure; the last line counts them
+own-checks own-check-faults:
+	@passed=0; failed=0; failures=""; \
+	for check in $(if $(filter own-checks,$@),$(OWN_CHECKS),$(OWN_CHECK_FAULTS)); do \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	if [[ -n $$failures ]]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[[ $$failed -eq 0 ]]
