@@ -1,0 +1,173 @@
+# Orangutan-LZD: kit, synthesis, layout, equivalence and sign-off
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+ASAP7_SOURCE := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+KIT_DIR := $(BUILD)/kit/asap7
+
+LANE_DIR := $(BUILD)/lzd_lane
+TOP_DIR := $(BUILD)/lzd_top
+LANE_SYNTH := $(LANE_DIR)/synth/synth.v
+TOP_SYNTH := $(TOP_DIR)/synth/synth.v
+LANE_VIEWS := $(LANE_DIR)/views
+
+SIGNOFF_CORES := 8
+
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+LANE_RTL := $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
+
+include tools/tools.mk
+
+# Layout stages
+# They read the netlists above and leave each stage's database, DEF and
+# netlist in their build folder.
+LANE_NETLIST := $(LANE_SYNTH)
+LANE_BUILD := $(LANE_DIR)/layout
+TOP_NETLIST := $(TOP_SYNTH)
+TOP_BUILD := $(TOP_DIR)/layout
+-include flow/flow.mk
+-include flow/top/top.mk
+LANE_PLACED_DEF ?= $(LANE_BUILD)/6_place.def
+LANE_PLACED_NETLIST ?= $(LANE_BUILD)/6_place.v
+
+# Files that come with a stage's database
+$(LANE_PLACED_DEF) $(LANE_PLACED_NETLIST): $(LANE_BUILD)/6_place.odb ;
+$(KIT_DIR)/config.mk: $(KIT_DIR)/.ready ;
+
+.PHONY: all kit synth-lane synth-top equiv equiv-lane equiv-lane-synth equiv-top \
+        function-lane function-top early-lane early-top early-lane-synth check-kit model-test \
+        signoff signoff-lane signoff-top ci FORCE
+
+all: signoff
+
+# Content stamps
+# A stamp file is rewritten only when the names or contents of its inputs
+# change, so a touched or freshly checked-out file rebuilds nothing.
+define content_stamp
+@mkdir -p $(@D)
+@new=$$( { printf '%s\n' $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | sha256sum | cut -c1-64 ); \
+  if [[ $$new != "$$(cat $@ 2>/dev/null)" ]]; then echo $$new > $@; fi
+endef
+
+FORCE:
+
+# Kit
+kit: $(KIT_DIR)/.ready
+
+$(STAMPS)/kit.sha: flow/kit_setup.sh FORCE
+	@mkdir -p $(@D)
+	@new=$$( { cat flow/kit_setup.sh; cd $(ASAP7_SOURCE) && find . -type f | LC_ALL=C sort | xargs sha256sum; } | sha256sum | cut -c1-64 ); \
+	  if [[ $$new != "$$(cat $@ 2>/dev/null)" ]]; then echo $$new > $@; fi
+
+$(KIT_DIR)/.ready: $(STAMPS)/kit.sha
+	flow/kit_setup.sh $(KIT_DIR)
+	touch $@
+
+# Synthesis
+synth-lane: $(LANE_SYNTH)
+
+$(STAMPS)/synth-lane.sha: $(COMMON_RTL) $(LANE_RTL) tools/synth.tcl constraints/lzd_lane_func.sdc $(STAMPS)/kit.sha FORCE
+	$(content_stamp)
+
+$(LANE_SYNTH): $(STAMPS)/synth-lane.sha | $(KIT_DIR)/.ready
+	$(call synthesize,lzd_lane,$(@D))
+
+# The top reads the lane's slow view once the lane has been laid out, and
+# takes the lane as a box with estimated pin times before that.
+LANE_SLOW_VIEW := $(wildcard $(LANE_VIEWS)/lzd_lane_SS.lib)
+
+synth-top: $(TOP_SYNTH)
+
+$(STAMPS)/synth-top.sha: $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL) tools/synth.tcl constraints/lzd_top_func.sdc $(LANE_SLOW_VIEW) $(STAMPS)/kit.sha FORCE
+	$(content_stamp)
+
+$(TOP_SYNTH): $(STAMPS)/synth-top.sha | $(KIT_DIR)/.ready
+	$(call synthesize,lzd_top,$(@D),$(LANE_SLOW_VIEW))
+
+# Equivalence
+# The lane is proved on the last netlist of its CI flow, after placement
+# and scan stitching. equiv-lane-synth proves the synthesized netlist.
+EQUIV_LANE_NETLIST ?= $(LANE_PLACED_NETLIST)
+EQUIV_TOP_NETLIST ?= $(TOP_SYNTH)
+
+equiv: equiv-lane
+
+equiv-lane: $(EQUIV_LANE_NETLIST) $(LANE_SYNTH)
+	$(call prove_equal,lzd_lane,$(EQUIV_LANE_NETLIST),$(LANE_DIR)/synth/stages,$(LANE_DIR)/equiv)
+
+equiv-lane-synth: $(LANE_SYNTH)
+	$(call prove_equal,lzd_lane,$(LANE_SYNTH),$(LANE_DIR)/synth/stages,$(LANE_DIR)/equiv-synth)
+
+equiv-top: $(EQUIV_TOP_NETLIST) $(TOP_SYNTH)
+	$(call prove_equal,lzd_top,$(EQUIV_TOP_NETLIST),$(TOP_DIR)/synth/stages,$(TOP_DIR)/equiv)
+
+# Checks of the RTL and bench
+# Mutants join a level's checks once its testbench passes.
+LANE_FUNCTION_CHECKS ?= lock,design,bench,mutants
+TOP_FUNCTION_CHECKS ?= lock,design,bench
+
+function-lane:
+	signoff run -j $(SIGNOFF_CORES) signoff/lzd_lane.toml --only $(LANE_FUNCTION_CHECKS)
+
+function-top:
+	signoff run -j $(SIGNOFF_CORES) signoff/lzd_top.toml --only $(TOP_FUNCTION_CHECKS)
+
+model-test:
+	python3 -m pytest -q model
+
+# Constraints before routing
+# The lane is judged on its placed DEF, the top on its synthesized netlist.
+EARLY_LANE_INPUT ?= $(LANE_PLACED_DEF)
+
+early-lane: $(EARLY_LANE_INPUT)
+	signoff run -j $(SIGNOFF_CORES) signoff/lzd_lane.toml --early $(EARLY_LANE_INPUT)
+
+early-lane-synth: $(LANE_SYNTH)
+	signoff run -j $(SIGNOFF_CORES) signoff/lzd_lane.toml --early $(LANE_SYNTH)
+
+early-top: $(TOP_SYNTH)
+	signoff run -j $(SIGNOFF_CORES) signoff/lzd_top.toml --early $(TOP_SYNTH)
+
+# Withdrawn SRAM
+KIT_CHECKED_NETLISTS ?= $(LANE_SYNTH) $(TOP_SYNTH) $(LANE_PLACED_NETLIST)
+
+check-kit: $(KIT_CHECKED_NETLISTS)
+	scripts/check_no_256x128.sh $(KIT_CHECKED_NETLISTS)
+
+include scripts/checks.mk
+
+# Sign-off
+# The layout targets and any further checks (SIGNOFF_CHECKS) come from the
+# layout stages in flow/flow.mk.
+signoff: signoff-lane signoff-top $(SIGNOFF_CHECKS)
+
+signoff-lane: layout-lane
+	signoff run -j $(SIGNOFF_CORES) signoff/lzd_lane.toml
+
+signoff-top: layout-top signoff-lane
+	signoff run -j $(SIGNOFF_CORES) signoff/lzd_top.toml
+
+# Continuous integration
+# Every step runs even after a failure, and the last line counts them.
+CI_STEPS ?= function-lane function-top synth-lane lane-place equiv-lane early-lane \
+            synth-top early-top check-kit model-test lane-floorplan-check lane-floorplan-faults
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "--- $$step passed ($$((SECONDS - start)) s)"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "--- $$step FAILED ($$((SECONDS - start)) s)"; \
+	  fi; \
+	done; \
+	if [[ -n $$failures ]]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[[ $$failed -eq 0 ]]
