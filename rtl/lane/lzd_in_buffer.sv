@@ -1,10 +1,10 @@
 // Two-entry input register with a registered ready
 // The window always reads the head register, and a word that arrives while
-// the head is held waits in the spare register behind it.
+// the head is held waits in the spare register behind it. The buffer takes
+// the registered reset one cycle before the units behind it.
 module lzd_in_buffer (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         early_rst_n,
   input  logic         scan_en,
   input  logic         in_valid,
   input  logic [127:0] in_data,
@@ -34,19 +34,26 @@ module lzd_in_buffer (
   logic         push;
   logic         pop;
   logic         head_take;
+  logic         head_load;
+  logic         from_spare;
   logic         spare_load;
 
   assign push = in_valid & in_ready;
   assign pop = head_pop & head_valid;
   assign head_take = pop | ~head_valid;
+  assign head_load = head_take | ~rst_n;
+  assign from_spare = spare_valid & rst_n;
   assign spare_load = push & head_valid & (~pop | spare_valid);
 
-  // Control
+  // Control. in_ready cannot fall before the reset reaches this register, so
+  // a word taken in the first cycle of a reset is kept as the first word of
+  // the next stream. A reset of one cycle lets it through; a longer one
+  // clears it in its second cycle, while in_ready is already low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
+      head_valid <= push;
       spare_valid <= 1'b0;
-      next_first <= 1'b1;
+      next_first <= ~push | in_last;
       in_ready <= 1'b0;
     end else begin
       if (head_take) begin
@@ -60,7 +67,7 @@ module lzd_in_buffer (
       if (push) begin
         next_first <= in_last;
       end
-      in_ready <= early_rst_n & ~(spare_load | (spare_valid & ~pop));
+      in_ready <= ~(spare_load | (spare_valid & ~pop));
     end
   end
 
@@ -77,13 +84,13 @@ module lzd_in_buffer (
   );
 
   always_ff @(posedge head_clk) begin
-    if (head_take) begin
-      head_data <= spare_valid ? spare_data : in_data;
-      head_last <= spare_valid ? spare_last : in_last;
-      head_count <= spare_valid ? spare_count : in_count;
-      head_format <= spare_valid ? spare_format : cfg_format;
-      head_window <= spare_valid ? spare_window : cfg_window;
-      head_first <= spare_valid ? spare_first : next_first;
+    if (head_load) begin
+      head_data <= from_spare ? spare_data : in_data;
+      head_last <= from_spare ? spare_last : in_last;
+      head_count <= from_spare ? spare_count : in_count;
+      head_format <= from_spare ? spare_format : cfg_format;
+      head_window <= from_spare ? spare_window : cfg_window;
+      head_first <= from_spare ? spare_first : (next_first | ~rst_n);
     end
   end
 

@@ -31,8 +31,9 @@ module lzd_lane
 );
 
   // Words the output queue holds behind the port register; every item that
-  // leaves the command stage holds one credit for a place in them.
-  localparam int QUEUE_DEPTH = 4;
+  // leaves the command stage holds one credit for a place in them. The fifth
+  // word covers the cycle by which the registered out_ready returns a credit.
+  localparam int QUEUE_DEPTH = 5;
 
   // Chains are stitched in layout
   assign scan_out = 4'd0;
@@ -62,8 +63,7 @@ module lzd_lane
 
   lzd_in_buffer u_in_buffer (
     .clk         (core_clk),
-    .rst_n       (unit_rst_n[0]),
-    .early_rst_n (early_rst_n),
+    .rst_n       (early_rst_n),
     .scan_en     (scan_en),
     .in_valid    (in_valid),
     .in_data     (in_data),
@@ -142,6 +142,7 @@ module lzd_lane
     .stream_format         (stream_format),
     .stream_window         (stream_window),
     .preamble_done         (preamble_done),
+    .input_pending         (head_valid),
     .command_ready         (command_ready),
     .drop_request          (drop_request),
     .drop_parity           (drop_parity),
@@ -204,7 +205,7 @@ module lzd_lane
   logic [255:0] bank_row;
 
   lzd_scoreboard #(
-    .CREDITS (QUEUE_DEPTH + 1)
+    .CREDITS (QUEUE_DEPTH)
   ) u_scoreboard (
     .clk           (core_clk),
     .rst_n         (unit_rst_n[2]),

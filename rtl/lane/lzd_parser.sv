@@ -15,6 +15,7 @@ module lzd_parser (
   input  logic         stream_format,
   input  logic [15:0]  stream_window,
   input  logic         preamble_done,
+  input  logic         input_pending,
   input  logic         command_ready,
   input  logic         drop_request,
   input  logic         drop_parity,
@@ -367,9 +368,6 @@ module lzd_parser (
     literal_start = 3'd0;
     literal_count = 5'd0;
     emit_copy = 1'b0;
-    emit_distance = {tail_offset_high, tail_offset_low};
-    emit_distance_big = 1'b0;
-    emit_length = tail_length;
     emit_last = 1'b0;
     emit_truncated = 1'b0;
     state_next = state;
@@ -453,9 +451,10 @@ module lzd_parser (
           emit_truncated = 1'b1;
           literal_count = (count > {2'd0, literal_nibble}) ? {1'b0, literal_nibble} : 5'(count - 6'd1);
         end
-      end else if (count > 6'd16) begin
+      end else if ((count > 6'd16) || !input_pending) begin
         // The window cannot grow past 32 bytes, so a token longer than
-        // what it holds continues as a literal run.
+        // what it holds continues as a literal run. A token cut by a pause
+        // in the input does the same, so its literals leave without waiting.
         take = 6'd1;
         literal_left_next = {28'd0, literal_nibble};
         match_nibble_next = header_nibble;
@@ -477,9 +476,6 @@ module lzd_parser (
             literal_start = 3'd1;
             literal_count = {1'b0, short_field} + 5'd1;
             emit_copy = 1'b1;
-            emit_distance = follow_distance[short_field];
-            emit_distance_big = follow_big[short_field];
-            emit_length = {25'd0, follow_length[short_field]};
             take = {2'd0, short_field} + 6'd2 + {3'd0, follow_head[short_field]};
           end else if ((tag_upper < 6'd16) && short_literal_fits[short_field]) begin
             want_emit = 1'b1;
@@ -499,9 +495,6 @@ module lzd_parser (
           finish = 1'b1;
         end
       end else begin
-        emit_distance = snappy_distance;
-        emit_distance_big = snappy_distance_big;
-        emit_length = snappy_copy_length;
         if (count >= {3'd0, copy_head}) begin
           want_emit = 1'b1;
           emit_copy = 1'b1;
@@ -568,8 +561,6 @@ module lzd_parser (
         finish = 1'b1;
       end
     end else if (state == S_MATCH) begin
-      emit_distance = saved_distance;
-      emit_length = match_total + {24'd0, window_byte[0]};
       if (count != 6'd0) begin
         take = 6'd1;
         if (window_byte[0] == 8'hFF) begin
@@ -585,6 +576,29 @@ module lzd_parser (
         emit_truncated = 1'b1;
         finish = 1'b1;
       end
+    end
+  end
+
+  // Copy fields of the command. Each source is picked by state and format
+  // alone, so the offset and length lookups stay off the action's priority
+  // chain.
+  always_comb begin
+    if (state == S_MATCH) begin
+      emit_distance = saved_distance;
+      emit_distance_big = 1'b0;
+      emit_length = match_total + {24'd0, window_byte[0]};
+    end else if (lz4) begin
+      emit_distance = {tail_offset_high, tail_offset_low};
+      emit_distance_big = 1'b0;
+      emit_length = tail_length;
+    end else if (tag_kind == 2'd0) begin
+      emit_distance = follow_distance[short_field];
+      emit_distance_big = follow_big[short_field];
+      emit_length = {25'd0, follow_length[short_field]};
+    end else begin
+      emit_distance = snappy_distance;
+      emit_distance_big = snappy_distance_big;
+      emit_length = snappy_copy_length;
     end
   end
 

@@ -19,8 +19,7 @@ module lzd_reset_tree #(
     leaf_rst_n <= {LEAVES{root_rst_n}};
   end
 
-  // Low from the first cycle of a reset until the leaves take it, so the
-  // input port never accepts a word that the reset then drops
-  assign early_rst_n = rst_n & root_rst_n;
+  // The input register runs on the root, one cycle ahead of the units
+  assign early_rst_n = root_rst_n;
 
 endmodule

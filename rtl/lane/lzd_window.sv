@@ -65,15 +65,15 @@ module lzd_window (
   assign head_shifted = head_masked >> {preamble_skip, 3'd0};
   assign head_fill = head_count - {2'd0, preamble_skip};
 
-  // Append the head at the fill level, then drop the consumed bytes
+  // Append the head at the fill level, then drop the consumed bytes. The
+  // window never holds more than 32 bytes, so nothing lands above byte 47.
   always_comb begin
-    for (int i = 0; i < 128; i++) begin
-      if (7'(i) < {1'b0, window_count}) begin
+    merged = '0;
+    for (int i = 0; i < 48; i++) begin
+      if (6'(i) < window_count) begin
         merged[8*i +: 8] = (i < 32) ? window_data[8*(i % 32) +: 8] : 8'h00;
-      end else if (7'(i) - {1'b0, window_count} < 7'd16) begin
-        merged[8*i +: 8] = head_shifted[8*(4'(7'(i) - {1'b0, window_count})) +: 8];
-      end else begin
-        merged[8*i +: 8] = 8'h00;
+      end else if (6'(i) - window_count < 6'd16) begin
+        merged[8*i +: 8] = head_shifted[8*(4'(6'(i) - window_count)) +: 8];
       end
     end
   end
@@ -87,7 +87,9 @@ module lzd_window (
 
   assign count_over = window_count - 6'd16;
   assign room = (window_count <= 6'd16) | (consume >= count_over);
-  assign append = head_valid & (~window_last | stream_done) & room;
+  // The input register leaves reset a cycle ahead of the window, so a word
+  // that it holds waits for the window's own reset to end.
+  assign append = rst_n & head_valid & (~window_last | stream_done) & room;
   assign count_filled = {1'b0, window_count} + {2'd0, head_fill};
   assign remain = append ? 6'(count_filled - {1'b0, consume}) : window_count - consume;
   assign head_pop = append;
