@@ -378,6 +378,33 @@ def errors():
     good()
     case.snappy([("copy", 1, 1), tail(333)], error=2)
     case.lz4([("lit", history[:33]), ("copy", 33, 4)])
+
+    # a bad offset behind literals that cross an output block, so the token's
+    # first segment holds literals only and its offset is judged in the next
+    for offset, window_limit, cause in ((0, 65535, 0), (30, 20, 1), (40, 65535, 2)):
+        for lead in (2, 7, 11):
+            case.lz4([("lit", noise(rng, lead)), ("copy", 1, 4), ("lit", noise(rng, 12)), ("copy", offset, 8),
+                      tail(40)], window=window_limit, error=cause)
+            case.snappy([("lit", noise(rng, lead + 4)), ("lit", noise(rng, 12)), ("copy", offset, 8, 2), tail(40)],
+                        window=window_limit, error=cause)
+
+    # four-byte offsets above 65,535 right behind a short literal of every
+    # length; their low 16 bits alone would be a good offset
+    for size in range(1, 17):
+        offset = (0x10000 if size % 2 else 0x1000000) + rng.randrange(1, 40)
+        case.snappy([("lit", noise(rng, 40)), ("lit", noise(rng, size)), ("copy", offset, 4, 3), tail(20)], error=1)
+
+    # cut right after a match-length byte of 255, and inside a long varint
+    long_match = build_lz4([("lit", history[:20]), ("copy", 4, 600)])
+    for cut in (25, 26):
+        case.add(long_match[:cut], LZ4, error=3)
+        good()
+    case.add(b"\x80" * 20, SNAPPY, error=3)
+
+    # Snappy literals whose four-byte length runs far past the input
+    for bit in (8, 16, 24, 26, 31):
+        length = ((1 << bit) | 5).to_bytes(4, "little")
+        case.add(b"\x10\x0c" + noise(rng, 4) + b"\xfc" + length + noise(rng, 40), SNAPPY, error=3)
     return case
 
 
@@ -440,6 +467,11 @@ def snappy_cases():
         case.add(encode_snappy(text(rng, size)), SNAPPY)
     items, _ = random_items(rng, 0, 200, lz4=False)
     case.snappy(items)
+
+    # varints longer than the five bytes that the first word's skip looks at
+    body = build_snappy([("lit", b"long preamble"), ("copy", 13, 30)])[1:]
+    for size in (6, 8, 9, 16, 17, 23):
+        case.add(b"\x80" * (size - 1) + b"\x01" + body, SNAPPY)
     return case
 
 
@@ -470,6 +502,22 @@ def backpressure():
     case.lz4(items)
     items, _ = random_items(rng, 0, 300, lz4=False)
     case.snappy(items)
+
+    # The first word ends inside a token and the second comes late: an LZ4
+    # token with a long literal run, a literal length byte of 255, a match
+    # length byte of 255, a Snappy literal tag with a length byte, and a
+    # varint longer than the word
+    streams = [
+        case.lz4([("lit", noise(rng, 12)), ("copy", 1, 4), ("lit", noise(rng, 40)), ("copy", 5, 10),
+                  ("lit", noise(rng, 5))]),
+        case.lz4([("lit", noise(rng, 11)), ("copy", 1, 4), ("lit", noise(rng, 300)), ("copy", 5, 10),
+                  ("lit", noise(rng, 5))]),
+        case.lz4([("lit", noise(rng, 9)), ("copy", 1, 4), ("copy", 3, 300), ("lit", noise(rng, 5))]),
+        case.snappy([("lit", noise(rng, 13)), ("lit", noise(rng, 20), 1), ("copy", 7, 9)]),
+        case.add(b"\x80" * 19 + b"\x01" + build_snappy([("lit", noise(rng, 9)), ("copy", 2, 30)])[1:], SNAPPY),
+    ]
+    for stream in streams:
+        gap(stream, 1, 40)
     return case
 
 

@@ -783,7 +783,8 @@ module lzd_top_tb;
 
     // Transfers
     ready_history = {ready_history[1:0], in_ready === 1'b1};
-    if (out_valid === 1'b1 && out_ready === 1'b1)
+    // Outputs are judged only once the first reset has taken hold
+    if (core_reset_seen && out_valid === 1'b1 && out_ready === 1'b1)
       check_beat();
     first_beat_previous = 1'b0;
     if (in_valid === 1'b1 && in_ready === 1'b1) begin
@@ -911,7 +912,7 @@ module lzd_top_tb;
     // Word that entered at the previous edge
     if (ring_low_cycles > TAKE_HOLD_CYCLES && ring_out_valid !== 1'b0)
       fail($sformatf("ring_out_valid is %b while the ring domain is in reset", ring_out_valid));
-    else if (ring_out_valid === 1'b1) begin
+    else if (ring_reset_seen && ring_out_valid === 1'b1) begin
       if (!sampled_valid)
         fail($sformatf("ring_out word %h with no ring word entering a cycle earlier", ring_out_data));
       else
@@ -1506,23 +1507,30 @@ module lzd_top_tb;
   task automatic test_core_reset();
     // Even number of writes (two per lane)
     load_case("core_reset");
-    out_mode = OUT_RANDOM;
-    out_ready_percent = 10;
+    out_mode = OUT_LOW;
     release_range(0, 3);
     wait_cycles(200);
     write_windows(40000);
     write_windows(1000);
+
+    // Beats sent past the rule wait in the lanes' beat buffers with their
+    // input words reserved when the reset falls
+    fetch_rule = 1'b0;
     wait_cycles(100);
     core_reset_with_stream(8, "core reset after two window writes");
+    fetch_rule = 1'b1;
     out_mode = OUT_HIGH;
-    wait_done(20000, "core reset");
+
+    // Every lane takes a stream of several beats after the reset
     release_range(4, 5);
+    release_range(12, 13);
     wait_done(20000, "core reset");
     wait_lanes_free("core reset");
     check_registers("after a core reset following two window writes");
 
     // Odd number of writes (three per lane)
     out_mode = OUT_RANDOM;
+    out_ready_percent = 10;
     release_range(6, 7);
     wait_cycles(150);
     write_windows(2000);
@@ -1697,7 +1705,7 @@ module lzd_top_tb;
     wait_cycles(400);
     out_mode = OUT_RANDOM;
     out_ready_percent = 30;
-    release_range(4, stream_total - 1);
+    release_range(4, 5);
     wait_cycles(1500);
     out_mode = OUT_LOW;
     wait_cycles(700);
@@ -1707,6 +1715,15 @@ module lzd_top_tb;
     out_mode = OUT_HIGH;
     wait_lanes_free("back-pressure");
     check_registers("back-pressure");
+
+    // Every lane ends its stream while its output FIFO stays full
+    out_mode = OUT_RANDOM;
+    out_ready_percent = 10;
+    release_range(6, 9);
+    wait_done(60000, "stream ends under back-pressure");
+    out_mode = OUT_HIGH;
+    wait_lanes_free("stream ends under back-pressure");
+    check_registers("stream ends under back-pressure");
   endtask
 
   // Snappy streams, LZ4 edge cases, then a format and window of its own on each lane
@@ -1717,7 +1734,7 @@ module lzd_top_tb;
     first_lz4 = 0;
     while (first_lz4 < stream_total && st_format[first_lz4] == 1)
       first_lz4++;
-    first_placed = stream_total - LANES;
+    first_placed = stream_total - 2 * LANES;
     configure(1, 65535);
     settle_config();
     for (int s = 0; s < first_lz4; s++)
@@ -1733,22 +1750,27 @@ module lzd_top_tb;
     wait_lanes_free("LZ4 streams");
     check_registers("LZ4 streams");
 
-    // With every lane free, streams presented in turn take lanes 0 to 3
+    place_per_lane(first_placed, "a configuration per lane");
+    place_per_lane(first_placed + LANES, "the formats swapped between lanes");
+  endtask
+
+  // With every lane free, streams presented in turn take lanes 0 to 3
+  task automatic place_per_lane(int first, string what);
     for (int lane = 0; lane < LANES; lane++) begin
-      ring_write(lane, REG_FORMAT, 32'(st_format[first_placed + lane]));
-      ring_write(lane, REG_WINDOW, 32'(st_window[first_placed + lane]));
+      ring_write(lane, REG_FORMAT, 32'(st_format[first + lane]));
+      ring_write(lane, REG_WINDOW, 32'(st_window[first + lane]));
     end
     settle_config();
     round_robin = 0;
     for (int lane = 0; lane < LANES; lane++)
-      release_on_lane(first_placed + lane, lane);
-    wait_done(30000, "a configuration per lane");
+      release_on_lane(first + lane, lane);
+    wait_done(30000, what);
     for (int lane = 0; lane < LANES; lane++)
-      if (st_lane[first_placed + lane] != lane)
-        fail($sformatf("stream %0d went to lane %0d, not to the lowest free lane %0d", first_placed + lane,
-                       st_lane[first_placed + lane], lane));
-    wait_lanes_free("a configuration per lane");
-    check_registers("a configuration per lane");
+      if (st_lane[first + lane] != lane)
+        fail($sformatf("stream %0d went to lane %0d, not to the lowest free lane %0d", first + lane,
+                       st_lane[first + lane], lane));
+    wait_lanes_free(what);
+    check_registers(what);
   endtask
 
   // Random timing at both ports, the fetch unit switching between following and breaking the rule

@@ -80,6 +80,25 @@ def cut_chain(text):
     return text[:output.start()] + body + text[output.end():]
 
 
+def counter_out_of_north_strip(text):
+    """A counter register of lane 3 moves down beside its lane."""
+    lane3 = component_place(text, "u_lane3")
+    cell = re.search(r"^\s+- (g_lane\\\[3\\\]\.u_counters\.\S+) SDFH\S* \+ PLACED \( (\d+) (\d+) \)", text, re.M)
+    return text[:cell.start(3)] + str(int(lane3.group(4)) + 80 * units(text)) + text[cell.end(3):]
+
+
+def skip_lane_port_flop(text):
+    """scan_in[4] drives lane 1's chain directly, past its port flop."""
+    nets = re.search(r"^NETS \d+ ;", text, re.M).start()
+    stage = re.compile(r"^\s+- (\S+) [^;]*?\( (g_lane\\\[1\\\]\.u_scan_stage\.lane_scan_in\\\[0\\\]\S*) D \)[^;]*;",
+                       re.M).search(text, nets)
+    lane = re.compile(r"^\s+- \S+ [^;]*?\( u_lane1 scan_in\[0\] \)[^;]*;", re.M).search(text, nets)
+    body = stage.group(0).replace(f"( {stage.group(2)} D )", "( u_lane1 scan_in[0] )")
+    text = text[:lane.start()] + lane.group(0).replace(" ( u_lane1 scan_in[0] )", "") + text[lane.end():]
+    start = text.find(stage.group(0), nets)
+    return text[:start] + body + text[start + len(stage.group(0)):]
+
+
 def route_signals_on_m8(settings):
     return re.sub(r"^set signal_layers .*$", "set signal_layers M2-M8", settings, flags=re.M)
 
@@ -92,6 +111,8 @@ DEF_FAULTS = [
     ("cell_in_channel", cell_in_channel, "no cell stands in a channel"),
     ("bump_sites_missed", miss_bump_sites, "every VDD bump site"),
     ("open_chain", cut_chain, "chain 20: scan_in[20] to scan_out[20]"),
+    ("counter_out_of_north_strip", counter_out_of_north_strip, "north-strip registers lie north of the lane column"),
+    ("lane_port_flop_skipped", skip_lane_port_flop, "lane chains pass one port flop at each end"),
 ]
 SETTINGS_FAULTS = [
     ("signals_on_m8", route_signals_on_m8, "signal_layers M2-M8 stay within M1 to M7"),
