@@ -6,7 +6,7 @@
 module lzd_lane
   import lzd_lane_pkg::*;
 #(
-  parameter int TOKENS_PER_CYCLE = 3
+  parameter int TOKENS_PER_CYCLE = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -128,11 +128,15 @@ module lzd_lane
   logic         command_last;
   logic         command_truncated;
   logic         command_parity;
+  token_t [TOKENS_PER_CYCLE-2:0] command_tokens;
+  logic [4:0]   command_bytes;
   logic         command_ready;
   logic         drop_request;
   logic         drop_parity;
 
-  lzd_parser u_parser (
+  lzd_parser #(
+    .TOKENS_PER_CYCLE (TOKENS_PER_CYCLE)
+  ) u_parser (
     .clk                   (core_clk),
     .rst_n                 (unit_rst_n[1]),
     .window_data           (window_data),
@@ -158,15 +162,20 @@ module lzd_lane
     .command_length        (command_length),
     .command_last          (command_last),
     .command_truncated     (command_truncated),
-    .command_parity        (command_parity)
+    .command_parity        (command_parity),
+    .command_tokens        (command_tokens),
+    .command_bytes         (command_bytes)
   );
 
   // L3: segmenter and literal shifter
   logic  item_valid;
   logic  item_ready;
   item_t item;
+  extra_t [TOKENS_PER_CYCLE-2:0] item_extras;
 
-  lzd_segmenter u_segmenter (
+  lzd_segmenter #(
+    .TOKENS_PER_CYCLE (TOKENS_PER_CYCLE)
+  ) u_segmenter (
     .clk                   (core_clk),
     .rst_n                 (unit_rst_n[1]),
     .scan_en               (scan_en),
@@ -181,18 +190,22 @@ module lzd_lane
     .command_last          (command_last),
     .command_truncated     (command_truncated),
     .command_parity        (command_parity),
+    .command_tokens        (command_tokens),
+    .command_bytes         (command_bytes),
     .command_ready         (command_ready),
     .drop_request          (drop_request),
     .drop_parity           (drop_parity),
     .item_ready            (item_ready),
     .item_valid            (item_valid),
-    .item                  (item)
+    .item                  (item),
+    .item_extras           (item_extras)
   );
 
   // L4: scoreboard and bank control
   logic         issue;
   logic         command_held;
   item_t        command;
+  extra_t [TOKENS_PER_CYCLE-2:0] command_extras;
   logic [31:0]  read_select;
   logic         write_valid;
   logic [3:0]   write_pair;
@@ -205,13 +218,15 @@ module lzd_lane
   logic [255:0] bank_row;
 
   lzd_scoreboard #(
-    .CREDITS (QUEUE_DEPTH)
+    .CREDITS          (QUEUE_DEPTH),
+    .TOKENS_PER_CYCLE (TOKENS_PER_CYCLE)
   ) u_scoreboard (
     .clk           (core_clk),
     .rst_n         (unit_rst_n[2]),
     .scan_en       (scan_en),
     .item_valid    (item_valid),
     .item          (item),
+    .item_extras   (item_extras),
     .item_ready    (item_ready),
     .write_valid   (write_valid),
     .write_pair    (write_pair),
@@ -219,8 +234,9 @@ module lzd_lane
     .credit_pop    (credit_pop),
     .issue         (issue),
     .command_valid (command_held),
-    .command       (command),
-    .read_select   (read_select)
+    .command        (command),
+    .command_extras (command_extras),
+    .read_select    (read_select)
   );
 
   lzd_bank_ctrl u_bank_ctrl (
@@ -262,13 +278,16 @@ module lzd_lane
   logic         stage_error;
   logic [1:0]   stage_cause;
 
-  lzd_rotate_xbar u_rotate_xbar (
+  lzd_rotate_xbar #(
+    .TOKENS_PER_CYCLE (TOKENS_PER_CYCLE)
+  ) u_rotate_xbar (
     .clk            (core_clk),
     .rst_n          (unit_rst_n[2]),
     .scan_en        (scan_en),
     .issue          (issue),
     .command_valid  (command_held),
     .command        (command),
+    .command_extras (command_extras),
     .read_select    (read_select),
     .read_data      (read_data),
     .stage_valid    (stage_valid),

@@ -15,6 +15,7 @@ package lzd_lane_pkg;
     logic [3:0]   low;
     logic [4:0]   middle;
     logic [4:0]   high;
+    logic [4:0]   copy_high;
     logic [127:0] literals;
     logic [15:0]  distance;
     logic [15:0]  source;
@@ -25,5 +26,22 @@ package lzd_lane_pkg;
     logic         error;
     logic [1:0]   cause;
   } item_t;
+
+  // A further short LZ4 token that the parser merges into a command
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] literals;
+    logic [4:0] length;
+    logic [3:0] distance;
+  } token_t;
+
+  // Its lanes in the segment: literals up to middle, then copy bytes up to
+  // high, at a distance under 16
+  typedef struct packed {
+    logic       valid;
+    logic [4:0] middle;
+    logic [4:0] high;
+    logic [3:0] distance;
+  } extra_t;
 
 endpackage

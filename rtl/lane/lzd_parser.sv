@@ -2,10 +2,15 @@
 // Each cycle we decode the element at the front of the parse window and hand
 // the segmenter a command: up to 16 literals followed by an optional copy. A
 // whole LZ4 token, or a short Snappy literal with the copy behind it, leaves
-// in one cycle. Long literal runs leave as chunks that end on output block
-// boundaries, so a run moves 16 bytes a cycle, and length bytes of 255 are
-// summed one a cycle.
-module lzd_parser (
+// in one cycle, and up to TOKENS_PER_CYCLE - 1 further short LZ4 tokens join
+// it when they all fit the open output block. Long literal runs leave as
+// chunks that end on output block boundaries, so a run moves 16 bytes a
+// cycle, and length bytes of 255 are summed one a cycle.
+module lzd_parser
+  import lzd_lane_pkg::*;
+#(
+  parameter int TOKENS_PER_CYCLE = 2
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [255:0] window_data,
@@ -31,8 +36,12 @@ module lzd_parser (
   output logic [31:0]  command_length,
   output logic         command_last,
   output logic         command_truncated,
-  output logic         command_parity
+  output logic         command_parity,
+  output token_t [TOKENS_PER_CYCLE-2:0] command_tokens,
+  output logic [4:0]   command_bytes
 );
+
+  localparam int EXTRA = TOKENS_PER_CYCLE - 1;
 
   typedef enum logic [2:0] {
     S_START   = 3'd0,
@@ -40,7 +49,8 @@ module lzd_parser (
     S_LITERAL = 3'd2,
     S_LENGTH  = 3'd3,
     S_MATCH   = 3'd4,
-    S_DROP    = 3'd5
+    S_DROP    = 3'd5,
+    S_REST    = 3'd6
   } parse_state_t;
 
   parse_state_t state;
@@ -53,7 +63,12 @@ module lzd_parser (
   logic [15:0]  saved_distance_next;
   logic [31:0]  match_total;
   logic [31:0]  match_total_next;
+  logic [3:0]   rest_distance;
+  logic [3:0]   rest_distance_next;
+  logic [4:0]   rest_length;
+  logic [4:0]   rest_length_next;
   logic [3:0]   block_room;
+  logic [3:0]   history_count;
   logic         parity;
 
   logic [7:0]   window_byte [32];
@@ -348,6 +363,156 @@ module lzd_parser (
     end
   end
 
+  // Further tokens
+  // A short LZ4 token (both nibbles below 15, offset 1 to 15 inside the
+  // stream window) may follow the first token into its command while its
+  // literals fit the open output block. The last one's copy is cut at the
+  // block's end, and its rest leads the next command, which takes further
+  // tokens behind it in the same way. Output never falls behind input, so
+  // such tokens start in the first 16 window bytes and end by byte 18, and
+  // each of those starts is decoded ahead. The stream must already hold 15
+  // bytes, so no offset reaches before its start. Behind a first copy at 16
+  // or more, a copy reads only bytes of its own command after that copy,
+  // because the output assembler takes one far source a block.
+  logic [17:0] byte_zero;
+  logic [17:0] byte_small;
+  logic [15:0] start_ok;
+  logic [3:0]  start_literals [16];
+  logic [3:0]  start_nibble [16];
+  logic [5:0]  start_size [16];
+  logic [4:0]  start_next [16];
+  logic [3:0]  start_distance [16];
+  logic        window_wide;
+  logic        warm;
+
+  assign window_wide = (stream_window[15:4] != 12'd0);
+  assign warm = (history_count == 4'd15);
+
+  always_comb begin
+    for (int i = 0; i < 18; i++) begin
+      byte_zero[i] = (window_byte[i] == 8'h00);
+      byte_small[i] = (window_byte[i][7:4] == 4'd0) && (window_byte[i][3:0] != 4'd0);
+    end
+    for (int p = 0; p < 16; p++) begin
+      logic [3:0] literals;
+      logic [3:0] nibble;
+      logic       offset_small;
+      logic       whole;
+      logic [3:0] distance;
+
+      literals = window_byte[p][7:4];
+      nibble = window_byte[p][3:0];
+      offset_small = 1'b0;
+      whole = 1'b0;
+      distance = 4'd0;
+      for (int l = 0; l + p < 16; l++) begin
+        if (literals == 4'(l)) begin
+          offset_small = byte_small[p + l + 1] & byte_zero[p + l + 2];
+          whole = count_at_least[p + l + 3];
+          distance = window_byte[p + l + 1][3:0];
+        end
+      end
+      start_literals[p] = literals;
+      start_nibble[p] = nibble;
+      start_size[p] = 6'd4 + {2'd0, literals} + {2'd0, nibble};
+      start_next[p] = 5'(p + 3) + {1'b0, literals};
+      start_distance[p] = distance;
+      start_ok[p] = (literals != 4'd15) && (nibble != 4'd15) && (32'(literals) + p < 16)
+                    && offset_small && whole && (window_wide || (distance <= stream_window[3:0]));
+    end
+  end
+
+  logic               resting;
+  logic               first_near;
+  logic               chain_first;
+  logic [5:0]         chain_take;
+  logic [6:0]         chain_total;
+  logic               chain_spill;
+  logic [3:0]         chain_distance;
+  logic [4:0]         chain_edge [EXTRA];
+  logic [3:0]         chain_shift [EXTRA];
+  token_t [EXTRA-1:0] chain_tokens;
+
+  assign resting = (state == S_REST);
+  assign first_near = resting | ((tail_offset_high == 8'h00) & (tail_offset_low[7:4] == 4'd0));
+  assign chain_first = warm & (resting | (lz4_header & (literal_nibble != 4'd15) & (header_nibble != 4'd15)));
+
+  // The starts, sizes and offsets along the chain do not wait for the
+  // checks, so the checks of all tokens run side by side.
+  always_comb begin
+    logic [4:0] start;
+    logic [6:0] total;
+    logic [6:0] gap;
+    logic [5:0] shift;
+    logic       go;
+
+    if (resting) begin
+      start = 5'd0;
+      total = {2'd0, rest_length};
+      shift = {1'b0, rest_length} - 6'd1;
+    end else begin
+      start = {1'b0, literal_nibble} + 5'd3;
+      total = 7'd4 + {3'd0, literal_nibble} + {3'd0, header_nibble};
+      shift = {2'd0, header_nibble};
+    end
+    gap = 7'd0;
+    go = chain_first;
+    chain_take = {1'b0, start};
+    chain_total = total;
+    chain_distance = 4'd0;
+    for (int k = 0; k < EXTRA; k++) begin
+      logic [3:0] at;
+      logic       ok;
+      logic [6:0] room;
+
+      at = start[3:0];
+      chain_edge[k] = (total > 7'd16) ? 5'd16 : total[4:0];
+      chain_shift[k] = shift[3:0];
+      ok = go && !start[4] && start_ok[at]
+           && ((total + {3'd0, start_literals[at]}) <= {2'd0, block_space})
+           && (first_near || ({3'd0, start_distance[at]} <= gap + {3'd0, start_literals[at]}));
+      chain_tokens[k].valid = ok;
+      chain_tokens[k].literals = start_literals[at];
+      chain_tokens[k].distance = start_distance[at];
+      room = {2'd0, block_space} - total - {3'd0, start_literals[at]};
+      if ((7'd4 + {3'd0, start_nibble[at]}) > room) begin
+        chain_tokens[k].length = room[4:0];
+      end else begin
+        chain_tokens[k].length = 5'd4 + {1'b0, start_nibble[at]};
+      end
+      start = start_next[at];
+      total = total + {1'b0, start_size[at]};
+      gap = gap + {1'b0, start_size[at]};
+      shift = shift + {2'd0, start_nibble[at]} + 6'd1;
+      if (ok) begin
+        chain_take = {1'b0, start};
+        chain_total = total;
+        chain_distance = start_distance[at];
+      end
+      go = ok;
+    end
+    chain_spill = (chain_total > {2'd0, block_space});
+  end
+
+  // Literals of a merged command in output order. The literals of each
+  // further token stand as many bytes further on than in the window as the
+  // copies before them outgrow their header and offset bytes.
+  logic [127:0] merged_literals;
+
+  always_comb begin
+    merged_literals = window_data[8 +: 128];
+    for (int k = 0; k < EXTRA; k++) begin
+      logic [127:0] moved;
+
+      moved = window_data[127:0] << {chain_shift[k], 3'd0};
+      for (int q = 0; q < 16; q++) begin
+        if (5'(q) >= chain_edge[k]) begin
+          merged_literals[8*q +: 8] = moved[8*q +: 8];
+        end
+      end
+    end
+  end
+
   // Action of this cycle
   logic        want_emit;
   logic [5:0]  take;
@@ -360,8 +525,10 @@ module lzd_parser (
   logic [31:0] emit_length;
   logic        emit_last;
   logic        emit_truncated;
+  logic        merging;
 
   always_comb begin
+    merging = 1'b0;
     want_emit = 1'b0;
     take = 6'd0;
     finish = 1'b0;
@@ -375,6 +542,8 @@ module lzd_parser (
     match_nibble_next = match_nibble;
     saved_distance_next = saved_distance;
     match_total_next = match_total;
+    rest_distance_next = rest_distance;
+    rest_length_next = rest_length;
 
     if (!window_open) begin
       state_next = state;
@@ -429,10 +598,13 @@ module lzd_parser (
         end
       end else if (tail_complete) begin
         want_emit = 1'b1;
+        merging = chain_tokens[0].valid;
         literal_count = {1'b0, literal_nibble};
         emit_copy = 1'b1;
-        take = tail_need;
-        state_next = S_HEADER;
+        take = chain_tokens[0].valid ? chain_take : tail_need;
+        state_next = (chain_tokens[0].valid && chain_spill) ? S_REST : S_HEADER;
+        rest_distance_next = chain_distance;
+        rest_length_next = 5'(chain_total - {2'd0, block_space});
       end else if (tail_extended) begin
         want_emit = (literal_nibble != 4'd0);
         literal_count = {1'b0, literal_nibble};
@@ -576,6 +748,16 @@ module lzd_parser (
         emit_truncated = 1'b1;
         finish = 1'b1;
       end
+    end else if (state == S_REST) begin
+      // Rest of a copy cut at the block's end, with further tokens behind it
+      want_emit = 1'b1;
+      merging = chain_tokens[0].valid;
+      literal_start = 3'd1;
+      emit_copy = 1'b1;
+      take = chain_tokens[0].valid ? chain_take : 6'd0;
+      state_next = (chain_tokens[0].valid && chain_spill) ? S_REST : S_HEADER;
+      rest_distance_next = chain_distance;
+      rest_length_next = 5'(chain_total - {2'd0, block_space});
     end
   end
 
@@ -587,6 +769,10 @@ module lzd_parser (
       emit_distance = saved_distance;
       emit_distance_big = 1'b0;
       emit_length = match_total + {24'd0, window_byte[0]};
+    end else if (state == S_REST) begin
+      emit_distance = {12'd0, rest_distance};
+      emit_distance_big = 1'b0;
+      emit_length = {27'd0, rest_length};
     end else if (lz4) begin
       emit_distance = {tail_offset_high, tail_offset_low};
       emit_distance_big = 1'b0;
@@ -617,7 +803,7 @@ module lzd_parser (
   assign consume = act ? take : 6'd0;
   assign stream_done = act & (finish | close_here);
   assign command_valid = want_emit & command_ready;
-  assign command_literals = window_data[8*literal_start +: 128];
+  assign command_literals = ((lz4_header || resting) && (literal_start == 3'd1)) ? merged_literals : window_data[8*literal_start +: 128];
   assign command_literal_count = literal_count;
   assign command_copy = emit_copy;
   assign command_distance = emit_distance;
@@ -627,6 +813,26 @@ module lzd_parser (
   assign command_last = emit_last | close_here;
   assign command_truncated = emit_truncated;
   assign command_parity = parity;
+
+  always_comb begin
+    for (int k = 0; k < EXTRA; k++) begin
+      command_tokens[k] = chain_tokens[k];
+      command_tokens[k].valid = merging & chain_tokens[k].valid;
+    end
+  end
+
+  assign command_bytes = chain_spill ? block_space : chain_total[4:0];
+
+  // Output bytes of this command, up to 15, for the history count
+  logic [4:0] emitted;
+
+  always_comb begin
+    if (merging || (emit_copy && (emit_length[31:4] != 28'd0))) begin
+      emitted = 5'd15;
+    end else begin
+      emitted = literal_count + (emit_copy ? {1'b0, emit_length[3:0]} : 5'd0);
+    end
+  end
 
   // State
   logic drop_hit;
@@ -640,12 +846,16 @@ module lzd_parser (
       match_nibble <= 4'd0;
       saved_distance <= 16'd0;
       match_total <= 32'd0;
+      rest_distance <= 4'd0;
+      rest_length <= 5'd0;
       block_room <= 4'd0;
+      history_count <= 4'd0;
       parity <= 1'b0;
     end else if (stream_done) begin
       state <= S_START;
       literal_left <= 32'd0;
       block_room <= 4'd0;
+      history_count <= 4'd0;
       parity <= ~parity;
     end else begin
       if (drop_hit) begin
@@ -658,9 +868,20 @@ module lzd_parser (
         match_nibble <= match_nibble_next;
         saved_distance <= saved_distance_next;
         match_total <= match_total_next;
+        rest_distance <= rest_distance_next;
+        rest_length <= rest_length_next;
       end
       if (command_valid) begin
-        block_room <= block_room - literal_count[3:0] - (emit_copy ? emit_length[3:0] : 4'd0);
+        if (merging) begin
+          block_room <= block_room - command_bytes[3:0];
+        end else begin
+          block_room <= block_room - literal_count[3:0] - (emit_copy ? emit_length[3:0] : 4'd0);
+        end
+        if (({1'b0, history_count} + {1'b0, emitted}) >= 6'd15) begin
+          history_count <= 4'd15;
+        end else begin
+          history_count <= history_count + emitted[3:0];
+        end
       end
     end
   end

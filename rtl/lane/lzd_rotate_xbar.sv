@@ -6,13 +6,16 @@
 // byte comes from at L6 and which byte of the recent-output register it reads.
 module lzd_rotate_xbar
   import lzd_lane_pkg::*;
-(
+#(
+  parameter int TOKENS_PER_CYCLE = 2
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
   input  logic          issue,
   input  logic          command_valid,
   input  item_t         command,
+  input  extra_t [TOKENS_PER_CYCLE-2:0] command_extras,
   input  logic [31:0]   read_select,
   input  logic [2047:0] read_data,
   output logic          stage_valid,
@@ -45,10 +48,24 @@ module lzd_rotate_xbar
     return phase;
   endfunction
 
+  // (step mod distance) for every step, turned so that lane j holds the
+  // phase of step j - first; a copy's lanes then read their phase from it
+  function automatic logic [63:0] phase_lanes(input logic [3:0] distance, input logic [3:0] first);
+    logic [63:0]  row;
+    logic [127:0] doubled;
+
+    for (int s = 0; s < 16; s++) begin
+      row[4*s +: 4] = pattern_phase(4'(s), distance);
+    end
+    doubled = {row, row};
+    return doubled[4*(5'd16 - {1'b0, first}) +: 64];
+  endfunction
+
   // Lane plan, worked out at L4 from the command register so that L5 only
-  // moves data. Per output lane: keep, literal, pattern, recent or bank.
+  // moves data. Per output lane: keep, literal, pattern, recent or bank, and
+  // for a pattern lane the byte of the recent-and-block window it repeats.
   logic [79:0] plan_select;
-  logic [63:0] plan_phase;
+  logic [79:0] plan_pattern;
   logic [6:0]  plan_coarse;
   logic [3:0]  plan_fine;
   logic [35:0] plan_words;
@@ -59,24 +76,70 @@ module lzd_rotate_xbar
   assign recent_shift = 7'(8'd112 - command.distance[7:0]);
 
   always_comb begin
+    logic [4:0]  index [16];
+    logic [4:0]  resolved [16];
+    logic [15:0] copied;
+    logic [15:0] literal_lane;
+    logic [15:0] pattern_lane;
+    logic [15:0] recent_lane;
+    logic [15:0] bank_lane;
+    logic [4:0]  start;
+    logic [63:0] phase;
+
+    phase = phase_lanes(command.distance[3:0], command.middle[3:0]);
+
+    // First token
     for (int j = 0; j < 16; j++) begin
       logic in_literal;
       logic in_copy;
       logic short_distance;
       logic near;
-      logic [3:0] step;
 
       in_literal = (5'(j) >= {1'b0, command.low}) && (5'(j) < command.middle);
-      in_copy = (5'(j) >= command.middle) && (5'(j) < command.high);
+      in_copy = (5'(j) >= command.middle) && (5'(j) < command.copy_high);
       short_distance = (command.distance < 16'd16);
       near = ({1'b0, command.distance} <= 17'd96 + 17'(j));
-      step = 4'(5'(j) - command.middle);
-      plan_select[5*j + 0] = !in_literal && !in_copy;
-      plan_select[5*j + 1] = in_literal;
-      plan_select[5*j + 2] = in_copy && short_distance;
-      plan_select[5*j + 3] = in_copy && !short_distance && near;
-      plan_select[5*j + 4] = in_copy && !short_distance && !near;
-      plan_phase[4*j +: 4] = pattern_phase(step, command.distance[3:0]);
+      literal_lane[j] = in_literal;
+      pattern_lane[j] = in_copy && short_distance;
+      recent_lane[j] = in_copy && !short_distance && near;
+      bank_lane[j] = in_copy && !short_distance && !near;
+      index[j] = pattern_base + {1'b0, phase[4*j +: 4]};
+      copied[j] = pattern_lane[j];
+    end
+
+    // Further tokens. A copy lane whose source lane was itself copied in
+    // this segment takes that lane's window byte instead.
+    start = command.copy_high;
+    for (int k = 0; k < TOKENS_PER_CYCLE - 1; k++) begin
+      phase = phase_lanes(command_extras[k].distance, command_extras[k].middle[3:0]);
+      for (int j = 0; j < 16; j++) begin
+        logic [4:0] source;
+
+        source = 5'(5'd16 + command_extras[k].middle - {1'b0, command_extras[k].distance} + {1'b0, phase[4*j +: 4]});
+        resolved[j] = (source[4] && copied[source[3:0]]) ? index[source[3:0]] : source;
+      end
+      for (int j = 0; j < 16; j++) begin
+        if (command_extras[k].valid && (5'(j) >= start) && (5'(j) < command_extras[k].middle)) begin
+          literal_lane[j] = 1'b1;
+        end
+        if (command_extras[k].valid && (5'(j) >= command_extras[k].middle) && (5'(j) < command_extras[k].high)) begin
+          pattern_lane[j] = 1'b1;
+          index[j] = resolved[j];
+          copied[j] = 1'b1;
+        end
+      end
+      if (command_extras[k].valid) begin
+        start = command_extras[k].high;
+      end
+    end
+
+    for (int j = 0; j < 16; j++) begin
+      plan_select[5*j + 0] = !literal_lane[j] && !pattern_lane[j] && !recent_lane[j] && !bank_lane[j];
+      plan_select[5*j + 1] = literal_lane[j];
+      plan_select[5*j + 2] = pattern_lane[j];
+      plan_select[5*j + 3] = recent_lane[j];
+      plan_select[5*j + 4] = bank_lane[j];
+      plan_pattern[5*j +: 5] = index[j];
     end
   end
 
@@ -123,8 +186,6 @@ module lzd_rotate_xbar
   logic        read_error;
   logic [1:0]  read_cause;
   logic [79:0] read_select_lanes;
-  logic [63:0] read_phase;
-  logic [4:0]  read_pattern_base;
   logic [79:0] read_pattern;
   logic [6:0]  read_coarse;
   logic [3:0]  read_fine;
@@ -154,8 +215,7 @@ module lzd_rotate_xbar
     read_error <= command.error;
     read_cause <= command.cause;
     read_select_lanes <= plan_select;
-    read_phase <= plan_phase;
-    read_pattern_base <= pattern_base;
+    read_pattern <= plan_pattern;
     read_coarse <= plan_coarse;
     read_fine <= plan_fine;
     read_words <= plan_words;
@@ -195,13 +255,6 @@ module lzd_rotate_xbar
           source_words[64*k +: 64] = source_words[64*k +: 64] | ({64{read_words[12*k + 3*g + w]}} & group_word[g][w]);
         end
       end
-    end
-  end
-
-  // Pattern index into the 32 bytes that end at the copy's first lane
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      read_pattern[5*j +: 5] = read_pattern_base + {1'b0, read_phase[4*j +: 4]};
     end
   end
 

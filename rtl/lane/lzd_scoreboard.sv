@@ -9,13 +9,15 @@
 module lzd_scoreboard
   import lzd_lane_pkg::*;
 #(
-  parameter int CREDITS = 5
+  parameter int CREDITS = 5,
+  parameter int TOKENS_PER_CYCLE = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        item_valid,
   input  item_t       item,
+  input  extra_t [TOKENS_PER_CYCLE-2:0] item_extras,
   output logic        item_ready,
   input  logic        write_valid,
   input  logic [3:0]  write_pair,
@@ -24,11 +26,13 @@ module lzd_scoreboard
   output logic        issue,
   output logic        command_valid,
   output item_t       command,
+  output extra_t [TOKENS_PER_CYCLE-2:0] command_extras,
   output logic [31:0] read_select
 );
 
   logic        spare_valid;
   item_t       spare;
+  extra_t [TOKENS_PER_CYCLE-2:0] spare_extras;
   logic [2:0]  credit;
   logic [31:0] read_set;
   logic [31:0] write_set;
@@ -77,10 +81,12 @@ module lzd_scoreboard
 
   always_ff @(posedge command_clk) begin
     command <= spare_valid ? spare : item;
+    command_extras <= spare_valid ? spare_extras : item_extras;
   end
 
   always_ff @(posedge spare_clk) begin
     spare <= item;
+    spare_extras <= item_extras;
   end
 
   always_ff @(posedge clk) begin

@@ -6,7 +6,9 @@
 // stream with an error marker after its literals.
 module lzd_segmenter
   import lzd_lane_pkg::*;
-(
+#(
+  parameter int TOKENS_PER_CYCLE = 2
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -21,13 +23,18 @@ module lzd_segmenter
   input  logic         command_last,
   input  logic         command_truncated,
   input  logic         command_parity,
+  input  token_t [TOKENS_PER_CYCLE-2:0] command_tokens,
+  input  logic [4:0]   command_bytes,
   output logic         command_ready,
   output logic         drop_request,
   output logic         drop_parity,
   input  logic         item_ready,
   output logic         item_valid,
-  output item_t        item
+  output item_t        item,
+  output extra_t [TOKENS_PER_CYCLE-2:0] item_extras
 );
+
+  localparam int EXTRA = TOKENS_PER_CYCLE - 1;
 
   // Current command
   logic         current_valid;
@@ -45,6 +52,8 @@ module lzd_segmenter
   logic         current_last;
   logic         current_truncated;
   logic         current_parity;
+  token_t [EXTRA-1:0] current_tokens;
+  logic [4:0]   current_bytes;
 
   // Spare command
   logic         spare_valid;
@@ -58,6 +67,8 @@ module lzd_segmenter
   logic         spare_last;
   logic         spare_truncated;
   logic         spare_parity;
+  token_t [EXTRA-1:0] spare_tokens;
+  logic [4:0]   spare_bytes;
 
   // Stream state
   logic [15:0]  position;
@@ -104,9 +115,20 @@ module lzd_segmenter
   assign copy_fits = (current_copy_left[31:5] == 27'd0) & (current_copy_left[4:0] <= room);
   assign copy_take = (copy_now & ~copy_error) ? (copy_fits ? current_copy_left[4:0] : room) : 5'd0;
   assign finishing = literals_done & (~current_copy | copy_error | copy_fits);
-  assign segment_bytes = literal_take + copy_take;
   assign middle = {1'b0, low} + literal_take;
   assign high = middle + copy_take;
+
+  // Further tokens of a merged command follow the first copy in the same
+  // block, as the parser placed them, and the parser gives the bytes of the
+  // whole command, which always fits the block. A failing first copy drops
+  // them.
+  logic       merged;
+  logic [4:0] segment_high;
+
+  assign merged = current_tokens[0].valid & ~copy_error;
+  assign segment_bytes = merged ? current_bytes : (literal_take + copy_take);
+  assign segment_high = {1'b0, low} + segment_bytes;
+
   assign position_sum = {1'b0, position} + {12'd0, segment_bytes};
 
   // Item choice: end marker, command, then flush marker
@@ -136,6 +158,22 @@ module lzd_segmenter
   assign advance = item_ready;
   assign consumed = select_drop | (select_segment & advance & finishing);
   assign command_ready = ~spare_valid;
+
+  // Lanes of the further tokens
+  always_comb begin
+    logic [4:0] edge_lane;
+
+    edge_lane = high;
+    for (int k = 0; k < EXTRA; k++) begin
+      item_extras[k].valid = select_segment & current_tokens[k].valid & ~copy_error;
+      item_extras[k].middle = edge_lane + {1'b0, current_tokens[k].literals};
+      item_extras[k].high = item_extras[k].middle + current_tokens[k].length;
+      item_extras[k].distance = current_tokens[k].distance;
+      if (current_tokens[k].valid) begin
+        edge_lane = item_extras[k].high;
+      end
+    end
+  end
 
   // Literal lanes
   logic [3:0]   literal_rotate;
@@ -173,7 +211,8 @@ module lzd_segmenter
       item.block = position[15:4];
       item.low = low;
       item.middle = middle;
-      item.high = high;
+      item.high = segment_high;
+      item.copy_high = high;
       item.literals = literal_lanes;
       item.distance = current_distance;
       item.source = source;
@@ -224,6 +263,8 @@ module lzd_segmenter
     spare_last <= command_last;
     spare_truncated <= command_truncated;
     spare_parity <= command_parity;
+    spare_tokens <= command_tokens;
+    spare_bytes <= command_bytes;
   end
 
   always_ff @(posedge current_clk) begin
@@ -236,6 +277,8 @@ module lzd_segmenter
     current_last <= spare_valid ? spare_last : command_last;
     current_truncated <= spare_valid ? spare_truncated : command_truncated;
     current_parity <= spare_valid ? spare_parity : command_parity;
+    current_tokens <= spare_valid ? spare_tokens : command_tokens;
+    current_bytes <= spare_valid ? spare_bytes : command_bytes;
   end
 
   always_ff @(posedge clk) begin
@@ -311,6 +354,12 @@ module lzd_segmenter
   end
 
   assign drop_request = dropping;
+
+  // A merged command leaves in its first segment.
+  merged_in_one_segment : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    (select_segment && current_tokens[0].valid) |-> (finishing && !current_copy_started)
+  );
 
   // Every command brings bytes or closes its stream.
   command_not_empty : assert property (
