@@ -63,7 +63,7 @@ Engine ports
      - 1
      - west
      - ``core_clk``
-     - The input register can take a beat in this cycle.
+     - The port register can take a beat in this cycle.
    * - ``in_lane_busy[3:0]``
      - out
      - 4
@@ -75,7 +75,8 @@ Engine ports
      - 4
      - west
      - ``core_clk``
-     - Bit i is high while lane i can take two more beats.
+     - Bit i is high when lane i is free, or can take a beat of its
+       stream in this cycle (see Lane binding).
    * - ``in_lane_stream[31:0]``
      - out
      - 32
@@ -225,9 +226,9 @@ transfers, and the write-back unit may drive ``out_ready`` freely. The one
 exception is a core reset, which withdraws a beat that is waiting.
 
 ``in_ready``, ``in_lane_*`` and the ``out_*`` outputs come from registers.
-``in_ready`` is high when the input register and its skid register can take
-one more beat, whatever the beat holds. No path runs from the ``in_*``
-inputs to ``in_ready``.
+Every ``in_*`` input lands in the dispatcher's port register first, and
+``in_ready`` is high when that register can take a beat, whatever the beat
+holds. No path runs from the ``in_*`` inputs to ``in_ready``.
 
 Byte k of a data bus is bits 8k+7 to 8k, and byte 0 comes first in stream
 order. A count gives the number of valid bytes, and they are always bytes 0
@@ -243,22 +244,36 @@ may decompress to no bytes at all (an empty stream).
 Lane binding and the fetch unit
 ===============================
 
-The dispatcher looks each accepted beat up by ``in_stream``. A beat whose ID
-is not bound to a lane starts a new stream and is bound to the lowest lane
-that is free. A stream stays in the dispatcher's table from its first beat
-until its ``in_last`` beat is accepted, and its lane stays busy until the
-stream's last output beat has transferred at ``out_*``.
+The dispatcher looks each accepted beat up by ``in_stream`` while the beat
+is in its port register. A beat whose ID is not bound to a lane starts a new
+stream and is bound to the lowest lane that is free. A stream stays in the
+dispatcher's table from its first beat until its ``in_last`` beat is looked
+up, and its lane stays busy until the stream's last output beat has
+transferred at ``out_*``.
 
-The lane-state outputs lag the input port. In cycle t they account for the
-beats that have left the input register. Under the rule below those are all
-beats that transferred in cycle t-2 or earlier, and the beats of cycles t-1
-and t are not yet counted. ``in_lane_space[i]`` is therefore high only when
-lane i has room for two beats beyond those it accounts for, and a free lane
-shows space. ``in_lane_busy``, ``in_lane_stream`` and ``in_lane_space`` keep
-their reset values until ``in_ready`` first rises after a core reset.
+The lane-state outputs lag the input port. In cycle t, ``in_lane_busy``,
+``in_lane_stream`` and ``in_lane_space`` count the beats looked up in the
+port register by cycle t-1. Under the rule below a beat is looked up in the
+cycle after it transfers, so these are the beats that transferred in cycle
+t-2 or earlier. A first beat that transfers in cycle t shows its lane busy
+from cycle t+2.
+
+``in_lane_space[i]`` is high when lane i is free, or when a beat of its
+stream sent in this cycle would move into the lane's beat buffer without
+waiting, given the beats already counted. While the lane is busy the bit is
+never high in two cycles in a row, which leaves at most one uncounted beat
+on the lane. In steady state, with the lane taking a word a cycle, it shows
+space once every four cycles.
+
+Under the rule, when a stream's ``in_last`` beat transfers in cycle t and its
+last beat transfers at ``out_*`` in cycle u, its lane's ``in_lane_busy`` bit
+is first low in cycle t+3 or u+4, whichever is later.
+
+``in_lane_busy``, ``in_lane_stream`` and ``in_lane_space`` keep their reset
+values until ``in_ready`` first rises after a core reset.
 
 The fetch unit follows this rule, which lets all four lanes run at full rate
-without any beat waiting in the input register:
+without any beat waiting in the dispatcher:
 
 * It presents a beat of a stream that is already bound only after
   ``in_lane_busy`` and ``in_lane_stream`` show the binding, and only in a
@@ -270,9 +285,11 @@ without any beat waiting in the input register:
   busy lane only after that lane is shown free.
 
 Because ``in_ready`` still qualifies each transfer, a fetch unit that breaks
-the rule loses no byte. The beat that breaks it waits in the input register
-until its lane has room, a lane becomes free, or the lane holding its ID
-becomes free, and all later beats wait behind it (head-of-line blocking).
+the rule loses no byte. The beat that breaks it waits in the dispatcher's
+two-entry buffer behind the port register until its lane has room, a lane
+becomes free, or the lane holding its ID becomes free, and all later beats
+wait behind it (head-of-line blocking). ``in_ready`` falls once the second
+entry is taken.
 Note that a first beat sent while all four lanes hold streams whose
 ``in_last`` beats have not yet been sent cannot be placed at all, and the
 engine stops for good. The fetch unit must not do that.
@@ -292,6 +309,10 @@ beat's bytes are the words' bytes in order, packed from byte 0.
 a stream that ended in error with no bytes left to send. ``out_error`` is
 high only on a stream's last beat. The beats of one stream leave in stream
 order. Beats of different streams interleave in any order.
+
+The output has a skid stage behind the ``out_*`` register, and ``out_ready``
+only enables their loads. With ``out_ready`` low the engine holds up to two
+beats, and the packer stops sending once both are full.
 
 With ``out_ready`` held high and no other stream in flight, each output byte
 transfers at ``out_*`` within 48 cycles of the transfer of the input beat
@@ -433,13 +454,19 @@ Lane ports
      - ``core_clk``
      - The lane's four chain outputs, tied low in RTL until stitched.
 
-The lane's parameter ``TOKENS_PER_CYCLE`` (2 to 4, default 3) sets how many
-tokens the parser starts in a cycle. It changes no port and no behaviour
-given here other than the rate inside runs of short tokens.
+The lane's parameter ``TOKENS_PER_CYCLE`` (accepted 2 to 4, set to 2 in
+``lzd_lane``) sets how many LZ4 tokens the parser can take in a cycle. It
+changes no port and no behaviour given here other than the rate inside runs
+of short tokens.
 
-Each lane input goes to a register, with at most that register's load enable
-between them (``in_valid`` and ``out_ready`` qualify loads), and each lane
-output comes from one. The transfer rules are those of the engine ports. A
+Each lane input lands in a register first, and each lane output comes from
+one. ``out_ready`` feeds only the load enable of the output port register
+and one flop, and ``core_rst_n`` feeds only the lane's reset root flop. The
+transfer rules are those of the engine ports.
+
+If ``core_rst_n`` is first low in cycle t, ``in_ready`` is low from cycle
+t+2. A reset of two cycles or more drops the words that transfer in cycles t
+and t+1 with the stream. A
 reset takes hold of the whole lane within 4 cycles after ``core_rst_n``
 falls, and the lane leaves reset within 4 cycles after it rises. In between,
 ``in_ready``, ``out_valid``, ``out_last``, ``out_error`` and ``stat_error``
@@ -457,9 +484,11 @@ high, and its count is 1 to 16, or 0 only for an empty stream or an error
 end. The words of a stream all leave before any word of the next.
 
 ``stat_error`` is high for exactly one cycle for each stream that ends in
-error, in the cycle after the transfer of that stream's last word, and
-``stat_cause`` is valid in the same cycle. A stream without error does not
-pulse ``stat_error``.
+error, and ``stat_cause`` is valid in the same cycle. The pulse comes in the
+cycle after the stream's last word (the one with ``out_error``) is pushed
+into the lane's output queue. That is the first cycle in which the word can
+transfer at ``out_*``, so the pulse is never later than the transfer. A
+stream without error does not pulse ``stat_error``.
 
 
 Latency and throughput
@@ -579,8 +608,8 @@ as the stream's last words, the final one marked ``in_last``, marks the
 stream in error, and accepts and discards the stream's later beats up to and
 including its ``in_last`` beat. The lane decodes what it received. The
 stream's last beat at ``out_*`` has ``out_error`` high whether or not the
-lane found a fault, and the lane's STATUS register records cause 3 in either
-case.
+lane found a fault, and the lane's STATUS register records cause 3 whatever
+cause the lane found.
 
 Each stream that ends in error updates its lane's STATUS register once, as
 described under Registers. The engine then goes on with the next stream on
@@ -723,9 +752,10 @@ The counters count in the core domain and wrap at 2\ :sup:`32`. IN_BYTES
 counts the bytes of the words written into the input FIFO, which leaves out
 beats that the dispatcher discards after a short beat. OUT_BYTES counts the
 bytes of the words written into the output FIFO. STREAMS counts last words
-written into the output FIFO, error ends included. While the core domain is
-in reset, STATUS bits 30:0 and the three counters read 0, and ring accesses
-do not wait for the core.
+written into the output FIFO, error ends included. A word written into a
+lane's FIFO in core cycle t is counted in IN_BYTES, OUT_BYTES and STREAMS
+from cycle t+3. While the core domain is in reset, STATUS bits 30:0 and the
+three counters read 0, and ring accesses do not wait for the core.
 
 
 Clock-domain crossings
@@ -824,7 +854,7 @@ Where requests meet
    * - An ID is reused for a new stream in the cycle after its ``in_last``
        beat.
      - The beat starts a new stream. If the old stream's lane is still busy,
-       the beat waits in the input register until that lane is free. All
+       the beat waits in the dispatcher until that lane is free. All
        beats of the old stream therefore leave ``out_*`` before any beat of
        the new one.
    * - Beats of a stream that ended in error before its ``in_last`` beat.
@@ -863,10 +893,11 @@ The ``shift`` mode shifts all 32 chains at 100 MHz on both clocks with
    * - Bits of ``scan_in`` and ``scan_out``
      - Clock
      - Chain
-   * - 4i to 4i+3
+   * - 4i+j (j from 0 to 3)
      - ``core_clk``
-     - The four chains of lane i (``u_lane0`` to ``u_lane3``, north to
-       south).
+     - Chain j of lane i (``u_lane0`` to ``u_lane3``, north to south), with
+       one flop at each end in the top's north strip
+       (``g_lane[i].u_scan_stage``).
    * - 16 to 30
      - ``core_clk``
      - The top's own core-domain chains, none longer than a lane's longest.
@@ -874,5 +905,13 @@ The ``shift`` mode shifts all 32 chains at 100 MHz on both clocks with
      - ``ring_clk``
      - The ring-domain chain.
 
-``scan_out`` bits that no lane drives are tied low in RTL until the chains
-are stitched in layout.
+A lane chain seen at the top is therefore two flops longer than the lane's
+own chain j. The staging flops have no reset or enable and shift whatever
+``scan_en`` holds.
+
+ASAP7's scan flop has only an inverted output, so a chain inverts when it
+holds an odd number of inverting stages. Patterns take each chain's
+inversion from the stitched netlist.
+
+``scan_out`` bits 16 to 31 are tied low in RTL until the top's chains are
+stitched in layout.

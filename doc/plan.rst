@@ -19,7 +19,9 @@ are given in the interface specification.
 Levels
 ======
 
-The engine is built in two levels. The lane ``lzd_lane`` is hardened once
+The engine is built in two levels. The cell counts below are the plan's
+estimates, and the first synthesis is compared with them under First
+synthesis. The lane ``lzd_lane`` is hardened once
 and placed four times (``u_lane0`` to ``u_lane3``, north to south). The top
 ``lzd_top`` holds the four lanes, the lane FIFOs, the dispatcher, the
 packer, the counters and the ring endpoint.
@@ -35,8 +37,9 @@ packer, the counters and the ring endpoint.
    * - ``lzd_lane``
      - 26,000 each
      - 32 ``fakeram_256x64``
-     - Parse window, parser, literal shifter, scoreboard, bank control,
-       history, rotate crossbar, output assembler.
+     - Input register, parse window, parser, segmenter, literal shifter,
+       scoreboard, bank control, history, rotate crossbar, output
+       assembler, output queue.
    * - ``lzd_top``
      - 16,000
      - 8 ``fakeregfile_128x64``, 8 ``fakeregfile_64x64``
@@ -53,12 +56,13 @@ Lane
 ====
 
 A lane takes 16 compressed bytes a cycle from its input FIFO and produces up
-to 16 output bytes a cycle. The parser splits tokens out of a 32-byte
-window, up to ``TOKENS_PER_CYCLE`` a cycle (planned 3, accepted 2 to 4).
-Literals go to the literal shifter, which aligns them to the output
-position. A match becomes a copy command, one 16-byte output word at a time,
-whose source is read from the history banks or from the recent-output
-register. The output assembler builds each output word from literals and
+to 16 output bytes a cycle. The parser takes tokens from the front of a
+32-byte window, one a cycle, or up to ``TOKENS_PER_CYCLE`` when they are
+short LZ4 tokens (see Tokens per cycle). The segmenter cuts each command
+into pieces bounded by the 16-byte output words, and the literal shifter
+aligns the literals to the output position. A match becomes a copy, one
+16-byte output word at a time, whose source is read from the history banks
+or from the recent-output register. The output assembler builds each output word from literals and
 copy bytes, sends it to the output FIFO, and writes each complete 8-byte
 word back into the history.
 
@@ -76,7 +80,7 @@ Pipeline
      - Work
    * - L0
      - 0
-     - port
+     - ``lzd_in_buffer``
      - Input handshake, word registered.
    * - L1
      - 1
@@ -85,13 +89,14 @@ Pipeline
    * - L2
      - 2
      - ``lzd_parser``
-     - Prefix sums of token lengths, up to ``TOKENS_PER_CYCLE`` token
-       starts.
+     - Token at the window front decoded, and up to ``TOKENS_PER_CYCLE`` - 1
+       further short LZ4 tokens chained behind it from start lookups
+       decoded ahead over the first 16 window bytes. One command a cycle.
    * - L3
      - 3
-     - ``lzd_parser``, ``lzd_literal_shifter``
-     - Field decode, copy commands with source position, literals shifted to
-       output alignment.
+     - ``lzd_segmenter``, ``lzd_literal_shifter``
+     - Command cut into segments bounded by the output word, offset checks
+       at a copy's start, literals shifted to output alignment.
    * - L4
      - 4
      - ``lzd_scoreboard``, ``lzd_bank_ctrl``
@@ -114,7 +119,7 @@ Pipeline
      - Output word register, whole 8-byte history write words.
    * - L8
      - 8
-     - port
+     - ``lzd_out_queue``
      - ``out_valid`` with the copy's first bytes, history write at the macro
        pins.
 
@@ -134,8 +139,65 @@ and the copy issues one 16-byte source read a cycle, which needs three banks
 at most, while the history write of the same cycle needs one even and one
 odd bank at most. With 32 banks the two sets are apart except in the
 conflict case described below, and the copy also retires 16 bytes a cycle.
-Short tokens are where ``TOKENS_PER_CYCLE`` counts, since a cycle can start
-no more tokens than that.
+Short tokens are where ``TOKENS_PER_CYCLE`` counts, since a cycle takes no
+more tokens than that.
+
+
+Tokens per cycle
+----------------
+
+The parser decodes the token at the front of the window and hands the
+segmenter one command a cycle. A short LZ4 token can be chained behind it
+into the same command, and up to ``TOKENS_PER_CYCLE`` - 1 of them can
+follow the first. A token is chained when all of these hold:
+
+* Both of its nibbles, and both of the first token's, are below 15.
+* Its offset is 1 to 15 and within ``cfg_window``.
+* At least 15 bytes of the stream are already out, so no such offset can
+  reach before the stream's first byte.
+* Its literals fit in what the tokens before it leave of the open 16-byte
+  output word.
+* Behind a first copy at an offset of 16 or more, it reads only bytes of
+  its own command that follow that copy, because the output assembler takes
+  one far source per output word.
+
+The last chained copy is cut at the end of the output word, and its rest
+leads the next command, which can chain further tokens behind it in the
+same way. Since output never falls behind input, chained tokens start in the
+first 16 bytes of the window, and the parser decodes a possible token start
+at each of those bytes ahead of the chain. The segmenter, scoreboard and
+crossbar carry the chained copies beside the first.
+
+``TOKENS_PER_CYCLE`` is accepted from 2 to 4 and set to 2 in ``lzd_lane``.
+We chose it from the lane's synthesis with the project's script at the slow
+corner, judged by the script's layout estimate at 1,000 ps:
+
+.. list-table:: Lane synthesis by tokens per cycle
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Tokens per cycle
+     - Cells
+     - 1,000 ps by the layout estimate
+   * - 1 (parser without chaining)
+     - 25,973
+     - met, 1 ps to spare
+   * - 2
+     - 30,573
+     - met, 1 ps to spare
+   * - 3
+     - 34,790
+     - missed by 8 ps
+   * - 4
+     - 38,499
+     - missed by 130 ps
+
+Each further token adds a dependent start lookup to the parse loop, which
+is where 3 and 4 miss. Of the accepted values, 2 comes nearest the planned
+26,000 cells and is the only one that closes, so it is the lane's value. In
+scratch measurements, which no bench run repeats, a stream of short tokens
+moved about 5 output bytes a cycle with one token a cycle and about 7.5 at
+2.
 
 
 History and bank mapping
@@ -252,12 +314,14 @@ Top units
    * - Unit
      - Function
    * - ``lzd_dispatch``
-     - Input register with a skid register behind a registered ``in_ready``.
-       Looks each beat's stream up in a four-entry table, binds a new stream
-       to the lowest free lane, and holds one 64-byte beat per lane. A width
-       converter writes that beat into the lane's input FIFO as four 16-byte
-       words. Drives the registered lane-state outputs. Marks a stream in
-       error on a short beat and discards its later beats.
+     - Port register for every ``in_*`` input, behind a registered
+       ``in_ready``, then a two-entry buffer. Looks each beat's stream up in
+       a four-entry table while the beat is in the port register, binds a
+       new stream to the lowest free lane, and holds one 64-byte beat per
+       lane. A width converter writes that beat into the lane's input FIFO
+       as four 16-byte words. Drives the registered lane-state outputs.
+       Marks a stream in error on a short beat and discards its later
+       beats.
    * - ``lzd_in_fifo``
      - One per lane. 128 words of 16 bytes (2 KB) in two
        ``fakeregfile_128x64`` side by side, behind ``lzd_fifo_ram``. The
@@ -268,9 +332,10 @@ Top units
        ``fakeregfile_64x64``. Each word's count, last and error flags are
        kept beside it in registers.
    * - ``lzd_packer``
-     - An eight-word prefetch buffer per lane, filled by FIFO reads on
-       credits. Gathers up to four words of one lane into a beat and sends
-       beats round robin, tagged with the lane's stream.
+     - A prefetch buffer per lane of two rows of four 16-byte words, filled
+       by FIFO reads on credits. A row is one beat of one lane. Rows leave
+       round robin, tagged with the lane's stream, into the ``out_*``
+       register, or into a skid register while ``out_*`` waits.
    * - ``lzd_ring_node``
      - Ring input and output registers, frame decode, the FORMAT, WINDOW and
        STATUS registers.
@@ -280,21 +345,29 @@ Top units
    * - ``lzd_stat_cdc``
      - Takes a request and acknowledge snapshot of all four lanes' counters
        and error events back to ``ring_clk``.
-   * - counters
-     - IN_BYTES, OUT_BYTES and STREAMS per lane, counted at the FIFO
-       interfaces in the core domain.
+   * - ``lzd_lane_stats``
+     - One per lane, beside its FIFOs. Registers the byte and stream
+       increments and the lane's error pulse where the FIFOs are written.
+   * - ``lzd_lane_counters``
+     - One per lane, in the north strip next to the status crossing.
+       IN_BYTES, OUT_BYTES and STREAMS, and the lane's error ends and cause,
+       in the core domain. The increments land in registers again here.
+   * - ``lzd_scan_port_stage``
+     - One per lane, in the north strip. One flop at each end of the lane's
+       four scan chains.
 
 A FIFO does not read an entry in the cycle it is written, because a read and
 a write of one address in one cycle return the old data. The reader's empty
 test uses the write pointer registered after the write.
 
-The packer's prefetch covers the read round trip to the farthest output
-FIFO, 230 um away for lane 0. The read request is registered at the packer
-and again at the FIFO, the macro returns data the cycle after, and the data
-is registered at the FIFO and again at the packer. A word thus arrives five
-cycles after its request. Five words in flight keep one word a cycle coming,
-and three more let the packer take four words at once for a beat, which
-gives eight.
+The packer's prefetch covers the credit loop to the farthest output FIFO,
+230 um away for lane 0. Each word is registered at the FIFO and again at the
+packer. A row closes at its fourth word, at a short or last word, or in a
+cycle in which no word arrives for it. From a FIFO read to a closed row takes
+three cycles, and from a sent row to the next read two. The output FIFO
+tracks the row position exactly as the packer does, so it knows when a read
+needs a fresh row. Two rows per lane cover that loop at one word per lane a
+cycle.
 
 Throughput. The input port carries 64 bytes a cycle and each lane takes 16,
 so a fetch unit that interleaves four streams feeds all four lanes. The
@@ -337,13 +410,24 @@ counted as cells plus macros over the core.
      - 25,472 / 0.53 = 48,060 um\ :sup:`2`
    * - Core at two to one
      - 310 x 155 um
-   * - Outline with a 1 um core margin
-     - 312 x 157 um
+   * - Core on whole rows and sites (574 rows of 0.27 um, 5,742 sites of
+       0.054 um)
+     - 310.07 x 154.98 um
+   * - Outline with a 1.08 um core margin
+     - 312.23 x 157.14 um
+
+The last two rows, the bank row below and the pin placement are as built in
+the first layout runs.
 
 We stand the banks in two rows of 16, one along the north edge and one along
-the south edge, in facing pairs. In each pair the west bank is mirrored (MY)
-and the east bank is unmirrored (R0), and both sets of pins face one
-vertical channel. Across the 310 um width this gives:
+the south edge, in facing pairs. Both sets of pins in a pair face one
+vertical channel. In the north row the west bank of each pair is mirrored
+(MY) and the east bank unmirrored (R0). The south row is flipped top to
+bottom (R180 west, MX east). The north row takes banks 0 to 15 from west to
+east and the south row banks 16 to 31 from east to west, so a read of banks
+b, b+1 and b+2 never spans more than two neighbouring groups of eight. The
+pairs abut, and what the pairs leave of the row parts the two groups of
+eight. Across the 310.07 um width this gives:
 
 .. list-table:: Bank row, west to east
    :header-rows: 1
@@ -352,40 +436,46 @@ vertical channel. Across the 310 um width this gives:
    * - Item
      - Width
    * - 16 banks of 16.72 um
-     - 267.5 um
-   * - 8 pin channels of 4 um inside the pairs
-     - 32.0 um
-   * - 7 gaps of 1 um between pairs (no pins)
-     - 7.0 um
-   * - 2 end margins
-     - 3.5 um
+     - 267.52 um
+   * - 8 pin channels of 4.32 um (80 sites) inside the pairs
+     - 34.56 um
+   * - Gap between the two groups of eight (no pins)
+     - 7.99 um
    * - Total
-     - 310.0 um
+     - 310.07 um
 
-A pin channel needs room only for the M4 pin stubs and their vias to M5,
-since the buses themselves run on M5 and M6 over the banks, which block M1
-to M4. Channels and gaps carry a placement blockage. The two rows take 84 um
-of the 155 um height and leave a center band of 71 um. The parser sits at
-its west end, the scoreboard, bank control and crossbar in the middle, and
-the output assembler at the east end. Each row of 16 is split into two
-groups of eight with a local preselect, and 4 x 3 x 64 bits, not 32 x 64,
-converge on the center.
+A pin channel needs room only for the M4 pin stubs and their vias, since the
+buses themselves run on M5 and M6 over the banks, which block M1 to M4. The
+278 pins of a pair leave on M4 there, and their hold buffers sit at the
+channel's mouth. Every bank carries a 1.08 um halo. Rows stop one halo short
+of every bank, and row pieces narrower than 14 um are dropped, because they
+would get no well taps. The channels and the gap therefore hold no cells.
 
-The lane's data pins sit on its west (``in_``, ``cfg_``, ``stat_``, 156
-pins) and east (``out_``, 137 pins) edges within the center band, on M4 and
-M6. The clock, reset and scan pins sit on the north edge above the westmost
-pin channel, on M5. The lane routes on M1 to M6.
+The two rows take 84 um of the 154.98 um height and leave a center band of
+about 71 um. The parser sits at its west end, the scoreboard, bank control
+and crossbar in the middle, and the output assembler at the east end. Each
+row of 16 is split into two groups of eight with a local preselect, and 4 x
+3 x 64 bits, not 32 x 64, converge on the center.
+
+The lane's data pins sit on M4 within the center band. The ``in_`` pins (136)
+are on the west edge, and the ``cfg_`` and ``stat_`` pins (20) on the west
+edge above them, in the band's top 10 um. The ``out_`` pins (137) are on the
+east edge. The clock, reset and scan pins sit on the north edge on M5, within
+8 um of the westmost pin channel, where the top's clock trunk and scan wires
+come down the west strip. They reach the band on M5 and M6 over the first
+pair of banks. The lane routes on M1 to M6.
 
 
 Top floorplan
 -------------
 
-The four lanes stack in one column. A west strip of 40 um holds the input
+The four lanes stack in one column. A west strip of 40 um holds the port
 register, the dispatcher and, beside each lane's west edge, that lane's beat
 buffer and input FIFO. An east strip of 40 um holds each lane's output FIFO
 beside its east edge, and the packer at mid-height next to the ``out_``
 pins. A north strip holds the ring node, both crossings, the counters, the
-reset synchronizers, and the clock and scan entry.
+scan port flops of the lanes, the reset synchronizers, and the clock and scan
+entry.
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -404,12 +494,45 @@ reset synchronizers, and the clock and scan entry.
    * - Die margin
      - 4 um
 
+The die comes out slightly larger than that, because the lane is 312.23 x
+157.14 um and each lane corner sits on a step of 0.432 um in x and 0.192 um
+in y, which keeps the lane's pins on the top's M4, M5 and M6 tracks. The
+die margin of 4.05 um is 15 rows and 75 sites. On the 0.192 um step the
+south lane starts at 4.224 um and the lane pitch is 167.232 um, which leaves
+channels of 10.092 um. The north strip takes what is left of whole rows.
+
+.. list-table:: Top outline as built in the first layout runs
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - Die
+     - 400.356 x 691.2 um
+   * - Width, 4.05 + 40 + 312.23 + 40 + 4.05 um, to whole sites
+     - 400.356 um
+   * - Height, 4.224 + 4 x 157.14 + 3 x 10.092 + 28.14 um
+     - 691.2 um
+   * - Lane column west edge
+     - x = 44.064 um
+   * - Channels between lanes
+     - 10.092 um
+   * - North strip
+     - 28.14 um
+
+Each lane's FIFO macros stand in a column on the lane's center band, 4.32 um
+from its edge, with the two halves of a FIFO 2.16 um apart. The input FIFOs
+sit in the west strip facing west and the output FIFOs in the east strip
+facing east, so their pins and hold buffers sit in the strip's logic and the
+lane's data crosses over them on M6. Timing results of the layout runs are
+kept in runs/ and the README.
+
 We keep the channels between lanes free of cells, because rows under 14 um
 beside a block get no well taps. They carry the lanes' north-edge pins and
 the top's wiring. The ``in_`` pins sit on the west edge and the ``out_``
-pins on the east edge, each in a band of about 300 um centered on
-mid-height, at about one pin a micron on each of M4 and M6. The ring, clock,
-reset and scan pins sit on the north edge.
+pins on the east edge, each in a band of 300 um centered on mid-height, at
+a pitch of 0.96 um on each of M4 and M6. The ring, clock, reset and scan
+pins sit on the north edge.
 
 The four 128-bit lane outputs run the column height in the east strip to the
 packer and are registered at both ends. At about 550 wires on M5 and M7 they
@@ -457,10 +580,15 @@ Modes and scan
    * - ``shift``
      - Both clocks at 100 MHz, ``scan_en`` high, all chains shifting.
 
-Scan is full. Each lane has four chains of equal length. The top has 15
-core-domain chains, none longer than a lane's, and one ``ring_clk`` chain,
-so ``SCAN_CHAINS`` = 32 (``scan_in[31:0]``, ``scan_out[31:0]``, assigned in
-the interface specification). No chain mixes clocks or ends on a
+Scan is full. Each lane has four chains of equal length. At the top, each
+lane chain gets one plain flop at each end in the north strip
+(``g_lane[i].u_scan_stage``), so the wires to the lane's north-west corner
+are registered and the chain seen at the pins is two flops longer than the
+lane's. The top has 15 core-domain chains of its own, none longer than a
+lane's, and one ``ring_clk`` chain, so ``SCAN_CHAINS`` = 32
+(``scan_in[31:0]``, ``scan_out[31:0]``, assigned in the interface
+specification). ASAP7's scan flop has only an inverted output, so a chain
+may invert. No chain mixes clocks or ends on a
 synchronizer's first stage. Flops are swapped for scan flops after the
 floorplan, and the chains are stitched by location after a first global
 placement.
@@ -563,7 +691,8 @@ listed in the README under tools/.
 First synthesis
 ===============
 
-To be measured at the first full synthesis of both levels.
+Both levels were synthesized with the project's script at the slow corner.
+The lane figures are for ``TOKENS_PER_CYCLE`` = 2 (see Tokens per cycle).
 
 .. list-table:: Cell counts at first synthesis
    :header-rows: 1
@@ -574,16 +703,43 @@ To be measured at the first full synthesis of both levels.
      - Measured
    * - ``lzd_lane`` cells
      - 26,000
-     - to be measured
+     - 30,573 (4,640 registers)
    * - ``lzd_lane`` cell area
      - 3,000 um\ :sup:`2`
      - to be measured
    * - ``lzd_top`` cells
      - 16,000
-     - to be measured
+     - 28,424 (13,613 registers)
    * - ``TOKENS_PER_CYCLE`` chosen
      - 3
-     - to be measured
+     - 2
+
+Most of the top's cells are registers. They go to these groups:
+
+.. list-table:: Top registers at first synthesis
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Flops
+   * - Packer prefetch, 4 lanes x 2 rows x 4 words x 128 bits
+     - 4,096
+   * - Dispatcher beat buffers, 4 x 512 bits
+     - 2,048
+   * - Dispatcher port register and two-entry buffer, 3 x 512 bits
+     - 1,536
+   * - Output FIFO flags (count, last and error of 64 words), 4 x 448
+     - 1,792
+   * - Output register and skid register at the packer, 2 x 512 bits
+     - 1,024
+   * - Output FIFO read registers toward the packer, 4 x 128 bits
+     - 512
+   * - Status crossing
+     - 868
+   * - Counters, control and the rest
+     - 1,737
+   * - Total
+     - 13,613
 
 
 RTL freeze
@@ -619,7 +775,8 @@ limits.
 Outlines as built
 =================
 
-To be measured on the routed databases.
+The outlines are as built in the first layout runs. Utilization is to be
+measured on the routed databases.
 
 .. list-table:: Outlines as built
    :header-rows: 1
@@ -630,13 +787,13 @@ To be measured on the routed databases.
      - Measured
    * - Lane outline
      - 312 x 157 um
-     - to be measured
+     - 312.23 x 157.14 um
    * - Lane utilization
      - 53%
      - to be measured
    * - Top die
      - 400 x 690 um
-     - to be measured
+     - 400.356 x 691.2 um
    * - Channel between lanes
      - 10 um
-     - to be measured
+     - 10.092 um
