@@ -7,7 +7,7 @@
   "bench": {"top": "lzd_lane_tb", "files": ["tb/lzd_lane_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
             "plusargs": ["+test=workload", "+test=latency", "+test=offsets", "+test=errors", "+test=snappy",
                          "+test=short", "+test=backpressure", "+test=reset", "+test=random +seed=1",
-                         "+test=random +seed=2"]},
+                         "+test=random +seed=2", "+test=random +seed=3", "+test=tokens"]},
   "spec": "doc/plan.rst",
   "model": "model/lzd_model.py",
   "macros": ["fakeram_256x64"],
