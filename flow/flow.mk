@@ -5,6 +5,7 @@ KIT_DIR ?= build/kit/asap7
 LANE_NETLIST ?= build/synth/lzd_lane/synth.v
 LANE_SDC ?= constraints/lzd_lane_func.sdc
 LANE_BUILD ?= build/lane
+LANE_VIEWS ?= $(LANE_BUILD)/views
 LANE_THREADS := 8
 
 LANE_COMMON := flow/common/stage.tcl flow/lane/settings.tcl
@@ -14,13 +15,27 @@ LANE_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(CURDIR)/$(KIT_DIR) \
 
 # One stage: script, previous database, new database and its log
 define lane_stage
+$(call lane_run,$<,$(basename $(notdir $@)))
+endef
+
+# $(call lane_run,SCRIPT,LOG_NAME[,EXTRA_ENV])
+define lane_run
 @mkdir -p $(LANE_BUILD)/logs
-@echo "lane: $(basename $(notdir $@))"
+@echo "lane: $(2)"
 @start=$$(date +%s); \
-  if ! $(LANE_ENV) $(OPENROAD_EXE) -exit $< > $(LANE_BUILD)/logs/$(basename $(notdir $@)).log 2>&1; then \
-    tail -30 $(LANE_BUILD)/logs/$(basename $(notdir $@)).log; exit 1; \
+  if ! $(LANE_ENV) $(3) $(OPENROAD_EXE) -exit $(1) > $(LANE_BUILD)/logs/$(2).log 2>&1; then \
+    tail -30 $(LANE_BUILD)/logs/$(2).log; exit 1; \
   fi; \
-  echo "$(basename $(notdir $@)) $$(( $$(date +%s) - start )) s" >> $(LANE_BUILD)/logs/times.txt
+  echo "$(2) $$(( $$(date +%s) - start )) s" >> $(LANE_BUILD)/logs/times.txt
+endef
+
+# Content stamp of a stage's inputs
+# From the clock tree on, a stage is redone only when the content of its
+# script, settings or input database changes, not when a file is touched.
+define lane_stamp
+@mkdir -p $(@D)
+@new=$$( { printf '%s\n' $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | sha256sum | cut -c1-64 ); \
+  if [[ $$new != "$$(cat $@ 2>/dev/null)" ]]; then echo $$new > $@; fi
 endef
 
 $(LANE_BUILD)/1_floorplan.odb: flow/lane/floorplan.tcl $(LANE_NETLIST) $(LANE_SDC) $(LANE_COMMON) | $(KIT_DIR)/config.mk
@@ -41,6 +56,63 @@ $(LANE_BUILD)/5_scan_stitch.odb: flow/lane/scan_stitch.tcl $(LANE_BUILD)/4_globa
 
 $(LANE_BUILD)/6_place.odb: flow/lane/place.tcl $(LANE_BUILD)/5_scan_stitch.odb
 	$(lane_stage)
+
+# Clock tree, routing, ECO and the final database
+LANE_STAMPS := $(LANE_BUILD)/stamps
+LANE_CORNERS := SS TT FF
+
+$(LANE_STAMPS)/7_cts.sha: flow/lane/cts.tcl $(LANE_COMMON) $(LANE_SDC) $(LANE_BUILD)/6_place.odb FORCE
+	$(lane_stamp)
+
+$(LANE_BUILD)/7_cts.odb: $(LANE_STAMPS)/7_cts.sha
+	$(call lane_run,flow/lane/cts.tcl,7_cts)
+
+$(LANE_STAMPS)/8_route.sha: flow/lane/route.tcl $(LANE_COMMON) $(LANE_SDC) $(LANE_BUILD)/7_cts.odb FORCE
+	$(lane_stamp)
+
+$(LANE_BUILD)/8_route.odb: $(LANE_STAMPS)/8_route.sha
+	$(call lane_run,flow/lane/route.tcl,8_route)
+
+$(LANE_STAMPS)/9_eco.sha: flow/lane/eco.tcl $(LANE_COMMON) $(LANE_SDC) $(LANE_BUILD)/8_route.odb FORCE
+	$(lane_stamp)
+
+$(LANE_BUILD)/9_eco.odb: $(LANE_STAMPS)/9_eco.sha
+	$(call lane_run,flow/lane/eco.tcl,9_eco)
+
+$(LANE_STAMPS)/finish.sha: flow/lane/finish.tcl flow/common/stream_gds.py $(LANE_COMMON) $(LANE_SDC) \
+    $(LANE_BUILD)/9_eco.odb FORCE
+	$(lane_stamp)
+
+$(LANE_BUILD)/final.gds: $(LANE_STAMPS)/finish.sha
+	$(call lane_run,flow/lane/finish.tcl,finish)
+
+$(LANE_BUILD)/final.odb $(LANE_BUILD)/final.def $(LANE_BUILD)/final.v $(LANE_BUILD)/final.spef \
+  $(LANE_BUILD)/final.sdc: $(LANE_BUILD)/final.gds ;
+
+# Views, one session a corner
+# The abstract is written in the slow corner's session.
+$(LANE_STAMPS)/views.sha: flow/lane/views.tcl $(LANE_COMMON) $(LANE_SDC) $(LANE_BUILD)/final.odb \
+    $(LANE_BUILD)/final.spef FORCE
+	$(lane_stamp)
+
+$(LANE_VIEWS)/lzd_lane_%.lib: $(LANE_STAMPS)/views.sha
+	$(call lane_run,flow/lane/views.tcl,views_$*,VIEW_CORNER=$* LANE_VIEWS=$(abspath $(LANE_VIEWS)))
+
+$(LANE_VIEWS)/lzd_lane.lef: $(LANE_VIEWS)/lzd_lane_SS.lib ;
+
+LANE_VIEW_FILES := $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/lzd_lane_$(corner).lib) $(LANE_VIEWS)/lzd_lane.lef
+
+# Picture of the routed lane
+$(LANE_BUILD)/final.png: flow/common/picture.tcl $(LANE_BUILD)/final.def
+	PLATFORM_DIR=$(KIT_DIR) PICTURE_DEF=$(LANE_BUILD)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(LANE_PICTURE_TOOL) -exit $< > $(LANE_BUILD)/logs/final_picture.log 2>&1
+
+.PHONY: lane-cts lane-route lane-final lane-views layout-lane
+lane-cts: $(LANE_BUILD)/7_cts.odb
+lane-route: $(LANE_BUILD)/8_route.odb
+lane-final: $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.png
+lane-views: $(LANE_VIEW_FILES)
+layout-lane: lane-final lane-views
 
 # Floorplan and scan targets on the placed lane
 LANE_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -121,8 +121,9 @@ tapcell -distance $tap_distance \
 
 # Pins
 # Data enters at the parser's end and leaves at the output assembler's end, in
-# the band between the bank rows; clock, reset and scan come down the gap
-# between the north groups.
+# the band between the bank rows. Clock, reset and scan sit above the westmost
+# pin channel, where the top's trunk and scan wires come down the west strip,
+# and reach the band on M5 and M6 over the first pair of banks.
 proc bit_order {ports} {
   return [lsort -command {apply {{a b} {
     regexp {^(.*?)(?:\[(\d+)\])?$} $a -> name_a bit_a
@@ -144,7 +145,7 @@ proc port_names {pattern} {
 set band_low [expr {$south_y + $macro_height + 2 * $macro_row_halo}]
 set band_high [expr {$north_y - 2 * $macro_row_halo}]
 set control_low [expr {$band_high - 10.0}]
-set gap_middle [expr {$core_lx + 4 * $pair_width + $group_gap / 2}]
+set west_channel [expr {$core_lx + $macro_width + $macro_channel / 2}]
 
 set_io_pin_constraint -pin_names [port_names in_*] \
   -region left:$band_low-[expr {$control_low - 1.0}]
@@ -155,7 +156,7 @@ set_io_pin_constraint -pin_names [port_names out_*] -region right:$band_low-$ban
 set_io_pin_constraint -pin_names [port_names out_*] -group -order
 set north_pins [concat [port_names core_*] [port_names scan_*]]
 set_io_pin_constraint -pin_names $north_pins \
-  -region top:[expr {$gap_middle - 12.0}]-[expr {$gap_middle + 12.0}]
+  -region top:[expr {$west_channel - 8.0}]-[expr {$west_channel + 8.0}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 report_design_area

@@ -48,3 +48,29 @@ set place_density 0.60
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# Timing corners
+# Setup is repaired at SS, hold at SS and FF, in one session.
+set timing_corners {SS FF}
+
+# Clock tree
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on M5
+# at 19 ohm/um. The skew bound keeps the port registers near the mean arrival
+# that the port budgets count from.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 60
+
+# Timing repair
+# Hold keeps a margin for the extracted wires and for flat timing at the top,
+# which reads a block's hold some 5 ps worse. A margin of 15 ps left 9 ps at
+# FF after extraction; 25 ps costs about 1,900 more hold buffers.
+set setup_margin 10
+set hold_margin 25
+
+# Fill
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
