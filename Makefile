@@ -135,7 +135,7 @@ early-top: $(TOP_SYNTH)
 	signoff run -j $(SIGNOFF_CORES) signoff/lzd_top.toml --early $(TOP_SYNTH)
 
 # Withdrawn SRAM
-KIT_CHECKED_NETLISTS ?= $(LANE_SYNTH) $(TOP_SYNTH) $(LANE_PLACED_NETLIST)
+KIT_CHECKED_NETLISTS ?= $(LANE_SYNTH) $(TOP_SYNTH) $(LANE_PLACED_NETLIST) $(wildcard $(LANE_BUILD)/final.v $(TOP_BUILD)/final.v)
 
 check-kit: $(KIT_CHECKED_NETLISTS)
 	scripts/check_no_256x128.sh $(KIT_CHECKED_NETLISTS)
