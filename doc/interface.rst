@@ -355,8 +355,9 @@ Lane ports
      - 5
      - west
      - ``core_clk``
-     - Valid bytes, 1 to 16. Read only on the ``in_last`` word, since the
-       earlier words carry 16.
+     - Valid bytes, 1 to 16. Must be 16 on every word before the
+       ``in_last`` word, as the top's width converter always sends; the lane
+       reads it on every word.
    * - ``in_ready``
      - out
      - 1

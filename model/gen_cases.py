@@ -629,6 +629,21 @@ def short_cases():
     # short streams ending in a match
     for length in range(4, 24):
         case.lz4([("lit", noise(rng, 3)), ("copy", 3, length)])
+
+    # Pairs of short tokens that fit one output block, behind a far copy that
+    # starts a command: the second one's offset has a low byte of 1 to 15
+    # but a high byte above zero, so it must not join the first one's
+    # command as a near copy, whatever the literal counts place it at
+    seq = [("lit", noise(rng, 1200))]
+    for first in range(9):
+        for second in range(9 - first):
+            for filler in rng.sample(range(16), 4):
+                seq += [("lit", noise(rng, filler)), ("copy", 300, 4),
+                        ("lit", noise(rng, first)), ("copy", rng.randrange(first + 1, 16), 4),
+                        ("lit", noise(rng, second)), ("copy", rng.choice((1, 2, 4)) * 256 + rng.randrange(1, 16),
+                                                      rng.randrange(4, 19))]
+    seq.append(("lit", noise(rng, 6)))
+    case.lz4(seq)
     return case
 
 

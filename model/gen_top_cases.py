@@ -114,6 +114,14 @@ def snappy_items(rng, size, max_offset=65535):
     return items
 
 
+def near_tokens(rng, count):
+    """Short tokens with offsets of 1 to 15, which the parser may join into one command."""
+    items = []
+    for _ in range(count):
+        items += [("lit", text(rng, rng.randint(0, 4))), ("copy", rng.randint(1, 15), rng.randint(4, 18))]
+    return items
+
+
 class Stream:
     def __init__(self, ident, data, fmt=LZ4, window=65535, short=None, gaps=(), any_window=False):
         self.ident = ident
@@ -449,8 +457,8 @@ def case_formats():
         Stream(0xB4, build_lz4(mixed_items(rng, 1500) + [("lit", text(rng, 7))]), window=65535),
         Stream(0xB5, build_snappy(snappy_items(rng, 1500, 3000) + [("copy", 3500, 8, 2), ("lit", text(rng, 9))]),
                fmt=SNAPPY, window=3000),
-        Stream(0xB6, build_lz4(mixed_items(rng, 1200, max_offset=500) + [("copy", 700, 8), ("lit", text(rng, 20))]),
-               window=500),
+        Stream(0xB6, build_lz4(mixed_items(rng, 600, max_offset=500) + near_tokens(rng, 150)
+                               + [("copy", 700, 8), ("lit", text(rng, 20))]), window=500),
         Stream(0xB7, build_snappy(snappy_items(rng, 3600, 65535) + [("copy", 3200, 30, 2), ("raw", huge)]),
                fmt=SNAPPY, window=65535),
     ]

@@ -1513,8 +1513,9 @@ module lzd_top_tb;
     write_windows(40000);
     write_windows(1000);
 
-    // Beats sent past the rule wait in the lanes' beat buffers with their
-    // input words reserved when the reset falls
+    // With out_ready low the input FIFOs fill, and the fetch unit ignores the
+    // rule here, so beats wait in the dispatcher with their input words
+    // reserved when the reset falls
     fetch_rule = 1'b0;
     wait_cycles(100);
     core_reset_with_stream(8, "core reset after two window writes");
