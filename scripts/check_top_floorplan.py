@@ -219,10 +219,38 @@ class Netlist:
             net = self.net_of.get((instance, "QN"))
         return flops, "no end"
 
-    def lane_output(self, lane, pin):
-        net = self.net_of.get((lane, pin))
-        loads = self.scan_loads(net) if net else []
-        return loads[0] if len(loads) == 1 else None
+    def stage_loads(self, net, stage):
+        """Lane scan pins, scan ports and port flop inputs reached from a net, through buffers and inverters."""
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in self.nets.get(current, []):
+                if instance == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("PIN", pin))
+                elif self.master(instance) == "lzd_lane" and pin.startswith("scan_in"):
+                    found.append((instance, pin))
+                elif pin == "D" and re.search(stage, instance):
+                    found.append((instance, pin))
+                elif pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", self.master(instance)):
+                    output = self.net_of.get((instance, "Y"))
+                    if output:
+                        pending.append(output)
+        return found
+
+    def through_stage(self, net, stage):
+        """Follows a net through exactly one port flop; gives the flop and where its output lands."""
+        loads = self.stage_loads(net, stage) if net else []
+        if len(loads) != 1 or loads[0][1] != "D":
+            return None, None
+        flop = loads[0][0]
+        ends = self.stage_loads(self.net_of.get((flop, "QN")), stage)
+        return flop, (ends[0] if len(ends) == 1 else None)
 
 
 def lane_chain_length(path):
@@ -237,22 +265,33 @@ def check_chains(report, design, settings, lane_def):
     first_core = int(setting(settings, "first_core_chain"))
     ring_chain = int(setting(settings, "ring_scan_chain"))
     sync_first_stage = setting(settings, "sync_first_stage")
-    longest = lane_chain_length(lane_def)
+    stage = setting(settings, "scan_port_stage")
+    # A lane chain seen from the pins holds a port flop at each end.
+    longest = lane_chain_length(lane_def) + 2
     lanes = {name: int(name[len("u_lane"):]) for name, component in design["components"].items()
              if component["master"] == "lzd_lane"}
 
-    # Lane chains pass straight through the lanes' own scan ports.
+    # Lane chains: pin, one plain port flop, the lane's chain, one plain port flop, pin
     lane_faults = []
+    stage_flops = set()
     for lane, index in lanes.items():
         for chain in range(LANE_CHAINS):
             bit = LANE_CHAINS * index + chain
-            flops, end = netlist.trace(f"scan_in[{bit}]")
-            if flops or end != (lane, f"scan_in[{chain}]"):
+            flop, end = netlist.through_stage(netlist.net_of.get(("PIN", f"scan_in[{bit}]")), stage)
+            if flop is None or end != (lane, f"scan_in[{chain}]"):
                 lane_faults.append(f"scan_in[{bit}]")
-            if netlist.lane_output(lane, f"scan_out[{chain}]") != ("PIN", f"scan_out[{bit}]"):
+            stage_flops.add(flop)
+            flop, end = netlist.through_stage(netlist.net_of.get((lane, f"scan_out[{chain}]")), stage)
+            if flop is None or end != ("PIN", f"scan_out[{bit}]"):
                 lane_faults.append(f"scan_out[{bit}]")
-    report.check(not lane_faults, "lane chains reach their own scan ports"
+            stage_flops.add(flop)
+    stage_flops.discard(None)
+    report.check(not lane_faults, "lane chains pass one port flop at each end on the way to their own scan ports"
                  + (f" ({lane_faults[:4]} do not)" if lane_faults else ""))
+    expected_stages = 2 * LANE_CHAINS * len(lanes)
+    plain = {flop for flop in stage_flops if not netlist.master(flop).startswith("SDFH")}
+    report.check(len(stage_flops) == expected_stages and plain == stage_flops,
+                 f"{len(plain)} plain port flops of {expected_stages} on the lane chains")
 
     stitched = set()
     lengths = {}
@@ -272,9 +311,31 @@ def check_chains(report, design, settings, lane_def):
                      f"chain {bit} does not end on a synchronizer's first stage")
     core = [lengths[bit] for bit in lengths if first_core <= bit < ring_chain]
     report.check(bool(core) and max(core) <= longest,
-                 f"core chains of at most {max(core) if core else 0} flops, a lane's chains {longest}")
+                 f"core chains of at most {max(core) if core else 0} flops, a lane's chains {longest} with its port flops")
     flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
     report.check(flops and flops == stitched, f"{len(stitched)} of {len(flops)} scan flops lie on a chain")
+    others = sorted(name for name, component in design["components"].items()
+                    if re.match(r"(DFF|DHL|DLL)", component["master"]) and name not in stage_flops)
+    report.check(not others, f"every other register is a scan flop ({len(others)} are not, first {others[:3]})")
+
+
+def check_north_strip(report, design, settings, column_top):
+    """Ring domain, crossings, counters, reset synchronizers and lane port flops lie north of the lane column."""
+    netlist = Netlist(design)
+    north = re.compile(setting(settings, "north_modules"))
+    stage = re.compile(setting(settings, "scan_port_stage"))
+    members = 0
+    south = []
+    for name, component in design["components"].items():
+        if not re.match(r"(SDFH|DFF)", component["master"]):
+            continue
+        if north.search(name) or stage.search(name) or netlist.clock_port(name) == "ring_clk":
+            members += 1
+            if not component["placed"] or component["y"] < column_top:
+                south.append(name)
+    report.check(members > 0 and not south,
+                 f"{members - len(south)} of {members} north-strip registers lie north of the lane column"
+                 + (f" (first {south[:3]})" if south else ""))
 
 
 def main():
@@ -422,6 +483,7 @@ def main():
         report.check(not missed, f"every {net} bump site lies on a {net} M9 stripe ({len(missed)} missed)")
 
     try:
+        check_north_strip(report, design, settings, ys[0] + lane_height)
         check_chains(report, design, settings, args.lane_placed)
     except (OSError, Failure) as error:
         print(f"FAIL  {error}")

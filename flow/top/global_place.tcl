@@ -5,24 +5,24 @@ load_stage 4_scan_swap
 set block [ord::get_db_block]
 
 # Fences
-# The ring domain, both crossings and the reset synchronizers belong in the
-# north strip, next to the ring and reset pins, so that ring_clk stays there.
-# A few small groups get fences of their own, each next to where its data
-# comes from: every lane's input counters and its registered error pins south
-# of its input FIFO, its output and error-end counters south of its output
-# FIFO, and the packer's stream registers by the out_ band. Their one-cycle
-# adds and the east output registers then stay short, and the long hops are
+# The ring domain, both crossings, the reset synchronizers, the counters and
+# the lanes' scan port flops belong in the north strip, next to the ring,
+# reset and scan pins, so that ring_clk stays there. A few small groups get
+# fences of their own, each next to where its data comes from: every lane's
+# registered input increment and error pins south of its input FIFO, its
+# output and stream increments south of its output FIFO, and the packer's
+# stream registers by the out_ band. The long hops to the counters are then
 # plain register loads. Each fence holds its registers and the logic that
-# feeds only them, for global placement alone; the fences go again before
-# repair and legalisation, which must be free to place buffers on either side
-# of them.
+# feeds only them. The small fences serve global placement alone and go
+# again before repair and legalisation, which must be free to place buffers
+# on either side of them.
 set members {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![string match SDFH* [$master getName]]} {
+  set name [$inst getName]
+  if {![string match SDFH* [$master getName]] && !([$master isSequential] && [regexp $scan_port_stage $name])} {
     continue
   }
-  set name [$inst getName]
   if {[clock_port [[$inst findITerm CLK] getNet]] eq "ring_clk" || [regexp $north_modules $name]} {
     dict set members $inst north_strip
   } elseif {[regexp {^u_packer\.(out_stream|lane_stream)} $name]} {
@@ -76,10 +76,15 @@ for {set pass 0} {$pass < 32} {incr pass} {
   }
 }
 
+# The north fence starts above the northern lane's halo, so that
+# legalisation, which finds no rows in the halo, keeps the strip's registers
+# in the strip rather than beside the lane below it.
 set core [$block getCoreArea]
 set column_top 0
+set north_low 0
 foreach inst [instances_of $lane_master] {
   set column_top [expr {max($column_top, [[$inst getBBox] yMax])}]
+  set north_low [expr {max($north_low, [[$inst getBBox] yMax] + [[$inst getHalo] yMax])}]
 }
 
 proc fence {name box members} {
@@ -97,7 +102,7 @@ set fenced {}
 dict for {inst name} $members {
   dict lappend fenced $name $inst
 }
-set groups [list [fence north_strip [list [$core xMin] $column_top [$core xMax] [$core yMax]] [dict get $fenced north_strip]]]
+set groups [list [fence north_strip [list [$core xMin] $north_low [$core xMax] [$core yMax]] [dict get $fenced north_strip]]]
 set small [dict remove $fenced north_strip]
 
 # Each counter fence is the strip's width beside the FIFO column, less the

@@ -32,9 +32,16 @@ set band_high [expr {$middle + $pin_band / 2}]
 set_io_pin_constraint -pin_names [port_names in_*] -region left:$band_low-$band_high
 set_io_pin_constraint -pin_names [port_names out_*] -region right:$band_low-$band_high
 
-# North edge: ring, clocks, resets and scan
-set north_pins [concat [port_names ring_*] [port_names core_*] [port_names scan_*]]
-set_io_pin_constraint -pin_names $north_pins -region top:*
+# North edge: scan, ring, clocks and resets
+# The scan pins sit above the west end of the lane column, next to the
+# lanes' own scan pins at their north-west corners, to the lanes' port flops
+# and to the ends of the top's own chains. The ring, clock and reset pins
+# take the rest of the edge.
+set lane_x [ord::dbu_to_microns [lindex [[lindex [instances_of $lane_master] 0] getLocation] 0]]
+set scan_high [expr {$lane_x + $scan_pin_span}]
+set_io_pin_constraint -pin_names [port_names scan_*] -region top:$lane_x-$scan_high
+set_io_pin_constraint -pin_names [concat [port_names ring_*] [port_names core_*]] \
+  -region top:$scan_high-[ord::dbu_to_microns [$die xMax]]
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layer_vertical \
   -min_distance $pin_spacing -corner_avoidance $strip_width

@@ -48,11 +48,17 @@ detailed_placement
 
 # Setup repair ahead of the clock tree
 # Long hops between the strips are registered at both ends but were buffered
-# for slew alone; timing repair sizes them for delay.
+# for slew alone; timing repair sizes them for delay. The north strip's
+# registers are held meanwhile, since repair and the placement improvement
+# would otherwise pull the lanes' port flops down the west strip towards the
+# lanes' scan pins.
+set north [north_registers]
+hold_cells $north 1
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 detailed_placement
 improve_placement
+hold_cells $north 0
 check_placement -verbose
 
 estimate_parasitics -placement

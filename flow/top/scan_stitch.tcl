@@ -11,6 +11,8 @@ proc center {inst} {
 }
 
 # Flops by domain
+# Only scan flops are taken. The lanes' port flops stay plain and belong to
+# the lane chains, which the netlist already joins to their pins.
 set flops [dict create core_clk {} ring_clk {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -95,7 +97,8 @@ proc chain_through {members} {
 # Chain ends
 # Every chain starts and ends on a flop of the north strip, nearest its own
 # scan pins, so the ports' paths stay short in the functional mode too. The
-# long hops down the strips are then register to register.
+# long hops down the strips are then register to register. The ring_clk
+# chain takes its ends from the ring domain alone.
 proc pin_center {name} {
   global block
   set box [[$block findBTerm $name] getBBox]
@@ -113,13 +116,14 @@ foreach member [dict get $flops core_clk] {
 if {[llength $north] < 2 * $core_scan_chains} {
   error "scan_stitch: [llength $north] core flops in the north strip, [expr {2 * $core_scan_chains}] needed for the chain ends"
 }
-proc take_nearest {pin exclude} {
-  global north
+# Takes the flop of a pool that lies nearest a pin
+proc take_nearest {pool_name pin exclude} {
+  upvar #0 $pool_name pool
   lassign [pin_center $pin] pin_x pin_y
   set best -1
   set best_distance 0
-  for {set index 0} {$index < [llength $north]} {incr index} {
-    lassign [lindex $north $index] inst x y
+  for {set index 0} {$index < [llength $pool]} {incr index} {
+    lassign [lindex $pool $index] inst x y
     if {$exclude ne "" && [regexp $exclude [$inst getName]]} {
       continue
     }
@@ -129,17 +133,20 @@ proc take_nearest {pin exclude} {
       set best_distance $distance
     }
   }
-  set member [lindex $north $best]
-  set north [lreplace $north $best $best]
+  set member [lindex $pool $best]
+  set pool [lreplace $pool $best $best]
   return [lindex $member 0]
 }
 set heads {}
 set tails {}
 for {set chain 0} {$chain < $core_scan_chains} {incr chain} {
   set port [expr {$first_core_chain + $chain}]
-  dict set heads $port [take_nearest "scan_in\[$port\]" ""]
-  dict set tails $port [take_nearest "scan_out\[$port\]" $sync_first_stage]
+  dict set heads $port [take_nearest north "scan_in\[$port\]" ""]
+  dict set tails $port [take_nearest north "scan_out\[$port\]" $sync_first_stage]
 }
+set ring [dict get $flops ring_clk]
+set ring_head [take_nearest ring "scan_in\[$ring_scan_chain\]" ""]
+set ring_tail [take_nearest ring "scan_out\[$ring_scan_chain\]" $sync_first_stage]
 
 # Chains
 # The other core flops are cut along the U into slabs of equal count, one
@@ -157,7 +164,7 @@ for {set chain 0} {$chain < $core_scan_chains} {incr chain} {
   set slab [lmap entry [lrange $core $first $last] {lindex $entry 1}]
   dict set chains $port [concat [list [dict get $heads $port]] [chain_through $slab] [list [dict get $tails $port]]]
 }
-dict set chains $ring_scan_chain [chain_through [dict get $flops ring_clk]]
+dict set chains $ring_scan_chain [concat [list $ring_head] [chain_through $ring] [list $ring_tail]]
 
 # No chain ends on a synchronizer's first stage, whose output may still be
 # settling when scan_out is sampled: such a flop trades places with the

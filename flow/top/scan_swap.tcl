@@ -1,4 +1,4 @@
-# Scan flops: every register of the top becomes its SDFH twin, scan enable on scan_en
+# Scan flops: the top's own registers become their SDFH twins, scan enable on scan_en
 source $::env(FLOW_DIR)/top/stage.tcl
 load_stage 3_grid
 
@@ -30,11 +30,19 @@ proc swap_flop {inst scan_master} {
   [$scan_flop findITerm SE] connect $scan_enable
 }
 
+# The lanes' port flops in the north strip stay plain. They shift in every
+# mode, whatever scan_en holds, as the first and last stages of the lane
+# chains.
 set swapped 0
+set kept 0
 set left {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
+    continue
+  }
+  if {[$master isSequential] && [regexp $scan_port_stage [$inst getName]]} {
+    incr kept
     continue
   }
   set name [$master getName]
@@ -49,7 +57,10 @@ foreach inst [$block getInsts] {
     lappend left "[$inst getName] ($name)"
   }
 }
-puts "scan_swap: $swapped flops swapped"
+puts "scan_swap: $swapped flops swapped, $kept lane port flops kept plain"
+if {$kept != 8 * $lane_count} {
+  error "scan_swap: [expr {8 * $lane_count}] lane port flops expected, $kept found"
+}
 if {[llength $left] > 0} {
   error "scan_swap: [llength $left] registers have no scan twin: [lrange $left 0 9]"
 }

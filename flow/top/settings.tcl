@@ -38,6 +38,8 @@ set pin_band 300.0
 set pin_spacing 0.96
 set pin_layers_horizontal {M4 M6}
 set pin_layer_vertical M5
+# 65 scan pins at 0.96 um take 62 um of the north edge.
+set scan_pin_span 130.0
 
 # Power grid
 set m7_pitch 10.8
@@ -53,16 +55,37 @@ set core_scan_chains 15
 set first_core_chain 16
 set ring_scan_chain 31
 set sync_first_stage {\.stage1(\\?\[[0-9]+\\?\])?(\$|$)}
+# The lanes' port flops stay plain: they are the ends of the lane chains.
+set scan_port_stage {^g_lane\\?\[\d+\\?\]\.u_scan_stage\.}
 
 # Placement
 set place_density 0.55
 set fence_depth 8.1
-set north_modules {^(u_ring_node|u_cfg_cdc|u_stat_cdc|u_ring_reset|u_core_reset\.u_sync)\.}
+set north_modules {^(u_ring_node|u_cfg_cdc|u_stat_cdc|u_ring_reset|u_core_reset\.u_sync|g_lane\\?\[\d+\\?\]\.(u_counters|u_scan_stage))\.}
+
+# Timing corners
+# Setup is repaired at SS, hold at SS and FF, in one session.
+set timing_corners {SS FF}
 
 # Clock tree
+# The platform estimates clock wires at 51 ohm/um, while the trunks run on M5
+# and up at 19 ohm/um or less. Clock slews at TT come out at about two thirds
+# of those at SS, so 60 ps at the registers and 45 ps on the rest of the clock
+# path at SS keep every clock pin within the typical corner's 60 ps.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew 30
-set clock_cluster_size 24
+set clock_max_slew 60
+set clock_path_slew 45
+
+# Timing repair
+# Flat timing at FF puts the lanes' registers some 40 ps after the top's
+# own, which moves the mean that the outputs' hold counts from. A margin of
+# 20 ps left out_data at -6 ps there.
+set setup_margin 10
 set hold_margin 10
+set output_hold_margin 45
 
 # Routing
 set signal_layers M2-M7

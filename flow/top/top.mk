@@ -56,17 +56,21 @@ $(TOP_BUILD)/7_place.odb: flow/top/place.tcl $(TOP_BUILD)/6_scan_stitch.odb
 $(TOP_BUILD)/8_cts.odb: flow/top/cts.tcl $(TOP_BUILD)/7_place.odb
 	$(top_stage)
 
-$(TOP_BUILD)/9_route.odb: flow/top/route.tcl $(TOP_BUILD)/8_cts.odb
+$(TOP_BUILD)/9_global_route.odb: flow/top/global_route.tcl $(TOP_BUILD)/8_cts.odb
+	$(top_stage)
+
+$(TOP_BUILD)/10_route.odb: flow/top/route.tcl $(TOP_BUILD)/9_global_route.odb
 	$(top_stage)
 
 $(TOP_BUILD)/7_place.def $(TOP_BUILD)/7_place.v: $(TOP_BUILD)/7_place.odb ;
 
-.PHONY: top-floorplan top-grid top-place top-cts top-route
+.PHONY: top-floorplan top-grid top-place top-cts top-global-route top-route
 top-floorplan: $(TOP_BUILD)/2_pins.odb
 top-grid: $(TOP_BUILD)/3_grid.odb
 top-place: $(TOP_BUILD)/7_place.odb
 top-cts: $(TOP_BUILD)/8_cts.odb
-top-route: $(TOP_BUILD)/9_route.odb
+top-global-route: $(TOP_BUILD)/9_global_route.odb
+top-route: $(TOP_BUILD)/10_route.odb
 
 # Floorplan and scan targets on the placed top
 TOP_CHECK_LEFS := $(TOP_LANE_LEF) $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
@@ -90,6 +94,10 @@ TOP_PICTURE_TOOL ?= openroad
 $(TOP_BUILD)/7_place.png: flow/top/picture.tcl $(TOP_BUILD)/7_place.def
 	PLATFORM_DIR=$(KIT_DIR) TOP_LANE_LEF=$(TOP_LANE_LEF) PICTURE_DEF=$(TOP_BUILD)/7_place.def PICTURE_PNG=$@ \
 	  QT_QPA_PLATFORM=offscreen $(TOP_PICTURE_TOOL) -exit $< > $(TOP_BUILD)/logs/picture.log 2>&1
+
+$(TOP_BUILD)/%.png: flow/top/picture.tcl $(TOP_BUILD)/%.odb
+	PLATFORM_DIR=$(KIT_DIR) TOP_LANE_LEF=$(TOP_LANE_LEF) PICTURE_DEF=$(TOP_BUILD)/$*.def PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen $(TOP_PICTURE_TOOL) -exit $< > $(TOP_BUILD)/logs/picture_$*.log 2>&1
 
 .PHONY: top-picture
 top-picture: $(TOP_BUILD)/7_place.png
