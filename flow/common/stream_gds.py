@@ -1,6 +1,7 @@
 # GDS of a routed DEF, with each standard cell's own layout merged in
 # klayout -zz -r stream_gds.py -rd design=DEF -rd gds_out=GDS -rd lyt=LYT
 #   -rd lefs="TECH.lef CELLS.lef ..." -rd cell_gds="CELLS.gds ..." -rd black_boxes="MACRO ..."
+#   [-rd blocks="BLOCK.gds ..."]
 import re
 import sys
 
@@ -36,6 +37,26 @@ for cell in placed:
     cell.clear()
 for library in cell_libraries:
     layout.read(library)
+
+# Hardened blocks
+# A block's GDS holds its own copies of the kit cells and its own via cells.
+# Its top cell replaces the empty view, and its kit cells give way to the
+# ones already read; its other cells are renamed first, so that a via cell of
+# the block never replaces one of this level's of the same name.
+block_files = globals().get("blocks", "").split()
+for path in block_files:
+    block = pya.Layout()
+    block.read(path)
+    block_top = block.top_cell()
+    for cell in block.each_cell():
+        if cell.cell_index() == block_top.cell_index() or cell.name in macros:
+            continue
+        cell.name = block_top.name + "_" + cell.name
+    staged = gds_out + "." + block_top.name + ".gds"
+    block.write(staged)
+    merge = pya.LoadLayoutOptions()
+    merge.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+    layout.read(staged, merge)
 
 missing = [cell.name for cell in placed if cell.is_empty() and cell.name not in empty_allowed]
 if missing:

@@ -13,12 +13,14 @@ LANE_VIEWS ?= build/lzd_lane/views
 TOP_LANE_LEF := $(LANE_VIEWS)/lzd_lane.lef
 TOP_LANE_LIB := $(LANE_VIEWS)/lzd_lane_SS.lib
 TOP_LANE_DEF ?= $(LANE_BUILD)/final.def
+TOP_LANE_GDS ?= $(LANE_BUILD)/final.gds
 
 # Stages
 TOP_COMMON := flow/top/stage.tcl flow/top/settings.tcl
 TOP_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(CURDIR)/$(KIT_DIR) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) TOP_BUILD=$(abspath $(TOP_BUILD)) \
-  TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_LANE_LIB=$(abspath $(TOP_LANE_LIB)) NUM_THREADS=$(TOP_THREADS)
+  TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_LANE_LIB=$(abspath $(TOP_LANE_LIB)) \
+  TOP_LANE_GDS=$(abspath $(TOP_LANE_GDS)) NUM_THREADS=$(TOP_THREADS)
 
 # One stage: script, previous database, new database and its log
 define top_stage
@@ -62,15 +64,22 @@ $(TOP_BUILD)/9_global_route.odb: flow/top/global_route.tcl $(TOP_BUILD)/8_cts.od
 $(TOP_BUILD)/10_route.odb: flow/top/route.tcl $(TOP_BUILD)/9_global_route.odb
 	$(top_stage)
 
-$(TOP_BUILD)/7_place.def $(TOP_BUILD)/7_place.v: $(TOP_BUILD)/7_place.odb ;
+$(TOP_BUILD)/final.gds: flow/top/finish.tcl flow/common/stream_gds.py $(TOP_BUILD)/10_route.odb $(TOP_LANE_GDS)
+	$(top_stage)
 
-.PHONY: top-floorplan top-grid top-place top-cts top-global-route top-route
+$(TOP_BUILD)/7_place.def $(TOP_BUILD)/7_place.v: $(TOP_BUILD)/7_place.odb ;
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
+  $(TOP_BUILD)/final.sdc: $(TOP_BUILD)/final.gds ;
+
+.PHONY: top-floorplan top-grid top-place top-cts top-global-route top-route top-final layout-top
 top-floorplan: $(TOP_BUILD)/2_pins.odb
 top-grid: $(TOP_BUILD)/3_grid.odb
 top-place: $(TOP_BUILD)/7_place.odb
 top-cts: $(TOP_BUILD)/8_cts.odb
 top-global-route: $(TOP_BUILD)/9_global_route.odb
 top-route: $(TOP_BUILD)/10_route.odb
+top-final: $(TOP_BUILD)/final.gds
+layout-top: top-final
 
 # Floorplan and scan targets on the placed top
 TOP_CHECK_LEFS := $(TOP_LANE_LEF) $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
