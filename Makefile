@@ -108,9 +108,10 @@ equiv-top: $(EQUIV_TOP_NETLIST) $(TOP_SYNTH)
 	$(call prove_equal,lzd_top,$(EQUIV_TOP_NETLIST),$(TOP_DIR)/synth/stages,$(TOP_DIR)/equiv)
 
 # Checks of the RTL and bench
-# Mutants join a level's checks once its testbench passes.
-LANE_FUNCTION_CHECKS ?= lock,design,bench,mutants
-TOP_FUNCTION_CHECKS ?= lock,design,bench
+# Mutants join a level's checks once its testbench passes, and coverage at RTL
+# freeze. The top's mutants take about 21 minutes and run only in make signoff.
+LANE_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+TOP_FUNCTION_CHECKS ?= lock,design,bench,coverage
 
 function-lane:
 	signoff run -j $(SIGNOFF_CORES) signoff/lzd_lane.toml --only $(LANE_FUNCTION_CHECKS)

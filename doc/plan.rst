@@ -745,8 +745,10 @@ Most of the top's cells are registers. They go to these groups:
 RTL freeze
 ==========
 
-To be recorded at RTL freeze, when the lane outline is fixed and joins the
-limits.
+The RTL of both levels is frozen at commit 88bd598, and the lane outline below
+is fixed from here on. A later RTL change needs a reason from a report, a
+review or a failing test, and is recorded in runs/. From the freeze on, CI
+also runs the coverage check of both levels.
 
 .. list-table:: Figures at RTL freeze
    :header-rows: 1
@@ -756,27 +758,30 @@ limits.
      - Plan
      - Measured
    * - Lane flops, and scan chain length
-     - to be measured
-     - to be measured
+     - four chains
+     - 4,640, four chains of 1,160
    * - Top core flops, and longest top chain
-     - to be measured
-     - to be measured
+     - no longer than a lane chain
+     - fifteen core chains of 860 and 861; each lane chain at the top is 1,162
    * - ``match_latency_cycles``
      - 8 (bound 9)
-     - to be measured
+     - 9 (8 for the R1 cases)
    * - ``literal_bytes_per_cycle``, ``copy_bytes_per_cycle``
      - 16
-     - to be measured
+     - 16.0, 16.0
    * - ``engine_bytes_per_cycle``
      - 64
-     - to be measured
+     - 64.0
+   * - Coverage, lines and branches
+     - 90%
+     - lane 99.6% and 99.5%, top 99.8% and 98.2%
 
 
 Outlines as built
 =================
 
-The outlines are as built in the first layout runs. Utilization is to be
-measured on the routed databases.
+The outlines are as built in the first layout runs. Lane utilization counts
+standard cells and macros over the core.
 
 .. list-table:: Outlines as built
    :header-rows: 1
@@ -790,7 +795,7 @@ measured on the routed databases.
      - 312.23 x 157.14 um
    * - Lane utilization
      - 53%
-     - to be measured
+     - 54.1% at floorplan, 57.8% routed
    * - Top die
      - 400 x 690 um
      - 400.356 x 691.2 um

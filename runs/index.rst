@@ -1,0 +1,74 @@
+Runs
+====
+
+One row for each run that decided something; the records beside this file
+give the paths, the diagnosis and the fix. Timing is at SS with 5% OCV and
+the stated uncertainty; hold is at the worse of SS and FF. ``signoff.csv`` is
+written by the sign-off command's ``--record`` from the run of record 05.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 01
+     - lane
+     - placement
+     - +41.9 ps
+     - 0
+     - +35.1 ps
+     - 0 (trial)
+     - not run
+     - 55% utilization
+   * - 02
+     - lane
+     - placement
+     - -26.6 ps
+     - -3.35 ns
+     - not read
+     - not run
+     - not run
+     - not read
+   * - 03
+     - top
+     - global route
+     - -424 ps (-540.5 ps placed)
+     - -5.42 ns placed
+     - -31 ps
+     - not read
+     - not run
+     - 41,244 cells placed
+   * - 04
+     - lane
+     - synthesis
+     - +1 ps estimate at 2 tokens
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 30,573 cells
+   * - 05
+     - lane
+     - sign-off
+     - +42.0 ps
+     - 0
+     - +19.1 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 27,795 um2, 58%
+   * - 06
+     - top
+     - detailed route
+     - +55.1 ps (flow)
+     - 0
+     - +8.7 ps (FF, flow)
+     - 0
+     - 0 router violations
+     - 210,270 um2, 78%
