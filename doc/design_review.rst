@@ -132,16 +132,19 @@ sign-off command's design and bench steps. The lane bench gives
        that driving cell, and flat timing runs at each corner before the
        top's tree is accepted.
      - Flat timing at SS and FF by ``make check-flat-top``
-       (scripts/checks.mk), compared with the top's own report and recorded
-       in runs/. Not yet run, since no routed top exists.
+       (scripts/checks.mk), compared with the top's own report. The script
+       was run by hand on the routed top before its finishing stage: +37.8 ps
+       setup at SS and +8.5 ps hold at FF (runs, record 06), against +45.0 ps
+       and +8.6 ps in the top's own sign-off run (record 07). Not yet run
+       through make on the final top.
    * - R11
      - In ``shift`` the ring ports fell under the 40% rule (4 ns), although
        the specification (Targets) gives the ring 5 ns each way with no mode
        excepted.
      - high
      - The ring budget of 5 ns holds in both modes in the locked limits.
-     - The sign-off command's sdc check in ``shift``, a timing step. Not
-       yet run.
+     - The sign-off command's sdc check in ``shift``, a timing step. Passes
+       at the top in both modes (21 of 21 items, runs, record 07).
 
 The lane area and utilization, the bank fit, the pin counts, the L4 and L5
 paths, the IR split, the SLVT share and the cell counts were recomputed and

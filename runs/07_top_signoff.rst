@@ -16,7 +16,10 @@ run, ``signoff run signoff/lzd_top.toml -j 12``, on the RTL frozen at commit
    FAIL  electrical   7 of 13 items passed
    PASS  slack        36 of 36 items passed
    PASS  corners      11 of 11 items passed
-   TOP_REST
+   PASS  exceptions, clocks, constrained, sdc (21 of 21, both modes)
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 20.134 % (at most 1.5), 141 mV at u_lane1 (200.178, 418.708)
+           fail drop/VSS: 17.328 % (at most 1.5), 121 mV at u_lane3 (200.178, 83.604)
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +45,7 @@ from ``out_ready`` (450 ps outside) to the enable of the packer's skid-stage
 clock gate, and the next from a lane's input FIFO valid flag to its full
 flag (+63.2 ps).
 
-Two checks miss. Gate-level simulation fails every run from the all-ones
+Three checks miss. Gate-level simulation fails every run from the all-ones
 start and the third random start, always on the same line:
 
 .. code-block:: text
@@ -70,3 +73,9 @@ through the 10 um channels, where no buffer can stand. The flow's own
 extraction put them just inside the limit (the thin margin run 06 noted), and
 sign-off's extraction puts them 40% over. The next step is an ECO stage on
 the routed top that buffers these nets in the north strip or lifts them to M7.
+
+The static drop misses by more than ten times. Sign-off feeds each rail over
+its four M9 stripes, since the configuration names no bump sites yet, and the
+worst points lie at the lanes' centers, which the top reaches only through its
+M7 straps onto the lanes' M6 pins. The cause is not yet analysed; the top's
+grid and the bump sites as sign-off sources are the next work.

@@ -72,3 +72,12 @@ written by the sign-off command's ``--record`` from the run of record 05.
      - 0
      - 0 router violations
      - 210,270 um2, 78%
+   * - 07
+     - top
+     - sign-off
+     - +45.0 ps
+     - 0
+     - +8.6 ps (FF)
+     - 0
+     - DRC_07
+     - 210,270 um2, 78%

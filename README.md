@@ -23,7 +23,7 @@ west and out on the east (lane layout of commit cfdfd6b, run 05).*
 **The design is not signed off.** The lane's whole sign-off run ends in
 SIGNOFF PASS (run 05). The top has reached a routed database and GDS, and its
 first whole sign-off run (run 07) passes timing, LVS, mutants and coverage but
-misses gate-level simulation and slew. What remains open is listed below and
+misses gate-level simulation, slew and static IR drop. What remains open is listed below and
 in `signoff/pending`.
 
 ## Targets and results
@@ -41,14 +41,14 @@ through them are estimates with a 10% derate.
 | Top setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +45.0 ps at SS (+180.6 TT, +256.4 FF); lanes timed by their views | 07, sign-off |
 | Top hold at SS and FF | slack >= 0 | +31.4 ps SS, +8.6 ps FF | 07, sign-off |
 | Flat timing across both levels | slack >= 0 | +37.8 ps setup at SS, +8.5 ps hold at FF, by the flat-timing script on the routed top before finishing | 06 |
-| West, east, ring port budgets | 400 ps, 450 ps, 5 ns outside | in the SDC of both modes; sign-off's sdc check passes at the lane, TOP_SDC_RESULT at the top | 05, 07, sign-off |
+| West, east, ring port budgets | 400 ps, 450 ps, 5 ns outside | in the SDC of both modes; sign-off's sdc check passes at the lane, and at the top | 05, 07, sign-off |
 | Match latency, lane input to output | 9 cycles or fewer | 9 (8 for the review's R1 cases) | lane bench, `latency` |
 | Lane throughput, literal runs | 16 bytes a cycle | 16.0 | lane bench, `workload` |
 | Lane throughput, long bank-disjoint copies | 16 bytes a cycle | 16.0 | lane bench, `workload`, `offsets` |
 | Engine throughput, four streams | 64 bytes a cycle | 64.0 | top bench, `workload` |
 | Scoreboard hit and stall decision | one cycle | assertion in `lzd_scoreboard`, which holds in every bench run on the RTL under sign-off | 05, 07 |
 | SLVT share | at most 32% at each level | lane 3.4%, top 6.9% of standard cells (`make check-slvt-lane`, `check-slvt-top`) | 05, 06 |
-| Static IR drop, per rail | 2.5% in all (1.0% lane, 1.5% top) | lane 0.71%; top not yet measured | 05 |
+| Static IR drop, per rail | 2.5% in all (1.0% lane, 1.5% top) | lane 0.71%; top 20.1% VDD and 17.3% VSS, a miss | 05, 07 |
 | Lane starting utilization | 53% | 54.1% at floorplan, 58% routed | 01, 05 |
 | Channels between lanes | 12 um at most | 10.092 um | 06 |
 | No netlist instantiates `fakeram_256x128` | none | none (`make check-kit`) | CI |
@@ -83,8 +83,14 @@ Open:
   0.32 ns at sign-off's extraction. The top needs an ECO stage that buffers
   them in the north strip or lifts them to M7; the stage does not exist yet.
 - The top's whole sign-off run (run 07) TOP_VERDICT_TEXT
-- The static IR sum of both levels (`make check-ir-sum`) IR_SUM_TEXT
-- Flat timing across both levels through `make check-flat-top` FLAT_TEXT
+- The top's static IR drop (`lzd_top:ir`): 20.1% on VDD and 17.3% on VSS
+  at the lanes' centers against 1.5%, with each rail fed over its four M9
+  stripes. The cause is not analysed yet; the top's M7 to M9 grid and the
+  bump sites as sign-off sources are the next work, and the IR sum of both
+  levels (`make check-ir-sum`) fails until then.
+- Flat timing across both levels through `make check-flat-top`, which
+  compares with the top run's report.json: not yet run on the final top. The
+  script was run by hand on the routed top before finishing (run 06).
 - `TOKENS_PER_CYCLE` is 2, not the planned 3: at 3 synthesis misses 1.0 ns
   by 8 ps and at 4 by 130 ps (run 04). No bench run measures the short-token
   rate, which scratch runs put near 7.5 bytes a cycle at 2. The token chaining
