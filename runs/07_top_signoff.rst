@@ -3,7 +3,7 @@ Top, first whole sign-off run
 
 The top of run 06, finished by the stage of commit bbe1621 (final database,
 GDS with the four lanes merged, parasitics), was judged by a whole sign-off
-run, ``signoff run signoff/lzd_top.toml -j 12``, on the RTL frozen at commit
+run, ``signoff run signoff/lzd_top.toml -j 12`` (76 minutes), on the RTL frozen at commit
 88bd598. The lane's own run (record 05) stood beside it under
 ``build/signoff/lzd_lane``.
 
@@ -20,6 +20,9 @@ run, ``signoff run signoff/lzd_top.toml -j 12``, on the RTL frozen at commit
    FAIL  ir           0 of 2 items passed
            fail drop/VDD: 20.134 % (at most 1.5), 141 mV at u_lane1 (200.178, 418.708)
            fail drop/VSS: 17.328 % (at most 1.5), 121 mV at u_lane3 (200.178, 83.604)
+   PASS  routing, drc (3 of 3), levels, goals
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL lzd_top (not signed off): 26 passed; failed: gatesim, ir, electrical, record
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +82,7 @@ its four M9 stripes, since the configuration names no bump sites yet, and the
 worst points lie at the lanes' centers, which the top reaches only through its
 M7 straps onto the lanes' M6 pins. The cause is not yet analysed; the top's
 grid and the bump sites as sign-off sources are the next work.
+
+
+The record check fails because ``runs/signoff.csv`` has no row of the top:
+this run was not made with ``--record``.

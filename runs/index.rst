@@ -79,5 +79,5 @@ written by the sign-off command's ``--record`` from the run of record 05.
      - 0
      - +8.6 ps (FF)
      - 0
-     - DRC_07
+     - 0 beyond stock
      - 210,270 um2, 78%

@@ -82,7 +82,9 @@ Open:
   west-to-east nets that cross the lane column reach 0.4465 ns against
   0.32 ns at sign-off's extraction. The top needs an ECO stage that buffers
   them in the north strip or lifts them to M7; the stage does not exist yet.
-- The top's whole sign-off run (run 07) TOP_VERDICT_TEXT
+- The top's whole sign-off run (run 07) ends in SIGNOFF FAIL: 26 checks
+  pass (DRC, LVS, routing, timing, levels among them) and gatesim,
+  electrical, ir and record fail; each stands in `signoff/pending`.
 - The top's static IR drop (`lzd_top:ir`): 20.1% on VDD and 17.3% on VSS
   at the lanes' centers against 1.5%, with each rail fed over its four M9
   stripes. The cause is not analysed yet; the top's M7 to M9 grid and the
