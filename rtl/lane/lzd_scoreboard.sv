@@ -114,38 +114,57 @@ module lzd_scoreboard
     end
   end
 
+  // Assertions count from the first real reset
+  // Before it the state is power-up garbage, and the reset tree's own flops
+  // can shift out up to five low cycles ahead of the real reset at the top,
+  // which reset this unit but not its neighbours. The flag waits for seven
+  // low cycles in a row. Only the assertions read it, so synthesis drops it.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd7) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The decision below uses only registers of this cycle: the command
   // register, the credit count and the L7 block write.
 
   // A command in the command register either leaves or waits, in this cycle.
   decided_in_cycle : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     command_valid |-> (issue != stall)
   );
 
   // A bank stall happens only in a cycle whose block write takes one of the
   // read banks, so it never outlasts that write.
   stall_only_with_write : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (command_valid && stall && !credit_hold) |-> (write_valid && |(read_set & write_set))
   );
 
   // The cycle after a conflict the command leaves, unless another block
   // write takes one of its banks or the output queue is full.
   stall_ends_with_write : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (command_valid && conflict) |=> (issue || conflict || credit_hold)
   );
 
   // A copy served by the recent-output register, or a literal, never waits
   // for a bank.
   hit_never_stalls : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (command_valid && !command.bank_read && !credit_hold) |-> issue
   );
 
   credit_bounded : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     credit <= 3'(CREDITS)
   );
 

@@ -355,15 +355,34 @@ module lzd_segmenter
 
   assign drop_request = dropping;
 
+  // Assertions count from the first real reset
+  // Before it the state is power-up garbage, and the reset tree's own flops
+  // can shift out up to five low cycles ahead of the real reset at the top,
+  // which reset this unit but not its neighbours. The flag waits for seven
+  // low cycles in a row. Only the assertions read it, so synthesis drops it.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd7) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A merged command leaves in its first segment.
   merged_in_one_segment : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (select_segment && current_tokens[0].valid) |-> (finishing && !current_copy_started)
   );
 
   // Every command brings bytes or closes its stream.
   command_not_empty : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (select_segment && segment_empty) |-> segment_closes
   );
 
