@@ -15,6 +15,7 @@ TOP_DIR := $(BUILD)/lzd_top
 LANE_SYNTH := $(LANE_DIR)/synth/synth.v
 TOP_SYNTH := $(TOP_DIR)/synth/synth.v
 LANE_VIEWS := $(LANE_DIR)/views
+TOP_VIEWS := $(TOP_DIR)/views
 
 SIGNOFF_CORES := 8
 
@@ -42,16 +43,18 @@ $(KIT_DIR)/config.mk: $(KIT_DIR)/.ready ;
 
 .PHONY: all kit synth-lane synth-top equiv equiv-lane equiv-lane-synth equiv-top \
         function-lane function-top early-lane early-top early-lane-synth check-kit model-test \
-        signoff signoff-lane signoff-top ci FORCE
+        signoff signoff-lane signoff-top handoff ci FORCE
 
 all: signoff
 
 # Content stamps
 # A stamp file is rewritten only when the names or contents of its inputs
-# change, so a touched or freshly checked-out file rebuilds nothing.
+# change, so a touched or freshly checked-out file rebuilds nothing. Stamps
+# are also computed under make -n, where an input that is not built yet
+# counts as empty.
 define content_stamp
-@mkdir -p $(@D)
-@new=$$( { printf '%s\n' $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | sha256sum | cut -c1-64 ); \
++@mkdir -p $(@D)
++@new=$$( { printf '%s\n' $(filter-out FORCE,$^); cat $(filter-out FORCE,$^) 2> /dev/null || true; } | sha256sum | cut -c1-64 ); \
   if [[ $$new != "$$(cat $@ 2>/dev/null)" ]]; then echo $$new > $@; fi
 endef
 
@@ -61,8 +64,8 @@ FORCE:
 kit: $(KIT_DIR)/.ready
 
 $(STAMPS)/kit.sha: flow/kit_setup.sh FORCE
-	@mkdir -p $(@D)
-	@new=$$( { cat flow/kit_setup.sh; cd $(ASAP7_SOURCE) && find . -type f | LC_ALL=C sort | xargs sha256sum; } | sha256sum | cut -c1-64 ); \
+	+@mkdir -p $(@D)
+	+@new=$$( { cat flow/kit_setup.sh; cd $(ASAP7_SOURCE) && find . -type f | LC_ALL=C sort | xargs sha256sum; } | sha256sum | cut -c1-64 ); \
 	  if [[ $$new != "$$(cat $@ 2>/dev/null)" ]]; then echo $$new > $@; fi
 
 $(KIT_DIR)/.ready: $(STAMPS)/kit.sha
@@ -78,9 +81,11 @@ $(STAMPS)/synth-lane.sha: $(COMMON_RTL) $(LANE_RTL) tools/synth.tcl constraints/
 $(LANE_SYNTH): $(STAMPS)/synth-lane.sha | $(KIT_DIR)/.ready
 	$(call synthesize,lzd_lane,$(@D))
 
-# The top reads the lane's slow view once the lane has been laid out, and
-# takes the lane as a box with estimated pin times before that.
-LANE_SLOW_VIEW := $(wildcard $(LANE_VIEWS)/lzd_lane_SS.lib)
+# The top reads the lane's slow view, so the lane is laid out first. With
+# LANE_SLOW_VIEW= on the command line the top takes the lane as a box with
+# estimated pin times, so that work on the top can begin before the lane is
+# routed.
+LANE_SLOW_VIEW ?= $(LANE_VIEWS)/lzd_lane_SS.lib
 
 synth-top: $(TOP_SYNTH)
 
@@ -144,9 +149,11 @@ check-kit: $(KIT_CHECKED_NETLISTS)
 include scripts/checks.mk
 
 # Sign-off
-# The layout targets and any further checks (SIGNOFF_CHECKS) come from the
-# layout stages in flow/flow.mk.
-signoff: signoff-lane signoff-top $(SIGNOFF_CHECKS)
+# The layout targets come from flow/flow.mk and flow/top/top.mk, the further
+# checks (SIGNOFF_CHECKS) from scripts/checks.mk. Both levels are built,
+# views included, before the first sign-off run, and the checks read both
+# runs' reports; .WAIT keeps that order under make -j too.
+signoff: layout-lane layout-top .WAIT signoff-lane signoff-top .WAIT $(SIGNOFF_CHECKS)
 
 signoff-lane: layout-lane
 	signoff run -j $(SIGNOFF_CORES) signoff/lzd_lane.toml
@@ -154,16 +161,40 @@ signoff-lane: layout-lane
 signoff-top: layout-top signoff-lane
 	signoff run -j $(SIGNOFF_CORES) signoff/lzd_top.toml
 
+# Hand-off
+# Both levels' GDS, abstract, timing views, netlist, parasitics and SDC are
+# copied into one folder under the level's name, with their checksums.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LANE := $(addprefix $(LANE_BUILD)/final.,gds v spef sdc) $(LANE_VIEW_FILES)
+HANDOFF_TOP := $(addprefix $(TOP_BUILD)/final.,gds v spef sdc) $(TOP_VIEW_FILES)
+
+# $(call handoff_copy,LEVEL,FILES)
+define handoff_copy
+mkdir -p $(HANDOFF_DIR)/$(1)
+$(foreach file,$(2),cp $(file) $(HANDOFF_DIR)/$(1)/$(subst final.,$(1).,$(notdir $(file)))
+)
+endef
+
+handoff: $(HANDOFF_LANE) $(HANDOFF_TOP)
+	rm -rf $(HANDOFF_DIR)
+	$(call handoff_copy,lzd_lane,$(HANDOFF_LANE))
+	$(call handoff_copy,lzd_top,$(HANDOFF_TOP))
+	cd $(HANDOFF_DIR) && sha256sum lzd_lane/* lzd_top/* > SHA256SUMS
+	@ls -l $(HANDOFF_DIR)/lzd_lane $(HANDOFF_DIR)/lzd_top
+
 # Continuous integration
 # Every step runs even after a failure, and the last line counts them.
+# CI stops short of the lane's routing, so the top is synthesized with the
+# lane as a box, as its early constraint check needs no lane timing.
 CI_STEPS ?= function-lane function-top synth-lane lane-place equiv-lane early-lane \
             synth-top early-top check-kit model-test lane-floorplan-check lane-floorplan-faults
+CI_VARS ?= LANE_SLOW_VIEW=
 
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $$step $(CI_VARS); then \
 	    passed=$$((passed + 1)); echo "--- $$step passed ($$((SECONDS - start)) s)"; \
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "--- $$step FAILED ($$((SECONDS - start)) s)"; \

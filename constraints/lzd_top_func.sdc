@@ -24,7 +24,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 
 # Port drive
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without drivers, because write_timing_model
+# adds a driver's delay to every arc of the view.
+if {![info exists ::env(LZD_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Port load
 set west_outputs [get_ports {in_ready in_lane_busy[*] in_lane_space[*] in_lane_stream[*]}]

@@ -13,11 +13,6 @@ LANE_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(CURDIR)/$(KIT_DIR) \
   LANE_NETLIST=$(abspath $(LANE_NETLIST)) LANE_SDC=$(abspath $(LANE_SDC)) \
   LANE_BUILD=$(abspath $(LANE_BUILD)) NUM_THREADS=$(LANE_THREADS)
 
-# One stage: script, previous database, new database and its log
-define lane_stage
-$(call lane_run,$<,$(basename $(notdir $@)))
-endef
-
 # $(call lane_run,SCRIPT,LOG_NAME[,EXTRA_ENV])
 define lane_run
 @mkdir -p $(LANE_BUILD)/logs
@@ -30,58 +25,90 @@ define lane_run
 endef
 
 # Content stamp of a stage's inputs
-# From the clock tree on, a stage is redone only when the content of its
-# script, settings or input database changes, not when a file is touched.
-define lane_stamp
-@mkdir -p $(@D)
-@new=$$( { printf '%s\n' $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | sha256sum | cut -c1-64 ); \
-  if [[ $$new != "$$(cat $@ 2>/dev/null)" ]]; then echo $$new > $@; fi
+# A stage is redone only when the content of its script, settings or input
+# database changes, not when a file is touched. Stamps are also computed
+# under make -n and -q, where a file not built yet counts as empty, so both
+# report the first stage whose inputs changed. A new stamp takes the date of
+# its newest input: a database built before its stamp existed is judged by
+# date once, and by content after that.
+define stage_stamp
++@mkdir -p $(@D)
++@inputs="$(filter-out FORCE,$^)"; \
+  new=$$( { printf '%s\n' $$inputs; cat $$inputs 2> /dev/null || true; } | sha256sum | cut -c1-64 ); \
+  if [[ ! -e $@ ]]; then \
+    echo $$new > $@; \
+    newest=$$(ls -td $$inputs 2> /dev/null | head -1 || true); \
+    if [[ -n $$newest ]]; then touch -r $$newest $@; fi; \
+  elif [[ $$new != "$$(cat $@)" ]]; then \
+    echo $$new > $@; \
+  fi
 endef
 
-$(LANE_BUILD)/1_floorplan.odb: flow/lane/floorplan.tcl $(LANE_NETLIST) $(LANE_SDC) $(LANE_COMMON) | $(KIT_DIR)/config.mk
+# Floorplan to placement
+LANE_STAMPS := $(LANE_BUILD)/stamps
+LANE_STAGE_INPUTS := $(LANE_COMMON) $(LANE_SDC)
+
+$(LANE_STAMPS)/1_floorplan.sha: flow/lane/floorplan.tcl $(LANE_NETLIST) $(LANE_STAGE_INPUTS) FORCE
+	$(stage_stamp)
+
+$(LANE_BUILD)/1_floorplan.odb: $(LANE_STAMPS)/1_floorplan.sha | $(KIT_DIR)/config.mk
 	@rm -f $(LANE_BUILD)/logs/times.txt
-	$(lane_stage)
+	$(call lane_run,flow/lane/floorplan.tcl,1_floorplan)
 
-$(LANE_BUILD)/2_grid.odb: flow/lane/grid.tcl $(LANE_BUILD)/1_floorplan.odb
-	$(lane_stage)
+$(LANE_STAMPS)/2_grid.sha: flow/lane/grid.tcl $(LANE_STAGE_INPUTS) $(LANE_BUILD)/1_floorplan.odb FORCE
+	$(stage_stamp)
 
-$(LANE_BUILD)/3_scan_swap.odb: flow/lane/scan_swap.tcl $(LANE_BUILD)/2_grid.odb
-	$(lane_stage)
+$(LANE_BUILD)/2_grid.odb: $(LANE_STAMPS)/2_grid.sha
+	$(call lane_run,flow/lane/grid.tcl,2_grid)
 
-$(LANE_BUILD)/4_global_place.odb: flow/lane/global_place.tcl $(LANE_BUILD)/3_scan_swap.odb
-	$(lane_stage)
+$(LANE_STAMPS)/3_scan_swap.sha: flow/lane/scan_swap.tcl $(LANE_STAGE_INPUTS) $(LANE_BUILD)/2_grid.odb FORCE
+	$(stage_stamp)
 
-$(LANE_BUILD)/5_scan_stitch.odb: flow/lane/scan_stitch.tcl $(LANE_BUILD)/4_global_place.odb
-	$(lane_stage)
+$(LANE_BUILD)/3_scan_swap.odb: $(LANE_STAMPS)/3_scan_swap.sha
+	$(call lane_run,flow/lane/scan_swap.tcl,3_scan_swap)
 
-$(LANE_BUILD)/6_place.odb: flow/lane/place.tcl $(LANE_BUILD)/5_scan_stitch.odb
-	$(lane_stage)
+$(LANE_STAMPS)/4_global_place.sha: flow/lane/global_place.tcl $(LANE_STAGE_INPUTS) $(LANE_BUILD)/3_scan_swap.odb FORCE
+	$(stage_stamp)
+
+$(LANE_BUILD)/4_global_place.odb: $(LANE_STAMPS)/4_global_place.sha
+	$(call lane_run,flow/lane/global_place.tcl,4_global_place)
+
+$(LANE_STAMPS)/5_scan_stitch.sha: flow/lane/scan_stitch.tcl $(LANE_STAGE_INPUTS) $(LANE_BUILD)/4_global_place.odb FORCE
+	$(stage_stamp)
+
+$(LANE_BUILD)/5_scan_stitch.odb: $(LANE_STAMPS)/5_scan_stitch.sha
+	$(call lane_run,flow/lane/scan_stitch.tcl,5_scan_stitch)
+
+$(LANE_STAMPS)/6_place.sha: flow/lane/place.tcl $(LANE_STAGE_INPUTS) $(LANE_BUILD)/5_scan_stitch.odb FORCE
+	$(stage_stamp)
+
+$(LANE_BUILD)/6_place.odb: $(LANE_STAMPS)/6_place.sha
+	$(call lane_run,flow/lane/place.tcl,6_place)
 
 # Clock tree, routing, ECO and the final database
-LANE_STAMPS := $(LANE_BUILD)/stamps
 LANE_CORNERS := SS TT FF
 
 $(LANE_STAMPS)/7_cts.sha: flow/lane/cts.tcl $(LANE_COMMON) $(LANE_SDC) $(LANE_BUILD)/6_place.odb FORCE
-	$(lane_stamp)
+	$(stage_stamp)
 
 $(LANE_BUILD)/7_cts.odb: $(LANE_STAMPS)/7_cts.sha
 	$(call lane_run,flow/lane/cts.tcl,7_cts)
 
 $(LANE_STAMPS)/8_route.sha: flow/lane/route.tcl $(LANE_COMMON) $(LANE_SDC) $(LANE_BUILD)/7_cts.odb FORCE
-	$(lane_stamp)
+	$(stage_stamp)
 
 $(LANE_BUILD)/8_route.odb: $(LANE_STAMPS)/8_route.sha
 	$(call lane_run,flow/lane/route.tcl,8_route)
 
 $(LANE_STAMPS)/9_eco.sha: flow/lane/eco.tcl $(LANE_COMMON) $(LANE_SDC) $(LANE_BUILD)/8_route.odb FORCE
-	$(lane_stamp)
+	$(stage_stamp)
 
 $(LANE_BUILD)/9_eco.odb: $(LANE_STAMPS)/9_eco.sha
 	$(call lane_run,flow/lane/eco.tcl,9_eco)
 
 $(LANE_STAMPS)/finish.sha: flow/lane/finish.tcl flow/common/stream_gds.py $(LANE_COMMON) $(LANE_SDC) \
     $(LANE_BUILD)/9_eco.odb FORCE
-	$(lane_stamp)
+	$(stage_stamp)
 
 $(LANE_BUILD)/final.gds: $(LANE_STAMPS)/finish.sha
 	$(call lane_run,flow/lane/finish.tcl,finish)
@@ -93,7 +120,7 @@ $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.def $(LANE_BUILD)/final.v $(LANE_BUI
 # The abstract is written in the slow corner's session.
 $(LANE_STAMPS)/views.sha: flow/lane/views.tcl $(LANE_COMMON) $(LANE_SDC) $(LANE_BUILD)/final.odb \
     $(LANE_BUILD)/final.spef FORCE
-	$(lane_stamp)
+	$(stage_stamp)
 
 $(LANE_VIEWS)/lzd_lane_%.lib: $(LANE_STAMPS)/views.sha
 	$(call lane_run,flow/lane/views.tcl,views_$*,VIEW_CORNER=$* LANE_VIEWS=$(abspath $(LANE_VIEWS)))
@@ -103,9 +130,12 @@ $(LANE_VIEWS)/lzd_lane.lef: $(LANE_VIEWS)/lzd_lane_SS.lib ;
 LANE_VIEW_FILES := $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/lzd_lane_$(corner).lib) $(LANE_VIEWS)/lzd_lane.lef
 
 # Picture of the routed lane
-$(LANE_BUILD)/final.png: flow/common/picture.tcl $(LANE_BUILD)/final.def
+$(LANE_STAMPS)/final_picture.sha: flow/common/picture.tcl $(LANE_BUILD)/final.def FORCE
+	$(stage_stamp)
+
+$(LANE_BUILD)/final.png: $(LANE_STAMPS)/final_picture.sha
 	PLATFORM_DIR=$(KIT_DIR) PICTURE_DEF=$(LANE_BUILD)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  $(LANE_PICTURE_TOOL) -exit $< > $(LANE_BUILD)/logs/final_picture.log 2>&1
+	  $(LANE_PICTURE_TOOL) -exit flow/common/picture.tcl > $(LANE_BUILD)/logs/final_picture.log 2>&1
 
 .PHONY: lane-cts lane-route lane-final lane-views layout-lane
 lane-cts: $(LANE_BUILD)/7_cts.odb

@@ -8,70 +8,125 @@ TOP_BUILD ?= build/lzd_top/layout
 TOP_THREADS := 8
 
 # Lane views
-# The lane's abstract, slow view and final layout come from its own flow.
+# The lane's abstract, timing views and final layout come from its own flow.
 LANE_VIEWS ?= build/lzd_lane/views
 TOP_LANE_LEF := $(LANE_VIEWS)/lzd_lane.lef
 TOP_LANE_LIB := $(LANE_VIEWS)/lzd_lane_SS.lib
+TOP_LANE_VIEW_FILES := $(TOP_LANE_LEF) $(foreach corner,SS TT FF,$(LANE_VIEWS)/lzd_lane_$(corner).lib)
 TOP_LANE_DEF ?= $(LANE_BUILD)/final.def
 TOP_LANE_GDS ?= $(LANE_BUILD)/final.gds
 
 # Stages
 TOP_COMMON := flow/top/stage.tcl flow/top/settings.tcl
+TOP_STAGE_INPUTS := $(TOP_COMMON) $(TOP_SDC) $(TOP_LANE_VIEW_FILES)
+TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(CURDIR)/$(KIT_DIR) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) TOP_BUILD=$(abspath $(TOP_BUILD)) \
   TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_LANE_LIB=$(abspath $(TOP_LANE_LIB)) \
   TOP_LANE_GDS=$(abspath $(TOP_LANE_GDS)) NUM_THREADS=$(TOP_THREADS)
 
-# One stage: script, previous database, new database and its log
-define top_stage
+# $(call top_run,SCRIPT,LOG_NAME[,EXTRA_ENV])
+define top_run
 @mkdir -p $(TOP_BUILD)/logs
-@echo "top: $(basename $(notdir $@))"
+@echo "top: $(2)"
 @start=$$(date +%s); \
-  if ! $(TOP_ENV) $(OPENROAD_EXE) -exit $< > $(TOP_BUILD)/logs/$(basename $(notdir $@)).log 2>&1; then \
-    tail -30 $(TOP_BUILD)/logs/$(basename $(notdir $@)).log; exit 1; \
+  if ! $(TOP_ENV) $(3) $(OPENROAD_EXE) -exit $(1) > $(TOP_BUILD)/logs/$(2).log 2>&1; then \
+    tail -30 $(TOP_BUILD)/logs/$(2).log; exit 1; \
   fi; \
-  echo "$(basename $(notdir $@)) $$(( $$(date +%s) - start )) s" >> $(TOP_BUILD)/logs/times.txt
+  echo "$(2) $$(( $$(date +%s) - start )) s" >> $(TOP_BUILD)/logs/times.txt
 endef
 
-$(TOP_BUILD)/1_floorplan.odb: flow/top/floorplan.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_COMMON) | $(KIT_DIR)/config.mk
+# Content stamps as in flow/flow.mk: a stage is redone when the content of
+# its script, the settings, the SDC, the lane's views or its input database
+# changes.
+$(TOP_STAMPS)/1_floorplan.sha: flow/top/floorplan.tcl $(TOP_NETLIST) $(TOP_STAGE_INPUTS) FORCE
+	$(stage_stamp)
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_STAMPS)/1_floorplan.sha | $(KIT_DIR)/config.mk
 	@rm -f $(TOP_BUILD)/logs/times.txt
-	$(top_stage)
+	$(call top_run,flow/top/floorplan.tcl,1_floorplan)
 
-$(TOP_BUILD)/2_pins.odb: flow/top/pins.tcl $(TOP_BUILD)/1_floorplan.odb
-	$(top_stage)
+$(TOP_STAMPS)/2_pins.sha: flow/top/pins.tcl $(TOP_STAGE_INPUTS) $(TOP_BUILD)/1_floorplan.odb FORCE
+	$(stage_stamp)
 
-$(TOP_BUILD)/3_grid.odb: flow/top/grid.tcl $(TOP_BUILD)/2_pins.odb
-	$(top_stage)
+$(TOP_BUILD)/2_pins.odb: $(TOP_STAMPS)/2_pins.sha
+	$(call top_run,flow/top/pins.tcl,2_pins)
 
-$(TOP_BUILD)/4_scan_swap.odb: flow/top/scan_swap.tcl $(TOP_BUILD)/3_grid.odb
-	$(top_stage)
+$(TOP_STAMPS)/3_grid.sha: flow/top/grid.tcl $(TOP_STAGE_INPUTS) $(TOP_BUILD)/2_pins.odb FORCE
+	$(stage_stamp)
 
-$(TOP_BUILD)/5_global_place.odb: flow/top/global_place.tcl $(TOP_BUILD)/4_scan_swap.odb
-	$(top_stage)
+$(TOP_BUILD)/3_grid.odb: $(TOP_STAMPS)/3_grid.sha
+	$(call top_run,flow/top/grid.tcl,3_grid)
 
-$(TOP_BUILD)/6_scan_stitch.odb: flow/top/scan_stitch.tcl $(TOP_BUILD)/5_global_place.odb
-	$(top_stage)
+$(TOP_STAMPS)/4_scan_swap.sha: flow/top/scan_swap.tcl $(TOP_STAGE_INPUTS) $(TOP_BUILD)/3_grid.odb FORCE
+	$(stage_stamp)
 
-$(TOP_BUILD)/7_place.odb: flow/top/place.tcl $(TOP_BUILD)/6_scan_stitch.odb
-	$(top_stage)
+$(TOP_BUILD)/4_scan_swap.odb: $(TOP_STAMPS)/4_scan_swap.sha
+	$(call top_run,flow/top/scan_swap.tcl,4_scan_swap)
 
-$(TOP_BUILD)/8_cts.odb: flow/top/cts.tcl $(TOP_BUILD)/7_place.odb
-	$(top_stage)
+$(TOP_STAMPS)/5_global_place.sha: flow/top/global_place.tcl $(TOP_STAGE_INPUTS) $(TOP_BUILD)/4_scan_swap.odb FORCE
+	$(stage_stamp)
 
-$(TOP_BUILD)/9_global_route.odb: flow/top/global_route.tcl $(TOP_BUILD)/8_cts.odb
-	$(top_stage)
+$(TOP_BUILD)/5_global_place.odb: $(TOP_STAMPS)/5_global_place.sha
+	$(call top_run,flow/top/global_place.tcl,5_global_place)
 
-$(TOP_BUILD)/10_route.odb: flow/top/route.tcl $(TOP_BUILD)/9_global_route.odb
-	$(top_stage)
+$(TOP_STAMPS)/6_scan_stitch.sha: flow/top/scan_stitch.tcl $(TOP_STAGE_INPUTS) $(TOP_BUILD)/5_global_place.odb FORCE
+	$(stage_stamp)
 
-$(TOP_BUILD)/final.gds: flow/top/finish.tcl flow/common/stream_gds.py $(TOP_BUILD)/10_route.odb $(TOP_LANE_GDS)
-	$(top_stage)
+$(TOP_BUILD)/6_scan_stitch.odb: $(TOP_STAMPS)/6_scan_stitch.sha
+	$(call top_run,flow/top/scan_stitch.tcl,6_scan_stitch)
+
+$(TOP_STAMPS)/7_place.sha: flow/top/place.tcl $(TOP_STAGE_INPUTS) $(TOP_BUILD)/6_scan_stitch.odb FORCE
+	$(stage_stamp)
+
+$(TOP_BUILD)/7_place.odb: $(TOP_STAMPS)/7_place.sha
+	$(call top_run,flow/top/place.tcl,7_place)
+
+$(TOP_STAMPS)/8_cts.sha: flow/top/cts.tcl $(TOP_STAGE_INPUTS) $(TOP_BUILD)/7_place.odb FORCE
+	$(stage_stamp)
+
+$(TOP_BUILD)/8_cts.odb: $(TOP_STAMPS)/8_cts.sha
+	$(call top_run,flow/top/cts.tcl,8_cts)
+
+$(TOP_STAMPS)/9_global_route.sha: flow/top/global_route.tcl $(TOP_STAGE_INPUTS) $(TOP_BUILD)/8_cts.odb FORCE
+	$(stage_stamp)
+
+$(TOP_BUILD)/9_global_route.odb: $(TOP_STAMPS)/9_global_route.sha
+	$(call top_run,flow/top/global_route.tcl,9_global_route)
+
+$(TOP_STAMPS)/10_route.sha: flow/top/route.tcl $(TOP_STAGE_INPUTS) $(TOP_BUILD)/9_global_route.odb FORCE
+	$(stage_stamp)
+
+$(TOP_BUILD)/10_route.odb: $(TOP_STAMPS)/10_route.sha
+	$(call top_run,flow/top/route.tcl,10_route)
+
+$(TOP_STAMPS)/final.sha: flow/top/finish.tcl flow/common/stream_gds.py $(TOP_STAGE_INPUTS) $(TOP_BUILD)/10_route.odb \
+    $(TOP_LANE_GDS) FORCE
+	$(stage_stamp)
+
+$(TOP_BUILD)/final.gds: $(TOP_STAMPS)/final.sha
+	$(call top_run,flow/top/finish.tcl,final)
 
 $(TOP_BUILD)/7_place.def $(TOP_BUILD)/7_place.v: $(TOP_BUILD)/7_place.odb ;
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
   $(TOP_BUILD)/final.sdc: $(TOP_BUILD)/final.gds ;
 
-.PHONY: top-floorplan top-grid top-place top-cts top-global-route top-route top-final layout-top
+# Views, one session a corner
+# The abstract is written in the slow corner's session.
+TOP_VIEWS ?= build/lzd_top/views
+TOP_CORNERS := SS TT FF
+
+$(TOP_STAMPS)/views.sha: flow/top/views.tcl $(TOP_STAGE_INPUTS) $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef FORCE
+	$(stage_stamp)
+
+$(TOP_VIEWS)/lzd_top_%.lib: $(TOP_STAMPS)/views.sha
+	$(call top_run,flow/top/views.tcl,views_$*,VIEW_CORNER=$* TOP_VIEWS=$(abspath $(TOP_VIEWS)))
+
+$(TOP_VIEWS)/lzd_top.lef: $(TOP_VIEWS)/lzd_top_SS.lib ;
+
+TOP_VIEW_FILES := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/lzd_top_$(corner).lib) $(TOP_VIEWS)/lzd_top.lef
+
+.PHONY: top-floorplan top-grid top-place top-cts top-global-route top-route top-final top-views layout-top
 top-floorplan: $(TOP_BUILD)/2_pins.odb
 top-grid: $(TOP_BUILD)/3_grid.odb
 top-place: $(TOP_BUILD)/7_place.odb
@@ -79,7 +134,8 @@ top-cts: $(TOP_BUILD)/8_cts.odb
 top-global-route: $(TOP_BUILD)/9_global_route.odb
 top-route: $(TOP_BUILD)/10_route.odb
 top-final: $(TOP_BUILD)/final.gds
-layout-top: top-final
+top-views: $(TOP_VIEW_FILES)
+layout-top: top-final top-views
 
 # Floorplan and scan targets on the placed top
 TOP_CHECK_LEFS := $(TOP_LANE_LEF) $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
