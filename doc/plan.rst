@@ -599,30 +599,43 @@ Power
 
 The lane carries the standard-cell rails on M1 and M2 and straps on M5 and
 M6, with its supply pins on M6. The M5 straps cross the banks and connect to
-their M4 supply pins. The top adds M7 straps, which also reach the lanes' M6
-pins, and a mesh on M8 and M9 fed at the processor's bump sites.
+their M4 supply pins. The top adds M7 straps at the lanes' M6 pitch, which
+land on the lanes' M6 pins, and fills M8 and M9 with straps of both nets in
+turn (1.6 um wide, 1.2 um apart, so each net has a strap every 5.6 um). The
+mesh is fed at the processor's bump sites.
 
-.. list-table:: Bump sites on M9
+.. list-table:: Bump sites
    :header-rows: 1
-   :widths: 14 43 43
+   :widths: 30 70
 
+   * - Item
+     - Value
+   * - Array
+     - 8 columns by 13 rows on a 50 um pitch, first site at (25, 45) um
    * - Net
-     - x (um)
-     - y (um)
-   * - VDD
-     - 25, 125, 225, 325
-     - 45 to 645 in steps of 100
-   * - VSS
-     - 75, 175, 275, 375
-     - 45 to 645 in steps of 100
+     - VDD where column and row numbers add up to an even number, VSS
+       elsewhere (52 sites each)
+   * - Pad
+     - 16 um square over M9, joined to the M9 straps of its own net under it
 
-The M9 stripes of each net pass over its 28 sites. The static drop budget of
-2.5% per rail is shared between the levels, since their drops add. A lane
-gets 1.0% (6.3 mV), measured from its M6 pins, and the top gets 1.5% (9.45
-mV), from the bumps to the lane pins and to the top's own cells. SRAM power
-for the drop is 1.5 mW per ``fakeram_256x64`` and 1.0 mW per register-file
-macro at 1 GHz. These are estimates, as are all figures that rest on the
-macros' typical-only views.
+Sign-off is given each pad as points every 2 um along the straps of its net
+under the pad (``signoff/lzd_top.bumps.toml``, written by
+``scripts/bump_sources.py`` from the layout settings and the top's DEF).
+
+The lane's abstract describes each M6 supply strap as pieces of one M5
+pitch (5.4 um). The metal is the same, but sign-off's drop analysis feeds a
+block's current in at the center of each of its pin shapes. With one shape
+for each 310 um strap, a whole row of the lane was drawn from the strap's
+middle, and the top read 20% of drop where the same grid with pieces reads
+under 1%.
+
+The static drop budget of 2.5% per rail is shared between the levels, since
+their drops add. A lane gets 1.0% (7.0 mV at the typical corner's 0.70 V,
+where sign-off judges the drop), measured from its M6 pins, and the top gets
+1.5% (10.5 mV), from the bumps to the lane pins and to the top's own cells.
+SRAM power for the drop is 1.5 mW per ``fakeram_256x64`` and 1.0 mW per
+register-file macro at 1 GHz. These are estimates, as are all figures that
+rest on the macros' typical-only views.
 
 
 Budgets

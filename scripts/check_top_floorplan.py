@@ -468,19 +468,27 @@ def main():
         layers = {wire[0] for wire in design["special"].get(net, [])}
         report.check({"M7", "M8", "M9"} <= layers, f"{net} has straps on M7, M8 and M9")
 
-    # Bump sites on the M9 stripes of their net
+    # Bump pads over M9 straps of their net
     scale = design["scale"]
-    bump_y = [float(value) for value in setting(settings, "bump_y").split()]
-    for net, key in (("VDD", "vdd_bump_x"), ("VSS", "vss_bump_x")):
-        stripes = []
+    pitch = float(setting(settings, "bump_pitch"))
+    origin_x, origin_y = (float(value) for value in setting(settings, "bump_origin").split())
+    columns = int(setting(settings, "bump_columns"))
+    rows = int(setting(settings, "bump_rows"))
+    half_pad = float(setting(settings, "bump_pad")) / 2
+    for net, parity in (("VDD", 0), ("VSS", 1)):
+        straps = []
         for layer, width, x1, y1, x2, y2 in design["special"].get(net, []):
             if layer == "M9" and x1 == x2 and y2 != "*":
                 half = int(width) / scale / 2
                 x = int(x1) / scale
-                stripes.append((x - half, x + half, min(int(y1), int(y2)) / scale, max(int(y1), int(y2)) / scale))
-        missed = [(x, y) for x in (float(value) for value in setting(settings, key).split()) for y in bump_y
-                  if not any(lx <= x <= ux and ly <= y <= uy for lx, ux, ly, uy in stripes)]
-        report.check(not missed, f"every {net} bump site lies on a {net} M9 stripe ({len(missed)} missed)")
+                straps.append((x - half, x + half, min(int(y1), int(y2)) / scale, max(int(y1), int(y2)) / scale))
+        sites = [(origin_x + column * pitch, origin_y + row * pitch)
+                 for column in range(columns) for row in range(rows) if (column + row) % 2 == parity]
+        thin = [(x, y) for x, y in sites
+                if sum(1 for lx, ux, ly, uy in straps
+                       if x - half_pad <= lx and ux <= x + half_pad and ly <= y - half_pad and y + half_pad <= uy) < 2]
+        report.check(bool(sites) and not thin,
+                     f"each of the {len(sites)} {net} bump pads covers two {net} M9 straps or more ({len(thin)} fewer)")
 
     try:
         check_north_strip(report, design, settings, ys[0] + lane_height)

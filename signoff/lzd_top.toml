@@ -1,4 +1,4 @@
-include = "signoff/lzd_top.limits.toml"
+include = ["signoff/lzd_top.limits.toml", "signoff/lzd_top.bumps.toml"]
 design = "design.json"
 
 [files]

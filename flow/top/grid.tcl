@@ -1,4 +1,4 @@
-# Top power grid: rails, M5 to M7 straps, lane and FIFO connections, M8 and M9 mesh on the bump sites
+# Top power grid: rails, M5 to M7 straps, lane and FIFO connections, M8 and M9 mesh under the bumps
 source $::env(FLOW_DIR)/top/stage.tcl
 load_stage 2_pins
 
@@ -6,12 +6,6 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
-
-# Strap offsets count from the core's lower left corner to a strap's center.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_lx [ord::dbu_to_microns [$core xMin]]
-set core_ly [ord::dbu_to_microns [$core yMin]]
 
 # Core grid
 # M5 and M6 feed the strips' rows and stop at the lanes, which have their own
@@ -25,19 +19,15 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.352 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset 1.0
 
 # Upper mesh
-# M9 stripes run over the bump sites, VDD and VSS 50 um apart on a 100 um
-# pitch. M8 crosses them every 20 um, with a VDD stripe under each row of
-# bumps.
-set m9_offset [expr {[lindex $vdd_bump_x 0] - $core_lx}]
-set m9_spacing [expr {[lindex $vss_bump_x 0] - [lindex $vdd_bump_x 0] - $upper_strap_width}]
-set m8_offset [expr {[lindex $bump_y 0] - $core_ly}]
-while {$m8_offset >= $m8_pitch} {
-  set m8_offset [expr {$m8_offset - $m8_pitch}]
-}
-add_pdn_stripe -grid top -layer M8 -width $upper_strap_width -spacing [expr {$m8_pitch / 2 - $upper_strap_width}] \
-  -pitch $m8_pitch -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $upper_strap_width -spacing $m9_spacing \
-  -pitch $bump_pitch -offset $m9_offset -starts_with POWER
+# M8 and M9 carry nothing but power, so both are filled with straps of the
+# two nets in turn, at the widest width and the wide-metal spacing that the
+# deck allows. Every bump pad then covers straps of its own net, whatever its
+# site, and the lanes draw their current from a mesh a few microns away.
+set upper_pitch [expr {2 * ($upper_strap_width + $upper_strap_spacing)}]
+add_pdn_stripe -grid top -layer M8 -width $upper_strap_width -spacing $upper_strap_spacing \
+  -pitch $upper_pitch -offset $upper_strap_spacing -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $upper_strap_width -spacing $upper_strap_spacing \
+  -pitch $upper_pitch -offset $upper_strap_spacing -starts_with POWER
 
 # The deck's via spacing above M6 needs cut pitches wider than pdngen's arrays.
 add_pdn_connect -grid top -layers {M1 M2}

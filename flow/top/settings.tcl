@@ -42,13 +42,17 @@ set pin_layer_vertical M5
 set scan_pin_span 130.0
 
 # Power grid
+# Bump sites lie on a 50 um array over the whole die, with VDD where column
+# and row numbers add up to an even number and VSS elsewhere. The deck wants
+# 1.0 um between straps wider than 1 um, and 1.2 um leaves some margin.
 set m7_pitch 10.8
-set m8_pitch 20.0
-set bump_pitch 100.0
-set vdd_bump_x {25 125 225 325}
-set vss_bump_x {75 175 275 375}
-set bump_y {45 145 245 345 445 545 645}
 set upper_strap_width 1.6
+set upper_strap_spacing 1.2
+set bump_pitch 50.0
+set bump_origin {25.0 45.0}
+set bump_columns 8
+set bump_rows 13
+set bump_pad 16.0
 
 # Scan
 set core_scan_chains 15

@@ -59,14 +59,24 @@ def cell_in_channel(text):
 
 
 def miss_bump_sites(text):
-    """The first VDD M9 stripe moves 10 um off its column of bump sites."""
+    """Every VDD M9 strap within 40 um of the west edge moves 40 um east, so the first VDD pads lose theirs."""
     special = re.search(r"^SPECIALNETS", text, re.M).start()
     net = re.compile(r"^\s+- VDD .*?;", re.M | re.S).search(text, special)
-    stripe = re.search(r"(ROUTED|NEW) M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", net.group(0))
-    shift = 10 * units(text)
-    moved = (f"{stripe.group(1)} M9 {stripe.group(2)} + SHAPE STRIPE ( {int(stripe.group(3)) + shift} "
-             f"{stripe.group(4)} ) ( {int(stripe.group(5)) + shift} {stripe.group(6)} )")
-    body = net.group(0).replace(stripe.group(0), moved, 1)
+    scale = units(text)
+    pattern = re.compile(r"(ROUTED|NEW) M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)")
+
+    def move(stripe):
+        x = int(stripe.group(3))
+        if x >= 40 * scale:
+            return stripe.group(0)
+        far = x + 40 * scale
+        end_x = stripe.group(5) if stripe.group(5) == "*" else str(int(stripe.group(5)) + 40 * scale)
+        return (f"{stripe.group(1)} M9 {stripe.group(2)} + SHAPE STRIPE ( {far} {stripe.group(4)} ) "
+                f"( {end_x} {stripe.group(6)} )")
+
+    body, count = pattern.subn(move, net.group(0))
+    if count == 0:
+        raise SystemExit("fault: no VDD M9 strap found")
     return text[:net.start()] + body + text[net.end():]
 
 
@@ -109,7 +119,7 @@ DEF_FAULTS = [
     ("input_on_east_edge", input_on_east_edge, "in_ west, out_ east"),
     ("fifo_beside_other_lane", fifo_beside_other_lane, "stands west of u_lane0"),
     ("cell_in_channel", cell_in_channel, "no cell stands in a channel"),
-    ("bump_sites_missed", miss_bump_sites, "every VDD bump site"),
+    ("bump_sites_missed", miss_bump_sites, "VDD bump pads covers two VDD M9 straps"),
     ("open_chain", cut_chain, "chain 20: scan_in[20] to scan_out[20]"),
     ("counter_out_of_north_strip", counter_out_of_north_strip, "north-strip registers lie north of the lane column"),
     ("lane_port_flop_skipped", skip_lane_port_flop, "lane chains pass one port flop at each end"),
