@@ -48,6 +48,6 @@ agree within a few ps. A hold margin of 25 ps, against 15, took FF hold from
 +11 to +19 ps for about 1,900 more buffers.
 
 The three mutant survivors are a spare flag whose loss only delays a flush,
-an assembler select that changes bytes above ``out_count`` (free by the
-interface), and a chained-token start condition; none is reachable from the
-interface as specified.
+an assembler select that changes no port bit (record 09 corrects an earlier
+reading that it changed bytes above ``out_count``), and a chained-token start
+condition; none is reachable from the interface as specified.

@@ -4,7 +4,8 @@ Runs
 One row for each run that decided something; the records beside this file
 give the paths, the diagnosis and the fix. Timing is at SS with 5% OCV and
 the stated uncertainty; hold is at the worse of SS and FF. ``signoff.csv`` is
-written by the sign-off command's ``--record`` from the run of record 05.
+written by the sign-off command's ``--record``: the lane's row from the run of
+record 09, the top's from record 10.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +82,21 @@ written by the sign-off command's ``--record`` from the run of record 05.
      - 0
      - 0 beyond stock
      - 210,270 um2, 78%
+   * - 08
+     - top
+     - detailed route, new upper grid
+     - +61.7 ps (flow)
+     - 0
+     - +6.7 ps (FF, flow)
+     - 0
+     - 0 router violations
+     - 210,515 um2, 79%
+   * - 09
+     - lane
+     - sign-off after the reset qualifier
+     - +42.0 ps
+     - 0
+     - +19.1 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 27,795 um2, 58%
