@@ -43,13 +43,19 @@ define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master \
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # FIFO macros
-# Their supply pins are M4 bars across the macro. The macros are narrower
-# than the core's M5 pitch, so each gets M5 straps of its own.
+# Their supply pins are M4 bars across the macro. A pair of them draws about
+# 11 mW from 8 by 62 um, forty times the lanes' density, and sign-off feeds it
+# in at the middle of each bar. Each macro therefore gets its own M5, M6 and
+# M7 straps, dense enough to reach the upper mesh within a few microns.
 define_pdn_grid -name fifos -voltage_domains CORE -macro -cells $fifo_macros \
   -halo [list $macro_row_halo $macro_row_halo $macro_row_halo $macro_row_halo]
 add_pdn_stripe -grid fifos -layer M5 -width 0.12 -spacing 0.36 -pitch 2.88 -offset 0.96
+add_pdn_stripe -grid fifos -layer M6 -width 0.288 -spacing 0.522 -pitch 1.62 -offset 0.5
+add_pdn_stripe -grid fifos -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid fifos -layers {M4 M5}
 add_pdn_connect -grid fifos -layers {M5 M6}
+add_pdn_connect -grid fifos -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid fifos -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

@@ -52,7 +52,7 @@ set bump_pitch 50.0
 set bump_origin {25.0 45.0}
 set bump_columns 8
 set bump_rows 13
-set bump_pad 16.0
+set bump_pad 24.0
 
 # Scan
 set core_scan_chains 15
