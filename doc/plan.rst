@@ -616,11 +616,16 @@ mesh is fed at the processor's bump sites.
      - VDD where column and row numbers add up to an even number, VSS
        elsewhere (52 sites each)
    * - Pad
-     - 16 um square over M9, joined to the M9 straps of its own net under it
+     - 24 um square over M9, joined to the M9 straps of its own net under it
 
 Sign-off is given each pad as points every 2 um along the straps of its net
 under the pad (``signoff/lzd_top.bumps.toml``, written by
 ``scripts/bump_sources.py`` from the layout settings and the top's DEF).
+
+The FIFO register files draw about 5.5 mW each by their Liberty views, so a
+pair draws about 11 mW from 8 by 62 um. Each of them gets straps of its own
+on M5 (every 2.88 um), M6 (every 1.62 um) and M7 (every 2.16 um), which join
+its M4 supply bars to the M8 mesh within a few microns.
 
 The lane's abstract describes each M6 supply strap as pieces of one M5
 pitch (5.4 um). The metal is the same, but sign-off's drop analysis feeds a
