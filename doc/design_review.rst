@@ -132,11 +132,9 @@ sign-off command's design and bench steps. The lane bench gives
        that driving cell, and flat timing runs at each corner before the
        top's tree is accepted.
      - Flat timing at SS and FF by ``make check-flat-top``
-       (scripts/checks.mk), compared with the top's own report. The script
-       was run by hand on the routed top before its finishing stage: +37.8 ps
-       setup at SS and +8.5 ps hold at FF (runs, record 06), against +45.0 ps
-       and +8.6 ps in the top's own sign-off run (record 07). Not yet run
-       through make on the final top.
+       (scripts/checks.mk), compared with the top's own report. On the
+       final top of record 11: +38 ps setup at SS and +7 ps hold at FF, within
+       19 ps of the top's own sign-off run (+56.9 ps and +5.0 ps).
    * - R11
      - In ``shift`` the ring ports fell under the 40% rule (4 ns), although
        the specification (Targets) gives the ring 5 ns each way with no mode
@@ -144,7 +142,7 @@ sign-off command's design and bench steps. The lane bench gives
      - high
      - The ring budget of 5 ns holds in both modes in the locked limits.
      - The sign-off command's sdc check in ``shift``, a timing step. Passes
-       at the top in both modes (21 of 21 items, runs, record 07).
+       at the top in both modes (21 of 21 items, runs, records 07 and 11).
 
 The lane area and utilization, the bank fit, the pin counts, the L4 and L5
 paths, the IR split, the SLVT share and the cell counts were recomputed and

@@ -17,16 +17,16 @@ lzd_lane,wire_length_um,534412
 lzd_top,bench_engine_bytes_per_cycle,64
 lzd_top,bench_power_window_end_ns,1080.4
 lzd_top,bench_power_window_start_ns,637.4
-lzd_top,cell_area_um2,9762.56
+lzd_top,cell_area_um2,9594.14
 lzd_top,core_area_um2,267950
 lzd_top,die_area_um2,276726
 lzd_top,excepted_endpoints,1996
 lzd_top,exceptions,18
-lzd_top,hold_slack_ns,0.006377
+lzd_top,hold_slack_ns,0.004964
 lzd_top,max_delays_ns,11
 lzd_top,period_ns,1
-lzd_top,power_mw,733.165
-lzd_top,setup_slack_ns,0.061667
+lzd_top,power_mw,733.751
+lzd_top,setup_slack_ns,0.056948
 lzd_top,synth_cells,28001
 lzd_top,timed_endpoints,60062
-lzd_top,wire_length_um,605800
+lzd_top,wire_length_um,601132

@@ -21,38 +21,41 @@ along the north and south edges, logic in the center band, data in on the
 west and out on the east (lane layout of commit cfdfd6b, run 05).*
 
 **The design is not signed off.** The lane's whole sign-off run ends in
-SIGNOFF PASS (run 05). The top has reached a routed database and GDS, and its
-first whole sign-off run (run 07) passes timing, LVS, mutants and coverage but
-misses gate-level simulation, slew and static IR drop. What remains open is listed below and
-in `signoff/pending`.
+SIGNOFF PASS (run 09). The top's latest whole run (run 11) passes 27 checks, timing,
+DRC, LVS and gate-level simulation among them, and meets the top's static
+drop budget on both rails; it misses the slew limit on nets that cross the
+lane column, and its ir check failed only on a pending row that the pass
+left stale, which is now removed.
+What remains open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`):
-the lane's from the layout of commit cfdfd6b, the top's from the layout of
-commit bbe1621, both on the RTL frozen at commit 88bd598.
+the lane's from the layout of commit cfdfd6b on the RTL of commit 54a825d
+(run 09), the top's from the layout of commit 003a5bd (run 11).
 The SRAM and register-file macros have typical timing views only, so paths
 through them are estimates with a 10% derate.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Lane setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +42.0 ps at SS (+149.5 TT, +205.8 FF) | 05, sign-off |
-| Lane hold at SS and FF | slack >= 0 | +51.6 ps SS, +19.1 ps FF | 05, sign-off |
-| Top setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +45.0 ps at SS (+180.6 TT, +256.4 FF); lanes timed by their views | 07, sign-off |
-| Top hold at SS and FF | slack >= 0 | +31.4 ps SS, +8.6 ps FF | 07, sign-off |
-| Flat timing across both levels | slack >= 0 | +37.8 ps setup at SS, +8.5 ps hold at FF, by the flat-timing script on the routed top before finishing | 06 |
-| West, east, ring port budgets | 400 ps, 450 ps, 5 ns outside | in the SDC of both modes; sign-off's sdc check passes at the lane, and at the top | 05, 07, sign-off |
-| Match latency, lane input to output | 9 cycles or fewer | 9 (8 for the review's R1 cases) | lane bench, `latency` |
+| Lane setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +42.0 ps at SS (+149.5 TT, +205.8 FF) | 09, sign-off |
+| Lane hold at SS and FF | slack >= 0 | +51.6 ps SS, +19.1 ps FF | 09, sign-off |
+| Top setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +56.9 ps at SS (+191.9 TT, +265.8 FF); lanes timed by their views | 11, sign-off |
+| Top hold at SS and FF | slack >= 0 | +35.1 ps SS, +5.0 ps FF | 11, sign-off |
+| Flat timing across both levels | slack >= 0 | +38 ps setup at SS, +7 ps hold at FF, within 19 ps of the top's own report (`make check-flat-top`) | 11 |
+| West, east, ring port budgets | 400 ps, 450 ps, 5 ns outside | in the SDC of both modes; sign-off's sdc check passes at both levels | 09, 11, sign-off |
+| Match latency, lane input to output | 9 cycles or fewer | 9 (8 for the review's R1 cases); lone far copies after a flush measured 10 to 12 in scratch runs, see Open | lane bench, `latency` |
 | Lane throughput, literal runs | 16 bytes a cycle | 16.0 | lane bench, `workload` |
 | Lane throughput, long bank-disjoint copies | 16 bytes a cycle | 16.0 | lane bench, `workload`, `offsets` |
 | Engine throughput, four streams | 64 bytes a cycle | 64.0 | top bench, `workload` |
-| Scoreboard hit and stall decision | one cycle | assertion in `lzd_scoreboard`, which holds in every bench run on the RTL under sign-off | 05, 07 |
-| SLVT share | at most 32% at each level | lane 3.4%, top 6.9% of standard cells (`make check-slvt-lane`, `check-slvt-top`) | 05, 06 |
-| Static IR drop, per rail | 2.5% in all (1.0% lane, 1.5% top) | lane 0.71%; top 20.1% VDD and 17.3% VSS, a miss | 05, 07 |
+| Scoreboard hit and stall decision | one cycle | assertion in `lzd_scoreboard`, which holds in every bench run on the RTL under sign-off | 09, 11 |
+| SLVT share | at most 32% at each level | lane 3.4%, top 7.2% of standard cells (`make check-slvt-lane`, `check-slvt-top`) | 09, 11 |
+| Static IR drop, per rail | 2.5% in all (1.0% lane, 1.5% top) | lane 0.71%; top 1.21% VDD, 1.08% VSS (sum with the lane 1.92%) | 09, 11 |
+| Slew at the top | 0.32 ns | 17 pins over at SS, worst 0.4431 ns, on nets that cross the lane column; a miss | 11, sign-off |
 | Lane starting utilization | 53% | 54.1% at floorplan, 58% routed | 01, 05 |
 | Channels between lanes | 12 um at most | 10.092 um | 06 |
 | No netlist instantiates `fakeram_256x128` | none | none (`make check-kit`) | CI |
-| Cells | lane about 26,000, top about 16,000 (limits allow twice) | synthesis: lane 30,573, top 28,021 | 04, 06 |
+| Cells | lane about 26,000, top about 16,000 (limits allow twice) | synthesis: lane 30,541, top 28,001 | 09, 11 |
 
 ## Closed and open
 
@@ -62,49 +65,63 @@ Closed at this commit:
 - Reference model with its own tests (`model/`), and both testbenches, twelve
   runs each, passing in the simulator and under sign-off with the figures
   above.
-- Full RTL of both levels, with `TOKENS_PER_CYCLE` = 2 (run 04).
+- Full RTL of both levels, with `TOKENS_PER_CYCLE` = 2 (run 04), frozen at
+  88bd598; the one change since, at 54a825d, makes the assertions wait for
+  the first real reset and leaves both netlists byte-identical (record 09).
 - Constraints for `func` and `shift` at both levels; synthesis, scan swap and
   stitching, floorplan, power grid, placement, clock tree, routing, ECO and
-  finishing stages for both levels; the lane's timing views per corner.
-- The lane's routed database and GDS, and its whole sign-off run (run 05).
-- The top routed with no router violation (run 06) and its GDS merged with the
-  lanes'.
-- The project's own checks (`scripts/checks.mk`): scan shift through every
-  chain, four-state reset check, SLVT share, IR sum, flat timing.
+  finishing stages for both levels, each stage redone only when the content
+  of its inputs changes.
+- Both levels routed with no router violation, their GDS (the top's with the
+  lanes merged in) and their hand-off views: `make handoff` collects GDS,
+  LEF, Liberty per corner, netlist, SPEF and SDC of both levels.
+- The lane's whole sign-off run (run 09, SIGNOFF PASS, recorded).
+- The top's gate-level simulation from every start (run 10 and 11).
+- The top's power grid: filled M8 and M9 fed at 104 bump pads on a 50 um
+  array, the lane's supply pins described in pieces, and the FIFO macros'
+  own straps (records 08 and 10).
+- The project's own checks (`scripts/checks.mk`), all passing on the builds
+  of runs 09 and 11: scan shift through every chain (top 32 chains of 671 to
+  1,162 flops), four-state reset check, SLVT share, IR sum (VDD 1.92%, VSS
+  1.66%), flat timing, and the floorplan checks with their seeded faults.
+- CI (`make ci`): 12 of 12 steps passed in 16 minutes on a clean clone of
+  commit eb7c1d9.
 
 Open:
-- The top's gate-level simulation (`lzd_top:gatesim` in `signoff/pending`):
-  the lane's RTL assertions fire from the all-ones and third random starts
-  before the top's reset tree reaches the lanes. The lane's assertions need a
-  first-reset qualifier, which is an RTL change after freeze and a new run of
-  both levels.
-- The top's slew check (`lzd_top:electrical:slew/*`): 16 repeater inputs on
-  west-to-east nets that cross the lane column reach 0.4465 ns against
-  0.32 ns at sign-off's extraction. The top needs an ECO stage that buffers
-  them in the north strip or lifts them to M7; the stage does not exist yet.
-- The top's whole sign-off run (run 07) ends in SIGNOFF FAIL: 26 checks
-  pass (DRC, LVS, routing, timing, levels among them) and gatesim,
-  electrical, ir and record fail; each stands in `signoff/pending`.
-- The top's static IR drop (`lzd_top:ir`): 20.1% on VDD and 17.3% on VSS
-  at the lanes' centers against 1.5%, with each rail fed over its four M9
-  stripes. The cause is not analysed yet; the top's M7 to M9 grid and the
-  bump sites as sign-off sources are the next work, and the IR sum of both
-  levels (`make check-ir-sum`) fails until then.
-- Flat timing across both levels through `make check-flat-top`, which
-  compares with the top run's report.json: not yet run on the final top. The
-  script was run by hand on the routed top before finishing (run 06).
+- The top's slew check (`lzd_top:electrical:slew/*` in `signoff/pending`):
+  17 repeater inputs at the far end of nets between the dispatcher and the
+  packer reach up to 0.4431 ns against 0.32 ns. They run 310 to 340 um
+  unbuffered through the middle channel, since the channels hold no rows,
+  and sign-off's extraction keeps each straight run as one resistor with
+  most of its coupling at the far end, which reads 1.4 to 1.9 times the
+  router's slew. Spacing rules, M6-only routing and detours through the
+  north strip failed; repeaters in the channels worked but break the plain
+  channels of the specification (record 10). A fix needs the stream numbers
+  and replies to reach the east strip without such a run, an RTL and
+  floorplan change.
+- The top is not signed off: run 11 ends in SIGNOFF FAIL on the slew above
+  and on the stale `lzd_top:ir` pending row (its drop items pass). No whole
+  run has been made since the row was removed.
+- Hold at FF at the top is +5.0 ps (FIFO write address into the macro),
+  inside the limit but with little margin.
 - `TOKENS_PER_CYCLE` is 2, not the planned 3: at 3 synthesis misses 1.0 ns
   by 8 ps and at 4 by 130 ps (run 04). No bench run measures the short-token
   rate, which scratch runs put near 7.5 bytes a cycle at 2. The token chaining
   has had no review of its own.
+- Lone far copies (offset above 96, 27 or more literals in the token) after
+  an input pause measured 10 to 12 cycles of match latency in 284 of 4,272
+  scratch runs, when the previous flush had left the output words off a
+  bank-word boundary (record 09). The bench measures the interface's stated
+  cases, which stay at 8 and 9; whether the 9-cycle bound must hold for every
+  far copy is not settled.
+- Mutant survivors: two in the lane's draw and four in the top's, none of
+  them visible at the ports under legal input (records 09 and 10), so no
+  test was added. Their equivalence proofs ran out of time.
 - The top's mutants take about 21 minutes, so CI runs only the lane's; the
-  top's pass in the whole sign-off run.
-- `make signoff` from a clean checkout synthesizes the top before the lane's
-  slow view exists, since the view is looked up when make starts, so its top
-  netlist can differ from the one laid out here, which read the view.
-- The routed top holds 61,577 cells against the estimate of 16,000, about
-  16,900 of them hold buffers on scan-shift inputs and FIFO macro pins; the
-  synthesized netlist (28,021) is within the limit.
+  top's pass in its whole sign-off run.
+- The routed top holds about 64,400 cells against the estimate of 16,000,
+  most of them hold buffers on scan-shift inputs and FIFO macro pins; the
+  synthesized netlist (28,001) is within the limit.
 - The lane reads `in_count` on every word, so the interface requires 16 on
   every word before the last; the top always sends that.
 
@@ -117,10 +134,12 @@ The test command, which CI runs through `.ci/run`, is
 It runs the lock, design, bench and lane mutant checks of the sign-off command
 on both levels, the lane's flow through placement with its equivalence proof
 and floorplan check (and the check's seeded faults), the early constraint
-checks of both levels, the withdrawn-SRAM check and the model's tests, in
-about 16 minutes. `make signoff` rebuilds both levels from a clean checkout to
-GDS and runs the whole sign-off of each and the project's own checks; it takes
-about an hour.
+checks of both levels (the top synthesized with the lane as a box), the
+withdrawn-SRAM check and the model's tests, in about 16 minutes.
+`make signoff` rebuilds both levels from a clean checkout to GDS with their
+views, runs the whole sign-off of each and then the project's own checks; it
+takes about two and a half hours, most of it in the top's sign-off run. `make handoff`
+collects the hand-off views of both levels under `build/handoff/`.
 
 The project needs the `signoff` command (sign-off), the four tools listed in
 `tools/README.rst` (synthesis, layout, simulation, equivalence), OpenROAD and
