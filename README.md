@@ -76,7 +76,7 @@ Closed at this commit:
   lanes merged in) and their hand-off views: `make handoff` collects GDS,
   LEF, Liberty per corner, netlist, SPEF and SDC of both levels.
 - The lane's whole sign-off run (run 09, SIGNOFF PASS, recorded).
-- The top's gate-level simulation from every start (run 10 and 11).
+- The top's gate-level simulation from every start (runs 10 and 11).
 - The top's power grid: filled M8 and M9 fed at 104 bump pads on a 50 um
   array, the lane's supply pins described in pieces, and the FIFO macros'
   own straps (records 08 and 10).
