@@ -5,7 +5,7 @@ One row for each run that decided something; the records beside this file
 give the paths, the diagnosis and the fix. Timing is at SS with 5% OCV and
 the stated uncertainty; hold is at the worse of SS and FF. ``signoff.csv`` is
 written by the sign-off command's ``--record``: the lane's row from the run of
-record 09, the top's from record 11.
+record 09, the top's from record 12.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +112,15 @@ record 09, the top's from record 11.
    * - 11
      - top
      - sign-off, FIFO straps and 24 um pads
+     - +56.9 ps
+     - 0
+     - +5.0 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 62,564 placed cells
+   * - 12
+     - top
+     - sign-off, OPEN (slew pending)
      - +56.9 ps
      - 0
      - +5.0 ps (FF)

@@ -21,18 +21,17 @@ along the north and south edges, logic in the center band, data in on the
 west and out on the east (lane layout of commit cfdfd6b, run 05).*
 
 **The design is not signed off.** The lane's whole sign-off run ends in
-SIGNOFF PASS (run 09). The top's latest whole run (run 11) passes 27 checks, timing,
-DRC, LVS and gate-level simulation among them, and meets the top's static
-drop budget on both rails; it misses the slew limit on nets that cross the
-lane column, and its ir check failed only on a pending row that the pass
-left stale, which is now removed.
+SIGNOFF PASS (run 09). The top's latest whole run (run 12) ends in SIGNOFF
+OPEN: 28 checks pass, timing, DRC, LVS, gate-level simulation and the static
+drop budget among them, and the one miss, the slew on nets that cross the
+lane column, stands in the pending list.
 What remains open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`):
 the lane's from the layout of commit cfdfd6b on the RTL of commit 54a825d
-(run 09), the top's from the layout of commit 003a5bd (run 11).
+(run 09), the top's from the layout of commit 003a5bd (runs 11 and 12).
 The SRAM and register-file macros have typical timing views only, so paths
 through them are estimates with a 10% derate.
 
@@ -40,8 +39,8 @@ through them are estimates with a 10% derate.
 | --- | --- | --- | --- |
 | Lane setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +42.0 ps at SS (+149.5 TT, +205.8 FF) | 09, sign-off |
 | Lane hold at SS and FF | slack >= 0 | +51.6 ps SS, +19.1 ps FF | 09, sign-off |
-| Top setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +56.9 ps at SS (+191.9 TT, +265.8 FF); lanes timed by their views | 11, sign-off |
-| Top hold at SS and FF | slack >= 0 | +35.1 ps SS, +5.0 ps FF | 11, sign-off |
+| Top setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +56.9 ps at SS (+191.9 TT, +265.8 FF); lanes timed by their views | 11, 12, sign-off |
+| Top hold at SS and FF | slack >= 0 | +35.1 ps SS, +5.0 ps FF | 11, 12, sign-off |
 | Flat timing across both levels | slack >= 0 | +38 ps setup at SS, +7 ps hold at FF, within 19 ps of the top's own report (`make check-flat-top`) | 11 |
 | West, east, ring port budgets | 400 ps, 450 ps, 5 ns outside | in the SDC of both modes; sign-off's sdc check passes at both levels | 09, 11, sign-off |
 | Match latency, lane input to output | 9 cycles or fewer | 9 (8 for the review's R1 cases); lone far copies after a flush measured 10 to 12 in scratch runs, see Open | lane bench, `latency` |
@@ -50,7 +49,7 @@ through them are estimates with a 10% derate.
 | Engine throughput, four streams | 64 bytes a cycle | 64.0 | top bench, `workload` |
 | Scoreboard hit and stall decision | one cycle | assertion in `lzd_scoreboard`, which holds in every bench run on the RTL under sign-off | 09, 11 |
 | SLVT share | at most 32% at each level | lane 3.4%, top 7.2% of standard cells (`make check-slvt-lane`, `check-slvt-top`) | 09, 11 |
-| Static IR drop, per rail | 2.5% in all (1.0% lane, 1.5% top) | lane 0.71%; top 1.21% VDD, 1.08% VSS (sum with the lane 1.92%) | 09, 11 |
+| Static IR drop, per rail | 2.5% in all (1.0% lane, 1.5% top) | lane 0.71%; top 1.21% VDD, 1.08% VSS (sum with the lane 1.92%) | 09, 12 |
 | Slew at the top | 0.32 ns | 17 pins over at SS, worst 0.4431 ns, on nets that cross the lane column; a miss | 11, sign-off |
 | Lane starting utilization | 53% | 54.1% at floorplan, 58% routed | 01, 05 |
 | Channels between lanes | 12 um at most | 10.092 um | 06 |
@@ -99,9 +98,9 @@ Open:
   channels of the specification (record 10). A fix needs the stream numbers
   and replies to reach the east strip without such a run, an RTL and
   floorplan change.
-- The top is not signed off: run 11 ends in SIGNOFF FAIL on the slew above
-  and on the stale `lzd_top:ir` pending row (its drop items pass). No whole
-  run has been made since the row was removed.
+- The top is not signed off: run 12 ends in SIGNOFF OPEN on the slew above
+  (run 11, on the same layout, also failed its ir check on the stale
+  `lzd_top:ir` pending row, which run 12 no longer has).
 - Hold at FF at the top is +5.0 ps (FIFO write address into the macro),
   inside the limit but with little margin.
 - `TOKENS_PER_CYCLE` is 2, not the planned 3: at 3 synthesis misses 1.0 ns
