@@ -5,7 +5,7 @@
   "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
   "bench": {"top": "lzd_lane_tb", "files": ["tb/lzd_lane_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
-            "plusargs": ["+test=workload", "+test=latency", "+test=offsets", "+test=errors", "+test=snappy",
+            "plusargs": ["+test=workload", "+test=latency", "+test=offsets +also=window", "+test=errors", "+test=snappy",
                          "+test=short", "+test=backpressure", "+test=reset", "+test=random +seed=1",
                          "+test=random +seed=2", "+test=random +seed=3", "+test=tokens"]},
   "spec": "doc/plan.rst",

@@ -13,7 +13,7 @@ that refer to it, and one end record closes the file.
 
 | kind | aux | payload |
 | --- | --- | --- |
-| 01 stream | bit 0: wait until the lane is idle before the first word | [0] cfg_format, [31:16] cfg_window, [32] error expected, [34:33] stat_cause, [79:48] input words, [111:80] output bytes |
+| 01 stream | bit 0: wait until the lane is idle before the first word | [0] cfg_format, [31:16] cfg_window[15:0], [32] error expected, [34:33] stat_cause, [35] cfg_window[16], [79:48] input words, [111:80] output bytes |
 | 02 input word | [4:0] in_count, [7] in_last | in_data |
 | 03 output bytes | [4:0] bytes held (16 except in the last record) | expected output bytes, packed in stream order |
 | 04 window | 0 literal figure, 1 copy figure, 2 must reach 16 bytes a cycle, 3 printed only | [31:0] first byte, [63:32] end byte (both output byte indices of the stream) |
@@ -25,7 +25,9 @@ that refer to it, and one end record closes the file.
 Output bytes of a stream that ends in error are the bytes written before the
 error point. The bench lengthens a gap to cover the bytes still owed when it
 starts, at two cycles a word plus twenty. A stream with a reset record is dropped by the reset; its output
-is checked only up to the reset.
+is checked only up to the reset. A bench run given +also=NAME takes the
+streams of lane_NAME.hex after its own, loaded from the first file's end
+record on.
 """
 
 import pathlib
@@ -35,7 +37,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from lzd_model import (LZ4, SNAPPY, build_lz4, build_snappy, decode, encode_lz4,  # noqa: E402
-                       encode_snappy)
+                       encode_snappy, stream_length)
 
 KIND_STREAM = 0x01
 KIND_INPUT = 0x02
@@ -87,8 +89,8 @@ class Stream:
         result = self.result
         cause = 0 if result.error is None else result.error
         words = words_of(self.data)
-        payload = (self.fmt | self.window << 16 | (result.error is not None) << 32 | cause << 33
-                   | len(words) << 48 | len(result.output) << 80)
+        payload = (self.fmt | (self.window & 0xFFFF) << 16 | (result.error is not None) << 32 | cause << 33
+                   | (self.window >> 16) << 35 | len(words) << 48 | len(result.output) << 80)
         yield record(KIND_STREAM, self.flags, payload)
         for index, word in enumerate(words):
             last = index == len(words) - 1
@@ -694,8 +696,62 @@ def token_alignment():
     return case
 
 
+def history_items(rng, size, lz4):
+    """Items that decode to exactly size bytes, mostly copies, ending in a long literal."""
+    items = []
+    produced = 0
+    while produced < size - 2000:
+        more, produced = random_items(rng, produced, 1, max_length=400, lz4=lz4)
+        items += more
+    items.append(("lit", noise(rng, size - produced)))
+    return items
+
+
+def window_cases():
+    """Offsets at the top of the 64 KB history, from outputs of about 70,000 bytes."""
+    rng = random.Random(111)
+    case = CaseFile("window")
+    full = 65536
+
+    # Offset 65,535 in Snappy and LZ4 under a window of 65,536. Each copy near
+    # byte 70,000 reads bytes that the banks still hold, because its read
+    # comes before the write that replaces them.
+    case.snappy(history_items(rng, 70000, False) + [("copy", 65535, 64, 3), ("lit", noise(rng, 5))], window=full)
+    case.lz4(history_items(rng, 70000, True) + [("copy", 65535, 300), ("lit", noise(rng, 5))], window=full)
+
+    # Offset 65,536: first at byte 65,536 itself, behind a short literal, then
+    # behind short literals of every length, then a 200-byte copy that starts
+    # inside an output word, and an aligned run of 1,024 bytes that must keep
+    # 16 bytes a cycle
+    seq = history_items(rng, 65533, False) + [("lit", noise(rng, 3)), ("copy", full, 20, 3)]
+    for size in range(1, 17):
+        seq += [("lit", noise(rng, size)), ("copy", full, 4, 3)]
+    seq += history_items(rng, 70000 - stream_length(seq), False)
+    seq += [("lit", noise(rng, 13)), ("copy", full, 200, 3)]
+    seq.append(("lit", noise(rng, 48 - stream_length(seq) % 16)))
+    start = stream_length(seq)
+    seq += [("copy", full, 1024, 3), ("lit", noise(rng, 7))]
+    stream = case.snappy(seq, window=full)
+    window(stream, WINDOW_CHECK, start + 64, start + 960)
+
+    # Offset 65,537 near byte 70,000, directly and behind a short literal
+    # under a window above 65,536, which acts as 65,536
+    case.snappy(history_items(rng, 70000, False) + [("copy", full + 1, 16, 3), ("raw", noise(rng, 40))],
+                window=full, error=1)
+    case.snappy(history_items(rng, 69990, False) + [("copy", full, 30, 3), ("lit", noise(rng, 5)),
+                                                   ("copy", full + 1, 8, 3), ("raw", noise(rng, 40))],
+                window=0x1FFFF, error=1)
+
+    # Offset 65,536 under a window of 65,535, and one byte too early
+    case.snappy(history_items(rng, 69995, False) + [("lit", noise(rng, 5)), ("copy", full, 16, 3),
+                                                   ("raw", noise(rng, 40))], window=full - 1, error=1)
+    case.snappy(history_items(rng, 65535, False) + [("copy", full, 4, 3), ("raw", noise(rng, 40))],
+                window=full, error=2)
+    return case
+
+
 RUNS = (workload, latency_cases, offsets, errors, snappy_cases, backpressure, reset_cases, random_cases,
-        short_cases, token_alignment)
+        short_cases, token_alignment, window_cases)
 
 
 def main(folder=ROOT / "tests" / "cases"):

@@ -2,8 +2,9 @@
 with the lane's error rules, plain compressors and directed stream builders.
 
 The decoder returns the bytes that the lane writes before it stops. A token
-with a bad offset (zero, above the window, or before the stream's first byte)
-outputs its own literals and none of its match bytes. A stream cut inside a
+with a bad offset (zero, above the window or above 65,536, or before the
+stream's first byte) outputs its own literals and none of its match bytes. A window
+above 65,536 acts as 65,536, the size of the history. A stream cut inside a
 token outputs every literal byte that it still holds, because the lane streams
 literals as they arrive. A token that is cut off is reported as truncated
 even when its offset is also bad.
@@ -20,7 +21,8 @@ OFFSET_ABOVE_WINDOW = 1
 OFFSET_BEFORE_START = 2
 TRUNCATED = 3
 
-HISTORY_LIMIT = 65535
+HISTORY_LIMIT = 65536
+WINDOW_LIMIT = 0x1FFFF
 
 
 class Token(NamedTuple):
@@ -154,8 +156,8 @@ def decode(data: bytes, fmt: int, window: int = 65535) -> Result:
     """Decode one stream as the lane does, with cfg_window = window."""
     if fmt not in (LZ4, SNAPPY):
         raise ValueError(f"unknown format {fmt}")
-    if not 0 <= window <= 0xFFFF:
-        raise ValueError(f"window {window} is not a 16-bit value")
+    if not 0 <= window <= WINDOW_LIMIT:
+        raise ValueError(f"window {window} is not a 17-bit value")
     reader = _Reader(bytes(data))
     out = bytearray()
     tokens = []

@@ -3,7 +3,7 @@
 
 module lzd_lane_tb;
 
-  localparam int RECORDS = 32768;
+  localparam int RECORDS = 65536;
   localparam int STREAMS = 256;
   localparam int PROBES = 512;
   localparam int ERROR_LIMIT = 20;
@@ -46,7 +46,7 @@ module lzd_lane_tb;
   logic         out_error;
   logic         out_ready;
   logic         cfg_format;
-  logic [15:0]  cfg_window;
+  logic [16:0]  cfg_window;
   logic         stat_error;
   logic [1:0]   stat_cause;
 
@@ -112,6 +112,8 @@ module lzd_lane_tb;
   // Run settings
   string test_name;
   string case_path;
+  string also_name;
+  string case_paths [$];
   int seed;
   int in_gap_pct;
   int out_stall_pct;
@@ -226,6 +228,7 @@ module lzd_lane_tb;
   initial begin
     int index;
     int stream;
+    int first_stream;
     logic [7:0] kind;
     logic [127:0] payload;
 
@@ -238,7 +241,7 @@ module lzd_lane_tb;
     in_count = 5'd0;
     out_ready = 1'b0;
     cfg_format = 1'b0;
-    cfg_window = 16'hffff;
+    cfg_window = 17'h10000;
     cycle = 0;
     failures = 0;
     reset_left = 20;
@@ -319,89 +322,102 @@ module lzd_lane_tb;
     if (random_state == 0)
       random_state = 32'h1;
 
+    // A run can take the streams of a second case file after its own
     if (!$value$plusargs("cases=%s", case_path))
       case_path = {"tests/cases/lane_", test_name, ".hex"};
+    case_paths.push_back(case_path);
+    if ($value$plusargs("also=%s", also_name))
+      case_paths.push_back({"tests/cases/lane_", also_name, ".hex"});
     for (index = 0; index < RECORDS; index++)
       records[index] = {8'hff, 136'd0};
-    $readmemh(case_path, records);
 
-    // index the records
+    // index the records, each file from the end record of the one before
     stream_count = 0;
     window_count = 0;
     gap_count = 0;
-    stream = -1;
     index = 0;
-    while (index < RECORDS) begin
-      kind = records[index][143:136];
-      payload = records[index][127:0];
-      if (kind == KIND_END)
-        break;
-      case (kind)
-        KIND_STREAM: begin
-          stream = stream_count;
-          stream_count++;
-          if (stream_count > STREAMS)
-            $fatal(1, "BENCH FAIL: more than %0d streams in %s", STREAMS, case_path);
-          stream_format[stream] = int'(payload[0]);
-          stream_window[stream] = int'(payload[31:16]);
-          stream_error[stream] = int'(payload[32]);
-          stream_cause[stream] = int'(payload[34:33]);
-          stream_words[stream] = int'(payload[79:48]);
-          stream_bytes[stream] = int'(payload[111:80]);
-          stream_flags[stream] = int'(records[index][135:128]);
-          stream_input[stream] = index + 1;
-          stream_output[stream] = index + 1 + stream_words[stream];
-          stream_window_first[stream] = window_count;
-          stream_window_count[stream] = 0;
-          stream_gap_first[stream] = gap_count;
-          stream_gap_count[stream] = 0;
-          latency_word[stream] = -1;
-          latency_byte[stream] = 0;
-          reset_words[stream] = -1;
-          reset_delay[stream] = 0;
-          reset_hold[stream] = 0;
-          index = stream_output[stream] + (stream_bytes[stream] + 15) / 16;
-          continue;
-        end
-        KIND_WINDOW: begin
-          if (window_count == PROBES)
-            $fatal(1, "BENCH FAIL: more than %0d windows in %s", PROBES, case_path);
-          window_stream[window_count] = stream;
-          window_kind[window_count] = int'(records[index][135:128]);
-          window_start[window_count] = int'(payload[31:0]);
-          window_end[window_count] = int'(payload[63:32]);
-          window_start_cycle[window_count] = -1;
-          window_end_cycle[window_count] = -1;
-          window_count++;
-          stream_window_count[stream]++;
-        end
-        KIND_LATENCY: begin
-          latency_word[stream] = int'(payload[31:0]);
-          latency_byte[stream] = int'(payload[63:32]);
-        end
-        KIND_RESET: begin
-          reset_words[stream] = int'(payload[31:0]);
-          reset_delay[stream] = int'(payload[63:32]);
-          reset_hold[stream] = int'(payload[95:64]);
-        end
-        KIND_GAP: begin
-          if (gap_count == PROBES)
-            $fatal(1, "BENCH FAIL: more than %0d gaps in %s", PROBES, case_path);
-          gap_words[gap_count] = int'(payload[31:0]);
-          gap_cycles[gap_count] = int'(payload[63:32]);
-          gap_due[gap_count] = int'(payload[95:64]);
-          gap_count++;
-          stream_gap_count[stream]++;
-        end
-        default:
-          $fatal(1, "BENCH FAIL: record %0d of %s has kind %h", index, case_path, kind);
-      endcase
-      if (stream < 0)
-        $fatal(1, "BENCH FAIL: record %0d of %s comes before any stream", index, case_path);
-      index++;
+    foreach (case_paths[file]) begin
+      case_path = case_paths[file];
+      $readmemh(case_path, records, index);
+      first_stream = stream_count;
+      stream = -1;
+      while (index < RECORDS) begin
+        kind = records[index][143:136];
+        payload = records[index][127:0];
+        if (kind == KIND_END)
+          break;
+        case (kind)
+          KIND_STREAM: begin
+            stream = stream_count;
+            stream_count++;
+            if (stream_count > STREAMS)
+              $fatal(1, "BENCH FAIL: more than %0d streams in %s", STREAMS, case_path);
+            stream_format[stream] = int'(payload[0]);
+            stream_window[stream] = int'({payload[35], payload[31:16]});
+            stream_error[stream] = int'(payload[32]);
+            stream_cause[stream] = int'(payload[34:33]);
+            stream_words[stream] = int'(payload[79:48]);
+            stream_bytes[stream] = int'(payload[111:80]);
+            stream_flags[stream] = int'(records[index][135:128]);
+            stream_input[stream] = index + 1;
+            stream_output[stream] = index + 1 + stream_words[stream];
+            stream_window_first[stream] = window_count;
+            stream_window_count[stream] = 0;
+            stream_gap_first[stream] = gap_count;
+            stream_gap_count[stream] = 0;
+            latency_word[stream] = -1;
+            latency_byte[stream] = 0;
+            reset_words[stream] = -1;
+            reset_delay[stream] = 0;
+            reset_hold[stream] = 0;
+            index = stream_output[stream] + (stream_bytes[stream] + 15) / 16;
+            continue;
+          end
+          KIND_WINDOW: begin
+            if (window_count == PROBES)
+              $fatal(1, "BENCH FAIL: more than %0d windows in %s", PROBES, case_path);
+            window_stream[window_count] = stream;
+            window_kind[window_count] = int'(records[index][135:128]);
+            window_start[window_count] = int'(payload[31:0]);
+            window_end[window_count] = int'(payload[63:32]);
+            window_start_cycle[window_count] = -1;
+            window_end_cycle[window_count] = -1;
+            window_count++;
+            stream_window_count[stream]++;
+          end
+          KIND_LATENCY: begin
+            latency_word[stream] = int'(payload[31:0]);
+            latency_byte[stream] = int'(payload[63:32]);
+          end
+          KIND_RESET: begin
+            reset_words[stream] = int'(payload[31:0]);
+            reset_delay[stream] = int'(payload[63:32]);
+            reset_hold[stream] = int'(payload[95:64]);
+          end
+          KIND_GAP: begin
+            if (gap_count == PROBES)
+              $fatal(1, "BENCH FAIL: more than %0d gaps in %s", PROBES, case_path);
+            gap_words[gap_count] = int'(payload[31:0]);
+            gap_cycles[gap_count] = int'(payload[63:32]);
+            gap_due[gap_count] = int'(payload[95:64]);
+            gap_count++;
+            stream_gap_count[stream]++;
+          end
+          default:
+            $fatal(1, "BENCH FAIL: record %0d of %s has kind %h", index, case_path, kind);
+        endcase
+        if (stream < 0)
+          $fatal(1, "BENCH FAIL: record %0d of %s comes before any stream", index, case_path);
+        index++;
+      end
+      if (index >= RECORDS)
+        $fatal(1, "BENCH FAIL: %s has no end record within %0d records", case_path, RECORDS);
+      if (stream_count == first_stream)
+        $fatal(1, "BENCH FAIL: no streams in %s", case_path);
     end
-    if (stream_count == 0)
-      $fatal(1, "BENCH FAIL: no streams in %s", case_path);
+    case_path = case_paths[0];
+    for (int file = 1; file < case_paths.size(); file++)
+      case_path = {case_path, " and ", case_paths[file]};
     $display("lane bench: run %s, %0d streams from %s, seed %0d, input gaps %0d%%, output stalls %0d%%, cfg noise %0d",
              test_name, stream_count, case_path, seed, in_gap_pct, out_stall_pct, cfg_noise);
 
@@ -676,10 +692,10 @@ module lzd_lane_tb;
     // configuration: the stream's own while its first word is offered
     if (present && drive_word == 0) begin
       cfg_format <= 1'(stream_format[drive_stream]);
-      cfg_window <= 16'(stream_window[drive_stream]);
+      cfg_window <= 17'(stream_window[drive_stream]);
     end else if (cfg_noise) begin
       cfg_format <= next_random(2) == 1;
-      cfg_window <= 16'(next_random(65536));
+      cfg_window <= 17'(next_random(131072));
     end
 
     // output ready

@@ -104,6 +104,39 @@ def test_snappy_offset_above_64k():
     result = decode(stream, SNAPPY)
     assert result.error == 1
     assert result.output == b"a" * 10
+    assert decode(stream, SNAPPY, window=65536).error == 2
+    assert decode(build_snappy([("lit", b"a" * 10), ("copy", 65537, 4, 3)]), SNAPPY, window=0x1FFFF).error == 1
+
+
+def test_offset_of_64k():
+    history = sample(70000, 7)
+    good = build_snappy([("lit", history), ("copy", 65536, 200, 3), ("lit", b"z")])
+    result = decode(good, SNAPPY, window=65536)
+    assert result.error is None
+    assert result.output == history + history[70000 - 65536:][:200] + b"z"
+    assert decode(good, SNAPPY, window=65535).error == 1
+    assert decode(good, SNAPPY, window=65535).output == history
+
+    # a window above 65,536 acts as 65,536
+    assert decode(good, SNAPPY, window=0x1FFFF).output == result.output
+    bad = build_snappy([("lit", history), ("copy", 65537, 4, 3)])
+    for window in (65536, 65537, 0x1FFFF):
+        assert decode(bad, SNAPPY, window=window).error == 1
+
+    # the first legal position of offset 65,536 is byte 65,536
+    edge = build_snappy([("lit", history[:65536]), ("copy", 65536, 4, 3)])
+    assert decode(edge, SNAPPY, window=65536).output == history[:65536] + history[:4]
+    early = build_snappy([("lit", history[:65535]), ("copy", 65536, 4, 3)])
+    assert decode(early, SNAPPY, window=65536).error == 2
+
+
+def test_window_is_17_bits():
+    for window in (-1, 0x20000):
+        try:
+            decode(b"\x00", LZ4, window)
+        except ValueError:
+            continue
+        raise AssertionError(f"window {window} was taken")
 
 
 def test_offset_before_start():

@@ -11,14 +11,14 @@ module lzd_in_buffer (
   input  logic         in_last,
   input  logic [4:0]   in_count,
   input  logic         cfg_format,
-  input  logic [15:0]  cfg_window,
+  input  logic [16:0]  cfg_window,
   output logic         in_ready,
   output logic         head_valid,
   output logic [127:0] head_data,
   output logic         head_last,
   output logic [4:0]   head_count,
   output logic         head_format,
-  output logic [15:0]  head_window,
+  output logic [16:0]  head_window,
   output logic         head_first,
   input  logic         head_pop
 );
@@ -28,7 +28,7 @@ module lzd_in_buffer (
   logic         spare_last;
   logic [4:0]   spare_count;
   logic         spare_format;
-  logic [15:0]  spare_window;
+  logic [16:0]  spare_window;
   logic         spare_first;
   logic         next_first;
   logic         push;

@@ -25,7 +25,7 @@ module lzd_lane
   output logic         out_error,
   input  logic         out_ready,
   input  logic         cfg_format,
-  input  logic [15:0]  cfg_window,
+  input  logic [16:0]  cfg_window,
   output logic         stat_error,
   output logic [1:0]   stat_cause
 );
@@ -57,7 +57,7 @@ module lzd_lane
   logic         head_last;
   logic [4:0]   head_count;
   logic         head_format;
-  logic [15:0]  head_window;
+  logic [16:0]  head_window;
   logic         head_first;
   logic         head_pop;
 
@@ -88,7 +88,7 @@ module lzd_lane
   logic         window_last;
   logic         window_open;
   logic         stream_format;
-  logic [15:0]  stream_window;
+  logic [16:0]  stream_window;
   logic         preamble_done;
   logic [5:0]   consume;
   logic         stream_done;
@@ -121,9 +121,9 @@ module lzd_lane
   logic [127:0] command_literals;
   logic [4:0]   command_literal_count;
   logic         command_copy;
-  logic [15:0]  command_distance;
+  logic [16:0]  command_distance;
   logic         command_distance_big;
-  logic [15:0]  command_window;
+  logic [16:0]  command_window;
   logic [31:0]  command_length;
   logic         command_last;
   logic         command_truncated;

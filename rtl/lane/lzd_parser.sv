@@ -18,7 +18,7 @@ module lzd_parser
   input  logic         window_last,
   input  logic         window_open,
   input  logic         stream_format,
-  input  logic [15:0]  stream_window,
+  input  logic [16:0]  stream_window,
   input  logic         preamble_done,
   input  logic         input_pending,
   input  logic         command_ready,
@@ -30,9 +30,9 @@ module lzd_parser
   output logic [127:0] command_literals,
   output logic [4:0]   command_literal_count,
   output logic         command_copy,
-  output logic [15:0]  command_distance,
+  output logic [16:0]  command_distance,
   output logic         command_distance_big,
-  output logic [15:0]  command_window,
+  output logic [16:0]  command_window,
   output logic [31:0]  command_length,
   output logic         command_last,
   output logic         command_truncated,
@@ -193,7 +193,7 @@ module lzd_parser
   logic [31:0] length_extra;
   logic [31:0] snappy_literal_length;
   logic [2:0]  copy_head;
-  logic [15:0] snappy_distance;
+  logic [16:0] snappy_distance;
   logic        snappy_distance_big;
   logic [31:0] snappy_copy_length;
 
@@ -227,24 +227,26 @@ module lzd_parser
 
   assign snappy_literal_length = length_extra + 32'd1;
 
+  // A four-byte offset keeps its low 17 bits, enough for 65,536, and any
+  // bit above them sets the big flag.
   always_comb begin
     case (tag_kind)
       2'd1: begin
         copy_head = 3'd2;
-        snappy_distance = {5'd0, window_byte[0][7:5], window_byte[1]};
+        snappy_distance = {6'd0, window_byte[0][7:5], window_byte[1]};
         snappy_distance_big = 1'b0;
         snappy_copy_length = 32'd4 + {29'd0, window_byte[0][4:2]};
       end
       2'd2: begin
         copy_head = 3'd3;
-        snappy_distance = {window_byte[2], window_byte[1]};
+        snappy_distance = {1'b0, window_byte[2], window_byte[1]};
         snappy_distance_big = 1'b0;
         snappy_copy_length = 32'd1 + {26'd0, tag_upper};
       end
       default: begin
         copy_head = 3'd5;
-        snappy_distance = {window_byte[2], window_byte[1]};
-        snappy_distance_big = (window_byte[3] != 8'h00) | (window_byte[4] != 8'h00);
+        snappy_distance = {window_byte[3][0], window_byte[2], window_byte[1]};
+        snappy_distance_big = (window_byte[3][7:1] != 7'h00) | (window_byte[4] != 8'h00);
         snappy_copy_length = 32'd1 + {26'd0, tag_upper};
       end
     endcase
@@ -254,7 +256,7 @@ module lzd_parser
   // literal ends at n + 2, so one small decoder per n stands ready.
   logic [15:0] follow_complete;
   logic [2:0]  follow_head [16];
-  logic [15:0] follow_distance [16];
+  logic [16:0] follow_distance [16];
   logic [15:0] follow_big;
   logic [6:0]  follow_length [16];
 
@@ -268,26 +270,26 @@ module lzd_parser
         2'd1: begin
           follow_head[n] = 3'd2;
           follow_complete[n] = count_at_least[n + 4];
-          follow_distance[n] = {5'd0, tag[7:5], window_byte[n + 3]};
+          follow_distance[n] = {6'd0, tag[7:5], window_byte[n + 3]};
           follow_length[n] = 7'd4 + {4'd0, tag[4:2]};
         end
         2'd2: begin
           follow_head[n] = 3'd3;
           follow_complete[n] = count_at_least[n + 5];
-          follow_distance[n] = {window_byte[n + 4], window_byte[n + 3]};
+          follow_distance[n] = {1'b0, window_byte[n + 4], window_byte[n + 3]};
           follow_length[n] = 7'd1 + {1'b0, tag[7:2]};
         end
         2'd3: begin
           follow_head[n] = 3'd5;
           follow_complete[n] = count_at_least[n + 7];
-          follow_distance[n] = {window_byte[n + 4], window_byte[n + 3]};
-          follow_big[n] = (window_byte[n + 5] != 8'h00) | (window_byte[n + 6] != 8'h00);
+          follow_distance[n] = {window_byte[n + 5][0], window_byte[n + 4], window_byte[n + 3]};
+          follow_big[n] = (window_byte[n + 5][7:1] != 7'h00) | (window_byte[n + 6] != 8'h00);
           follow_length[n] = 7'd1 + {1'b0, tag[7:2]};
         end
         default: begin
           follow_head[n] = 3'd0;
           follow_complete[n] = 1'b0;
-          follow_distance[n] = {window_byte[n + 4], window_byte[n + 3]};
+          follow_distance[n] = {1'b0, window_byte[n + 4], window_byte[n + 3]};
           follow_length[n] = 7'd1 + {1'b0, tag[7:2]};
         end
       endcase
@@ -385,7 +387,7 @@ module lzd_parser
   logic        window_wide;
   logic        warm;
 
-  assign window_wide = (stream_window[15:4] != 12'd0);
+  assign window_wide = (stream_window[16:4] != 13'd0);
   assign warm = (history_count == 4'd15);
 
   always_comb begin
@@ -520,7 +522,7 @@ module lzd_parser
   logic [2:0]  literal_start;
   logic [4:0]  literal_count;
   logic        emit_copy;
-  logic [15:0] emit_distance;
+  logic [16:0] emit_distance;
   logic        emit_distance_big;
   logic [31:0] emit_length;
   logic        emit_last;
@@ -766,15 +768,15 @@ module lzd_parser
   // chain.
   always_comb begin
     if (state == S_MATCH) begin
-      emit_distance = saved_distance;
+      emit_distance = {1'b0, saved_distance};
       emit_distance_big = 1'b0;
       emit_length = match_total + {24'd0, window_byte[0]};
     end else if (state == S_REST) begin
-      emit_distance = {12'd0, rest_distance};
+      emit_distance = {13'd0, rest_distance};
       emit_distance_big = 1'b0;
       emit_length = {27'd0, rest_length};
     end else if (lz4) begin
-      emit_distance = {tail_offset_high, tail_offset_low};
+      emit_distance = {1'b0, tail_offset_high, tail_offset_low};
       emit_distance_big = 1'b0;
       emit_length = tail_length;
     end else if (tag_kind == 2'd0) begin

@@ -16,9 +16,9 @@ module lzd_segmenter
   input  logic [127:0] command_literals,
   input  logic [4:0]   command_literal_count,
   input  logic         command_copy,
-  input  logic [15:0]  command_distance,
+  input  logic [16:0]  command_distance,
   input  logic         command_distance_big,
-  input  logic [15:0]  command_window,
+  input  logic [16:0]  command_window,
   input  logic [31:0]  command_length,
   input  logic         command_last,
   input  logic         command_truncated,
@@ -42,9 +42,9 @@ module lzd_segmenter
   logic [4:0]   current_literal_count;
   logic [4:0]   current_literal_left;
   logic         current_copy;
-  logic [15:0]  current_distance;
+  logic [16:0]  current_distance;
   logic         current_big;
-  logic [15:0]  current_window;
+  logic [16:0]  current_window;
   logic         current_zero;
   logic         current_over;
   logic [31:0]  current_copy_left;
@@ -60,9 +60,9 @@ module lzd_segmenter
   logic [127:0] spare_literals;
   logic [4:0]   spare_literal_count;
   logic         spare_copy;
-  logic [15:0]  spare_distance;
+  logic [16:0]  spare_distance;
   logic         spare_big;
-  logic [15:0]  spare_window;
+  logic [16:0]  spare_window;
   logic [31:0]  spare_length;
   logic         spare_last;
   logic         spare_truncated;
@@ -99,8 +99,8 @@ module lzd_segmenter
   logic [16:0]  position_sum;
 
   // Offset checks, in their order of precedence: zero, above the window
-  // (Snappy offsets above 65,535 included), before the stream's first byte
-  assign current_zero = (current_distance == 16'd0) & ~current_big;
+  // (capped at 65,536 when the stream starts), before the stream's first byte
+  assign current_zero = (current_distance == 17'd0) & ~current_big;
   assign current_over = current_big | (current_distance > current_window);
   assign low = position[3:0];
   assign space = 5'd16 - {1'b0, low};
@@ -108,7 +108,7 @@ module lzd_segmenter
   assign literal_take = literals_done ? current_literal_left : space;
   assign copy_now = current_copy & literals_done;
   assign start_sum = {1'b0, position} + {12'd0, current_literal_left};
-  assign before_start = ~far & ~start_sum[16] & (start_sum[15:0] < current_distance);
+  assign before_start = ~far & (start_sum < current_distance);
   assign copy_error = copy_now & ~current_copy_started & (current_zero | current_over | before_start);
   assign error_cause = current_zero ? 2'd0 : (current_over ? 2'd1 : 2'd2);
   assign room = space - literal_take;
@@ -191,8 +191,14 @@ module lzd_segmenter
   // here so that the stall decision at L4 is a plain AND-OR
   logic [15:0] source;
   logic [63:0] read_window;
+  logic [15:0] item_distance;
 
-  assign source = {position[15:4], 4'd0} - current_distance;
+  // At offset 65,536 the source address is the block's own, whose bank row
+  // still holds the old bytes, because the block is written only after it is
+  // read. That offset goes on as 65,535, which selects the banks just as well
+  // and keeps the crossbar's compares at 16 bits.
+  assign source = {position[15:4], 4'd0} - current_distance[15:0];
+  assign item_distance = current_distance[15:0] | {16{current_distance[16]}};
   assign read_window = {32'd0, 29'd0, (source[2:0] != 3'd0), 2'b11} << source[7:3];
 
   // Item fields
@@ -214,9 +220,9 @@ module lzd_segmenter
       item.high = segment_high;
       item.copy_high = high;
       item.literals = literal_lanes;
-      item.distance = current_distance;
+      item.distance = item_distance;
       item.source = source;
-      item.bank_read = (copy_take != 5'd0) & ({1'b0, current_distance} > 17'd96 + {12'd0, middle});
+      item.bank_read = (copy_take != 5'd0) & (current_distance > 17'd96 + {12'd0, middle});
       item.banks = item.bank_read ? (read_window[31:0] | read_window[63:32]) : 32'd0;
       item.flush = finishing & ~spare_valid & ~command_valid;
       item.last = finishing & current_last & ~closing_error;

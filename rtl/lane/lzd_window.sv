@@ -12,7 +12,7 @@ module lzd_window (
   input  logic         head_last,
   input  logic [4:0]   head_count,
   input  logic         head_format,
-  input  logic [15:0]  head_window,
+  input  logic [16:0]  head_window,
   input  logic         head_first,
   output logic         head_pop,
   input  logic [5:0]   consume,
@@ -22,7 +22,7 @@ module lzd_window (
   output logic         window_last,
   output logic         window_open,
   output logic         stream_format,
-  output logic [15:0]  stream_window,
+  output logic [16:0]  stream_window,
   output logic         preamble_done
 );
 
@@ -114,7 +114,7 @@ module lzd_window (
       window_last <= 1'b0;
       window_open <= 1'b0;
       stream_format <= 1'b0;
-      stream_window <= 16'hFFFF;
+      stream_window <= 17'h10000;
       preamble_done <= 1'b0;
     end else begin
       window_count <= remain;
@@ -125,9 +125,10 @@ module lzd_window (
         window_last <= window_last | (append & head_last);
         window_open <= window_open | append;
       end
+      // A window above 65,536 acts as 65,536, the reach of the history
       if (append && stream_start) begin
         stream_format <= head_format;
-        stream_window <= head_window;
+        stream_window <= head_window[16] ? 17'h10000 : head_window;
         preamble_done <= (preamble_skip != 3'd0);
       end
     end

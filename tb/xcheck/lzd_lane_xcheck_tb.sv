@@ -19,7 +19,7 @@ module lzd_lane_xcheck_tb;
   logic         out_error;
   logic         out_ready;
   logic         cfg_format;
-  logic [15:0]  cfg_window;
+  logic [16:0]  cfg_window;
   logic         stat_error;
   logic [1:0]   stat_cause;
   logic [3:0]   scan_out;
@@ -105,7 +105,7 @@ module lzd_lane_xcheck_tb;
     if (stream.size() == 0) begin
       make_stream();
       cfg_format <= $urandom_range(7) == 0;
-      cfg_window <= $urandom_range(1) ? 16'hffff : 16'($urandom());
+      cfg_window <= $urandom_range(1) ? 17'h10000 : 17'($urandom());
     end
     count = stream.size() > 16 ? 16 : stream.size();
     in_count <= 5'(count);
@@ -138,7 +138,7 @@ module lzd_lane_xcheck_tb;
     in_count = 5'd16;
     out_ready = 1'b0;
     cfg_format = 1'b0;
-    cfg_window = 16'hffff;
+    cfg_window = 17'h10000;
     checking = 1'b0;
     repeat (RESET_CYCLES) @(posedge core_clk);
     core_rst_n <= 1'b1;
