@@ -7,9 +7,10 @@
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "lzd_top_tb", "files": ["tb/lzd_top_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
-            "plusargs": ["+test=workload", "+test=rule", "+test=rule_broken", "+test=gaps", "+test=short_beat",
-                         "+test=early_error", "+test=core_reset", "+test=ring_reset", "+test=ring_frames",
-                         "+test=backpressure", "+test=formats", "+test=mixed"]},
+            "plusargs": ["+test=workload", "+test=rule,status_latency", "+test=rule_broken", "+test=gaps",
+                         "+test=short_beat", "+test=early_error,freed_lane", "+test=core_reset,core_reset_config",
+                         "+test=ring_reset", "+test=ring_frames", "+test=backpressure", "+test=formats,format_bind",
+                         "+test=mixed"]},
   "spec": "doc/plan.rst",
   "model": "model/lzd_model.py",
   "macros": ["fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64", "lzd_lane"],

@@ -44,7 +44,7 @@ set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # West, fetch unit
-set west_inputs [get_ports {in_valid in_data[*] in_stream[*] in_last in_count[*]}]
+set west_inputs [get_ports {in_valid in_data[*] in_stream[*] in_format in_last in_count[*]}]
 set_input_delay {*}$core_outside -max 400 $west_inputs
 set_input_delay {*}$core_outside -min 0 $west_inputs
 set_output_delay {*}$core_outside -max 400 $west_outputs

@@ -41,7 +41,7 @@ set ring_outside [at_mean_arrival ring_clk]
 
 # West, fetch unit
 # In this mode every port but the ring takes 40% of the period outside.
-set west_inputs [get_ports {in_valid in_data[*] in_stream[*] in_last in_count[*]}]
+set west_inputs [get_ports {in_valid in_data[*] in_stream[*] in_format in_last in_count[*]}]
 set_input_delay {*}$core_outside -max 4000 $west_inputs
 set_input_delay {*}$core_outside -min 0 $west_inputs
 set_output_delay {*}$core_outside -max 4000 $west_outputs

@@ -58,6 +58,13 @@ Engine ports
      - west
      - ``core_clk``
      - Valid bytes in the beat, 1 to 64.
+   * - ``in_format``
+     - in
+     - 1
+     - west
+     - ``core_clk``
+     - Format of the stream, 0 for LZ4 block, 1 for Snappy raw. Read with
+       a stream's first beat only.
    * - ``in_ready``
      - out
      - 1
@@ -246,10 +253,18 @@ Lane binding and the fetch unit
 
 The dispatcher looks each accepted beat up by ``in_stream`` while the beat
 is in its port register. A beat whose ID is not bound to a lane starts a new
-stream and is bound to the lowest lane that is free. A stream stays in the
-dispatcher's table from its first beat until its ``in_last`` beat is looked
-up, and its lane stays busy until the stream's last output beat has
-transferred at ``out_*``.
+stream and is bound to the lowest free lane whose FORMAT register equals the
+beat's ``in_format``. The lane's format and window, as the core's copy holds
+them in that cycle, are kept for the stream, so a copy that lands later
+changes only later streams. A stream stays in the dispatcher's table from its
+first beat until its ``in_last`` beat is looked up, and its lane stays busy
+until the stream's last output beat has transferred at ``out_*``.
+
+A lane freed by a stream that ended in error can be bound again while that
+stream's remaining input words still wait in its input FIFO to be
+discarded. The FIFO marks the last word of each of the two streams it can
+then hold, and the lane discards up to the first mark before it starts the
+next stream.
 
 The lane-state outputs lag the input port. In cycle t, ``in_lane_busy``,
 ``in_lane_stream`` and ``in_lane_space`` count the beats looked up in the
@@ -278,9 +293,12 @@ without any beat waiting in the dispatcher:
 * It presents a beat of a stream that is already bound only after
   ``in_lane_busy`` and ``in_lane_stream`` show the binding, and only in a
   cycle in which that lane's ``in_lane_space`` bit is high.
-* It presents the first beat of a new stream only when the lanes that
-  ``in_lane_busy`` shows free outnumber the first beats that transferred in
-  the previous cycle (zero or one).
+* It presents the first beat of a new stream only when the lanes of the
+  stream's format that ``in_lane_busy`` shows free outnumber the first beats
+  of that format that transferred in the previous cycle (zero or one). The
+  fetch unit takes each lane's format from the FORMAT registers that it has
+  set. The beat of the previous cycle is counted because its binding shows
+  only from the cycle after this one.
 * It presents the first beat of a new stream whose ID is still shown on a
   busy lane only after that lane is shown free.
 
@@ -290,9 +308,14 @@ two-entry buffer behind the port register until its lane has room, a lane
 becomes free, or the lane holding its ID becomes free, and all later beats
 wait behind it (head-of-line blocking). ``in_ready`` falls once the second
 entry is taken.
-Note that a first beat sent while all four lanes hold streams whose
-``in_last`` beats have not yet been sent cannot be placed at all, and the
-engine stops for good. The fetch unit must not do that.
+Note that a first beat sent while every lane of its format holds a stream
+whose ``in_last`` beat has not yet been sent cannot be placed at all, and the
+engine stops for good. For example, with lanes 0 to 2 holding streams that
+still need input and lane 3 free, a fetch unit that sends the first beats of
+two new streams in consecutive cycles, because lane 3 still shows free in the
+second, stops the engine. A first beat of a format that no lane has waits
+until software sets a free lane to that format. The fetch unit must not do
+either.
 
 
 Output beats
@@ -406,12 +429,12 @@ Lane ports
      - west
      - ``core_clk``
      - 0 for LZ4 block, 1 for Snappy raw.
-   * - ``cfg_window[15:0]``
+   * - ``cfg_window[16:0]``
      - in
-     - 16
+     - 17
      - west
      - ``core_clk``
-     - Largest offset allowed.
+     - Largest offset allowed. A value above 65,536 acts as 65,536.
    * - ``stat_error``
      - out
      - 1
@@ -581,8 +604,9 @@ A lane ends a stream in error on the first of these faults in stream order.
    * - 0
      - A match offset of zero.
    * - 1
-     - An offset above ``cfg_window``. Snappy offsets above 65,535 also give
-       cause 1.
+     - An offset above ``cfg_window``, or above 65,536 whatever
+       ``cfg_window`` holds. Only Snappy's 4-byte offsets can exceed
+       65,535.
    * - 2
      - An offset that reaches before the stream's first output byte.
    * - 3
@@ -692,11 +716,12 @@ header. Other registers, and lanes 4 to 15, read as 0 and ignore writes.
      - Stream format, 0 for LZ4 block, 1 for Snappy raw. Bits 31:1 read 0.
    * - 1
      - WINDOW
-     - 15:0
+     - 16:0
      - RW
-     - 65,535
+     - 65,536
      - ring
-     - Largest match offset allowed. Bits 31:16 read 0.
+     - Largest match offset allowed. A value above 65,536 acts as 65,536.
+       Bits 31:17 read 0.
    * - 2
      - STATUS
      - 0
@@ -807,9 +832,11 @@ reads before writing.
      - Carry on, each with the configuration it started with.
    * - Ports
      - ``in_ready`` and ``out_valid`` are low from the time the reset takes
-       hold until the domain has left reset and the first configuration copy
-       has landed. ``in_ready`` then rises within 16 ``ring_clk`` cycles of
-       ``core_rst_n`` rising.
+       hold until the domain has left reset and a configuration copy loaded
+       on the ring side after the reset has landed. The core drops the first
+       copy it takes after a core reset, since the ring side may have loaded
+       it before or during the reset, and counts the second. ``in_ready``
+       then rises within 16 ``ring_clk`` cycles of ``core_rst_n`` rising.
      - ``ring_out_valid`` is low from the time the reset takes hold until
        the domain has left reset, and the ring words of that time are
        dropped.
@@ -871,8 +898,8 @@ Where requests meet
        register in one ``ring_clk`` cycle.
      - The set wins. Bit 0 stays 1 and bits 2:1 take the new cause.
    * - A FORMAT or WINDOW write and a stream start.
-     - The stream keeps the configuration sampled at its first word, as
-       given under Clock-domain crossings.
+     - The stream keeps the configuration that its lane had when it was
+       bound, as given under Clock-domain crossings.
    * - A ring access during a core reset.
      - Served at once, as given under Resets, without waiting for the core.
    * - A beat at ``in_*`` during a ring reset.

@@ -123,7 +123,7 @@ def near_tokens(rng, count):
 
 
 class Stream:
-    def __init__(self, ident, data, fmt=LZ4, window=65535, short=None, gaps=(), any_window=False):
+    def __init__(self, ident, data, fmt=LZ4, window=65536, short=None, gaps=(), any_window=False):
         self.ident = ident
         self.data = bytes(data)
         self.fmt = fmt
@@ -141,7 +141,7 @@ class Stream:
         if short is not None:
             self.cause = 3
         if any_window:
-            for other in (64, 65535):
+            for other in (64, 65536):
                 check = decode(received, fmt, other)
                 assert (check.output, check.error) == (result.output, result.error), f"stream {ident:#x} depends on the window"
         self.gaps = []
@@ -334,7 +334,7 @@ def case_core_reset():
     streams.append(window_probe(rng, 0x4A, 3000, 1000))
     streams.append(window_probe(rng, 0x4B, 2500, 2000))
     streams.append(window_probe(rng, 0x4C, 1500, 2000))
-    streams.append(window_probe(rng, 0x4D, 3000, 65535))
+    streams.append(window_probe(rng, 0x4D, 3000, 65536))
     streams += [background(rng, 0x4E + k, 1536) for k in range(2)]
     assert [s.cause for s in streams[8:12]] == [1, 1, None, None]
     assert decode(streams[11].data, LZ4, 2000).error == 1
@@ -345,15 +345,15 @@ def case_core_reset():
 
 def case_ring_reset():
     rng = random.Random(17)
-    streams = [window_probe(rng, 0x70, 3000, 1000), background(rng, 0x71, 2048), window_probe(rng, 0x72, 3000, 65535),
-               window_probe(rng, 0x73, 3000, 1000), background(rng, 0x74, 2048), window_probe(rng, 0x75, 3000, 65535)]
+    streams = [window_probe(rng, 0x70, 3000, 1000), background(rng, 0x71, 2048), window_probe(rng, 0x72, 3000, 65536),
+               window_probe(rng, 0x73, 3000, 1000), background(rng, 0x74, 2048), window_probe(rng, 0x75, 3000, 65536)]
     assert [s.cause for s in streams] == [1, None, None, 1, None, None]
     write_case("ring_reset", streams, 17)
 
 
 def case_ring_frames():
     rng = random.Random(18)
-    streams = [window_probe(rng, 0x78, 800, 65535), window_probe(rng, 0x79, 800, 777), window_probe(rng, 0x7A, 650, 600)]
+    streams = [window_probe(rng, 0x78, 800, 65536), window_probe(rng, 0x79, 800, 777), window_probe(rng, 0x7A, 650, 600)]
     assert [s.cause for s in streams] == [None, 1, 1]
     assert decode(streams[2].data, LZ4, 777).error is None
     write_case("ring_frames", streams, 18)
@@ -495,6 +495,82 @@ def case_mixed():
     write_case("mixed", streams, 21)
 
 
+def failed_early(rng, ident, input_bytes):
+    """A 4,000-byte copy, then a zero offset inside the first input words, then filler up to input_bytes.
+
+    The lane reads no input for the 250 cycles of the copy, so the rest of the
+    stream queues in its input FIFO ahead of the error.
+    """
+    head = build_lz4([("lit", text(rng, 16)), ("copy", 16, 4000), ("lit", text(rng, 8)), ("copy", 0, 8)])
+    assert len(head) < 64
+    stream = Stream(ident, head + text(rng, input_bytes - len(head)))
+    assert stream.cause == 0 and len(stream.output) == 4024
+    return stream
+
+
+def case_freed_lane():
+    rng = random.Random(23)
+    streams = []
+    # A fits the input FIFO and A' is twice as long. Each has three streams of four beats beside it, which the
+    # bench holds after their first beat, and a one-beat stream behind it.
+    for input_bytes, first in ((2048, 0x10), (4096, 0x15)):
+        streams.append(failed_early(rng, first, input_bytes))
+        streams += [Stream(first + 1 + k, encode_lz4(binary(rng, 250))) for k in range(3)]
+        streams.append(Stream(first + 4, encode_lz4(text(rng, 40))))
+        assert len(streams[-1].data) <= 64 and streams[-1].cause is None
+    write_case("freed_lane", streams, 23)
+
+
+def differs_by_format(stream):
+    other = SNAPPY if stream.fmt == LZ4 else LZ4
+    result = decode(stream.data, other, stream.window)
+    assert (result.output, result.error) != (stream.output, stream.cause), f"stream {stream.ident:#x} decodes alike in both formats"
+    return stream
+
+
+def case_format_bind():
+    rng = random.Random(24)
+
+    def lz4(ident, size):
+        return differs_by_format(Stream(ident, build_lz4(mixed_items(rng, size))))
+
+    def snappy(ident, size):
+        return differs_by_format(Stream(ident, build_snappy(snappy_items(rng, size)), fmt=SNAPPY))
+
+    # Lanes LZ4, Snappy, LZ4, LZ4: one LZ4 stream, a Snappy stream beside it, another once every lane is free
+    streams = [lz4(0xC0, 3000), snappy(0xC1, 1500), snappy(0xC2, 1500)]
+    # Lanes LZ4, LZ4, Snappy, Snappy, all free: the formats alternate
+    streams += [snappy(0xC3, 2000), lz4(0xC4, 2000), snappy(0xC5, 2000), lz4(0xC6, 2000)]
+    # Lanes LZ4, LZ4, LZ4, Snappy: a long Snappy stream, then a Snappy and an LZ4 stream that wait behind it
+    streams += [snappy(0xC7, 3000), snappy(0xC8, 800), lz4(0xC9, 800)]
+    # Lanes LZ4, Snappy, Snappy, Snappy: a stream bound behind a failed one, whose lane is then rewritten to Snappy
+    streams.append(failed_early(rng, 0xCA, 2048))
+    late = Stream(0xCB, build_lz4([("lit", text(rng, 300)), ("copy", 200, 40), ("lit", text(rng, 30))]))
+    assert decode(late.data, LZ4, 100).error == 1 and late.cause is None
+    streams.append(differs_by_format(late))
+    write_case("format_bind", streams, 24)
+
+
+def case_status_latency():
+    rng = random.Random(25)
+    # Three lanes inside long literal runs, then D and E, each several beats long
+    streams = [long_run_stream(rng, 0xD0 + k, "literal", 6144) for k in range(3)]
+    streams += [Stream(0xD3, encode_lz4(binary(rng, 500))), Stream(0xD4, encode_lz4(binary(rng, 400)))]
+    assert all(len(stream.data) > 256 for stream in streams[3:])
+    write_case("status_latency", streams, 25)
+
+
+def case_core_reset_config():
+    rng = random.Random(26)
+    # Each probe errors with the window written during the reset and passes with the one before it
+    streams = [window_probe(rng, 0xE0, 3000, 1000), window_probe(rng, 0xE1, 3000, 1000, fmt=SNAPPY)]
+    for stream in streams:
+        assert stream.cause == 1 and decode(stream.data, stream.fmt, 40000).error is None
+        differs_by_format(stream)
+    streams.append(background(rng, 0xE2, 1536))
+    write_case("core_reset_config", streams, 26)
+
+
 def main(folder=None):
     global FOLDER
     if folder is not None:
@@ -510,6 +586,10 @@ def main(folder=None):
     case_backpressure()
     case_formats()
     case_mixed()
+    case_freed_lane()
+    case_format_bind()
+    case_status_latency()
+    case_core_reset_config()
 
 
 if __name__ == "__main__":

@@ -17,13 +17,15 @@ module lzd_top_tb;
   localparam int FLUSH_CYCLES = 48;
   localparam int WINDOW_EDGE_BYTES = 1024;
   localparam int READY_AFTER_RESET_RING_CYCLES = 16;
+  localparam int BIND_SHOWN_CYCLES = 2;
+  localparam int WINDOW_RESET = 65536;
 
   // Bench settings
   localparam int GAP_HOLD_CYCLES = 64;
-  localparam int BIND_TIMEOUT = 8;
   localparam int OUT_RELEASE_GRACE = 32;
   localparam int SETTLE_RING_CYCLES = 20;
   localparam int MAX_REPORTED = 40;
+  localparam int FREED_TAIL_CYCLES = 64;
 
   localparam int REG_FORMAT = 0;
   localparam int REG_WINDOW = 1;
@@ -64,6 +66,7 @@ module lzd_top_tb;
   logic [7:0]   in_stream = '0;
   logic         in_last = 1'b0;
   logic [6:0]   in_count = '0;
+  logic         in_format = 1'b0;
   wire          in_ready;
   wire  [3:0]   in_lane_busy;
   wire  [3:0]   in_lane_space;
@@ -98,6 +101,7 @@ module lzd_top_tb;
     .in_stream      (in_stream),
     .in_last        (in_last),
     .in_count       (in_count),
+    .in_format      (in_format),
     .in_ready       (in_ready),
     .in_lane_busy   (in_lane_busy),
     .in_lane_space  (in_lane_space),
@@ -202,6 +206,8 @@ module lzd_top_tb;
   int st_gap_check    [MAX_STREAMS];
   int st_gap_due      [MAX_STREAMS];
   int st_chain        [MAX_STREAMS];
+  bit st_chain_first  [MAX_STREAMS];
+  bit st_paused       [MAX_STREAMS];
   int st_open_cycle   [MAX_STREAMS];
   int st_close_cycle  [MAX_STREAMS];
   int st_first_out    [MAX_STREAMS];
@@ -285,6 +291,8 @@ module lzd_top_tb;
       st_gap_check[s]     = NONE;
       st_gap_due[s]       = 0;
       st_chain[s]         = NONE;
+      st_chain_first[s]   = 1'b0;
+      st_paused[s]        = 1'b0;
       st_open_cycle[s]    = NONE;
       st_close_cycle[s]   = NONE;
       st_first_out[s]     = NONE;
@@ -313,12 +321,17 @@ module lzd_top_tb;
   int round_robin = 0;
   int presented = NONE;
   int chain_pending = NONE;
-  bit first_beat_previous = 1'b0;
   int beats_blocked = 0;
   logic [2:0] ready_history = '0;
   int trace_from = 0;
   int trace_to = 0;
   int fetch_starved = 0;
+
+  // Rule check at the port: the format of the first beat that transferred in the previous cycle (NONE for
+  // none), and the first beats whose binding must show two cycles after they transferred
+  int first_sent_format = NONE;
+  int first_sent_before = NONE;
+  int rule_latency [$];
 
   // Write-back model
   int out_mode = OUT_HIGH;
@@ -352,14 +365,6 @@ module lzd_top_tb;
     return NONE;
   endfunction
 
-  function automatic int free_lanes();
-    int count = 0;
-    for (int lane = 0; lane < LANES; lane++)
-      if (in_lane_busy[lane] !== 1'b1)
-        count++;
-    return count;
-  endfunction
-
   function automatic bit id_shown_busy(int id);
     for (int lane = 0; lane < LANES; lane++)
       if (lane_shows(lane, id))
@@ -384,10 +389,10 @@ module lzd_top_tb;
     return 1'b1;
   endfunction
 
+  // The rule for a first beat: the lanes of the stream's format shown free outnumber the first beats of that
+  // format that transferred in the previous cycle, and no lane shows the stream's ID
   function automatic bit new_stream_allowed(int s);
-    int previous;
-    previous = first_beat_previous ? 1 : 0;
-    return free_lanes() > previous && !id_shown_busy(st_id[s]);
+    return free_lanes_of(st_format[s]) > int'(first_sent_format == st_format[s]) && !id_shown_busy(st_id[s]);
   endfunction
 
   function automatic bit fetch_can_send(int s);
@@ -398,6 +403,8 @@ module lzd_top_tb;
       return 1'b0;
     if (st_chain[s] != NONE && st_next_beat[s] == 0)
       return 1'b0;
+    if (st_paused[s] && st_next_beat[s] > 0)
+      return 1'b0;
     if (!fetch_rule) begin
       if (st_next_beat[s] == 0)
         return open_streams() < LANES;
@@ -406,12 +413,7 @@ module lzd_top_tb;
     if (st_next_beat[s] == 0)
       return new_stream_allowed(s);
     lane = shown_lane(s);
-    if (lane != NONE)
-      return in_lane_space[lane] === 1'b1;
-    // Not shown bound: wait for the binding, then treat the beat as starting afresh
-    if (!st_bound_seen[s] && core_cycle - st_first_cycle[s] < BIND_TIMEOUT)
-      return 1'b0;
-    return new_stream_allowed(s);
+    return lane != NONE && in_lane_space[lane] === 1'b1;
   endfunction
 
   task automatic drive_beat(int s);
@@ -428,6 +430,8 @@ module lzd_top_tb;
     in_stream = 8'(st_id[s]);
     in_last   = beat == st_beats[s] - 1;
     in_count  = 7'(count);
+    // Only the first beat's format counts, so later beats flip it on every other beat
+    in_format = 1'(st_format[s]) ^ 1'(beat);
     presented = s;
     if (st_present_cycle[s] == NONE)
       st_present_cycle[s] = core_cycle + 1;
@@ -476,7 +480,6 @@ module lzd_top_tb;
   task automatic take_beat(int s);
     int beat;
     beat = st_next_beat[s];
-    first_beat_previous = beat == 0;
     if (beat == 0) begin
       st_first_cycle[s] = core_cycle;
       for (int lane = 0; lane < LANES; lane++)
@@ -485,6 +488,12 @@ module lzd_top_tb;
         chain_pending = NONE;
     end
     st_next_beat[s]++;
+    if (beat == 0)
+      for (int other = 0; other < stream_total; other++)
+        if (st_released[other] && st_chain[other] == s && st_chain_first[other]) begin
+          st_chain[other] = NONE;
+          chain_pending = other;
+        end
 
     // Round robin moves on only past a beat that transferred
     foreach (active[index])
@@ -543,7 +552,7 @@ module lzd_top_tb;
             st_excluded[s][l] = 1'b0;
       end
       if (!st_bound_seen[s]) begin
-        // A lane below the one chosen that showed free all along would have been chosen
+        // A lane of the stream's format below the one chosen that showed free all along would have been chosen
         if (core_cycle >= st_first_cycle[s])
           for (int l = 0; l < LANES; l++)
             if (in_lane_busy[l] === 1'b1)
@@ -553,9 +562,12 @@ module lzd_top_tb;
           st_bound_seen[s] = 1'b1;
           st_lane[s] = lane;
           st_bind_cycle[s] = core_cycle;
+          if (shadow_format[lane] != st_format[s])
+            fail($sformatf("stream %0d (ID %0d) of format %0d bound to lane %0d, which has format %0d",
+                           s, st_id[s], st_format[s], lane, shadow_format[lane]));
           for (int l = 0; l < lane; l++)
-            if (st_free_seen[s][l])
-              fail($sformatf("stream %0d (ID %0d) bound to lane %0d although lane %0d showed free from its first beat on",
+            if (st_free_seen[s][l] && shadow_format[l] == st_format[s])
+              fail($sformatf("stream %0d (ID %0d) bound to lane %0d although lane %0d of its format showed free from its first beat on",
                              s, st_id[s], lane, l));
         end
       end else if (!st_done[s] && st_lane[s] != NONE && !lane_shows(st_lane[s], st_id[s])) begin
@@ -786,12 +798,15 @@ module lzd_top_tb;
     // Outputs are judged only once the first reset has taken hold
     if (core_reset_seen && out_valid === 1'b1 && out_ready === 1'b1)
       check_beat();
-    first_beat_previous = 1'b0;
+    first_sent_before = first_sent_format;
+    first_sent_format = NONE;
     if (in_valid === 1'b1 && in_ready === 1'b1) begin
-      if (presented == NONE)
+      if (presented == NONE) begin
         fail("bench: beat transferred with no stream presented");
-      else
+      end else begin
+        check_rule(presented);
         take_beat(presented);
+      end
     end else if (in_valid === 1'b1 && fetch_rule && chain_pending == NONE && core_rst_n === 1'b1 && !core_wait_ready) begin
       // With every beat sent by the rule, no beat waits in the input register
       beats_blocked++;
@@ -802,6 +817,14 @@ module lzd_top_tb;
     if (in_valid !== 1'b1 && active.size() > 0 && core_rst_n === 1'b1 && !core_wait_ready)
       fetch_starved++;
     track_bindings();
+    while (rule_latency.size() > 0 && core_cycle >= st_first_cycle[rule_latency[0]] + BIND_SHOWN_CYCLES) begin
+      int waited;
+      waited = rule_latency.pop_front();
+      if (st_bind_cycle[waited] != st_first_cycle[waited] + BIND_SHOWN_CYCLES)
+        fail($sformatf("stream %0d (ID %0d): first beat transferred in cycle %0d, binding shown in cycle %0d, expected %0d",
+                       waited, st_id[waited], st_first_cycle[waited], st_bind_cycle[waited],
+                       st_first_cycle[waited] + BIND_SHOWN_CYCLES));
+    end
 
     // Flush bound after an input gap
     for (int s = 0; s < stream_total; s++)
@@ -839,10 +862,53 @@ module lzd_top_tb;
   task automatic ring_defaults();
     for (int lane = 0; lane < LANES; lane++) begin
       shadow_format[lane] = 0;
-      shadow_window[lane] = 65535;
+      shadow_window[lane] = WINDOW_RESET;
       expect_error[lane] = 1'b0;
       expect_cause[lane] = 0;
     end
+  endtask
+
+  function automatic int free_lanes_of(int format);
+    int count = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (in_lane_busy[lane] !== 1'b1 && shadow_format[lane] == format)
+        count++;
+    return count;
+  endfunction
+
+  // The fetch rule, judged from the port in the cycle a beat transfers. A beat that the bench presents on
+  // purpose against the rule (the fetch model off, or a beat chained behind another) is not judged.
+  task automatic check_rule(int s);
+    bit shown;
+    int free;
+    bit space;
+    if (fetch_rule && chain_pending != s) begin
+      shown = 1'b0;
+      free = 0;
+      space = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (in_lane_busy[lane] === 1'b1 && in_lane_stream[8*lane +: 8] === in_stream) begin
+          shown = 1'b1;
+          space |= in_lane_space[lane] === 1'b1;
+        end
+        if (in_lane_busy[lane] === 1'b0 && shadow_format[lane] == int'(in_format))
+          free++;
+      end
+      if (st_next_beat[s] == 0) begin
+        if (shown)
+          fail($sformatf("fetch rule: first beat of ID %0d sent while a lane still showed that ID", in_stream));
+        if (free <= int'(first_sent_before == int'(in_format)))
+          fail($sformatf("fetch rule: first beat of ID %0d sent with %0d lanes of format %0d shown free (busy %b) and %0d first beats of that format in the previous cycle",
+                         in_stream, free, in_format, in_lane_busy, int'(first_sent_before == int'(in_format))));
+        if (strict_rule)
+          rule_latency.push_back(s);
+      end else if (!space) begin
+        fail($sformatf("fetch rule: beat of ID %0d sent without its lane shown bound with space (busy %b, space %b)",
+                       in_stream, in_lane_busy, in_lane_space));
+      end
+    end
+    if (st_next_beat[s] == 0)
+      first_sent_format = int'(in_format);
   endtask
 
   function automatic bit known_register(int lane, int register, output logic [31:0] value);
@@ -888,7 +954,7 @@ module lzd_top_tb;
         if (header_register == REG_FORMAT)
           shadow_format[header_lane] = int'(sampled_data[0]);
         if (header_register == REG_WINDOW)
-          shadow_window[header_lane] = int'(sampled_data[15:0]);
+          shadow_window[header_lane] = int'(sampled_data[16:0]);
         if (header_register == REG_FORMAT || header_register == REG_WINDOW)
           config_settled_time = $realtime + CDC_RING_CYCLES * RING_PERIOD_NS;
       end
@@ -1104,17 +1170,22 @@ module lzd_top_tb;
   endtask
 
   // Stream control
+  // A stream may run on any lane of its format, so each of them must have its window
   task automatic release_stream(int s);
+    bit placed;
     if (s >= stream_total) begin
       fail($sformatf("bench: stream %0d is not in the case file", s));
       return;
     end
-    if (st_format[s] != shadow_format[0])
-      fail($sformatf("bench: stream %0d needs format %0d", s, st_format[s]));
-    if ((st_flags[s] & FLAG_ANY_WINDOW) == 0)
-      for (int lane = 0; lane < LANES; lane++)
-        if (shadow_window[lane] != st_window[s])
+    placed = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (shadow_format[lane] == st_format[s]) begin
+        placed = 1'b1;
+        if ((st_flags[s] & FLAG_ANY_WINDOW) == 0 && shadow_window[lane] != st_window[s])
           fail($sformatf("bench: stream %0d needs window %0d, lane %0d has %0d", s, st_window[s], lane, shadow_window[lane]));
+      end
+    if (!placed)
+      fail($sformatf("bench: stream %0d needs format %0d, which no lane has", s, st_format[s]));
     settle_config();
     release_counter++;
     st_seq[s] = release_counter;
@@ -1141,6 +1212,13 @@ module lzd_top_tb;
   // Presents s in the cycle after the in_last beat of earlier, whatever the lane state shows
   task automatic release_chained(int s, int earlier);
     st_chain[s] = earlier;
+    release_stream(s);
+  endtask
+
+  // Presents s in the cycle after the first beat of earlier, whatever the lane state shows
+  task automatic release_after_first(int s, int earlier);
+    st_chain[s] = earlier;
+    st_chain_first[s] = 1'b1;
     release_stream(s);
   endtask
 
@@ -1242,6 +1320,9 @@ module lzd_top_tb;
       end
     active.delete();
     chain_pending = NONE;
+    first_sent_format = NONE;
+    first_sent_before = NONE;
+    rule_latency.delete();
   endtask
 
   task automatic finish_aborts();
@@ -1309,20 +1390,28 @@ module lzd_top_tb;
     $display("ring frames from the release: %0d of %0d served", served, frames);
   endtask
 
-  task automatic start_up();
-    string seed_text;
+  // Both domains reset, then the bench waits for in_ready. Random numbers are seeded from the test's own
+  // name, so a test runs alike alone and after others.
+  task automatic start_up(string name, bit again);
     int seed;
+    realtime started;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = 32'h9E37_79B9 ^ 32'(seed * 747796405);
-    for (int k = 0; k < test_name.len(); k++)
-      random_state = random_state * 33 + 32'(test_name[k]);
+    for (int k = 0; k < name.len(); k++)
+      random_state = random_state * 33 + 32'(name[k]);
     if (random_state == 0)
       random_state = 1;
+    if (again) begin
+      reset_bench();
+      core_reset_fall();
+      ring_reset_fall();
+    end
     ring_defaults();
     clear_expectations();
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    started = $realtime;
     repeat (12) @(posedge ring_clk);
     #(2.9);
     ring_rst_n = 1'b1;
@@ -1335,11 +1424,29 @@ module lzd_top_tb;
     core_rise_time = $realtime;
     while (core_wait_ready) begin
       @(posedge core_clk);
-      if ($realtime > 2000.0) begin
-        fail("in_ready never rose after the first reset");
+      if ($realtime - started > 2000.0) begin
+        fail("in_ready never rose after the reset at the start of a test");
         finish_run();
       end
     end
+  endtask
+
+  // Bench state back to where a run starts, for the next test of the run
+  task automatic reset_bench();
+    abort_streams();
+    finish_aborts();
+    stream_total = 0;
+    fetch_rule = 1'b1;
+    strict_rule = 1'b1;
+    fetch_paused = 1'b0;
+    fetch_idle_percent = 0;
+    round_robin = 0;
+    beats_blocked = 0;
+    fetch_starved = 0;
+    out_mode = OUT_HIGH;
+    out_ready_percent = 100;
+    beat_cycle.delete();
+    beat_bytes.delete();
   endtask
 
   // Tests
@@ -1352,7 +1459,7 @@ module lzd_top_tb;
     load_case("workload");
     for (int lane = 0; lane < LANES; lane++) begin
       ring_check(lane, REG_FORMAT, 32'd0, "defaults");
-      ring_check(lane, REG_WINDOW, 32'd65535, "defaults");
+      ring_check(lane, REG_WINDOW, 32'(WINDOW_RESET), "defaults");
     end
     release_range(0, 3);
     wait_done(20000, "workload");
@@ -1648,13 +1755,13 @@ module lzd_top_tb;
     ring_write(3, REG_FORMAT, 32'h8000_0001);
     ring_check(3, REG_FORMAT, 32'h1, "FORMAT written with upper bits set");
     ring_write(3, REG_FORMAT, 32'h0);
-    ring_write(3, REG_WINDOW, 32'hffff);
+    ring_write(3, REG_WINDOW, 32'(WINDOW_RESET));
 
     // Frames for other engines pass unchanged
     ring_frame(1, 1'b1, 0, REG_WINDOW, 32'h0000_0123, 0, value, forwarded);
     ring_frame(1, 1'b0, 0, REG_WINDOW, 32'h1357_9bdf, 2, value, forwarded);
     ring_frame(255, 1'b1, 2, REG_FORMAT, 32'h0000_0001, 0, value, forwarded);
-    ring_check(0, REG_WINDOW, 32'd65535, "after a frame for the next engine");
+    ring_check(0, REG_WINDOW, 32'(WINDOW_RESET), "after a frame for the next engine");
     ring_check(2, REG_FORMAT, 32'd0, "after a frame for another engine");
 
     // A data word with no header, and a second header replacing the first
@@ -1664,7 +1771,7 @@ module lzd_top_tb;
     ring_put(1'b1, ring_header(0, 1'b0, 1, REG_FORMAT), seq);
     ring_put(1'b0, 32'h0000_0042, seq);
     ring_idle(2);
-    ring_check(0, REG_WINDOW, 32'd65535, "after an abandoned frame");
+    ring_check(0, REG_WINDOW, 32'(WINDOW_RESET), "after an abandoned frame");
 
     // Ring reset released between a frame's header and its data word
     ring_reset_fall();
@@ -1676,7 +1783,7 @@ module lzd_top_tb;
     ring_put(1'b0, 32'h0080_0011, seq);
     ring_put(1'b0, 32'h0000_0500, seq);
     ring_idle(2);
-    ring_check(1, REG_WINDOW, 32'd65535, "after a ring reset released inside a frame");
+    ring_check(1, REG_WINDOW, 32'(WINDOW_RESET), "after a ring reset released inside a frame");
     ring_check(1, REG_FORMAT, 32'd0, "after a ring reset released inside a frame");
     configure(0, 777);
     for (int lane = 0; lane < LANES; lane++)
@@ -1736,7 +1843,7 @@ module lzd_top_tb;
     while (first_lz4 < stream_total && st_format[first_lz4] == 1)
       first_lz4++;
     first_placed = stream_total - 2 * LANES;
-    configure(1, 65535);
+    configure(1, st_window[0]);
     settle_config();
     for (int s = 0; s < first_lz4; s++)
       release_stream(s);
@@ -1806,6 +1913,209 @@ module lzd_top_tb;
     check_registers("mixed");
   endtask
 
+  // Lane 0's stream fails early while the rest of its input is still queued or arriving. The lane is freed
+  // once its error beat has left and its in_last beat has been accepted, ahead of the discards, and the
+  // next stream goes to lane 0 behind that tail. The streams on lanes 1 to 3 are held after their first
+  // beat, so that lane 0 frees first and has the packer to itself.
+  task automatic freed_lane_round(int failed, string what);
+    int next;
+    int discard_cycles;
+    next = failed + 4;
+    for (int s = failed + 1; s <= failed + 3; s++)
+      st_paused[s] = 1'b1;
+    round_robin = 0;
+    release_range(failed, next);
+    while (!st_bound_seen[next])
+      wait_cycles(1);
+    for (int s = failed + 1; s <= failed + 3; s++)
+      st_paused[s] = 1'b0;
+    wait_done(8000, what);
+    for (int s = failed; s <= failed + 3; s++)
+      expect_lane(s, s - failed, what);
+    expect_lane(next, 0, what);
+    discard_cycles = st_first_out[next] - st_first_cycle[next];
+    $display("%s: error end out in cycle %0d, in_last in %0d; next stream in %0d, bound in %0d, out in %0d",
+             what, st_done_cycle[failed], st_last_cycle[failed], st_first_cycle[next], st_bind_cycle[next],
+             st_first_out[next]);
+    if (discard_cycles < FREED_TAIL_CYCLES)
+      fail($sformatf("%s: bench: the next stream's first beat left %0d cycles after it went in, so little was queued ahead of it",
+                     what, discard_cycles));
+    wait_lanes_free(what);
+    check_registers(what);
+  endtask
+
+  task automatic test_freed_lane();
+    load_case("freed_lane");
+    freed_lane_round(0, "failed stream queued whole");
+    freed_lane_round(5, "failed stream longer than the input FIFO");
+  endtask
+
+  task automatic write_formats(logic [3:0] formats);
+    for (int lane = 0; lane < LANES; lane++)
+      ring_write(lane, REG_FORMAT, 32'(formats[lane]));
+    settle_config();
+  endtask
+
+  task automatic expect_lane(int s, int lane, string what);
+    if (st_lane[s] != lane)
+      fail($sformatf("%s: stream %0d (ID %0d, format %0d) went to lane %0d, expected %0d", what, s, st_id[s],
+                     st_format[s], st_lane[s], lane));
+  endtask
+
+  // Streams bound by their format, lowest lane of that format first
+  task automatic test_format_bind();
+    int written;
+    load_case("format_bind");
+
+    // Lanes LZ4, Snappy, LZ4, LZ4: Snappy goes to lane 1 beside a busy lane 0, and after lane 0 frees
+    write_formats(4'b0010);
+    release_stream(0);
+    wait_sent(0, 1, 200);
+    release_stream(1);
+    wait_done(8000, "Snappy beside a busy LZ4 lane");
+    wait_lanes_free("Snappy beside a busy LZ4 lane");
+    release_stream(2);
+    wait_done(8000, "Snappy with every lane free");
+    expect_lane(0, 0, "one LZ4 lane busy");
+    expect_lane(1, 1, "one LZ4 lane busy");
+    expect_lane(2, 1, "every lane free");
+    wait_lanes_free("Snappy with every lane free");
+    check_registers("lanes LZ4, Snappy, LZ4, LZ4");
+
+    // Lanes LZ4, LZ4, Snappy, Snappy, all free
+    write_formats(4'b1100);
+    round_robin = 0;
+    release_range(3, 6);
+    wait_done(8000, "formats in turn");
+    expect_lane(3, 2, "formats in turn");
+    expect_lane(4, 0, "formats in turn");
+    expect_lane(5, 3, "formats in turn");
+    expect_lane(6, 1, "formats in turn");
+    wait_lanes_free("formats in turn");
+    check_registers("lanes LZ4, LZ4, Snappy, Snappy");
+
+    // Lanes LZ4, LZ4, LZ4, Snappy. Once the Snappy stream on lane 3 has sent its in_last beat, a second
+    // Snappy stream, sent against the rule, waits at the head with three lanes free, and the LZ4 stream
+    // behind it waits too. Sent any earlier, it would stop the engine for good.
+    write_formats(4'b1000);
+    release_stream(7);
+    while (st_last_cycle[7] == NONE)
+      wait_cycles(1);
+    fetch_rule = 1'b0;
+    strict_rule = 1'b0;
+    round_robin = 0;
+    release_stream(8);
+    release_stream(9);
+    wait_done(8000, "stream with no free lane of its format");
+    expect_lane(7, 3, "no free lane of its format");
+    expect_lane(8, 3, "no free lane of its format");
+    expect_lane(9, 0, "behind a waiting stream");
+    if (st_bind_cycle[8] <= st_done_cycle[7])
+      fail($sformatf("stream 8 showed bound in cycle %0d, before stream 7 left lane 3 in cycle %0d",
+                     st_bind_cycle[8], st_done_cycle[7]));
+    if (st_bind_cycle[9] < st_bind_cycle[8])
+      fail($sformatf("stream 9 bound in cycle %0d, ahead of stream 8 in front of it (cycle %0d)",
+                     st_bind_cycle[9], st_bind_cycle[8]));
+    $display("waiting Snappy stream: sent in cycle %0d, lane 3 freed in %0d, bound in %0d; LZ4 stream behind it bound in %0d",
+             st_first_cycle[8], st_done_cycle[7], st_bind_cycle[8], st_bind_cycle[9]);
+    wait_lanes_free("stream with no free lane of its format");
+    fetch_rule = 1'b1;
+    strict_rule = 1'b1;
+    check_registers("lanes LZ4, LZ4, LZ4, Snappy");
+
+    // Lanes LZ4, Snappy, Snappy, Snappy. An LZ4 stream is bound to lane 0 behind the queued tail of a
+    // failed one, and lane 0 is rewritten to Snappy and a window of 100 before that stream reaches the lane.
+    // It must run on the format and window it was bound with.
+    write_formats(4'b1110);
+    release_stream(10);
+    wait_sent(10, 1, 200);
+    release_stream(11);
+    while (!st_bound_seen[11])
+      wait_cycles(1);
+    ring_write(0, REG_FORMAT, 32'd1);
+    ring_write(0, REG_WINDOW, 32'd100);
+    written = core_cycle;
+    wait_done(8000, "lane rewritten after binding");
+    expect_lane(11, 0, "lane rewritten after binding");
+    $display("stream 11 bound in cycle %0d, lane 0 rewritten by cycle %0d, first out beat in cycle %0d",
+             st_bind_cycle[11], written, st_first_out[11]);
+    wait_lanes_free("lane rewritten after binding");
+    check_registers("lane 0 rewritten after binding");
+  endtask
+
+  // Lane state of the last eight cycles
+  logic [3:0] busy_history [8];
+
+  always @(negedge core_clk) begin
+    #(core_period_ns * 0.45);
+    busy_history[core_cycle % 8] = in_lane_busy;
+  end
+
+  // The binding of a first beat shows two cycles after it transfers. Lanes 0 to 2 hold streams that still
+  // need input and lane 3 is free; D takes lane 3 and E, which the rule holds until D shows bound, then
+  // waits for a free lane. With +early_second E goes in the cycle after D, while lane 3 still shows free,
+  // and blocks the port with every lane waiting for beats behind it.
+  task automatic test_status_latency();
+    int d_cycle;
+    load_case("status_latency");
+    release_range(0, 2);
+    while (!st_bound_seen[0] || !st_bound_seen[1] || !st_bound_seen[2])
+      wait_cycles(1);
+    release_stream(3);
+    if ($test$plusargs("early_second"))
+      release_after_first(4, 3);
+    else
+      release_stream(4);
+    wait_sent(3, 1, 200);
+    d_cycle = st_first_cycle[3];
+    for (int s = 0; s < 3; s++)
+      if (st_last_cycle[s] != NONE)
+        fail($sformatf("bench: stream %0d had sent all its input when D went in", s));
+    wait_cycles(4);
+    if (busy_history[(d_cycle + 1) % 8][3] !== 1'b0)
+      fail($sformatf("lane 3 already showed busy in cycle %0d, the cycle after D's first beat", d_cycle + 1));
+    $display("status latency: D's first beat in cycle %0d, lane 3 still free in %0d, D shown bound on lane %0d in %0d",
+             d_cycle, d_cycle + 1, st_lane[3], st_bind_cycle[3]);
+    wait_done(4000, "status latency");
+    expect_lane(3, 3, "status latency");
+    if (st_first_cycle[4] < st_bind_cycle[3])
+      fail($sformatf("E went in in cycle %0d, before D showed bound in cycle %0d", st_first_cycle[4], st_bind_cycle[3]));
+    $display("status latency: E's first beat in cycle %0d, bound on lane %0d in %0d", st_first_cycle[4], st_lane[4],
+             st_bind_cycle[4]);
+    wait_lanes_free("status latency");
+    check_registers("status latency");
+  endtask
+
+  // A long core reset leaves a copy request pending, since the ring side raises it and never sees an
+  // acknowledge, so the copy it holds is older than writes made later in the reset. Streams sent in the
+  // first cycle after the reset must run on those writes: the probes error only with the new window.
+  task automatic test_core_reset_config();
+    load_case("core_reset_config");
+    configure(0, 40000);
+    settle_config();
+    core_reset_fall();
+    repeat (CDC_RING_CYCLES) @(posedge ring_clk);
+    write_windows(1000);
+    ring_write(2, REG_FORMAT, 32'd1);
+    ring_write(3, REG_FORMAT, 32'd1);
+    release_stream(0);
+    release_stream(1);
+    core_reset_rise();
+    while (core_wait_ready)
+      wait_cycles(1);
+    $display("in_ready rose %0.1f ns after core_rst_n", $realtime - core_rise_time);
+    wait_done(8000, "configuration written during a core reset");
+    if (st_first_cycle[0] != core_ready_cycle)
+      fail($sformatf("first stream after reset transferred in cycle %0d, in_ready was first high in cycle %0d",
+                     st_first_cycle[0], core_ready_cycle));
+    expect_lane(0, 0, "configuration written during a core reset");
+    expect_lane(1, 2, "configuration written during a core reset");
+    release_stream(2);
+    wait_done(8000, "after the probes");
+    wait_lanes_free("configuration written during a core reset");
+    check_registers("configuration written during a core reset");
+  endtask
+
   // Watchdog
   initial begin
     #(100_000.0);
@@ -1813,7 +2123,33 @@ module lzd_top_tb;
     finish_run();
   end
 
+  task automatic run_test(string name);
+    case (name)
+      "workload":          test_workload();
+      "rule":              test_rule(1'b1);
+      "rule_broken":       test_rule(1'b0);
+      "gaps":              test_gaps();
+      "short_beat":        test_short_beat();
+      "early_error":       begin load_case("early_error"); test_early_error(); end
+      "core_reset":        test_core_reset();
+      "ring_reset":        test_ring_reset();
+      "ring_frames":       test_ring_frames();
+      "backpressure":      test_backpressure();
+      "formats":           test_formats();
+      "mixed":             test_mixed();
+      "freed_lane":        test_freed_lane();
+      "format_bind":       test_format_bind();
+      "status_latency":    test_status_latency();
+      "core_reset_config": test_core_reset_config();
+      default:             fail($sformatf("unknown test %s", name));
+    endcase
+    wait_cycles(100);
+  endtask
+
+  // +test takes a name, or several joined by commas, which run in turn from a reset of both domains each
   initial begin
+    string names [$];
+    int start;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("trace_from=%d", trace_from))
@@ -1821,23 +2157,17 @@ module lzd_top_tb;
     if (!$value$plusargs("trace_to=%d", trace_to))
       trace_to = 0;
     $display("run %s, core_clk period %0.3f ns, ring_clk period %0.1f ns", test_name, core_period_ns, RING_PERIOD_NS);
-    start_up();
-    case (test_name)
-      "workload":     test_workload();
-      "rule":         test_rule(1'b1);
-      "rule_broken":  test_rule(1'b0);
-      "gaps":         test_gaps();
-      "short_beat":   test_short_beat();
-      "early_error":  begin load_case("early_error"); test_early_error(); end
-      "core_reset":   test_core_reset();
-      "ring_reset":   test_ring_reset();
-      "ring_frames":  test_ring_frames();
-      "backpressure": test_backpressure();
-      "formats":      test_formats();
-      "mixed":        test_mixed();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_cycles(100);
+    start = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        names.push_back(test_name.substr(start, k - 1));
+        start = k + 1;
+      end
+    foreach (names[k]) begin
+      $display("test %s", names[k]);
+      start_up(names[k], k > 0);
+      run_test(names[k]);
+    end
     finish_run();
   end
 

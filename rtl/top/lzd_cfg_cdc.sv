@@ -2,8 +2,9 @@
 // copy of every lane's format and window, raises a request and keeps the copy
 // still until the acknowledge has come and gone; the core side takes the copy
 // on the synchronized request. The handshake runs again and again, so either
-// side recovers from its own reset without an edge from the other, and the
-// core copy resets to the ring's defaults.
+// side recovers from its own reset without an edge from the other. The core
+// copy resets to the ring's defaults and counts as landed from the second
+// capture after a core reset.
 module lzd_cfg_cdc (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
@@ -13,11 +14,11 @@ module lzd_cfg_cdc (
 
   // Ring side
   input  logic [3:0]  ring_format,
-  input  logic [63:0] ring_window,
+  input  logic [67:0] ring_window,
 
   // Core side
   output logic [3:0]  core_format,
-  output logic [63:0] core_window,
+  output logic [67:0] core_window,
   output logic        core_landed
 );
 
@@ -27,7 +28,7 @@ module lzd_cfg_cdc (
   logic        acknowledge_sync;
   logic [1:0]  quiet;
   logic [3:0]  held_format;
-  logic [63:0] held_window;
+  logic [67:0] held_window;
   logic        load;
 
   lzd_sync #(
@@ -74,8 +75,15 @@ module lzd_cfg_cdc (
   end
 
   // Core side: take the held copy on the synchronized request
+  // The first capture after a core reset is dropped. The request it answers
+  // may have been raised before the reset or early in it, and the ring side
+  // keeps that copy still until it sees the acknowledge, so writes made later
+  // in the reset are missing from it. The next request is raised only after
+  // the ring side has seen the first one acknowledged after the reset, so its
+  // copy is loaded after the reset has ended.
   logic request_sync;
   logic capture;
+  logic discard;
 
   lzd_sync #(
     .WIDTH(1)
@@ -90,12 +98,16 @@ module lzd_cfg_cdc (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       acknowledge <= 1'b0;
+      discard <= 1'b1;
       core_landed <= 1'b0;
       core_format <= 4'b0000;
-      core_window <= {4{16'hffff}};
+      core_window <= {4{17'h10000}};
     end else begin
       acknowledge <= request_sync;
       if (capture) begin
+        discard <= 1'b0;
+      end
+      if (capture && !discard) begin
         core_landed <= 1'b1;
         core_format <= held_format;
         core_window <= held_window;

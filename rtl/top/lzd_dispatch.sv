@@ -1,17 +1,20 @@
 // Input dispatcher. Each 64-byte beat from the fetch unit lands in a port
 // register, is looked up there in the four-entry stream table and moves,
 // tagged with its lane, into a two-entry buffer; a new stream is bound to the
-// lowest free lane. The head of the buffer moves into that lane's beat buffer,
-// and the width converter writes the beat into the lane's input FIFO as
-// 16-byte words. A beat that cannot be placed when it is looked up (no free
-// lane, or its ID still draining on a lane) is tagged to wait and looked up
-// again at the head; while such a beat is queued, later beats wait behind it
-// so that lookups stay in arrival order.
+// lowest free lane configured for its format, whose format and window are then
+// held for that stream. The head of the buffer moves into that lane's beat
+// buffer, and the width converter writes the beat into the lane's input FIFO
+// as 16-byte words. A beat that cannot be placed when it is looked up (no free
+// lane of its format, or its ID still draining on a lane) is tagged to wait
+// and looked up again at the head; while such a beat is queued, later beats
+// wait behind it so that lookups stay in arrival order.
 module lzd_dispatch (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         config_landed,
+  input  logic [3:0]   config_format,
+  input  logic [67:0]  config_window,
 
   // Fetch unit
   input  logic         in_valid,
@@ -19,6 +22,7 @@ module lzd_dispatch (
   input  logic [7:0]   in_stream,
   input  logic         in_last,
   input  logic [6:0]   in_count,
+  input  logic         in_format,
   output logic         in_ready,
   output logic [3:0]   in_lane_busy,
   output logic [3:0]   in_lane_space,
@@ -32,6 +36,10 @@ module lzd_dispatch (
   input  logic [3:0]   fifo_full,
   input  logic [3:0]   fifo_read,
 
+  // Configuration the lanes run on
+  output logic [3:0]   lane_format,
+  output logic [67:0]  lane_window,
+
   // Packer and status
   input  logic [3:0]   beat_last_sent,
   output logic [3:0]   stream_error
@@ -43,12 +51,14 @@ module lzd_dispatch (
   logic [7:0]   port_stream;
   logic         port_last;
   logic [6:0]   port_count;
+  logic         port_format;
 
   logic         main_valid;
   logic [511:0] main_data;
   logic [7:0]   main_stream;
   logic         main_last;
   logic [6:0]   main_count;
+  logic         main_format;
   logic [3:0]   main_route;
   logic         main_wait;
   logic         main_close;
@@ -58,6 +68,7 @@ module lzd_dispatch (
   logic [7:0]   skid_stream;
   logic         skid_last;
   logic [6:0]   skid_count;
+  logic         skid_format;
   logic [3:0]   skid_route;
   logic         skid_wait;
   logic         skid_close;
@@ -107,6 +118,7 @@ module lzd_dispatch (
     port_stream <= in_stream;
     port_last <= in_last;
     port_count <= in_count;
+    port_format <= in_format;
   end
 
   logic accept;
@@ -151,21 +163,27 @@ module lzd_dispatch (
   assign lookup_stream = lookup_head ? main_stream : port_stream;
   assign lookup_last = lookup_head ? main_last : port_last;
 
-  logic [3:0] lowest_free;
-  logic       any_free;
+  // Free lanes of each source's format, lowest first
+  logic [3:0] free_match [2];
+  logic [3:0] lowest_free [2];
+  logic [1:0] any_free;
 
-  assign any_free = ~&busy;
+  assign free_match[0] = ~busy & ~(config_format ^ {4{port_format}});
+  assign free_match[1] = ~busy & ~(config_format ^ {4{main_format}});
 
   always_comb begin
-    lowest_free = 4'b0000;
-    if (!busy[0]) begin
-      lowest_free = 4'b0001;
-    end else if (!busy[1]) begin
-      lowest_free = 4'b0010;
-    end else if (!busy[2]) begin
-      lowest_free = 4'b0100;
-    end else if (!busy[3]) begin
-      lowest_free = 4'b1000;
+    for (int k = 0; k < 2; k++) begin
+      any_free[k] = |free_match[k];
+      lowest_free[k] = 4'b0000;
+      if (free_match[k][0]) begin
+        lowest_free[k] = 4'b0001;
+      end else if (free_match[k][1]) begin
+        lowest_free[k] = 4'b0010;
+      end else if (free_match[k][2]) begin
+        lowest_free[k] = 4'b0100;
+      end else if (free_match[k][3]) begin
+        lowest_free[k] = 4'b1000;
+      end
     end
   end
 
@@ -200,12 +218,12 @@ module lzd_dispatch (
       match_open = match & open;
       hit_open = |match_open;
       hit_drain = |(match & ~open);
-      source_bind[k] = (source_valid[k] & ~hit_open & ~hit_drain) ? lowest_free : 4'b0000;
+      source_bind[k] = (source_valid[k] & ~hit_open & ~hit_drain) ? lowest_free[k] : 4'b0000;
       source_target[k] = (source_valid[k] ? match_open : 4'b0000) | source_bind[k];
       source_take[k] = source_target[k] & ~(discard & match_open);
       source_end[k] = source_last[k] ? source_target[k] : 4'b0000;
       source_discard[k] = (~source_last[k] & source_short[k]) ? source_take[k] : 4'b0000;
-      source_wait[k] = ~hit_open & (hit_drain | ~any_free);
+      source_wait[k] = ~hit_open & (hit_drain | ~any_free[k]);
     end
   end
 
@@ -331,11 +349,13 @@ module lzd_dispatch (
       main_stream <= skid_stream;
       main_last <= skid_last;
       main_count <= skid_count;
+      main_format <= skid_format;
     end else begin
       main_data <= port_data;
       main_stream <= port_stream;
       main_last <= port_last;
       main_count <= port_count;
+      main_format <= port_format;
     end
   end
 
@@ -344,6 +364,7 @@ module lzd_dispatch (
     skid_stream <= port_stream;
     skid_last <= port_last;
     skid_count <= port_count;
+    skid_format <= port_format;
   end
 
   // Lane space. A beat reserves four words when it is tagged and gives back
@@ -447,6 +468,23 @@ module lzd_dispatch (
         stream_id[i] <= 8'd0;
       end else if (bind_lane[i]) begin
         stream_id[i] <= lookup_stream;
+      end
+    end
+  end
+
+  // Configuration taken at binding. The lane samples it with the stream's
+  // first word, which can reach the lane long after the binding when an
+  // earlier stream's discarded words are still queued ahead of it. Holding
+  // it here keeps a copy that lands in between from changing the format the
+  // stream was bound by.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (!rst_n) begin
+        lane_format[i] <= 1'b0;
+        lane_window[17*i +: 17] <= 17'h10000;
+      end else if (bind_lane[i]) begin
+        lane_format[i] <= config_format[i];
+        lane_window[17*i +: 17] <= config_window[17*i +: 17];
       end
     end
   end

@@ -18,7 +18,7 @@ module lzd_ring_node (
 
   // Configuration, toward the core
   output logic [3:0]   format,
-  output logic [63:0]  window,
+  output logic [67:0]  window,
 
   // Snapshot from the core: per lane {streams, out_bytes, in_bytes} and
   // {cause, error-end count}
@@ -142,7 +142,7 @@ module lzd_ring_node (
     if (lane_valid) begin
       case (register)
         4'd0: read_value = {31'd0, format[index]};
-        4'd1: read_value = {16'd0, window[16*index +: 16]};
+        4'd1: read_value = {15'd0, window[17*index +: 17]};
         4'd2: read_value = {core_in_reset, 28'd0, cause[index], error[index]};
         4'd3: read_value = counters_zero ? 32'd0 : counters[96*index +: 32];
         4'd4: read_value = counters_zero ? 32'd0 : counters[96*index + 32 +: 32];
@@ -177,14 +177,14 @@ module lzd_ring_node (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       format <= 4'b0000;
-      window <= {4{16'hffff}};
+      window <= {4{17'h10000}};
     end else begin
       for (int i = 0; i < 4; i++) begin
         if (act_write & (index == 2'(i)) & (register == 4'd0)) begin
           format[i] <= ring_in_data[0];
         end
         if (act_write & (index == 2'(i)) & (register == 4'd1)) begin
-          window[16*i +: 16] <= ring_in_data[15:0];
+          window[17*i +: 17] <= ring_in_data[16:0];
         end
       end
     end

@@ -9,6 +9,7 @@ module lzd_top #(
   input  logic [7:0]             in_stream,
   input  logic                   in_last,
   input  logic [6:0]             in_count,
+  input  logic                   in_format,
   output logic                   in_ready,
   output logic [3:0]             in_lane_busy,
   output logic [3:0]             in_lane_space,
@@ -89,9 +90,9 @@ module lzd_top #(
 
   // Configuration and status crossings
   logic [3:0]   ring_format;
-  logic [63:0]  ring_window;
+  logic [67:0]  ring_window;
   logic [3:0]   core_format;
-  logic [63:0]  core_window;
+  logic [67:0]  core_window;
   logic         core_landed;
   logic [383:0] core_counters;
   logic [39:0]  core_errors;
@@ -158,17 +159,22 @@ module lzd_top #(
   logic [3:0]   error_end;
   logic         error_end_short;
   logic [3:0]   stream_error;
+  logic [3:0]   lane_format;
+  logic [67:0]  lane_window;
 
   lzd_dispatch u_dispatch (
     .clk             (core_clk),
     .rst_n           (dispatch_rst_n),
     .scan_en         (scan_en),
     .config_landed   (core_landed),
+    .config_format   (core_format),
+    .config_window   (core_window),
     .in_valid        (in_valid),
     .in_data         (in_data),
     .in_stream       (in_stream),
     .in_last         (in_last),
     .in_count        (in_count),
+    .in_format       (in_format),
     .in_ready        (in_ready),
     .in_lane_busy    (in_lane_busy),
     .in_lane_space   (in_lane_space),
@@ -179,6 +185,8 @@ module lzd_top #(
     .fifo_write_count(fifo_write_count),
     .fifo_full       (fifo_full),
     .fifo_read       (fifo_read),
+    .lane_format     (lane_format),
+    .lane_window     (lane_window),
     .beat_last_sent  (beat_last_sent),
     .stream_error    (stream_error)
   );
@@ -314,8 +322,8 @@ module lzd_top #(
     .out_count (g_lane[0].lane_out_count),
     .out_error (g_lane[0].lane_out_error),
     .out_ready (g_lane[0].lane_out_ready),
-    .cfg_format(core_format[0]),
-    .cfg_window(core_window[15:0]),
+    .cfg_format(lane_format[0]),
+    .cfg_window(lane_window[16:0]),
     .stat_error(g_lane[0].lane_stat_error),
     .stat_cause(g_lane[0].lane_stat_cause)
   );
@@ -337,8 +345,8 @@ module lzd_top #(
     .out_count (g_lane[1].lane_out_count),
     .out_error (g_lane[1].lane_out_error),
     .out_ready (g_lane[1].lane_out_ready),
-    .cfg_format(core_format[1]),
-    .cfg_window(core_window[31:16]),
+    .cfg_format(lane_format[1]),
+    .cfg_window(lane_window[33:17]),
     .stat_error(g_lane[1].lane_stat_error),
     .stat_cause(g_lane[1].lane_stat_cause)
   );
@@ -360,8 +368,8 @@ module lzd_top #(
     .out_count (g_lane[2].lane_out_count),
     .out_error (g_lane[2].lane_out_error),
     .out_ready (g_lane[2].lane_out_ready),
-    .cfg_format(core_format[2]),
-    .cfg_window(core_window[47:32]),
+    .cfg_format(lane_format[2]),
+    .cfg_window(lane_window[50:34]),
     .stat_error(g_lane[2].lane_stat_error),
     .stat_cause(g_lane[2].lane_stat_cause)
   );
@@ -383,8 +391,8 @@ module lzd_top #(
     .out_count (g_lane[3].lane_out_count),
     .out_error (g_lane[3].lane_out_error),
     .out_ready (g_lane[3].lane_out_ready),
-    .cfg_format(core_format[3]),
-    .cfg_window(core_window[63:48]),
+    .cfg_format(lane_format[3]),
+    .cfg_window(lane_window[67:51]),
     .stat_error(g_lane[3].lane_stat_error),
     .stat_cause(g_lane[3].lane_stat_cause)
   );

@@ -28,6 +28,7 @@ module lzd_top_scan_tb;
     .in_stream('0),
     .in_last(1'b0),
     .in_count('0),
+    .in_format(1'b0),
     .in_ready(),
     .in_lane_busy(),
     .in_lane_space(),

@@ -14,6 +14,7 @@ module lzd_top_xcheck_tb;
   logic [7:0]   in_stream;
   logic         in_last;
   logic [6:0]   in_count;
+  logic         in_format;
   logic         in_ready;
   logic [3:0]   in_lane_busy;
   logic [3:0]   in_lane_space;
@@ -39,6 +40,7 @@ module lzd_top_xcheck_tb;
     .in_stream      (in_stream),
     .in_last        (in_last),
     .in_count       (in_count),
+    .in_format      (in_format),
     .in_ready       (in_ready),
     .in_lane_busy   (in_lane_busy),
     .in_lane_space  (in_lane_space),
@@ -160,6 +162,9 @@ module lzd_top_xcheck_tb;
     count = stream.size() > 64 ? 64 : stream.size();
     in_valid <= 1'b1;
     in_stream <= stream_id;
+    // Streams are LZ4, which every lane has until a random ring write says
+    // otherwise. The format bit counts on the first beat only.
+    in_format <= first_sent ? 1'($urandom()) : 1'b0;
     in_count <= 7'(count);
     in_last <= stream.size() <= 64;
     for (int index = 0; index < 64; index++)
@@ -194,6 +199,7 @@ module lzd_top_xcheck_tb;
     in_valid = 1'b0;
     in_data = '0;
     in_stream = 8'd0;
+    in_format = 1'b0;
     in_last = 1'b0;
     in_count = 7'd64;
     out_ready = 1'b0;

@@ -14,7 +14,7 @@ from pathlib import Path
 
 TOP_PORTS = [
     ("input", "in_valid", 1), ("input", "in_data", 512), ("input", "in_stream", 8), ("input", "in_last", 1),
-    ("input", "in_count", 7), ("output", "in_ready", 1), ("output", "in_lane_busy", 4),
+    ("input", "in_count", 7), ("input", "in_format", 1), ("output", "in_ready", 1), ("output", "in_lane_busy", 4),
     ("output", "in_lane_space", 4), ("output", "in_lane_stream", 32), ("output", "out_valid", 1),
     ("output", "out_data", 512), ("output", "out_stream", 8), ("output", "out_last", 1), ("output", "out_count", 7),
     ("output", "out_error", 1), ("input", "out_ready", 1), ("input", "ring_in_valid", 1),
@@ -35,7 +35,7 @@ LANE_INPUTS = {
     "in_count": lambda lane: [f"in_count[{bit}]" for bit in range(4, -1, -1)],
     "out_ready": lambda lane: ["out_ready"],
     "cfg_format": lambda lane: [f"ring_in_data[{lane}]"],
-    "cfg_window": lambda lane: [f"ring_in_data[{bit}]" for bit in range(31, 15, -1)],
+    "cfg_window": lambda lane: [f"ring_in_data[{bit}]" for bit in range(31, 14, -1)],
 }
 LANE_OUTPUTS = {
     "in_ready": lambda lane: [f"in_lane_busy[{lane}]"],
