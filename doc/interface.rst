@@ -282,7 +282,7 @@ space once every four cycles.
 
 Under the rule, when a stream's ``in_last`` beat transfers in cycle t and its
 last beat transfers at ``out_*`` in cycle u, its lane's ``in_lane_busy`` bit
-is first low in cycle t+3 or u+4, whichever is later.
+is first low in cycle t+3 or u+6, whichever is later.
 
 ``in_lane_busy``, ``in_lane_stream`` and ``in_lane_space`` keep their reset
 values until ``in_ready`` first rises after a core reset.

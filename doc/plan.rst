@@ -221,8 +221,11 @@ mask. A 16-byte output word completes at most two of them, one at an even
 bank and one at an odd one, because ``a[3]`` alternates. Even banks
 therefore always take the even word of the output pair, and the write data
 needs no mux at the banks. A stream's old bytes are overwritten only after
-they have left the 64 KB window, which lets offsets up to 65,535 read
-correct data.
+they have left the 64 KB window, which lets offsets up to 65,536 read
+correct data. At 65,536 the source has the same address as the byte being
+built, and its bank word still holds the old bytes, because it is read at
+L5 and rewritten only at L8. Such a copy reads the banks like any other far
+copy and never waits on a write.
 
 A single-port bank either reads or writes in a cycle. When a copy read and a
 history write want the same bank, the write wins and the read waits a cycle.
@@ -317,16 +320,19 @@ Top units
      - Port register for every ``in_*`` input, behind a registered
        ``in_ready``, then a two-entry buffer. Looks each beat's stream up in
        a four-entry table while the beat is in the port register, binds a
-       new stream to the lowest free lane, and holds one 64-byte beat per
-       lane. A width converter writes that beat into the lane's input FIFO
+       new stream to the lowest free lane whose format matches ``in_format``,
+       keeps that lane's format and window for the stream, and holds one
+       64-byte beat per lane. A width converter writes that beat into the lane's input FIFO
        as four 16-byte words. Drives the registered lane-state outputs.
        Marks a stream in error on a short beat and discards its later
        beats.
    * - ``lzd_in_fifo``
      - One per lane. 128 words of 16 bytes (2 KB) in two
-       ``fakeregfile_128x64`` side by side, behind ``lzd_fifo_ram``. The
-       last-word marker and byte count sit in a register beside it, since a
-       lane holds one stream at a time.
+       ``fakeregfile_128x64`` side by side, behind ``lzd_fifo_ram``. Two
+       last-word markers with their byte counts sit in registers beside it.
+       A lane whose stream ended early in error is freed while the rest of
+       that stream may still wait in the FIFO, so the FIFO can hold that tail
+       and the whole of the next stream.
    * - ``lzd_out_fifo``
      - One per lane. 64 words of 16 bytes (1 KB) in two
        ``fakeregfile_64x64``. Each word's count, last and error flags are
@@ -345,6 +351,11 @@ Top units
    * - ``lzd_stat_cdc``
      - Takes a request and acknowledge snapshot of all four lanes' counters
        and error events back to ``ring_clk``.
+   * - ``lzd_relay``
+     - Four instances, two at each end of the north strip. Carry the
+       stream numbers and error flags from the dispatcher to the packer, and
+       the packer's last-beat flags back, through two register stages, so
+       that no wire crosses the lane column in a channel.
    * - ``lzd_lane_stats``
      - One per lane, beside its FIFOs. Registers the byte and stream
        increments and the lane's error pulse where the FIFOs are written.
@@ -379,7 +390,9 @@ copy from holding up the other three.
 Configuration and status. FORMAT, WINDOW and the STATUS error bit live in
 the ring domain. ``lzd_cfg_cdc`` keeps copying the configuration, and the
 next copy repairs a reset of either domain alone. Its core side resets to
-the defaults. After a core reset ``in_ready`` waits for the first copy. The
+the defaults. After a core reset ``in_ready`` waits for the second copy,
+because the first may have been loaded on the ring side before the reset
+ended. The
 counters and each lane's error count and last cause live in the core domain
 and come back through ``lzd_stat_cdc``. The ring side sets the sticky error
 bit when a snapshot shows a new error.
@@ -474,8 +487,9 @@ register, the dispatcher and, beside each lane's west edge, that lane's beat
 buffer and input FIFO. An east strip of 40 um holds each lane's output FIFO
 beside its east edge, and the packer at mid-height next to the ``out_``
 pins. A north strip holds the ring node, both crossings, the counters, the
-scan port flops of the lanes, the reset synchronizers, and the clock and scan
-entry.
+scan port flops of the lanes, the reset synchronizers and trees, the clock
+and scan entry, and at its two ends the relays between the west and east
+strips.
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -539,6 +553,17 @@ packer and are registered at both ends. At about 550 wires on M5 and M7 they
 take under half of the strip's vertical tracks. Counter increments go to the
 north strip as registered values, and no long wire ends on a counter. The
 top routes on M1 to M7, and M8 and M9 carry power only.
+
+No signal wire crosses the lane column in a channel. A channel has no rows,
+so a wire across it runs 310 um or more without a buffer, and the sign-off
+extraction, which keeps each straight run as one resistor with most of its
+coupling at the far end, gave such wires up to 0.44 ns of slew against
+0.32 ns. The dispatcher's stream numbers and error flags and the packer's
+last-beat flags therefore go through the relays: up the west strip, along
+the north strip and down the east strip, one register stage at each end of
+the north strip. Every reset leaf stands in the north strip too, and each
+lane's counter increments have one leaf for the west side and one for the
+east, so no reset wire crosses either.
 
 
 Clocking

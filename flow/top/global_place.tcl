@@ -5,13 +5,15 @@ load_stage 4_scan_swap
 set block [ord::get_db_block]
 
 # Fences
-# The ring domain, both crossings, the reset synchronizers, the counters and
-# the lanes' scan port flops belong in the north strip, next to the ring,
-# reset and scan pins, so that ring_clk stays there. A few small groups get
-# fences of their own, each next to where its data comes from: every lane's
-# registered input increment and error pins south of its input FIFO, its
-# output and stream increments south of its output FIFO, and the packer's
-# stream registers by the out_ band. The long hops to the counters are then
+# The ring domain, both crossings, the reset synchronizers and trees, the
+# counters and the lanes' scan port flops belong in the middle of the north
+# strip, next to the ring, reset and scan pins, so that ring_clk stays there
+# and every reset leaf reaches its loads down a strip, never across the lane
+# column. A few small groups get fences of their own, each next to where its
+# data comes from: every lane's registered input increment and error pins
+# south of its input FIFO, its output and stream increments south of its
+# output FIFO, the packer's stream registers by the out_ band, and the relays
+# at the two ends of the north strip. The long hops to the counters are then
 # plain register loads. Each fence holds its registers and the logic that
 # feeds only them. The small fences serve global placement alone and go
 # again before repair and legalisation, which must be free to place buffers
@@ -25,6 +27,8 @@ foreach inst [$block getInsts] {
   }
   if {[clock_port [[$inst findITerm CLK] getNet]] eq "ring_clk" || [regexp $north_modules $name]} {
     dict set members $inst north_strip
+  } elseif {[regexp {^u_relay_(west|east)_} $name -> side]} {
+    dict set members $inst "relay_$side"
   } elseif {[regexp {^u_packer\.(out_stream|lane_stream)} $name]} {
     dict set members $inst streams
   } elseif {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_stats\.(in_|lane_)?} $name -> index kind]} {
@@ -102,8 +106,17 @@ set fenced {}
 dict for {inst name} $members {
   dict lappend fenced $name $inst
 }
-set groups [list [fence north_strip [list [$core xMin] $north_low [$core xMax] [$core yMax]] [dict get $fenced north_strip]]]
-set small [dict remove $fenced north_strip]
+# The relays between the strips take the north strip's two ends, each as
+# wide as the strip below it, so that their wires run in rows: down the west
+# or east strip, and along the north strip between the two.
+set corner [ord::microns_to_dbu $strip_width]
+set north_west [expr {[$core xMin] + $corner}]
+set north_east [expr {[$core xMax] - $corner}]
+set groups [list \
+  [fence north_strip [list $north_west $north_low $north_east [$core yMax]] [dict get $fenced north_strip]] \
+  [fence relay_west [list [$core xMin] $north_low $north_west [$core yMax]] [dict get $fenced relay_west]] \
+  [fence relay_east [list $north_east $north_low [$core xMax] [$core yMax]] [dict get $fenced relay_east]]]
+set small [dict remove $fenced north_strip relay_west relay_east]
 
 # Each counter fence is the strip's width beside the FIFO column, less the
 # macros' halo, and fence_depth deep, just south of the column.

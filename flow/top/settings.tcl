@@ -65,7 +65,7 @@ set scan_port_stage {^g_lane\\?\[\d+\\?\]\.u_scan_stage\.}
 # Placement
 set place_density 0.55
 set fence_depth 8.1
-set north_modules {^(u_ring_node|u_cfg_cdc|u_stat_cdc|u_ring_reset|u_core_reset\.u_sync|g_lane\\?\[\d+\\?\]\.(u_counters|u_scan_stage))\.}
+set north_modules {^(u_ring_node|u_cfg_cdc|u_stat_cdc|u_ring_reset|u_core_reset|g_lane\\?\[\d+\\?\]\.(u_counters|u_scan_stage))\.}
 
 # Timing corners
 # Setup is repaired at SS, hold at SS and FF, in one session.

@@ -2,7 +2,8 @@
 // the lane's FIFOs for the run to the counters in the north strip
 module lzd_lane_stats (
   input  logic       clk,
-  input  logic       rst_n,
+  input  logic       in_rst_n,
+  input  logic       out_rst_n,
 
   input  logic       in_write,
   input  logic [4:0] in_write_count,
@@ -20,8 +21,10 @@ module lzd_lane_stats (
 );
 
   // Input side, beside the input FIFO and the lane's status pins
+  // Each side has its own reset leaf, so that no reset wire crosses the lane
+  // column.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!in_rst_n) begin
       in_increment <= 5'd0;
       lane_error <= 1'b0;
     end else begin
@@ -38,7 +41,7 @@ module lzd_lane_stats (
 
   // Output side, beside the output FIFO
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!out_rst_n) begin
       out_increment <= 5'd0;
       stream_increment <= 1'b0;
     end else begin

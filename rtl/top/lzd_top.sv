@@ -43,7 +43,7 @@ module lzd_top #(
 );
 
   // Reset trees
-  localparam int CORE_RESETS = 23;
+  localparam int CORE_RESETS = 29;
 
   logic [CORE_RESETS-1:0] core_rst_tree_n;
   logic [2:0]             ring_rst_tree_n;
@@ -69,21 +69,27 @@ module lzd_top #(
   logic [3:0] out_fifo_rst_n;
   logic       packer_rst_n;
   logic [3:0] lane_rst_n;
-  logic [3:0] stats_rst_n;
+  logic [3:0] stats_in_rst_n;
+  logic [3:0] stats_out_rst_n;
   logic [3:0] counters_rst_n;
   logic       core_cdc_rst_n;
   logic       ring_node_rst_n;
   logic       ring_cfg_rst_n;
   logic       ring_stat_rst_n;
+  logic       relay_west_rst_n;
+  logic       relay_east_rst_n;
 
   assign dispatch_rst_n = core_rst_tree_n[0];
   assign in_fifo_rst_n = core_rst_tree_n[4:1];
   assign out_fifo_rst_n = core_rst_tree_n[8:5];
   assign packer_rst_n = core_rst_tree_n[9];
   assign lane_rst_n = core_rst_tree_n[13:10];
-  assign stats_rst_n = core_rst_tree_n[17:14];
+  assign stats_in_rst_n = core_rst_tree_n[17:14];
   assign core_cdc_rst_n = core_rst_tree_n[18];
   assign counters_rst_n = core_rst_tree_n[22:19];
+  assign relay_west_rst_n = core_rst_tree_n[23];
+  assign relay_east_rst_n = core_rst_tree_n[24];
+  assign stats_out_rst_n = core_rst_tree_n[28:25];
   assign ring_node_rst_n = ring_rst_tree_n[0];
   assign ring_cfg_rst_n = ring_rst_tree_n[1];
   assign ring_stat_rst_n = ring_rst_tree_n[2];
@@ -159,6 +165,10 @@ module lzd_top #(
   logic [3:0]   error_end;
   logic         error_end_short;
   logic [3:0]   stream_error;
+  logic [35:0]  eastbound_west;
+  logic [35:0]  eastbound_east;
+  logic [3:0]   westbound_east;
+  logic [3:0]   westbound_west;
   logic [3:0]   lane_format;
   logic [67:0]  lane_window;
 
@@ -187,8 +197,52 @@ module lzd_top #(
     .fifo_read       (fifo_read),
     .lane_format     (lane_format),
     .lane_window     (lane_window),
-    .beat_last_sent  (beat_last_sent),
+    .beat_last_sent  (westbound_west),
     .stream_error    (stream_error)
+  );
+
+  // Relays between the strips
+  // The stream numbers and error flags reach the packer, and the packer's
+  // last-beat flags the dispatcher, through two register stages at the
+  // north-west and north-east ends of the north strip, so that none of these
+  // wires crosses the lane column in a channel. Each direction is two cycles
+  // later than a direct wire. A stream's number and error flag are needed at
+  // the packer only when its first output word arrives, at least twelve
+  // cycles after binding, and the lane is freed two cycles later.
+  lzd_relay #(
+    .WIDTH(36)
+  ) u_relay_west_eastbound (
+    .clk     (core_clk),
+    .rst_n   (relay_west_rst_n),
+    .data_in ({stream_error, in_lane_stream}),
+    .data_out(eastbound_west)
+  );
+
+  lzd_relay #(
+    .WIDTH(36)
+  ) u_relay_east_eastbound (
+    .clk     (core_clk),
+    .rst_n   (relay_east_rst_n),
+    .data_in (eastbound_west),
+    .data_out(eastbound_east)
+  );
+
+  lzd_relay #(
+    .WIDTH(4)
+  ) u_relay_east_westbound (
+    .clk     (core_clk),
+    .rst_n   (relay_east_rst_n),
+    .data_in (beat_last_sent),
+    .data_out(westbound_east)
+  );
+
+  lzd_relay #(
+    .WIDTH(4)
+  ) u_relay_west_westbound (
+    .clk     (core_clk),
+    .rst_n   (relay_west_rst_n),
+    .data_in (westbound_east),
+    .data_out(westbound_west)
   );
 
   // Lanes with their FIFOs, north to south
@@ -271,7 +325,8 @@ module lzd_top #(
 
     lzd_lane_stats u_stats (
       .clk             (core_clk),
-      .rst_n           (stats_rst_n[i]),
+      .in_rst_n        (stats_in_rst_n[i]),
+      .out_rst_n       (stats_out_rst_n[i]),
       .in_write        (fifo_write[i]),
       .in_write_count  (fifo_write_count[5*i +: 5]),
       .out_write       (lane_out_valid & lane_out_ready),
@@ -408,8 +463,8 @@ module lzd_top #(
     .word_last        (word_last),
     .word_error       (word_error),
     .credit_return    (credit_return),
-    .lane_stream      (in_lane_stream),
-    .lane_stream_error(stream_error),
+    .lane_stream      (eastbound_east[31:0]),
+    .lane_stream_error(eastbound_east[35:32]),
     .beat_last_sent   (beat_last_sent),
     .error_end        (error_end),
     .error_end_short  (error_end_short),
@@ -421,6 +476,17 @@ module lzd_top #(
     .out_error        (out_error),
     .out_ready        (out_ready)
   );
+
+  // The packer's copies of the stream numbers and error flags run two cycles
+  // late, so check that a lane's word never reaches the packer before they
+  // have caught up with the dispatcher's.
+  for (genvar i = 0; i < 4; i++) begin : g_relay_check
+    relay_caught_up : assert property (
+      @(posedge core_clk) disable iff (packer_rst_n !== 1'b1)
+      word_valid[i] |-> (eastbound_east[8*i +: 8] == in_lane_stream[8*i +: 8])
+                        && (!word_last[i] || eastbound_east[32 + i] == stream_error[i])
+    );
+  end
 
   // Top-level chains are stitched in layout
   assign scan_out[SCAN_CHAINS-1:16] = '0;
