@@ -84,10 +84,13 @@ set clock_max_slew 60
 set clock_path_slew 45
 
 # Timing repair
+# Detailed routing moved the worst setup slack by -19 and -7 ps from the
+# global route's in two layouts of one netlist (the FIFO write data behind
+# the beat buffers' word select), so setup is repaired with 30 ps in hand.
 # Flat timing at FF puts the lanes' registers some 40 ps after the top's
 # own, which moves the mean that the outputs' hold counts from. A margin of
 # 20 ps left out_data at -6 ps there.
-set setup_margin 10
+set setup_margin 30
 set hold_margin 10
 set output_hold_margin 45
 
