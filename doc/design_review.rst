@@ -5,14 +5,17 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it and recomputing its budgets. Each
 finding names the run that covers it. Lane bench runs are ``+test=NAME`` on
-``tb/lzd_lane_tb.sv`` (workload, latency, offsets, errors, snappy, short,
-backpressure, reset, and random with ``+seed=1`` and ``+seed=2``). Top bench
-runs are ``+test=NAME`` on ``tb/lzd_top_tb.sv`` (workload, rule,
-rule_broken, gaps, short_beat, early_error, core_reset, ring_reset,
-ring_frames, backpressure, formats and mixed).
+``tb/lzd_lane_tb.sv`` (workload, latency, offsets with the window streams,
+errors, snappy, short, backpressure, reset, tokens, and random with
+``+seed=1`` to ``+seed=3``). Top bench runs are ``+test=NAME`` on
+``tb/lzd_top_tb.sv``, where a comma list runs several tests in turn, each
+from a reset (workload, rule and status_latency, rule_broken, gaps,
+short_beat, early_error and freed_lane, core_reset and core_reset_config,
+ring_reset, ring_frames, backpressure, formats and format_bind, and mixed).
 
-Both benches pass all their runs on the RTL at commit 88bd598, by the
-sign-off command's design and bench steps. The lane bench gives
+Both benches passed all their runs on the RTL at commit 88bd598, by the
+sign-off command's design and bench steps, and again on the RTL of the
+second review's fixes (below). The lane bench gives
 ``match_latency_cycles`` 9, ``literal_bytes_per_cycle`` 16 and
 ``copy_bytes_per_cycle`` 16, and the top bench ``engine_bytes_per_cycle``
 64.
@@ -147,3 +150,91 @@ sign-off command's design and bench steps. The lane bench gives
 The lane area and utilization, the bank fit, the pin counts, the L4 and L5
 paths, the IR split, the SLVT share and the cell counts were recomputed and
 held.
+
+
+Second review
+=============
+
+A second reading of the plan against the requirements, after the first
+full layout, gave six cases. Each was turned into a test or a run on the
+design as it stood, and the design was changed only where that failed.
+
+.. list-table:: Second review findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A lane freed by a stream that ended in error while about 100 of its
+       words still wait in the input FIFO. The next stream, one beat, is
+       bound to that lane, and its last-word mark would replace the only
+       one, so the lane would discard it as part of the first.
+     - high
+     - None needed. The input FIFO already keeps two last-word marks, and
+       the lane discards up to the first. The plan's text of one mark is
+       corrected.
+     - Top ``freed_lane`` (the failed stream fully queued, and longer than
+       the FIFO and still arriving). Passed before any change. A scratch
+       FIFO with one mark fails it.
+   * - S2
+     - Lane 0 set to LZ4 and busy, lane 1 to Snappy and free. The
+       dispatcher bound a Snappy stream to the lowest free lane, which could
+       be lane 0 by the time it was looked up, and the input port carried no
+       format, so the fetch unit could not prevent it.
+     - high
+     - A new input ``in_format``, read with a stream's first beat. The
+       dispatcher binds only to a free lane of that format and keeps the
+       lane's format and window from the binding for the whole stream.
+     - Top ``format_bind`` (mixed lane formats, busy and free, a stream of a
+       format with no free lane, and a copy landing between binding and the
+       first word). Failed with 37 errors before the change, passes after.
+   * - S3
+     - Lanes 0 to 2 hold streams that need input and lane 3 is free. The
+       fetch unit sends first beats D and E in consecutive cycles, since
+       lane 3 still shows free in the second. E finds no lane, blocks the
+       port, and the engine stops for good.
+     - medium
+     - None in the design. The interface's rule already counts the first
+       beat of the previous cycle against the free lanes, and now does so
+       per format. The status latency (a first beat shows bound two cycles
+       after it transfers) and the stop are stated there.
+     - Top ``status_latency``, with the bench's fetch model asserting the
+       rule and the two-cycle latency at the port. Passes. Sending E a cycle
+       early stops the engine, as stated (a scratch run, not in the list).
+   * - S4
+     - The ring side has raised a configuration copy when ``core_rst_n``
+       falls, and software writes a new format during the core reset. The
+       core took the old copy as its first after the reset, raised
+       ``in_ready``, and the first stream ran on the old format.
+     - high
+     - The core drops the first copy that it takes after a core reset. The
+       next request is raised only after the ring side has seen that copy
+       acknowledged, so its value was loaded after the reset.
+     - Top ``core_reset_config``. Failed with 13 errors before the change,
+       passes after.
+   * - S5
+     - The top's static drop check would see only the 16 FIFO macros'
+       16 mW and not the four lanes' current, so a weak grid could pass.
+     - high
+     - None needed. Sign-off draws each hardened lane's current, from the
+       lane's own sign-off run, in at the lane's supply pins (record 08
+       shows about 17 mA a pin before the pins were cut into pieces). The
+       own IR-sum check adds the lane's and the top's drops.
+     - The top's whole sign-off run, ir check, and ``make check-ir-sum``.
+   * - S6
+     - A Snappy copy with a 4-byte offset of exactly 65,536, at output
+       position 70,000. It is legal and its source is still in the banks,
+       but ``cfg_window`` had 16 bits and the lane ended the stream in
+       error.
+     - medium
+     - ``cfg_window`` and the WINDOW register have 17 bits, with a reset
+       value of 65,536. An offset above 65,536 is an error whatever the
+       window holds.
+     - Lane ``offsets`` with the window streams (offsets 65,535, 65,536 and
+       65,537, and a window of 65,535). Failed before the change, passes
+       after.
+
