@@ -59,7 +59,8 @@ What the runs decided:
 About 16,900 hold buffers stand in the routed top, mostly on scan-shift inputs
 (about 4,000 endpoints) and on FIFO macro pins, which need 50 ps of hold.
 
-``doc/images/lzd_top_layout.png`` shows the routed top: the four lanes in
-one column, the west and east strips with the FIFO macros beside each lane,
-the pin bands at mid-height, and the west-to-east nets in the channel between
-the second and third lanes.
+The routed top showed the four lanes in one column, the west and east
+strips with the FIFO macros beside each lane, the pin bands at mid-height,
+and the west-to-east nets in the channel between the second and third lanes.
+``doc/images/lzd_top_layout.png`` now shows the top of record 13, in which
+those nets go through the north strip.

@@ -4,8 +4,8 @@ Runs
 One row for each run that decided something; the records beside this file
 give the paths, the diagnosis and the fix. Timing is at SS with 5% OCV and
 the stated uncertainty; hold is at the worse of SS and FF. ``signoff.csv`` is
-written by the sign-off command's ``--record``: the lane's row from the run of
-record 09, the top's from record 12.
+written by the sign-off command's ``--record``: both levels' rows from the
+runs of record 13.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,21 @@ record 09, the top's from record 12.
      - 0
      - 0 beyond stock
      - 62,564 placed cells
+   * - 13
+     - lane
+     - sign-off, 17-bit window
+     - +15.4 ps
+     - 0
+     - +16.8 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 38,932 placed cells
+   * - 13
+     - top
+     - sign-off, relays, PASS
+     - +20.2 ps
+     - 0
+     - +9.4 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 64,641 placed cells

@@ -2,31 +2,31 @@ name,figure,value
 lzd_lane,bench_copy_bytes_per_cycle,16
 lzd_lane,bench_literal_bytes_per_cycle,16
 lzd_lane,bench_match_latency_cycles,9
-lzd_lane,cell_area_um2,5264.21
+lzd_lane,cell_area_um2,5251.86
 lzd_lane,core_area_um2,21264.5
 lzd_lane,die_area_um2,49063.5
 lzd_lane,excepted_endpoints,0
 lzd_lane,exceptions,2
-lzd_lane,hold_slack_ns,0.019126
+lzd_lane,hold_slack_ns,0.016814
 lzd_lane,period_ns,1
-lzd_lane,power_mw,154.649
-lzd_lane,setup_slack_ns,0.041992
-lzd_lane,synth_cells,30541
-lzd_lane,timed_endpoints,23626
-lzd_lane,wire_length_um,534412
+lzd_lane,power_mw,154.77
+lzd_lane,setup_slack_ns,0.015449
+lzd_lane,synth_cells,31058
+lzd_lane,timed_endpoints,23654
+lzd_lane,wire_length_um,540037
 lzd_top,bench_engine_bytes_per_cycle,64
-lzd_top,bench_power_window_end_ns,1080.4
-lzd_top,bench_power_window_start_ns,637.4
-lzd_top,cell_area_um2,9594.14
+lzd_top,bench_power_window_end_ns,1130.4
+lzd_top,bench_power_window_start_ns,687.4
+lzd_top,cell_area_um2,9859.26
 lzd_top,core_area_um2,267950
 lzd_top,die_area_um2,276726
-lzd_top,excepted_endpoints,1996
+lzd_top,excepted_endpoints,2012
 lzd_top,exceptions,18
-lzd_top,hold_slack_ns,0.004964
+lzd_top,hold_slack_ns,0.009436
 lzd_top,max_delays_ns,11
 lzd_top,period_ns,1
-lzd_top,power_mw,733.751
-lzd_top,setup_slack_ns,0.056948
-lzd_top,synth_cells,28001
-lzd_top,timed_endpoints,60062
-lzd_top,wire_length_um,601132
+lzd_top,power_mw,733.994
+lzd_top,setup_slack_ns,0.020241
+lzd_top,synth_cells,28492
+lzd_top,timed_endpoints,60766
+lzd_top,wire_length_um,633998
