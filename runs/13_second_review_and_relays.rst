@@ -155,6 +155,6 @@ survivor forces the bank stage's clock-gate enable on (``command[37]``, the
 command's bank-read flag), which loads the bank data registers in cycles
 that do not use them, so it changes power only.
 
-Not run: ``make signoff`` as one command (the levels were built and judged
-by its parts), and the own checks' seeded faults (``make own-check-faults``)
-on these builds.
+The own checks' seeded faults (``make own-check-faults``) are caught on
+these builds too. Not run: ``make signoff`` as one command; the levels were
+built and judged by its parts.
