@@ -40,3 +40,10 @@ min = 16.0
 [[goal]]
 figure = "bench_match_latency_cycles"
 max = 9
+
+# Lane outline, fixed at RTL freeze: 32 banks and the cells at 53% starting
+# utilization give a core of about 310 x 155 um, and the die around it
+# 312.2 x 157.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 49100

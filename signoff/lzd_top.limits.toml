@@ -78,3 +78,10 @@ load_ff = 5
 [[goal]]
 figure = "bench_engine_bytes_per_cycle"
 min = 64.0
+
+# Engine outline at RTL freeze: the four lane outlines in one column with
+# channels of 12 um at most, the west, east and north strips, about
+# 400.5 x 691 um
+[[goal]]
+figure = "die_area_um2"
+max = 277000
