@@ -16,7 +16,7 @@ that refer to it, and one end record closes the file.
 | 01 stream | bit 0: wait until the lane is idle before the first word | [0] cfg_format, [31:16] cfg_window[15:0], [32] error expected, [34:33] stat_cause, [35] cfg_window[16], [79:48] input words, [111:80] output bytes |
 | 02 input word | [4:0] in_count, [7] in_last | in_data |
 | 03 output bytes | [4:0] bytes held (16 except in the last record) | expected output bytes, packed in stream order |
-| 04 window | 0 literal figure, 1 copy figure, 2 must reach 16 bytes a cycle, 3 printed only | [31:0] first byte, [63:32] end byte (both output byte indices of the stream) |
+| 04 window | 0 literal figure, 1 copy figure, 2 must reach 16 bytes a cycle, 3 printed only, 4 short-token figure, 5 short tokens printed only | [31:0] first byte, [63:32] end byte (both output byte indices of the stream), [95:64] tokens that start in the window (4 and 5) |
 | 05 latency | 0 | [31:0] input word that holds the match token's last byte, [63:32] index of the copy's first output byte |
 | 06 reset | 0 | [31:0] input words accepted before core_rst_n falls, [63:32] cycles after that acceptance, [95:64] cycles held low |
 | 07 input gap | 0 | [31:0] input words accepted before the gap, [63:32] shortest gap in cycles, [95:64] output bytes due by the gap's end |
@@ -52,6 +52,8 @@ WINDOW_LITERAL = 0
 WINDOW_COPY = 1
 WINDOW_CHECK = 2
 WINDOW_REPORT = 3
+WINDOW_SHORT = 4
+WINDOW_SHORT_REPORT = 5
 
 FLAG_IDLE = 1
 
@@ -133,6 +135,18 @@ def window(stream, kind, start, end):
     if not 0 <= start < end < len(stream.result.output):
         raise ValueError(f"window {start} to {end} outside the stream")
     stream.probes.append((KIND_WINDOW, kind, start | end << 32))
+
+
+def short_window(stream, kind, first, count, margin):
+    """Window over a run of short tokens that leaves out the run's first and last margin tokens."""
+    starts = [position for _, position in stream.token_outputs()][first:first + count + 1]
+    if len(starts) <= count:
+        raise ValueError("short-token run ends the stream")
+    start = starts[margin]
+    end = starts[count - margin]
+    window(stream, kind, start, end)
+    kind, aux, payload = stream.probes[-1]
+    stream.probes[-1] = (kind, aux, payload | (count - 2 * margin) << 64)
 
 
 def latency(stream, token_index):
@@ -693,6 +707,22 @@ def token_alignment():
                 seq.append(("copy", rng.randrange(1, 60), size, form))
                 position += {1: 2, 2: 3, 3: 5}[form]
     case.snappy(seq)
+
+    # Short-token rate: a run of 2,048 LZ4 tokens of one literal and a 4-byte
+    # match at offsets 1 to 15, behind 32 literals that warm the stream up,
+    # then a mix of 0 to 4 literals and matches of 4 to 8 bytes
+    run = 2048
+    seq = [("lit", noise(rng, 32)), ("copy", 16, 4)]
+    for _ in range(run):
+        seq += [("lit", noise(rng, 1)), ("copy", rng.randrange(1, 16), 4)]
+    seq.append(("lit", noise(rng, 5)))
+    short_window(case.lz4(seq), WINDOW_SHORT, 1, run, 256)
+
+    seq = [("lit", noise(rng, 32)), ("copy", 16, 4)]
+    for _ in range(run):
+        seq += [("lit", noise(rng, rng.randrange(5))), ("copy", rng.randrange(1, 16), rng.randrange(4, 9))]
+    seq.append(("lit", noise(rng, 5)))
+    short_window(case.lz4(seq), WINDOW_SHORT_REPORT, 1, run, 256)
     return case
 
 

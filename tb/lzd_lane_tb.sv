@@ -27,6 +27,8 @@ module lzd_lane_tb;
   localparam int WINDOW_LITERAL = 0;
   localparam int WINDOW_COPY = 1;
   localparam int WINDOW_CHECK = 2;
+  localparam int WINDOW_SHORT = 4;
+  localparam int WINDOW_SHORT_REPORT = 5;
 
   // DUT ports
   logic         core_clk;
@@ -101,6 +103,7 @@ module lzd_lane_tb;
   int window_kind [PROBES];
   int window_start [PROBES];
   int window_end [PROBES];
+  int window_tokens [PROBES];
   int window_start_cycle [PROBES];
   int window_end_cycle [PROBES];
 
@@ -380,6 +383,7 @@ module lzd_lane_tb;
             window_kind[window_count] = int'(records[index][135:128]);
             window_start[window_count] = int'(payload[31:0]);
             window_end[window_count] = int'(payload[63:32]);
+            window_tokens[window_count] = int'(payload[95:64]);
             window_start_cycle[window_count] = -1;
             window_end_cycle[window_count] = -1;
             window_count++;
@@ -737,6 +741,7 @@ module lzd_lane_tb;
 
   task automatic finish_run();
     real rate;
+    real token_rate;
     int cycles;
     string kind_name;
 
@@ -753,6 +758,24 @@ module lzd_lane_tb;
       end
       cycles = window_end_cycle[index] - window_start_cycle[index];
       rate = cycles > 0 ? real'(window_end[index] - window_start[index]) / real'(cycles) : 0.0;
+
+      // short-token runs
+      if (window_kind[index] >= WINDOW_SHORT) begin
+        token_rate = cycles > 0 ? real'(window_tokens[index]) / real'(cycles) : 0.0;
+        $display("window: short tokens, stream %0d output bytes %0d to %0d, %0d tokens and %0d bytes in %0d cycles, %.2f tokens and %.2f bytes per cycle",
+                 window_stream[index], window_start[index], window_end[index], window_tokens[index],
+                 window_end[index] - window_start[index], cycles, token_rate, rate);
+        // A parser that takes one token a cycle cannot pass this, so the
+        // check fails when chaining stops.
+        if (window_kind[index] == WINDOW_SHORT) begin
+          $display("FIGURE short_tokens_per_cycle %.2f", token_rate);
+          $display("FIGURE short_bytes_per_cycle %.2f", rate);
+          if (token_rate <= 1.0)
+            fail($sformatf("stream %0d: %.2f short tokens per cycle, not above one", window_stream[index], token_rate));
+        end
+        continue;
+      end
+
       kind_name = window_kind[index] == WINDOW_LITERAL ? "literal" : window_kind[index] == WINDOW_COPY ? "copy" :
                   window_kind[index] == WINDOW_CHECK ? "checked" : "measured";
       if (window_kind[index] != WINDOW_CHECK || rate < 16.0)
