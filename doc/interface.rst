@@ -540,6 +540,21 @@ both included. ``copy_bytes_per_cycle`` is the lowest such rate over copies
 at offsets 1, 3, 8, 16, 20, 24, 40, 64, 80, 96, 128, 255, 256, 4,096 and
 65,535.
 
+Runs of short LZ4 tokens are where ``TOKENS_PER_CYCLE`` counts. The figures
+``short_tokens_per_cycle`` and ``short_bytes_per_cycle`` are taken on one
+stream: 32 literals and a 4-byte match at offset 16, then a run of 2,048
+tokens, each of one literal and a 4-byte match at an offset from 1 to 15,
+then 5 literals. ``out_ready`` is held high and the input is always ahead,
+as above. Counting the run's tokens from 0, the window opens at the first
+output byte of token 256 and closes at the first output byte of token
+1,792, so 256 tokens of fill and 256 of drain stay outside it. The 1,536
+tokens that start in the window and its 7,680 bytes are each divided by the
+cycles between the transfers at ``out_*`` of the words that hold those two
+bytes. A second run of the same shape, with 0 to 4 literals and matches of
+4 to 8 bytes, is measured in the same way and printed. The first run must
+give more than one token a cycle, which a parser without chaining cannot
+reach.
+
 The engine sustains 64 output bytes a cycle with four streams in flight,
 each inside one long literal run or copy, with the fetch unit following the
 rule above and ``out_ready`` held high. The figure

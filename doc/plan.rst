@@ -194,10 +194,40 @@ corner, judged by the script's layout estimate at 1,000 ps:
 
 Each further token adds a dependent start lookup to the parse loop, which
 is where 3 and 4 miss. Of the accepted values, 2 comes nearest the planned
-26,000 cells and is the only one that closes, so it is the lane's value. In
-scratch measurements, which no bench run repeats, a stream of short tokens
-moved about 5 output bytes a cycle with one token a cycle and about 7.5 at
-2.
+26,000 cells and is the only one that closes, so it is the lane's value.
+
+The lane bench's ``tokens`` run measures the short-token rate as the
+interface specification defines it (Latency and throughput), on a long run
+of tokens of one literal and a 4-byte match (run 19):
+
+.. list-table:: Short-token rate at 2 tokens per cycle
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stream
+     - Tokens a cycle
+     - Bytes a cycle
+     - Source
+   * - 1 literal, 4-byte match (figure)
+     - 1.60
+     - 8.00
+     - bench, ``tokens``
+   * - 0 to 4 literals, 4- to 8-byte match
+     - 1.01
+     - 8.08
+     - bench, ``tokens``
+   * - 1 literal, 4-byte match, chaining switched off
+     - 0.80
+     - 4.00
+     - scratch copy of the parser
+
+The rate stays below 2 because a command never runs past its output word
+and takes two tokens at most. Two 5-byte tokens leave 6 bytes of the word,
+the next command fills them with one token and the head of the next copy,
+and that copy's rest then leads a command with room for one new token. With
+longer tokens a command fills its word sooner, and the rate falls toward
+one token a cycle. Against the planned 3 tokens a cycle, the lane at 2
+takes 1.60 of the shortest tokens a cycle.
 
 
 History and bank mapping

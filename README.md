@@ -48,6 +48,7 @@ only, so paths through them are estimates with a 10% derate.
 | Match latency, lane input to output | 9 cycles or fewer | 9 (8 for the review's R1 cases); lone far copies after a flush measured 10 to 12 in scratch runs, see Open | lane bench, `latency` |
 | Lane throughput, literal runs | 16 bytes a cycle | 16.0 | lane bench, `workload` |
 | Lane throughput, long bank-disjoint copies | 16 bytes a cycle | 16.0 (offsets up to 65,536) | lane bench, `workload`, `offsets` |
+| Tokens parsed per cycle | planned 3, accepted 2 to 4 | 2 (run 04); 1.60 tokens and 8.00 bytes a cycle on a run of short tokens | lane bench, `tokens`, run 19 |
 | Engine throughput, four streams | 64 bytes a cycle | 64.0 | top bench, `workload` |
 | Scoreboard hit and stall decision | one cycle | assertion in `lzd_scoreboard`, which holds in every bench run on the RTL under sign-off | 13 |
 | SLVT share | at most 32% at each level | lane 4.75%, top 7.84% of standard cells (`make check-slvt-lane`, `check-slvt-top`) | 13 |
@@ -103,9 +104,9 @@ Open:
   cases, which stay at 8 and 9; whether the 9-cycle bound must hold for every
   far copy is not settled.
 - `TOKENS_PER_CYCLE` is 2, not the planned 3: at 3 synthesis misses 1.0 ns
-  by 8 ps and at 4 by 130 ps (run 04). No bench run measures the short-token
-  rate, which scratch runs put near 7.5 bytes a cycle at 2. The token chaining
-  has had no review of its own.
+  by 8 ps and at 4 by 130 ps (run 04). On a run of short tokens the lane
+  takes 1.60 tokens and 8.00 bytes a cycle (lane bench, `tokens`, run 19).
+  The token chaining has had no review of its own.
 - Slack is thin: +15.4 ps setup in the lane, +20.2 ps setup and +9.4 ps hold
   at FF in the top. The top's setup repairs keep 30 ps in hand because
   detailed routing moved the worst slack by up to 19 ps (record 13).
