@@ -14,7 +14,7 @@ that refer to it, and one end record closes the file.
 | kind | aux | payload |
 | --- | --- | --- |
 | 01 stream | bit 0: wait until the lane is idle before the first word | [0] cfg_format, [31:16] cfg_window[15:0], [32] error expected, [34:33] stat_cause, [35] cfg_window[16], [79:48] input words, [111:80] output bytes |
-| 02 input word | [4:0] in_count, [7] in_last | in_data |
+| 02 input word | [4:0] in_count, [6] drive the bytes above the count as given, [7] in_last | in_data |
 | 03 output bytes | [4:0] bytes held (16 except in the last record) | expected output bytes, packed in stream order |
 | 04 window | 0 literal figure, 1 copy figure, 2 must reach 16 bytes a cycle, 3 printed only, 4 short-token figure, 5 short tokens printed only | [31:0] first byte, [63:32] end byte (both output byte indices of the stream), [95:64] tokens that start in the window (4 and 5) |
 | 05 latency | 0 | [31:0] input word that holds the match token's last byte, [63:32] index of the copy's first output byte |
@@ -70,13 +70,14 @@ def words_of(data):
 
 
 class Stream:
-    def __init__(self, data, fmt, window, flags):
+    def __init__(self, data, fmt, window, flags, stale=b""):
         if not data:
             raise ValueError("a stream holds at least one input byte")
         self.data = bytes(data)
         self.fmt = fmt
         self.window = window
         self.flags = flags
+        self.stale = bytes(stale)
         self.result = decode(self.data, fmt, window)
         self.probes = []
 
@@ -96,7 +97,11 @@ class Stream:
         yield record(KIND_STREAM, self.flags, payload)
         for index, word in enumerate(words):
             last = index == len(words) - 1
-            yield record(KIND_INPUT, len(word) | last << 7, int.from_bytes(word, "little"))
+            aux = len(word) | last << 7
+            if last and self.stale:
+                aux |= 0x40
+                word = (word + self.stale)[:16]
+            yield record(KIND_INPUT, aux, int.from_bytes(word, "little"))
         for chunk in words_of(result.output):
             yield record(KIND_OUTPUT, len(chunk), int.from_bytes(chunk, "little"))
         for kind, aux, payload in self.probes:
@@ -108,8 +113,8 @@ class CaseFile:
         self.name = name
         self.streams = []
 
-    def add(self, data, fmt=LZ4, window=65535, flags=0, error=None):
-        stream = Stream(data, fmt, window, flags)
+    def add(self, data, fmt=LZ4, window=65535, flags=0, error=None, stale=b""):
+        stream = Stream(data, fmt, window, flags, stale)
         if error is not None and stream.result.error != error:
             raise AssertionError(f"{self.name} stream {len(self.streams)}: cause {stream.result.error}, wanted {error}")
         self.streams.append(stream)
@@ -234,6 +239,21 @@ def ambiguous_cut(data, fmt, cut, window):
             if token.length and cut == literal_end and data[token.start] & 15:
                 return True
     return False
+
+
+# Streams of the token-chaining review
+
+def prefix(output):
+    """LZ4 bytes of the review's prefixes: 19 bytes out (P19), or one 16-byte word of 12
+    literals and a match at offset 12 that give 32 or 36 bytes out (P32, P36)."""
+    if output == 19:
+        return b"\xf0\x00" + b"ABCDEFGHIJKLMNO" + b"\x01\x00"
+    extension = {32: 0x01, 36: 0x05}[output]
+    return b"\xcf" + b"0123456789ab" + bytes([0x0C, 0x00, extension])
+
+
+def hex_bytes(text):
+    return bytes.fromhex(text)
 
 
 # Runs
@@ -421,6 +441,28 @@ def errors():
     for bit in (8, 16, 24, 26, 31):
         length = ((1 << bit) | 5).to_bytes(4, "little")
         case.add(b"\x10\x0c" + noise(rng, 4) + b"\xfc" + length + noise(rng, 40), SNAPPY, error=3)
+
+    # Chaining review, C2: a faulty first token with a good short token
+    # behind it that would chain, each cause, alone and with input behind it
+    for first, second, window_limit, cause in (("10 61 00 00", "20 62 63 03 00", 65535, 0),
+                                               ("10 61 09 00", "20 62 63 03 00", 8, 1),
+                                               ("10 61 15 00", "20 62 63 02 00", 65535, 2)):
+        body = prefix(19) + hex_bytes(first + second)
+        case.add(body, LZ4, window=window_limit, error=cause)
+        case.add(body + build_lz4([("lit", noise(rng, 6)), ("copy", 2, 4)] * 6), LZ4, window=window_limit, error=cause)
+        good()
+
+    # A faulty second token is never chained, so the first one's bytes all
+    # leave before the error word
+    case.add(prefix(19) + hex_bytes("10 61 05 00 20 62 63 00 00"), LZ4, error=0)
+    case.add(prefix(19) + hex_bytes("10 61 05 00 20 62 63 0a 00"), LZ4, window=8, error=1)
+
+    # Short tokens from the stream's first byte, before 15 bytes are out
+    case.lz4([("lit", b"a"), ("copy", 1, 4), ("lit", b"b"), ("copy", 7, 4), ("lit", b"c"), ("copy", 2, 4)],
+             error=2)
+    case.lz4([("lit", b"a"), ("copy", 1, 4), ("lit", b"b"), ("copy", 6, 4), ("copy", 11, 4), ("copy", 3, 5),
+              ("lit", b"c"), ("copy", 2, 4), ("lit", b"d")])
+    good()
     return case
 
 
@@ -723,6 +765,96 @@ def token_alignment():
         seq += [("lit", noise(rng, rng.randrange(5))), ("copy", rng.randrange(1, 16), rng.randrange(4, 9))]
     seq.append(("lit", noise(rng, 5)))
     short_window(case.lz4(seq), WINDOW_SHORT_REPORT, 1, run, 256)
+
+    chain_review_tokens(case, rng)
+    return case
+
+
+def chain_review_tokens(case, rng):
+    """Streams of the token-chaining review that belong to the tokens run."""
+
+    # C1: a short token at the end of the input, whose offset would come from
+    # the bytes above in_count, or from a word that has not arrived
+    tail = prefix(19) + hex_bytes("10 61 05 00 20 62 63")
+    case.add(tail, LZ4, stale=b"\x03\x00")
+    case.add(tail, LZ4)
+    case.add(tail + b"\x03", LZ4, stale=b"\x00", error=3)
+    case.add(tail + b"\x03", LZ4, error=3)
+    more = build_lz4([("lit", b"x"), ("copy", 1, 4), ("lit", b"yz")])
+    for held, late in (("00 01 00 00 02 00 20 62 63", "03 00"), ("10 62 05 00 10 63 05 00 00", "03 00"),
+                       ("20 61 62 05 00 20 62 63 03", "00")):
+        stream = case.add(prefix(19) + hex_bytes("10 61 05 00 " + held + late) + more, LZ4)
+        if stream.data[32:32 + len(hex_bytes(late))] != hex_bytes(late):
+            raise AssertionError("C1 stream does not split at its second word")
+        gap(stream, 2, 40)
+
+    # C3: a token without literals behind a first token whose output
+    # crosses the word's end, and behind a copy cut with none of its bytes
+    # in the word
+    case.add(prefix(32) + hex_bytes("d0") + b"abcdefghijklm" + hex_bytes("05 00 00 01 00 30 78 79 7a"), LZ4)
+    case.add(prefix(32) + hex_bytes("30 78 79 7a 03 00 9e") + b"ABCDEFGHI" + hex_bytes("02 00 00 01 00 30 78 79 7a"),
+             LZ4)
+    seq = [("lit", noise(rng, 40))]
+    for phase in range(16):
+        for literals in (0, 3, 7, 12, 13):
+            for length in (4, 5, 8, 17, 18):
+                filler = (phase - stream_length(seq)) % 16
+                seq += [("lit", noise(rng, filler)), ("copy", rng.randrange(1, 16), 4 + rng.randrange(2)),
+                        ("lit", noise(rng, literals)), ("copy", rng.randrange(1, 16), length),
+                        ("copy", rng.randrange(1, 4), rng.randrange(4, 8))]
+    seq.append(("lit", noise(rng, 3)))
+    case.lz4(seq)
+
+    # C5 and C6: rates of further short-token runs beside the figure's, in
+    # LZ4 and in Snappy, whose elements are never chained
+    run = 2048
+    for pair in ([("copy", 1, 4)], [("lit", b"a"), ("copy", 5, 4)], [("lit", b"ab"), ("copy", 3, 4)]):
+        stream = case.lz4([("lit", noise(rng, 32)), ("copy", 16, 4)] + pair * run + [("lit", noise(rng, 5))])
+        short_window(stream, WINDOW_SHORT_REPORT, 1, run, 256)
+    stream = case.snappy([("lit", noise(rng, 32)), ("copy", 16, 4, 1)] + [("lit", b"a", 0), ("copy", 5, 4, 1)] * run
+                         + [("lit", noise(rng, 5))])
+    short_window(stream, WINDOW_SHORT_REPORT, 2, 2 * run, 512)
+
+    # C7: two far copies in one output word in two commands, and short
+    # tokens behind a far copy that read its copy bytes or its literals
+    seq = [("lit", noise(rng, 1024))]
+    for filler in range(16):
+        seq += [("lit", noise(rng, filler)), ("copy", 100, 4), ("copy", 200, 4),
+                ("copy", 100, 4), ("copy", 4, 4),
+                ("lit", b"ab"), ("copy", 100, 4), ("copy", 6, 4),
+                ("lit", noise(rng, 2)), ("copy", 300, 5), ("lit", b"c"), ("copy", 7, 4)]
+    seq.append(("lit", noise(rng, 4)))
+    case.lz4(seq)
+
+    # C8: a word-aligned end of a long copy, then a copy at offset 300 to
+    # 340 whose source banks the writes of the last two words take, with a
+    # short token chained behind it
+    seq = [("lit", noise(rng, 2000))]
+    for offset in range(300, 341):
+        seq.append(("copy", 1000, 64 + (16 - (stream_length(seq) + 64) % 16) % 16))
+        seq += [("copy", offset, 12), ("lit", b"z"), ("copy", 1, 4)]
+    seq.append(("lit", noise(rng, 4)))
+    case.lz4(seq)
+
+    # The held cases: in_last inside a chain cut at the word's end, and the
+    # same tokens with the input pausing behind the cut copy
+    case.add(prefix(32) + hex_bytes("60") + b"uvwxyz" + hex_bytes("03 00 25 62 63 02 00"), LZ4)
+    stream = case.add(prefix(32) + hex_bytes("60") + b"uvwxyz" + hex_bytes("03 00 25 62 63 02 00 00 01 00 30 78 79 7a"),
+                      LZ4)
+    gap(stream, 2, 40)
+
+
+def chain_latency():
+    """Match tokens that share their input word with further tokens, each word after an
+    input pause, and a chained token whose copy leads the next command. These run
+    outside the sign-off bench's list, because the first two miss the 9-cycle bound."""
+    case = CaseFile("chain_latency")
+    for body, token in ((prefix(32) + hex_bytes("00 20 00" * 4), 1),
+                        (prefix(32) + hex_bytes("00 01 00" * 5), 5),
+                        (prefix(36) + hex_bytes("30 78 79 7a 03 00 50 61 62 63 64 65 01 00"), 2)):
+        stream = case.add(body, LZ4, flags=FLAG_IDLE)
+        gap(stream, 1, 30)
+        latency(stream, token)
     return case
 
 
@@ -781,7 +913,7 @@ def window_cases():
 
 
 RUNS = (workload, latency_cases, offsets, errors, snappy_cases, backpressure, reset_cases, random_cases,
-        short_cases, token_alignment, window_cases)
+        short_cases, token_alignment, window_cases, chain_latency)
 
 
 def main(folder=ROOT / "tests" / "cases"):

@@ -682,6 +682,8 @@ module lzd_lane_tb;
       word = records[stream_input[drive_stream] + drive_word][127:0];
       count = int'(records[stream_input[drive_stream] + drive_word][132:128]);
       mask = count >= 16 ? '1 : (128'd1 << (8 * count)) - 128'd1;
+      if (records[stream_input[drive_stream] + drive_word][134])
+        mask = '1;
       in_valid <= 1'b1;
       in_data <= (word & mask) | (random_word() & ~mask);
       in_count <= 5'(count);
