@@ -26,7 +26,7 @@ LANE_SLVT_NETLIST ?= $(firstword $(wildcard $(LANE_FINAL_NETLIST) $(LANE_BUILD)/
 TOP_SLVT_NETLIST ?= $(firstword $(wildcard $(TOP_FINAL_NETLIST) $(TOP_BUILD)/7_place.v) $(TOP_FINAL_NETLIST))
 
 OWN_CHECKS ?= check-scan-lane check-scan-top check-xcheck-lane check-xcheck-top \
-              check-slvt-lane check-slvt-top check-ir-sum check-flat-top
+              check-slvt-lane check-slvt-top check-ir-sum check-flat-top check-chain-latency
 OWN_CHECK_FAULTS ?= check-scan-faults check-xcheck-faults check-slvt-faults check-ir-faults check-flat-faults
 
 SIGNOFF_CHECKS += own-checks
@@ -56,6 +56,12 @@ check-xcheck-top:
 check-xcheck-faults:
 	python3 tests/own/xcheck_faults.py --top lzd_lane --work $(CHECKS_DIR)/lzd_lane/xcheck_faults
 	python3 tests/own/xcheck_faults.py --top lzd_top --work $(CHECKS_DIR)/lzd_top/xcheck_faults
+
+# Lane match latency behind further tokens of one input word
+# The run stays out of the sign-off bench's list, because a run that fails on
+# the RTL stops the mutant and gate-level checks of every run.
+check-chain-latency:
+	python3 scripts/check_chain_latency.py --work $(CHECKS_DIR)/lzd_lane/chain_latency
 
 # SLVT share of each level's standard cells
 check-slvt-lane:

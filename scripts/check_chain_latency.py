@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Lane bench run chain_latency: match tokens that share their input word with further tokens."""
+
+import argparse
+import glob
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+from check_scan_shift import ROOT, SIMULATE, cell_models
+
+RUN = "chain_latency"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--seconds", type=int, default=300)
+    args = parser.parse_args()
+
+    name = f"lane run {RUN}"
+    work = Path(args.work)
+
+    # Sources as the design file lists them, the bank model and the clock gate's cell
+    try:
+        design = json.loads((ROOT / "designs" / "lzd_lane.json").read_text())
+        sources = []
+        for pattern in design["files"]:
+            found = sorted(glob.glob(str(ROOT / pattern)))
+            if not found:
+                raise FileNotFoundError(f"nothing matches {pattern}")
+            sources.extend(path for path in found if path not in sources)
+        sources.append(str(ROOT / "tb" / "macros" / "fakeram_256x64.v"))
+        sources.extend(str(path) for path in cell_models(work / "cells") if path.name.startswith("asap7sc7p5t_SEQ")
+                       and path.name.endswith("_R.v"))
+        for needed in (ROOT / "tb" / "lzd_lane_tb.sv", ROOT / "tests" / "cases" / f"lane_{RUN}.hex"):
+            if not needed.is_file():
+                raise FileNotFoundError(f"{needed} is missing")
+    except (OSError, KeyError, ValueError) as error:
+        print(f"{name}: FAIL {error}")
+        return 1
+
+    # The bench finds its cases under tests/cases, so it runs from the root
+    log = work / f"{RUN}.log"
+    command = [str(SIMULATE), "rtl", "lzd_lane_tb", str(log), str(args.seconds), f"+test={RUN}", *sources,
+               str(ROOT / "tb" / "lzd_lane_tb.sv")]
+    status = subprocess.run(command, cwd=ROOT).returncode
+    text = log.read_text() if log.is_file() else ""
+    lines = text.splitlines()
+    for line in lines:
+        if line.startswith("latency: stream") or line.startswith("BENCH FAIL"):
+            print(line)
+    passed = status == 0 and "BENCH PASS" in lines and not any(line.startswith("BENCH FAIL") for line in lines)
+    figure = next((line.split()[-1] for line in lines if line.startswith("FIGURE match_latency_cycles")), "none")
+    print(f"{name}: {'PASS' if passed else 'FAIL'}, worst match latency {figure} cycles (at most 9), log {log}")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
