@@ -238,3 +238,134 @@ design as it stood, and the design was changed only where that failed.
        65,537, and a window of 65,535). Failed before the change, passes
        after.
 
+
+
+Review of the token chaining
+============================
+
+A review of the token chaining from the requirements, the plan and the
+interface specification worked eight cases byte by byte through the
+documented rules. Each was turned into streams of the lane bench and run on
+the RTL as it stood. The design was not changed. Where the RTL already did
+the right thing, the plan now states its rule. In the cases, P19 is the LZ4
+prefix ``F0 00`` with the literals "A" to "O" and ``01 00`` (19 bytes out),
+and P32 is one 16-byte word of 12 literals and a 20-byte match at offset 12
+(32 bytes out). Bytes are hex.
+
+.. list-table:: Token chaining review findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The chaining rules did not require a chained token's bytes to be
+       valid input. P19, then ``10 61 05 00 20 62 63`` ending the stream
+       (``in_count`` 10) with ``03 00`` above the count. Read as written, the
+       final literals ``20 62 63`` would chain with the offset 3 taken from
+       stale bytes, and 4 extra bytes would come out. The same with the
+       input cut inside the offset, or pausing before it.
+     - medium
+     - None in the RTL, which chains a token only when every byte up to its
+       offset's high byte is valid in the window. The plan states the rule.
+     - Lane ``tokens``: the stream with ``03 00`` above ``in_count`` and with
+       random bytes there, the same cut inside the offset (cause 3), and
+       three streams that pause for 40 cycles after a word that ends with
+       the token's header, with its header and literals, or with those and
+       its first offset byte. Pass.
+   * - C2
+     - A faulty first token with a good short token behind it. P19, then
+       ``10 61 00 00 20 62 63 03 00``: the output must stop after "a" with
+       cause 0 and no byte of the second token. The plan did not say that a
+       token chained behind a failing copy is dropped.
+     - medium
+     - None in the RTL, whose segmenter drops the chained tokens of a
+       failing first copy, literals included. The plan states it.
+     - Lane ``errors``: causes 0, 1 (window 8) and 2, each chained, alone
+       and with input behind it. The bytes before the error word and the
+       cause are checked. Pass. The top's OUT_BYTES was not checked.
+   * - C3
+     - The fit rule counted only the chained token's literals, so a token
+       without literals could chain behind a first token whose output
+       crosses the word's end. P32, then ``D0`` with 13 literals at offset
+       5 (17 bytes out), then ``00 01 00``. Also P32, ``30 78 79 7A 03 00``,
+       then ``9E`` with 9 literals, whose 18 match bytes all fall beyond the
+       word, then ``00 01 00``.
+     - medium
+     - None in the RTL, which counts the whole output before the token,
+       a rest included. The plan's rule is restated with what follows
+       from it.
+     - Lane ``tokens``: both streams, and a first token of 0 to 13 literals
+       and 4 to 18 match bytes with a token without literals behind it, at
+       all 16 output phases. Pass.
+   * - C4
+     - A match token that shares its input word with further tokens misses
+       the 9-cycle bound. P32 alone, a pause, then ``00 20 00`` four times
+       (``in_count`` 12): the first match's bytes leave 11 cycles after the
+       word, in one 16-byte last word. P32, a pause, then ``00 01 00`` five
+       times: the fifth match leaves after 10 cycles. The documents neither
+       bound nor exclude these tokens.
+     - medium
+     - Open. The first case has no earlier token in the lane, and its word
+       waits for the later tokens that fill it. Sending a partial word by
+       cycle 8 would change the output assembler's flush, and the bound's
+       scope (what counts as contention) is not settled.
+     - Lane run ``chain_latency`` with the bench's bound of 9, by
+       ``make check-chain-latency``: fails with 11 and 10 cycles, a listed
+       miss in ``signoff/pending``. A chained token whose copy leads the
+       next command (a 36-byte prefix, then ``30 78 79 7A 03 00`` and
+       ``50`` with 5 literals at offset 1) takes 9 in the same run.
+   * - C5
+     - Snappy elements are never chained, and the requirement's tokens per
+       cycle names both formats. A run of a 1-byte literal and a 4-byte copy
+       at offset 5 moves half the bytes a cycle of the same data in LZ4.
+     - medium
+     - The plan states that Snappy is not chained, with the rate. The RTL
+       already joins a short literal and the copy behind it into one
+       command. Whether Snappy must reach 2 tokens a cycle is open.
+     - Lane ``tokens``, printed rates: Snappy 1.60 elements and 4.00 bytes
+       a cycle, LZ4 1.60 tokens and 8.00 bytes. No goal.
+   * - C6
+     - No bench figure showed that chaining happens at all. The plan's
+       7.5 bytes a cycle was a scratch figure, and a lane that never chains
+       passed every run.
+     - medium
+     - ``short_tokens_per_cycle`` and ``short_bytes_per_cycle``, defined in
+       the interface specification, and a bench check that the figure's
+       run exceeds one token a cycle.
+     - Lane ``tokens``: 1.60 tokens and 8.00 bytes a cycle. ``00 01 00``
+       gives 2.00 and 8.00, and ``20 61 62 03 00`` gives 1.14 and 6.86.
+       Passes. A scratch parser without chaining gives 0.80 and fails.
+   * - C7
+     - The far-source limit was worded per output word in one place and
+       per command in another, and the bytes that a chained copy may read
+       behind a far copy were not listed. ``00 64 00`` and ``00 C8 00`` put
+       two far copies in one word. ``00 64 00`` then ``00 04 00`` reads the
+       far copy's bytes, and ``20 61 62 64 00`` then ``00 06 00`` reads the
+       first token's literals.
+     - low
+     - The plan gives the limit per command, and says that the first
+       chained copy may read only its own literals. Neither second token is
+       chained.
+     - Lane ``tokens``: the three shapes at 16 output positions, data
+       checked. Pass.
+   * - C8
+     - A copy read can wait two cycles, where the interface said a cycle. A
+       long copy ends on a word boundary, then ``08 34 01`` (12 bytes at
+       offset 308) with ``10 7A 01 00`` chained: its source banks are taken
+       by the history writes of two words in a row.
+     - low
+     - The interface and the plan say one or two cycles.
+     - Lane ``tokens``: the first copy's offset from 300 to 340 in this
+       shape, data checked. Passes. A scratch probe of the scoreboard saw
+       stalls of two cycles in a row.
+
+The review's cases that held were run as streams too, and pass: a faulty
+second token, which is never chained (``errors``, causes 0 and 1 after 26
+bytes), short tokens from a stream's first byte (``errors``), ``in_last``
+inside a chain whose last copy is cut at the word's end (53 bytes), the same
+tokens with a 40-cycle pause behind the cut copy, and the chained token of
+C4 whose copy leads the next command.

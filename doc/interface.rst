@@ -907,8 +907,8 @@ Where requests meet
    * - Beats of different streams at the output.
      - They interleave in any order. Beats of one stream stay in order.
    * - A copy read and a history write want one bank in one cycle.
-     - The write wins, and the read waits a cycle. Only throughput is
-       affected.
+     - The write wins, and the read waits until no write takes its banks,
+       one or two cycles. Only throughput is affected.
    * - A STATUS clear (write of 1 to bit 0) and a new error reach the
        register in one ``ring_clk`` cycle.
      - The set wins. Bit 0 stays 1 and bits 2:1 take the new cause.

@@ -153,20 +153,35 @@ follow the first. A token is chained when all of these hold:
 
 * Both of its nibbles, and both of the first token's, are below 15.
 * Its offset is 1 to 15 and within ``cfg_window``.
+* All its bytes, up to the high byte of its offset, are among the window's
+  valid bytes. A token cut by the end of the input, or by a pause in it, is
+  never chained and is judged later as the front token.
 * At least 15 bytes of the stream are already out, so no such offset can
   reach before the stream's first byte.
-* Its literals fit in what the tokens before it leave of the open 16-byte
-  output word.
+* The whole output of the tokens before it (or of the rest that leads the
+  command), and its own literals, end inside the open 16-byte output word.
+  A token without literals is therefore not chained behind a first token
+  whose output crosses the word's end, and nothing is chained behind a rest
+  longer than the word's room.
 * Behind a first copy at an offset of 16 or more, it reads only bytes of
-  its own command that follow that copy, because the output assembler takes
-  one far source per output word.
+  its own command that follow that copy (for the first chained token, only
+  its own literals), because the output assembler takes one far source per
+  command. Two far copies in one output word come in two commands.
 
 The last chained copy is cut at the end of the output word, and its rest
 leads the next command, which can chain further tokens behind it in the
 same way. Since output never falls behind input, chained tokens start in the
 first 16 bytes of the window, and the parser decodes a possible token start
 at each of those bytes ahead of the chain. The segmenter, scoreboard and
-crossbar carry the chained copies beside the first.
+crossbar carry the chained copies beside the first. The offset checks are
+made on the first copy, and when it fails, the tokens chained behind it are
+dropped with it, literals included, so the output ends with the first
+token's literals.
+
+Snappy elements are not chained. A Snappy literal of up to 16 bytes and the
+copy element behind it leave as one command, so a run of short Snappy pairs
+moves about half as many bytes a cycle as the same data in LZ4 (4.00
+against 8.00 in run 19).
 
 ``TOKENS_PER_CYCLE`` is accepted from 2 to 4 and set to 2 in ``lzd_lane``.
 We chose it from the lane's synthesis with the project's script at the slow
@@ -259,9 +274,10 @@ copy and never waits on a write.
 
 A single-port bank either reads or writes in a cycle. When a copy read and a
 history write want the same bank, the write wins and the read waits a cycle.
-For example, a copy at offset 320 whose write runs four words (64 bytes)
-behind its read finds its source 256 bytes behind the word being written, in
-the same banks, and its words stall. Such copies are outside the throughput
+A read whose three banks meet the writes of two words in a row waits two
+cycles. For example, a copy at offset 320 whose write runs four words (64
+bytes) behind its read finds its source 256 bytes behind the word being
+written, in the same banks, and its words stall. Such copies are outside the throughput
 figure. The offsets that conflict move by 16 if the spare cycle is spent on
 the read side, and the offsets that the figure uses beyond the register's
 reach (128, 255, 256, 4,096 and 65,535) keep apart from the writes in either

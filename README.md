@@ -26,9 +26,10 @@ ring, resets and relays in the north strip, and no wire across the channels
 end in SIGNOFF PASS (record 13), and the project's own checks pass on the
 same builds. Both levels were built from an empty build folder by the
 Makefile's layout targets at commit 37cc9fd and judged one after the other;
-`make signoff` as a single command has not been run end to end. A lane
-latency finding is not settled, and the other limits of this work are
-listed under Open.
+`make signoff` as a single command has not been run end to end. Two lane
+latency findings are not settled, one of them a failing own check added
+since (`check-chain-latency`), and the other limits of this work are listed
+under Open.
 
 ## Targets and results
 
@@ -63,8 +64,9 @@ only, so paths through them are estimates with a 10% derate.
 
 Closed at this commit:
 - Specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
-  (`doc/design_review.rst`), with the first review's R1 to R11 and the
-  second review's S1 to S6 each tied to a test or a run.
+  (`doc/design_review.rst`), with the first review's R1 to R11, the
+  second review's S1 to S6 and the token-chaining review's C1 to C8 each
+  tied to a test or a run.
 - Reference model with its own tests (`model/`), and both testbenches,
   twelve runs each, passing in the simulator and under sign-off with the
   figures above.
@@ -92,7 +94,8 @@ Closed at this commit:
 - The project's own checks (`scripts/checks.mk`), all passing on the builds
   of record 13: scan shift through every chain (top 32 chains of 679 to
   1,164 flops), four-state reset check, SLVT share, IR sum, flat timing, and
-  the floorplan checks with their seeded faults.
+  the floorplan checks with their seeded faults. The chain latency check
+  added since fails (see Open).
 - CI (`make ci`): 12 of 12 steps passed in 14 minutes on a clean clone of
   commit db12497.
 
@@ -106,7 +109,13 @@ Open:
 - `TOKENS_PER_CYCLE` is 2, not the planned 3: at 3 synthesis misses 1.0 ns
   by 8 ps and at 4 by 130 ps (run 04). On a run of short tokens the lane
   takes 1.60 tokens and 8.00 bytes a cycle (lane bench, `tokens`, run 19).
-  The token chaining has had no review of its own.
+  Snappy elements are not chained, and run at half the LZ4 rate in bytes;
+  whether Snappy must reach 2 tokens a cycle is not settled (review C5).
+- A match token that shares its input word with further tokens leaves after
+  11 cycles (the first of four matches at offset 32) or 10 (the fifth of five
+  at offset 1), against 9. `make check-chain-latency` runs these cases and
+  fails, listed in `signoff/pending`; the bound's scope for such tokens is
+  not settled (token-chaining review C4, run 19).
 - Slack is thin: +15.4 ps setup in the lane, +20.2 ps setup and +9.4 ps hold
   at FF in the top. The top's setup repairs keep 30 ps in hand because
   detailed routing moved the worst slack by up to 19 ps (record 13).
