@@ -145,3 +145,12 @@ runs of record 13.
      - 0
      - 0 beyond stock
      - 64,641 placed cells
+   * - 19
+     - lane
+     - bench, short tokens and chaining review (C4 open)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
