@@ -162,11 +162,41 @@ signoff-top: layout-top signoff-lane
 	signoff run -j $(SIGNOFF_CORES) signoff/lzd_top.toml
 
 # Hand-off
-# Both levels' GDS, abstract, timing views, netlist, parasitics and SDC are
-# copied into one folder under the level's name, with their checksums.
+# Each level's views go into one folder under the level's name: the routed
+# database (the router's own, and as DEF for OpenROAD), GDS (the top's with
+# the lanes merged in), abstract, timing views per corner, netlist,
+# parasitics and the constraints of each mode. The manifest lists them with
+# the commit that they were built from.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_LANE := $(addprefix $(LANE_BUILD)/final.,gds v spef sdc) $(LANE_VIEW_FILES)
-HANDOFF_TOP := $(addprefix $(TOP_BUILD)/final.,gds v spef sdc) $(TOP_VIEW_FILES)
+HANDOFF_MODES := func shift
+HANDOFF_THREADS := 2
+HANDOFF_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
+HANDOFF_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(CURDIR)/$(KIT_DIR) NUM_THREADS=$(HANDOFF_THREADS)
+
+# Constraints by mode
+# Each mode's committed SDC is read on the routed netlist with its
+# parasitics and written back out resolved, so that it names its reference
+# registers and needs nothing from the sign-off installation.
+# $(call handoff_sdc,LEVEL,LAYOUT_DIR,MODE[,EXTRA_ENV])
+define handoff_sdc
+@mkdir -p $(@D)
+$(HANDOFF_ENV) $(4) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(3) HANDOFF_NETLIST=$(2)/final.v HANDOFF_SPEF=$(2)/final.spef \
+  HANDOFF_SDC_SOURCE=constraints/$(1)_$(3).sdc HANDOFF_SDC=$@ \
+  $(OPENROAD_EXE) -exit scripts/write_handoff_sdc.tcl > $(@D)/$(1)_$(3).log 2>&1 || { tail -20 $(@D)/$(1)_$(3).log; exit 1; }
+endef
+
+$(LANE_DIR)/handoff_sdc/lzd_lane_%.sdc: constraints/lzd_lane_%.sdc scripts/write_handoff_sdc.tcl \
+    $(LANE_BUILD)/final.v $(LANE_BUILD)/final.spef | $(KIT_DIR)/.ready
+	$(call handoff_sdc,lzd_lane,$(LANE_BUILD),$*)
+
+$(TOP_DIR)/handoff_sdc/lzd_top_%.sdc: constraints/lzd_top_%.sdc scripts/write_handoff_sdc.tcl \
+    $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_LANE_VIEW_FILES) | $(KIT_DIR)/.ready
+	$(call handoff_sdc,lzd_top,$(TOP_BUILD),$*,TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_LANE_LIB=$(abspath $(TOP_LANE_LIB)))
+
+HANDOFF_LANE := $(addprefix $(LANE_BUILD)/final.,odb def gds v spef) $(LANE_VIEW_FILES) \
+  $(foreach mode,$(HANDOFF_MODES),$(LANE_DIR)/handoff_sdc/lzd_lane_$(mode).sdc)
+HANDOFF_TOP := $(addprefix $(TOP_BUILD)/final.,odb def gds v spef) $(TOP_VIEW_FILES) \
+  $(foreach mode,$(HANDOFF_MODES),$(TOP_DIR)/handoff_sdc/lzd_top_$(mode).sdc)
 
 # $(call handoff_copy,LEVEL,FILES)
 define handoff_copy
@@ -179,8 +209,31 @@ handoff: $(HANDOFF_LANE) $(HANDOFF_TOP)
 	rm -rf $(HANDOFF_DIR)
 	$(call handoff_copy,lzd_lane,$(HANDOFF_LANE))
 	$(call handoff_copy,lzd_top,$(HANDOFF_TOP))
-	cd $(HANDOFF_DIR) && sha256sum lzd_lane/* lzd_top/* > SHA256SUMS
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --commit $(HANDOFF_COMMIT) --signoff $(BUILD)/signoff
 	@ls -l $(HANDOFF_DIR)/lzd_lane $(HANDOFF_DIR)/lzd_top
+
+# Read-back of the hand-off views
+# Timing views and netlists go through OpenROAD's timer and the GDS through
+# KLayout, as chip integration reads them. The check must also reject each
+# seeded fault.
+handoff-read-back:
+	python3 scripts/read_back_handoff.py --handoff $(HANDOFF_DIR) --kit $(KIT_DIR) --signoff $(BUILD)/signoff \
+	  --work $(BUILD)/handoff_read_back --threads $(HANDOFF_THREADS)
+
+handoff-read-back-faults:
+	python3 tests/cases/handoff_faults.py --handoff $(HANDOFF_DIR) --kit $(KIT_DIR) --signoff $(BUILD)/signoff \
+	  --work $(BUILD)/handoff_faults --threads $(HANDOFF_THREADS)
+
+# No view of the withdrawn SRAM in the kit copy
+# Every file of the copy is searched by name and by content, compressed
+# Liberty and GDS included, which a plain text search passes over.
+check-kit-views: $(KIT_DIR)/.ready
+	python3 scripts/check_kit_withdrawn.py $(KIT_DIR)
+
+check-kit-views-faults: $(KIT_DIR)/.ready
+	python3 tests/cases/kit_faults.py --kit $(KIT_DIR) --work $(BUILD)/kit_faults
+
+.PHONY: handoff-read-back handoff-read-back-faults check-kit-views check-kit-views-faults
 
 # Continuous integration
 # Every step runs even after a failure, and the last line counts them.
