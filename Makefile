@@ -218,11 +218,19 @@ handoff: $(HANDOFF_LANE) $(HANDOFF_TOP)
 # seeded fault.
 handoff-read-back:
 	python3 scripts/read_back_handoff.py --handoff $(HANDOFF_DIR) --kit $(KIT_DIR) --signoff $(BUILD)/signoff \
-	  --work $(BUILD)/handoff_read_back --threads $(HANDOFF_THREADS)
+	  --work $(BUILD)/handoff_read_back --threads $(HANDOFF_THREADS) --layout-tool $(OPENROAD_EXE)
 
 handoff-read-back-faults:
 	python3 tests/cases/handoff_faults.py --handoff $(HANDOFF_DIR) --kit $(KIT_DIR) --signoff $(BUILD)/signoff \
-	  --work $(BUILD)/handoff_faults --threads $(HANDOFF_THREADS)
+	  --work $(BUILD)/handoff_faults --threads $(HANDOFF_THREADS) --layout-tool $(OPENROAD_EXE)
+
+# Measured tables of the integration notes
+# They are written from the hand-off folder, both sign-off reports and the
+# scan check of one build. Name that build's run record, for example
+# make integration-figures INTEGRATION_RUN="record 13".
+integration-figures:
+	$(if $(INTEGRATION_RUN),,$(error INTEGRATION_RUN must name the run record of the build))
+	python3 scripts/integration_figures.py --build $(BUILD) --run "$(INTEGRATION_RUN)" --out doc/integration_figures.rst
 
 # No view of the withdrawn SRAM in the kit copy
 # Every file of the copy is searched by name and by content, compressed
@@ -233,7 +241,7 @@ check-kit-views: $(KIT_DIR)/.ready
 check-kit-views-faults: $(KIT_DIR)/.ready
 	python3 tests/cases/kit_faults.py --kit $(KIT_DIR) --work $(BUILD)/kit_faults
 
-.PHONY: handoff-read-back handoff-read-back-faults check-kit-views check-kit-views-faults
+.PHONY: handoff-read-back handoff-read-back-faults integration-figures check-kit-views check-kit-views-faults
 
 # Continuous integration
 # Every step runs even after a failure, and the last line counts them.

@@ -3,6 +3,7 @@
 import argparse
 import hashlib
 import json
+import math
 import os
 import pathlib
 import re
@@ -14,11 +15,19 @@ from handoff_manifest import CORNERS, LEVELS, MODES, expected_views  # noqa: E40
 
 # Clocks of each level, with their functional periods in ps
 LEVEL_CLOCKS = {"lzd_lane": {"core_clk": 1000}, "lzd_top": {"core_clk": 1000, "ring_clk": 10000}}
+# Ports timed against the second clock. The brackets are escaped twice,
+# once for the Tcl list that carries them and once for the port pattern.
+LEVEL_PORT_CLOCKS = {"lzd_lane": {}, "lzd_top": {"ring_*": "ring_clk", "scan_in\\\\[31\\\\]": "ring_clk", "scan_out\\\\[31\\\\]": "ring_clk"}}
 
 # Metal layers that each level draws on (the lane's GDS carries its own
 # routing only; the top adds M7 signals and the M8 and M9 mesh)
 LEVEL_METALS = {"lzd_lane": [f"M{index}" for index in range(1, 7)], "lzd_top": [f"M{index}" for index in range(1, 10)]}
 LANE_COPIES = 4
+
+# The reset pins are bounded by set_max_delay alone, with no input delay,
+# which OpenSTA's check_setup lists as unconstrained endpoints at the first
+# synchronizer stage. Those, and only those, are accepted.
+RESET_ENDPOINT = re.compile(r"^u_(core|ring)_reset\.u_sync\.stage1\S*/D$")
 
 # Read-back slack may differ from sign-off's by this much, because sign-off
 # extracts the parasitics afresh and picks its own reference register for
@@ -113,7 +122,7 @@ def lef_view(path):
 
 # Design name and die of a DEF, in microns
 def def_die(path):
-    design = units = die = None
+    design = units = die = components = None
     with open(path) as handle:
         for line in handle:
             if line.startswith("DESIGN "):
@@ -124,10 +133,11 @@ def def_die(path):
                 numbers = [int(value) for value in re.findall(r"-?\d+", line)]
                 die = numbers
             elif line.startswith("COMPONENTS"):
+                components = int(line.split()[1])
                 break
     if design is None or units is None or die is None:
         return None
-    return design, [value / units for value in die]
+    return design, [value / units for value in die], components
 
 
 def kit_files(kit, corner):
@@ -220,6 +230,29 @@ def check_manifest(arguments, results):
             results.check(same, f"{relative} has the listed size and SHA-256")
 
 
+# The router's database, read back by the router itself
+def check_database(arguments, results, level, die, components):
+    path = arguments.handoff / level / f"{level}.odb"
+    if not results.check(path.is_file(), f"{path.name} exists"):
+        return
+    if not arguments.layout_tool:
+        results.check(False, f"{path.name} read back (no layout tool given)")
+        return
+    log = arguments.work / f"{level}_database.log"
+    script = pathlib.Path(__file__).resolve().parent / "read_back_database.tcl"
+    env = dict(os.environ, READ_BACK_ODB=str(path))
+    with open(log, "w") as handle:
+        status = subprocess.run([arguments.layout_tool, "-exit", str(script)], env=env, stdout=handle,
+                                stderr=subprocess.STDOUT).returncode
+    found = re.search(r"read_back: database (\S+) die (\S+) (\S+) (\S+) (\S+) instances (\d+)", log.read_text())
+    if not results.check(status == 0 and found is not None, f"{path.name} opens in the router (see {log})"):
+        return
+    same = found.group(1) == level and [float(value) for value in found.groups()[1:5]] == die
+    results.check(same and int(found.group(6)) == components,
+                  f"{path.name} holds design {found.group(1)}, the DEF's die and {found.group(6)} instances "
+                  f"(DEF: {components} components)")
+
+
 def check_level_views(arguments, results, level):
     print(f"{level}: ports, abstract and timing views")
     folder = arguments.handoff / level
@@ -228,7 +261,9 @@ def check_level_views(arguments, results, level):
         return None
     die = def_die(folder / f"{level}.def") if (folder / f"{level}.def").is_file() else None
     if results.check(die is not None and die[0] == level, f"DEF names design {level} and its die"):
+        components = die[2]
         die = die[1]
+        check_database(arguments, results, level, die, components)
         print(f"        die ({die[0]:g}, {die[1]:g}) to ({die[2]:g}, {die[3]:g}) um")
     else:
         die = None
@@ -299,15 +334,27 @@ def check_timing(arguments, results, level):
             results.check(False, f"{mode}: annotation reported")
         setup_block = text.split("read_back: check_setup begin")[-1].split("read_back: check_setup end")[0]
         findings = [line.strip() for line in setup_block.splitlines() if line.strip()]
+        summary = "; ".join(line for line in findings if line.startswith("Warning")) or "no findings"
         if mode == "func":
-            results.check(not findings, f"{mode}: check_setup clean ({'; '.join(findings) or 'no findings'})")
+            endpoints = [line for line in findings if not line.startswith("Warning")]
+            resets = [line for line in endpoints if RESET_ENDPOINT.match(line)]
+            sdc_text = (folder / f"{level}_{mode}.sdc").read_text().replace("\\\n", " ")
+            ports = {f"{RESET_ENDPOINT.match(line).group(1)}_rst_n" for line in resets}
+            bounded = all(re.search(rf"^set_max_delay [^\n]*-from \[get_ports \{{{port}\}}\]", sdc_text, re.M)
+                          for port in ports)
+            results.check(len(resets) == len(endpoints) and bounded,
+                          f"{mode}: check_setup clean but for the reset synchronizers' first stages "
+                          f"({summary}, {len(resets)} of them reset synchronizers, "
+                          f"reset pins {'bounded' if bounded else 'NOT bounded'} by set_max_delay)")
+            for line in endpoints[:8]:
+                print(f"          {line}")
         else:
             # scan_en held at 1 holds every clock gate's test enable at 1,
             # and OpenSTA then passes no clock edge through the gate, so the
             # registers behind the gates are untimed in this mode here.
-            print(f"  note  {mode}: check_setup gives {'; '.join(findings) or 'no findings'}; registers behind "
+            print(f"  note  {mode}: check_setup gives {summary}; registers behind "
                   "clock gates are untimed in a plain OpenSTA session in this mode")
-        slacks = worst_slacks(text)
+        slacks = [slack for slack in worst_slacks(text) if math.isfinite(slack)]
         if not results.check(len(slacks) == 2, f"{mode}: worst setup and hold slack reported"):
             continue
         for kind, slack in zip(("setup", "hold"), slacks):
@@ -342,10 +389,13 @@ def check_timing(arguments, results, level):
         status, text, log = run_timing(arguments, f"{level}_view_{corner}", {
             "READ_BACK_LEFS": [kit / "lef/asap7_tech_1x_201209.lef", folder / f"{level}.lef"],
             "READ_BACK_LIBS": [folder / f"{level}_{corner}.lib"], "READ_BACK_NETLIST": wrapper,
-            "READ_BACK_TOP": f"{level}_placed", "READ_BACK_CLOCKS": LEVEL_CLOCKS[level]})
-        slacks = worst_slacks(text)
+            "READ_BACK_TOP": f"{level}_placed", "READ_BACK_CELL": level, "READ_BACK_CLOCKS": LEVEL_CLOCKS[level],
+            "READ_BACK_PORT_CLOCKS": LEVEL_PORT_CLOCKS[level]})
+        slacks = [slack for slack in worst_slacks(text) if math.isfinite(slack)]
         linked = re.search(r"read_back: linked \S+, (\d+) top cells, (\d+) ports", text)
-        results.check(status == 0 and linked is not None and len(slacks) == 2 and linked.group(2) == str(len(ports)),
+        timed = re.search(rf"read_back: timing cells named {level}: ([1-9])", text)
+        results.check(status == 0 and linked is not None and timed is not None and len(slacks) == 2
+                      and linked.group(2) == str(len(ports)),
                       f"{level}.lef and {level}_{corner}.lib link as one instance with {len(ports)} port bits "
                       f"and time ({'setup %+.1f, hold %+.1f ps at zero port delays' % tuple(slacks) if len(slacks) == 2 else 'no slack'}, see {log})")
 
@@ -425,6 +475,7 @@ def main():
     parser.add_argument("--signoff", required=True, type=pathlib.Path)
     parser.add_argument("--work", required=True, type=pathlib.Path)
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--layout-tool", help="the router, which alone reads its own database")
     parser.add_argument("--levels", nargs="+", default=list(LEVELS), choices=LEVELS)
     arguments = parser.parse_args()
     arguments.work.mkdir(parents=True, exist_ok=True)

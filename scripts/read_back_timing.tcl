@@ -11,6 +11,9 @@ foreach library $::env(READ_BACK_LIBS) {
 read_verilog $::env(READ_BACK_NETLIST)
 link_design $::env(READ_BACK_TOP)
 puts "read_back: linked $::env(READ_BACK_TOP), [llength [get_cells *]] top cells, [llength [get_ports *]] ports"
+if {[info exists ::env(READ_BACK_CELL)]} {
+  puts "read_back: timing cells named $::env(READ_BACK_CELL): [llength [get_lib_cells -quiet */$::env(READ_BACK_CELL)]]"
+}
 
 # Parasitics
 if {[info exists ::env(READ_BACK_SPEF)] && $::env(READ_BACK_SPEF) ne ""} {
@@ -33,6 +36,16 @@ if {[info exists ::env(READ_BACK_SDC)] && $::env(READ_BACK_SDC) ne ""} {
   }
   set_input_delay 0 -clock [lindex $::env(READ_BACK_CLOCKS) 0] $data_inputs
   set_output_delay 0 -clock [lindex $::env(READ_BACK_CLOCKS) 0] [all_outputs]
+  # scan_en changes only in shift, ten core cycles to a shift cycle, as the
+  # layout times it. The ring clock runs at the shift rate already.
+  set_multicycle_path -setup 10 -from [get_ports -quiet scan_en] -to [get_clocks core_clk]
+  set_multicycle_path -hold 9 -from [get_ports -quiet scan_en] -to [get_clocks core_clk]
+  if {[info exists ::env(READ_BACK_PORT_CLOCKS)]} {
+    foreach {pattern clock} $::env(READ_BACK_PORT_CLOCKS) {
+      set_input_delay 0 -clock $clock [get_ports -quiet $pattern -filter "direction == input"]
+      set_output_delay 0 -clock $clock [get_ports -quiet $pattern -filter "direction == output"]
+    }
+  }
 }
 set clock_names {}
 foreach clock [all_clocks] {
@@ -41,7 +54,7 @@ foreach clock [all_clocks] {
 puts "read_back: clocks [lsort $clock_names]"
 
 puts "read_back: check_setup begin"
-check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 puts "read_back: check_setup end"
 
 report_checks -path_delay max -format full -digits 1

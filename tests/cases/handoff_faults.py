@@ -64,6 +64,7 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--work", required=True, type=pathlib.Path)
     parser.add_argument("--threads", default="2")
+    parser.add_argument("--layout-tool", required=True)
     arguments = parser.parse_args()
 
     caught = 0
@@ -78,7 +79,8 @@ def main():
         plant(target)
         result = subprocess.run([sys.executable, str(READ_BACK), "--handoff", str(staged), "--kit", arguments.kit,
                                  "--signoff", arguments.signoff, "--work", str(staged.parent / "read_back"),
-                                 "--threads", arguments.threads, "--levels", "lzd_lane"],
+                                 "--threads", arguments.threads, "--layout-tool", arguments.layout_tool,
+                                 "--levels", "lzd_lane"],
                                 capture_output=True, text=True)
         (staged.parent / "read_back.log").write_text(result.stdout + result.stderr)
         view = pathlib.Path(relative).name
