@@ -78,6 +78,8 @@ def main():
         return 1
 
     inputs = judged_inputs(arguments.signoff)
+    if not inputs:
+        print(f"handoff_manifest: no sign-off report under {arguments.signoff}, so no view is marked as judged")
     rows = []
     missing = []
     for level in LEVELS:
@@ -90,10 +92,13 @@ def main():
             if name.endswith(".sdc"):
                 source = f"constraints/{name}"
                 judged = sha256(source) in inputs.get(source, set())
-                note = f"from {source}" + (", as judged by sign-off" if judged else ", not the judged file")
+                note = f"from {source}" + (", as judged by sign-off" if judged else
+                                           ", not the judged file" if inputs else ", no sign-off report read")
             else:
                 judged_digests = inputs.get(build_path(level, name))
-                if judged_digests is None:
+                if not inputs:
+                    note = "no sign-off report read"
+                elif judged_digests is None:
                     note = "not a sign-off input"
                 elif digest in judged_digests:
                     note = "judged by sign-off"
