@@ -1,7 +1,4 @@
 # Fresh timing session on hand-off views, as chip integration would start one
-# The caller gives the files in READ_BACK_* variables and parses the lines
-# that start with "read_back:". Any error ends the session with a non-zero
-# exit, since openroad -exit stops at the first failing command.
 foreach lef $::env(READ_BACK_LEFS) {
   read_lef $lef
 }

@@ -1,8 +1,4 @@
 # One mode's constraints of a routed level, resolved for hand-off
-# The committed SDC sources sign-off's helper to count port delays from the
-# registers' mean clock arrival. Read here on the routed netlist with its
-# parasitics and clocks propagated, as sign-off reads it, and written back
-# out, it names the reference register itself and needs no helper.
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 
@@ -18,6 +14,10 @@ read_verilog $::env(HANDOFF_NETLIST)
 link_design $level
 read_spef $::env(HANDOFF_SPEF)
 
+# The committed SDC counts port delays from the registers' mean clock
+# arrival through a helper of the sign-off installation. Read as sign-off
+# reads it, on the routed netlist with parasitics and propagated clocks, and
+# written back out, it names its reference register and needs no helper.
 set clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC_SOURCE)
 set_propagated_clock [all_clocks]
