@@ -12,8 +12,9 @@ LEVELS = ("lzd_lane", "lzd_top")
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 
-# Design inputs whose state at the recorded commit the views stand for
-DESIGN_PATHS = ["rtl", "constraints", "flow", "tools", "designs", "design.json"]
+# Design inputs whose state at the recorded commit the views stand for;
+# their documents may differ
+DESIGN_PATHS = ["rtl", "constraints", "flow", "tools", "designs", "design.json", ":(exclude)*.rst"]
 
 
 def expected_views(level):
