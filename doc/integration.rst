@@ -69,10 +69,11 @@ them from the memory release.
 We hand off one SDC per mode, resolved from the committed constraints
 (``constraints/LEVEL_MODE.sdc``). The committed files count each port delay
 from the registers' mean clock arrival through a helper of the sign-off
-installation, which integration does not have. ``scripts/write_handoff_sdc.tcl``
-reads each of them on the routed netlist with its parasitics and clocks
-propagated, as sign-off does, and writes it back with the reference
-register named in ``-reference_pin``, so it reads in any OpenSTA session.
+installation, which integration does not have. The hand-off step
+(``scripts/write_handoff_sdc.tcl``) reads each of them on the routed
+netlist with its parasitics and clocks propagated, as sign-off does, and
+writes it back with the reference register named in ``-reference_pin``, so
+it reads in any OpenSTA session.
 The reference register is the one at the mean arrival at SS. Sign-off
 chooses one per corner, so at TT and FF the port delays of the hand-off SDC
 can count from a register a few picoseconds off that corner's mean. The
@@ -344,8 +345,9 @@ inversion from the routed netlist (``scripts/scan_chains.py``).
 analysis, so neither signed-off mode times a path from it. The layout times
 its change as a multicycle path of 10 ``core_clk`` cycles for setup and 9
 for hold, so ``scan_en`` must settle within one 100 MHz shift period of its
-launch, before the next capture or shift edge. It enters through a port
-buffer (``scan_en_port_buffer``) and a buffer tree of its own.
+launch, before the next capture or shift edge. Into the ``ring_clk``
+registers it is bounded at 10 ns. It enters through a port buffer
+(``scan_en_port_buffer``) and a buffer tree of its own.
 
 The top's timing views carry that tree as a setup arc from ``scan_en`` to
 ``core_clk`` of about 1.9 ns at SS, 1.3 ns at TT and 0.9 ns at FF (the views

@@ -34,9 +34,13 @@ if {[info exists ::env(READ_BACK_SDC)] && $::env(READ_BACK_SDC) ne ""} {
   set_input_delay 0 -clock [lindex $::env(READ_BACK_CLOCKS) 0] $data_inputs
   set_output_delay 0 -clock [lindex $::env(READ_BACK_CLOCKS) 0] [all_outputs]
   # scan_en changes only in shift, ten core cycles to a shift cycle, as the
-  # layout times it. The ring clock runs at the shift rate already.
+  # layout times it. Into the ring domain, which runs at the shift rate
+  # already, the layout bounds it by one ring period instead.
   set_multicycle_path -setup 10 -from [get_ports -quiet scan_en] -to [get_clocks core_clk]
   set_multicycle_path -hold 9 -from [get_ports -quiet scan_en] -to [get_clocks core_clk]
+  if {[llength [get_clocks -quiet ring_clk]]} {
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports -quiet scan_en] -to [get_clocks ring_clk]
+  }
   if {[info exists ::env(READ_BACK_PORT_CLOCKS)]} {
     foreach {pattern clock} $::env(READ_BACK_PORT_CLOCKS) {
       set_input_delay 0 -clock $clock [get_ports -quiet $pattern -filter "direction == input"]
