@@ -67,9 +67,9 @@ macros, which are empty boxes in the kit, and the final chip GDS must take
 them from the memory release.
 
 We hand off one SDC per mode, resolved from the committed constraints
-(``constraints/LEVEL_MODE.sdc``). The committed files count each port delay
-from the registers' mean clock arrival through a helper of the sign-off
-installation, which integration does not have. The hand-off step
+(``constraints/LEVEL_MODE.sdc``). The committed files count each port
+delay from the registers' mean clock arrival through a Tcl procedure of the
+sign-off installation, which integration does not have. The hand-off step
 (``scripts/write_handoff_sdc.tcl``) reads each of them on the routed
 netlist with its parasitics and clocks propagated, as sign-off does, and
 writes it back with the reference register named in ``-reference_pin``, so

@@ -7,8 +7,8 @@ back once with the tools that chip integration uses, and built the kit from
 an empty build folder in a fresh clone. No layout stage was run again: the
 final databases, netlists, parasitics, GDS and timing views of record 13's
 build were copied into this run's build folder, and ``make handoff`` was
-given each of them with ``-o`` so that it took them as they were. The lead
-will write the figures again from the clean rebuild.
+given each of them with ``-o`` so that it took them as they were. The
+figures will be written again from the clean rebuild.
 
 Hand-off folder
 ---------------
@@ -36,8 +36,8 @@ router's databases, the netlists, the SPEF files and the top's own views
 are no sign-off input, so they carry no such mark.
 
 Each mode's SDC is the committed one, read on the routed netlist with its
-SPEF and clocks propagated and written back out, because the committed
-files count port delays through a helper of the sign-off installation. The
+SPEF and clocks propagated and written back out, because the committed files
+count port delays through a Tcl procedure of the sign-off installation. The
 written files name their reference register. At SS it is
 ``u_rotate_xbar.read_literals[4]`` in the lane, where sign-off's own SS
 session took ``u_scoreboard.spare[140]``, since the flow's SPEF and
@@ -114,9 +114,10 @@ and the read-back now treats it by a stated rule.
   case analysis holds ``scan_en`` at 1, which holds every clock gate's test
   enable at 1, and OpenSTA then passes no clock edge through an ASAP7 clock
   gate. We take that as the cause from the counts, without listing the
-  endpoints one by one. Sign-off times those registers. The read-back compares only hold in
-  ``shift`` (within 2.3 and 3.7 ps), and the integration notes tell
-  integration to take sign-off's ``shift`` setup figure.
+  endpoints one by one. Sign-off times those registers. The read-back
+  compares only hold in ``shift`` (within 2.3 and 3.7 ps), and the
+  integration notes tell integration to take sign-off's ``shift`` setup
+  figure.
 * The first read of the top's views as one instance gave -1,432.5 ps of
   setup at SS with zero port delays. The path was ``scan_en`` into the
   view's setup arc to ``core_clk``, about 1.9 ns at SS, 1.3 ns at TT and

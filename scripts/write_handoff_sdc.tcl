@@ -15,9 +15,10 @@ link_design $level
 read_spef $::env(HANDOFF_SPEF)
 
 # The committed SDC counts port delays from the registers' mean clock
-# arrival through a helper of the sign-off installation. Read as sign-off
-# reads it, on the routed netlist with parasitics and propagated clocks, and
-# written back out, it names its reference register and needs no helper.
+# arrival through a Tcl procedure of the sign-off installation. Read as
+# sign-off reads it, on the routed netlist with parasitics and propagated
+# clocks, and written back out, it names its reference register and needs
+# no such procedure.
 set clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC_SOURCE)
 set_propagated_clock [all_clocks]
