@@ -221,7 +221,7 @@ handoff-read-back:
 	  --work $(BUILD)/handoff_read_back --threads $(HANDOFF_THREADS) --layout-tool $(OPENROAD_EXE)
 
 handoff-read-back-faults:
-	python3 tests/cases/handoff_faults.py --handoff $(HANDOFF_DIR) --kit $(KIT_DIR) --signoff $(BUILD)/signoff \
+	python3 tests/own/handoff_faults.py --handoff $(HANDOFF_DIR) --kit $(KIT_DIR) --signoff $(BUILD)/signoff \
 	  --work $(BUILD)/handoff_faults --threads $(HANDOFF_THREADS) --layout-tool $(OPENROAD_EXE)
 
 # Measured tables of the integration notes
@@ -239,7 +239,7 @@ check-kit-views: $(KIT_DIR)/.ready
 	python3 scripts/check_kit_withdrawn.py $(KIT_DIR)
 
 check-kit-views-faults: $(KIT_DIR)/.ready
-	python3 tests/cases/kit_faults.py --kit $(KIT_DIR) --work $(BUILD)/kit_faults
+	python3 tests/own/kit_faults.py --kit $(KIT_DIR) --work $(BUILD)/kit_faults
 
 .PHONY: handoff-read-back handoff-read-back-faults integration-figures check-kit-views check-kit-views-faults
 
