@@ -295,4 +295,30 @@ module lzd_out_asm
     end
   end
 
+  // Assertions count from the first real reset
+  // Before it the state is power-up garbage, and the reset tree's own flops
+  // can shift out up to five low cycles ahead of the real reset at the top,
+  // which reset this unit but not its neighbours. The flag waits for seven
+  // low cycles in a row. Only the assertions read it, so synthesis drops it.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd7) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A flush or end marker brings no new bytes, so its push sends the held
+  // bytes alone and the push-data select may pick either source for it.
+  marker_without_bytes : assert property (
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    (stage_valid && (stage_kind != ITEM_SEGMENT)) |-> (stage_high == {1'b0, stage_low})
+  );
+
 endmodule

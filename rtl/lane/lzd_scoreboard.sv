@@ -168,4 +168,24 @@ module lzd_scoreboard
     credit <= 3'(CREDITS)
   );
 
+  // What the spare entry should hold
+  item_t                         spare_expected;
+  extra_t [TOKENS_PER_CYCLE-2:0] spare_extras_expected;
+
+  always_ff @(posedge clk) begin
+    if (spare_load) begin
+      spare_expected <= item;
+      spare_extras_expected <= item_extras;
+    end
+  end
+
+  // An item that waited in the spare entry reaches the command register with
+  // every field it was accepted with. The flush flag matters most here: it
+  // tells the assembler to send a short word out now.
+  spare_item_kept : assert property (
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    (command_load && spare_valid) |=> (command == $past(spare_expected))
+                                      && (command_extras == $past(spare_extras_expected))
+  );
+
 endmodule
