@@ -309,4 +309,32 @@ module lzd_rotate_xbar
     end
   end
 
+  // Assertions count from the first real reset
+  // Before it the state is power-up garbage, and the reset tree's own flops
+  // can shift out up to five low cycles ahead of the real reset at the top,
+  // which reset this unit but not its neighbours. The flag waits for seven
+  // low cycles in a row. Only the assertions read it, so synthesis drops it.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd7) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The bank lanes' register loads in exactly the cycles whose L5 item has
+  // read the banks, so literals and near copies leave it still. The banks
+  // read are taken from the registered read select, not from the item's
+  // bank-read flag that drives the gate.
+  bank_gate_with_read : assert property (
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    u_bank_gate.enable == (read_valid && (read_banks != 32'd0))
+  );
+
 endmodule

@@ -392,4 +392,12 @@ module lzd_segmenter
     (select_segment && segment_empty) |-> segment_closes
   );
 
+  // While a stream's end marker waits, the command behind it stays in the
+  // command register: it is neither cut nor dropped before the marker has
+  // left.
+  held_behind_end : assert property (
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    (pending_end && current_valid) |-> !consumed
+  );
+
 endmodule

@@ -134,4 +134,43 @@ module lzd_window (
     end
   end
 
+  // Assertions count from the first real reset
+  // Before it the state is power-up garbage, and the reset tree's own flops
+  // can shift out up to five low cycles ahead of the real reset at the top,
+  // which reset this unit but not its neighbours. The flag waits for seven
+  // low cycles in a row. Only the assertions read it, so synthesis drops it.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd7) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Window bytes at and above the count
+  logic above_count_clear;
+
+  always_comb begin
+    above_count_clear = 1'b1;
+    for (int i = 0; i < 32; i++) begin
+      if ((6'(i) >= window_count) && (window_data[8*i +: 8] != 8'h00)) begin
+        above_count_clear = 1'b0;
+      end
+    end
+  end
+
+  // A cycle of an open stream with no head word leaves only zeros above the
+  // count. A head word that waits for room does put its bytes there, so the
+  // check follows only the cycles without one.
+  clear_above_count : assert property (
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    $past(rst_n && window_open && !head_valid) |-> above_count_clear
+  );
+
 endmodule
