@@ -145,3 +145,12 @@ runs of record 13.
      - 0
      - 0 beyond stock
      - 64,641 placed cells
+   * - 15
+     - lane and top
+     - mutant survivors: bench and mutant runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -1,0 +1,207 @@
+Mutant survivors of both levels
+===============================
+
+Five mutants survived the benches in records 09, 10 and 13: two in the
+lane's draw and three in the top's. Those records argued that none of
+them changes a port under legal input, which explained them but tested
+nothing. Each unit concerned now carries an assertion that states its own
+behaviour cycle by cycle, and with four of the five mutants applied by hand
+the bench runs fail on them. The fifth, the output assembler's push-data
+select, cannot change a port, which a k-induction proof on the assembler
+and a reading of its neighbours now show.
+
+The assertions catch the survivors in bench runs of the RTL. They do not
+move the sign-off command's mutant count, because that check's bench runs
+the mutated netlist without them (see Sign-off mutant runs below).
+
+Checks added
+------------
+
+All five assertions follow the reset qualifier of commit 54a825d (seven
+low reset cycles in a row before they judge). The registers and logic they
+add are read only by assertions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Survivor (draw, number)
+     - Assertion
+     - What it states
+   * - ``u_scoreboard.spare[4]`` stuck at 0, the spare entry's flush flag
+       (lane, 9)
+     - ``spare_item_kept`` in ``lzd_scoreboard``
+     - An item that waited in the spare entry reaches the command register
+       with every field it was accepted with, extras included.
+   * - push-data select stuck at 1 in ``u_out_asm`` (lane, 17)
+     - ``marker_without_bytes`` in ``lzd_out_asm``, and the proof below
+     - A flush or end marker reaches the assembler with no new bytes
+       (``stage_high`` equals ``stage_low``).
+   * - ``u_lane0.u_rotate_xbar.command[37]`` stuck at 1, the bank-read flag
+       that opens the bank stage's clock gate (top, 2)
+     - ``bank_gate_with_read`` in ``lzd_rotate_xbar``
+     - The bank lanes' gate is enabled in exactly the cycles whose L5 item
+       read the banks, taken from the registered read select rather than
+       from the flag.
+   * - ``head_valid`` stuck at 1 in ``head_masked`` of ``u_lane2.u_window``
+       (top, 4)
+     - ``clear_above_count`` in ``lzd_window``
+     - After a cycle of an open stream with no head word, every window byte
+       at or above the count is zero.
+   * - ``~pending_end & current_valid`` stuck at 1 in ``select_drop`` of
+       ``u_lane1.u_segmenter`` (top, 10)
+     - ``held_behind_end`` in ``lzd_segmenter``
+     - While a stream's end marker waits, the command behind it is not
+       consumed.
+
+The window's check leaves out the cycles that follow a head word waiting
+for room, because such a word does place its bytes above the count.
+
+Survivors applied by hand
+-------------------------
+
+Each mutant was applied to a scratch copy of the tree outside the
+repository, and ``signoff run ... --only design,bench -j 3`` was run on the
+copy. The top's three were applied only to the lane instance that the draw
+names (a per-instance switch in the scratch copy), and once more to the
+lane bench's only lane. Times are simulated time of the first failure,
+and each entry ends with the time of day (UTC) at which its run finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Survivor
+     - Lane bench
+     - Top bench
+   * - Spare flush flag
+     - 7 of 12 runs fail on ``spare_item_kept`` (snappy at 93 ns, errors at
+       149 ns; the others are backpressure, reset and the three random
+       runs); 16:41
+     - not run
+   * - Push-data select
+     - 12 of 12 pass, as expected of an equivalent mutant; 16:41
+     - not run
+   * - Bank gate, lane 0
+     - 12 of 12 fail at 28 to 53 ns; 17:11
+     - 12 of 12 fail, first at 397 ns; 16:43
+   * - Stale window bytes, lane 2
+     - 12 of 12 fail, first at 26 ns (latency, reset); 17:11
+     - 8 of 12 fail, first at 475 ns (early_error,freed_lane); 16:45
+   * - Drop select, lane 1
+     - 3 of 12 fail (errors at 61 ns, reset at 157 ns, offsets at 33.4 us);
+       17:12
+     - 1 of 12 fails, formats,format_bind at 2,629 ns; 16:47
+
+The drop select is caught by few runs: only a stream that fails a copy
+check while the next command of the same stream has already reached the
+segmenter gives a command to consume behind a waiting end marker.
+
+``marker_without_bytes`` was seen to fail on a bad input too: a scratch
+segmenter that gives each flush marker one lane fails 11 of 12 lane runs
+(snappy at 35 ns, 17:17).
+
+Push-data select
+----------------
+
+The select picks between the merged word and the held bytes alone, and the
+two differ only on a push of a marker that brings new bytes, or in cycles
+with no push at all. The segmenter builds every marker from an all-zero
+item, so ``low`` and ``high`` are both 0, and the scoreboard and crossbar
+carry them unchanged. The output queue takes ``push_data`` only with
+``push_valid`` while ``scan_en`` is low: its entries load on a push, and its
+port register takes the pushed word only when the queue is empty and a push
+is present. These three steps were read in the RTL, not proved.
+
+The proof (``tb/formal/run_push_select.sh``) takes the assembler alone,
+assumes the marker rule and ``scan_en`` low, and asserts that from the first
+clock edge under reset on every push carries the merged word, which is what
+the mutant sends. It passes by k-induction in 14 s. Its faulty task drops
+the marker rule and fails at the third step. With the steps read above, the
+mutant is equivalent at the lane's ports. It stays a survivor in the
+sign-off count, because that check's own proof on the whole lane runs out
+of time.
+
+The equivalence checker was tried first on the assembler and output queue
+together, with the marker rule built into a wrapper, against a copy with
+the select stuck at 1. It gave no answer twice: 717 s, then 839 s with
+registers chosen after reset, both without finding a relation between the
+registers. The tools README names the tools of both attempts.
+
+Sign-off mutant runs
+--------------------
+
+``signoff run signoff/lzd_lane.toml --only mutants -j 6 --out
+build/so_lane_mut`` on commit baadf8b (344 s):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 344 s
+           note: survivor 9 (all): rtl/lane/lzd_scoreboard.sv:87: u_scoreboard.spare[4] stuck at 0
+           note: survivor 17 (all): rtl/lane/lzd_out_asm.sv:244: 'emit_full | emit_short' stuck at 1 ...
+
+The draw and the counts are those of record 13: 28 of 30 caught with 2
+proved equivalent, and 20 of 20 in control logic. The check reads the RTL
+with assertions removed, writes one flat mutated netlist, and builds the
+bench around that netlist. The RTL modules are compiled beside it but never
+instantiated, and its compiled model holds none of the new assertions, so
+no assertion runs on a mutant there. Only a bench that sees a mutant at the
+ports counts for that check.
+
+The top's run, ``signoff run signoff/lzd_top.toml --only mutants -j 6
+--out build/so_top_mut`` on the same commit (1,130 s), gives the same
+picture:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1130 s
+           note: survivor 2 (all): rtl/lane/lzd_scoreboard.sv:82: u_lane0.u_rotate_xbar.command[37] stuck at 1
+           note: survivor 4 (all): rtl/lane/lzd_window.sv:44: u_lane2.u_in_buffer.head_valid stuck at 1 in ...
+           note: survivor 10 (all): rtl/lane/lzd_segmenter.sv:147: '~pending_end & current_valid' stuck at 1 in ...
+
+That is 27 of 30 caught, with one proved equivalent and one set aside, and
+20 of 20 in control logic, as in record 13.
+
+What holds on the design
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Run
+     - Result
+   * - Lane, ``--only design,bench -j 3``
+     - 15 of 15 bench items pass, 27 s
+   * - Top, ``--only design,bench -j 3``
+     - 16 of 16 bench items pass, 97 s
+   * - Top, ``--only gatesim -j 3`` on the synthesized and final netlists of
+       record 13's build
+     - 24 of 24 pass, 417 s; the lanes run as RTL there, with the new
+       assertions, from three random starts and from all ones
+   * - Lane and top, ``--only coverage -j 3``
+     - both pass (lane 99.6% of lines and 99.5% of branches, every new line
+       reached; top 99.8% and 98.4%, 167 s)
+   * - Lane synthesis of this RTL
+     - byte-identical to the lane netlist of record 13's build
+
+The lane's own gate-level runs were not repeated, because its netlist holds
+no RTL assertion. The top's synthesis was not rerun: it takes the lane as a
+box, and no top file changed.
+
+Open
+----
+
+- All five survivors stay in the sign-off count, four of them now caught by
+  assertions in bench runs of the RTL and one shown equivalent. For the
+  check to count them, a bench would have to see them at the ports. Of the
+  four, only the spare flush flag changes the ports at all (the packing and
+  the cycle of a short word after an output stall), and the interface fixes
+  neither. The bank gate changes power only, and with the stale window
+  bytes or the early drop every output byte, flag and end stayed the same
+  in the runs of record 10.
+- The push-data select proof covers the assembler alone. The marker fields
+  and the queue's use of ``push_data`` were read, and the marker rule is
+  checked in simulation, not proved.
+- The drop select is caught by one top run and three lane runs, so a bench
+  change that removes those cases would let it through again.
