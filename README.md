@@ -72,7 +72,8 @@ Closed at this commit:
   assertions (54a825d), the second review (d5a55ec: a 17-bit window, so that
   offset 65,536 decodes; b19944c: binding by `in_format`, configuration held
   from binding, the first configuration copy after a core reset dropped) and
-  the relays between the strips (b46b292). Each change has its record.
+  the relays between the strips (b46b292). The mutant survivors added
+  assertions only (fb82733, baadf8b). Each change has its record.
 - Constraints for `func` and `shift` at both levels; synthesis, scan swap and
   stitching, floorplan, power grid, placement, clock tree, routing, ECO and
   finishing stages for both levels, each stage redone only when the content
@@ -112,9 +113,12 @@ Open:
 - Mutant survivors: two in the lane's draw (the spare entry's flush flag,
   and the output assembler's push-data select) and three in the top's (the
   bank stage's clock-gate enable, which changes only power; stale window
-  bytes above the count; a segmenter drop select). None is visible at the
-  ports under legal input (records 09, 10 and 13), so no test was added.
-  Their equivalence proofs ran out of time.
+  bytes above the count; a segmenter drop select). Four of them now fail a
+  unit assertion in bench runs when applied by hand. The push-data select
+  changes no port, by a proof on the output assembler and a reading of its
+  neighbours (record 15). All five still count as survivors in sign-off's
+  mutant check, whose bench runs the mutated netlist without the RTL's
+  assertions.
 - The top's mutants take about 21 minutes, so CI runs only the lane's; the
   top's pass in its whole sign-off run.
 - The routed top holds about 64,600 cells against the estimate of 16,000,
