@@ -145,6 +145,15 @@ runs of record 13.
      - 0
      - 0 beyond stock
      - 64,641 placed cells
+   * - 15
+     - lane and top
+     - mutant survivors: bench and mutant runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - 19
      - lane
      - bench, short tokens and chaining review (C4 open)
