@@ -174,3 +174,15 @@ $(LANE_BUILD)/6_place.png: flow/common/picture.tcl $(LANE_BUILD)/6_place.odb
 
 .PHONY: lane-picture
 lane-picture: $(LANE_BUILD)/6_place.png
+
+# Cells of the routed lane by kind, hold buffers by endpoint class, and the
+# synthesized cells by unit
+$(LANE_BUILD)/reports/census.txt: flow/common/repair_census.py $(LANE_BUILD)/final.def $(LANE_BUILD)/final.v $(LANE_NETLIST)
+	python3 flow/common/repair_census.py --def $(LANE_BUILD)/final.def --netlist $(LANE_BUILD)/final.v \
+	  $(addprefix --lef ,$(LANE_LEFS)) > $@.new
+	python3 flow/common/repair_census.py --synthesized $(LANE_NETLIST) $(addprefix --lef ,$(LANE_LEFS)) >> $@.new
+	@mv $@.new $@
+	@cat $@
+
+.PHONY: lane-census
+lane-census: $(LANE_BUILD)/reports/census.txt

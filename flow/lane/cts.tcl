@@ -1,5 +1,6 @@
 # Clock tree, then setup and hold repair on the tree's own latencies
 source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/common/hold_endpoints.tcl
 load_stage 6_place 1
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -76,6 +77,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_timing -setup -setup_margin $setup_margin
+report_hold_endpoints $::env(LANE_BUILD)/reports/7_cts.hold_endpoints $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

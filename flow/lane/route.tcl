@@ -1,5 +1,6 @@
 # Global and detailed routing, fill and antenna check
 source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/common/hold_endpoints.tcl
 set clock_tree_built 1
 load_stage 7_cts 1
 
@@ -16,6 +17,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+report_hold_endpoints $reports/8_route.hold_endpoints $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_route.congestion_repaired.rpt

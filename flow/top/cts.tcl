@@ -1,5 +1,6 @@
 # Clock tree: core_clk balanced to the lanes' insertion delay, then repair against the built tree
 source $::env(FLOW_DIR)/top/stage.tcl
+source $::env(FLOW_DIR)/common/hold_endpoints.tcl
 load_stage 7_place 1
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -205,6 +206,7 @@ report_worst_slack -min
 set north [north_registers]
 hold_cells $north 1
 repair_timing -setup -setup_margin $setup_margin
+report_hold_endpoints $::env(TOP_BUILD)/reports/8_cts.hold_endpoints $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 hold_cells $north 0

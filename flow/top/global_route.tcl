@@ -1,5 +1,6 @@
 # Global routing on M2 to M7 on the built tree, then repair on the routed wires
 source $::env(FLOW_DIR)/top/stage.tcl
+source $::env(FLOW_DIR)/common/hold_endpoints.tcl
 set ::clock_tree_built 1
 load_stage 8_cts 1
 
@@ -17,6 +18,7 @@ hold_cells $north 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+report_hold_endpoints $::env(TOP_BUILD)/reports/9_global_route.hold_endpoints $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/9_global_route.congestion.rpt

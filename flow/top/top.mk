@@ -166,3 +166,17 @@ $(TOP_BUILD)/%.png: flow/top/picture.tcl $(TOP_BUILD)/%.odb
 
 .PHONY: top-picture
 top-picture: $(TOP_BUILD)/7_place.png
+
+# Cells of the routed top by kind, hold buffers by endpoint class, and the
+# synthesized cells by unit
+TOP_CENSUS_LEFS := $(LANE_LEFS) $(TOP_CHECK_LEFS)
+
+$(TOP_BUILD)/reports/census.txt: flow/common/repair_census.py $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_NETLIST)
+	python3 flow/common/repair_census.py --def $(TOP_BUILD)/final.def --netlist $(TOP_BUILD)/final.v \
+	  $(addprefix --lef ,$(TOP_CENSUS_LEFS)) > $@.new
+	python3 flow/common/repair_census.py --synthesized $(TOP_NETLIST) $(addprefix --lef ,$(TOP_CENSUS_LEFS)) >> $@.new
+	@mv $@.new $@
+	@cat $@
+
+.PHONY: top-census
+top-census: $(TOP_BUILD)/reports/census.txt
