@@ -40,9 +40,9 @@ def classify(check, design):
             and not MACROS.match(start_cell) and not BLOCKS.match(start_cell):
         return "scan link"
     if end_cell != "<port>" and MACROS.match(end_cell):
-        return "macro pin, write side"
+        return "macro input pin"
     if start_cell != "<port>" and MACROS.match(start_cell):
-        return "macro pin, read side"
+        return "macro output to register"
     if end_cell != "<port>" and BLOCKS.match(end_cell):
         return "lane pin, into the lane"
     if start_cell != "<port>" and BLOCKS.match(start_cell):
