@@ -92,11 +92,6 @@ set clock_path_slew 45
 # 20 ps left out_data at -6 ps there.
 set setup_margin 30
 set hold_margin 10
-# Detailed routing moved the hold of FIFO address pins by up to 8 ps from the
-# global route's (record 17), against about 1 ps elsewhere. In repair the
-# FIFO macros' clock pins take 16 ps of hold uncertainty, the SDC's 8 ps and
-# that much more.
-set fifo_hold_uncertainty 16
 set output_hold_margin 45
 
 # Routing

@@ -111,8 +111,6 @@ proc read_tree_constraints {} {
     expr {[regexp {^(ring_|scan_out\[31\])} [get_full_name $port]] ? [continue] : $port}
   }]
   set_output_delay {*}[at_mean_arrival core_clk] -min [expr {-$::output_hold_margin}] $core_outputs
-  set fifo_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile_*" *] -filter "name =~ ?clk"]
-  set_clock_uncertainty -hold $::fifo_hold_uncertainty $fifo_clock_pins
   set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer $::clock_wire_layer
 }
