@@ -172,44 +172,18 @@ proc fifos_mean {kind corner} {
   return [mean_arrival [set ::${kind}_fifo_clock_pins] $corner]
 }
 
-# Takes a padding buffer out again, joining its sinks back to its feed
-proc unpad_root {buffer} {
-  set feed [[$buffer findITerm A] getNet]
-  set net [[$buffer findITerm Y] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $feed
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-}
-
 # Delays the tree behind a root until its arrival meets a later one
-# A buffer is worth some 10 to 20 ps, so the last one can overshoot: it
-# stays only if it leaves the tree nearer its target than before. One lane
-# tree padded past its target ended 16 ps after the registers.
 proc delay_tree {root arrival target} {
   set head $root
-  set previous_gap ""
   for {set added 0} {$added < 40} {incr added} {
     estimate_parasitics -placement
     set gap 0.0
     foreach corner $::timing_corners {
       set gap [expr {$gap + ([{*}$target $corner] - [{*}$arrival $corner]) / [llength $::timing_corners]}]
     }
-    if {$previous_gap ne "" && abs($gap) > abs($previous_gap)} {
-      unpad_root $head
-      incr added -1
-      set gap $previous_gap
-      estimate_parasitics -placement
-      break
-    }
     if {$gap < $::clock_skew / 4.0} {
       break
     }
-    set previous_gap $gap
     set head [pad_root $head]
   }
   puts [format "cts: %d buffers ahead of %s, %.1f ps from its target" $added [$root getName] $gap]

@@ -76,12 +76,8 @@ proc snake {members reverse} {
 
 # One chain through a set of flops: out along one half of its slab and back
 # along the other, so both ends lie at the slab's end nearest the north edge.
-# Flops that share a clock net (one clock gate, or the ungated clock) stay
-# together, so that a link joins two gates' trees only where a group ends.
-# Stitched by location alone, 8,270 links did, and 7,798 hold buffers sat on
-# them. Groups go out and back in turns, in the order of their mean position
-# along the U.
 proc chain_through {members} {
+  global column_top
   set keyed [lmap member $members {
     lassign $member inst x y
     concat [list $inst] [along $x $y] [list $y]
@@ -90,42 +86,11 @@ proc chain_through {members} {
   set low_y [lindex $keyed 0 3]
   set high_y [lindex $keyed end 3]
   set from_high [expr {$high_y > $low_y}]
-
-  set groups [dict create]
-  foreach member $keyed {
-    set inst [lindex $member 0]
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [lrange $member 0 2]
-  }
-  set ranked {}
-  dict for {net group} $groups {
-    set sum 0
-    foreach member $group {
-      incr sum [lindex $member 1]
-    }
-    lappend ranked [list [expr {$sum / [llength $group]}] $group]
-  }
-  set ranked [lsort -integer -index 0 $ranked]
-  set out {}
-  set back {}
-  for {set rank 0} {$rank < [llength $ranked]} {incr rank} {
-    if {$rank % 2 == 0} {
-      lappend out [lindex $ranked $rank 1]
-    } else {
-      lappend back [lindex $ranked $rank 1]
-    }
-  }
-  if {$from_high} {
-    set out [lreverse $out]
-  } else {
-    set back [lreverse $back]
-  }
-  set order {}
-  foreach group $out {
-    lappend order {*}[snake $group $from_high]
-  }
-  foreach group $back {
-    lappend order {*}[snake $group [expr {!$from_high}]]
-  }
+  set offsets [lsort -integer [lmap member $keyed {lindex $member 2}]]
+  set middle [lindex $offsets [expr {[llength $offsets] / 2}]]
+  set outer [lmap member $keyed {expr {[lindex $member 2] >= $middle ? $member : [continue]}}]
+  set inner [lmap member $keyed {expr {[lindex $member 2] < $middle ? $member : [continue]}}]
+  set order [concat [snake $outer $from_high] [snake $inner [expr {!$from_high}]]]
   return [lmap member $order {lindex $member 0}]
 }
 
