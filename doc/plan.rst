@@ -10,7 +10,8 @@ rebuilds its stream from a 64 KB history of its own output, and a packer
 hands 64-byte beats, tagged with their stream ID, to the write-back unit on
 the east edge. Control runs over a daisy-chained register ring on its own
 clock. The engine is built for ASAP7 at 1.0 GHz at the slow corner (SS, 0.63
-V, 100 C), with about 120,000 placed cells and 144 SRAM macros.
+V, 100 C), with 144 SRAM macros. It was planned at about 120,000 placed
+cells and holds about 220,000 once routed (see Size as built).
 
 What the ports and registers show, the stream formats and the error rules
 are given in the interface specification.
@@ -20,8 +21,8 @@ Levels
 ======
 
 The engine is built in two levels. The cell counts below are the plan's
-estimates, and the first synthesis is compared with them under First
-synthesis. The lane ``lzd_lane`` is hardened once
+estimates. The first synthesis is compared with them under First synthesis,
+and the routed levels under Size as built. The lane ``lzd_lane`` is hardened once
 and placed four times (``u_lane0`` to ``u_lane3``, north to south). The top
 ``lzd_top`` holds the four lanes, the lane FIFOs, the dispatcher, the
 packer, the counters and the ring endpoint.
@@ -845,3 +846,110 @@ standard cells and macros over the core.
    * - Channel between lanes
      - 10 um
      - 10.092 um
+
+
+Size as built
+=============
+
+The plan estimated about 26,000 cells for each lane and 16,000 for the top,
+or about 120,000 placed cells for the engine. The routed levels of record 13
+hold 38,932 cells in each lane and 64,641 at the top, which makes 220,369
+for the engine. Counts here leave out fillers, and taps and row ends are
+listed apart. ``make lane-census`` and ``make top-census`` write the counts
+of a build.
+
+.. list-table:: Cells per level, record 13 builds
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - Lane
+     - Top
+     - Engine
+   * - Plan's estimate
+     - 26,000
+     - 16,000
+     - 120,000
+   * - Synthesized netlist
+     - 31,058
+     - 28,492
+     - 152,724
+   * - Hold buffers
+     - 4,129
+     - 18,590
+     - 35,106
+   * - Buffers for long wires and slew
+     - 222
+     - 11,902
+     - 12,790
+   * - Setup repair, net of cells taken out
+     - 2,882
+     - 3,036
+     - 14,564
+   * - Clock tree
+     - 333
+     - 1,384
+     - 2,716
+   * - Port buffers and scan drivers
+     - 308
+     - 1,237
+     - 2,469
+   * - Routed, without taps
+     - 38,932
+     - 64,641
+     - 220,369
+   * - Taps and row ends
+     - 2,044
+     - 12,988
+     - 21,164
+
+Synthesis is 19% over the estimate in the lane and 78% at the top. The
+lane's excess is mostly the second token a cycle (about 4,600 cells, see
+Tokens per cycle), and the rest the registers that synthesis keeps so that
+the netlist pairs with the RTL. The top's registers are listed under First
+synthesis, and its synthesized cells go to these units:
+
+.. list-table:: Top cells at synthesis by unit, record 13 build
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells
+   * - Packer
+     - 8,956
+   * - Dispatcher
+     - 6,648
+   * - Output FIFOs, with their flag registers (4)
+     - 4,578
+   * - Input FIFOs, with their last-word markers (4)
+     - 2,436
+   * - Lane counters (4)
+     - 1,831
+   * - Status crossing
+     - 1,763
+   * - Ring node
+     - 776
+   * - Logic that only drives output ports
+     - 596
+   * - Configuration crossing
+     - 394
+   * - Lane statistics (4)
+     - 154
+   * - Logic that only drives lane pins
+     - 124
+   * - Relays, reset synchronizers and trees, lane scan stages
+     - 244
+   * - Total
+     - 28,492
+
+A cell without a hierarchical name counts with the nearest named cell that
+it drives.
+
+Repair more than doubles the top. Hold buffers add 65% of its synthesized
+cells and buffers for long wires and slew another 42%. Record 17 sorts the
+hold endpoints before repair into classes. In the record 13 builds the
+largest share of the hold buffers (7,798 at the top, about 1,800 in each
+lane) sat on scan links between registers of two clock gates, and most of
+the rest on the FIFO macros' inputs (50 ps of hold in their view), on the
+input ports and on the outputs' extra hold margin. The cell limits of the Budgets (52,000 and 32,000) are met
+by the synthesized netlists. Routed, the top holds about twice its limit.

@@ -145,3 +145,21 @@ runs of record 13.
      - 0
      - 0 beyond stock
      - 64,641 placed cells
+   * - 17
+     - lane
+     - slack and electrical, chains by clock net
+     - +25.9 ps
+     - 0
+     - +20.6 ps (FF)
+     - 0
+     - 0 router violations
+     - 37,561 placed cells
+   * - 17
+     - top
+     - slack and electrical, chains by clock net, lanes of record 13
+     - +18.5 ps
+     - 0
+     - +8.9 ps (FF)
+     - 0
+     - 0 router violations
+     - 60,003 placed cells
