@@ -284,7 +284,7 @@ Further trials
 --------------
 
 The lane by clock net changes the lane's views (its insertion delay is 4 to
-17 ps shorter), so the top must be laid out again on them. Four more trials
+17 ps shorter), so the top must be laid out again on them. Five more trials
 of the top did not reach a layout worth judging:
 
 - The balance step of the top's tree padded the lanes' tree past its target
@@ -305,6 +305,12 @@ of the top did not reach a layout worth judging:
   at global route was taken back whole, because each of its moves cost hold
   at the FIFO pins, and the routed top missed setup by 335 ps (a reset leaf
   to lane 3's statistics). The margin was taken out again.
+- With the lanes of record 13, the stitching by clock net and the balance
+  step's change, the tree came out with the FIFOs 5 and 9 ps before the
+  registers, and the hold repairs took 13,280 buffers. The flow's own
+  extraction of the routed top read +18.7 ps of setup and +2.8 ps of hold at
+  FF, on the read address of lane 0's output FIFO, which had 10.5 ps at
+  global route. Not sent to sign-off.
 
 Decision
 --------
@@ -313,8 +319,9 @@ The stitching by clock net removes the cause of the largest hold class at
 both levels and pays in cells (6,034 hold buffers at the top, 1,086 in each
 lane), and the lane by clock net gains slack at both corners. It does not
 yet keep the top at the slack of record 13: the one top judged by sign-off
-missed by 1.7 ps of setup and 0.5 ps of hold, and the tops on the new lane
-views did not route clean. The stitching is therefore taken out of both
+missed by 1.7 ps of setup and 0.5 ps of hold, and in the later trials
+detailed routing took 7 to 8 ps of hold from FIFO macro pins that global
+route had left above the margin. The stitching is therefore taken out of both
 levels' flow again (the commits stay in the history), as is the balance
 step's change. The hold report before repair and the census stay in the
 flow.
