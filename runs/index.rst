@@ -154,6 +154,24 @@ runs of record 13.
      - n/a
      - n/a
      - n/a
+   * - 17
+     - lane
+     - slack and electrical, chains by clock net
+     - +25.9 ps
+     - 0
+     - +20.6 ps (FF)
+     - 0
+     - 0 router violations
+     - 37,561 placed cells
+   * - 17
+     - top
+     - slack and electrical, chains by clock net, lanes of record 13
+     - +18.5 ps
+     - 0
+     - +8.9 ps (FF)
+     - 0
+     - 0 router violations
+     - 60,003 placed cells
    * - 19
      - lane
      - bench, short tokens and chaining review (C4 open)
