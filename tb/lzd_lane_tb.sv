@@ -3,9 +3,11 @@
 
 module lzd_lane_tb;
 
-  localparam int RECORDS = 65536;
+  localparam int RECORDS = 131072;
   localparam int STREAMS = 256;
   localparam int PROBES = 512;
+  localparam int GAPS = 8192;
+  localparam int TOKENS = 8192;
   localparam int ERROR_LIMIT = 20;
   localparam int STALL_LIMIT = 4000;
   localparam int CYCLE_LIMIT = 400000;
@@ -90,8 +92,8 @@ module lzd_lane_tb;
   int stream_window_count [STREAMS];
   int stream_gap_first [STREAMS];
   int stream_gap_count [STREAMS];
-  int latency_word [STREAMS];
-  int latency_byte [STREAMS];
+  int stream_token_first [STREAMS];
+  int stream_token_count [STREAMS];
   int reset_words [STREAMS];
   int reset_delay [STREAMS];
   int reset_hold [STREAMS];
@@ -105,9 +107,23 @@ module lzd_lane_tb;
   int window_end_cycle [PROBES];
 
   int gap_count;
-  int gap_words [PROBES];
-  int gap_cycles [PROBES];
-  int gap_due [PROBES];
+  int gap_words [GAPS];
+  int gap_cycles [GAPS];
+  int gap_due [GAPS];
+
+  // Measured match tokens, in stream order
+  int token_count;
+  bit token_lone [TOKENS];
+  bit token_exposed [TOKENS];
+  int token_first_word [TOKENS];
+  int token_last_word [TOKENS];
+  int token_start [TOKENS];
+  int token_copy [TOKENS];
+  int token_offset [TOKENS];
+  int token_length [TOKENS];
+  int token_accept_cycle [TOKENS];
+  bit token_behind [TOKENS];
+  bit token_stalled [TOKENS];
 
   // Run settings
   string test_name;
@@ -148,7 +164,8 @@ module lzd_lane_tb;
   int drive_wait;
   int drive_idle_edges;
   bit drive_started [STREAMS];
-  int latency_accept_cycle [STREAMS];
+  int drive_gap;
+  int drive_token;
 
   int gap_check_cycle;
   int gap_check_stream;
@@ -157,6 +174,7 @@ module lzd_lane_tb;
 
   int monitor_stream;
   int monitor_position;
+  int monitor_token;
   bit abandoned [STREAMS];
   int pulse_stream;
   int stall_left;
@@ -169,6 +187,10 @@ module lzd_lane_tb;
   int streams_done;
   int latency_worst;
   int latency_count;
+  int latency_contended;
+  int latency_conflict_worst;
+  int latency_conflict_count;
+  int latency_misses;
   int windows_checked;
 
   // xorshift, so that every simulator draws the same sequence
@@ -224,6 +246,57 @@ module lzd_lane_tb;
     return owed;
   endfunction
 
+  function automatic int first_gap(int stream);
+    return stream < stream_count ? stream_gap_first[stream] : gap_count;
+  endfunction
+
+  function automatic int first_token(int stream);
+    return stream < stream_count ? stream_token_first[stream] : token_count;
+  endfunction
+
+  // One measured token, in the cycle its first match bytes leave in a word
+  // that ends at byte end
+  task automatic measure_token(int token, int stream, int word_end);
+    int cycles;
+    bit shared;
+    string notes;
+
+    if (token_accept_cycle[token] < 0) begin
+      fail($sformatf("stream %0d: match bytes at %0d out before their token was accepted", stream, token_copy[token]));
+      return;
+    end
+    cycles = cycle - token_accept_cycle[token];
+    shared = word_end > token_copy[token] + token_length[token];
+    notes = "";
+    if (token_behind[token])
+      notes = {notes, ", behind earlier bytes"};
+    if (token_stalled[token])
+      notes = {notes, ", output held"};
+    if (token_exposed[token])
+      notes = {notes, ", bank conflict"};
+    if (shared)
+      notes = {notes, ", word shared with later bytes"};
+    $display("latency: stream %0d, %0s, token at byte %0d (alignment %0d), %0d literals, offset %0d, length %0d: in cycle %0d, out cycle %0d, %0d cycles%s",
+             stream, format_name(stream), token_start[token], token_start[token] % 16,
+             token_copy[token] - token_start[token], token_offset[token], token_length[token],
+             token_accept_cycle[token], cycle, cycles, notes);
+    if (token_lone[token] && (token_behind[token] || token_stalled[token] || shared))
+      fail($sformatf("stream %0d: token at byte %0d was to be alone in the lane", stream, token_start[token]));
+    if (token_behind[token] || token_stalled[token])
+      latency_contended++;
+    else if (token_exposed[token]) begin
+      if (cycles > latency_conflict_worst)
+        latency_conflict_worst = cycles;
+      latency_conflict_count++;
+    end else begin
+      if (cycles > latency_worst)
+        latency_worst = cycles;
+      if (cycles > 9)
+        latency_misses++;
+      latency_count++;
+    end
+  endtask
+
   // Clock and case loading
   initial begin
     int index;
@@ -271,11 +344,17 @@ module lzd_lane_tb;
     streams_done = 0;
     latency_worst = 0;
     latency_count = 0;
+    latency_contended = 0;
+    latency_conflict_worst = 0;
+    latency_conflict_count = 0;
+    latency_misses = 0;
     windows_checked = 0;
+    drive_gap = 0;
+    drive_token = 0;
+    monitor_token = 0;
     for (int stream = 0; stream < STREAMS; stream++) begin
       drive_started[stream] = 0;
       abandoned[stream] = 0;
-      latency_accept_cycle[stream] = -1;
     end
 
     period_ns = 1.0;
@@ -335,6 +414,7 @@ module lzd_lane_tb;
     stream_count = 0;
     window_count = 0;
     gap_count = 0;
+    token_count = 0;
     index = 0;
     foreach (case_paths[file]) begin
       case_path = case_paths[file];
@@ -365,8 +445,8 @@ module lzd_lane_tb;
             stream_window_count[stream] = 0;
             stream_gap_first[stream] = gap_count;
             stream_gap_count[stream] = 0;
-            latency_word[stream] = -1;
-            latency_byte[stream] = 0;
+            stream_token_first[stream] = token_count;
+            stream_token_count[stream] = 0;
             reset_words[stream] = -1;
             reset_delay[stream] = 0;
             reset_hold[stream] = 0;
@@ -386,8 +466,23 @@ module lzd_lane_tb;
             stream_window_count[stream]++;
           end
           KIND_LATENCY: begin
-            latency_word[stream] = int'(payload[31:0]);
-            latency_byte[stream] = int'(payload[63:32]);
+            if (token_count == TOKENS)
+              $fatal(1, "BENCH FAIL: more than %0d measured tokens in %s", TOKENS, case_path);
+            token_lone[token_count] = records[index][128];
+            token_exposed[token_count] = records[index][129];
+            token_last_word[token_count] = int'(payload[31:0]);
+            token_copy[token_count] = int'(payload[63:32]);
+            token_start[token_count] = int'(payload[63:32]) - int'(payload[79:64]);
+            token_first_word[token_count] = int'(payload[31:0]) - int'(payload[87:80]);
+            token_offset[token_count] = int'(payload[104:88]);
+            token_length[token_count] = int'(payload[127:105]);
+            token_accept_cycle[token_count] = -1;
+            token_behind[token_count] = 0;
+            token_stalled[token_count] = 0;
+            if (stream_token_count[stream] > 0 && token_last_word[token_count] <= token_last_word[token_count - 1])
+              $fatal(1, "BENCH FAIL: record %0d of %s: measured tokens out of order", index, case_path);
+            token_count++;
+            stream_token_count[stream]++;
           end
           KIND_RESET: begin
             reset_words[stream] = int'(payload[31:0]);
@@ -395,8 +490,10 @@ module lzd_lane_tb;
             reset_hold[stream] = int'(payload[95:64]);
           end
           KIND_GAP: begin
-            if (gap_count == PROBES)
-              $fatal(1, "BENCH FAIL: more than %0d gaps in %s", PROBES, case_path);
+            if (gap_count == GAPS)
+              $fatal(1, "BENCH FAIL: more than %0d gaps in %s", GAPS, case_path);
+            if (stream_gap_count[stream] > 0 && int'(payload[31:0]) <= gap_words[gap_count - 1])
+              $fatal(1, "BENCH FAIL: record %0d of %s: gaps out of order", index, case_path);
             gap_words[gap_count] = int'(payload[31:0]);
             gap_cycles[gap_count] = int'(payload[63:32]);
             gap_due[gap_count] = int'(payload[95:64]);
@@ -481,6 +578,11 @@ module lzd_lane_tb;
     handshake_in = !in_reset && in_valid === 1'b1 && in_ready === 1'b1;
     handshake_out = !settling && out_valid === 1'b1 && out_ready === 1'b1;
 
+    // a held output port is contention for every token between its input and output
+    if (!settling && out_ready !== 1'b1)
+      for (int token = monitor_token; token < drive_token; token++)
+        token_stalled[token] = 1;
+
     // output words
     if (handshake_out) begin
       count = int'(out_count);
@@ -533,18 +635,10 @@ module lzd_lane_tb;
           if (window_end[index] >= monitor_position && window_end[index] < monitor_position + count)
             window_end_cycle[index] = cycle;
         end
-        if (latency_word[stream] >= 0 && monitor_position <= latency_byte[stream]
-            && monitor_position + count > latency_byte[stream]) begin
-          if (latency_accept_cycle[stream] < 0)
-            fail($sformatf("stream %0d: copy's first bytes out before its token was accepted", stream));
-          else begin
-            $display("latency: stream %0d, %0s, token's last byte accepted in cycle %0d, copy's first bytes out in cycle %0d: %0d cycles",
-                     stream, format_name(stream), latency_accept_cycle[stream], cycle,
-                     cycle - latency_accept_cycle[stream]);
-            if (cycle - latency_accept_cycle[stream] > latency_worst)
-              latency_worst = cycle - latency_accept_cycle[stream];
-            latency_count++;
-          end
+        while (monitor_token < stream_token_first[stream] + stream_token_count[stream]
+               && token_copy[monitor_token] < monitor_position + count) begin
+          measure_token(monitor_token, stream, monitor_position + count);
+          monitor_token++;
         end
 
         monitor_position += count;
@@ -563,6 +657,7 @@ module lzd_lane_tb;
           streams_done++;
           monitor_stream = next_live_stream(stream + 1);
           monitor_position = 0;
+          monitor_token = first_token(monitor_stream);
         end
       end
     end
@@ -587,27 +682,35 @@ module lzd_lane_tb;
       quiet_cycles = 0;
       if (drive_word == 0)
         drive_started[drive_stream] = 1;
-      if (latency_word[drive_stream] == drive_word)
-        latency_accept_cycle[drive_stream] = cycle;
+      if (drive_token < stream_token_first[drive_stream] + stream_token_count[drive_stream]) begin
+        if (token_first_word[drive_token] == drive_word && bytes_owed(drive_stream, token_start[drive_token]) > 0)
+          token_behind[drive_token] = 1;
+        if (token_last_word[drive_token] == drive_word) begin
+          token_accept_cycle[drive_token] = cycle;
+          drive_token++;
+        end
+      end
       drive_word++;
       if (reset_words[drive_stream] == drive_word) begin
         reset_trigger_stream = drive_stream;
         reset_countdown = reset_delay[drive_stream];
       end
-      for (int index = stream_gap_first[drive_stream];
-           index < stream_gap_first[drive_stream] + stream_gap_count[drive_stream]; index++)
-        if (gap_words[index] == drive_word) begin
-          owed = bytes_owed(drive_stream, gap_due[index]);
-          drive_wait = gap_cycles[index];
-          if (drive_wait < 20 + 2 * ((owed + 15) / 16))
-            drive_wait = 20 + 2 * ((owed + 15) / 16);
-          gap_check_cycle = cycle + drive_wait;
-          gap_check_stream = drive_stream;
-          gap_check_due = gap_due[index];
-        end
+      if (drive_gap < stream_gap_first[drive_stream] + stream_gap_count[drive_stream]
+          && gap_words[drive_gap] == drive_word) begin
+        owed = bytes_owed(drive_stream, gap_due[drive_gap]);
+        drive_wait = gap_cycles[drive_gap];
+        if (drive_wait < 20 + 2 * ((owed + 15) / 16))
+          drive_wait = 20 + 2 * ((owed + 15) / 16);
+        gap_check_cycle = cycle + drive_wait;
+        gap_check_stream = drive_stream;
+        gap_check_due = gap_due[drive_gap];
+        drive_gap++;
+      end
       if (drive_word == stream_words[drive_stream]) begin
         drive_stream++;
         drive_word = 0;
+        drive_gap = first_gap(drive_stream);
+        drive_token = first_token(drive_stream);
       end
     end else if (drive_wait > 0)
       drive_wait--;
@@ -642,11 +745,14 @@ module lzd_lane_tb;
         abandoned[dropped] = 1;
       monitor_stream = next_live_stream(stream + 1);
       monitor_position = 0;
+      monitor_token = first_token(monitor_stream);
       if (pulse_stream <= stream)
         pulse_stream = stream + 1;
       drive_stream = stream + 1;
       drive_word = 0;
       drive_wait = 0;
+      drive_gap = first_gap(drive_stream);
+      drive_token = first_token(drive_stream);
       gap_check_cycle = -1;
       reset_trigger_stream = -1;
     end else if (reset_countdown > 0)
@@ -774,11 +880,15 @@ module lzd_lane_tb;
     end
 
     if (latency_count > 0) begin
-      $display("latency: worst of %0d match tokens, from acceptance of the token's last byte to the copy's first bytes",
+      $display("latency: worst of %0d match tokens without contention, from acceptance of the token's last byte to its first match bytes",
                latency_count);
+      $display("latency: %0d tokens met a bank conflict, %0d met other contention", latency_conflict_count,
+               latency_contended);
       $display("FIGURE match_latency_cycles %0d", latency_worst);
+      $display("FIGURE match_latency_conflict_cycles %0d", latency_conflict_worst);
       if (latency_worst > 9)
-        fail($sformatf("match latency %0d cycles, above 9", latency_worst));
+        fail($sformatf("match latency %0d cycles, above 9, in %0d of %0d tokens without contention", latency_worst,
+                       latency_misses, latency_count));
     end
     if (windows_checked > 0)
       $display("windows: %0d inside long copies checked for 16 bytes per cycle", windows_checked);
