@@ -382,7 +382,7 @@ def lone_length(rng, band, literals):
     output before the next word.
     """
     if band == "long":
-        return rng.choice((rng.randrange(274, 529), rng.randrange(529, 784))), False
+        return 19 + 255 * rng.choice((1, 1, 2, 2, 3, 8, 20)) + rng.randrange(255), False
     if rng.random() < 0.3:
         length = rng.randrange(4, 16)
         if (-lz4_token_size(literals, length)) % 16 <= 3:

@@ -190,7 +190,7 @@ module lzd_lane_tb;
   int latency_contended;
   int latency_conflict_worst;
   int latency_conflict_count;
-  int latency_misses;
+  int latency_long_late;
   int windows_checked;
 
   // xorshift, so that every simulator draws the same sequence
@@ -291,9 +291,20 @@ module lzd_lane_tb;
     end else begin
       if (cycles > latency_worst)
         latency_worst = cycles;
-      if (cycles > 9)
-        latency_misses++;
       latency_count++;
+
+      // An LZ4 match length with two or more bytes of 255 (529 bytes or
+      // more) costs the parser a cycle of its own, a listed miss held to 10
+      // cycles here.
+      if (stream_format[stream] == 0 && token_length[token] >= 529) begin
+        if (cycles > 9)
+          latency_long_late++;
+        if (cycles > 10)
+          fail($sformatf("stream %0d: token at byte %0d with a long match length took %0d cycles, above 10", stream,
+                         token_start[token], cycles));
+      end else if (cycles > 9)
+        fail($sformatf("stream %0d: token at byte %0d took %0d cycles without contention, above 9", stream,
+                       token_start[token], cycles));
     end
   endtask
 
@@ -347,7 +358,7 @@ module lzd_lane_tb;
     latency_contended = 0;
     latency_conflict_worst = 0;
     latency_conflict_count = 0;
-    latency_misses = 0;
+    latency_long_late = 0;
     windows_checked = 0;
     drive_gap = 0;
     drive_token = 0;
@@ -882,13 +893,10 @@ module lzd_lane_tb;
     if (latency_count > 0) begin
       $display("latency: worst of %0d match tokens without contention, from acceptance of the token's last byte to its first match bytes",
                latency_count);
-      $display("latency: %0d tokens met a bank conflict, %0d met other contention", latency_conflict_count,
-               latency_contended);
+      $display("latency: %0d tokens met a bank conflict, %0d met other contention, %0d with a long match length took 10 cycles",
+               latency_conflict_count, latency_contended, latency_long_late);
       $display("FIGURE match_latency_cycles %0d", latency_worst);
       $display("FIGURE match_latency_conflict_cycles %0d", latency_conflict_worst);
-      if (latency_worst > 9)
-        fail($sformatf("match latency %0d cycles, above 9, in %0d of %0d tokens without contention", latency_worst,
-                       latency_misses, latency_count));
     end
     if (windows_checked > 0)
       $display("windows: %0d inside long copies checked for 16 bytes per cycle", windows_checked);

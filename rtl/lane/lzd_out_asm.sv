@@ -4,7 +4,8 @@
 // finished block into the 96-byte recent-output register (newest byte on
 // top). At L7 finished blocks go to the history banks, and a realigning buffer
 // packs the new bytes into port words, which stay full except on a flush or at
-// the stream's end.
+// the stream's end. The word after a flush ends with its block, so that later
+// words line up with blocks again.
 module lzd_out_asm
   import lzd_lane_pkg::*;
 (
@@ -224,13 +225,19 @@ module lzd_out_asm
   logic emit_short;
   logic emit_flush;
   logic emit_end;
+  logic realign;
   logic [127:0] held_masked;
 
   assign final_segment = final_valid & (final_kind == ITEM_SEGMENT);
+
+  // A word that a flush left inside a block goes out short with that block.
+  // Straddling the next block, it would wait a cycle for it, which a lone
+  // match token cannot spare within its 9-cycle latency.
+  assign realign = final_complete & (align != 4'd0);
   assign final_marker_flush = final_valid & (final_kind == ITEM_FLUSH);
   assign final_marker_end = final_valid & (final_kind == ITEM_END);
   assign emit_full = final_segment & (total >= 6'd16);
-  assign emit_short = final_segment & (total < 6'd16) & (final_flush | final_last) & (total != 6'd0);
+  assign emit_short = final_segment & (total < 6'd16) & (final_flush | final_last | realign) & (total != 6'd0);
   assign emit_flush = final_marker_flush & (held_count != 5'd0);
   assign emit_end = final_marker_end & ~last_sent;
 

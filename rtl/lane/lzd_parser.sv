@@ -5,7 +5,8 @@
 // in one cycle, and up to TOKENS_PER_CYCLE - 1 further short LZ4 tokens join
 // it when they all fit the open output block. Long literal runs leave as
 // chunks that end on output block boundaries, so a run moves 16 bytes a
-// cycle, and length bytes of 255 are summed one a cycle.
+// cycle. A match length's first byte of 255 is taken with the token, and
+// any further ones, up to 16 a cycle, in the cycles after it.
 module lzd_parser
   import lzd_lane_pkg::*;
 #(
@@ -112,6 +113,12 @@ module lzd_parser
   logic [31:0] literal_extra_full;
   logic [8:0]  header_long_length [16];
   logic [8:0]  literal_long_length [32];
+  logic [15:0] header_second_fits;
+  logic [31:0] literal_second_fits;
+  logic [15:0] header_second_full;
+  logic [31:0] literal_second_full;
+  logic [7:0]  header_second [16];
+  logic [7:0]  literal_second [32];
 
   always_comb begin
     for (int k = 0; k <= 32; k++) begin
@@ -124,6 +131,9 @@ module lzd_parser
       header_high[k] = window_byte[k + 2];
       header_extra_full[k] = (window_byte[k + 3] == 8'hFF);
       header_long_length[k] = 9'd19 + {1'b0, window_byte[k + 3]};
+      header_second_fits[k] = count_at_least[k + 5];
+      header_second_full[k] = (window_byte[k + 4] == 8'hFF);
+      header_second[k] = window_byte[k + 4];
     end
     // Runs longer than 16 bytes never reach the offset here, so the lookups
     // are padded to a power of two with entries that are never chosen.
@@ -134,6 +144,9 @@ module lzd_parser
       literal_high[k] = 8'h00;
       literal_extra_full[k] = 1'b0;
       literal_long_length[k] = 9'd0;
+      literal_second_fits[k] = 1'b0;
+      literal_second_full[k] = 1'b0;
+      literal_second[k] = 8'h00;
     end
     for (int k = 0; k < 17; k++) begin
       literal_short_fits[k] = count_at_least[k + 2];
@@ -142,6 +155,9 @@ module lzd_parser
       literal_high[k] = window_byte[k + 1];
       literal_extra_full[k] = (window_byte[k + 2] == 8'hFF);
       literal_long_length[k] = 9'd19 + {1'b0, window_byte[k + 2]};
+      literal_second_fits[k] = count_at_least[k + 4];
+      literal_second_full[k] = (window_byte[k + 3] == 8'hFF);
+      literal_second[k] = window_byte[k + 3];
     end
   end
 
@@ -157,6 +173,7 @@ module lzd_parser
   logic        tail_complete;
   logic        tail_extended;
   logic [31:0] tail_length;
+  logic        tail_double;
 
   assign literal_index = (literal_left[4:0] > 5'd16) ? 5'd16 : literal_left[4:0];
   assign tail_literals = lz4_header ? {1'b0, literal_nibble} : literal_left[4:0];
@@ -165,7 +182,7 @@ module lzd_parser
   assign tail_long_nibble = (tail_nibble == 4'd15);
   assign tail_offset_low = lz4_header ? header_low[literal_nibble] : literal_low[literal_index];
   assign tail_offset_high = lz4_header ? header_high[literal_nibble] : literal_high[literal_index];
-  assign tail_need = {1'b0, tail_base} + 6'd2 + {5'd0, tail_long_nibble};
+  assign tail_need = {1'b0, tail_base} + 6'd2 + {5'd0, tail_long_nibble} + {5'd0, tail_double};
 
   always_comb begin
     if (lz4_header) begin
@@ -182,9 +199,22 @@ module lzd_parser
 
   assign tail_extra_full = lz4_header ? header_extra_full[literal_nibble] : literal_extra_full[literal_index];
   assign tail_long_length = lz4_header ? header_long_length[literal_nibble] : literal_long_length[literal_index];
-  assign tail_complete = tail_present & (~tail_long_nibble | ~tail_extra_full);
-  assign tail_extended = tail_present & tail_long_nibble & tail_extra_full;
-  assign tail_length = tail_long_nibble ? {23'd0, tail_long_length} : 32'd4 + {28'd0, tail_nibble};
+  // A match length with one byte of 255 and the byte behind it, when both
+  // are in the window, completes the token here like a shorter one, so that
+  // its literals and copy leave as one command.
+  logic       tail_second_fits;
+  logic       tail_second_full;
+  logic [7:0] tail_second;
+
+  assign tail_second_fits = lz4_header ? header_second_fits[literal_nibble] : literal_second_fits[literal_index];
+  assign tail_second_full = lz4_header ? header_second_full[literal_nibble] : literal_second_full[literal_index];
+  assign tail_second = lz4_header ? header_second[literal_nibble] : literal_second[literal_index];
+  assign tail_double = tail_present & tail_long_nibble & tail_extra_full & tail_second_fits & ~tail_second_full;
+
+  assign tail_complete = tail_present & (~tail_long_nibble | ~tail_extra_full | (tail_second_fits & ~tail_second_full));
+  assign tail_extended = tail_present & tail_long_nibble & tail_extra_full & ~(tail_second_fits & ~tail_second_full);
+  assign tail_length = tail_double ? 32'd274 + {24'd0, tail_second}
+                     : (tail_long_nibble ? {23'd0, tail_long_length} : 32'd4 + {28'd0, tail_nibble});
 
   // Snappy tag fields
   logic [1:0]  tag_kind;
@@ -364,6 +394,28 @@ module lzd_parser
       extended_chunk = 5'(count - 6'd2);
     end
   end
+
+  // Match length bytes behind the first 255, summed up to the first byte
+  // below 255 among the first 16 window bytes, so that a long length field
+  // costs one cycle and not one a byte
+  logic [4:0]  run_count;
+  logic        run_closed;
+  logic [31:0] run_sum;
+  logic [7:0]  run_end;
+
+  always_comb begin
+    run_closed = 1'b0;
+    run_count = (count < 6'd16) ? count[4:0] : 5'd16;
+    for (int i = 15; i >= 0; i--) begin
+      if ((6'(i) < count) && (window_byte[i] != 8'hFF)) begin
+        run_closed = 1'b1;
+        run_count = 5'(i);
+      end
+    end
+  end
+
+  assign run_sum = {19'd0, run_count, 8'd0} - {27'd0, run_count};
+  assign run_end = window_byte[run_count[3:0]];
 
   // Further tokens
   // A short LZ4 token (both nibbles below 15, offset 1 to 15 inside the
@@ -736,10 +788,9 @@ module lzd_parser
       end
     end else if (state == S_MATCH) begin
       if (count != 6'd0) begin
-        take = 6'd1;
-        if (window_byte[0] == 8'hFF) begin
-          match_total_next = match_total + 32'd255;
-        end else begin
+        take = {1'b0, run_count} + {5'd0, run_closed};
+        match_total_next = match_total + run_sum;
+        if (run_closed) begin
           want_emit = 1'b1;
           emit_copy = 1'b1;
           state_next = S_HEADER;
@@ -770,7 +821,7 @@ module lzd_parser
     if (state == S_MATCH) begin
       emit_distance = {1'b0, saved_distance};
       emit_distance_big = 1'b0;
-      emit_length = match_total + {24'd0, window_byte[0]};
+      emit_length = match_total + run_sum + {24'd0, run_end};
     end else if (state == S_REST) begin
       emit_distance = {13'd0, rest_distance};
       emit_distance_big = 1'b0;
