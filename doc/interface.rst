@@ -501,11 +501,16 @@ A stream starts with the first word after a core reset or after an
 the cycle in which that first word transfers, and they hold for the whole
 stream.
 
-Output words before a stream's last carry 16 bytes. A short word is sent
-only when no further byte for it is ready, and then without delay, so that
-bytes do not wait for input. The last word of a stream has ``out_last``
-high, and its count is 1 to 16, or 0 only for an empty stream or an error
-end. The words of a stream all leave before any word of the next.
+Output words before a stream's last carry 16 bytes, with two exceptions. A
+word is sent short when no further byte for it is ready, and then without
+delay, so that bytes do not wait for input. Such a flush leaves the next
+word starting inside a block of the stream (bytes 16n to 16n + 15), and that
+word ends at the end of its block, short if need be, which puts the words
+back on block boundaries. For example, after a short word that ends with
+stream byte 999, the next word holds bytes 1,000 to 1,007 and the one after
+it bytes 1,008 to 1,023. The last word of a stream has ``out_last`` high,
+and its count is 1 to 16, or 0 only for an empty stream or an error end.
+The words of a stream all leave before any word of the next.
 
 ``stat_error`` is high for exactly one cycle for each stream that ends in
 error, and ``stat_cause`` is valid in the same cycle. The pulse comes in the
@@ -526,6 +531,44 @@ first bytes leave at ``out_*`` in cycle 8, and must not be later than cycle
 which the word holding the token's last byte transfers at ``in_*`` to the
 first cycle in which a word holding one of the token's match bytes transfers
 at ``out_*``.
+
+The bound of 9 cycles holds for every match token that is alone in the lane
+and meets no contention. A token is alone when the input pauses before its
+first word until every earlier output byte has left, and no byte of a later
+token shares the output word that carries its first match bytes.
+Contention is any of these:
+
+* ``out_ready`` low in a cycle from the transfer of the token's last input
+  word to the transfer of its first match bytes.
+* Bytes of an earlier token still ahead of this one in the lane's pipeline,
+  seen at the ports as earlier output bytes not yet transferred when the
+  token's first input word transfers.
+* A bank conflict: a history read for the token meets a history write to the
+  same bank in the same cycle, and the write wins (see Where requests meet).
+  This is the one stall the plan allows.
+
+The testbench cannot see the banks, so it takes bank conflicts from the bank
+mapping of the plan (section History and bank mapping) instead. A token
+counts as meeting a bank conflict when a read that serves the first 16 bytes
+of its copy uses a bank of the history write of one of the token's own
+blocks ahead of that read. A block is written once its 16 bytes are
+complete, into banks 2b and 2b + 1 (b its block number modulo 16). A copy's
+piece of a block reads the banks when its offset exceeds 96 plus the lane of
+its first byte, and then takes banks s/8, s/8 + 1 and, unless s is a
+multiple of 8, s/8 + 2 (modulo 32), where s is the block's address less the
+offset. Behind an input pause no other write is in flight. The case
+generator marks such tokens from the reference model's byte positions. The
+mark covers every conflict that can reach the first match bytes, and some
+marked tokens meet none.
+
+``match_latency_cycles`` is the worst over the two directed LZ4 cases above
+and a generated population of at least 4,000 lone tokens without contention,
+over offsets 1 to 15, 16 to 96 and 97 to 65,536, literal counts 0 to 64 and
+every output byte alignment modulo 16. ``match_latency_conflict_cycles`` is
+the worst over the marked tokens, and has no bound. An LZ4 match length
+field with two or more bytes of 255 (a match of 529 bytes or more) costs the
+parser one more cycle, and such a token's first match bytes can leave in
+cycle 10. This misses the bound and is listed as open.
 
 A lane retires 16 output bytes a cycle inside literal runs, and inside long
 copies whose source is served by the recent-output register (offsets 1 to
@@ -892,8 +935,9 @@ Where requests meet
    * - Beats of different streams at the output.
      - They interleave in any order. Beats of one stream stay in order.
    * - A copy read and a history write want one bank in one cycle.
-     - The write wins, and the read waits a cycle. Only throughput is
-       affected.
+     - The write wins, and the read waits a cycle. Throughput and the
+       latency of the token that reads are affected (see Latency and
+       throughput).
    * - A STATUS clear (write of 1 to bit 0) and a new error reach the
        register in one ``ring_clk`` cycle.
      - The set wins. Bit 0 stays 1 and bits 2:1 take the new cause.

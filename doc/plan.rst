@@ -133,6 +133,28 @@ being built. The crossbar forms the byte indices in cycle 5, the word
 spare cycle. It may be spent once, for example on registered bank rows
 beside the macros, as long as ``match_latency_cycles`` stays at 9 or less.
 
+The bound holds for a token that is alone in the lane, after an input pause,
+and meets no contention. Contention is any of: ``out_ready`` low; bytes of
+an earlier token still ahead of this one in the pipeline; or a bank
+conflict, where a history read for the token meets a history write to the
+same bank in the same cycle (see History and bank mapping). A bank conflict
+is the one stall this plan allows. The interface specification gives the
+exact rules and how the testbench tells the cases apart.
+
+A lone token can still lose the spare cycle in two ways. When its literals
+cross an input word, the last word brings the end of one output block and
+the start of the copy's block, and since the parser sends one command a
+cycle the copy's command leaves a cycle late. And an output word that
+straddles two blocks leaves only when the second block has passed L7. A
+token with both took 10 cycles (for example 21 literals at output lane 1,
+then a copy at offset 60). After every flush the output words are therefore
+put back on block boundaries (see Output words), and the word that holds a
+lone token's first match bytes never straddles. A match length of 274 to
+528 bytes has one length byte of 255, which the parser takes together with
+the byte behind it. Each further byte of 255 is summed in a later cycle,
+up to 16 of them a cycle, so a match of 529 bytes or more can take 10
+cycles, which is listed as open.
+
 Throughput. Inside a literal run the input carries only literals, and 16
 bytes in give 16 bytes out each cycle. Inside a long copy the parser is idle
 and the copy issues one 16-byte source read a cycle, which needs three banks
@@ -300,11 +322,14 @@ token stops before any of its match bytes is read.
 Output words
 ------------
 
-The output assembler sends full 16-byte words. It flushes a short word only
-when no further byte for it is ready, which keeps bytes from waiting for
-input. On an error it stops writing output and closes the stream with an
-error word, then the parser discards input up to the ``in_last`` word. The
-exact rules are in the interface specification.
+The output assembler sends full 16-byte words, with two exceptions. It
+flushes a short word when no further byte for it is ready, which keeps
+bytes from waiting for input. The word after a flush starts inside a block,
+so it ends with that block, short, and the words after it are whole blocks
+again. Without this, every later word would straddle two blocks and wait a
+cycle for the second. On an error the assembler stops writing output and
+closes the stream with an error word, then the parser discards input up to
+the ``in_last`` word. The exact rules are in the interface specification.
 
 
 Top units

@@ -3,40 +3,197 @@ Lane match latency over a population of lone tokens
 
 Record 09 saw lone far copies after an input pause take 10 to 12 cycles
 from input to output in scratch runs. The lane bench's ``latency`` run now
-measures a generated population of such tokens (``model/gen_cases.py``,
-``lone_lz4`` with seed 112 and ``lone_snappy`` with seed 113, written into
-``tests/cases/lane_latency.hex``) beside the directed cases. Each token
-follows an input pause, in every output alignment modulo 16, with 0 to 64
-literals and offsets in the three bands 1 to 15, 16 to 96 and 97 to
-65,536.
+measures a generated population of such tokens beside the directed cases,
+and two RTL changes bring every lone token without contention to 9 cycles
+or fewer, except matches of 529 bytes or more, which stay open at 10.
 
-Finding on the frozen RTL
--------------------------
+Population
+----------
 
-The RTL at commit e6e9954 (lane RTL as frozen at 88bd598, with the changes
-listed in the README) fails the run:
+``lone_lz4`` (seed 112) and ``lone_snappy`` (seed 113) in
+``model/gen_cases.py`` write the population into
+``tests/cases/lane_latency.hex``. Each measured token follows an input
+pause and starts the input word after it. A short near copy before the pause
+sets the output alignment, so every alignment modulo 16 is met with every
+literal count from 0 to 64 in each offset band (1 to 15, 16 to 96, and 97 to
+65,535 twice), and 96 tokens have match lengths of 274 to 5,373. Snappy
+copies of 16 to 64 bytes add the offsets 65,535 and 65,536 at every
+alignment. A copy of 16 bytes or more fills the word that holds its first
+match bytes whatever comes next. A shorter copy is measured only where the
+rest of its last input word can hold the start of a token without literals,
+and the input pauses again behind it, so that the token stays alone.
 
-.. code-block:: text
+The bench cannot see the banks, which its rules keep it from reaching into
+(a hierarchical reference to ``u_scoreboard`` fails sign-off's design
+check: ``bench/inside: 1 places where the bench reaches inside the
+design``). The generator therefore marks, from the bank mapping, each token
+whose reads for its first 16 copy bytes share a bank with the write of one
+of its own blocks ahead of them. Far offsets of the main population are
+drawn again until unmarked, and 383 marked tokens form a set of their own.
+A scratch run with a display on the scoreboard's conflict signal (not
+committed) checked the mark on both RTL versions: 99 of the 383 marked
+tokens met a conflict on a read that serves their first 16 bytes, and no
+unmarked token did.
 
-   latency: 383 tokens met a bank conflict, 4 met other contention
-   FIGURE match_latency_cycles 12
-   FIGURE match_latency_conflict_cycles 12
-   BENCH FAIL: cycle 206790: match latency 12 cycles, above 9, in 239 of 4416 tokens without contention
+Cause
+-----
 
-A failing case: stream 12, LZ4 token at output byte 68,161 (alignment 1),
-21 literals, offset 60, length 48. The word holding its last byte is
+On the frozen RTL (commit 1472e42, lane RTL as at e6e9954), 175 of 4,350
+lone tokens without contention and with at most one length byte of 255 took
+10 or 11 cycles. A failing case: LZ4 token at output byte 68,161 (alignment
+1), 21 literals, offset 60, length 48. The word holding its last byte is
 accepted in cycle 5,575 and the first match bytes leave in cycle 5,585, 10
 cycles later. Two things add up:
 
 - The token's literals cross an input word. The last word brings the tail
   of output block 164 (lane 15) and the head of block 165, and the parser
-  sends one command a cycle, so the copy's command leaves one cycle after
-  the ideal.
+  sends one command a cycle, so the copy's command leaves a cycle late.
 - The flush at the input pause left the output words one byte off the
   16-byte block grid (``align`` = 15 in ``lzd_out_asm``). The word with the
   first match bytes (block 165, lane 1, to block 166, lane 0) therefore
   waits for block 166 as well.
 
-Either one alone gives 9 cycles. Tokens with a match length of 274 or more
-add a cycle for each length byte of 255, which the parser sums one a cycle,
-and reach 12.
+Either one alone gives 9 cycles. The record 09 cases, far copies with 27
+or more literals after a flush, fit this description, but their scratch
+cases were not kept and were not rerun. A third cause hit long matches: the
+parser summed the bytes of 255 in a match length one a cycle, and the
+literals in front of such a copy left as a command of their own, so a
+match of 5,119 bytes or more took 27 or 28 cycles.
+
+Fix
+---
+
+Two changes, both after freeze, for the failing cases above:
+
+- ``lzd_out_asm``: the word that a flush leaves inside a block goes out
+  short when that block is complete (one more term in ``emit_short``), so
+  the words after it are whole blocks again. A lone token's first match
+  bytes then never wait for the next block. Each flush now costs one more
+  short word, and a flush happens only when the input runs dry.
+- ``lzd_parser``: a match length whose first byte of 255 is followed by a
+  byte below 255 in the window completes with the token, as one command.
+  Further bytes of 255 are summed up to 16 a cycle (``run_count``) in place
+  of one.
+
+An attempt that made the parser wait a cycle for the next input word,
+instead of sending a literal chunk cut short by the window, changed
+nothing for the failing case (the last word still feeds two blocks) and
+made other tokens later, and was dropped.
+
+Results
+-------
+
+``latency`` run. The 4,416 tokens without contention are the eight directed
+LZ4 cases and the unmarked population. The four directed Snappy copies sit
+behind their own literal element, which counts as contention, and are
+reported apart at 8 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tokens
+     - Frozen RTL
+     - Fixed RTL
+   * - 4,350 without a second length byte of 255
+     - 8: 765, 9: 3,410, 10: 174, 11: 1
+     - 8: 2,756, 9: 1,594
+   * - 66 with match lengths of 529 or more
+     - 9 to 28 (65 above 9)
+     - 8: 7, 9: 47, 10: 12
+   * - 383 marked for a bank conflict
+     - 8: 47, 9: 256, 10: 55, 11: 24, 12: 1
+     - 8: 204, 9: 143, 10: 28, 11: 8
+   * - ``match_latency_cycles``
+     - 28
+     - 10
+   * - ``match_latency_conflict_cycles``
+     - 12
+     - 11
+
+.. code-block:: text
+
+   latency: worst of 4416 match tokens without contention, from acceptance of the token's last byte to its first match bytes
+   latency: 383 tokens met a bank conflict, 4 met other contention, 12 with a long match length took 10 cycles
+   FIGURE match_latency_cycles 10
+   FIGURE match_latency_conflict_cycles 11
+
+The bench fails any token without contention above 9 cycles, and holds the
+long matches to 10. On the frozen RTL it stops at its twentieth failure
+(``token at byte 66417 took 10 cycles without contention, above 9``), and
+with the gap records taken out of the case file every token fails as not
+alone. The other eleven runs pass unchanged, and ``literal_bytes_per_cycle``
+and ``copy_bytes_per_cycle`` stay at 16.0. The twelve runs take 2.7 s of
+simulation together (``rtl_simulation_s``). The top bench passes on the new
+lane (``signoff run signoff/lzd_top.toml --only design,bench``, 16 of 16,
+``engine_bytes_per_cycle`` 64).
+
+Timing
+------
+
+``make layout-lane LANE_THREADS=8`` at commit 179b919 (about four minutes
+of layout after synthesis), then ``signoff run signoff/lzd_lane.toml --only slack -j
+4`` on that layout:
+
+.. code-block:: text
+
+   Note: [FLOW-040] 32249 cells, 4647 of them registers, area 26384.6; the clock of 1000 ps is met with 6 ps to spare
+   PASS  slack        36 of 36 items passed, 597 s
+   figures: period_ns=1 setup_slack_ns=0.037335 hold_slack_ns=0.020968
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Record 13
+     - Record 14
+   * - Synthesized cells
+     - 31,058
+     - 32,249
+   * - Setup at SS
+     - +15.4 ps
+     - +37.3 ps (``in_data[6]`` into ``u_in_buffer.head_data``)
+   * - Hold at FF
+     - +16.8 ps
+     - +21.0 ps
+   * - Placed cells, utilization
+     - 38,932, 58%
+     - 39,762, 58%
+   * - Router violations
+     - 0
+     - 0
+
+The worst setup path moved from ``out_ready`` into the output queue's port
+gate to an input port, so the gain comes from placement, not from a shorter
+path. The next paths are the command register into the crossbar's lane plan
+(+41.7 ps) and the input register into the parse window (+41.9 ps). The
+parser's consume loop, which the length-byte change lengthens, is not among
+the five worst. The synthesis estimate keeps 6 ps in hand, against 1 ps
+(31,090 cells) in the last build of the lane before the change. Setup and
+hold come from the ``slack`` group alone: slew, capacitance, the drop,
+DRC and LVS were not run on this layout.
+
+Open and unchecked
+------------------
+
+- Matches of 529 bytes or more (two or more length bytes of 255) take up to
+  10 cycles. The header path would need a scan for the end of the length
+  field at every literal offset, in the parse loop that sets the lane's
+  clock, so it was not tried. The miss stands in ``signoff/pending``.
+- A copy that ends inside its output word, followed at once by a further
+  token, waits for that token's bytes to fill the word. Such a token is not
+  alone under the interface's rule, and no bench run measures it. In a
+  scratch variant of the population with copies of 4 to 15 bytes and no
+  pause behind them, 638 of 1,007 such tokens took 10 cycles (before the
+  fix 907 of 1,019 took 10 and 43 took 11).
+- Short copies (under 16 bytes) are measured only for literal counts whose
+  token leaves at most 3 bytes in its last input word, and Snappy copies
+  only from 16 bytes.
+- ``signoff run signoff/lzd_lane.toml --only coverage,mutants -j 4`` on the
+  fixed RTL passes: lines 99.3% and branches 99.2% (99.6% and 99.5% at
+  record 13), mutants 28 of 30 caught and 20 of 20 in control logic, with
+  the two survivors of record 09. The branch of ``lzd_out_asm`` that
+  flushes held bytes on a flush marker (``emit_flush``) is no longer reached
+  by any run: once words realign with their blocks, a marker finds no held
+  bytes in these runs. Whether it can still be reached was not settled.
+- Not run on the fixed RTL: gate-level simulation, the whole sign-off of
+  either level, and the top's layout on the new lane.

@@ -145,3 +145,12 @@ runs of record 13.
      - 0
      - 0 beyond stock
      - 64,641 placed cells
+   * - 14
+     - lane
+     - detailed route and sign-off slack, latency fixes
+     - +37.3 ps
+     - 0
+     - +21.0 ps (FF)
+     - 3 gcell edges at global route
+     - 0 router violations
+     - 39,762 placed cells

@@ -22,20 +22,25 @@ ring, resets and relays in the north strip, and no wire across the channels
 (top layout of commit 37cc9fd, run 13). The lane alone is in
 `doc/images/lzd_lane_layout.png`.*
 
-**Both levels sign off.** The whole sign-off runs of the lane and the top
-end in SIGNOFF PASS (record 13), and the project's own checks pass on the
-same builds. Both levels were built from an empty build folder by the
-Makefile's layout targets at commit 37cc9fd and judged one after the other;
-`make signoff` as a single command has not been run end to end. A lane
-latency finding is not settled, and the other limits of this work are
-listed under Open.
+**Both levels signed off at record 13; the lane has changed since.** The
+whole sign-off runs of the lane and the top ended in SIGNOFF PASS (record
+13), and the project's own checks passed on the same builds. Both levels
+were built from an empty build folder by the Makefile's layout targets at
+commit 37cc9fd and judged one after the other; `make signoff` as a single
+command has not been run end to end. Since then the lane's RTL changed for
+match latency (record 14). Its new layout meets setup and hold, but its
+whole sign-off has not been run again, and its latency goal is open at 10
+cycles for matches of 529 bytes or more (`signoff/pending`). The other
+limits of this work are listed under Open.
 
 ## Targets and results
 
 Figures come from the whole sign-off runs of record 13: the lane's layout
 of commit d5a55ec and the top's of commit 37cc9fd, both built from an empty
-build folder. The SRAM and register-file macros have typical timing views
-only, so paths through them are estimates with a 10% derate.
+build folder. The match latency row is record 14's, on the lane RTL of
+commit 179b919, whose layout has +37.3 ps setup at SS and +21.0 ps hold at
+FF in sign-off's slack group. The SRAM and register-file macros have typical
+timing views only, so paths through them are estimates with a 10% derate.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -45,7 +50,7 @@ only, so paths through them are estimates with a 10% derate.
 | Top hold at SS and FF | slack >= 0 | +37.8 ps SS, +9.4 ps FF | 13, sign-off |
 | Flat timing across both levels | slack >= 0 | +16 ps setup at SS, +9 ps hold at FF, within 4 ps of the top's own report (`make check-flat-top`) | 13 |
 | West, east, ring port budgets | 400 ps, 450 ps, 5 ns outside | in the SDC of both modes; sign-off's sdc check passes at both levels | 13, sign-off |
-| Match latency, lane input to output | 9 cycles or fewer | 9 (8 for the review's R1 cases); lone far copies after a flush measured 10 to 12 in scratch runs, see Open | lane bench, `latency` |
+| Match latency, lane input to output | 9 cycles or fewer | 10: 9 or fewer for 4,350 lone tokens without contention, 10 for 12 of 66 matches of 529 bytes or more (open); 11 for tokens marked for a bank conflict | 14, lane bench, `latency` |
 | Lane throughput, literal runs | 16 bytes a cycle | 16.0 | lane bench, `workload` |
 | Lane throughput, long bank-disjoint copies | 16 bytes a cycle | 16.0 (offsets up to 65,536) | lane bench, `workload`, `offsets` |
 | Engine throughput, four streams | 64 bytes a cycle | 64.0 | top bench, `workload` |
@@ -71,8 +76,10 @@ Closed at this commit:
   frozen at 88bd598 and changed since for the reset qualifier of the
   assertions (54a825d), the second review (d5a55ec: a 17-bit window, so that
   offset 65,536 decodes; b19944c: binding by `in_format`, configuration held
-  from binding, the first configuration copy after a core reset dropped) and
-  the relays between the strips (b46b292). Each change has its record.
+  from binding, the first configuration copy after a core reset dropped),
+  the relays between the strips (b46b292) and match latency (179b919: output
+  words back on block boundaries after a flush, faster match-length bytes of
+  255). Each change has its record.
 - Constraints for `func` and `shift` at both levels; synthesis, scan swap and
   stitching, floorplan, power grid, placement, clock tree, routing, ECO and
   finishing stages for both levels, each stage redone only when the content
@@ -96,12 +103,19 @@ Closed at this commit:
   commit db12497.
 
 Open:
-- Lone far copies (offset above 96, 27 or more literals in the token) after
-  an input pause measured 10 to 12 cycles of match latency in 284 of 4,272
-  scratch runs, when the previous flush had left the output words off a
-  bank-word boundary (record 09). The bench measures the interface's stated
-  cases, which stay at 8 and 9; whether the 9-cycle bound must hold for every
-  far copy is not settled.
+- Match latency is 10 cycles for LZ4 matches of 529 bytes or more, whose
+  second and later length bytes of 255 the parser sums a cycle after the
+  token (record 14, `signoff/pending`). Ending the length field in the
+  token's own cycle would put a scan at every literal offset into the parse
+  loop that sets the lane's clock, and was not tried.
+- A short copy that ends inside its output word, followed at once by a
+  further token, waits for that token's bytes and can take 10 cycles. The
+  interface counts such a token as not alone, and no bench run measures it
+  (record 14).
+- The lane's RTL changed after its last whole sign-off (record 14): design,
+  bench, goals, coverage, mutants and the setup and hold of its new layout
+  were run, but not gate-level simulation, equivalence or the other layout
+  checks, and the top has not been rebuilt on the new lane.
 - `TOKENS_PER_CYCLE` is 2, not the planned 3: at 3 synthesis misses 1.0 ns
   by 8 ps and at 4 by 130 ps (run 04). No bench run measures the short-token
   rate, which scratch runs put near 7.5 bytes a cycle at 2. The token chaining
