@@ -146,9 +146,9 @@ of layout after synthesis), then ``signoff run signoff/lzd_lane.toml --only slac
    * - Figure
      - Record 13
      - Record 14
-   * - Synthesized cells
+   * - Synthesized cells (sign-off's count)
      - 31,058
-     - 32,249
+     - 32,217
    * - Setup at SS
      - +15.4 ps
      - +37.3 ps (``in_data[6]`` into ``u_in_buffer.head_data``)
@@ -168,9 +168,30 @@ path. The next paths are the command register into the crossbar's lane plan
 (+41.7 ps) and the input register into the parse window (+41.9 ps). The
 parser's consume loop, which the length-byte change lengthens, is not among
 the five worst. The synthesis estimate keeps 6 ps in hand, against 1 ps
-(31,090 cells) in the last build of the lane before the change. Setup and
-hold come from the ``slack`` group alone: slew, capacitance, the drop,
-DRC and LVS were not run on this layout.
+(31,090 cells) in the last build of the lane before the change.
+
+Lane sign-off
+-------------
+
+The lane's whole sign-off on that layout, ``signoff run
+signoff/lzd_lane.toml -j 4 --record`` (51 minutes), with the latency goal on
+``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  goals        3 of 4 items passed
+           fail bench_match_latency_cycles: 10 (at most 9) [open: ...]
+   SIGNOFF OPEN lzd_lane (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, record
+
+The drop is 0.67% on VDD and 0.49% on VSS (0.66% and 0.57% at record 13),
+power 155.2 mW (154.8 mW), the worst slew 0.234 ns against 0.32 ns, and
+coverage 99.3% of lines and 99.2% of branches (99.6% and 99.5%). Mutants:
+28 of 30 caught and 20 of 20 in control logic, with the two survivors of
+record 09. ``runs/signoff.csv`` holds the lane's figures of this run.
 
 Open and unchecked
 ------------------
@@ -188,12 +209,9 @@ Open and unchecked
 - Short copies (under 16 bytes) are measured only for literal counts whose
   token leaves at most 3 bytes in its last input word, and Snappy copies
   only from 16 bytes.
-- ``signoff run signoff/lzd_lane.toml --only coverage,mutants -j 4`` on the
-  fixed RTL passes: lines 99.3% and branches 99.2% (99.6% and 99.5% at
-  record 13), mutants 28 of 30 caught and 20 of 20 in control logic, with
-  the two survivors of record 09. The branch of ``lzd_out_asm`` that
-  flushes held bytes on a flush marker (``emit_flush``) is no longer reached
-  by any run: once words realign with their blocks, a marker finds no held
-  bytes in these runs. Whether it can still be reached was not settled.
-- Not run on the fixed RTL: gate-level simulation, the whole sign-off of
-  either level, and the top's layout on the new lane.
+- The branch of ``lzd_out_asm`` that flushes held bytes on a flush marker
+  (``emit_flush``) is no longer reached by any run: once words realign with
+  their blocks, a marker finds no held bytes in these runs. Whether it can
+  still be reached was not settled.
+- The top was not rebuilt on the new lane, and its sign-off was not run
+  again. Its bench passes on the new lane RTL (above).

@@ -4,8 +4,8 @@ Runs
 One row for each run that decided something; the records beside this file
 give the paths, the diagnosis and the fix. Timing is at SS with 5% OCV and
 the stated uncertainty; hold is at the worse of SS and FF. ``signoff.csv`` is
-written by the sign-off command's ``--record``: both levels' rows from the
-runs of record 13.
+written by the sign-off command's ``--record``: the lane's rows from the run
+of record 14 and the top's from record 13.
 
 .. list-table::
    :header-rows: 1
@@ -147,10 +147,10 @@ runs of record 13.
      - 64,641 placed cells
    * - 14
      - lane
-     - detailed route and sign-off slack, latency fixes
+     - sign-off, latency fixes, OPEN (latency goal pending)
      - +37.3 ps
      - 0
      - +21.0 ps (FF)
-     - 3 gcell edges at global route
-     - 0 router violations
+     - 0
+     - 0 beyond stock
      - 39,762 placed cells

@@ -1,19 +1,20 @@
 name,figure,value
 lzd_lane,bench_copy_bytes_per_cycle,16
 lzd_lane,bench_literal_bytes_per_cycle,16
-lzd_lane,bench_match_latency_cycles,9
-lzd_lane,cell_area_um2,5251.86
+lzd_lane,bench_match_latency_conflict_cycles,11
+lzd_lane,bench_match_latency_cycles,10
+lzd_lane,cell_area_um2,5403.42
 lzd_lane,core_area_um2,21264.5
 lzd_lane,die_area_um2,49063.5
 lzd_lane,excepted_endpoints,0
 lzd_lane,exceptions,2
-lzd_lane,hold_slack_ns,0.016814
+lzd_lane,hold_slack_ns,0.020968
 lzd_lane,period_ns,1
-lzd_lane,power_mw,154.77
-lzd_lane,setup_slack_ns,0.015449
-lzd_lane,synth_cells,31058
+lzd_lane,power_mw,155.25
+lzd_lane,setup_slack_ns,0.037335
+lzd_lane,synth_cells,32217
 lzd_lane,timed_endpoints,23654
-lzd_lane,wire_length_um,540037
+lzd_lane,wire_length_um,547288
 lzd_top,bench_engine_bytes_per_cycle,64
 lzd_top,bench_power_window_end_ns,1130.4
 lzd_top,bench_power_window_start_ns,687.4

@@ -22,30 +22,30 @@ ring, resets and relays in the north strip, and no wire across the channels
 (top layout of commit 37cc9fd, run 13). The lane alone is in
 `doc/images/lzd_lane_layout.png`.*
 
-**Both levels signed off at record 13; the lane has changed since.** The
-whole sign-off runs of the lane and the top ended in SIGNOFF PASS (record
-13), and the project's own checks passed on the same builds. Both levels
+**The lane is open on one goal; the top signed off on the older lane.** The
+whole sign-off runs of the lane and the top ended in SIGNOFF PASS at record
+13, and the project's own checks passed on the same builds. Both levels
 were built from an empty build folder by the Makefile's layout targets at
 commit 37cc9fd and judged one after the other; `make signoff` as a single
 command has not been run end to end. Since then the lane's RTL changed for
-match latency (record 14). Its new layout meets setup and hold, but its
-whole sign-off has not been run again, and its latency goal is open at 10
-cycles for matches of 529 bytes or more (`signoff/pending`). The other
-limits of this work are listed under Open.
+match latency (record 14). Its whole sign-off on the new layout ends in
+SIGNOFF OPEN: every check passes but the latency goal, which is 10 cycles
+for matches of 529 bytes or more and stands in `signoff/pending`. The top
+has not been rebuilt or judged on the new lane. The other limits of this
+work are listed under Open.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of record 13: the lane's layout
-of commit d5a55ec and the top's of commit 37cc9fd, both built from an empty
-build folder. The match latency row is record 14's, on the lane RTL of
-commit 179b919, whose layout has +37.3 ps setup at SS and +21.0 ps hold at
-FF in sign-off's slack group. The SRAM and register-file macros have typical
-timing views only, so paths through them are estimates with a 10% derate.
+Figures come from the whole sign-off runs of record 13 (the top's layout of
+commit 37cc9fd, built from an empty build folder) and, for the lane rows
+marked 14, from the lane's whole sign-off run of record 14 on the RTL of
+commit 179b919. The SRAM and register-file macros have typical timing views
+only, so paths through them are estimates with a 10% derate.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Lane setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +15.4 ps at SS (+124.9 TT, +186.1 FF) | 13, sign-off |
-| Lane hold at SS and FF | slack >= 0 | +57.5 ps SS, +16.8 ps FF | 13, sign-off |
+| Lane setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +37.3 ps at SS (+145.1 TT, +200.7 FF) | 14, sign-off |
+| Lane hold at SS and FF | slack >= 0 | +45.1 ps SS, +21.0 ps FF | 14, sign-off |
 | Top setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +20.2 ps at SS (+162.8 TT, +220.6 FF); lanes timed by their views | 13, sign-off |
 | Top hold at SS and FF | slack >= 0 | +37.8 ps SS, +9.4 ps FF | 13, sign-off |
 | Flat timing across both levels | slack >= 0 | +16 ps setup at SS, +9 ps hold at FF, within 4 ps of the top's own report (`make check-flat-top`) | 13 |
@@ -56,12 +56,12 @@ timing views only, so paths through them are estimates with a 10% derate.
 | Engine throughput, four streams | 64 bytes a cycle | 64.0 | top bench, `workload` |
 | Scoreboard hit and stall decision | one cycle | assertion in `lzd_scoreboard`, which holds in every bench run on the RTL under sign-off | 13 |
 | SLVT share | at most 32% at each level | lane 4.75%, top 7.84% of standard cells (`make check-slvt-lane`, `check-slvt-top`) | 13 |
-| Static IR drop, per rail | 2.5% in all (1.0% lane, 1.5% top) | lane 0.66% VDD, 0.57% VSS; top 1.24% VDD, 1.07% VSS (sum 1.90% VDD, 1.65% VSS) | 13, sign-off |
+| Static IR drop, per rail | 2.5% in all (1.0% lane, 1.5% top) | lane 0.67% VDD, 0.49% VSS (record 14); top 1.24% VDD, 1.07% VSS (record 13, with the lane of record 13 at 0.66% and 0.57%: sum 1.90% VDD, 1.65% VSS) | 13, 14, sign-off |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | met at both levels; worst top slew 0.120 ns against 0.32 ns | 13, sign-off |
 | Lane starting utilization | 53% | 54.1% at floorplan, 58% routed | 01, 05 |
 | Channels between lanes | 12 um at most, plain | 10.092 um, no cell and no signal wire across | 06, 13 |
 | No netlist instantiates `fakeram_256x128` | none | none (`make check-kit`) | CI |
-| Cells | lane about 26,000, top about 16,000 (limits allow twice) | synthesis: lane 31,058, top 28,492 | 13 |
+| Cells | lane about 26,000, top about 16,000 (limits allow twice) | synthesis: lane 32,217 (record 14), top 28,492 | 13, 14 |
 
 ## Closed and open
 
@@ -87,8 +87,10 @@ Closed at this commit:
 - Both levels routed with no router violation, their GDS (the top's with the
   lanes merged in) and their hand-off views: `make handoff` collects GDS,
   LEF, Liberty per corner, netlist, SPEF and SDC of both levels.
-- Whole sign-off runs of both levels ending in SIGNOFF PASS, recorded in
-  `runs/signoff.csv` (record 13). No wire crosses the lane column: the
+- Whole sign-off runs of both levels ending in SIGNOFF PASS (record 13),
+  and the lane's run on its latency fixes ending in SIGNOFF OPEN on the
+  latency goal alone (record 14), recorded in `runs/signoff.csv`. No wire
+  crosses the lane column: the
   dispatcher's stream numbers reach the packer through relays in the north
   strip, which cleared the top's slew miss of records 10 to 12.
 - The top's power grid: filled M8 and M9 fed at 104 bump pads on a 50 um
@@ -112,10 +114,9 @@ Open:
   further token, waits for that token's bytes and can take 10 cycles. The
   interface counts such a token as not alone, and no bench run measures it
   (record 14).
-- The lane's RTL changed after its last whole sign-off (record 14): design,
-  bench, goals, coverage, mutants and the setup and hold of its new layout
-  were run, but not gate-level simulation, equivalence or the other layout
-  checks, and the top has not been rebuilt on the new lane.
+- The top has not been rebuilt or signed off on the lane of record 14. Its
+  bench passes on the new lane RTL, but its layout, flat timing and the
+  project's own checks still rest on the lane of record 13.
 - `TOKENS_PER_CYCLE` is 2, not the planned 3: at 3 synthesis misses 1.0 ns
   by 8 ps and at 4 by 130 ps (run 04). No bench run measures the short-token
   rate, which scratch runs put near 7.5 bytes a cycle at 2. The token chaining
