@@ -57,9 +57,9 @@ def main():
         text = log.read_text() if log.is_file() else ""
         lines = [line for line in text.splitlines() if line.startswith("XCHECK")]
         if status != 0 or "XCHECK PASS" not in lines:
-            unknown = [line[7:] for line in lines if " unknown at " in line]
+            reasons = [line[7:] for line in lines if " unknown at " in line or " stalled at " in line]
             last = text.strip().splitlines()[-1] if text.strip() else f"exit {status}"
-            failures.append(f"seed {seed}: {unknown[0] if unknown else last}")
+            failures.append(f"seed {seed}: {reasons[0] if reasons else last}")
             continue
         traffic = next((line for line in lines if re.search(r"(words|beats) in", line)), "")
         summaries.append(traffic.replace(f"XCHECK {args.top} ", ""))
