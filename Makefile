@@ -113,16 +113,16 @@ equiv-top: $(EQUIV_TOP_NETLIST) $(TOP_SYNTH)
 	$(call prove_equal,lzd_top,$(EQUIV_TOP_NETLIST),$(TOP_DIR)/synth/stages,$(TOP_DIR)/equiv)
 
 # Checks of the RTL and bench
-# Mutants join a level's checks once its testbench passes, and coverage at RTL
-# freeze. The top's mutants take about 21 minutes and run only in make signoff.
+# Each level's report goes to a folder of its own, so that these runs leave
+# the whole sign-off reports that the own checks read in place.
 LANE_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
-TOP_FUNCTION_CHECKS ?= lock,design,bench,coverage
+TOP_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function-lane:
-	signoff run -j $(SIGNOFF_CORES) signoff/lzd_lane.toml --only $(LANE_FUNCTION_CHECKS)
+	signoff run -j $(SIGNOFF_CORES) signoff/lzd_lane.toml --only $(LANE_FUNCTION_CHECKS) --out $(BUILD)/signoff/lzd_lane.function
 
 function-top:
-	signoff run -j $(SIGNOFF_CORES) signoff/lzd_top.toml --only $(TOP_FUNCTION_CHECKS)
+	signoff run -j $(SIGNOFF_CORES) signoff/lzd_top.toml --only $(TOP_FUNCTION_CHECKS) --out $(BUILD)/signoff/lzd_top.function
 
 model-test:
 	python3 -m pytest -q model
@@ -186,20 +186,48 @@ handoff: $(HANDOFF_LANE) $(HANDOFF_TOP)
 # Every step runs even after a failure, and the last line counts them.
 # CI stops short of the lane's routing, so the top is synthesized with the
 # lane as a box, as its early constraint check needs no lane timing.
-CI_STEPS ?= function-lane function-top synth-lane lane-place equiv-lane early-lane \
-            synth-top early-top check-kit model-test lane-floorplan-check lane-floorplan-faults
+CI_STEPS ?= function-lane check-xcheck-lane check-xcheck-top check-xcheck-faults \
+            synth-lane lane-place equiv-lane early-lane synth-top early-top check-kit model-test \
+            lane-floorplan-check lane-floorplan-faults
 CI_VARS ?= LANE_SLOW_VIEW=
 
+# The top's function checks take longest, most of it in one thread that
+# prepares the mutant proofs, so they run beside the steps above. They get
+# 7 cores and the steps above 8, which fills the 15 of the CI machine.
+CI_BESIDE_STEPS ?= function-top
+CI_BESIDE_VARS ?= SIGNOFF_CORES=7
+CI_LOGS := $(BUILD)/ci
+
+# $(call ci_count,STEP,RESULT,SECONDS)
+define ci_count
+if [[ $(2) == passed ]]; then passed=$$((passed + 1)); \
+else failed=$$((failed + 1)); failures="$$failures $(1)"; fi; \
+echo "--- $(1) $(2) ($(3) s)"
+endef
+
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step $(CI_VARS); then \
-	    passed=$$((passed + 1)); echo "--- $$step passed ($$((SECONDS - start)) s)"; \
-	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "--- $$step FAILED ($$((SECONDS - start)) s)"; \
-	  fi; \
+	@passed=0; failed=0; failures=""; begin=$$SECONDS; \
+	mkdir -p $(CI_LOGS); \
+	for step in $(CI_BESIDE_STEPS); do \
+	  rm -f $(CI_LOGS)/$$step.log $(CI_LOGS)/$$step.result; \
+	  echo "=== $$step, beside the other steps, output in $(CI_LOGS)/$$step.log"; \
+	  ( start=$$SECONDS; result=FAILED; \
+	    if $(MAKE) --no-print-directory $$step $(CI_VARS) $(CI_BESIDE_VARS) > $(CI_LOGS)/$$step.log 2>&1; then result=passed; fi; \
+	    echo "$$result $$((SECONDS - start))" > $(CI_LOGS)/$$step.result ) & \
 	done; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; start=$$SECONDS; result=FAILED; \
+	  if $(MAKE) --no-print-directory $$step $(CI_VARS); then result=passed; fi; \
+	  $(call ci_count,$$step,$$result,$$((SECONDS - start))); \
+	done; \
+	wait; \
+	for step in $(CI_BESIDE_STEPS); do \
+	  echo "=== $$step"; cat $(CI_LOGS)/$$step.log || true; \
+	  result=FAILED; seconds=unknown; \
+	  if [[ -s $(CI_LOGS)/$$step.result ]]; then read -r result seconds < $(CI_LOGS)/$$step.result; fi; \
+	  $(call ci_count,$$step,$$result,$$seconds); \
+	done; \
+	echo "--- all steps took $$((SECONDS - begin)) s"; \
 	if [[ -n $$failures ]]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[[ $$failed -eq 0 ]]
