@@ -145,3 +145,12 @@ runs of record 13.
      - 0
      - 0 beyond stock
      - 64,641 placed cells
+   * - 16
+     - both
+     - CI with the top's mutants, four-state check with both formats
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

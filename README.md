@@ -134,11 +134,15 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock, design, bench and lane mutant checks of the sign-off command
-on both levels, the lane's flow through placement with its equivalence proof
-and floorplan check (and the check's seeded faults), the early constraint
-checks of both levels (the top synthesized with the lane as a box), the
-withdrawn-SRAM check and the model's tests, in about 14 minutes.
+It runs the lock, design, bench, mutant and coverage checks of the sign-off
+command on both levels, the four-state checks of both levels and their seeded
+faults, the lane's flow through placement with its equivalence proof and
+floorplan check (and the check's seeded faults), the early constraint checks
+of both levels (the top synthesized with the lane as a box), the
+withdrawn-SRAM check and the model's tests. The top's function checks, the
+longest step, run beside the others on 7 cores while the others take 8. A
+clean clone took 30 minutes with fewer threads on a busy machine (record
+16). CI itself has more cores free and has not been timed.
 `make signoff` rebuilds both levels from a clean checkout to GDS with their
 views, runs the whole sign-off of each and then the project's own checks; it
 takes about two and a half hours, most of it in the top's sign-off run. `make handoff`
