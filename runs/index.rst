@@ -163,6 +163,9 @@ of record 14 and the top's from record 13.
      - n/a
      - n/a
      - n/a
+   * - 16
+     - both
+     - CI with the top's mutants, four-state check with both formats
    * - 17
      - lane
      - slack and electrical, chains by clock net
