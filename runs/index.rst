@@ -166,6 +166,12 @@ of record 14 and the top's from record 13.
    * - 16
      - both
      - CI with the top's mutants, four-state check with both formats
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - 17
      - lane
      - slack and electrical, chains by clock net
