@@ -5,7 +5,9 @@ Record 09 saw lone far copies after an input pause take 10 to 12 cycles
 from input to output in scratch runs. The lane bench's ``latency`` run now
 measures a generated population of such tokens beside the directed cases,
 and two RTL changes bring every lone token without contention to 9 cycles
-or fewer, except matches of 529 bytes or more, which stay open at 10.
+or fewer, except matches of 529 bytes or more, which stay open at 10. A
+second parser change for those matches met 9 cycles but lost 20 ps of setup
+in layout, and was not kept.
 
 Population
 ----------
@@ -193,13 +195,121 @@ coverage 99.3% of lines and 99.2% of branches (99.6% and 99.5%). Mutants:
 28 of 30 caught and 20 of 20 in control logic, with the two survivors of
 record 09. ``runs/signoff.csv`` holds the lane's figures of this run.
 
+Second parser change: the whole length field
+--------------------------------------------
+
+The first change leaves the 12 matches of 529 bytes or more at 10 cycles,
+because the parser takes only one byte of 255 with the token and sums the
+rest in ``S_MATCH`` a cycle later. The second change took the whole match
+length field with its token whenever its closing byte, the first byte
+below 255, is in the window. For each window byte from 2 to 18 at which a
+field can start, the parser found the closing byte by an AND of byte tests
+and formed the bytes to take, the number of bytes of 255 and the closing
+byte, all from the window alone. The header and literal lookups picked
+these by ``literal_nibble`` and ``literal_index`` as they pick the offset,
+so the parse loop saw multiplexers only, and the length (19 plus 255 per
+byte of 255 plus the closing byte) was summed behind them. A field that
+does not close took every byte left in the window and went on in
+``S_MATCH`` as before.
+
+Function. The lane bench passed all twelve runs in the simulator and under
+sign-off (``signoff run signoff/lzd_lane.toml --only design,bench -j 4``,
+design 14 of 14, bench 15 of 15), and the model's tests passed (27).
+``literal_bytes_per_cycle`` and ``copy_bytes_per_cycle`` stayed at 16.0 and
+the short-token figures at 1.60 tokens and 8.00 bytes a cycle. The chain
+latency cases of record 19 still took 11 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tokens
+     - First change
+     - Second change
+   * - 4,350 without a second length byte of 255
+     - 8: 2,756, 9: 1,594
+     - 8: 2,756, 9: 1,594
+   * - 66 with match lengths of 529 or more
+     - 8: 7, 9: 47, 10: 12
+     - 8: 51, 9: 15
+   * - 383 marked for a bank conflict
+     - 8: 204, 9: 143, 10: 28, 11: 8
+     - 8: 204, 9: 143, 10: 28, 11: 8
+   * - ``match_latency_cycles``
+     - 10
+     - 9
+   * - ``match_latency_conflict_cycles``
+     - 11
+     - 11
+
+.. code-block:: text
+
+   latency: 383 tokens met a bank conflict, 4 met other contention, 0 with a long match length took 10 cycles
+   FIGURE match_latency_cycles 9
+   FIGURE match_latency_conflict_cycles 11
+
+Timing. Synthesis estimated a miss of 7 ps (33,352 cells) where the build
+of commit f745861 kept 6 ps (32,249 cells). The estimate's worst paths were
+the output ports of ``u_out_queue``, whose required time the estimate put
+19 ps earlier in this build. Between registers the estimate gained: the
+worst such path went from +6.5 ps (window to window, the parse loop) to
++19.3 ps (window to ``history_count``).
+Since main now stitches the lane's chains by clock net (record 17), both
+RTL versions were laid out from that commit's flow, ``make layout-lane
+LANE_THREADS=4`` (about five minutes each), and judged by ``signoff run
+signoff/lzd_lane.toml --only slack -j 4``:
+
+.. code-block:: text
+
+   f745861:        figures: period_ns=1 setup_slack_ns=0.048293 hold_slack_ns=0.02213
+   second change:  figures: period_ns=1 setup_slack_ns=0.028166 hold_slack_ns=0.022287
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Record 14 layout (179b919)
+     - f745861
+     - Second change
+   * - Synthesis estimate
+     - +6 ps, 32,249 cells
+     - +6 ps, 32,249 cells
+     - -7 ps, 33,352 cells
+   * - Setup at SS
+     - +37.3 ps
+     - +48.3 ps (``in_valid`` into the spare word's clock gate)
+     - +28.2 ps (``in_data[29]`` into ``u_in_buffer.head_data``)
+   * - Hold at FF
+     - +21.0 ps
+     - +22.1 ps
+     - +22.3 ps
+   * - Hold buffers in the routed netlist
+     - not counted
+     - 2,873
+     - 3,318
+   * - Router violations
+     - 0
+     - 0
+     - 0
+
+Every slack item passed (36 of 36) on both layouts, but the change lost
+20.1 ps of setup at SS against the same flow without it, and 9.1 ps against
+record 14's layout, so it was not kept and the RTL stays at commit 179b919.
+The worst path is not in the parser: it runs from an input port through
+three hold buffers and two gates into the input register, and the routed
+lane carries 445 more hold buffers than the build without the change. We
+take it that the added lookups (about 1,100 cells) moved placement and the
+clock tree enough to shift the input ports' hold repair, but this was not
+traced path by path. Whether a second
+layout, or a lookup that selects the closing byte once behind the
+multiplexers, recovers the slack was not tried. The lane's other sign-off
+checks, its mutants and its equivalence proof were not run on this change.
+
 Open and unchecked
 ------------------
 
 - Matches of 529 bytes or more (two or more length bytes of 255) take up to
-  10 cycles. The header path would need a scan for the end of the length
-  field at every literal offset, in the parse loop that sets the lane's
-  clock, so it was not tried. The miss stands in ``signoff/pending``.
+  10 cycles. The second parser change above meets 9 cycles but costs setup
+  in layout, so the miss stands in ``signoff/pending``.
 - A copy that ends inside its output word, followed at once by a further
   token, waits for that token's bytes to fill the word. Such a token is not
   alone under the interface's rule, and no bench run measures it. In a

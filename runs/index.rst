@@ -154,6 +154,24 @@ of record 14 and the top's from record 13.
      - 0
      - 0 beyond stock
      - 39,762 placed cells
+   * - 14
+     - lane
+     - slack, main at f745861 (chains by clock net)
+     - +48.3 ps
+     - 0
+     - +22.1 ps (FF)
+     - 0
+     - 0 router violations
+     - 27,832 um2, 58%
+   * - 14
+     - lane
+     - slack, whole length field with the token (not kept)
+     - +28.2 ps
+     - 0
+     - +22.3 ps (FF)
+     - 0
+     - 0 router violations
+     - 28,017 um2, 58%
    * - 15
      - lane and top
      - mutant survivors: bench and mutant runs
