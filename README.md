@@ -111,9 +111,10 @@ Closed at this commit:
 Open:
 - Match latency is 10 cycles for LZ4 matches of 529 bytes or more, whose
   second and later length bytes of 255 the parser sums a cycle after the
-  token (record 14, `signoff/pending`). Ending the length field in the
-  token's own cycle would put a scan at every literal offset into the parse
-  loop that sets the lane's clock, and was not tried.
+  token (record 14, `signoff/pending`). A parser change that ends the
+  whole length field in the token's own cycle met 9 cycles but lost 20 ps
+  of setup at SS in layout, on an input port path, and was not kept
+  (record 14).
 - A short copy that ends inside its output word, followed at once by a
   further token, waits for that token's bytes and can take 10 cycles. The
   interface counts such a token as not alone, and no bench run measures it
