@@ -565,10 +565,7 @@ marked tokens meet none.
 and a generated population of at least 4,000 lone tokens without contention,
 over offsets 1 to 15, 16 to 96 and 97 to 65,536, literal counts 0 to 64 and
 every output byte alignment modulo 16. ``match_latency_conflict_cycles`` is
-the worst over the marked tokens, and has no bound. An LZ4 match length
-field with two or more bytes of 255 (a match of 529 bytes or more) costs the
-parser one more cycle, and such a token's first match bytes can leave in
-cycle 10. This misses the bound and is listed as open.
+the worst over the marked tokens, and has no bound.
 
 A lane retires 16 output bytes a cycle inside literal runs, and inside long
 copies whose source is served by the recent-output register (offsets 1 to

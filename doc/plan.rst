@@ -150,11 +150,15 @@ straddles two blocks leaves only when the second block has passed L7. A
 token with both took 10 cycles (for example 21 literals at output lane 1,
 then a copy at offset 60). After every flush the output words are therefore
 put back on block boundaries (see Output words), and the word that holds a
-lone token's first match bytes never straddles. A match length of 274 to
-528 bytes has one length byte of 255, which the parser takes together with
-the byte behind it. Each further byte of 255 is summed in a later cycle,
-up to 16 of them a cycle, so a match of 529 bytes or more can take 10
-cycles, which is listed as open.
+lone token's first match bytes never straddles. A match length field
+whose closing byte (the first below 255) is inside the parse window is taken
+whole with its token, whatever its count of 255 bytes. The parser finds the
+field's end and sum for every place the field can start, from the window
+bytes alone, and the parse loop only selects among them, as it does for the
+offset. A field that runs past the window takes the window's bytes of 255
+with the token and the rest, up to 16 bytes a cycle, once they arrive. In
+the population below, matches with 1 to 20 length bytes of 255 all leave
+in 9 cycles or fewer.
 
 Throughput. Inside a literal run the input carries only literals, and 16
 bytes in give 16 bytes out each cycle. Inside a long copy the parser is idle

@@ -291,9 +291,13 @@ signoff/lzd_lane.toml --only slack -j 4``:
      - 0
      - 0
 
-Every slack item passed (36 of 36) on both layouts, but the change lost
-20.1 ps of setup at SS against the same flow without it, and 9.1 ps against
-record 14's layout, so it was not kept and the RTL stays at commit 179b919.
+Every slack item passed (36 of 36) on both layouts. The change lost 20.1
+ps of setup at SS against the same flow without it, and 9.1 ps against
+record 14's layout, but it keeps +28.2 ps, more than the +15.4 ps at which
+the lane signed off at record 13, and it is the only way found to meet the
+bound for these tokens. It is kept, and the bench's allowance of 10 cycles
+for matches of 529 bytes or more is gone, as is the pending row. The whole
+sign-off of both levels on it is the clean rebuild of record 20.
 The worst path is not in the parser: it runs from an input port through
 three hold buffers and two gates into the input register, and the routed
 lane carries 445 more hold buffers than the build without the change. We
@@ -302,14 +306,12 @@ clock tree enough to shift the input ports' hold repair, but this was not
 traced path by path. Whether a second
 layout, or a lookup that selects the closing byte once behind the
 multiplexers, recovers the slack was not tried. The lane's other sign-off
-checks, its mutants and its equivalence proof were not run on this change.
+checks, its mutants and its equivalence proof were not run on this change
+before the clean rebuild.
 
 Open and unchecked
 ------------------
 
-- Matches of 529 bytes or more (two or more length bytes of 255) take up to
-  10 cycles. The second parser change above meets 9 cycles but costs setup
-  in layout, so the miss stands in ``signoff/pending``.
 - A copy that ends inside its output word, followed at once by a further
   token, waits for that token's bytes to fill the word. Such a token is not
   alone under the interface's rule, and no bench run measures it. In a

@@ -165,7 +165,7 @@ of record 14 and the top's from record 13.
      - 27,832 um2, 58%
    * - 14
      - lane
-     - slack, whole length field with the token (not kept)
+     - slack, whole length field with the token (kept)
      - +28.2 ps
      - 0
      - +22.3 ps (FF)

@@ -193,7 +193,6 @@ module lzd_lane_tb;
   int latency_contended;
   int latency_conflict_worst;
   int latency_conflict_count;
-  int latency_long_late;
   int windows_checked;
 
   // xorshift, so that every simulator draws the same sequence
@@ -296,16 +295,7 @@ module lzd_lane_tb;
         latency_worst = cycles;
       latency_count++;
 
-      // An LZ4 match length with two or more bytes of 255 (529 bytes or
-      // more) costs the parser a cycle of its own, a listed miss held to 10
-      // cycles here.
-      if (stream_format[stream] == 0 && token_length[token] >= 529) begin
-        if (cycles > 9)
-          latency_long_late++;
-        if (cycles > 10)
-          fail($sformatf("stream %0d: token at byte %0d with a long match length took %0d cycles, above 10", stream,
-                         token_start[token], cycles));
-      end else if (cycles > 9)
+      if (cycles > 9)
         fail($sformatf("stream %0d: token at byte %0d took %0d cycles without contention, above 9", stream,
                        token_start[token], cycles));
     end
@@ -361,7 +351,6 @@ module lzd_lane_tb;
     latency_contended = 0;
     latency_conflict_worst = 0;
     latency_conflict_count = 0;
-    latency_long_late = 0;
     windows_checked = 0;
     drive_gap = 0;
     drive_token = 0;
@@ -918,8 +907,8 @@ module lzd_lane_tb;
     if (latency_count > 0) begin
       $display("latency: worst of %0d match tokens without contention, from acceptance of the token's last byte to its first match bytes",
                latency_count);
-      $display("latency: %0d tokens met a bank conflict, %0d met other contention, %0d with a long match length took 10 cycles",
-               latency_conflict_count, latency_contended, latency_long_late);
+      $display("latency: %0d tokens met a bank conflict, %0d met other contention",
+               latency_conflict_count, latency_contended);
       $display("FIGURE match_latency_cycles %0d", latency_worst);
       $display("FIGURE match_latency_conflict_cycles %0d", latency_conflict_worst);
     end

@@ -5,8 +5,9 @@
 // in one cycle, and up to TOKENS_PER_CYCLE - 1 further short LZ4 tokens join
 // it when they all fit the open output block. Long literal runs leave as
 // chunks that end on output block boundaries, so a run moves 16 bytes a
-// cycle. A match length's first byte of 255 is taken with the token, and
-// any further ones, up to 16 a cycle, in the cycles after it.
+// cycle. A match length field that ends inside the window is taken whole
+// with its token. A longer one takes the window's bytes of 255 with the
+// token and the rest, up to 16 a cycle, in the cycles after it.
 module lzd_parser
   import lzd_lane_pkg::*;
 #(
@@ -109,31 +110,71 @@ module lzd_parser
   logic [7:0]  header_high [16];
   logic [7:0]  literal_low [32];
   logic [7:0]  literal_high [32];
-  logic [15:0] header_extra_full;
-  logic [31:0] literal_extra_full;
-  logic [8:0]  header_long_length [16];
-  logic [8:0]  literal_long_length [32];
-  logic [15:0] header_second_fits;
-  logic [31:0] literal_second_fits;
-  logic [15:0] header_second_full;
-  logic [31:0] literal_second_full;
-  logic [7:0]  header_second [16];
-  logic [7:0]  literal_second [32];
+  logic [15:0] header_closed;
+  logic [31:0] literal_closed;
+  logic [5:0]  header_field_take [16];
+  logic [5:0]  literal_field_take [32];
+  logic [4:0]  header_run [16];
+  logic [4:0]  literal_run [32];
+  logic [7:0]  header_run_end [16];
+  logic [7:0]  literal_run_end [32];
 
   always_comb begin
     for (int k = 0; k <= 32; k++) begin
       count_at_least[k] = (count >= 6'(k));
     end
+  end
+
+  // Match length field from each window byte it can start at (2 to 18).
+  // The field closes at its first byte below 255, and each closing position
+  // is a plain AND of byte tests. A field that does not close takes every
+  // byte left in the window.
+  logic [31:0] byte_full;
+  logic [31:0] byte_stop;
+  logic [16:0] field_closed;
+  logic [5:0]  field_take [17];
+  logic [4:0]  field_run [17];
+  logic [7:0]  field_run_end [17];
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      byte_full[i] = (window_byte[i] == 8'hFF);
+      byte_stop[i] = count_at_least[i + 1] & ~byte_full[i];
+    end
+    for (int s = 0; s < 17; s++) begin
+      logic       all_full;
+      logic [5:0] stop_take;
+      logic [4:0] stop_run;
+
+      all_full = 1'b1;
+      field_closed[s] = 1'b0;
+      stop_take = 6'd0;
+      stop_run = 5'd0;
+      field_run_end[s] = 8'h00;
+      for (int i = s + 2; i < 32; i++) begin
+        if (all_full && byte_stop[i]) begin
+          field_closed[s] = 1'b1;
+          stop_take = stop_take | 6'(i + 1);
+          stop_run = stop_run | 5'(i - s - 2);
+          field_run_end[s] = field_run_end[s] | window_byte[i];
+        end
+        all_full = all_full & byte_full[i];
+      end
+      field_take[s] = field_closed[s] ? stop_take : count;
+      field_run[s] = field_closed[s] ? stop_run : 5'(count - 6'(s + 2));
+    end
+  end
+
+  always_comb begin
     for (int k = 0; k < 16; k++) begin
       header_short_fits[k] = count_at_least[k + 3];
       header_long_fits[k] = count_at_least[k + 4];
       header_low[k] = window_byte[k + 1];
       header_high[k] = window_byte[k + 2];
-      header_extra_full[k] = (window_byte[k + 3] == 8'hFF);
-      header_long_length[k] = 9'd19 + {1'b0, window_byte[k + 3]};
-      header_second_fits[k] = count_at_least[k + 5];
-      header_second_full[k] = (window_byte[k + 4] == 8'hFF);
-      header_second[k] = window_byte[k + 4];
+      header_closed[k] = field_closed[k + 1];
+      header_field_take[k] = field_take[k + 1];
+      header_run[k] = field_run[k + 1];
+      header_run_end[k] = field_run_end[k + 1];
     end
     // Runs longer than 16 bytes never reach the offset here, so the lookups
     // are padded to a power of two with entries that are never chosen.
@@ -142,22 +183,20 @@ module lzd_parser
       literal_long_fits[k] = 1'b0;
       literal_low[k] = 8'h00;
       literal_high[k] = 8'h00;
-      literal_extra_full[k] = 1'b0;
-      literal_long_length[k] = 9'd0;
-      literal_second_fits[k] = 1'b0;
-      literal_second_full[k] = 1'b0;
-      literal_second[k] = 8'h00;
+      literal_closed[k] = 1'b0;
+      literal_field_take[k] = 6'd0;
+      literal_run[k] = 5'd0;
+      literal_run_end[k] = 8'h00;
     end
     for (int k = 0; k < 17; k++) begin
       literal_short_fits[k] = count_at_least[k + 2];
       literal_long_fits[k] = count_at_least[k + 3];
       literal_low[k] = window_byte[k];
       literal_high[k] = window_byte[k + 1];
-      literal_extra_full[k] = (window_byte[k + 2] == 8'hFF);
-      literal_long_length[k] = 9'd19 + {1'b0, window_byte[k + 2]};
-      literal_second_fits[k] = count_at_least[k + 4];
-      literal_second_full[k] = (window_byte[k + 3] == 8'hFF);
-      literal_second[k] = window_byte[k + 3];
+      literal_closed[k] = field_closed[k];
+      literal_field_take[k] = field_take[k];
+      literal_run[k] = field_run[k];
+      literal_run_end[k] = field_run_end[k];
     end
   end
 
@@ -173,7 +212,6 @@ module lzd_parser
   logic        tail_complete;
   logic        tail_extended;
   logic [31:0] tail_length;
-  logic        tail_double;
 
   assign literal_index = (literal_left[4:0] > 5'd16) ? 5'd16 : literal_left[4:0];
   assign tail_literals = lz4_header ? {1'b0, literal_nibble} : literal_left[4:0];
@@ -182,7 +220,6 @@ module lzd_parser
   assign tail_long_nibble = (tail_nibble == 4'd15);
   assign tail_offset_low = lz4_header ? header_low[literal_nibble] : literal_low[literal_index];
   assign tail_offset_high = lz4_header ? header_high[literal_nibble] : literal_high[literal_index];
-  assign tail_need = {1'b0, tail_base} + 6'd2 + {5'd0, tail_long_nibble} + {5'd0, tail_double};
 
   always_comb begin
     if (lz4_header) begin
@@ -192,29 +229,23 @@ module lzd_parser
     end
   end
 
-  // Byte tests and long lengths are formed at every position ahead of the
-  // multiplexers to keep the parse loop short.
-  logic       tail_extra_full;
-  logic [8:0] tail_long_length;
+  // The match length field is picked whole from the lookups above, so the
+  // parse loop sees only multiplexers here.
+  logic       tail_closed;
+  logic [5:0] tail_field_take;
+  logic [4:0] tail_run;
+  logic [7:0] tail_run_end;
 
-  assign tail_extra_full = lz4_header ? header_extra_full[literal_nibble] : literal_extra_full[literal_index];
-  assign tail_long_length = lz4_header ? header_long_length[literal_nibble] : literal_long_length[literal_index];
-  // A match length with one byte of 255 and the byte behind it, when both
-  // are in the window, completes the token here like a shorter one, so that
-  // its literals and copy leave as one command.
-  logic       tail_second_fits;
-  logic       tail_second_full;
-  logic [7:0] tail_second;
+  assign tail_closed = lz4_header ? header_closed[literal_nibble] : literal_closed[literal_index];
+  assign tail_field_take = lz4_header ? header_field_take[literal_nibble] : literal_field_take[literal_index];
+  assign tail_run = lz4_header ? header_run[literal_nibble] : literal_run[literal_index];
+  assign tail_run_end = lz4_header ? header_run_end[literal_nibble] : literal_run_end[literal_index];
 
-  assign tail_second_fits = lz4_header ? header_second_fits[literal_nibble] : literal_second_fits[literal_index];
-  assign tail_second_full = lz4_header ? header_second_full[literal_nibble] : literal_second_full[literal_index];
-  assign tail_second = lz4_header ? header_second[literal_nibble] : literal_second[literal_index];
-  assign tail_double = tail_present & tail_long_nibble & tail_extra_full & tail_second_fits & ~tail_second_full;
-
-  assign tail_complete = tail_present & (~tail_long_nibble | ~tail_extra_full | (tail_second_fits & ~tail_second_full));
-  assign tail_extended = tail_present & tail_long_nibble & tail_extra_full & ~(tail_second_fits & ~tail_second_full);
-  assign tail_length = tail_double ? 32'd274 + {24'd0, tail_second}
-                     : (tail_long_nibble ? {23'd0, tail_long_length} : 32'd4 + {28'd0, tail_nibble});
+  assign tail_need = tail_long_nibble ? tail_field_take : {1'b0, tail_base} + 6'd2;
+  assign tail_complete = tail_present & (~tail_long_nibble | tail_closed);
+  assign tail_extended = tail_present & tail_long_nibble & ~tail_closed;
+  assign tail_length = tail_long_nibble ? 32'd19 + {19'd0, tail_run, tail_run_end} - {27'd0, tail_run}
+                     : 32'd4 + {28'd0, tail_nibble};
 
   // Snappy tag fields
   logic [1:0]  tag_kind;
@@ -663,7 +694,7 @@ module lzd_parser
         want_emit = (literal_nibble != 4'd0);
         literal_count = {1'b0, literal_nibble};
         saved_distance_next = {tail_offset_high, tail_offset_low};
-        match_total_next = 32'd274;
+        match_total_next = tail_length;
         take = tail_need;
         state_next = S_MATCH;
       end else if (window_last) begin
@@ -745,7 +776,7 @@ module lzd_parser
         want_emit = (literal_left[4:0] != 5'd0);
         literal_count = literal_left[4:0];
         saved_distance_next = {tail_offset_high, tail_offset_low};
-        match_total_next = 32'd274;
+        match_total_next = tail_length;
         take = tail_need;
         literal_left_next = 32'd0;
         state_next = S_MATCH;
