@@ -311,8 +311,12 @@ and P32 is one 16-byte word of 12 literals and a 20-byte match at offset 12
      - medium
      - Open. The first case has no earlier token in the lane, and its word
        waits for the later tokens that fill it. Sending a partial word by
-       cycle 8 would change the output assembler's flush, and the bound's
-       scope (what counts as contention) is not settled.
+       cycle 8 would change the output assembler's flush and put short
+       words, and so short beats at the top, into runs of short tokens.
+       The interface now counts a token as alone only when no byte of a
+       later token shares the word of its first match bytes (record 14),
+       so these tokens fall outside the bound as written. Whether the bound
+       should cover them is not settled, and the check stays in.
      - Lane run ``chain_latency`` with the bench's bound of 9, by
        ``make check-chain-latency``: fails with 11 and 10 cycles, a listed
        miss in ``signoff/pending``. A chained token whose copy leads the
