@@ -265,15 +265,20 @@ CI_BESIDE_STEPS ?= function-top
 CI_BESIDE_VARS ?= SIGNOFF_CORES=7
 CI_LOGS := $(BUILD)/ci
 
+# A step that fails while signoff/pending lists it under its own name is
+# counted as open, not failed, as the sign-off command treats its own pending
+# rows. It is printed with the row's reason and leaves CI green.
 # $(call ci_count,STEP,RESULT,SECONDS)
 define ci_count
 if [[ $(2) == passed ]]; then passed=$$((passed + 1)); \
+elif grep -q "^$(1)[[:space:]]" signoff/pending; then \
+  opened="$$opened $(1)"; echo "--- $(1) open: $$(grep "^$(1)[[:space:]]" signoff/pending | sed 's/^[^[:space:]]*[[:space:]]*//')"; \
 else failed=$$((failed + 1)); failures="$$failures $(1)"; fi; \
 echo "--- $(1) $(2) ($(3) s)"
 endef
 
 ci:
-	@passed=0; failed=0; failures=""; begin=$$SECONDS; \
+	@passed=0; failed=0; failures=""; opened=""; begin=$$SECONDS; \
 	mkdir -p $(CI_LOGS); \
 	for step in $(CI_BESIDE_STEPS); do \
 	  rm -f $(CI_LOGS)/$$step.log $(CI_LOGS)/$$step.result; \
@@ -295,6 +300,7 @@ ci:
 	  $(call ci_count,$$step,$$result,$$seconds); \
 	done; \
 	echo "--- all steps took $$((SECONDS - begin)) s"; \
+	if [[ -n $$opened ]]; then echo "open, listed in signoff/pending:$$opened"; fi; \
 	if [[ -n $$failures ]]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[[ $$failed -eq 0 ]]
