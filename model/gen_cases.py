@@ -13,18 +13,18 @@ that refer to it, and one end record closes the file.
 
 | kind | aux | payload |
 | --- | --- | --- |
-| 01 stream | bit 0: wait until the lane is idle before the first word | [0] cfg_format, [31:16] cfg_window[15:0], [32] error expected, [34:33] stat_cause, [35] cfg_window[16], [79:48] input words, [111:80] output bytes |
+| 01 stream | bit 0: wait until the lane is idle before the first word, bit 1: the last word may hold no byte | [0] cfg_format, [31:16] cfg_window[15:0], [32] error expected, [34:33] stat_cause, [35] cfg_window[16], [79:48] input words, [111:80] output bytes |
 | 02 input word | [4:0] in_count, [6] drive the bytes above the count as given, [7] in_last | in_data |
 | 03 output bytes | [4:0] bytes held (16 except in the last record) | expected output bytes, packed in stream order |
 | 04 window | 0 literal figure, 1 copy figure, 2 must reach 16 bytes a cycle, 3 printed only, 4 short-token figure, 5 short tokens printed only | [31:0] first byte, [63:32] end byte (both output byte indices of the stream), [95:64] tokens that start in the window (4 and 5) |
 | 05 latency | bit 0: alone in the lane, bit 1: exposed to a bank conflict | [31:0] input word that holds the match token's last byte, [63:32] index of the copy's first output byte, [79:64] literal count, [87:80] input words from the token's first to its last, [104:88] offset, [127:105] match length |
 | 06 reset | 0 | [31:0] input words accepted before core_rst_n falls, [63:32] cycles after that acceptance, [95:64] cycles held low |
-| 07 input gap | 0 | [31:0] input words accepted before the gap, [63:32] shortest gap in cycles, [95:64] output bytes due by the gap's end |
+| 07 input gap | bit 0: exactly this long, and no output check | [31:0] input words accepted before the gap, [63:32] shortest gap in cycles, [95:64] output bytes due by the gap's end |
 | ff end | 0 | 0 |
 
 Output bytes of a stream that ends in error are the bytes written before the
 error point. The bench lengthens a gap to cover the bytes still owed when it
-starts, at two cycles a word plus twenty. A stream with a reset record is dropped by the reset; its output
+starts, at two cycles a word plus twenty, except for an exact gap. A stream with a reset record is dropped by the reset; its output
 is checked only up to the reset. A bench run given +also=NAME takes the
 streams of lane_NAME.hex after its own, loaded from the first file's end
 record on.
@@ -57,6 +57,7 @@ WINDOW_SHORT = 4
 WINDOW_SHORT_REPORT = 5
 
 FLAG_IDLE = 1
+FLAG_EMPTY_END = 2
 
 LATENCY_LONE = 1
 LATENCY_CONFLICT = 2
@@ -83,6 +84,10 @@ class Stream:
         self.flags = flags
         self.stale = bytes(stale)
         self.result = decode(self.data, fmt, window)
+        tokens = self.result.tokens
+        if (fmt == LZ4 and self.result.error is None and len(tokens) > 1 and tokens[-1].literals == 0
+                and tokens[-1].length == 0):
+            self.flags |= FLAG_EMPTY_END
         self.probes = []
         self.outputs = None
 
@@ -174,6 +179,20 @@ def latency(stream, token_index, flags=0):
     stream.probes.append((KIND_LATENCY, flags, payload))
 
 
+def latency_pair(stream, token_index, flags=0):
+    """Probe on a Snappy copy measured together with the literal element right before it."""
+    outputs = stream.token_outputs()
+    literal, position = outputs[token_index - 1]
+    token, _ = outputs[token_index]
+    if literal.length or not token.length or literal.literals > 16:
+        raise ValueError("pair probe needs a literal of up to 16 bytes and a copy behind it")
+    first_word = literal.start // 16
+    last_word = (token.end - 1) // 16
+    payload = (last_word | (position + literal.literals) << 32 | literal.literals << 64 | (last_word - first_word) << 80
+               | token.offset << 88 | token.length << 105)
+    stream.probes.append((KIND_LATENCY, flags, payload))
+
+
 def reset(stream, words, delay, hold):
     stream.probes.append((KIND_RESET, 0, words | delay << 32 | hold << 64))
 
@@ -189,6 +208,11 @@ def gap(stream, words, cycles):
     if stream.result.error is not None and due > len(stream.result.output):
         due = len(stream.result.output)
     stream.probes.append((KIND_GAP, 0, words | cycles << 32 | due << 64))
+
+
+def exact_gap(stream, words, cycles):
+    """Pause the input for exactly this many cycles, without checking the output."""
+    stream.probes.append((KIND_GAP, 1, words | cycles << 32))
 
 
 # Data
@@ -314,6 +338,10 @@ def latency_cases():
         latency(stream, 1)
     lone_lz4(case, random.Random(112))
     lone_snappy(case, random.Random(113))
+    own_write_conflicts(case, random.Random(114))
+    flushed_word_conflicts(case, random.Random(115))
+    long_fields(case, random.Random(116))
+    snappy_pairs(case, random.Random(117))
     return case
 
 
@@ -358,15 +386,18 @@ def snappy_filler(rng, in_position, out_position, alignment):
     return [("lit", noise(rng, count)), ("copy", offset, length, kind)], size, count + length
 
 
-def conflict_exposed(position, literals, offset, length):
+def conflict_exposed(position, literals, offset, length, flushed=None):
     """Whether a bank read for a copy's first 16 bytes shares a bank with the
-    history write of one of the token's own blocks ahead of it.
+    history write of one of the token's own blocks ahead of it, or of an
+    8-byte word that a flush inside the token wrote.
 
     Sources within 96 bytes of the output lane come from the recent-output
     register and read no bank. A block is written once the token fills it,
     with its even and odd words in banks 2b and 2b + 1 (b its block number
     modulo 16), and a read of the block-aligned source s takes banks s / 8,
-    s / 8 + 1 and, unless s is a multiple of 8, s / 8 + 2 (modulo 32).
+    s / 8 + 1 and, unless s is a multiple of 8, s / 8 + 2 (modulo 32). A
+    token cut by an input pause flushes its output up to byte flushed, which
+    writes every 8-byte word completed by then, also in the read's own block.
     """
     copy = position + literals
     end = copy + length
@@ -382,6 +413,10 @@ def conflict_exposed(position, literals, offset, length):
         for ahead in range(position // 16, block):
             if 16 * ahead + 16 <= end and {2 * (ahead % 16), 2 * (ahead % 16) + 1} & banks:
                 return True
+        if flushed is not None:
+            for word in (16 * block, 16 * block + 8):
+                if position < word + 8 <= flushed and (word // 8) % 32 in banks:
+                    return True
     return False
 
 
@@ -535,6 +570,186 @@ def lone_probes(stream, pauses, measured):
         if conflict_exposed(position, token.literals, token.offset, token.length) != exposed:
             raise AssertionError(f"token {index} has the wrong exposure to bank conflicts")
         latency(stream, index, LATENCY_LONE | (LATENCY_CONFLICT if exposed else 0))
+
+
+# Streams of the review of the latency changes
+
+def aligned_prefix(rng):
+    """One input word of LZ4 that gives 320 bytes out."""
+    return [("lit", noise(rng, 11)), ("copy", 11, 309)]
+
+
+def lone_series(case, rng, specs, history=1024):
+    """LZ4 match tokens alone in the lane, each after a filler and an input pause.
+
+    A spec is (alignment, literals, length, choose, cut, field_pause).
+    choose(position, literals, length, flushed) gives the offset, or None to
+    skip the spec. A cut of 1 or more cycles pauses the input for exactly
+    that long at the token's last word boundary, and field_pause pauses it
+    at the first word boundary inside the match-length field. Copies of 16
+    bytes or more fill the output word of their first bytes, so no later
+    token shares it.
+    """
+    seq = []
+    pending = noise(rng, history)
+    in_position = 0
+    out_position = 0
+    tokens = 0
+    pauses = []
+    cuts = []
+    measured = []
+    for alignment, literals, length, choose, cut, field_pause in specs:
+        if length < 16:
+            raise ValueError("series copies hold 16 bytes or more")
+        filler, size, produced = lz4_filler(rng, pending, in_position, out_position, alignment)
+        seq += filler
+        tokens += 1
+        in_position += size
+        out_position += produced
+        pending = b""
+        size = lz4_token_size(literals, length)
+        flushed = None
+        boundary = 16 * ((in_position + size - 1) // 16)
+        if cut:
+            if boundary <= in_position:
+                raise ValueError("a cut token must span two input words")
+            header = 1 + (literals >= 15) * ((literals - 15) // 255 + 1)
+            flushed = out_position + max(0, min(literals, boundary - in_position - header))
+        offset = choose(out_position, literals, length, flushed)
+        if offset is None:
+            continue
+        pauses.append(in_position // 16)
+        if cut:
+            cuts.append((boundary // 16, cut))
+        if field_pause:
+            field = in_position + lz4_token_size(literals, 4)
+            inside = 16 * (field // 16 + 1)
+            if inside >= in_position + size:
+                raise ValueError("the match-length field ends before the next input word")
+            pauses.append(inside // 16)
+        seq += [("lit", noise(rng, literals)), ("copy", offset, length)]
+        measured.append((tokens, conflict_exposed(out_position, literals, offset, length, flushed)))
+        tokens += 1
+        in_position += size
+        out_position += literals + length
+    seq.append(("lit", noise(rng, 5)))
+    stream = case.lz4(seq)
+    for words in sorted(pauses + [words for words, _ in cuts]):
+        cycles = dict(cuts).get(words)
+        if cycles:
+            exact_gap(stream, words, cycles)
+        else:
+            gap(stream, words, 20)
+    for index, exposed in measured:
+        latency(stream, index, LATENCY_LONE | (LATENCY_CONFLICT if exposed else 0))
+    return stream
+
+
+def own_write_conflicts(case, rng):
+    """L2: lone tokens of 48 to 64 literals whose first read meets the write of
+    their own literal blocks, at offsets 300 to 340 and the same plus 256."""
+    stream = case.lz4(aligned_prefix(rng) + [("lit", noise(rng, 64)), ("copy", 320, 4)])
+    gap(stream, 1, 20)
+    latency(stream, 1, LATENCY_LONE | LATENCY_CONFLICT)
+
+    def far(position, literals, length, flushed):
+        return rng.choice(range(300, 341)) + rng.choice((0, 256))
+
+    specs = [(alignment, literals, rng.randrange(16, 41), far, 0, False)
+             for alignment in range(16) for literals in range(48, 65)]
+    rng.shuffle(specs)
+    lone_series(case, rng, specs)
+
+
+def flushed_word_conflicts(case, rng):
+    """L5: lone tokens cut by a short input pause inside their literals or
+    offset, whose first read falls on a bank that the flush at the cut wrote."""
+    seq = aligned_prefix(rng)
+    stream = case.add(build_lz4(seq) + b"\xe0" + noise(rng, 14) + b"\x0e" + b"\x01", LZ4)
+    gap(stream, 1, 20)
+    exact_gap(stream, 2, 4)
+    latency(stream, 1, LATENCY_LONE | (LATENCY_CONFLICT if conflict_exposed(320, 14, 270, 4, 334) else 0))
+
+    def on_flushed_bank(position, literals, length, flushed):
+        copy = position + literals
+        block = copy // 16
+        banks = {(word // 8) % 32 for word in (16 * block, 16 * block + 8) if position < word + 8 <= flushed}
+        choices = [offset for offset in range(97 + copy % 16, min(copy, 1024))
+                   if ((copy - offset) // 8) % 32 in banks]
+        return rng.choice(choices) if choices else None
+
+    def elsewhere(position, literals, length, flushed):
+        return rng.randrange(97 + (position + literals) % 16, min(position + literals, 1024))
+
+    specs = []
+    for alignment in range(16):
+        for literals in range(14, 29):
+            specs.append((alignment, literals, rng.randrange(16, 19), on_flushed_bank, rng.randrange(1, 9), False))
+        for literals in rng.sample(range(14, 29), 4):
+            specs.append((alignment, literals, rng.randrange(16, 19), elsewhere, rng.randrange(1, 9), False))
+    rng.shuffle(specs)
+    lone_series(case, rng, specs)
+
+
+def long_fields(case, rng):
+    """L3: lone tokens whose match-length field holds 1 to 64 bytes of 255,
+    with and without an input pause inside the field."""
+    def near(position, literals, length, flushed):
+        return rng.randrange(1, 97)
+
+    specs = []
+    for extension in range(1, 65):
+        length = 19 + 255 * extension + rng.randrange(255)
+        specs.append((rng.randrange(16), rng.randrange(17), length, near, 0, False))
+    for extension in rng.sample(range(16, 65), 12):
+        length = 19 + 255 * extension + rng.randrange(255)
+        specs.append((rng.randrange(16), rng.randrange(17), length, near, 0, True))
+    lone_series(case, rng, specs)
+
+
+def snappy_pairs(case, rng):
+    """L4: Snappy copies of all three tags, each right behind a literal element
+    that starts its input word, alone after an input pause and measured with
+    that literal as one token."""
+    stream = case.add(hex_bytes("05 08 61 62 63 06 03 00"), SNAPPY, flags=FLAG_IDLE)
+    latency_pair(stream, 1, LATENCY_LONE)
+
+    seq = [("lit", noise(rng, 65536))]
+    in_position = len(build_snappy(seq + [("copy", 1, 4, 1)])) - 2
+    out_position = 65536
+    tokens = 1
+    pauses = []
+    measured = []
+    for number in range(1104):
+        alignment = number % 16
+        kind = 1 + number // 16 % 3
+        filler, size, produced = snappy_filler(rng, in_position, out_position, alignment)
+        seq += filler
+        tokens += 2
+        in_position += size
+        out_position += produced
+        if kind == 1:
+            offset, length = rng.randrange(1, 2048), rng.randrange(4, 12)
+        elif kind == 2:
+            offset, length = (rng.randrange(1, 97) if rng.random() < 0.3 else far_offset(rng)), rng.randrange(1, 65)
+        else:
+            offset, length = rng.choice((65536, 65535, far_offset(rng))), rng.randrange(1, 65)
+        literals = 16 - 1 - {1: 2, 2: 3, 3: 5}[kind]
+        if conflict_exposed(out_position, literals, offset, length):
+            continue
+        pauses.append(in_position // 16)
+        seq += [("lit", noise(rng, literals), 0), ("copy", offset, length, kind)]
+        measured.append(tokens + 1)
+        tokens += 2
+        in_position += 16
+        out_position += literals + length
+        pauses.append(in_position // 16)
+    seq.append(("lit", noise(rng, 5)))
+    stream = case.snappy(seq, window=65536)
+    for words in pauses:
+        gap(stream, words, 20)
+    for index in measured:
+        latency_pair(stream, index, LATENCY_LONE)
 
 
 def offsets():
@@ -700,6 +915,14 @@ def errors():
     case.lz4([("lit", b"a"), ("copy", 1, 4), ("lit", b"b"), ("copy", 6, 4), ("copy", 11, 4), ("copy", 3, 5),
               ("lit", b"c"), ("copy", 2, 4), ("lit", b"d")])
     good()
+
+    # L3: a match-length field that never closes, past the parser's window,
+    # with offset 3 and offset 0, with and without a pause inside the field
+    for offset in ("03 00", "00 00"):
+        data = hex_bytes("3f 61 62 63 " + offset) + b"\xff" * 26
+        case.add(data, LZ4, error=3)
+        stream = case.add(data, LZ4, error=3)
+        gap(stream, 1, 20)
     return case
 
 
@@ -939,6 +1162,14 @@ def short_cases():
                                                       rng.randrange(4, 19))]
     seq.append(("lit", noise(rng, 6)))
     case.lz4(seq)
+
+    # L6: a final sequence that adds no byte, alone in the last input word,
+    # behind 64 bytes out that end a block and 70 that end in a flush
+    for length in (4, 10):
+        data = build_lz4([("lit", noise(rng, 60)), ("copy", 1, length), ("raw", b"\x00")])
+        case.add(data, LZ4)
+        stream = case.add(data, LZ4)
+        gap(stream, 4, 60)
     return case
 
 

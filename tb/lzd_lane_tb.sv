@@ -3,7 +3,7 @@
 
 module lzd_lane_tb;
 
-  localparam int RECORDS = 131072;
+  localparam int RECORDS = 262144;
   localparam int STREAMS = 256;
   localparam int PROBES = 512;
   localparam int GAPS = 8192;
@@ -113,6 +113,7 @@ module lzd_lane_tb;
   int gap_words [GAPS];
   int gap_cycles [GAPS];
   int gap_due [GAPS];
+  bit gap_exact [GAPS];
 
   // Measured match tokens, in stream order
   int token_count;
@@ -186,6 +187,7 @@ module lzd_lane_tb;
 
   int words_out;
   int short_words;
+  int empty_ends;
   int bytes_out;
   int streams_done;
   int latency_worst;
@@ -344,6 +346,7 @@ module lzd_lane_tb;
     drain_left = -1;
     words_out = 0;
     short_words = 0;
+    empty_ends = 0;
     bytes_out = 0;
     streams_done = 0;
     latency_worst = 0;
@@ -501,6 +504,7 @@ module lzd_lane_tb;
             gap_words[gap_count] = int'(payload[31:0]);
             gap_cycles[gap_count] = int'(payload[63:32]);
             gap_due[gap_count] = int'(payload[95:64]);
+            gap_exact[gap_count] = records[index][128];
             gap_count++;
             stream_gap_count[stream]++;
           end
@@ -653,8 +657,12 @@ module lzd_lane_tb;
           if (out_error !== 1'(stream_error[stream]))
             fail($sformatf("stream %0d: out_error %b on the last word, expected %0d", stream, out_error,
                            stream_error[stream]));
-          if (count == 0 && stream_bytes[stream] != 0 && !stream_error[stream])
+          // An LZ4 final sequence without literals adds no byte, so its
+          // word can close a stream whose bytes have all left.
+          if (count == 0 && stream_bytes[stream] != 0 && !stream_error[stream] && (stream_flags[stream] & 2) == 0)
             fail($sformatf("stream %0d: empty last word on a good stream", stream));
+          if (count == 0 && stream_bytes[stream] != 0 && !stream_error[stream])
+            empty_ends++;
           for (int earlier = pulse_stream; earlier < stream; earlier++)
             if (stream_error[earlier] && !abandoned[earlier])
               fail($sformatf("stream %0d ended with no stat_error for stream %0d", stream, earlier));
@@ -700,6 +708,10 @@ module lzd_lane_tb;
         reset_countdown = reset_delay[drive_stream];
       end
       if (drive_gap < stream_gap_first[drive_stream] + stream_gap_count[drive_stream]
+          && gap_words[drive_gap] == drive_word && gap_exact[drive_gap]) begin
+        drive_wait = gap_cycles[drive_gap];
+        drive_gap++;
+      end else if (drive_gap < stream_gap_first[drive_stream] + stream_gap_count[drive_stream]
           && gap_words[drive_gap] == drive_word) begin
         owed = bytes_owed(drive_stream, gap_due[drive_gap]);
         drive_wait = gap_cycles[drive_gap];
@@ -915,8 +927,8 @@ module lzd_lane_tb;
     if (windows_checked > 0)
       $display("windows: %0d inside long copies checked for 16 bytes per cycle", windows_checked);
 
-    $display("lane bench: %0d streams ended, %0d bytes in %0d words (%0d short before a last word), %0d resets, %0d gaps checked, %0d cycles",
-             streams_done, bytes_out, words_out, short_words, resets_done, gaps_checked, cycle);
+    $display("lane bench: %0d streams ended, %0d bytes in %0d words (%0d short before a last word, %0d empty last words of good streams), %0d resets, %0d gaps checked, %0d cycles",
+             streams_done, bytes_out, words_out, short_words, empty_ends, resets_done, gaps_checked, cycle);
     if (failures > 0)
       $fatal(1, "BENCH FAIL");
     $display("BENCH PASS");
