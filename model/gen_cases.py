@@ -588,7 +588,8 @@ def lone_series(case, rng, specs, history=1024):
     that long at the token's last word boundary, and field_pause pauses it
     at the first word boundary inside the match-length field. Copies of 16
     bytes or more fill the output word of their first bytes, so no later
-    token shares it.
+    token shares it, and a length of None ends the copy at its block's end
+    for the same reason.
     """
     seq = []
     pending = noise(rng, history)
@@ -599,14 +600,17 @@ def lone_series(case, rng, specs, history=1024):
     cuts = []
     measured = []
     for alignment, literals, length, choose, cut, field_pause in specs:
-        if length < 16:
-            raise ValueError("series copies hold 16 bytes or more")
         filler, size, produced = lz4_filler(rng, pending, in_position, out_position, alignment)
         seq += filler
         tokens += 1
         in_position += size
         out_position += produced
         pending = b""
+        if length is None:
+            length = (-(out_position + literals)) % 16
+            length += 16 if length < 4 else 0
+        if length < 16 and (out_position + literals + length) % 16:
+            raise ValueError("a series copy shares its output word with the next token")
         size = lz4_token_size(literals, length)
         flushed = None
         boundary = 16 * ((in_position + size - 1) // 16)
@@ -685,6 +689,7 @@ def flushed_word_conflicts(case, rng):
     for alignment in range(16):
         for literals in range(14, 29):
             specs.append((alignment, literals, rng.randrange(16, 19), on_flushed_bank, rng.randrange(1, 9), False))
+            specs.append((alignment, literals, None, on_flushed_bank, rng.randrange(1, 9), False))
         for literals in rng.sample(range(14, 29), 4):
             specs.append((alignment, literals, rng.randrange(16, 19), elsewhere, rng.randrange(1, 9), False))
     rng.shuffle(specs)
