@@ -373,3 +373,121 @@ bytes), short tokens from a stream's first byte (``errors``), ``in_last``
 inside a chain whose last copy is cut at the word's end (53 bytes), the same
 tokens with a 40-cycle pause behind the cut copy, and the chained token of
 C4 whose copy leads the next command.
+
+Review of the latency changes
+=============================
+
+A review of the three latency changes to the lane (realignment of output
+words after a flush, the whole match-length field taken with its token, and
+the definitions of contention, "alone" and the bank-conflict mark), from the
+requirements, the plan and the interface alone, gave six cases. Each is now
+a stream of the lane bench (record 21). These streams were added after the
+clean rebuild of both levels started, on the same RTL (commit 041312d). Cycle
+counts are from the transfer of the word that holds the token's last byte.
+
+.. list-table:: Latency changes review findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The 32-byte prefix of C4, a pause, then ``00 20 00`` four times as
+       the last word. Nothing contends with the first token, but its first
+       match bytes leave in cycle 11, because the output word waits for the
+       three later tokens that fill it. The clause that no later token may
+       share that word takes the token out of the population, so the miss
+       no longer shows in ``match_latency_cycles``.
+     - high
+     - None in this change, because this is C4. Whether a later token in
+       the same output word counts as contention is a question for the
+       requirement's owner.
+     - Lane ``chain_latency`` by ``make check-chain-latency``, unchanged:
+       fails with 11 and 10 cycles, a listed miss in ``signoff/pending``.
+   * - L2
+     - A lone token whose first read meets the write of its own literal
+       blocks is marked and has no bound: 320 bytes out, a pause, then
+       ``F0 31``, 64 literals and offset ``40 01`` (320) with a 4-byte
+       match.
+     - medium
+     - None in this change. The contention definition names a bank
+       conflict, and behind a pause such a conflict can only be with the
+       token's own writes. Whether that counts as contention, and a bound
+       on ``match_latency_conflict_cycles``, are questions for the
+       requirement's owner.
+     - Lane ``latency``: the stream above takes 9 cycles (marked). 272
+       lone tokens of 48 to 64 literals at offsets 300 to 340 and 556 to
+       596, every alignment: 259 marked take 8 to 11 (65 take 10, 4 take
+       11), and the 13 unmarked take 9 at most. Passes, since marked
+       tokens have no bound.
+   * - L3
+     - A match-length field that runs past the window and never closes
+       (``3F 61 62 63 03 00``, then 26 bytes of 255 and ``in_last``). The
+       plan said the window's bytes of 255 are taken with the token, so
+       match bytes could leave before the cut is known, and with offset 0
+       the cause would be 0 where the interface requires 3.
+     - medium
+     - The plan now states that the copy is issued and judged only once
+       the closing byte is in the window, as the lane does. The interface
+       adds fields of 1 to 64 bytes of 255 to the population.
+     - Lane ``errors``: the stream with offset 3 and 0, with and without a
+       20-cycle pause in the field, give "abc", no match byte and cause 3.
+       Lane ``latency``: 76 lone tokens with fields of 1 to 64 bytes, 12
+       with a pause inside the field, take 9 at most. Pass.
+   * - L4
+     - Snappy copies count as alone only when they start an input word.
+       ``05 08 61 62 63 06 03 00`` (literal "abc", then a 2-byte copy at
+       offset 3) is never alone, although the plan sends the literal and
+       its copy as one command.
+     - medium
+     - The interface now says that the bench measures a Snappy copy with a
+       literal element of up to 16 bytes right before it as one token and
+       holds it to the bound. The definition of "alone" is unchanged and
+       the question stays with the requirement's owner.
+     - Lane ``latency``: the stream above takes 8 cycles, and 1,015 lone
+       pairs with copies of all three tags (offsets up to 65,536) take 9 at
+       most. Pass.
+   * - L5
+     - The mark's claim that it covers every conflict. A token cut by an
+       input pause inside its literals or offset has its output flushed,
+       which writes 8-byte words inside the read's own block, and the mark
+       counted only whole blocks ahead of the read. Example: 320 bytes out,
+       a pause, ``E0``, 14 literals and ``0E``, a 4-cycle pause, then
+       ``01`` (offset 270) as the last word.
+     - low
+     - The interface restates the mark as what it covers, and the case
+       generator also marks a cut token against the 8-byte words that the
+       flush completes, including those in the read's own block.
+     - Lane ``latency``: the stream above takes 8 cycles. The mark already
+       caught it through the copy's second block. 137 tokens cut by a pause
+       of 1 to 8 cycles, with the source put on the flushed word's bank
+       where the flush completes a word in the read's block:
+       80 marked take 9 at most and 57 unmarked take 9 at most. The wider
+       mark adds one token. Pass.
+   * - L6
+     - An LZ4 stream whose final sequence adds no byte (``F0 2D``, 60
+       literals, ``01 00``, then the last word ``00`` 60 cycles later) must
+       close with a last word of count 0, which the interface allowed only
+       for an empty stream or an error end.
+     - low
+     - The interface allows count 0 on the last word of such a stream, with
+       ``out_error`` low. The lane bench accepts an empty last word only for
+       these streams. The rule for a last beat at the top is unchanged.
+     - Lane ``short``: the stream above and one of 70 bytes out, with and
+       without the pause. Three of the four close with count 0, no error.
+       Pass. The top's ``gaps`` run was not given this stream, so the beat
+       is unchecked.
+
+The review's cases that held were not all run as streams. Realignment
+around flushes, errors and resets, the earlier 10-cycle case, the packer's
+beat counts, offset 65,536 after a flush and the reach of the recent-output
+register were worked through the documents only. A field that closes inside
+the window, or past it with a pause inside, takes 9 cycles at most in the
+L3 streams above. The review also asks that the throughput figures and the
+lane's synthesis and layout estimate be measured again on the changed RTL,
+which is the clean rebuild of record 20, and that the ``reset`` and
+``backpressure`` runs place their resets and classify their tokens by the
+new rules, which was not done.

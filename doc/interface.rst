@@ -509,7 +509,13 @@ word ends at the end of its block, short if need be, which puts the words
 back on block boundaries. For example, after a short word that ends with
 stream byte 999, the next word holds bytes 1,000 to 1,007 and the one after
 it bytes 1,008 to 1,023. The last word of a stream has ``out_last`` high,
-and its count is 1 to 16, or 0 only for an empty stream or an error end.
+and its count is 1 to 16, or 0 for an empty stream, an error end, or an LZ4
+stream whose final sequence adds no byte (a final token without literals).
+In the last case the lane sends every earlier byte without waiting for the
+final token, so the last word can hold none, and ``out_error`` stays low.
+For example, ``F0 2D``, 60 literals and ``01 00`` give 64 bytes, and a
+last input word ``00`` that arrives after they have left gives a last word
+with count 0.
 The words of a stream all leave before any word of the next.
 
 ``stat_error`` is high for exactly one cycle for each stream that ends in
@@ -556,16 +562,28 @@ complete, into banks 2b and 2b + 1 (b its block number modulo 16). A copy's
 piece of a block reads the banks when its offset exceeds 96 plus the lane of
 its first byte, and then takes banks s/8, s/8 + 1 and, unless s is a
 multiple of 8, s/8 + 2 (modulo 32), where s is the block's address less the
-offset. Behind an input pause no other write is in flight. The case
+offset. A token cut by a short input pause inside its literals or offset
+has its output flushed at the cut. The mark takes the flush to write every
+8-byte word completed by then into bank a[7:3] (a the word's address), and
+for such a token it also counts those words, including words in the read's
+own block. Behind an input pause no other write is in flight. The case
 generator marks such tokens from the reference model's byte positions. The
-mark covers every conflict that can reach the first match bytes, and some
-marked tokens meet none.
+mark covers conflicts with the token's own block writes and flushed words
+as described here. It is not shown to cover every conflict, and some marked
+tokens meet none.
 
 ``match_latency_cycles`` is the worst over the two directed LZ4 cases above
 and a generated population of at least 4,000 lone tokens without contention,
-over offsets 1 to 15, 16 to 96 and 97 to 65,536, literal counts 0 to 64 and
-every output byte alignment modulo 16. ``match_latency_conflict_cycles`` is
-the worst over the marked tokens, and has no bound.
+over offsets 1 to 15, 16 to 96 and 97 to 65,536, literal counts 0 to 64,
+every output byte alignment modulo 16, and match-length fields of 1 to 64
+bytes of 255, with and without an input pause inside the field. The
+population also holds Snappy copies of all three tags (offsets up to
+65,536), each measured together with a literal element of up to 16 bytes
+right before it as one token, and the Snappy form of the directed case,
+``05 08 61 62 63 06 03 00``. Whether such a pair counts as alone under the
+definition above is not settled, and the bench holds it to the bound.
+``match_latency_conflict_cycles`` is the worst over the marked tokens, and
+has no bound.
 
 A lane retires 16 output bytes a cycle inside literal runs, and inside long
 copies whose source is served by the recent-output register (offsets 1 to

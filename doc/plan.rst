@@ -155,10 +155,16 @@ whose closing byte (the first below 255) is inside the parse window is taken
 whole with its token, whatever its count of 255 bytes. The parser finds the
 field's end and sum for every place the field can start, from the window
 bytes alone, and the parse loop only selects among them, as it does for the
-offset. A field that runs past the window takes the window's bytes of 255
-with the token and the rest, up to 16 bytes a cycle, once they arrive. In
-the population below, matches with 1 to 20 length bytes of 255 all leave
-in 9 cycles or fewer.
+offset. A field that runs past the window is summed as its bytes of 255
+arrive, up to 16 bytes a cycle, but the copy is issued and its offset
+judged only once the closing byte is in the window. Until then no match
+byte leaves. A stream that ends inside such a field therefore gives its
+literals and a truncation error (cause 3), even when its offset is 0. For
+example, ``3F 61 62 63 03 00`` followed by 26 bytes of 255 and ``in_last``
+gives "abc" and cause 3, also with a 20-cycle input pause inside the field.
+Timed from the word that holds the closing byte, matches with fields of 1
+to 64 bytes of 255 all leave in 9 cycles or fewer, also with a pause inside
+the field (lane bench runs ``errors`` and ``latency``, record 21).
 
 Throughput. Inside a literal run the input carries only literals, and 16
 bytes in give 16 bytes out each cycle. Inside a long copy the parser is idle

@@ -217,3 +217,12 @@ of record 14 and the top's from record 13.
      - n/a
      - n/a
      - n/a
+   * - 21
+     - lane
+     - bench, cases of the latency changes review (L1 open as C4, L2 open)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
