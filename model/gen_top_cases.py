@@ -23,7 +23,7 @@ streams, field 2 the number of lines. Line 1+s describes stream s:
 | 9 | byte count of that short beat |
 | 10 | first line of the input gap table |
 | 11 | number of input gaps |
-| 12 | flags: bit 0, the result is the same for any window of 64 or more |
+| 12 | flags: bit 0, the result is the same for any window of 64 or more; bit 1, the last beat may hold no byte |
 
 The gap table holds eight 64-bit entries a line: bits 31:0 the beat after
 which the fetch unit pauses, bits 63:32 the output bytes that the input up to
@@ -42,6 +42,7 @@ from lzd_model import LZ4, SNAPPY, build_lz4, build_snappy, decode, encode_lz4, 
 MAGIC = 0x4C5A4454
 NONE = 0xFFFFFFFF
 ANY_WINDOW = 1
+EMPTY_END = 2
 LINE = 64
 
 WORDS = ("the of and to in is that for it as with was on be by this are from at or an have not which "
@@ -138,6 +139,10 @@ class Stream:
         result = decode(received, fmt, window)
         self.output = result.output
         self.cause = result.error
+        tokens = result.tokens
+        # an LZ4 final sequence without literals adds no byte to the last beat
+        self.empty_end = (fmt == LZ4 and result.error is None and short is None and len(tokens) > 1
+                          and tokens[-1].literals == 0 and tokens[-1].length == 0)
         if short is not None:
             self.cause = 3
         if any_window:
@@ -194,7 +199,7 @@ def write_case(name, streams, seed, folder=None):
         descriptors.append(fields([
             stream.ident, stream.fmt, stream.window, len(stream.data), input_line, len(stream.output), output_line,
             NONE if stream.cause is None else stream.cause, short_beat, short_count, gap_line, len(stream.gaps),
-            ANY_WINDOW if stream.any_window else 0]))
+            (ANY_WINDOW if stream.any_window else 0) | (EMPTY_END if stream.empty_end else 0)]))
     lines = [fields([MAGIC, len(streams), base + len(body)])] + descriptors + body
     path = folder / f"top_{name}.hex"
     with open(path, "w") as out:
@@ -277,6 +282,12 @@ def case_gaps():
     data = build_lz4(items)
     beats = (len(data) + 63) // 64
     streams.append(Stream(0x54, data, gaps=range(0, beats - 1, 2)))
+
+    # a final sequence that adds no byte, alone in the last beat, with and
+    # without a pause after the 64 bytes before it
+    data = build_lz4([("lit", text(rng, 60)), ("copy", 1, 4), ("raw", b"\x00")])
+    streams.append(Stream(0x55, data, gaps=[0]))
+    streams.append(Stream(0x56, data))
     write_case("gaps", streams, 13)
 
 

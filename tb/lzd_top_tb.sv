@@ -40,6 +40,7 @@ module lzd_top_tb;
   localparam int OUT_ALTERNATE = 3;
 
   localparam int FLAG_ANY_WINDOW = 1;
+  localparam int FLAG_EMPTY_END = 2;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -642,8 +643,11 @@ module lzd_top_tb;
       fail($sformatf("stream %0d (ID %0d): out_count %0d above 64", s, id, count));
     if (count == 0 && !out_last)
       fail($sformatf("stream %0d (ID %0d): out_count 0 on a beat that is not last", s, id));
-    if (count == 0 && out_last && !out_error && st_received[s] != 0)
+    if (count == 0 && out_last && !out_error && st_received[s] != 0 && (st_flags[s] & FLAG_EMPTY_END) == 0)
       fail($sformatf("stream %0d (ID %0d): empty last beat after %0d bytes without an error", s, id, st_received[s]));
+    else if (count == 0 && out_last && !out_error && st_received[s] != 0)
+      $display("top bench: stream %0d (ID %0d): empty last beat after %0d bytes, its final sequence adds none",
+               s, id, st_received[s]);
     if (out_error && !out_last)
       fail($sformatf("stream %0d (ID %0d): out_error on a beat that is not last", s, id));
     if (st_first_out[s] == NONE)
