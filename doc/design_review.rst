@@ -473,13 +473,13 @@ counts are from the transfer of the word that holds the token's last byte.
        close with a last word of count 0, which the interface allowed only
        for an empty stream or an error end.
      - low
-     - The interface allows count 0 on the last word of such a stream, with
-       ``out_error`` low. The lane bench accepts an empty last word only for
-       these streams. The rule for a last beat at the top is unchanged.
+     - The interface allows count 0 on the last word and the last beat of
+       such a stream, with ``out_error`` low. Both benches accept an empty
+       last word or beat only for these streams.
      - Lane ``short``: the stream above and one of 70 bytes out, with and
        without the pause. Three of the four close with count 0, no error.
-       Pass. The top's ``gaps`` run was not given this stream, so the beat
-       is unchecked.
+       Top ``gaps``: the stream above, with and without a pause, both close
+       with a count-0 last beat and no error. Pass.
 
 The review's cases that held were not all run as streams. Realignment
 around flushes, errors and resets, the earlier 10-cycle case, the packer's

@@ -328,8 +328,10 @@ last word closes the beat. The packer also closes a beat when its lane has
 no further word ready, which keeps bytes from waiting for later input. The
 beat's bytes are the words' bytes in order, packed from byte 0.
 
-``out_count`` is 1 to 64, or 0 only on a last beat of an empty stream or of
-a stream that ended in error with no bytes left to send. ``out_error`` is
+``out_count`` is 1 to 64, or 0 only on a last beat of an empty stream, of
+a stream that ended in error with no bytes left to send, or of an LZ4
+stream whose final sequence adds no byte and whose other bytes have all
+been sent (see Lane ports). ``out_error`` is low on such a beat. ``out_error`` is
 high only on a stream's last beat. The beats of one stream leave in stream
 order. Beats of different streams interleave in any order.
 

@@ -4,7 +4,8 @@ Lane, cases of the latency changes review
 The review of the latency changes (L1 to L6 in the design review table)
 proposed streams for five of its findings. They are now cases of the lane
 bench, written by the case generator from the reference model, in the
-existing runs ``errors``, ``latency`` and ``short``. The streams were added
+existing runs ``errors``, ``latency`` and ``short``, and the top's
+``gaps`` run. The streams were added
 after the clean rebuild of both levels (record 20) started at commit
 9903fb6, which holds the RTL of commit 041312d. The RTL is unchanged, so
 these results stand for the rebuild's RTL, but the rebuild's own sign-off
@@ -75,6 +76,10 @@ Cases
      - ``F0 2D``, 60 literals, ``01 00`` (64 out, or 70 with a 10-byte match), then ``00`` alone, with and without a 60-cycle pause
      - ``short``
      - pass; 3 of 4 end with a count-0 last word, no error
+   * - L6
+     - ``F0 2D``, 60 literals, ``01 00``, then ``00`` alone in the last beat, with and without a pause
+     - top ``gaps``
+     - pass; both end with a count-0 last beat, no error
 
 No case failed, so none moved to a project check outside the bench's list,
 and ``signoff/pending`` is unchanged. L1 is C4, whose streams stay in
@@ -98,6 +103,26 @@ word on a good stream", so the check still bites. The bench now prints the
 count of such words. Its record memory went from 131,072 to 262,144 records
 for the longer ``latency`` file.
 
-Not run: the top's ``gaps`` run with the L6 stream (a last beat of count 0),
-the lane's mutant, coverage and gate-level checks on the new cases, and any
-layout or whole sign-off.
+The top's ``gaps`` run has the L6 stream too, as two more streams (IDs 85
+and 86, with and without a 64-cycle pause after the first beat).
+``signoff run signoff/lzd_top.toml --only design,bench -j 3`` on commit
+66403e3:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 13 s
+   PASS  bench        16 of 16 items passed, 108 s
+   figures: bench_engine_bytes_per_cycle=64 bench_power_window_start_ns=682.4 bench_power_window_end_ns=1104.4
+
+The ``gaps`` run prints:
+
+.. code-block:: text
+
+   top bench: stream 5 (ID 85): empty last beat after 64 bytes, its final sequence adds none
+   top bench: stream 6 (ID 86): empty last beat after 64 bytes, its final sequence adds none
+
+With the stream flag cleared, the same run fails on both with "empty last
+beat after 64 bytes without an error".
+
+Not run: the mutant, coverage and gate-level checks of either level on the
+new cases, and any layout or whole sign-off.

@@ -218,7 +218,7 @@ of record 14 and the top's from record 13.
      - n/a
      - n/a
    * - 21
-     - lane
+     - both
      - bench, cases of the latency changes review (L1 open as C4, L2 open)
      - n/a
      - n/a
