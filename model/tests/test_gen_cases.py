@@ -24,3 +24,18 @@ def test_case_records_are_whole():
 def test_error_streams_cover_every_cause():
     causes = {stream.result.error for stream in gen_cases.errors().streams}
     assert causes == {None, 0, 1, 2, 3}
+
+
+def test_mark_counts_words_a_flush_wrote():
+    # 14 literals from byte 334 flushed up to byte 348 complete the word
+    # 336 to 343 (bank 10), which the copy's read of its own block meets
+    assert not gen_cases.conflict_exposed(334, 14, 256, 4)
+    assert gen_cases.conflict_exposed(334, 14, 256, 4, flushed=348)
+    assert not gen_cases.conflict_exposed(334, 14, 256, 4, flushed=343)
+
+
+def test_final_sequence_without_bytes_is_flagged():
+    stream = gen_cases.Stream(bytes.fromhex("10 61 01 00 00"), gen_cases.LZ4, 65535, 0)
+    assert stream.flags & gen_cases.FLAG_EMPTY_END
+    stream = gen_cases.Stream(bytes.fromhex("10 61 01 00 10 62"), gen_cases.LZ4, 65535, 0)
+    assert not stream.flags & gen_cases.FLAG_EMPTY_END
