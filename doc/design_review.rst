@@ -380,10 +380,12 @@ Review of the latency changes
 A review of the three latency changes to the lane (realignment of output
 words after a flush, the whole match-length field taken with its token, and
 the definitions of contention, "alone" and the bank-conflict mark), from the
-requirements, the plan and the interface alone, gave six cases. Each is now
-a stream of the lane bench (record 21). These streams were added after the
-clean rebuild of both levels started, on the same RTL (commit 041312d). Cycle
-counts are from the transfer of the word that holds the token's last byte.
+requirements, the plan and the interface alone, gave six cases. L2 to L6 are
+now streams of the lane bench, and L6 also of the top bench (record 21). L1
+is C4, whose streams were already in place. These streams were added after
+the clean rebuild of both levels started, on the same RTL (commit 041312d).
+Cycle counts are from the transfer of the word that holds the token's last
+byte.
 
 .. list-table:: Latency changes review findings
    :header-rows: 1
@@ -405,8 +407,11 @@ counts are from the transfer of the word that holds the token's last byte.
      - None in this change, because this is C4. Whether a later token in
        the same output word counts as contention is a question for the
        requirement's owner.
-     - Lane ``chain_latency`` by ``make check-chain-latency``, unchanged:
-       fails with 11 and 10 cycles, a listed miss in ``signoff/pending``.
+     - Lane ``chain_latency`` by ``make check-chain-latency``, unchanged
+       and not run again here: it failed with 11 and 10 cycles, a listed
+       miss in ``signoff/pending``. The review's wider population (lone
+       tokens with 1 to 3 further tokens in their input word) was not
+       written.
    * - L2
      - A lone token whose first read meets the write of its own literal
        blocks is marked and has no bound: 320 bytes out, a pause, then
