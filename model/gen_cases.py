@@ -1240,6 +1240,7 @@ def token_alignment():
     short_window(case.lz4(seq), WINDOW_SHORT_REPORT, 1, run, 256)
 
     chain_review_tokens(case, rng)
+    field_closings(case, random.Random(118))
     return case
 
 
@@ -1315,6 +1316,128 @@ def chain_review_tokens(case, rng):
     stream = case.add(prefix(32) + hex_bytes("60") + b"uvwxyz" + hex_bytes("03 00 25 62 63 02 00 00 01 00 30 78 79 7a"),
                       LZ4)
     gap(stream, 2, 40)
+
+
+def field_filler(rng, in_position, out_position, in_align, out_align=None):
+    """Near copies with a one-byte length field that bring the input, and the
+    output if asked, to an alignment."""
+    seq = []
+    while True:
+        literals = (in_align - in_position - 4) % 16
+        if literals == 15:
+            literals = 0
+        if out_align is None:
+            length = rng.randrange(19, 35)
+        else:
+            length = 19 + (out_align - out_position - literals - 19) % 16
+        seq += [("lit", noise(rng, literals)), ("copy", rng.randrange(1, 9), length)]
+        in_position += literals + 4
+        out_position += literals + length
+        if in_position % 16 == in_align and (out_align is None or out_position % 16 == out_align):
+            return seq, in_position, out_position
+
+
+def flowing_count(position):
+    """Window count with the input flowing: the window ends on an input word
+    and holds more than 16 bytes."""
+    return 32 - position % 16
+
+
+def literal_tail(position, out_align, literals):
+    """Where the parser reaches the last literals of an LZ4 token of 15 to 48
+    literals with the input flowing: (literals left, window position). This
+    follows the parser's chunks: the first one after the token and its length
+    byte fills the open output block, the next ones are whole blocks."""
+    space = 16 - out_align
+    count = flowing_count(position)
+    if space + 2 <= count:
+        chunk = 15 if literals == 15 and space == 16 else space
+    else:
+        chunk = count - 2
+    left = literals - chunk
+    position += 2 + chunk
+    space = 16 if chunk == space else space - chunk
+    while left > space:
+        count = flowing_count(position)
+        chunk = min(space, count, left)
+        left -= chunk
+        position += chunk
+        space = 16 if chunk == space else space - chunk
+    return left, position
+
+
+def field_closings(case, rng):
+    """Match-length fields of 255s closing at every window byte, from every
+    byte that the parser can find a field at, with the closing byte as the
+    last valid window byte or the first one past the count.
+
+    A field behind the token header starts 3 to 17 bytes in, one behind the
+    last literals of a longer run 2 to 18 bytes in. With the input flowing
+    the window holds 32 bytes less the front's input alignment, and the
+    bytes past the count belong to the next input word. With the input
+    paused at the count, they are zero."""
+    tails = {}
+    for out_align in range(16):
+        for in_align in range(16):
+            for literals in range(15, 49):
+                left, front = literal_tail(in_align, out_align, literals)
+                tails.setdefault((left, flowing_count(front)), []).append((out_align, in_align, literals))
+
+    def shapes(first, last):
+        """(start, close, count) of each field. From every start, each close
+        behind up to 12 bytes of 255 and the window's last byte, then from a
+        late start each close at the count's edge. A field that closes past
+        the count keeps one byte of 255 inside it."""
+        for start in range(first, last + 1):
+            for close in sorted(set(range(start + 2, min(start + 14, 31) + 1)) | {31}):
+                yield start, close, close + 1 if close >= 16 else 32 - rng.randrange(16)
+        for close in range(16, 32):
+            for past in (0, 1):
+                count = close + 1 - past
+                if count > 16:
+                    yield min(last, close - 2 - past), close, count
+
+    for behind_header in (True, False):
+        seq = [("lit", noise(rng, 64)), ("copy", 16, 100)]
+        in_position = len(build_lz4(seq))
+        out_position = 164
+        for start, close, count in shapes(1, 15) if behind_header else shapes(0, 16):
+            if behind_header:
+                literals = start - 1
+                filler, in_position, out_position = field_filler(rng, in_position, out_position, (32 - count) % 16)
+            else:
+                out_align, in_align, literals = rng.choice(tails[start, count])
+                filler, in_position, out_position = field_filler(rng, in_position, out_position, in_align, out_align)
+            seq += filler
+            length = 19 + 255 * (close - start - 2) + rng.randrange(255)
+            seq += [("lit", noise(rng, literals)), ("copy", rng.randrange(1, 65), length)]
+            in_position += lz4_token_size(literals, length)
+            out_position += literals + length
+        seq.append(("lit", noise(rng, 5)))
+        case.lz4(seq)
+
+    # Behind the header, input paused at the count
+    seq = [("lit", noise(rng, 64)), ("copy", 16, 100)]
+    in_position = len(build_lz4(seq))
+    out_position = 164
+    pauses = []
+    for close in range(3, 32):
+        for past in (0, 1):
+            count = close + 1 - past
+            literals = min(14, close - 3 - past)
+            if literals < 0:
+                continue
+            filler, in_position, out_position = field_filler(rng, in_position, out_position, -count % 16)
+            seq += filler
+            pauses.append((in_position + count) // 16)
+            length = 19 + 255 * (close - literals - 3) + rng.randrange(255)
+            seq += [("lit", noise(rng, literals)), ("copy", rng.randrange(1, 65), length)]
+            in_position += lz4_token_size(literals, length)
+            out_position += literals + length
+    seq.append(("lit", noise(rng, 5)))
+    stream = case.lz4(seq)
+    for words in pauses:
+        gap(stream, words, 20)
 
 
 def chain_latency():
