@@ -14,6 +14,10 @@ The assertions catch the survivors in bench runs of the RTL. They do not
 move the sign-off command's mutant count, because that check's bench runs
 the mutated netlist without them (see Sign-off mutant runs below).
 
+Two later survivors of the lane, in the parser's match length lookups, do
+change the ports. New streams in the ``tokens`` run catch both, and the
+sign-off count now has them (see Parser field lookups below).
+
 Checks added
 ------------
 
@@ -162,6 +166,139 @@ picture:
 That is 27 of 30 caught, with one proved equivalent and one set aside, and
 20 of 20 in control logic, as in record 13.
 
+Parser field lookups
+--------------------
+
+The second parser change of record 14 finds, for every window byte from 2
+to 18 at which a match length field can start, whether the field closes
+inside the window and where. The lane's mutant check at commit 6478f7b
+(``--only mutants``, 425 s) left two survivors in that logic beside 9 and
+24, which is the push-data select in this draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Survivor
+     - Effect
+     - Stream that shows it
+   * - 19, ``~byte_full[i]`` stuck at 0 in ``byte_stop``
+       (``lzd_parser.sv`` line 142)
+     - ``byte_stop[25]`` is always 0, so no field closes at window byte 25
+     - A field that closes at byte 25 with 26 or more valid bytes
+   * - 20, ``byte_stop[29]`` stuck at 1 in ``field_closed`` (line 155)
+     - The field that starts at window byte 9 closes at byte 29 as soon as
+       bytes 9 to 28 are 255
+     - That field with bytes 9 to 29 of 255 and 30 or more valid bytes, or
+       with bytes 9 to 28 of 255 and exactly 29 valid bytes
+
+The bit that each one hits was read from the check's mutated netlist. The
+switch of 19 sits on the test of byte 25 beside ``count >= 26``, and that of
+20 on the AND of the byte tests of bytes 9 to 28. A field starts at byte 9
+behind a header with 6 literals, or behind the last 7 literals of a run.
+
+The bench had no such field. The long fields of the ``latency`` run (L3 and
+the lone tokens of the long band) all start right after an input pause, so
+the parser mostly meets them with 16 valid bytes and takes them as fields
+that do not close. A scratch probe on the parser, run on the ``tokens`` and
+``latency`` runs only, saw no field close past window byte 24.
+
+Streams added
+~~~~~~~~~~~~~
+
+``field_closings`` (seed 118) in ``model/gen_cases.py`` adds three LZ4
+streams at the end of the ``tokens`` run, which has no input gaps or output
+stalls. With the input flowing, the window holds 32 bytes less the input
+alignment of its first byte, and the bytes above the count are those of the
+next input word. Near copies with a one-byte length field set the
+alignment in front of each field. Every length field ends in a byte below
+255, as in any LZ4 stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stream
+     - Fields
+   * - 22
+     - Behind a header with 0 to 14 literals (field start 3 to 17). From
+       every start, each closing byte behind 0 to 12 bytes of 255, and byte
+       31. Each closing byte from 16 to 31 also sits at the count's edge,
+       once as the last valid byte and once as the first byte past the
+       count with at least one byte of 255 below it.
+   * - 23
+     - The same behind the last 0 to 16 literals of runs of 15 to 48
+       literals (field start 2 to 18). The literal count and the input and
+       output alignment come from a table of the parser's literal chunks.
+   * - 24
+     - Behind a header, with the input paused exactly at the count, so the
+       bytes above it are zero. Closing bytes 3 to 31, each as the last
+       valid byte and as the first one past it.
+
+The three streams give 1.08 MB of output. They take the ``tokens`` run from
+18,983 to 92,654 cycles (1.4 s of the 7.2 s that the twelve runs took in
+the sign-off run below), and its case file from 0.6 MB to 3.1 MB. The
+scratch probe saw every pair of field start and closing byte that streams
+22 and 23 aim at but one, a field at byte 2 behind a run's last literal
+that closes at byte 31. The probe is not part of the repository.
+
+Caught
+~~~~~~
+
+Each mutant was applied to a scratch copy of the tree outside the
+repository, with the new case file, and ``signoff run
+signoff/lzd_lane.toml --only design,bench -j 3`` was run on the copy (both
+finished at 19:55 UTC).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Survivor
+     - Lane bench
+   * - 19
+     - ``tokens`` fails, the other 11 runs pass. First wrong word at cycle
+       38,477 in stream 22 (4 of 16 bytes from output byte 307,984)
+   * - 20
+     - ``tokens`` fails, the other 11 runs pass. First wrong word at cycle
+       31,779 in stream 22 (1 of 16 bytes from output byte 202,544)
+
+In a scratch bench build with each new stream alone, streams 22 and 23 each
+fail on both mutants. Stream 24 fails on 19 (fewer bytes out after an input
+pause than were decodable) and passes on 20, because none of its fields
+starts at byte 9.
+
+``signoff run signoff/lzd_lane.toml --only design,bench,mutants -j 3 --out
+build/so_mut`` on commit c9a3b48 (design 14 of 14, bench 15 of 15 in 55 s):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 430 s
+           note: survivor 9 (all): rtl/lane/lzd_scoreboard.sv:87: u_scoreboard.spare[4] stuck at 0
+           note: survivor 24 (all): rtl/lane/lzd_out_asm.sv:251: 'emit_full | emit_short' stuck at 1 ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Lane draw
+     - Commit 6478f7b
+     - Commit c9a3b48
+   * - All mutants
+     - 26 of 30 caught (86.7%), 1 proved equivalent
+     - 28 of 30 caught (93.3%), 1 proved equivalent
+   * - Control logic
+     - 20 of 20
+     - 20 of 20
+   * - Survivors
+     - 9, 19, 20, 24
+     - 9, 24
+   * - Run that catches 19 and 20
+     - none
+     - ``tokens`` for both
+
+The draw is the same in both runs. The RTL did not change.
+
 What holds on the design
 ------------------------
 
@@ -205,3 +342,9 @@ Open
   checked in simulation, not proved.
 - The drop select is caught by one top run and three lane runs, so a bench
   change that removes those cases would let it through again.
+- Survivors 19 and 20 are caught by the ``tokens`` run alone, in streams
+  22 and 23. Fields with 13 or more bytes of 255 are met only when they
+  close at byte 31 or at the count's edge, to keep the run short, and the
+  input pauses only behind a header, not behind a run's last literals.
+- The field at byte 2 behind a run's last literal that closes at byte 31 is
+  not reached, because the generator's table of literal chunks misplaces it.
