@@ -1034,3 +1034,104 @@ lane) sat on scan links between registers of two clock gates, and most of
 the rest on the FIFO macros' inputs (50 ps of hold in their view), on the
 input ports and on the outputs' extra hold margin. The cell limits of the Budgets (52,000 and 32,000) are met
 by the synthesized netlists. Routed, the top holds about twice its limit.
+
+In the lane, the scan chains are stitched by clock net since record 17, so
+that a chain link joins two clock gates' trees only where a group of flops
+ends. The top keeps its stitching by location, because the same change
+there lost 1.7 ps of setup and 0.5 ps of hold at sign-off (record 17).
+
+The clean rebuild of record 20 (commit 6478f7b) holds these cells, counted
+the same way by ``make lane-census`` and ``make top-census``:
+
+.. list-table:: Cells per level, record 20 build
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - Lane
+     - Top
+     - Engine
+   * - Synthesized netlist
+     - 33,320
+     - 28,479
+     - 161,759
+   * - Hold buffers
+     - 3,318
+     - 17,248
+     - 30,520
+   * - Buffers for long wires and slew
+     - 206
+     - 11,360
+     - 12,184
+   * - Setup repair
+     - 3,784
+     - 3,126
+     - 18,262
+   * - Clock tree
+     - 272
+     - 1,428
+     - 2,516
+   * - Port buffers and scan drivers
+     - 306
+     - 1,237
+     - 2,461
+   * - Routed, without taps
+     - 40,415
+     - 62,674
+     - 224,334
+   * - Taps and row ends
+     - 2,044
+     - 12,988
+     - 21,164
+
+The lane grew by about 2,260 synthesized cells with the two parser changes
+of record 14. Its hold buffers on scan links between two clock gates fell to
+15, from about 1,800 in record 13.
+
+
+Latency and throughput against the plan
+=======================================
+
+The figures below come from the bench runs of the clean rebuild of record
+20 (commit 6478f7b), in the whole sign-off runs of both levels. The
+pre-release plan's figure is the one it gave before the 256x128 macro was
+withdrawn, and it still stands as the target.
+
+.. list-table:: Release figures beside the pre-release plan
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Pre-release plan
+     - Measured
+     - Bench run
+   * - Match latency, worst over lone tokens without contention
+     - 9 cycles at most (8 planned)
+     - 9 (5,578 tokens and the two directed cases)
+     - lane ``latency``
+   * - Match latency of tokens marked for a bank conflict
+     - no figure (the read waits)
+     - 11 (724 tokens)
+     - lane ``latency``
+   * - Lane throughput inside literal runs
+     - 16 bytes a cycle
+     - 16.0
+     - lane ``workload``
+   * - Lane throughput inside long bank-disjoint copies
+     - 16 bytes a cycle
+     - 16.0
+     - lane ``workload``, ``offsets``
+   * - Engine throughput, four streams
+     - 64 bytes a cycle
+     - 64.0
+     - top ``workload``
+   * - Short-token rate
+     - 3 tokens a cycle (``TOKENS_PER_CYCLE`` = 3)
+     - 1.60 tokens and 8.00 bytes a cycle, with ``TOKENS_PER_CYCLE`` = 2
+     - lane ``tokens``
+
+``TOKENS_PER_CYCLE`` is 2 because at 3 the lane's synthesis missed 1.0 ns by
+8 ps and at 4 by 130 ps, and 2 came nearest the planned lane size (see
+Tokens per cycle). The short-token figure counts tokens on a long run of
+one-literal tokens with 4-byte matches at offsets of 1 to 15, which chain
+two to a command at best, so it stays under 2 tokens a cycle.

@@ -5,10 +5,10 @@ The review of the latency changes (L1 to L6 in the design review table)
 proposed streams for five of its findings. They are now cases of the lane
 bench, written by the case generator from the reference model, in the
 existing runs ``errors``, ``latency`` and ``short``, and the top's ``gaps``
-run. The streams were added after the clean rebuild of both levels (record
-20) started at commit 9903fb6, which holds the RTL of commit 041312d. The
-RTL is unchanged, so these results stand for the rebuild's RTL, but the
-rebuild's own sign-off did not run them.
+run. The streams were added while the clean rebuild of both levels (record
+20) was running, on the RTL of commit 041312d, which they leave unchanged.
+The rebuild was started again at commit 6478f7b, which holds them, so its
+whole sign-off runs of both levels ran them too.
 
 ``signoff run signoff/lzd_lane.toml --only design,bench -j 3`` on the cases
 of commit ec3e003:
