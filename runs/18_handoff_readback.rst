@@ -254,3 +254,23 @@ read-back at TT and FF with the netlists and SPEF (only the level views were
 read at every corner). A DRC or LVS run on the hand-off GDS, which sign-off
 made on the same files (their SHA-256 match). A read of the ``shift`` SDC
 in a tool that times registers behind held clock gates.
+
+Read-back of the clean rebuild
+------------------------------
+
+On the build of record 20 (commit 6478f7b), ``make handoff`` wrote the 22
+views and the manifest, and ``make handoff-read-back`` gave 103 passed and 3
+failed:
+
+.. code-block:: text
+
+   FAIL  shift: worst hold slack +61.7 ps at SS, sign-off +54.3 ps (+7.3 ps apart, at most 5)
+   FAIL  func: worst setup slack +22.9 ps at SS, sign-off +31.7 ps (-8.8 ps apart, at most 5)
+   FAIL  shift: worst hold slack +48.0 ps at SS, sign-off +27.8 ps (+20.2 ps apart, at most 5)
+
+The first is the lane, the other two the top. The top's fresh setup figure
+is close to the flat run of record 20 (+23 ps), which suggests that the
+session times the top differently from sign-off, but this was not traced.
+The three stand in ``signoff/pending``. ``make integration-figures
+INTEGRATION_RUN="record 20"`` rewrote the integration notes' tables from
+this build.

@@ -4,8 +4,8 @@ Runs
 One row for each run that decided something; the records beside this file
 give the paths, the diagnosis and the fix. Timing is at SS with 5% OCV and
 the stated uncertainty; hold is at the worse of SS and FF. ``signoff.csv`` is
-written by the sign-off command's ``--record``: the lane's rows from the run
-of record 14 and the top's from record 13.
+written by the sign-off command's ``--record``: both levels' rows from the
+runs of record 20, in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +217,24 @@ of record 14 and the top's from record 13.
      - n/a
      - n/a
      - n/a
+   * - 20
+     - lane
+     - clean rebuild, whole sign-off, PASS
+     - +28.2 ps
+     - 0
+     - +22.3 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 40,415 placed cells
+   * - 20
+     - top
+     - clean rebuild, whole sign-off, PASS
+     - +31.7 ps
+     - 0
+     - +7.7 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 62,674 placed cells
    * - 21
      - both
      - bench, cases of the latency changes review (L1 open as C4, L2 open)

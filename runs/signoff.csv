@@ -2,32 +2,34 @@ name,figure,value
 lzd_lane,bench_copy_bytes_per_cycle,16
 lzd_lane,bench_literal_bytes_per_cycle,16
 lzd_lane,bench_match_latency_conflict_cycles,11
-lzd_lane,bench_match_latency_cycles,10
-lzd_lane,cell_area_um2,5403.42
+lzd_lane,bench_match_latency_cycles,9
+lzd_lane,bench_short_bytes_per_cycle,8
+lzd_lane,bench_short_tokens_per_cycle,1.6
+lzd_lane,cell_area_um2,5485.87
 lzd_lane,core_area_um2,21264.5
 lzd_lane,die_area_um2,49063.5
 lzd_lane,excepted_endpoints,0
 lzd_lane,exceptions,2
-lzd_lane,hold_slack_ns,0.020968
+lzd_lane,hold_slack_ns,0.022287
 lzd_lane,period_ns,1
-lzd_lane,power_mw,155.25
-lzd_lane,setup_slack_ns,0.037335
-lzd_lane,synth_cells,32217
+lzd_lane,power_mw,155.182
+lzd_lane,setup_slack_ns,0.028166
+lzd_lane,synth_cells,33320
 lzd_lane,timed_endpoints,23654
-lzd_lane,wire_length_um,547288
+lzd_lane,wire_length_um,568887
 lzd_top,bench_engine_bytes_per_cycle,64
-lzd_top,bench_power_window_end_ns,1130.4
-lzd_top,bench_power_window_start_ns,687.4
-lzd_top,cell_area_um2,9859.26
+lzd_top,bench_power_window_end_ns,1104.4
+lzd_top,bench_power_window_start_ns,682.4
+lzd_top,cell_area_um2,9627.41
 lzd_top,core_area_um2,267950
 lzd_top,die_area_um2,276726
 lzd_top,excepted_endpoints,2012
 lzd_top,exceptions,18
-lzd_top,hold_slack_ns,0.009436
+lzd_top,hold_slack_ns,0.00774
 lzd_top,max_delays_ns,11
 lzd_top,period_ns,1
-lzd_top,power_mw,733.994
-lzd_top,setup_slack_ns,0.020241
-lzd_top,synth_cells,28492
+lzd_top,power_mw,735.687
+lzd_top,setup_slack_ns,0.031696
+lzd_top,synth_cells,28479
 lzd_top,timed_endpoints,60766
-lzd_top,wire_length_um,633998
+lzd_top,wire_length_um,626119

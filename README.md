@@ -19,143 +19,160 @@ macros in all: 128 `fakeram_256x64` history banks and 16 FIFO register files.
 *The routed top, 400 x 691 um: the four lanes in one column, input FIFOs
 and dispatcher in the west strip, output FIFOs and packer in the east strip,
 ring, resets and relays in the north strip, and no wire across the channels
-(top layout of commit 37cc9fd, run 13). The lane alone is in
+(the clean rebuild of record 20, commit 6478f7b). The lane alone is in
 `doc/images/lzd_lane_layout.png`.*
 
-**The lane is open on one goal; the top signed off on the older lane.** The
-whole sign-off runs of the lane and the top ended in SIGNOFF PASS at record
-13, and the project's own checks passed on the same builds. Both levels
-were built from an empty build folder by the Makefile's layout targets at
-commit 37cc9fd and judged one after the other; `make signoff` as a single
-command has not been run end to end. Since then the lane's RTL changed for
-match latency (record 14). Its whole sign-off on the new layout ends in
-SIGNOFF OPEN: every check passes but the latency goal, which is 10 cycles
-for matches of 529 bytes or more and stands in `signoff/pending`. The top
-has not been rebuilt or judged on the new lane. The other limits of this
-work are listed under Open.
+**Both levels sign off.** One `make signoff` from a fresh clone with an
+empty build folder, at commit 6478f7b, ended in SIGNOFF PASS for the lane
+and for the top (record 20). The project's own checks passed on the same
+build, except the chain-latency check, which fails as listed in
+`signoff/pending`. Later commits change tests,
+documents and records only. Release 1.0 has not been made: its own clean
+rebuild and the sign-off command's `--release` run are still to do. The
+open items are listed under Closed and open.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of record 13 (the top's layout of
-commit 37cc9fd, built from an empty build folder) and, for the lane rows
-marked 14, from the lane's whole sign-off run of record 14 on the RTL of
-commit 179b919. The SRAM and register-file macros have typical timing views
+Every figure below comes from one `make signoff` from a fresh clone with an
+empty build folder, at commit 6478f7b (record 20), unless the row names
+another run. The SRAM and register-file macros have typical timing views
 only, so paths through them are estimates with a 10% derate.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Lane setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +37.3 ps at SS (+145.1 TT, +200.7 FF) | 14, sign-off |
-| Lane hold at SS and FF | slack >= 0 | +45.1 ps SS, +21.0 ps FF | 14, sign-off |
-| Top setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +20.2 ps at SS (+162.8 TT, +220.6 FF); lanes timed by their views | 13, sign-off |
-| Top hold at SS and FF | slack >= 0 | +37.8 ps SS, +9.4 ps FF | 13, sign-off |
-| Flat timing across both levels | slack >= 0 | +16 ps setup at SS, +9 ps hold at FF, within 4 ps of the top's own report (`make check-flat-top`) | 13 |
-| West, east, ring port budgets | 400 ps, 450 ps, 5 ns outside | in the SDC of both modes; sign-off's sdc check passes at both levels | 13, sign-off |
-| Match latency, lane input to output | 9 cycles or fewer | 10: 9 or fewer for 4,350 lone tokens without contention, 10 for 12 of 66 matches of 529 bytes or more (open); 11 for tokens marked for a bank conflict | 14, lane bench, `latency` |
-| Lane throughput, literal runs | 16 bytes a cycle | 16.0 | lane bench, `workload` |
-| Lane throughput, long bank-disjoint copies | 16 bytes a cycle | 16.0 (offsets up to 65,536) | lane bench, `workload`, `offsets` |
-| Tokens parsed per cycle | planned 3, accepted 2 to 4 | 2 (run 04); 1.60 tokens and 8.00 bytes a cycle on a run of short tokens | lane bench, `tokens`, run 19 |
-| Engine throughput, four streams | 64 bytes a cycle | 64.0 | top bench, `workload` |
-| Scoreboard hit and stall decision | one cycle | assertion in `lzd_scoreboard`, which holds in every bench run on the RTL under sign-off | 13 |
-| SLVT share | at most 32% at each level | lane 4.75%, top 7.84% of standard cells (`make check-slvt-lane`, `check-slvt-top`) | 13 |
-| Static IR drop, per rail | 2.5% in all (1.0% lane, 1.5% top) | lane 0.67% VDD, 0.49% VSS (record 14); top 1.24% VDD, 1.07% VSS (record 13, with the lane of record 13 at 0.66% and 0.57%: sum 1.90% VDD, 1.65% VSS) | 13, 14, sign-off |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met at both levels; worst top slew 0.120 ns against 0.32 ns | 13, sign-off |
-| Lane starting utilization | 53% | 54.1% at floorplan, 58% routed | 01, 05 |
-| Channels between lanes | 12 um at most, plain | 10.092 um, no cell and no signal wire across | 06, 13 |
-| No netlist instantiates `fakeram_256x128` | none | none (`make check-kit`) | CI |
-| Cells | lane about 26,000, top about 16,000 (limits allow twice) | synthesis: lane 32,217 (record 14), top 28,492 | 13, 14 |
+| Lane setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +28.2 ps at SS (+144.8 TT, +206.9 FF) | 20, sign-off |
+| Lane hold at SS and FF | slack >= 0 | +54.3 ps SS, +22.3 ps FF | 20, sign-off |
+| Top setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +31.7 ps at SS (+194.1 TT, +265.4 FF); lanes timed by their views | 20, sign-off |
+| Top hold at SS and FF | slack >= 0 | +27.8 ps SS, +7.7 ps FF | 20, sign-off |
+| Flat timing across both levels | slack >= 0 | +23 ps setup at SS, +6 ps hold at FF, within 9 ps of the top's own report | 20, `make check-flat-top` |
+| West, east, ring port budgets | 400 ps, 450 ps, 5 ns outside | in the SDC of both modes; sign-off's sdc check passes at both levels | 20, sign-off |
+| Port register skew | 5% of the period or 30 ps | top 20.5 ps (`core_clk`), lane 5.5 ps | 20, sign-off |
+| Match latency, lane input to output | 9 cycles or fewer, without contention | 9 over 5,578 lone tokens and the two directed cases; 11 for 724 tokens marked for a bank conflict; 11 for the first of four tokens that share one output word (open) | 20, lane bench `latency`; `make check-chain-latency` |
+| Lane throughput, literal runs | 16 bytes a cycle | 16.0 | 20, lane bench `workload` |
+| Lane throughput, long bank-disjoint copies | 16 bytes a cycle | 16.0 (offsets 1 to 65,535) | 20, lane bench `workload`, `offsets` |
+| Tokens parsed per cycle | planned 3, accepted 2 to 4 | `TOKENS_PER_CYCLE` = 2 (run 04); 1.60 tokens and 8.00 bytes a cycle on a run of short tokens | 20, lane bench `tokens` |
+| Engine throughput, four streams | 64 bytes a cycle | 64.0 | 20, top bench `workload` |
+| Scoreboard hit and stall decision | one cycle | assertion in `lzd_scoreboard`, which holds in every bench run | 20, sign-off bench |
+| SLVT share | at most 32% at each level | lane 13.2%, top 7.7% of standard cells | 20, `make check-slvt-lane`, `check-slvt-top` |
+| Static IR drop, per rail | 2.5% in all (1.0% lane, 1.5% top) | lane 0.65% VDD, 0.58% VSS; top 1.09% VDD, 1.07% VSS; sum 1.75% VDD, 1.65% VSS | 20, sign-off, `make check-ir-sum` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met at both levels; worst slew 0.239 ns in the lane and 0.119 ns at the top, against 0.32 ns | 20, sign-off |
+| Clock slew at the pins | 60 ps at TT | 33.0 ps at both levels | 20, sign-off |
+| Lane starting utilization | 53% | 56.1% at floorplan, outside the check's band of 50% to 56% (open) | 20, `make lane-floorplan-check` |
+| Outlines | lane at most 49,100 um2, top at most 277,000 um2 | lane 49,064 um2 (312.2 x 157.1 um), top 276,726 um2 (400.4 x 691.2 um) | 20, sign-off goals |
+| Channels between lanes | 12 um at most, plain | 10.092 um, no cell and no signal wire across | 13 |
+| No netlist instantiates `fakeram_256x128` | none | none, and no view of it in the kit copy | 20, `make check-kit`, `check-kit-views` |
+| Cells | lane about 26,000, top about 16,000 (limits allow twice) | synthesis: lane 33,320, top 28,479; routed: lane 40,415, top 62,674, engine 224,334 | 20, `make lane-census`, `top-census` |
+| Workload power, typical | none | lane 155.2 mW, top 735.7 mW with the lanes | 20, sign-off |
 
 ## Closed and open
 
 Closed at this commit:
-- Specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
-  (`doc/design_review.rst`), with the first review's R1 to R11, the
-  second review's S1 to S6 and the token-chaining review's C1 to C8 each
-  tied to a test or a run.
+- Specification (`doc/plan.rst`, `doc/interface.rst`) and the review tables
+  (`doc/design_review.rst`): the first review's R1 to R11, the second
+  review's S1 to S6, the token-chaining review's C1 to C8 and the latency
+  changes' review L1 to L6, each tied to a test or a run.
 - Reference model with its own tests (`model/`), and both testbenches,
-  twelve runs each, passing in the simulator and under sign-off with the
-  figures above.
+  twelve runs each, passing in the simulator and under sign-off. The lane's
+  `latency` run measures 5,578 lone match tokens after an input pause, over
+  every output alignment, 0 to 64 literals, offsets 1 to 65,536, LZ4 length
+  fields of 1 to 64 bytes of 255 and Snappy copies, and fails any token
+  without contention above 9 cycles (records 14 and 21).
 - Full RTL of both levels, with `TOKENS_PER_CYCLE` = 2 (run 04). It was
   frozen at 88bd598 and changed since for the reset qualifier of the
-  assertions (54a825d), the second review (d5a55ec: a 17-bit window, so that
-  offset 65,536 decodes; b19944c: binding by `in_format`, configuration held
-  from binding, the first configuration copy after a core reset dropped),
-  the relays between the strips (b46b292) and match latency (179b919: output
-  words back on block boundaries after a flush, faster match-length bytes of
-  255). The mutant survivors added assertions only (fb82733, baadf8b). Each
-  change has its record.
+  assertions (54a825d), the second review (d5a55ec, b19944c), the relays
+  between the strips (b46b292) and match latency (179b919: output words back
+  on block boundaries after a flush and the first length byte of 255 with
+  its token; 041312d: the whole length field with its token). The surviving
+  mutants added assertions only (fb82733, baadf8b). Each change has its
+  record.
 - Constraints for `func` and `shift` at both levels; synthesis, scan swap and
-  stitching, floorplan, power grid, placement, clock tree, routing, ECO and
-  finishing stages for both levels, each stage redone only when the content
-  of its inputs changes.
-- Both levels routed with no router violation, their GDS (the top's with the
-  lanes merged in) and their hand-off views: `make handoff` collects GDS,
-  LEF, Liberty per corner, netlist, SPEF and SDC of both levels.
-- Whole sign-off runs of both levels ending in SIGNOFF PASS (record 13),
-  and the lane's run on its latency fixes ending in SIGNOFF OPEN on the
-  latency goal alone (record 14), recorded in `runs/signoff.csv`. No wire
-  crosses the lane column: the
-  dispatcher's stream numbers reach the packer through relays in the north
-  strip, which cleared the top's slew miss of records 10 to 12.
-- The top's power grid: filled M8 and M9 fed at 104 bump pads on a 50 um
-  array, the lane's supply pins described in pieces, and the FIFO macros'
-  own straps (records 08 and 10). Sign-off counts each lane at the 154.8 mW
-  of its own run.
-- The project's own checks (`scripts/checks.mk`), all passing on the builds
-  of record 13: scan shift through every chain (top 32 chains of 679 to
-  1,164 flops), four-state reset check, SLVT share, IR sum, flat timing, and
-  the floorplan checks with their seeded faults. The chain latency check
-  added since fails (see Open).
-- CI (`make ci`): 12 of 12 steps passed in 14 minutes on a clean clone of
-  commit db12497.
+  stitching (by clock net in the lane since record 17), floorplan, power
+  grid, placement, clock tree, routing, ECO and finishing stages for both
+  levels, each stage redone only when the content of its inputs changes.
+  Each hold repair now writes its endpoints by class (record 17).
+- Whole sign-off runs of both levels from one `make signoff` in a fresh clone
+  with an empty build folder, both SIGNOFF PASS, with their figures in
+  `runs/signoff.csv` (record 20). No wire crosses the lane column, and the
+  top's power grid is fed at 104 bump pads on a 50 um array (records 08, 10
+  and 13).
+- The project's own checks on that build (`scripts/checks.mk`): scan shift
+  through every chain (lane 4 chains of 1,161 and 1,162 flops, top 32 of 679
+  to 1,164), four-state reset checks of both levels, SLVT share, IR sum and
+  flat timing pass. The chain-latency check fails, as listed under Open.
+- Hand-off: `make handoff` writes each level's routed database (and DEF),
+  GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and both modes' SDC, with
+  a manifest of sizes and SHA-256 sums written by `scripts/handoff_manifest.py`.
+  `make handoff-read-back` reads them back in OpenROAD and KLayout and fails
+  on each of three seeded faults. On the build of record 20 the
+  read-back passed 103 of 106 checks (see Open). The kit copy keeps no view of
+  `fakeram_256x128` (`make check-kit-views`, with seeded faults), and no
+  netlist names it (`make check-kit`).
+- Integration notes (`doc/integration.rst`), their measured tables written
+  from one build by `make integration-figures`.
+- Every surviving mutant of the earlier draws has a check: four RTL
+  assertions that fail bench runs when the mutant is applied by hand, and a
+  decided proof for the push-data select (record 15). The parser's two new
+  survivors are caught by streams of the `tokens` run (record 15).
+- CI (`make ci`) runs both levels' mutants and both four-state checks; the
+  top's four-state check sets lanes of both formats over the ring and sends
+  Snappy streams as well as LZ4 (record 16).
 
 Open:
-- Match latency is 10 cycles for LZ4 matches of 529 bytes or more, whose
-  second and later length bytes of 255 the parser sums a cycle after the
-  token (record 14, `signoff/pending`). A parser change that ends the
-  whole length field in the token's own cycle met 9 cycles but lost 20 ps
-  of setup at SS in layout, on an input port path, and was not kept
-  (record 14).
-- A short copy that ends inside its output word, followed at once by a
-  further token, waits for that token's bytes and can take 10 cycles. The
-  interface counts such a token as not alone, and no bench run measures it
-  (record 14).
-- The top has not been rebuilt or signed off on the lane of record 14. Its
-  bench passes on the new lane RTL, but its layout, flat timing and the
-  project's own checks still rest on the lane of record 13.
-- `TOKENS_PER_CYCLE` is 2, not the planned 3: at 3 synthesis misses 1.0 ns
-  by 8 ps and at 4 by 130 ps (run 04). On a run of short tokens the lane
-  takes 1.60 tokens and 8.00 bytes a cycle (lane bench, `tokens`, run 19).
-  Snappy elements are not chained, and run at half the LZ4 rate in bytes;
-  whether Snappy must reach 2 tokens a cycle is not settled (review C5).
-- A match token that shares its input word with further tokens leaves after
-  11 cycles (the first of four matches at offset 32) or 10 (the fifth of five
-  at offset 1), against 9. `make check-chain-latency` runs these cases and
-  fails, listed in `signoff/pending`; the bound's scope for such tokens is
-  not settled (token-chaining review C4, run 19).
-- Slack is thin: +15.4 ps setup in the lane, +20.2 ps setup and +9.4 ps hold
-  at FF in the top. The top's setup repairs keep 30 ps in hand because
-  detailed routing moved the worst slack by up to 19 ps (record 13).
-- Mutant survivors: two in the lane's draw (the spare entry's flush flag,
-  and the output assembler's push-data select) and three in the top's (the
-  bank stage's clock-gate enable, which changes only power; stale window
-  bytes above the count; a segmenter drop select). Four of them now fail a
-  unit assertion in bench runs when applied by hand. The push-data select
-  changes no port, by a proof on the output assembler and a reading of its
-  neighbours (record 15). All five still count as survivors in sign-off's
-  mutant check, whose bench runs the mutated netlist without the RTL's
-  assertions.
-- The top's mutants take about 21 minutes, so CI runs only the lane's; the
-  top's pass in its whole sign-off run.
-- The routed top holds about 64,600 cells against the estimate of 16,000,
-  most of them hold buffers on scan-shift inputs and FIFO macro pins; the
-  synthesized netlist (28,492) is within the limit.
+- A match token that shares its output word with later tokens of the same
+  input word waits for them: the first of four matches at offset 32 leaves
+  after 11 cycles, against 9 (token-chaining review C4, latency review L1).
+  The interface counts such a token as not alone, and whether the bound
+  should cover it is for the requirement's owner. `make
+  check-chain-latency` keeps the case and fails, listed in
+  `signoff/pending`. Meeting 9 would put short words, and so short beats at
+  the top, into runs of short tokens.
+- A lone token whose copy meets a bank conflict with the history writes of
+  its own literals takes up to 11 cycles (latency review L2: 65 of 272 such
+  tokens at 10 and 4 at 11). The contention definition counts every bank
+  conflict, so `match_latency_conflict_cycles` (11) has no bound.
+- The lane's utilization at floorplan is 56.1%, outside the floorplan check's
+  band around the specification's 53%, because the parser's whole-length
+  lookups added about 1,100 cells inside the outline fixed at RTL freeze.
+  Listed in `signoff/pending`; CI counts it as open.
+- `TOKENS_PER_CYCLE` is 2, not the planned 3: at 3 synthesis missed 1.0 ns
+  by 8 ps and at 4 by 130 ps (run 04). Snappy elements are not chained and
+  run at half the LZ4 rate in bytes; whether Snappy must reach 2 tokens a
+  cycle is not settled (review C5).
+- Mutant survivors in sign-off's counts: in the lane's draw the spare
+  entry's flush flag and the push-data select (an assertion and a proof
+  answer them, record 15), and the parser's two field lookups, which the
+  `tokens` streams added after this build catch (28 of 30 on the committed
+  bench). In the top's draw three lane mutants that RTL assertions catch
+  when applied by hand (record 15), and three new control survivors in the
+  lane's output assembler and parser (`u_lane3.u_out_asm.merged`,
+  `u_lane3.u_parser.tail_complete`, `u_lane2.u_parser.command_distance`),
+  which have no test yet. Both levels meet the bars (lane 26 of 30 and 20 of
+  20, top 27 of 30 and 17 of 20).
+- Hold at the top is thin: +7.7 ps at FF, on a scan link between two clock
+  gates of the packer. Stitching the top's chains by clock net removes that
+  class, but in its one trial it lost 1.7 ps of setup and 0.5 ps of hold
+  (record 17), so the top still stitches by location.
+- The routed engine holds 224,334 cells against the estimate of 120,000,
+  most of the excess hold buffers on scan links, FIFO macro pins and ports
+  and buffers on the strips' long wires (doc/plan.rst, Size as built). The
+  synthesized netlists are within the limits.
 - A stream of a format that no lane is set to waits at the head and blocks
   the port, and a fetch unit that breaks the binding rule can stop the
   engine for good; both are stated in the interface, not prevented.
-- The top's four-state check sends LZ4 first beats only, because random
-  Snappy first beats stalled its traffic.
 - The lane reads `in_count` on every word, so the interface requires 16 on
   every word before the last; the top always sends that.
+- The review's asks for a reset between a flush and its realignment word,
+  and for the `backpressure` run to classify tokens by the contention rules,
+  are not done (record 21).
+- The hand-off read-back of the record 20 build matched sign-off within its
+  5 ps in all but three comparisons: a fresh timing session gave the lane's
+  shift hold 7.3 ps more, the top's setup 8.8 ps less (close to the flat
+  run's +23 ps) and the top's shift hold 20.2 ps more. Not yet traced;
+  listed in `signoff/pending`.
+- Release 1.0: the hand-off views of this build are written and read back,
+  but the release's own clean rebuild and `signoff run --release` at both
+  levels have not been run.
+
 
 ## Building and testing
 
@@ -170,31 +187,40 @@ floorplan check (and the check's seeded faults), the early constraint checks
 of both levels (the top synthesized with the lane as a box), the
 withdrawn-SRAM check and the model's tests. The top's function checks, the
 longest step, run beside the others on 7 cores while the others take 8. A
-clean clone took 30 minutes with fewer threads on a busy machine (record
-16). CI itself has more cores free and has not been timed.
+step that fails while `signoff/pending` lists it under its own name counts as
+open, not failed. A clean clone of commit 6478f7b ran every step but the top's function
+checks in 18 minutes at 4 threads (13 passed, 1 open), and the top's
+function checks took 21 minutes beside the other steps at commit 041312d;
+CI at its own thread counts has not been timed (record 20).
+
 `make signoff` rebuilds both levels from a clean checkout to GDS with their
-views, runs the whole sign-off of each and then the project's own checks; it
-takes about two and a half hours, most of it in the top's sign-off run. `make handoff`
-collects the hand-off views of both levels under `build/handoff/`.
+views, runs the whole sign-off of each with `--record` (which writes
+`runs/signoff.csv`) and then the project's own checks. The run of record 20 took 2 hours 14 minutes
+from its last start, most of it in the top's sign-off run.
+`make handoff` collects the hand-off views of both levels under
+`build/handoff/` with a manifest, and `make handoff-read-back` reads them
+back in OpenROAD and KLayout (record 18). The integration notes are in
+`doc/integration.rst`.
 
 The project needs the `signoff` command (sign-off), the four tools listed in
 `tools/README.rst` (synthesis, layout, simulation, equivalence), OpenROAD and
-KLayout for pictures and the GDS merge, Verilator, and Python 3 with pytest,
-lz4 and python-snappy (`.ci/run` installs the Python packages). `build/` holds
-every result and is never committed.
+KLayout for pictures, the GDS merge and the read-back, Verilator, SymbiYosys
+for one proof, and Python 3 with pytest, lz4 and python-snappy (`.ci/run`
+installs the Python packages). `build/` holds every result and is never
+committed.
 
 ## Repository
 
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog: `common/` wrappers, `lane/` the partition, `top/` the top |
-| `tb/` | Testbenches, macro models, scan and four-state benches |
+| `tb/` | Testbenches, macro models, scan and four-state benches, one formal proof |
 | `model/` | Reference decoder, stream builders, case generators and their tests |
 | `tests/` | Generated cases (`cases/`) and the own checks' bad inputs (`own/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Kit set-up and the layout stages of both levels |
 | `tools/` | Everything that names the tools, with their versions |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
-| `scripts/` | The project's own checks |
-| `doc/` | Plan, interface, review table |
+| `scripts/` | The project's own checks, hand-off manifest and read-back |
+| `doc/` | Plan, interface, integration notes, review tables |
 | `runs/` | Run table and records |
