@@ -43,7 +43,7 @@ $(KIT_DIR)/config.mk: $(KIT_DIR)/.ready ;
 
 .PHONY: all kit synth-lane synth-top equiv equiv-lane equiv-lane-synth equiv-top \
         function-lane function-top early-lane early-top early-lane-synth check-kit model-test \
-        signoff signoff-lane signoff-top handoff ci FORCE
+        signoff signoff-lane signoff-top release handoff ci FORCE
 
 all: signoff
 
@@ -166,6 +166,19 @@ signoff-lane: layout-lane
 
 signoff-top: layout-top signoff-lane
 	signoff run -j $(SIGNOFF_CORES) signoff/lzd_top.toml $(SIGNOFF_RECORD)
+
+# Release
+# The release build is the whole sign-off of both levels under the release
+# bars, where an open item fails, then the hand-off views. The read-back and
+# the own checks both run even when one of them fails. Run it from a fresh
+# clone with an empty build folder.
+release:
+	$(MAKE) --no-print-directory signoff-top SIGNOFF_RECORD="--record --release"
+	$(MAKE) --no-print-directory handoff
+	@status=0; \
+	  $(MAKE) --no-print-directory handoff-read-back || status=1; \
+	  $(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
+	  exit $$status
 
 # Hand-off
 # Each level's views go into one folder under the level's name: the routed
