@@ -117,6 +117,7 @@ module lzd_lane_tb;
 
   // Measured match tokens, in stream order
   int token_count;
+  int token_stream [TOKENS];
   bit token_lone [TOKENS];
   bit token_exposed [TOKENS];
   int token_first_word [TOKENS];
@@ -192,7 +193,10 @@ module lzd_lane_tb;
   int streams_done;
   int latency_worst;
   int latency_count;
-  int latency_contended;
+  int latency_held;
+  int latency_behind;
+  int latency_shared;
+  int latency_shared_worst;
   int latency_conflict_worst;
   int latency_conflict_count;
   int windows_checked;
@@ -286,8 +290,10 @@ module lzd_lane_tb;
              token_accept_cycle[token], cycle, cycles, notes);
     if (token_lone[token] && (token_behind[token] || token_stalled[token] || shared))
       fail($sformatf("stream %0d: token at byte %0d was to be alone in the lane", stream, token_start[token]));
-    if (token_behind[token] || token_stalled[token])
-      latency_contended++;
+    if (token_stalled[token])
+      latency_held++;
+    else if (token_behind[token])
+      latency_behind++;
     else if (token_exposed[token]) begin
       if (cycles > latency_conflict_worst)
         latency_conflict_worst = cycles;
@@ -296,6 +302,11 @@ module lzd_lane_tb;
       if (cycles > latency_worst)
         latency_worst = cycles;
       latency_count++;
+      if (shared) begin
+        latency_shared++;
+        if (cycles > latency_shared_worst)
+          latency_shared_worst = cycles;
+      end
 
       if (cycles > 9)
         fail($sformatf("stream %0d: token at byte %0d took %0d cycles without contention, above 9", stream,
@@ -351,7 +362,10 @@ module lzd_lane_tb;
     streams_done = 0;
     latency_worst = 0;
     latency_count = 0;
-    latency_contended = 0;
+    latency_held = 0;
+    latency_behind = 0;
+    latency_shared = 0;
+    latency_shared_worst = 0;
     latency_conflict_worst = 0;
     latency_conflict_count = 0;
     windows_checked = 0;
@@ -475,6 +489,7 @@ module lzd_lane_tb;
           KIND_LATENCY: begin
             if (token_count == TOKENS)
               $fatal(1, "BENCH FAIL: more than %0d measured tokens in %s", TOKENS, case_path);
+            token_stream[token_count] = stream;
             token_lone[token_count] = records[index][128];
             token_exposed[token_count] = records[index][129];
             token_last_word[token_count] = int'(payload[31:0]);
@@ -540,6 +555,7 @@ module lzd_lane_tb;
     bit present;
     bit releasing;
     bit lane_idle;
+    bit lone_next;
     int count;
     int position;
     int stream;
@@ -822,8 +838,13 @@ module lzd_lane_tb;
       cfg_window <= 17'(next_random(131072));
     end
 
-    // output ready
-    if (gap_check_cycle >= 0 || out_stall_pct == 0)
+    // Output ready. A token that is to be alone keeps it high from its first
+    // input word to its match bytes, so that runs with output stalls can
+    // hold it to the bound.
+    lone_next = monitor_token < token_count && token_lone[monitor_token]
+                && (drive_stream > token_stream[monitor_token]
+                    || (drive_stream == token_stream[monitor_token] && drive_word >= token_first_word[monitor_token]));
+    if (gap_check_cycle >= 0 || out_stall_pct == 0 || lone_next)
       out_ready <= 1'b1;
     else if (stall_left > 0) begin
       stall_left--;
@@ -916,13 +937,20 @@ module lzd_lane_tb;
         $display("FIGURE copy_bytes_per_cycle %.2f", rate);
     end
 
-    if (latency_count > 0) begin
+    if (token_count > 0) begin
       $display("latency: worst of %0d match tokens without contention, from acceptance of the token's last byte to its first match bytes",
                latency_count);
       $display("latency: %0d tokens met a bank conflict, %0d met other contention",
-               latency_conflict_count, latency_contended);
-      $display("FIGURE match_latency_cycles %0d", latency_worst);
-      $display("FIGURE match_latency_conflict_cycles %0d", latency_conflict_worst);
+               latency_conflict_count, latency_held + latency_behind);
+      $display("latency: by class, %0d with the output held, %0d behind earlier bytes, %0d marked for a bank conflict, %0d without contention (worst %0d cycles), %0d of these sharing their word with later bytes (worst %0d cycles)",
+               latency_held, latency_behind, latency_conflict_count, latency_count, latency_worst, latency_shared,
+               latency_shared_worst);
+      // The latency figures are those of the latency run and its chained
+      // cases, so runs that classify their tokens under stress print none.
+      if (test_name == "latency" || test_name == "chain_latency") begin
+        $display("FIGURE match_latency_cycles %0d", latency_worst);
+        $display("FIGURE match_latency_conflict_cycles %0d", latency_conflict_worst);
+      end
     end
     if (windows_checked > 0)
       $display("windows: %0d inside long copies checked for 16 bytes per cycle", windows_checked);
