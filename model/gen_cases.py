@@ -572,6 +572,50 @@ def lone_probes(stream, pauses, measured):
         latency(stream, index, LATENCY_LONE | (LATENCY_CONFLICT if exposed else 0))
 
 
+def cut_exposed(stream, first, token, position):
+    """The mark of a token measured under input stalls, which can cut it at any of its
+    input word boundaries: exposed when any such cut, or none, gives the mark."""
+    literals = first.literals if first is not token or stream.fmt == LZ4 else 0
+    if first is not token:
+        header = first.end - first.start - literals
+    else:
+        header = 1 + ((literals - 15) // 255 + 1 if literals >= 15 else 0)
+    flushes = [None]
+    for boundary in range(16 * (first.start // 16 + 1), token.end, 16):
+        flushes.append(position + max(0, min(literals, boundary - first.start - header)))
+    return any(conflict_exposed(position, literals, token.offset, token.length, flushed) for flushed in flushes)
+
+
+def stream_probes(stream, flags=0):
+    """A probe on each match token that starts after the last input word of the one
+    probed before it, so that the bench sees every probed token's first word.
+
+    A Snappy copy right behind a literal element of up to 16 bytes is measured
+    with it, as in the latency run.
+    """
+    outputs = stream.token_outputs()
+    last_word = -1
+    count = 0
+    for index, (token, position) in enumerate(outputs):
+        if not token.length or (stream.result.error is not None and index == len(outputs) - 1):
+            continue
+        first, start = token, position
+        if stream.fmt == SNAPPY and index:
+            before, before_position = outputs[index - 1]
+            if not before.length and 0 < before.literals <= 16 and before.end == token.start:
+                first, start = before, before_position
+        if first.start // 16 <= last_word:
+            continue
+        mark = LATENCY_CONFLICT if cut_exposed(stream, first, token, start) else 0
+        if first is token:
+            latency(stream, index, flags | mark)
+        else:
+            latency_pair(stream, index, flags | mark)
+        last_word = (token.end - 1) // 16
+        count += 1
+    return count
+
+
 # Streams of the review of the latency changes
 
 def aligned_prefix(rng):
@@ -798,6 +842,7 @@ def offsets():
     for offset in (1, 2, 3, 7, 8, 15, 16, 17, 31, 33, 64, 80, 96, 100, 199, 200):
         short += [("copy", offset, 64, 2), ("copy", offset, 37, 3), ("lit", noise(rng, 3))]
     case.snappy(short)
+
     return case
 
 
@@ -928,6 +973,7 @@ def errors():
         case.add(data, LZ4, error=3)
         stream = case.add(data, LZ4, error=3)
         gap(stream, 1, 20)
+
     return case
 
 
@@ -1041,7 +1087,63 @@ def backpressure():
     ]
     for stream in streams:
         gap(stream, 1, 40)
+
+    # Lone tokens, each at the start of a stream that waits for an idle lane
+    rng = random.Random(118)
+    for literals, offset, length in ((3, 3, 40), (1, 1, 64), (12, 5, 16), (20, 17, 33), (9, 9, 100)):
+        stream = case.lz4([("lit", noise(rng, literals)), ("copy", offset, length), ("lit", noise(rng, 6))],
+                          flags=FLAG_IDLE)
+        latency(stream, 0, LATENCY_LONE)
+    for literals, offset, length, kind in ((3, 3, 20, 2), (8, 2, 64, 3), (14, 7, 30, 2)):
+        stream = case.snappy([("lit", noise(rng, literals)), ("copy", offset, length, kind), ("lit", noise(rng, 4))],
+                             flags=FLAG_IDLE)
+        latency_pair(stream, 1, LATENCY_LONE)
+
+    # every other match token, classed by the bench
+    for stream in case.streams:
+        if not stream.probes or stream.probes[-1][0] != KIND_LATENCY:
+            stream_probes(stream)
     return case
+
+
+def flush_resets(case, rng):
+    """Resets between a flush and the word that realigns the output, each followed by
+    a stream whose first token is alone.
+
+    One input word gives 320 + r bytes, so the flush at the input pause behind
+    it leaves a short word r bytes into block 20. The next word completes
+    that block, whose word realigns the output. The reset falls at the end of
+    the pause, once its check has seen the flushed word leave, or 0 to 5
+    cycles after the next word is taken, before the realigning word leaves.
+    """
+    holds = (1, 3, 6)
+    number = 0
+    for remainder in (1, 8, 15):
+        for delay in (None, 0, 2, 5):
+            head = [("lit", noise(rng, 11)), ("copy", 11, 309 + remainder)]
+            if len(build_lz4(head)) != 16:
+                raise AssertionError("the flushed word's prefix must fill one input word")
+            body = [("lit", noise(rng, 20 - remainder)), ("copy", rng.randrange(100, 300), 40),
+                    ("lit", noise(rng, 5))]
+            stream = case.lz4(head + body)
+            gap(stream, 1, 70)
+            hold = holds[number % 3]
+            if delay is None:
+                reset(stream, 1, 70, hold)
+            else:
+                reset(stream, 2, delay, hold)
+            if number % 4 == 3:
+                literals = rng.randrange(1, 15)
+                fresh = case.snappy([("lit", noise(rng, literals)), ("copy", rng.randrange(1, literals + 1), 32, 2),
+                                     ("lit", noise(rng, 7))], flags=FLAG_IDLE)
+                latency_pair(fresh, 1, LATENCY_LONE)
+            else:
+                literals = rng.randrange(1, 21)
+                fresh = case.lz4([("lit", noise(rng, literals)), ("copy", rng.randrange(1, literals + 1),
+                                                                  rng.randrange(16, 65)),
+                                  ("lit", noise(rng, 30)), ("copy", rng.randrange(20, 60), 24), ("lit", noise(rng, 3))])
+                latency(fresh, 0, LATENCY_LONE)
+            number += 1
 
 
 def reset_cases():
@@ -1086,6 +1188,13 @@ def reset_cases():
         items, _ = random_items(rng, 0, 20, max_offset=2000, lz4=index % 2 == 0)
         build = build_lz4 if index % 2 == 0 else build_snappy
         case.add(build(items), LZ4 if index % 2 == 0 else SNAPPY, window=window_limit)
+
+    flush_resets(case, random.Random(119))
+
+    # match tokens of the streams that no reset drops, classed by the bench
+    for stream in case.streams:
+        if not any(kind in (KIND_RESET, KIND_LATENCY) for kind, _, _ in stream.probes):
+            stream_probes(stream)
     return case
 
 
