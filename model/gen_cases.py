@@ -342,6 +342,7 @@ def latency_cases():
     flushed_word_conflicts(case, random.Random(115))
     long_fields(case, random.Random(116))
     snappy_pairs(case, random.Random(117))
+    ten_cycle_case(case, random.Random(121))
     return case
 
 
@@ -595,7 +596,6 @@ def stream_probes(stream, flags=0):
     """
     outputs = stream.token_outputs()
     last_word = -1
-    count = 0
     for index, (token, position) in enumerate(outputs):
         if not token.length or (stream.result.error is not None and index == len(outputs) - 1):
             continue
@@ -612,8 +612,6 @@ def stream_probes(stream, flags=0):
         else:
             latency_pair(stream, index, flags | mark)
         last_word = (token.end - 1) // 16
-        count += 1
-    return count
 
 
 # Streams of the review of the latency changes
@@ -691,6 +689,21 @@ def lone_series(case, rng, specs, history=1024):
     for index, exposed in measured:
         latency(stream, index, LATENCY_LONE | (LATENCY_CONFLICT if exposed else 0))
     return stream
+
+
+def ten_cycle_case(case, rng):
+    """The 10-cycle token of the frozen RTL (21 literals across an input word, offset
+    60, length 48, first byte at alignment 1 after a flush), and its neighbours at
+    alignments 0 to 3 and 15 with 17 to 25 literals."""
+    def sixty(position, literals, length, flushed):
+        return 60
+
+    specs = [(1, 21, 48, sixty, 0, False)]
+    for alignment in (0, 1, 2, 3, 15):
+        for literals in range(17, 26):
+            if (alignment, literals) != (1, 21):
+                specs.append((alignment, literals, 48, sixty, 0, False))
+    lone_series(case, rng, specs)
 
 
 def own_write_conflicts(case, rng):
@@ -843,7 +856,65 @@ def offsets():
         short += [("copy", offset, 64, 2), ("copy", offset, 37, 3), ("lit", noise(rng, 3))]
     case.snappy(short)
 
+    recent_reach(case, random.Random(122))
+    far_after_flush(case, random.Random(123))
     return case
+
+
+def recent_reach(case, rng):
+    """Copies at offsets 95 to 97 beyond the lane of their first byte, at every lane,
+    where the source moves from the recent-output register to the banks, with
+    the input flowing and after a pause that flushes the output."""
+    seq = []
+    pending = noise(rng, 1024)
+    in_position = 0
+    out_position = 0
+    pauses = []
+    for lane in range(16):
+        for step in (-1, 0, 1):
+            for literals in (0, rng.randrange(1, 21)):
+                for paused in (False, True):
+                    alignment = (lane - literals) % 16
+                    filler, size, produced = lz4_filler(rng, pending, in_position, out_position, alignment)
+                    pending = b""
+                    seq += filler
+                    in_position += size
+                    out_position += produced
+                    if paused:
+                        pauses.append(in_position // 16)
+                    length = rng.randrange(4, 41)
+                    seq += [("lit", noise(rng, literals)), ("copy", 96 + lane + step, length)]
+                    in_position += lz4_token_size(literals, length)
+                    out_position += literals + length
+    seq.append(("lit", noise(rng, 5)))
+    stream = case.lz4(seq)
+    for words in pauses:
+        gap(stream, words, 20)
+
+
+def far_after_flush(case, rng):
+    """Snappy copies at offset 65,536 behind an input pause at every output
+    alignment, so that the flushed word sits in the block that the copy reads
+    from its own bank row, and a second such copy right behind a literal."""
+    seq = [("lit", noise(rng, 65536))]
+    in_position = len(build_snappy(seq + [("copy", 1, 4, 1)])) - 2
+    out_position = 65536
+    pauses = []
+    for alignment in range(16):
+        for length in (4, rng.randrange(5, 16), rng.randrange(16, 65)):
+            filler, size, produced = snappy_filler(rng, in_position, out_position, alignment)
+            seq += filler
+            in_position += size
+            out_position += produced
+            pauses.append(in_position // 16)
+            second = rng.randrange(4, 21)
+            seq += [("copy", 65536, length, 3), ("lit", noise(rng, 2)), ("copy", 65536, second, 3)]
+            in_position += 5 + 3 + 5
+            out_position += length + 2 + second
+    seq.append(("lit", noise(rng, 5)))
+    stream = case.snappy(seq, window=65536)
+    for words in pauses:
+        gap(stream, words, 20)
 
 
 def errors():
@@ -974,7 +1045,33 @@ def errors():
         stream = case.add(data, LZ4, error=3)
         gap(stream, 1, 20)
 
+    flush_errors(case, random.Random(120))
     return case
+
+
+def flush_errors(case, rng):
+    """Errors before and after the word that realigns the output after a flush, each
+    followed by a good stream that must start on the block grid again.
+
+    The first input word gives 320 + r bytes and the pause behind it flushes a
+    short word r bytes into block 20. The failing token's literals stop short
+    of that block's end, or complete it and go on into block 21.
+    """
+    for remainder in (1, 8, 15):
+        for literals in (16 - remainder - 1, 16 - remainder + 5):
+            head = [("lit", noise(rng, 11)), ("copy", 11, 309 + remainder)]
+            produced = 320 + remainder + literals
+            for cause, tail in ((0, [("copy", 0, 4)]), (1, [("copy", 1001, 8)]), (2, [("copy", produced + 1, 8)]),
+                                (3, None)):
+                if tail is None:
+                    data = build_lz4(head) + bytes([0xF0, 40 - 15]) + noise(rng, literals)
+                else:
+                    data = build_lz4(head + [("lit", noise(rng, literals))] + tail) + noise(rng, 30)
+                stream = case.add(data, LZ4, window=1000, error=cause)
+                gap(stream, 1, 40)
+                good = case.lz4([("lit", noise(rng, 7)), ("copy", 7, 50), ("lit", noise(rng, 30)), ("copy", 33, 20),
+                                 ("lit", noise(rng, 3))])
+                gap(good, 1, 30)
 
 
 def snappy_cases():
