@@ -4,6 +4,7 @@
 import argparse
 import glob
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -48,8 +49,11 @@ def main():
     status = subprocess.run(command, cwd=ROOT).returncode
     text = log.read_text() if log.is_file() else ""
     lines = text.splitlines()
+    # The population's tokens are printed only where they miss the bound
     for line in lines:
-        if line.startswith("latency: stream") or line.startswith("BENCH FAIL"):
+        taken = re.search(r", (\d+) cycles", line) if line.startswith("latency: stream") else None
+        over = taken is not None and int(taken.group(1)) > 9
+        if over or line.startswith("latency: chained") or line.startswith("BENCH FAIL"):
             print(line)
     passed = status == 0 and "BENCH PASS" in lines and not any(line.startswith("BENCH FAIL") for line in lines)
     figure = next((line.split()[-1] for line in lines if line.startswith("FIGURE match_latency_cycles")), "none")

@@ -120,6 +120,7 @@ module lzd_lane_tb;
   int token_stream [TOKENS];
   bit token_lone [TOKENS];
   bit token_exposed [TOKENS];
+  bit token_chained [TOKENS];
   int token_first_word [TOKENS];
   int token_last_word [TOKENS];
   int token_start [TOKENS];
@@ -197,6 +198,11 @@ module lzd_lane_tb;
   int latency_behind;
   int latency_shared;
   int latency_shared_worst;
+  int chained_alone;
+  int chained_shared;
+  int chained_alone_worst;
+  int chained_shared_worst;
+  int chained_spread [32];
   int latency_conflict_worst;
   int latency_conflict_count;
   int windows_checked;
@@ -298,6 +304,19 @@ module lzd_lane_tb;
       if (cycles > latency_conflict_worst)
         latency_conflict_worst = cycles;
       latency_conflict_count++;
+    end else if (token_chained[token]) begin
+      // The population of tokens with further tokens in their input word is
+      // judged once, at the end of the run, so that all of it is measured.
+      chained_spread[cycles < 31 ? cycles : 31]++;
+      if (shared) begin
+        chained_shared++;
+        if (cycles > chained_shared_worst)
+          chained_shared_worst = cycles;
+      end else begin
+        chained_alone++;
+        if (cycles > chained_alone_worst)
+          chained_alone_worst = cycles;
+      end
     end else begin
       if (cycles > latency_worst)
         latency_worst = cycles;
@@ -366,6 +385,12 @@ module lzd_lane_tb;
     latency_behind = 0;
     latency_shared = 0;
     latency_shared_worst = 0;
+    chained_alone = 0;
+    chained_shared = 0;
+    chained_alone_worst = 0;
+    chained_shared_worst = 0;
+    for (int cycles = 0; cycles < 32; cycles++)
+      chained_spread[cycles] = 0;
     latency_conflict_worst = 0;
     latency_conflict_count = 0;
     windows_checked = 0;
@@ -492,6 +517,7 @@ module lzd_lane_tb;
             token_stream[token_count] = stream;
             token_lone[token_count] = records[index][128];
             token_exposed[token_count] = records[index][129];
+            token_chained[token_count] = records[index][130];
             token_last_word[token_count] = int'(payload[31:0]);
             token_copy[token_count] = int'(payload[63:32]);
             token_start[token_count] = int'(payload[63:32]) - int'(payload[79:64]);
@@ -951,6 +977,18 @@ module lzd_lane_tb;
         $display("FIGURE match_latency_cycles %0d", latency_worst);
         $display("FIGURE match_latency_conflict_cycles %0d", latency_conflict_worst);
       end
+    end
+    if (chained_alone + chained_shared > 0) begin
+      string spread;
+      spread = "";
+      for (int cycles = 0; cycles < 32; cycles++)
+        if (chained_spread[cycles] > 0)
+          spread = {spread, $sformatf(" %0d%s: %0d", cycles, cycles == 31 ? " or more" : "", chained_spread[cycles])};
+      $display("latency: chained population without contention, %0d alone (worst %0d cycles) and %0d sharing their word with later bytes (worst %0d cycles), by cycles%s",
+               chained_alone, chained_alone_worst, chained_shared, chained_shared_worst, spread);
+      if (chained_alone_worst > 9 || chained_shared_worst > 9)
+        fail($sformatf("chained population: worst %0d cycles without contention, above 9",
+                       chained_alone_worst > chained_shared_worst ? chained_alone_worst : chained_shared_worst));
     end
     if (windows_checked > 0)
       $display("windows: %0d inside long copies checked for 16 bytes per cycle", windows_checked);
