@@ -1208,8 +1208,8 @@ def flush_resets(case, rng):
     """Resets between a flush and the word that realigns the output, each followed by
     a stream whose first token is alone.
 
-    One input word gives 320 + r bytes, so the flush at the input pause behind
-    it leaves a short word r bytes into block 20. The next word completes
+    One input word gives 320 + r bytes after an idle lane, so the flush at the
+    input pause behind it leaves a short word r bytes into block 20. The next word completes
     that block, whose word realigns the output. The reset falls at the end of
     the pause, once its check has seen the flushed word leave, or 0 to 5
     cycles after the next word is taken, before the realigning word leaves.
@@ -1217,13 +1217,13 @@ def flush_resets(case, rng):
     holds = (1, 3, 6)
     number = 0
     for remainder in (1, 8, 15):
-        for delay in (None, 0, 2, 5):
+        for delay in (None, 0, 1, 3):
             head = [("lit", noise(rng, 11)), ("copy", 11, 309 + remainder)]
             if len(build_lz4(head)) != 16:
                 raise AssertionError("the flushed word's prefix must fill one input word")
             body = [("lit", noise(rng, 20 - remainder)), ("copy", rng.randrange(100, 300), 40),
                     ("lit", noise(rng, 5))]
-            stream = case.lz4(head + body)
+            stream = case.lz4(head + body, flags=FLAG_IDLE)
             gap(stream, 1, 70)
             hold = holds[number % 3]
             if delay is None:
