@@ -407,11 +407,12 @@ byte.
      - None in this change, because this is C4. Whether a later token in
        the same output word counts as contention is a question for the
        requirement's owner.
-     - Lane ``chain_latency`` by ``make check-chain-latency``, unchanged
-       and not run again here: it failed with 11 and 10 cycles, a listed
-       miss in ``signoff/pending``. The review's wider population (lone
-       tokens with 1 to 3 further tokens in their input word) was not
-       written.
+     - Lane ``chain_latency`` by ``make check-chain-latency``: fails with
+       11 and 10 cycles, a listed miss in ``signoff/pending``. The review's
+       wider population is now in the same run (record 21): of 768 tokens
+       with 1 to 3 further tokens in their input word, the 615 that are
+       alone take 9 cycles at most, and 54 of the 153 that share their
+       first match word with later bytes take 10 or 11.
    * - L2
      - A lone token whose first read meets the write of its own literal
        blocks is marked and has no bound: 320 bytes out, a pause, then
@@ -486,13 +487,20 @@ byte.
        Top ``gaps``: the stream above, with and without a pause, both close
        with a count-0 last beat and no error. Pass.
 
-The review's cases that held were not all run as streams. Realignment
-around flushes, errors and resets, the earlier 10-cycle case, the packer's
-beat counts, offset 65,536 after a flush and the reach of the recent-output
-register were worked through the documents only. A field that closes inside
-the window, or past it with a pause inside, takes 9 cycles at most in the
-L3 streams above. The review also asks that the throughput figures and the
-lane's synthesis and layout estimate be measured again on the changed RTL,
-which is the clean rebuild of record 20, and that the ``reset`` and
-``backpressure`` runs place their resets and classify their tokens by the
-new rules, which was not done.
+The review's cases that held were first worked through the documents
+only. Record 21 now runs them as lane streams checked against the
+reference model: realignment around flushes and errors (``errors``), resets
+between a flush and the word that realigns the output, each followed by a
+lone token that takes 8 or 9 cycles (``reset``), the earlier 10-cycle case,
+which takes 9 (``latency``), and offset 65,536 after a flush and the reach
+of the recent-output register (``offsets``). The ``reset`` and
+``backpressure`` runs now class their tokens by the interface's rules and
+hold those without contention to the bound (13 and 9 tokens, 9 cycles at
+most). The packer's beat counts belong to the top and were not run as
+streams here. A field that closes inside the window, or past it with a pause
+inside, takes 9 cycles at most in the L3 streams above. The review also
+asks that the throughput figures and the lane's synthesis and layout
+estimate be measured again on the changed RTL, which is the clean rebuild of
+record 20. The output assembler's flush branch (``emit_flush``) is reached
+by no input on this RTL, by an argument from the RTL in record 21 that no
+formal proof backs.

@@ -314,16 +314,19 @@ Open and unchecked
 
 - A copy that ends inside its output word, followed at once by a further
   token, waits for that token's bytes to fill the word. Such a token is not
-  alone under the interface's rule, and no bench run measures it. In a
-  scratch variant of the population with copies of 4 to 15 bytes and no
-  pause behind them, 638 of 1,007 such tokens took 10 cycles (before the
-  fix 907 of 1,019 took 10 and 43 took 11).
+  alone under the interface's rule. In a scratch variant of the population
+  with copies of 4 to 15 bytes and no pause behind them, 638 of 1,007 such
+  tokens took 10 cycles (before the fix 907 of 1,019 took 10 and 43 took
+  11). The ``chain_latency`` run now measures 768 tokens with 1 to 3
+  further tokens in their input word (record 21): 54 of the 153 that share
+  their first match word take 10 or 11 cycles.
 - Short copies (under 16 bytes) are measured only for literal counts whose
   token leaves at most 3 bytes in its last input word, and Snappy copies
   only from 16 bytes.
 - The branch of ``lzd_out_asm`` that flushes held bytes on a flush marker
   (``emit_flush``) is no longer reached by any run: once words realign with
-  their blocks, a marker finds no held bytes in these runs. Whether it can
-  still be reached was not settled.
+  their blocks, a marker finds no held bytes. Record 21 argues from the RTL
+  that no input reaches it, but no formal proof backs that, and the branch
+  stays in the RTL, uncovered.
 - The top was not rebuilt on the new lane, and its sign-off was not run
   again. Its bench passes on the new lane RTL (above).
