@@ -281,15 +281,14 @@ that reaches it on this RTL:
 The segmenter, the scoreboard, the crossbar and the assembler take their
 reset from flops of the same stage, so a reset leaves none of them with held
 state. The argument takes it that the scoreboard and the crossbar pass items
-in order, one for one, which was not traced in their RTL here. Before the realignment
-change a word could span two blocks, and a flagged segment could then leave
-bytes held for the marker. A scratch copy of the assembler that counted
-markers saw 8,328 flush markers over the twelve runs, none with held
-bytes. Coverage still lists the branch
-(``lzd_out_asm.sv:296``) as its one uncovered branch of the assembler. No
-formal proof was written: the argument spans the segmenter, the scoreboard
-and the crossbar, and a cover property on the assembler alone would be
-reached from free inputs.
+in order, one for one, which was not traced in their RTL here. Before the
+realignment change a word could span two blocks, and a flagged segment could
+then leave bytes held for the marker. A scratch copy of the assembler that
+counted markers saw 8,328 flush markers over the twelve runs, none with held
+bytes. Coverage still lists the branch (``lzd_out_asm.sv:296``) as its one
+uncovered branch of the assembler. No formal proof was written: the argument
+spans the segmenter, the scoreboard and the crossbar, and a cover property
+on the assembler alone would be reached from free inputs.
 
 The branch still matters for record 15's survivor 9. In a scratch copy
 whose scoreboard drops the flush flag of an item that waited in its spare
@@ -384,11 +383,11 @@ runs on this shared machine).
      - 379,793
 
 ``signoff run signoff/lzd_lane.toml --only mutants -j 3`` at commit 77fc273
-(and before it at 6f72aa1) catches 28 of 30 mutants and 20 of 20 in control logic, as on main. The two
-survivors are those of record 15 (the scoreboard's ``spare[4]`` stuck at 0,
-and the output assembler's push-data select stuck at 1, equivalent at the
-ports since a marker brings no bytes), so the new streams catch no further
-mutant of sign-off's draw.
+(and before it at 6f72aa1) catches 28 of 30 mutants and 20 of 20 in control
+logic, as on main. The two survivors are those of record 15 (the
+scoreboard's ``spare[4]`` stuck at 0, and the output assembler's push-data
+select stuck at 1, equivalent at the ports since a marker brings no bytes),
+so the new streams catch no further mutant of sign-off's draw.
 
 .. code-block:: text
 
