@@ -117,8 +117,10 @@ module lzd_lane_tb;
 
   // Measured match tokens, in stream order
   int token_count;
+  int token_stream [TOKENS];
   bit token_lone [TOKENS];
   bit token_exposed [TOKENS];
+  bit token_chained [TOKENS];
   int token_first_word [TOKENS];
   int token_last_word [TOKENS];
   int token_start [TOKENS];
@@ -192,7 +194,15 @@ module lzd_lane_tb;
   int streams_done;
   int latency_worst;
   int latency_count;
-  int latency_contended;
+  int latency_held;
+  int latency_behind;
+  int latency_shared;
+  int latency_shared_worst;
+  int chained_alone;
+  int chained_shared;
+  int chained_alone_worst;
+  int chained_shared_worst;
+  int chained_spread [32];
   int latency_conflict_worst;
   int latency_conflict_count;
   int windows_checked;
@@ -286,16 +296,36 @@ module lzd_lane_tb;
              token_accept_cycle[token], cycle, cycles, notes);
     if (token_lone[token] && (token_behind[token] || token_stalled[token] || shared))
       fail($sformatf("stream %0d: token at byte %0d was to be alone in the lane", stream, token_start[token]));
-    if (token_behind[token] || token_stalled[token])
-      latency_contended++;
+    if (token_stalled[token])
+      latency_held++;
+    else if (token_behind[token])
+      latency_behind++;
     else if (token_exposed[token]) begin
       if (cycles > latency_conflict_worst)
         latency_conflict_worst = cycles;
       latency_conflict_count++;
+    end else if (token_chained[token]) begin
+      // The population of tokens with further tokens in their input word is
+      // judged once, at the end of the run, so that all of it is measured.
+      chained_spread[cycles < 31 ? cycles : 31]++;
+      if (shared) begin
+        chained_shared++;
+        if (cycles > chained_shared_worst)
+          chained_shared_worst = cycles;
+      end else begin
+        chained_alone++;
+        if (cycles > chained_alone_worst)
+          chained_alone_worst = cycles;
+      end
     end else begin
       if (cycles > latency_worst)
         latency_worst = cycles;
       latency_count++;
+      if (shared) begin
+        latency_shared++;
+        if (cycles > latency_shared_worst)
+          latency_shared_worst = cycles;
+      end
 
       if (cycles > 9)
         fail($sformatf("stream %0d: token at byte %0d took %0d cycles without contention, above 9", stream,
@@ -351,7 +381,16 @@ module lzd_lane_tb;
     streams_done = 0;
     latency_worst = 0;
     latency_count = 0;
-    latency_contended = 0;
+    latency_held = 0;
+    latency_behind = 0;
+    latency_shared = 0;
+    latency_shared_worst = 0;
+    chained_alone = 0;
+    chained_shared = 0;
+    chained_alone_worst = 0;
+    chained_shared_worst = 0;
+    for (int cycles = 0; cycles < 32; cycles++)
+      chained_spread[cycles] = 0;
     latency_conflict_worst = 0;
     latency_conflict_count = 0;
     windows_checked = 0;
@@ -475,8 +514,10 @@ module lzd_lane_tb;
           KIND_LATENCY: begin
             if (token_count == TOKENS)
               $fatal(1, "BENCH FAIL: more than %0d measured tokens in %s", TOKENS, case_path);
+            token_stream[token_count] = stream;
             token_lone[token_count] = records[index][128];
             token_exposed[token_count] = records[index][129];
+            token_chained[token_count] = records[index][130];
             token_last_word[token_count] = int'(payload[31:0]);
             token_copy[token_count] = int'(payload[63:32]);
             token_start[token_count] = int'(payload[63:32]) - int'(payload[79:64]);
@@ -540,6 +581,7 @@ module lzd_lane_tb;
     bit present;
     bit releasing;
     bit lane_idle;
+    bit lone_next;
     int count;
     int position;
     int stream;
@@ -822,8 +864,13 @@ module lzd_lane_tb;
       cfg_window <= 17'(next_random(131072));
     end
 
-    // output ready
-    if (gap_check_cycle >= 0 || out_stall_pct == 0)
+    // Output ready. A token that is to be alone keeps it high from its first
+    // input word to its match bytes, so that runs with output stalls can
+    // hold it to the bound.
+    lone_next = monitor_token < token_count && token_lone[monitor_token]
+                && (drive_stream > token_stream[monitor_token]
+                    || (drive_stream == token_stream[monitor_token] && drive_word >= token_first_word[monitor_token]));
+    if (gap_check_cycle >= 0 || out_stall_pct == 0 || lone_next)
       out_ready <= 1'b1;
     else if (stall_left > 0) begin
       stall_left--;
@@ -916,13 +963,32 @@ module lzd_lane_tb;
         $display("FIGURE copy_bytes_per_cycle %.2f", rate);
     end
 
-    if (latency_count > 0) begin
+    if (token_count > 0) begin
       $display("latency: worst of %0d match tokens without contention, from acceptance of the token's last byte to its first match bytes",
                latency_count);
       $display("latency: %0d tokens met a bank conflict, %0d met other contention",
-               latency_conflict_count, latency_contended);
-      $display("FIGURE match_latency_cycles %0d", latency_worst);
-      $display("FIGURE match_latency_conflict_cycles %0d", latency_conflict_worst);
+               latency_conflict_count, latency_held + latency_behind);
+      $display("latency: by class, %0d with the output held, %0d behind earlier bytes, %0d marked for a bank conflict, %0d without contention (worst %0d cycles), %0d of these sharing their word with later bytes (worst %0d cycles)",
+               latency_held, latency_behind, latency_conflict_count, latency_count, latency_worst, latency_shared,
+               latency_shared_worst);
+      // The latency figures are those of the latency run and its chained
+      // cases, so runs that classify their tokens under stress print none.
+      if (test_name == "latency" || test_name == "chain_latency") begin
+        $display("FIGURE match_latency_cycles %0d", latency_worst);
+        $display("FIGURE match_latency_conflict_cycles %0d", latency_conflict_worst);
+      end
+    end
+    if (chained_alone + chained_shared > 0) begin
+      string spread;
+      spread = "";
+      for (int cycles = 0; cycles < 32; cycles++)
+        if (chained_spread[cycles] > 0)
+          spread = {spread, $sformatf(" %0d%s: %0d", cycles, cycles == 31 ? " or more" : "", chained_spread[cycles])};
+      $display("latency: chained population without contention, %0d alone (worst %0d cycles) and %0d sharing their word with later bytes (worst %0d cycles), by cycles%s",
+               chained_alone, chained_alone_worst, chained_shared, chained_shared_worst, spread);
+      if (chained_alone_worst > 9 || chained_shared_worst > 9)
+        fail($sformatf("chained population: worst %0d cycles without contention, above 9",
+                       chained_alone_worst > chained_shared_worst ? chained_alone_worst : chained_shared_worst));
     end
     if (windows_checked > 0)
       $display("windows: %0d inside long copies checked for 16 bytes per cycle", windows_checked);
