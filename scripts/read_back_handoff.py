@@ -29,6 +29,15 @@ LANE_COPIES = 4
 # synchronizer stage. Those, and only those, are accepted.
 RESET_ENDPOINT = re.compile(r"^u_(core|ring)_reset\.u_sync\.stage1\S*/D$")
 
+# The kit's clock gates time their CLK to GCLK fall arc under the condition
+# "(ENA) + (!ENA * SE)". With scan_en held at 1 OpenSTA disables that arc as
+# constant and passes no clock edge through the gate, so every register
+# behind a gate is unclocked in shift. The sessions read a copy of each
+# sequential library with that one condition dropped, which is how sign-off
+# reads the gates, and the gates then pass the clock as they do in silicon.
+GATE_CLOCK_CONDITION = re.compile(r'(timing_type : combinational_fall;\n)[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";\n')
+GATE_CELL = re.compile(r"^\s*cell\s*\(\s*\"?ICG", re.M)
+
 # Read-back slack may differ from sign-off's by this much, because sign-off
 # extracts the parasitics afresh and picks its own reference register for
 # the port delays, while the read-back takes the hand-off SPEF and SDC.
@@ -153,6 +162,29 @@ def kit_files(kit, corner):
             families.add(family)
             libraries.append(path)
     return lefs, libraries
+
+
+# Copies of the sequential libraries with the gates' clock condition dropped
+def open_gate_libraries(arguments, results, libraries):
+    folder = arguments.work / "liberty"
+    folder.mkdir(parents=True, exist_ok=True)
+    opened = []
+    for path in libraries:
+        if "_SEQ_" not in path.name:
+            opened.append(path)
+            continue
+        text = path.read_text()
+        gates = len(GATE_CELL.findall(text))
+        text, dropped = GATE_CLOCK_CONDITION.subn(r"\1", text)
+        if gates == 0 or dropped != gates:
+            results.check(False, f"{path.name}: clock condition dropped on {dropped} of {gates} clock gates")
+            opened.append(path)
+            continue
+        copy = folder / path.name
+        copy.write_text(text)
+        print(f"  note  {path.name}: clock condition dropped on {dropped} of {gates} clock gates")
+        opened.append(copy)
+    return opened
 
 
 def level_macros(level):
@@ -305,6 +337,7 @@ def check_timing(arguments, results, level):
     report = arguments.signoff / level / "report.json"
     figures = json.loads(report.read_text()).get("figures", {}) if report.is_file() else {}
     lefs, libraries = kit_files(kit, "SS")
+    libraries = open_gate_libraries(arguments, results, libraries)
     lefs += [kit / f"lef/{macro}.lef" for macro in level_macros(level)]
     libraries += [kit / f"lib/NLDM/{macro}.lib" for macro in level_macros(level)]
     if level == "lzd_top":
@@ -349,11 +382,7 @@ def check_timing(arguments, results, level):
             for line in endpoints[:8]:
                 print(f"          {line}")
         else:
-            # scan_en held at 1 holds every clock gate's test enable at 1,
-            # and OpenSTA then passes no clock edge through the gate, so the
-            # registers behind the gates are untimed in this mode here.
-            print(f"  note  {mode}: check_setup gives {summary}; registers behind "
-                  "clock gates are untimed in a plain OpenSTA session in this mode")
+            print(f"  note  {mode}: check_setup gives {summary}")
         slacks = [slack for slack in worst_slacks(text) if math.isfinite(slack)]
         if not results.check(len(slacks) == 2, f"{mode}: worst setup and hold slack reported"):
             continue
@@ -364,13 +393,9 @@ def check_timing(arguments, results, level):
                 results.check(False, f"{mode}: sign-off figure {key} found")
                 continue
             difference = slack - signed * 1000
-            if mode == "shift" and kind == "setup":
-                print(f"  note  {mode}: worst {kind} slack {slack:+.1f} ps at SS, sign-off {signed * 1000:+.1f} ps, "
-                      "not compared, since the gated registers are untimed here")
-                continue
             results.check(abs(difference) <= SLACK_TOLERANCE_PS,
-                          f"{mode}: worst {kind} slack {slack:+.1f} ps at SS, sign-off {signed * 1000:+.1f} ps "
-                          f"({difference:+.1f} ps apart, at most {SLACK_TOLERANCE_PS:g})")
+                          f"{mode}: worst {kind} slack {slack:+.1f} ps at SS with {level}_{mode}.sdc, "
+                          f"sign-off {signed * 1000:+.1f} ps ({difference:+.1f} ps apart, at most {SLACK_TOLERANCE_PS:g})")
 
     # The level's own abstract and timing view, placed as one instance
     ports = netlist_ports(folder / f"{level}.v", level) or {}
