@@ -179,29 +179,47 @@ HANDOFF_THREADS := 2
 HANDOFF_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
 HANDOFF_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(CURDIR)/$(KIT_DIR) NUM_THREADS=$(HANDOFF_THREADS)
 
+# Parasitics
+# The routed DEF is extracted again in OpenROAD's extractor, with the
+# layout's rules and via resistances, so that the hand-off SPEF equals the
+# one that sign-off extracts and times. The layout's own extraction stays the
+# layout's, for its stage timing and the timing views.
+# $(call handoff_spef,LEVEL,LAYOUT_DIR[,EXTRA_ENV])
+define handoff_spef
+@mkdir -p $(@D)
+$(HANDOFF_ENV) $(3) HANDOFF_LEVEL=$(1) HANDOFF_DEF=$(2)/final.def HANDOFF_SPEF=$@ \
+  openroad -no_init -no_splash -exit scripts/extract_handoff_spef.tcl > $(@D)/$(1).log 2>&1 || { tail -20 $(@D)/$(1).log; exit 1; }
+endef
+
+$(LANE_DIR)/handoff_spef/lzd_lane.spef: scripts/extract_handoff_spef.tcl $(LANE_BUILD)/final.def | $(KIT_DIR)/.ready
+	$(call handoff_spef,lzd_lane,$(LANE_BUILD))
+
+$(TOP_DIR)/handoff_spef/lzd_top.spef: scripts/extract_handoff_spef.tcl $(TOP_BUILD)/final.def $(TOP_LANE_VIEW_FILES) | $(KIT_DIR)/.ready
+	$(call handoff_spef,lzd_top,$(TOP_BUILD),TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_LANE_LIB=$(abspath $(TOP_LANE_LIB)))
+
 # Constraints by mode
-# Each mode's committed SDC is read on the routed netlist with its
+# Each mode's committed SDC is read on the routed netlist with the hand-off
 # parasitics and written back out resolved, so that it names its reference
 # registers and needs nothing from the sign-off installation.
-# $(call handoff_sdc,LEVEL,LAYOUT_DIR,MODE[,EXTRA_ENV])
+# $(call handoff_sdc,LEVEL,LAYOUT_DIR,MODE,SPEF[,EXTRA_ENV])
 define handoff_sdc
 @mkdir -p $(@D)
-$(HANDOFF_ENV) $(4) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(3) HANDOFF_NETLIST=$(2)/final.v HANDOFF_SPEF=$(2)/final.spef \
+$(HANDOFF_ENV) $(5) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(3) HANDOFF_NETLIST=$(2)/final.v HANDOFF_SPEF=$(4) \
   HANDOFF_SDC_SOURCE=constraints/$(1)_$(3).sdc HANDOFF_SDC=$@ \
   $(OPENROAD_EXE) -exit scripts/write_handoff_sdc.tcl > $(@D)/$(1)_$(3).log 2>&1 || { tail -20 $(@D)/$(1)_$(3).log; exit 1; }
 endef
 
 $(LANE_DIR)/handoff_sdc/lzd_lane_%.sdc: constraints/lzd_lane_%.sdc scripts/write_handoff_sdc.tcl \
-    $(LANE_BUILD)/final.v $(LANE_BUILD)/final.spef | $(KIT_DIR)/.ready
-	$(call handoff_sdc,lzd_lane,$(LANE_BUILD),$*)
+    $(LANE_BUILD)/final.v $(LANE_DIR)/handoff_spef/lzd_lane.spef | $(KIT_DIR)/.ready
+	$(call handoff_sdc,lzd_lane,$(LANE_BUILD),$*,$(LANE_DIR)/handoff_spef/lzd_lane.spef)
 
 $(TOP_DIR)/handoff_sdc/lzd_top_%.sdc: constraints/lzd_top_%.sdc scripts/write_handoff_sdc.tcl \
-    $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_LANE_VIEW_FILES) | $(KIT_DIR)/.ready
-	$(call handoff_sdc,lzd_top,$(TOP_BUILD),$*,TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_LANE_LIB=$(abspath $(TOP_LANE_LIB)))
+    $(TOP_BUILD)/final.v $(TOP_DIR)/handoff_spef/lzd_top.spef $(TOP_LANE_VIEW_FILES) | $(KIT_DIR)/.ready
+	$(call handoff_sdc,lzd_top,$(TOP_BUILD),$*,$(TOP_DIR)/handoff_spef/lzd_top.spef,TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_LANE_LIB=$(abspath $(TOP_LANE_LIB)))
 
-HANDOFF_LANE := $(addprefix $(LANE_BUILD)/final.,odb def gds v spef) $(LANE_VIEW_FILES) \
+HANDOFF_LANE := $(addprefix $(LANE_BUILD)/final.,odb def gds v) $(LANE_DIR)/handoff_spef/lzd_lane.spef $(LANE_VIEW_FILES) \
   $(foreach mode,$(HANDOFF_MODES),$(LANE_DIR)/handoff_sdc/lzd_lane_$(mode).sdc)
-HANDOFF_TOP := $(addprefix $(TOP_BUILD)/final.,odb def gds v spef) $(TOP_VIEW_FILES) \
+HANDOFF_TOP := $(addprefix $(TOP_BUILD)/final.,odb def gds v) $(TOP_DIR)/handoff_spef/lzd_top.spef $(TOP_VIEW_FILES) \
   $(foreach mode,$(HANDOFF_MODES),$(TOP_DIR)/handoff_sdc/lzd_top_$(mode).sdc)
 
 # $(call handoff_copy,LEVEL,FILES)
