@@ -37,10 +37,20 @@ def relist(path):
     manifest.write_text("\n".join(lines) + "\n")
 
 
+# The shift constraints with the functional clock period, which leave hold
+# and every name intact and show only in the shift setup slack
+def shift_at_functional_period(path):
+    text = path.read_text()
+    path.write_text(text.replace("create_clock -name core_clk -period 10000.0000",
+                                 "create_clock -name core_clk -period 1000.0000"))
+    relist(path)
+
+
 FAULTS = [
     ("truncated abstract", "lzd_lane/lzd_lane.lef", truncate),
     ("Liberty of the wrong cell", "lzd_lane/lzd_lane_TT.lib", wrong_cell),
     ("missing constraints of one mode", "lzd_lane/lzd_lane_shift.sdc", lambda path: path.unlink()),
+    ("shift constraints at the functional period", "lzd_lane/lzd_lane_shift.sdc", shift_at_functional_period),
 ]
 
 
