@@ -61,6 +61,12 @@ that sign-off judged. ``SHA256SUMS`` beside it serves ``sha256sum -c``.
      - Constraints of each mode
      - Timing of the level on its own
 
+The SPEF is extracted again from the routed DEF in OpenROAD's extractor,
+with the kit's rules and via resistances, which gives the parasitics that
+sign-off times. The layout's own extraction, which its stage timing and the
+timing views use, gave up to a fifth less capacitance on some of the top's
+clock trunks (record 18).
+
 The router's own database cannot be opened in OpenROAD, so the DEF is
 handed off beside it. The GDS has no layout for the SRAM and register-file
 macros, which are empty boxes in the kit, and the final chip GDS must take
@@ -356,10 +362,13 @@ shift period but not in one cycle at 1.0 GHz, so the processor must switch
 ``scan_en`` only while the clocks run at the shift rate, or time it with the
 same multicycle path as the layout.
 
-Note that in a plain OpenSTA session the ``shift`` SDC leaves every
-register behind a clock gate untimed, because the gates' test enable is
-held at 1 and OpenSTA then passes no clock edge through them. Sign-off
-times those registers, and its ``shift`` setup slack is the one to use.
+The kit's clock gates (``ICGx*``) time their CLK to GCLK fall arc under the
+condition ``(ENA) + (!ENA * SE)``. With ``scan_en`` held at 1 in the
+``shift`` SDC, OpenSTA disables that arc as constant, and every register
+behind a gate is then unclocked, together with the port delays that count
+from such a register. Read the sequential libraries with that one condition
+removed from each gate, as the read-back and sign-off do, and the ``shift``
+mode is timed in full.
 
 
 Power
