@@ -268,9 +268,226 @@ failed:
    FAIL  func: worst setup slack +22.9 ps at SS, sign-off +31.7 ps (-8.8 ps apart, at most 5)
    FAIL  shift: worst hold slack +48.0 ps at SS, sign-off +27.8 ps (+20.2 ps apart, at most 5)
 
-The first is the lane, the other two the top. The top's fresh setup figure
-is close to the flat run of record 20 (+23 ps), which suggests that the
-session times the top differently from sign-off, but this was not traced.
-The three stand in ``signoff/pending``. ``make integration-figures
-INTEGRATION_RUN="record 20"`` rewrote the integration notes' tables from
-this build.
+The first is the lane, the other two the top. The difference is the
+read-back's slack minus sign-off's. We traced all three on copies of that
+build's hand-off folder, kit and sign-off reports, by putting the worst
+paths of both sessions side by side (``report_checks -format
+full_clock_expanded``) and swapping one input of the read-back session at a
+time. No layout stage and no sign-off step was run again. There were two
+causes.
+
+Clock gates in ``shift``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's worst hold path in the lane's ``shift`` mode runs from
+``u_window.window_data[145]`` into the scan input of
+``u_window.window_data[142]``, and both clocks pass through
+``u_window.u_gate.u_icg``. In the read-back those registers had no clock at
+all, and neither had any other register behind a clock gate (8,573
+unconstrained endpoints in the lane, 20,292 in the top). The kit's clock
+gates time their CLK to GCLK fall arc under the condition ``(ENA) + (!ENA *
+SE)``, and with ``scan_en`` held at 1 OpenSTA disables the arc as constant:
+
+.. code-block:: text
+
+   u_in_buffer.u_head_gate.u_icg CLK GCLK constant SE=1
+   u_in_buffer.u_head_gate.u_icg CLK GCLK when: !ENA*!SE constant SE=1
+
+Sign-off reads the same libraries with that one condition removed from
+each gate's clock arc. At the top the gap was larger, because the ring
+ports' delays in the hand-off SDCs count from
+``u_stat_cdc.ring_counters[220]`` (the reference register at the mean
+``ring_clk`` arrival), which sits behind
+``u_stat_cdc.u_copy_gate.u_icg``. With that register unclocked, the ring
+ports went untimed in ``shift``, and sign-off's worst hold path
+(``ring_in_data[0]`` into ``u_ring_node.ring_out_data[0]``, +27.8 ps) was
+missing from the read-back. This was a fault of the read-back, which had
+noted the untimed registers but compared around them.
+
+The rule is now that every timing session of the read-back reads the kit's
+sequential libraries as a copy with the ``when`` line of the gates' clock
+arc dropped, and the read-back fails if that line is not found on every
+clock gate of a library. ``shift`` setup was not compared before, for the
+same reason, and is now compared at both levels, which gives 108
+comparisons and checks in place of 106. The integration notes give the
+rule to integration.
+
+Parasitics of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's ``func`` setup path is the same in both sessions, from
+``u_dispatch.beat_index[2][1]`` to ``wdata_in[39]`` of
+``g_lane[2].u_in_fifo.u_ram.g_half[0].g_deep.u_ram``. Every cell delay on
+the data path agrees within 2 ps, but the clock arrives earlier in the
+read-back, mostly on the long trunk buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point (ps)
+     - Read-back
+     - Sign-off
+     - Apart
+   * - Launch clock at ``beat_index[2][1]/CLK``
+     - 691.5
+     - 708.2
+     - -16.7
+   * - Data at ``wdata_in[39]``
+     - 1491.9
+     - 1500.4
+     - -8.5
+   * - Capture clock at ``wclk``
+     - 1594.8
+     - 1612.1
+     - -17.3
+   * - Slack
+     - 22.9
+     - 31.7
+     - -8.8
+
+The capacitance column showed why: the net of ``clkbuf_1_0_0_core_clk``
+carried 18.4 fF in the read-back and 20.6 fF in sign-off. The hand-off
+SPEF comes from the layout's own extraction, while sign-off extracts the
+routed DEF afresh. Over all nets the layout's SPEF has more capacitance
+(median ratio 1.08 at both levels), but on 125 of the top's 1,305 clock
+nets it has at least 5% less, down to 0.78 of sign-off's, and those include
+the trunk nets of the path above. With sign-off's SPEF
+in place of the hand-off one, and nothing else changed, the read-back gave
++31.7 ps (sign-off +31.7 ps), and with the gate fix the top's ``shift``
+setup went from +3,728.1 to +3,742.3 ps (sign-off +3,742.1 ps).
+
+This is a property of the hand-off view, not of the read-back: the SPEF
+that we handed off was not the one that sign-off timed, and integration
+timing the top with it would have seen 8.8 ps less setup slack on this
+path than sign-off found, and other paths can err the other way. We changed
+the view. ``make handoff`` now extracts each level's routed DEF again, with the
+kit's rules and via resistances, in the extractor that sign-off uses
+(``scripts/extract_handoff_spef.tcl``), and resolves the hand-off SDC on
+that SPEF. On record 20's DEFs the new top SPEF equals sign-off's
+``SS.spef`` byte for byte but for the date line, and the lane's differs in
+21 lines, all on the net ``_25728_``, whose nodes are numbered differently. The layout's own
+extraction still serves its stage timing and the timing views. The
+reference registers of the rewritten SDCs are still not sign-off's
+(``u_out_asm.recent[493]`` against ``u_scoreboard.command[174]`` in the
+lane, for example), because the SDC writer's timer breaks the tie at the
+mean arrival differently, but the slack now agrees within 0.2 ps.
+
+Results
+~~~~~~~
+
+``make handoff-read-back`` on copies of record 20's hand-off folder, kit
+and sign-off reports, first with the read-back fixed alone, then with the
+new SPEF and the four SDCs resolved on it and the manifest written again
+(``scripts/handoff_manifest.py --commit 6478f7b``). Worst slack at SS, in
+ps, with the difference from sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode, check
+     - Sign-off
+     - Record 20's read-back
+     - Gate fix
+     - Gate fix and new SPEF
+   * - Lane ``func`` setup
+     - +28.2
+     - +28.7 (+0.6)
+     - +28.7 (+0.6)
+     - +28.0 (-0.2)
+   * - Lane ``func`` hold
+     - +54.3
+     - +55.1 (+0.8)
+     - +55.1 (+0.8)
+     - +54.3 (+0.0)
+   * - Lane ``shift`` setup
+     - +3,628.2
+     - not compared
+     - +3,628.7 (+0.6)
+     - +3,628.0 (-0.2)
+   * - Lane ``shift`` hold
+     - +54.3
+     - +61.7 (+7.3) FAIL
+     - +55.1 (+0.8)
+     - +54.3 (+0.0)
+   * - Top ``func`` setup
+     - +31.7
+     - +22.9 (-8.8) FAIL
+     - +22.9 (-8.8) FAIL
+     - +31.7 (+0.0)
+   * - Top ``func`` hold
+     - +27.8
+     - +25.1 (-2.8)
+     - +25.1 (-2.8)
+     - +27.7 (-0.1)
+   * - Top ``shift`` setup
+     - +3,742.1
+     - not compared
+     - +3,728.1 (-14.0) FAIL
+     - +3,742.0 (-0.1)
+   * - Top ``shift`` hold
+     - +27.8
+     - +48.0 (+20.2) FAIL
+     - +25.1 (-2.8)
+     - +27.7 (-0.1)
+   * - Read-back
+     -
+     - 103 of 106
+     - 106 of 108
+     - 108 of 108
+
+.. code-block:: text
+
+   pass  shift: worst setup slack +3742.0 ps at SS with lzd_top_shift.sdc, sign-off +3742.1 ps (-0.1 ps apart, at most 5)
+   pass  shift: worst hold slack +27.7 ps at SS with lzd_top_shift.sdc, sign-off +27.8 ps (-0.1 ps apart, at most 5)
+   read-back: 108 passed, 0 failed
+
+The last run took 6.5 minutes on two threads. The lane's ``shift`` session
+now lists no unconstrained endpoint, and the top's only the two reset
+synchronizer stages that ``func`` also lists. The 5 ps tolerance is
+unchanged.
+
+Both fixed checks were fed a bad input. ``make handoff-read-back-faults``
+has a fourth fault, the lane's ``shift`` SDC with ``core_clk`` at the
+functional period of 1,000 ps and listed in the manifest with its new size
+and checksum. It leaves every name and the hold slack as they were, so
+only the ``shift`` setup comparison can catch it. All four faults were
+caught (12.5 minutes for the four):
+
+.. code-block:: text
+
+   caught  shift constraints at the functional period (lzd_lane/lzd_lane_shift.sdc): read-back: 63 passed, 1 failed
+             FAIL  shift: worst setup slack -5372.0 ps at SS with lzd_lane_shift.sdc, sign-off +3628.2 ps (-9000.2 ps apart, at most 5)
+   hand-off faults: 4 passed, 0 failed
+
+The read-back as it stood at record 20 was run once on the same staged
+folder. It printed the wrong setup slack (+58.5 ps) as a note, not
+compared, and failed only on the ``shift`` hold gap of the clock gates,
+which it also fails on the correct SDC:
+
+.. code-block:: text
+
+   note  shift: worst setup slack +58.5 ps at SS, sign-off +3628.2 ps, not compared, since the gated registers are untimed here
+   FAIL  shift: worst hold slack +60.4 ps at SS, sign-off +54.3 ps (+6.1 ps apart, at most 5)
+
+For the library check, a copy of the kit's RVT sequential library with the
+gates' conditions already removed was handed to the step that prepares the
+libraries, beside the plain LVT one. It failed on the first and prepared
+the second:
+
+.. code-block:: text
+
+   FAIL  asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib: clock condition dropped on 0 of 10 clock gates
+   note  asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib: clock condition dropped on 10 of 10 clock gates
+
+Not run
+~~~~~~~
+
+``make handoff`` itself was not run on this change, because its rules
+rebuild the layout from this build folder. The two new steps were run by
+hand with the Makefile's scripts and environment on the hand-off copies of
+record 20's DEFs and netlists, and ``make -n handoff`` shows the recipes
+that it would run. The hand-off folder of the release build keeps the old
+SPEF and SDCs until ``make handoff`` runs again. The timing views of both
+levels are still written from the layout's SPEF, and the top's own views
+were not compared with sign-off. The sessions with netlist and SPEF still
+run at SS only.
