@@ -196,7 +196,7 @@ HANDOFF_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(CURDIR)/$(KIT_DIR) NUM_THR
 # The routed DEF is extracted again in OpenROAD's extractor, with the
 # layout's rules and via resistances, so that the hand-off SPEF equals the
 # one that sign-off extracts and times. The layout's own extraction stays the
-# layout's, for its stage timing and the timing views.
+# layout's, for its stage timing and its own views.
 # $(call handoff_spef,LEVEL,LAYOUT_DIR[,EXTRA_ENV])
 define handoff_spef
 @mkdir -p $(@D)
@@ -209,6 +209,29 @@ $(LANE_DIR)/handoff_spef/lzd_lane.spef: scripts/extract_handoff_spef.tcl $(LANE_
 
 $(TOP_DIR)/handoff_spef/lzd_top.spef: scripts/extract_handoff_spef.tcl $(TOP_BUILD)/final.def $(TOP_LANE_VIEW_FILES) | $(KIT_DIR)/.ready
 	$(call handoff_spef,lzd_top,$(TOP_BUILD),TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_LANE_LIB=$(abspath $(TOP_LANE_LIB)))
+
+# Timing views
+# The hand-off's Liberty is written as the layout's views are, one session a
+# corner, but on the hand-off SPEF, and the top's on the lane's hand-off
+# views. The layout keeps its own views, which its top was built on.
+LANE_HANDOFF_VIEWS := $(LANE_DIR)/handoff_views
+TOP_HANDOFF_VIEWS := $(TOP_DIR)/handoff_views
+
+$(LANE_HANDOFF_VIEWS)/lzd_lane_%.lib: flow/lane/views.tcl $(LANE_BUILD)/final.odb $(LANE_DIR)/handoff_spef/lzd_lane.spef \
+    | $(KIT_DIR)/.ready
+	$(call lane_run,flow/lane/views.tcl,handoff_views_$*,VIEW_CORNER=$* LANE_VIEWS=$(abspath $(LANE_HANDOFF_VIEWS)) \
+	  VIEW_SPEF=$(abspath $(LANE_DIR)/handoff_spef/lzd_lane.spef))
+
+$(TOP_HANDOFF_VIEWS)/lzd_top_%.lib: flow/top/views.tcl $(TOP_BUILD)/final.odb $(TOP_DIR)/handoff_spef/lzd_top.spef \
+    $(foreach corner,$(LANE_CORNERS),$(LANE_HANDOFF_VIEWS)/lzd_lane_$(corner).lib) | $(KIT_DIR)/.ready
+	$(call top_run,flow/top/views.tcl,handoff_views_$*,VIEW_CORNER=$* TOP_VIEWS=$(abspath $(TOP_HANDOFF_VIEWS)) \
+	  VIEW_SPEF=$(abspath $(TOP_DIR)/handoff_spef/lzd_top.spef) TOP_LANE_LIB=$(abspath $(LANE_HANDOFF_VIEWS))/lzd_lane_SS.lib)
+
+LANE_HANDOFF_VIEW_FILES := $(foreach corner,$(LANE_CORNERS),$(LANE_HANDOFF_VIEWS)/lzd_lane_$(corner).lib) $(LANE_VIEWS)/lzd_lane.lef
+TOP_HANDOFF_VIEW_FILES := $(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF_VIEWS)/lzd_top_$(corner).lib) $(TOP_VIEWS)/lzd_top.lef
+
+# The top's sign-off times the lanes by their hand-off views.
+signoff-top: $(LANE_HANDOFF_VIEW_FILES)
 
 # Constraints by mode
 # Each mode's committed SDC is read on the routed netlist with the hand-off
@@ -230,9 +253,9 @@ $(TOP_DIR)/handoff_sdc/lzd_top_%.sdc: constraints/lzd_top_%.sdc scripts/write_ha
     $(TOP_BUILD)/final.v $(TOP_DIR)/handoff_spef/lzd_top.spef $(TOP_LANE_VIEW_FILES) | $(KIT_DIR)/.ready
 	$(call handoff_sdc,lzd_top,$(TOP_BUILD),$*,$(TOP_DIR)/handoff_spef/lzd_top.spef,TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_LANE_LIB=$(abspath $(TOP_LANE_LIB)))
 
-HANDOFF_LANE := $(addprefix $(LANE_BUILD)/final.,odb def gds v) $(LANE_DIR)/handoff_spef/lzd_lane.spef $(LANE_VIEW_FILES) \
+HANDOFF_LANE := $(addprefix $(LANE_BUILD)/final.,odb def gds v) $(LANE_DIR)/handoff_spef/lzd_lane.spef $(LANE_HANDOFF_VIEW_FILES) \
   $(foreach mode,$(HANDOFF_MODES),$(LANE_DIR)/handoff_sdc/lzd_lane_$(mode).sdc)
-HANDOFF_TOP := $(addprefix $(TOP_BUILD)/final.,odb def gds v) $(TOP_DIR)/handoff_spef/lzd_top.spef $(TOP_VIEW_FILES) \
+HANDOFF_TOP := $(addprefix $(TOP_BUILD)/final.,odb def gds v) $(TOP_DIR)/handoff_spef/lzd_top.spef $(TOP_HANDOFF_VIEW_FILES) \
   $(foreach mode,$(HANDOFF_MODES),$(TOP_DIR)/handoff_sdc/lzd_top_$(mode).sdc)
 
 # $(call handoff_copy,LEVEL,FILES)

@@ -10,9 +10,13 @@ TOP_BUILD ?= $(TOP_DIR)/layout
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 LANE_FINAL_NETLIST ?= $(LANE_BUILD)/final.v
-LANE_FINAL_SPEF ?= $(LANE_BUILD)/final.spef
 TOP_FINAL_NETLIST ?= $(TOP_BUILD)/final.v
-TOP_FINAL_SPEF ?= $(TOP_BUILD)/final.spef
+
+# The flat runs read the hand-off SPEF, which is extracted again from the
+# routed DEF as sign-off extracts it. On the build of record 20 the layout's
+# own extraction timed the top's clock trunks about 17 ps early.
+LANE_FINAL_SPEF ?= $(LANE_DIR)/handoff_spef/lzd_lane.spef
+TOP_FINAL_SPEF ?= $(TOP_DIR)/handoff_spef/lzd_top.spef
 LANE_REPORT ?= $(SIGNOFF_OUT)/lzd_lane/report.json
 TOP_REPORT ?= $(SIGNOFF_OUT)/lzd_top/report.json
 
@@ -85,18 +89,18 @@ check-ir-faults:
 FLAT_TIMING_ARGS = --sdc func constraints/$(1)_func.sdc --sdc shift constraints/$(1)_shift.sdc \
   --platform $(CHECKS_KIT) --work $(CHECKS_DIR)/$(1)/flat
 
-check-flat-top:
+check-flat-top: $(LANE_FINAL_SPEF) $(TOP_FINAL_SPEF)
 	python3 scripts/check_flat_timing.py --top lzd_top --netlist $(LANE_FINAL_NETLIST) --netlist $(TOP_FINAL_NETLIST) \
 	  --spef $(TOP_FINAL_SPEF) $(foreach lane,$(LANE_INSTANCES),--block $(lane) $(LANE_FINAL_SPEF)) \
 	  --macro fakeram_256x64 --macro fakeregfile_128x64 --macro fakeregfile_64x64 \
 	  --report $(TOP_REPORT) $(call FLAT_TIMING_ARGS,lzd_top)
 
 # The lane alone against its own report, which tries the flat run where no top exists
-check-flat-lane:
+check-flat-lane: $(LANE_FINAL_SPEF)
 	python3 scripts/check_flat_timing.py --top lzd_lane --netlist $(LANE_FINAL_NETLIST) --spef $(LANE_FINAL_SPEF) \
 	  --macro fakeram_256x64 --report $(LANE_REPORT) $(call FLAT_TIMING_ARGS,lzd_lane)
 
-check-flat-faults:
+check-flat-faults: $(LANE_FINAL_SPEF)
 	python3 tests/own/flat_faults.py --netlist $(LANE_FINAL_NETLIST) --spef $(LANE_FINAL_SPEF) \
 	  --report $(LANE_REPORT) --platform $(CHECKS_KIT) --work $(CHECKS_DIR)/lzd_lane/flat_faults
 

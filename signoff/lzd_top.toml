@@ -33,7 +33,8 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 name = "lzd_lane"
 lef = "build/lzd_lane/views/lzd_lane.lef"
 gds = "build/lzd_lane/layout/final.gds"
-lib = { slow = "build/lzd_lane/views/lzd_lane_SS.lib", typical = "build/lzd_lane/views/lzd_lane_TT.lib", fast = "build/lzd_lane/views/lzd_lane_FF.lib" }
+# Timing views written on the lane's hand-off SPEF, which equals sign-off's extraction
+lib = { slow = "build/lzd_lane/handoff_views/lzd_lane_SS.lib", typical = "build/lzd_lane/handoff_views/lzd_lane_TT.lib", fast = "build/lzd_lane/handoff_views/lzd_lane_FF.lib" }
 
 # Resets
 [[crossing]]

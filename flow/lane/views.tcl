@@ -18,7 +18,13 @@ set clock_tree_built 1
 read_constraints
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-read_spef $::env(LANE_BUILD)/final.spef
+# The hand-off views are written on the hand-off SPEF, the layout's own on
+# its own extraction.
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_spef $::env(LANE_BUILD)/final.spef
+}
 
 write_timing_model -library_name lzd_lane_$corner -cell_name lzd_lane $views/lzd_lane_$corner.lib
 # Supply pins in pieces
