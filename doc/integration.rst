@@ -63,9 +63,15 @@ that sign-off judged. ``SHA256SUMS`` beside it serves ``sha256sum -c``.
 
 The SPEF is extracted again from the routed DEF in OpenROAD's extractor,
 with the kit's rules and via resistances, which gives the parasitics that
-sign-off times. The layout's own extraction, which its stage timing and the
-timing views use, gave up to a fifth less capacitance on some of the top's
-clock trunks (record 18).
+sign-off times. The layout's own extraction, which its stage timing uses,
+gave up to a fifth less capacitance on some of the top's clock trunks
+(record 18). The hand-off timing views are written on the hand-off SPEF, and
+the top's on the lanes' hand-off views, and the top's sign-off times the
+lanes by these views. On the build of record 20, views written on the
+layout's extraction had the lane's hold checks up to 5.6 ps smaller at FF
+and 8.6 ps smaller at SS, and its clock-to-output up to 7.5 ps and 13.0 ps
+shorter. The layout keeps its own views, since the top was placed and its
+tree balanced on them.
 
 The router's own database cannot be opened in OpenROAD, so the DEF is
 handed off beside it. The GDS has no layout for the SRAM and register-file
