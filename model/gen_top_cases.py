@@ -37,7 +37,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from lzd_model import LZ4, SNAPPY, build_lz4, build_snappy, decode, encode_lz4, encode_snappy  # noqa: E402
+from lzd_model import LZ4, SNAPPY, build_lz4, build_snappy, decode, encode_lz4, encode_snappy, stream_length  # noqa: E402
 
 MAGIC = 0x4C5A4454
 NONE = 0xFFFFFFFF
@@ -288,7 +288,61 @@ def case_gaps():
     data = build_lz4([("lit", text(rng, 60)), ("copy", 1, 4), ("raw", b"\x00")])
     streams.append(Stream(0x55, data, gaps=[0]))
     streams.append(Stream(0x56, data))
+
+    # One stream for each lane, sent side by side, so that every lane meets
+    # pauses inside short tokens and inside a long match length field
+    for lane in range(4):
+        streams.append(paused_in_tokens(rng, 0x57 + lane))
     write_case("gaps", streams, 13)
+
+
+def cut_shapes(data, limit):
+    """Beat edges up to limit inside a short token before its copy is whole, and inside a match length field."""
+    inside_token = inside_field = 0
+    for token in decode(data, LZ4).tokens:
+        if token.length == 0:
+            continue
+        extension = (token.length - 19) // 255 + 1 if token.length >= 19 else 0
+        field_start = token.end - extension
+        for edge in range(64 * (token.start // 64 + 1), min(token.end, limit + 1), 64):
+            if token.literals < 15 and edge < token.start + token.literals + 3:
+                inside_token += 1
+            elif edge >= field_start:
+                inside_field += 1
+    return inside_token, inside_field
+
+
+def long_copy_across_edge(rng, items, offset, length):
+    """Appends short tokens, literals and a long copy whose length field runs across a beat edge."""
+    extension = (length - 19) // 255 + 1
+    assert extension >= 2
+    while True:
+        start = len(build_lz4(items))
+        for literals in range(15):
+            field_start = start + 3 + literals
+            edge = 64 * (field_start // 64 + 1)
+            if field_start + 1 <= edge <= field_start + extension - 1:
+                items += [("lit", text(rng, literals)), ("copy", offset, length)]
+                return
+        items += near_tokens(rng, 1)
+
+
+def paused_in_tokens(rng, ident):
+    """Short tokens, then a copy whose length field a pause cuts, paused after every beat up to that cut.
+
+    The copy takes longer than the flush bound, so the beats after it go
+    without pauses.
+    """
+    items = [("lit", text(rng, 16))] + near_tokens(rng, 70)
+    long_copy_across_edge(rng, items, rng.randint(1, 40), 4600 + rng.randrange(64))
+    before_long = stream_length(items[:-1])
+    items += near_tokens(rng, 10) + [("lit", text(rng, 9))]
+    data = build_lz4(items)
+    beats = (len(data) + 63) // 64
+    gaps = [beat for beat in range(beats - 1) if len(decode(data[:64 * (beat + 1)], LZ4).output) <= before_long]
+    inside_token, inside_field = cut_shapes(data, 64 * (gaps[-1] + 1))
+    assert inside_token >= 2 and inside_field == 1, (ident, inside_token, inside_field)
+    return Stream(ident, data, gaps=gaps)
 
 
 def case_short_beat():

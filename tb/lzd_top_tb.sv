@@ -1514,11 +1514,24 @@ module lzd_top_tb;
 
   // Short matches with input gaps: determined bytes leave within the flush bound
   task automatic test_gaps();
+    int first;
+    bit [LANES-1:0] used;
     load_case("gaps");
-    for (int s = 0; s < stream_total; s++) begin
+    first = stream_total - LANES;
+    for (int s = 0; s < first; s++) begin
       release_stream(s);
       wait_done(20000, "gaps");
     end
+
+    // The last four run side by side, so that every lane meets the pauses
+    release_range(first, stream_total - 1);
+    wait_done(20000, "gaps in every lane");
+    used = '0;
+    for (int s = first; s < stream_total; s++)
+      if (st_lane[s] != NONE)
+        used[st_lane[s]] = 1'b1;
+    if (used != '1)
+      fail($sformatf("gaps in every lane: the last %0d streams used lanes %b", LANES, used));
     wait_lanes_free("gaps");
     check_registers("gaps");
   endtask
