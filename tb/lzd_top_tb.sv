@@ -1527,9 +1527,11 @@ module lzd_top_tb;
     release_range(first, stream_total - 1);
     wait_done(20000, "gaps in every lane");
     used = '0;
-    for (int s = first; s < stream_total; s++)
+    for (int s = first; s < stream_total; s++) begin
+      $display("gaps in every lane: stream %0d (ID %0d) on lane %0d", s, st_id[s], st_lane[s]);
       if (st_lane[s] != NONE)
         used[st_lane[s]] = 1'b1;
+    end
     if (used != '1)
       fail($sformatf("gaps in every lane: the last %0d streams used lanes %b", LANES, used));
     wait_lanes_free("gaps");
