@@ -18,6 +18,12 @@ Two later survivors of the lane, in the parser's match length lookups, do
 change the ports. New streams in the ``tokens`` run catch both, and the
 sign-off count now has them (see Parser field lookups below).
 
+The top's mutant check of record 20 left three survivors in control logic,
+two of them in the parser. Four streams at the end of the top's ``gaps``
+run, one in each lane, now catch both parser survivors at the ports. The
+third, in the output assembler, showed no port change in any run (see Top
+survivors of the clean rebuild below).
+
 Checks added
 ------------
 
@@ -299,6 +305,130 @@ build/so_mut`` on commit c9a3b48 (design 14 of 14, bench 15 of 15 in 55 s):
 
 The draw is the same in both runs. The RTL did not change.
 
+Top survivors of the clean rebuild
+----------------------------------
+
+The top's mutant check of record 20 (commit 6478f7b) caught 17 of 20 in
+control logic and 27 of 30 in all. Its survivors are the three of the all
+draw above (2, 4 and 10) and three in control logic. We worked out each
+control survivor from the RTL, applied it by hand to scratch copies of the
+tree, and wrote streams for the two that change the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 34
+
+   * - Survivor
+     - Effect
+     - Stream that shows it
+   * - 95, ``tail_complete`` stuck at 1 for ``want_emit`` in the parser's
+       LZ4 header state (``lzd_parser.sv`` line 684), lane 3
+     - A token at the front of the window that is not whole still sends a
+       command. The command has no bytes and no copy, so the segmenter turns
+       it into an end marker and the stream ends early with ``out_last``.
+     - An LZ4 token with fewer than 15 literals cut by an input pause
+       before its offset is whole, or a token of 14 literals and a long
+       match length with 17 bytes in the window
+   * - 100, ``state == S_MATCH`` stuck at 0 in the command's copy fields
+       (line 852), lane 2
+     - A copy whose match length field did not close in the window leaves
+       with the offset and length read from the window as if it held a
+       header, so its bytes are wrong.
+     - A match length field that the window cannot hold, or one cut by an
+       input pause
+   * - 93, ``'5'(q) < held_count`` stuck at 0 for byte 10 of the
+       assembler's merged word (``lzd_out_asm.sv`` line 210), lane 3
+     - With 11 or more bytes held, byte 10 of a pushed word comes from the
+       rotated block instead of the held bytes.
+     - None found, see below
+
+The mutated netlist of the check names the bit of 93 (``4'ha < held_count``)
+and shows that 100 switches the distance, the length and the large-offset
+flag together. The top's planned input pauses are in the ``gaps`` run,
+which sent its streams one at a time to the lowest free lane, and the
+survivals suggest that no run cut a token in lane 3 or left a match length
+field open in lane 2's window.
+
+Streams added
+~~~~~~~~~~~~~
+
+``paused_in_tokens`` in ``model/gen_top_cases.py`` adds four LZ4 streams
+(IDs 87 to 90) at the end of ``tests/cases/top_gaps.hex``. The bench sends
+them side by side after the earlier ``gaps`` streams, and fails the run
+unless they take all four lanes (they took lanes 0 to 3 in order). Each
+stream holds 16 literals, about 70 short tokens (0 to 4 literals, copies of
+4 to 18 bytes at offsets 1 to 15), then a copy of 4,614 to 4,656 bytes
+whose 19-byte length field runs across a beat edge, then 10 short tokens
+and 9 literals. The fetch unit pauses after every beat up to the one that
+cuts the length field, which gives each stream 4 or 5 pauses inside a short
+token and one inside the long field. The beats after it go without pauses,
+because the long copy takes longer than the flush bound of 48 cycles.
+
+The four streams take the ``gaps`` run from 3,064.5 to 3,794.5 ns of
+simulated time, and its wall time from 0.26 s to 0.36 s. The twelve runs
+together took 6.7 s of wall time in record 20's bench check and 7.4 s in
+the run below.
+
+Caught
+~~~~~~
+
+Each mutant was applied by hand to a scratch copy of the tree outside the
+repository. For the top, a parameter in the scratch copy switched it on in
+the lane that the draw names and nowhere else. The runs are ``signoff run
+... --only design,bench -j 4`` (``-j 3`` for the last two top runs) on the
+copy, with the new case file and bench. Each entry ends with the time of
+day (UTC) at which its run finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Survivor
+     - Lane bench
+     - Top bench
+   * - 95
+     - 6 of 12 runs fail on the assertion ``command_not_empty`` (latency,
+       backpressure, tokens and the three random runs), 22:41. With that
+       assertion removed, the same 6 fail at the ports, the first at
+       cycle 4,560 of ``tokens`` (``out_last`` after 45,478 of 47,065
+       bytes), 22:42
+     - ``gaps`` fails on ``command_not_empty`` in ``u_lane3``, 23:25. With
+       that assertion removed it fails at the ports at 2,057 ns: ID 90 on
+       lane 3 ends after 131 of 5,691 bytes, 23:34. The other 11 runs pass
+   * - 100
+     - 5 of 12 fail at the ports (workload, latency, offsets, backpressure,
+       tokens), 22:41
+     - ``gaps`` fails at 2,438 ns: ID 89 on lane 2 ends after 925 of 5,658
+       bytes with ``out_error``, 23:27. The other 11 runs pass
+   * - 93
+     - 12 of 12 pass, 22:40
+     - 16 of 16 bench items pass, 23:38
+
+The bench was also built around the check's own mutated netlist of record
+20 (``mutated.v``, read in place), with the new bench and case files, and
+all twelve runs were repeated with ``+signoff_mutant=N``. With no mutant on
+and with 93, 2, 4 or 10, all twelve pass. With 95 or 100 the ``gaps`` run
+fails, as above, and the other eleven pass (23:38).
+
+The assembler's byte 10
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We found no input that makes 93 change a port. Every block lane is written
+once, by the segment that covers it, and the crossbar sets a lane's select
+only between the segment's ``low`` and ``high``, so later segments of a
+block keep its earlier bytes. The held bytes always belong to the open
+block. A word that a flush left short ends with its block, and with
+``align`` at zero a block's last segment brings ``total`` to exactly 16, so
+no held byte outlives its block. The rotated byte at port lane 10 is then
+the same block byte as the held one. These steps were read in the RTL, not
+proved.
+
+A scratch probe in the assembler compared byte 10 of ``held`` and
+``rotated`` on every merged push with ``held_count`` above 10. It met 18,991
+such pushes in the lane bench's 12 runs and 2,065 in the top's (317 in lane
+3), and the two bytes were equal in every one. The probe is not part of the
+repository.
+
 What holds on the design
 ------------------------
 
@@ -348,3 +478,10 @@ Open
   input pauses only behind a header, not behind a run's last literals.
 - The field at byte 2 behind a run's last literal that closes at byte 31 is
   not reached, because the generator's table of literal chunks misplaces it.
+- Top survivor 93 stays a survivor. It is shown equivalent at the lane's
+  ports only by the reading and the probe above.
+- Top survivors 95 and 100 are caught only by the last four streams of the
+  ``gaps`` run.
+- Top survivors 2, 4 and 10 still count as survivors. They were not worked
+  on here beyond the runs on the mutated netlist above, in which every run
+  passes with each of them.
