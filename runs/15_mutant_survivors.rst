@@ -364,10 +364,12 @@ cuts the length field, which gives each stream 4 or 5 pauses inside a short
 token and one inside the long field. The beats after it go without pauses,
 because the long copy takes longer than the flush bound of 48 cycles.
 
-The four streams take the ``gaps`` run from 3,064.5 to 3,794.5 ns of
-simulated time, and its wall time from 0.26 s to 0.36 s. The twelve runs
-together took 6.7 s of wall time in record 20's bench check and 7.4 s in
-the run below.
+``signoff run signoff/lzd_top.toml --only design,bench -j 4 --out
+build/so_bench`` on commit c6729cf gives design 14 of 14 and bench 16 of 16
+items passed, the bench step in 81 s (186.8 s in record 20, most of it the
+bench's build). The four streams take the ``gaps`` run from 3,064.5 to
+3,794.5 ns of simulated time, and its wall time from 0.26 s to 0.36 s. The
+twelve runs together took 6.7 s of wall time in record 20 and 7.4 s here.
 
 Caught
 ~~~~~~
@@ -484,4 +486,6 @@ Open
   ``gaps`` run.
 - Top survivors 2, 4 and 10 still count as survivors. They were not worked
   on here beyond the runs on the mutated netlist above, in which every run
-  passes with each of them.
+  passes with each of them. A reading of the segmenter suggests that 10
+  consumes only commands of a stream that has already failed, which are
+  dropped anyway, but that was not checked further.
