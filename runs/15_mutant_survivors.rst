@@ -413,7 +413,8 @@ and with 93, 2, 4 or 10, all twelve pass. With 95 or 100 the ``gaps`` run
 fails, as above, and the other eleven pass (23:38).
 
 ``signoff run signoff/lzd_top.toml --only mutants -j 4 --out build/so_mut``
-on commit aea2e56 (1,322 s, finished at 00:02) draws the same mutants:
+started on commit c6729cf (1,322 s, finished at 00:02) draws the same
+mutants. Later commits change only this record.
 
 .. code-block:: text
 
@@ -429,7 +430,7 @@ on commit aea2e56 (1,322 s, finished at 00:02) draws the same mutants:
 
    * - Top draw
      - Commit 6478f7b (record 20)
-     - Commit aea2e56
+     - Commit c6729cf
    * - All mutants
      - 27 of 30 caught (90%)
      - 27 of 30 caught (90%)
