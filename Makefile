@@ -168,12 +168,13 @@ signoff-top: layout-top signoff-lane
 	signoff run -j $(SIGNOFF_CORES) signoff/lzd_top.toml $(SIGNOFF_RECORD)
 
 # Release
-# The release build is the whole sign-off of both levels under the release
-# bars, where an open item fails, then the hand-off views. The read-back and
-# the own checks both run even when one of them fails. Run it from a fresh
-# clone with an empty build folder.
+# After make signoff has recorded its figures and they are committed, the
+# release runs the whole sign-off of both levels again under the release
+# bars, where an open item fails and every recorded figure is compared, then
+# writes the hand-off views. The read-back and the own checks both run even
+# when one of them fails.
 release:
-	$(MAKE) --no-print-directory signoff-top SIGNOFF_RECORD="--record --release"
+	$(MAKE) --no-print-directory signoff-top SIGNOFF_RECORD="--release"
 	$(MAKE) --no-print-directory handoff
 	@status=0; \
 	  $(MAKE) --no-print-directory handoff-read-back || status=1; \
