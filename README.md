@@ -214,7 +214,7 @@ committed.
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog: `common/` wrappers, `lane/` the partition, `top/` the top |
-| `tb/` | Testbenches, macro models, scan and four-state benches, one formal proof |
+| `tb/` | Testbenches, macro models, scan and four-state benches, two formal proofs |
 | `model/` | Reference decoder, stream builders, case generators and their tests |
 | `tests/` | Generated cases (`cases/`) and the own checks' bad inputs (`own/`) |
 | `constraints/` | SDC by level and mode |
