@@ -454,14 +454,95 @@ block keep its earlier bytes. The held bytes always belong to the open
 block. A word that a flush left short ends with its block, and with
 ``align`` at zero a block's last segment brings ``total`` to exactly 16, so
 no held byte outlives its block. The rotated byte at port lane 10 is then
-the same block byte as the held one. These steps were read in the RTL, not
-proved.
+the same block byte as the held one. These steps were read in the RTL
+first. The proof below now backs the assembler's part of them.
 
 A scratch probe in the assembler compared byte 10 of ``held`` and
 ``rotated`` on every merged push with ``held_count`` above 10. It met 18,991
 such pushes in the lane bench's 12 runs and 2,065 in the top's (317 in lane
 3), and the two bytes were equal in every one. The probe is not part of the
 repository.
+
+Held-bytes proof
+~~~~~~~~~~~~~~~~
+
+``tb/formal/run_held_bytes.sh`` takes the assembler alone, like the
+push-data select proof, and asserts from the first clock edge under reset
+on that whenever a segment is in the final register with ``held_count``
+above 10, byte 10 of ``held`` equals byte 10 of ``rotated``. Only in that
+case does 93 change the merged word. To make the step inductive, the proof
+also asserts that the held bytes are the open block's lanes from the last
+realignment point (16 less ``align``, mod 16) up to the stream position, that
+``held_count`` plus that point equals the position, and that the final
+register holds the segment that follows it.
+
+The assumptions are the input rules below, each as the upstream units
+build their items. The scoreboard and crossbar pass items on in order, one
+stage item for each issued command. That was read, not proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input rule
+     - Where it comes from
+   * - ``scan_en`` is low
+     - Functional mode, as in the push-data select proof
+   * - A segment's ``low`` is the last segment's ``high`` mod 16, or 0
+       after reset or an end marker
+     - The segmenter's ``low = position[3:0]``, the position's step by the
+       segment's bytes, and its return to 0 with an end marker. An empty
+       command leaves as an end marker. All units take their reset from one
+       root flop in the same cycle.
+   * - ``low`` is below ``high``, and ``high`` is at most 16
+     - The segmenter's ``segment_high``, with a command's bytes fitting the
+       block
+   * - Every lane below ``low`` has select bits 1 to 4 clear (keep)
+     - The crossbar's lane plan, with literal lanes from ``low`` and copy
+       lanes from ``middle`` or above
+
+The four tasks ran on commit a3d6f87, at 00:55 UTC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Task
+     - What it does
+     - Result
+   * - ``proof``
+     - All rules, k-induction at depth 6
+     - PASS by k-induction, 67 s beside the other three
+   * - ``faulty``
+     - Drops the keep rule, bounded to depth 10
+     - FAIL at step 5, 3 s
+   * - ``faulty_order``
+     - Drops the order rule, bounded to depth 10
+     - FAIL at step 5, 3 s
+   * - ``reach``
+     - Covers the case, once with ``align`` at 0 and once after a flush
+     - Both reached, at steps 5 and 7, 2 s
+
+In the ``faulty`` trace a segment of lanes 0 to 11 is followed by one of
+lanes 12 to 15 that also writes lane 10, and the next merged word with 12
+bytes held reads a byte 10 that the block no longer has. In
+``faulty_order`` the second segment starts again at lane 0. The clock
+gates make the proof run in multiclock mode, where a clock cycle takes at
+least two steps.
+
+With this, 93 cannot change the merged word of any segment on the
+assembler's inputs as the upstream units build them. The merged word is
+read only for a segment in the final register (the push data of a full or
+short word, and the held bytes' load), which was read in the RTL. The
+input rules and that reading are not checked by the proof, and the rules
+are not checked in simulation either. 93 stays a survivor in the sign-off
+count, which was not run again here, because only a bench that sees a
+mutant at the ports counts there.
+
+A first version compared the assembler with a copy carrying 93, register
+by register. Its induction failed for want of the steps on the final
+register that the proof now has, and its base case was still at step 8
+after 30 minutes. It was stopped undecided.
 
 What holds on the design
 ------------------------
@@ -512,8 +593,9 @@ Open
   input pauses only behind a header, not behind a run's last literals.
 - The field at byte 2 behind a run's last literal that closes at byte 31 is
   not reached, because the generator's table of literal chunks misplaces it.
-- Top survivor 93 stays a survivor. It is shown equivalent at the lane's
-  ports only by the reading and the probe above.
+- Top survivor 93 stays a survivor. The held-bytes proof shows that it
+  cannot change the assembler's merged word of a segment, given input
+  rules and a last step that were read in the RTL, not proved.
 - Top survivors 95 and 100 are caught only by the last four streams of the
   ``gaps`` run.
 - Top survivors 2, 4 and 10 still count as survivors. They were not worked
