@@ -35,6 +35,11 @@ module held_bytes_proof (
   wire [1:0]   final_kind;
   wire [4:0]   final_new;
   wire         final_complete;
+  wire [127:0] push_data;
+  wire         held_load;
+  wire [127:0] held_next;
+  wire [127:0] held_next_mutant;
+  wire [127:0] push_data_mutant;
 
   lzd_out_asm_probe dut (
     .clk                  (clk),
@@ -61,7 +66,7 @@ module held_bytes_proof (
     .write_data           (),
     .credit_idle          (),
     .push_valid           (),
-    .push_data            (),
+    .push_data            (push_data),
     .push_count           (),
     .push_last            (),
     .push_error           (),
@@ -76,7 +81,11 @@ module held_bytes_proof (
     .probe_final_valid    (final_valid),
     .probe_final_kind     (final_kind),
     .probe_final_new      (final_new),
-    .probe_final_complete (final_complete)
+    .probe_final_complete (final_complete),
+    .probe_held_load      (held_load),
+    .probe_held_next      (held_next),
+    .probe_held_next_mutant (held_next_mutant),
+    .probe_push_data_mutant (push_data_mutant)
   );
 
   // Judged from the first clock edge under reset on
@@ -158,6 +167,15 @@ module held_bytes_proof (
   // The invariant that hides the mutant, on byte 10
   always @* begin
     if (reset_done && final_segment && held_count > 5'd10) assert (held[87:80] == rotated[87:80]);
+  end
+
+  // Mutant 93 pushes the same data and loads the same held bytes, the only
+  // two places that read the merged word
+  always @* begin
+    if (reset_done) begin
+      assert (push_data_mutant == push_data);
+      if (held_load) assert (held_next_mutant == held_next);
+    end
   end
 
   // Its case is met, aligned and after a flush
