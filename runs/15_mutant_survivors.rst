@@ -467,14 +467,19 @@ Held-bytes proof
 ~~~~~~~~~~~~~~~~
 
 ``tb/formal/run_held_bytes.sh`` takes the assembler alone, like the
-push-data select proof, and asserts from the first clock edge under reset
-on that whenever a segment is in the final register with ``held_count``
-above 10, byte 10 of ``held`` equals byte 10 of ``rotated``. Only in that
-case does 93 change the merged word. To make the step inductive, the proof
-also asserts that the held bytes are the open block's lanes from the last
-realignment point (16 less ``align``, mod 16) up to the stream position, that
-``held_count`` plus that point equals the position, and that the final
-register holds the segment that follows it.
+push-data select proof, and asserts from the first clock edge under reset on
+that whenever a segment is in the final register with ``held_count`` above
+10, byte 10 of ``held`` equals byte 10 of ``rotated``. Only in that case
+does 93 change the merged word. The script also writes the push data and the
+held bytes' next value of mutant 93 from the same lines of the RTL, and the
+proof asserts that in every cycle the mutant's push data equals the
+assembler's, and that its held bytes load the same value whenever
+``held_load`` opens their clock gate. The merged word is read nowhere else.
+To make the step inductive, the proof also asserts that the held bytes are
+the open block's lanes from the last realignment point (16 less ``align``,
+mod 16) up to the stream position, that ``held_count`` plus that point
+equals the position, and that the final register holds the segment that
+follows it.
 
 The assumptions are the input rules below, each as the upstream units
 build their items. The scoreboard and crossbar pass items on in order, one
@@ -501,7 +506,7 @@ stage item for each issued command. That was read, not proved.
      - The crossbar's lane plan, with literal lanes from ``low`` and copy
        lanes from ``middle`` or above
 
-The four tasks ran on commit a3d6f87, at 00:55 UTC:
+The four tasks ran on commit d5dd660, at 01:01 UTC:
 
 .. list-table::
    :header-rows: 1
@@ -512,32 +517,33 @@ The four tasks ran on commit a3d6f87, at 00:55 UTC:
      - Result
    * - ``proof``
      - All rules, k-induction at depth 6
-     - PASS by k-induction, 67 s beside the other three
+     - PASS by k-induction, 44 s beside the other three
    * - ``faulty``
      - Drops the keep rule, bounded to depth 10
-     - FAIL at step 5, 3 s
+     - FAIL at step 5 on byte 10 and on the push data, 4 s
    * - ``faulty_order``
      - Drops the order rule, bounded to depth 10
-     - FAIL at step 5, 3 s
+     - FAIL at step 5 on byte 10 and on the held bytes' load, 3 s
    * - ``reach``
      - Covers the case, once with ``align`` at 0 and once after a flush
      - Both reached, at steps 5 and 7, 2 s
 
 In the ``faulty`` trace a segment of lanes 0 to 11 is followed by one of
 lanes 12 to 15 that also writes lane 10, and the next merged word with 12
-bytes held reads a byte 10 that the block no longer has. In
-``faulty_order`` the second segment starts again at lane 0. The clock
-gates make the proof run in multiclock mode, where a clock cycle takes at
-least two steps.
+bytes held reads a byte 10 that the block no longer has. That word is full,
+so the mutant pushes a different byte. In ``faulty_order`` the second
+segment starts again at lane 0 and the word is not pushed, so the held
+bytes' load differs. The clock gates make the proof run in multiclock mode,
+where a clock cycle takes at least two steps.
 
-With this, 93 cannot change the merged word of any segment on the
-assembler's inputs as the upstream units build them. The merged word is
-read only for a segment in the final register (the push data of a full or
-short word, and the held bytes' load), which was read in the RTL. The
-input rules and that reading are not checked by the proof, and the rules
-are not checked in simulation either. 93 stays a survivor in the sign-off
-count, which was not run again here, because only a bench that sees a
-mutant at the ports counts there.
+With this, 93 cannot change a port or a register of the assembler on its
+inputs as the upstream units build them. The mutant's two lines come from
+the RTL by text substitution, and the claim that nothing else reads the
+merged word rests on the RTL's text (``merged`` appears in those two lines
+and its own block only). The input rules are not checked by the proof and
+not in simulation either. 93 stays a survivor in the sign-off count, which
+was not run again here, because only a bench that sees a mutant at the
+lane's ports counts there.
 
 A first version compared the assembler with a copy carrying 93, register
 by register. Its induction failed for want of the steps on the final
@@ -594,8 +600,8 @@ Open
 - The field at byte 2 behind a run's last literal that closes at byte 31 is
   not reached, because the generator's table of literal chunks misplaces it.
 - Top survivor 93 stays a survivor. The held-bytes proof shows that it
-  cannot change the assembler's merged word of a segment, given input
-  rules and a last step that were read in the RTL, not proved.
+  changes no port of the assembler, given input rules that were read in
+  the segmenter and crossbar, not proved.
 - Top survivors 95 and 100 are caught only by the last four streams of the
   ``gaps`` run.
 - Top survivors 2, 4 and 10 still count as survivors. They were not worked
