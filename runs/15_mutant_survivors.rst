@@ -506,7 +506,7 @@ stage item for each issued command. That was read, not proved.
      - The crossbar's lane plan, with literal lanes from ``low`` and copy
        lanes from ``middle`` or above
 
-The four tasks ran on commit d5dd660, at 01:01 UTC:
+The four tasks ran on commit 02eb9dd, at 01:02 UTC:
 
 .. list-table::
    :header-rows: 1
@@ -517,10 +517,10 @@ The four tasks ran on commit d5dd660, at 01:01 UTC:
      - Result
    * - ``proof``
      - All rules, k-induction at depth 6
-     - PASS by k-induction, 44 s beside the other three
+     - PASS by k-induction, 45 s beside the other three
    * - ``faulty``
      - Drops the keep rule, bounded to depth 10
-     - FAIL at step 5 on byte 10 and on the push data, 4 s
+     - FAIL at step 5 on byte 10 and on the push data, 3 s
    * - ``faulty_order``
      - Drops the order rule, bounded to depth 10
      - FAIL at step 5 on byte 10 and on the held bytes' load, 3 s
