@@ -28,7 +28,7 @@ lzd_top,exceptions,18
 lzd_top,hold_slack_ns,0.00774
 lzd_top,max_delays_ns,11
 lzd_top,period_ns,1
-lzd_top,power_mw,735.687
+lzd_top,power_mw,735.686
 lzd_top,setup_slack_ns,0.031696
 lzd_top,synth_cells,28479
 lzd_top,timed_endpoints,60766
