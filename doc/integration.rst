@@ -14,9 +14,8 @@ title rather than repeat them.
 
 The measured tables below are written by ``make integration-figures`` from
 one build's hand-off views, sign-off reports and scan check, and each names
-its run and commit. The tables in this revision come from record 13's build
-of the design at commit 5644781, and they are written again from the clean
-rebuild that makes the final figures.
+its run and commit. The tables in this revision come from the release
+build of record 22.
 
 
 Hand-off views
@@ -275,7 +274,7 @@ interface specification, section Output beats). With ``out_ready`` held
 high and no other stream in flight, each output byte leaves within 48
 cycles of the input beat that holds the last byte it depends on. With four
 streams in flight the engine sustains 64 bytes a cycle (top bench
-``workload``, 64.0 in record 13).
+``workload``, 64.0 in record 22).
 
 
 Register ring
@@ -452,9 +451,11 @@ lane blocks M1 to M6 and the top crosses the lanes on M7 and its mesh.
 Open items
 ==========
 
-``signoff/pending`` holds no row at commit 5644781: both levels end in
-SIGNOFF PASS in record 13. The README lists these open items, which
-integration should know about.
+Both levels end in SIGNOFF PASS in the release build of record 22, and the
+release run of both levels compared every recorded figure with that build's.
+``signoff/pending`` holds two rows, both the project's own checks, and the
+README lists further open items. These are the ones integration should know
+about.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -462,28 +463,32 @@ integration should know about.
 
    * - Item
      - What it means for integration
-   * - Lone far copies after an input pause measured 10 to 12 cycles of
-       match latency in 284 of 4,272 scratch runs (record 09).
-     - Whether the 9-cycle lane bound must hold for every far copy is not
-       settled. Throughput is not affected.
+   * - ``check-chain-latency`` (pending): a match token that shares its
+       output word with later tokens of the same input word takes up to 11
+       cycles, against 9 for a lone token (record 21).
+     - Latency only. The interface counts such a token as not alone.
+       Throughput is not affected.
+   * - ``lane-floorplan-check`` (pending): the lane's utilization at
+       floorplan is 56.1% against the specification's 53%.
+     - None. The outline is the one fixed at RTL freeze, and the lane routes
+       and signs off.
+   * - Tokens that meet a bank conflict take up to 11 cycles (724 tokens in
+       the ``latency`` run).
+     - Latency only. The plan allows this stall.
    * - ``TOKENS_PER_CYCLE`` is 2, not the planned 3 (run 04).
-     - Streams of short tokens run below 16 bytes a cycle per lane (about
-       7.5 in scratch runs, not measured by a bench).
-   * - Thin slack: +15.4 ps setup in the lane, +20.2 ps setup and +9.4 ps
-       hold at FF in the top (record 13).
+     - Streams of short tokens run at 1.60 tokens and 8.00 bytes a cycle per
+       lane (lane ``tokens``, record 22).
+   * - Thin hold at the top: +7.7 ps at FF (record 22).
      - The port budgets above are met, with little margin inside.
-   * - Five mutant survivors (two in the lane, three in the top) with
-       equivalence proofs that ran out of time.
+   * - Mutant survivors in sign-off's counts: two in the lane's draw and
+       four in the top's, each answered by an RTL assertion or a formal
+       proof that sign-off's count leaves out (record 15).
      - None is visible at the ports under legal input.
-   * - The top's mutants run only in the whole sign-off run, not in CI.
-     - None.
-   * - The routed top holds about 64,600 cells against an estimate of
-       16,000, most of them hold buffers.
+   * - The routed engine holds 224,334 cells against an estimate of
+       120,000, most of the excess hold buffers and repair buffers.
      - None beyond area and leakage.
    * - A stream of a format that no lane is set to, or a fetch unit that
        breaks the binding rule, can stop the engine.
      - Stated in the interface, not prevented. See Fetch unit.
-   * - The top's four-state check sends LZ4 first beats only.
-     - None.
    * - The lane reads ``in_count`` on every word.
      - None: the top always sends 16 on every word before the last.

@@ -1092,8 +1092,9 @@ of record 14. Its hold buffers on scan links between two clock gates fell to
 Latency and throughput against the plan
 =======================================
 
-The figures below come from the bench runs of the clean rebuild of record
-20 (commit 6478f7b), in the whole sign-off runs of both levels. The
+The figures below come from the bench runs of the release build of record
+22 (``make signoff`` at commit f58d443, and the release run at b6ea46d,
+which gave the same figures), in the whole sign-off runs of both levels. The
 pre-release plan's figure is the one it gave before the 256x128 macro was
 withdrawn, and it still stands as the target.
 
@@ -1107,7 +1108,7 @@ withdrawn, and it still stands as the target.
      - Bench run
    * - Match latency, worst over lone tokens without contention
      - 9 cycles at most (8 planned)
-     - 9 (5,578 tokens and the two directed cases)
+     - 9 (5,623 tokens and the two directed cases)
      - lane ``latency``
    * - Match latency of tokens marked for a bank conflict
      - no figure (the read waits)
