@@ -5,7 +5,7 @@ One row for each run that decided something; the records beside this file
 give the paths, the diagnosis and the fix. Timing is at SS with 5% OCV and
 the stated uncertainty; hold is at the worse of SS and FF. ``signoff.csv`` is
 written by the sign-off command's ``--record``: both levels' rows from the
-runs of record 20, in ``make signoff``.
+runs of record 22, in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +244,21 @@ runs of record 20, in ``make signoff``.
      - n/a
      - n/a
      - n/a
+   * - 22
+     - lane
+     - release build, make signoff and release run
+     - +28.2 ps
+     - 0
+     - +22.3 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 40,415 placed cells
+   * - 22
+     - top
+     - release build, make signoff and release run
+     - +31.7 ps
+     - 0
+     - +7.7 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 62,674 placed cells
