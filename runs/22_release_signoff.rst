@@ -187,12 +187,16 @@ here.
 CI
 --
 
-CI passed at commit 883825c in 20 minutes. A trial of ``make ci`` in a
-clean clone of 9b55915, with ``SIGNOFF_CORES=5`` and 3 for the top's
-function checks in place of 8 and 7, passed 14 steps with the lane's
-floorplan check open, in 27 minutes. Later commits change the top bench's
-``gaps`` run, which passed the top's bench and mutant checks in both whole
-runs here, and the hand-off. CI was not run on the release commit here.
+``.ci/run`` in a clean clone of 5314775, with an empty build folder and an
+empty home, at its own thread counts, passed in 22 minutes (1,333 s). Its
+files equal those of the release commit but for records and the README:
+
+.. code-block:: text
+
+   --- lane-floorplan-check open: utilization at floorplan 56.1% against the specification's 53% ...
+   --- all steps took 1333 s
+   open, listed in signoff/pending: lane-floorplan-check
+   14 passed, 0 failed
 
 Not run or not met
 ------------------

@@ -40,7 +40,7 @@ The open items are listed under Closed and open.
 | `signoff run --release`, both levels | both SIGNOFF PASS at b6ea46d, on the same build, every recorded figure within its bar of the record (record 22) |
 | Hand-off views and manifest (`make handoff`) | built from that build at b6ea46d, with a manifest; the read-back passed 108 of 108 checks (record 22) |
 | Own checks (`scripts/checks.mk`) | 8 of 9 pass; `check-chain-latency` fails (listed) |
-| CI (`make ci`) | passed at 883825c in 20 minutes; a trial at 9b55915 passed (14 passed, 1 open) |
+| CI (`.ci/run`) | passed in a clean clone of 5314775, whose files equal the release commit's but for records and this README: 14 passed, the floorplan check open, 22 minutes (record 22) |
 | Targets met | every row of the table below but those marked open |
 | Targets open | match latency of a token that shares its output word with later tokens (11 cycles against 9); lane utilization at floorplan (56.1% against 53%) |
 
@@ -230,9 +230,8 @@ of both levels (the top synthesized with the lane as a box), the
 withdrawn-SRAM check and the model's tests. The top's function checks, the
 longest step, run beside the others on 7 cores while the others take 8. A
 step that fails while `signoff/pending` lists it under its own name counts as
-open, not failed. CI passed at commit 883825c in 20 minutes. A trial in a
-clean clone of 9b55915, with 5 and 3 cores in place of 8 and 7, passed 14
-steps with the floorplan check open, in 27 minutes (record 22).
+open, not failed. `.ci/run` in a clean clone of 5314775 passed 14 steps
+with the floorplan check open, in 22 minutes (record 22).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS with their
 views, runs the whole sign-off of each with `--record` (which writes
