@@ -148,6 +148,29 @@ check-kit: $(KIT_CHECKED_NETLISTS)
 
 include scripts/checks.mk
 
+# Release 1.1: the chained-token latency ECO
+# The released rtl/, tb/ and constraints/ stay as locked. The ECO's RTL and
+# test patches apply to a copy under the build folder, which the ECO levels'
+# synthesis, benches and sign-off read.
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_RELEASED := $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL) $(sort $(wildcard tb/*.sv tb/*/*.sv tb/*/*.v)) \
+  $(sort $(wildcard constraints/*.sdc))
+
+$(STAMPS)/eco1-sources.sha: $(ECO1_RELEASED) $(ECO1_PATCHES) FORCE
+	$(content_stamp)
+
+$(ECO1_SRC)/.ready: $(STAMPS)/eco1-sources.sha
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb constraints $(ECO1_SRC)/
+	for patch in $(abspath $(ECO1_PATCHES)); do patch -s -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -i $$patch; done
+	touch $@
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_SRC)/.ready
+
 # Sign-off
 # The layout targets come from flow/flow.mk and flow/top/top.mk, the further
 # checks (SIGNOFF_CHECKS) from scripts/checks.mk. Both levels are built,
