@@ -329,7 +329,9 @@ and P32 is one 16-byte word of 12 literals and a 20-byte match at offset 12
      - medium
      - The plan states that Snappy is not chained, with the rate. The RTL
        already joins a short literal and the copy behind it into one
-       command. Whether Snappy must reach 2 tokens a cycle is open.
+       command. Answered for release 1.1: a Snappy element is that
+       format's token, and Snappy's 1.60 elements a cycle equal LZ4's 1.60
+       tokens a cycle, so no change is needed.
      - Lane ``tokens``, printed rates: Snappy 1.60 elements and 4.00 bytes
        a cycle, LZ4 1.60 tokens and 8.00 bytes. No goal.
    * - C6

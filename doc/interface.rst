@@ -540,17 +540,17 @@ which the word holding the token's last byte transfers at ``in_*`` to the
 first cycle in which a word holding one of the token's match bytes transfers
 at ``out_*``.
 
-The bound of 9 cycles holds for every match token that is alone in the lane
-and meets no contention. A token is alone when the input pauses before its
-first word until every earlier output byte has left, and no byte of a later
-token shares the output word that carries its first match bytes.
-Contention is any of these:
+The bound of 9 cycles holds for every match token that meets no contention.
+Tokens that follow it, in its own input word or later ones, are never
+contention, even when their bytes share the output word that carries its
+first match bytes. Contention is any of these:
 
 * ``out_ready`` low in a cycle from the transfer of the token's last input
   word to the transfer of its first match bytes.
 * Bytes of an earlier token still ahead of this one in the lane's pipeline,
   seen at the ports as earlier output bytes not yet transferred when the
-  token's first input word transfers.
+  token's first input word transfers. Earlier tokens of the same input word
+  count too.
 * A bank conflict: a history read for the token meets a history write to the
   same bank in the same cycle, and the write wins (see Where requests meet).
   This is the one stall the plan allows.
@@ -574,18 +574,24 @@ mark covers conflicts with the token's own block writes and flushed words
 as described here. It is not shown to cover every conflict, and some marked
 tokens meet none.
 
-``match_latency_cycles`` is the worst over the two directed LZ4 cases above
-and a generated population of at least 4,000 lone tokens without contention,
-over offsets 1 to 15, 16 to 96 and 97 to 65,536, literal counts 0 to 64,
-every output byte alignment modulo 16, and match-length fields of 1 to 64
-bytes of 255, with and without an input pause inside the field. The
-population also holds Snappy copies of all three tags (offsets up to
-65,536), each measured together with a literal element of up to 16 bytes
+``match_latency_cycles`` is the worst over every measured token without
+contention. The measured tokens are the two directed LZ4 cases above, a
+generated population of at least 4,000 tokens that each follow an input
+pause with the lane empty, and a chained population of tokens that follow
+such a pause and have 1 to 3 further tokens behind them in their input word.
+The first population covers offsets 1 to 15, 16 to 96 and 97 to 65,536,
+literal counts 0 to 64, every output byte alignment modulo 16, and
+match-length fields of 1 to 64 bytes of 255, with and without an input pause
+inside the field. It also holds Snappy copies of all three tags (offsets up
+to 65,536), each measured together with a literal element of up to 16 bytes
 right before it as one token, and the Snappy form of the directed case,
-``05 08 61 62 63 06 03 00``. Whether such a pair counts as alone under the
-definition above is not settled, and the bench holds it to the bound.
-``match_latency_conflict_cycles`` is the worst over the marked tokens, and
-has no bound.
+``05 08 61 62 63 06 03 00``. The bench holds such a pair to the bound,
+although the literal element is an earlier token of the same input word.
+The chained population holds the four matches at offset 32 of ``00 20 00``
+four times in one word, and the five matches at offset 1 of ``00 01 00``
+five times, whose fifth match sits behind four earlier tokens and so meets
+contention. ``match_latency_conflict_cycles`` is the worst over the marked
+tokens, and has no bound.
 
 A lane retires 16 output bytes a cycle inside literal runs, and inside long
 copies whose source is served by the recent-output register (offsets 1 to

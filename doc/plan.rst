@@ -134,10 +134,10 @@ being built. The crossbar forms the byte indices in cycle 5, the word
 spare cycle. It may be spent once, for example on registered bank rows
 beside the macros, as long as ``match_latency_cycles`` stays at 9 or less.
 
-The bound holds for a token that is alone in the lane, after an input pause,
-and meets no contention. Contention is any of: ``out_ready`` low; bytes of
-an earlier token still ahead of this one in the pipeline; or a bank
-conflict, where a history read for the token meets a history write to the
+The bound holds for every match token that meets no contention, whatever
+follows it. Contention is any of: ``out_ready`` low; bytes of an earlier
+token still ahead of this one in the pipeline, earlier tokens of its own
+input word included; or a bank conflict, where a history read for the token meets a history write to the
 same bank in the same cycle (see History and bank mapping). A bank conflict
 is the one stall this plan allows. The interface specification gives the
 exact rules and how the testbench tells the cases apart.
