@@ -503,9 +503,13 @@ A stream starts with the first word after a core reset or after an
 the cycle in which that first word transfers, and they hold for the whole
 stream.
 
-Output words before a stream's last carry 16 bytes, with two exceptions. A
+Output words before a stream's last carry 16 bytes, with three exceptions. A
 word is sent short when no further byte for it is ready, and then without
-delay, so that bytes do not wait for input. Such a flush leaves the next
+delay, so that bytes do not wait for input. A word is also sent short when
+it carries the first match bytes of the first command with a copy after a
+cycle in which the lane's command stage held no command, even when further
+bytes are ready, so that a match token never waits for the tokens behind
+it. In a steady run of tokens the words still fill. Either flush leaves the next
 word starting inside a block of the stream (bytes 16n to 16n + 15), and that
 word ends at the end of its block, short if need be, which puts the words
 back on block boundaries. For example, after a short word that ends with

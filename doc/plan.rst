@@ -379,9 +379,13 @@ token stops before any of its match bytes is read.
 Output words
 ------------
 
-The output assembler sends full 16-byte words, with two exceptions. It
+The output assembler sends full 16-byte words, with three exceptions. It
 flushes a short word when no further byte for it is ready, which keeps
-bytes from waiting for input. The word after a flush starts inside a block,
+bytes from waiting for input. From release 1.1 it also flushes the word of
+the first command with a copy after an idle cycle of the segmenter, so that
+a match token does not wait for the later tokens that would fill its word.
+Inside a steady run of tokens the segmenter is never idle and words fill.
+The word after a flush starts inside a block,
 so it ends with that block, short, and the words after it are whole blocks
 again. Without this, every later word would straddle two blocks and wait a
 cycle for the second. On an error the assembler stops writing output and
