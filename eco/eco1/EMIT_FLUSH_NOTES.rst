@@ -23,6 +23,12 @@ segmenter, scoreboard, crossbar and assembler of the ECO 1 sources shows that
 ``emit_flush`` never rises after a reset. The same proof also passes on the
 released RTL.
 
+The two cases that the age flush might have opened both end without held
+bytes. A short word flushed inside a block leaves the held count at 0, so a
+flush marker behind it sends nothing. The realigning word that closes such a
+block also leaves no bytes held. The cover task reaches both cases, each
+followed by a flush marker.
+
 The branch stays in the RTL of release 1.1. It could be removed, but any RTL
 change is layout ECO work on the released database, and the proof already
 answers the coverage gap. Coverage of the ECO lane will still list
@@ -203,6 +209,10 @@ Read rather than proved
   across merged commands, copy errors and drops.
 - The scan rule (functional mode only).
 - The kit clock gate, which the latch-and-AND model stands in for.
+- The keep rule of the held-bytes proof (lanes below a segment's low keep
+  their bytes). Its order rule, that each segment at L6 starts where the item
+  before it ended and ends inside its block, is part of this proof's
+  invariant and is therefore proved for the patched lane under the fit rule.
 - The proof is on the RTL. The netlist is held to the RTL by the equivalence
   check of the ECO lane.
 
