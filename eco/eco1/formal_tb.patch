@@ -344,7 +344,7 @@ index 0000000..b47f426
 +endmodule
 diff --git a/tb/formal/emit_flush_proof.sv b/tb/formal/emit_flush_proof.sv
 new file mode 100644
-index 0000000..11025d1
+index 0000000..3e71583
 --- /dev/null
 +++ b/tb/formal/emit_flush_proof.sv
 @@ -0,0 +1,353 @@
@@ -544,8 +544,8 @@ index 0000000..11025d1
 +
 +  wire [5:0] final_end = final_lane + {1'b0, final_new};
 +  wire       final_segment = final_valid && (final_kind == ITEM_SEGMENT);
-+  wire       final_marker = final_valid && (final_kind == ITEM_END);
-+  wire [3:0] stage_lane = final_segment ? final_end[3:0] : (final_marker ? 4'd0 : final_lane[3:0]);
++  wire       final_stream_end = final_valid && (final_kind == ITEM_END);
++  wire [3:0] stage_lane = final_segment ? final_end[3:0] : (final_stream_end ? 4'd0 : final_lane[3:0]);
 +  wire       stage_open = final_valid ? (final_segment && !final_flush && !final_last && !final_complete) : final_open;
 +
 +  wire [3:0] read_lane;
