@@ -114,9 +114,9 @@ Runs
 ----
 
 ``make eco1-sources``, then ``build/eco1/src/tb/formal/run_emit_flush.sh``
-from the repository root, on the ECO 1 sources of this branch (RTL patch of
-``0d7c8ed``). SBY v0.68, Yosys 0.69, Yices 2.7.0, one thread. A step is half
-a clock cycle (``multiclock on``).
+from the repository root, at commit a733e0c (the RTL patch as on main at
+0d7c8ed). SBY v0.68, Yosys 0.69, Yices 2.7.0, one thread. A step is half a
+clock cycle (``multiclock on``), and times are SBY's elapsed time.
 
 .. list-table::
    :header-rows: 1
@@ -128,34 +128,35 @@ a clock cycle (``multiclock on``).
    * - ``proof``
      - none
      - PASS, k-induction at 4 steps
-     - 5 s
+     - 4 s
    * - ``faulty_fit``
      - drops the fit rule
      - FAIL at step 13. A merged command of 24 bytes at lane 0 leaves 8
        bytes held after a full word, and the flush marker behind it sends
        them.
-     - 6 s
+     - 5 s
    * - ``faulty_scan``
      - drops the scan rule
      - FAIL at step 19. The scoreboard's registers lose a flagged segment
        while ``scan_en`` toggles.
-     - 26 s
+     - 25 s
    * - ``faulty_spare``
      - the scoreboard's spare entry loses the flush flag (``spare[4]``
        stuck at 0, sign-off's lane survivor 9)
      - FAIL at step 19. A short segment flagged ``[0, 5)`` waits in the
        spare entry, arrives unflagged and leaves its bytes held for the flush
        marker.
-     - 37 s
+     - 32 s
    * - ``reach``
      - none
      - PASS, 6 of 6 covers
-     - 15 s
+     - 14 s
 
 The script passes only when the proof and the cover task pass and every
-faulty task fails. The whole run took 89 s. Run on a copy of the ECO sources
-with the spare mutant in the scoreboard, the proof task ends UNKNOWN
-(induction fails), and the script exits 1.
+faulty task fails. The whole run took 85 s. Run at commit 0619b2a (the same
+proof before a rename) on a copy of the ECO sources with the spare mutant in
+the scoreboard, the proof task ends UNKNOWN (induction fails), and the script
+exits 1.
 
 The cover task shows that the proof's environment reaches the cases next to
 the branch:
@@ -182,8 +183,9 @@ the branch:
 Released RTL
 ~~~~~~~~~~~~
 
-For comparison, we ran the same script on a copy of the released ``rtl/`` and
-``tb/`` with only this patch applied. The proof passes (5 s), and the three
+For comparison, we ran the script of commit 0619b2a on a copy of the released
+``rtl/`` and ``tb/`` with only this patch applied. The proof passes (5 s),
+and the three
 faulty tasks fail. The cover task fails on one cover only, the flag raised
 while a command waits, which is unreached within 40 steps. So the cover tells
 the patched segmenter from the released one. Record 21's reading of the
