@@ -11,8 +11,8 @@ reading of the RTL in record 21 found no input that reaches the branch on the
 released lane, and coverage lists it as the assembler's one uncovered branch.
 
 ECO 1 raises a segment's flush flag also for the first command with a copy
-after an idle cycle, a dropped command or a stream's end (``current_copy &
-~warm``). The change only sets the flag on more segments and never clears
+after an idle cycle of the command stage or a dropped command
+(``current_copy & ~warm``). The change only sets the flag on more segments and never clears
 it, so the segments that leave bytes held are a subset of those before.
 
 Result
@@ -114,8 +114,8 @@ Runs
 ----
 
 ``make eco1-sources``, then ``build/eco1/src/tb/formal/run_emit_flush.sh``
-from the repository root, at commit a733e0c (the RTL patch as on main at
-0d7c8ed). SBY v0.68, Yosys 0.69, Yices 2.7.0, one thread. A step is half a
+from the repository root, at commit 47041f9 (the RTL patch as on main at
+e29a731). SBY v0.68, Yosys 0.69, Yices 2.7.0, one thread. A step is half a
 clock cycle (``multiclock on``), and times are SBY's elapsed time.
 
 .. list-table::
@@ -128,35 +128,34 @@ clock cycle (``multiclock on``), and times are SBY's elapsed time.
    * - ``proof``
      - none
      - PASS, k-induction at 4 steps
-     - 4 s
+     - 2 s
    * - ``faulty_fit``
      - drops the fit rule
      - FAIL at step 13. A merged command of 24 bytes at lane 0 leaves 8
        bytes held after a full word, and the flush marker behind it sends
        them.
-     - 5 s
+     - 4 s
    * - ``faulty_scan``
      - drops the scan rule
      - FAIL at step 19. The scoreboard's registers lose a flagged segment
        while ``scan_en`` toggles.
-     - 25 s
+     - 23 s
    * - ``faulty_spare``
      - the scoreboard's spare entry loses the flush flag (``spare[4]``
        stuck at 0, sign-off's lane survivor 9)
      - FAIL at step 19. A short segment flagged ``[0, 5)`` waits in the
        spare entry, arrives unflagged and leaves its bytes held for the flush
        marker.
-     - 32 s
+     - 34 s
    * - ``reach``
      - none
      - PASS, 6 of 6 covers
-     - 14 s
+     - 13 s
 
 The script passes only when the proof and the cover task pass and every
-faulty task fails. The whole run took 85 s. Run at commit 0619b2a (the same
-proof before a rename) on a copy of the ECO sources with the spare mutant in
-the scoreboard, the proof task ends UNKNOWN (induction fails), and the script
-exits 1.
+faulty task fails. The whole run took 82 s. Run on a copy of the ECO
+sources with the spare mutant in the scoreboard, the proof task ends UNKNOWN
+(induction fails), and the script exits 1.
 
 The cover task shows that the proof's environment reaches the cases next to
 the branch:
@@ -183,9 +182,8 @@ the branch:
 Released RTL
 ~~~~~~~~~~~~
 
-For comparison, we ran the script of commit 0619b2a on a copy of the released
-``rtl/`` and ``tb/`` with only this patch applied. The proof passes (5 s),
-and the three
+For comparison, we ran the script on a copy of the released ``rtl/`` and
+``tb/`` with only this patch applied. The proof passes (3 s), and the three
 faulty tasks fail. The cover task fails on one cover only, the flag raised
 while a command waits, which is unreached within 40 steps. So the cover tells
 the patched segmenter from the released one. Record 21's reading of the
@@ -196,11 +194,12 @@ Fit rule in simulation
 
 A scratch copy of the patched segmenter got an assertion of the fit rule and
 a count of merged segments, and ``signoff run signoff/lzd_lane_eco1.toml
---only bench -j 2`` ran it on the released bench. The bench passed, 15 of 15
-items, in 48 s. The count was 5,905 merged segments, and 2,947 of them end
+--only bench -j 2`` ran it on the released bench, with the RTL patch of
+e29a731. The bench passed, 15 of 15 items, in 43 s. The count was 5,905 merged segments, and 2,947 of them end
 exactly on the block's end. The ``tokens`` run holds 5,694 and ``short`` 122,
 and ``latency``, ``offsets`` and ``snappy`` hold none. With the bound
-tightened to ``< 16``, the ``tokens`` run fails on that assertion. The
+tightened to ``< 16``, that assertion fails in the nine runs that hold
+merged segments. The
 scratch copy is not part of the patch.
 
 Read rather than proved
