@@ -6,14 +6,15 @@ word of a segment that carries the flush or last flag or ends a realigned
 block, and the end marker. The fourth path, ``emit_flush`` in
 ``lzd_out_asm``, sends them when a flush marker finds bytes held. The
 segmenter chooses a flush marker only when it holds no command, no end
-marker waits and the stream has bytes out since the last flush or end. A
+marker waits and a segment has left since the last flush or end marker. A
 reading of the RTL in record 21 found no input that reaches the branch on the
 released lane, and coverage lists it as the assembler's one uncovered branch.
 
 ECO 1 raises a segment's flush flag also for the first command with a copy
 after an idle cycle of the command stage or a dropped command
-(``current_copy & ~warm``). The change only sets the flag on more segments and never clears
-it, so the segments that leave bytes held are a subset of those before.
+(``current_copy & ~warm``). The change only sets the flag on more segments
+and never clears it, so the segments that leave bytes held are a subset of
+those before.
 
 Result
 ------
@@ -23,7 +24,7 @@ segmenter, scoreboard, crossbar and assembler of the ECO 1 sources shows that
 ``emit_flush`` never rises after a reset. The same proof also passes on the
 released RTL.
 
-The two cases that the age flush might have opened both end without held
+The two cases that the new flag might have opened both end without held
 bytes. A short word flushed inside a block leaves the held count at 0, so a
 flush marker behind it sends nothing. The realigning word that closes such a
 block also leaves no bytes held. The cover task reaches both cases, each
