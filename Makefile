@@ -209,12 +209,44 @@ release:
 # database (the router's own, and as DEF for OpenROAD), GDS (the top's with
 # the lanes merged in), abstract, timing views per corner, netlist,
 # parasitics and the constraints of each mode. The manifest lists them with
-# the commit that they were built from.
+# the release and the commit that they were built from.
+#
+# make handoff writes the current release. HANDOFF_RELEASE=1.0 writes the
+# released levels' views instead, which stay buildable.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_RELEASES := 1.0 1.1
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_SIGNOFF := $(BUILD)/signoff
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 2
 HANDOFF_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
 HANDOFF_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(CURDIR)/$(KIT_DIR) NUM_THREADS=$(HANDOFF_THREADS)
+
+# Levels of each release
+# Each release names its levels' sign-off reports, the folders that its
+# hand-off products go into, and the layouts and layout views that they are
+# written from. Release 1.1's lane is the ECO lane. Its top keeps the
+# released routed database, so only the GDS, with the ECO lane merged in,
+# and the views are its own. Any of these can be pointed elsewhere on the
+# command line, for example at the released files while the ECO levels are
+# being built.
+HANDOFF_REPORTS_1.0 := lzd_lane lzd_top
+HANDOFF_LANE_DIR_1.0 := $(LANE_DIR)
+HANDOFF_LANE_LAYOUT_1.0 := $(LANE_BUILD)
+HANDOFF_LANE_VIEWS_1.0 := $(LANE_VIEWS)
+HANDOFF_TOP_DIR_1.0 := $(TOP_DIR)
+HANDOFF_TOP_LAYOUT_1.0 := $(TOP_BUILD)
+HANDOFF_TOP_GDS_1.0 := $(TOP_BUILD)/final.gds
+HANDOFF_TOP_VIEWS_1.0 := $(TOP_VIEWS)
+
+HANDOFF_REPORTS_1.1 := lzd_lane_eco1 lzd_top_eco1
+HANDOFF_LANE_DIR_1.1 := $(BUILD)/lzd_lane_eco1
+HANDOFF_LANE_LAYOUT_1.1 := $(BUILD)/lzd_lane_eco1/layout
+HANDOFF_LANE_VIEWS_1.1 := $(BUILD)/lzd_lane_eco1/views
+HANDOFF_TOP_DIR_1.1 := $(BUILD)/lzd_top_eco1
+HANDOFF_TOP_LAYOUT_1.1 := $(TOP_BUILD)
+HANDOFF_TOP_GDS_1.1 := $(BUILD)/lzd_top_eco1/layout/final.gds
+HANDOFF_TOP_VIEWS_1.1 := $(BUILD)/lzd_top_eco1/views
 
 # Parasitics
 # The routed DEF is extracted again in OpenROAD's extractor, with the
@@ -228,34 +260,17 @@ $(HANDOFF_ENV) $(3) HANDOFF_LEVEL=$(1) HANDOFF_DEF=$(2)/final.def HANDOFF_SPEF=$
   openroad -no_init -no_splash -exit scripts/extract_handoff_spef.tcl > $(@D)/$(1).log 2>&1 || { tail -20 $(@D)/$(1).log; exit 1; }
 endef
 
-$(LANE_DIR)/handoff_spef/lzd_lane.spef: scripts/extract_handoff_spef.tcl $(LANE_BUILD)/final.def | $(KIT_DIR)/.ready
-	$(call handoff_spef,lzd_lane,$(LANE_BUILD))
-
-$(TOP_DIR)/handoff_spef/lzd_top.spef: scripts/extract_handoff_spef.tcl $(TOP_BUILD)/final.def $(TOP_LANE_VIEW_FILES) | $(KIT_DIR)/.ready
-	$(call handoff_spef,lzd_top,$(TOP_BUILD),TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_LANE_LIB=$(abspath $(TOP_LANE_LIB)))
-
 # Timing views
 # The hand-off's Liberty is written as the layout's views are, one session a
 # corner, but on the hand-off SPEF, and the top's on the lane's hand-off
-# views. The layout keeps its own views, which its top was built on.
-LANE_HANDOFF_VIEWS := $(LANE_DIR)/handoff_views
-TOP_HANDOFF_VIEWS := $(TOP_DIR)/handoff_views
-
-$(LANE_HANDOFF_VIEWS)/lzd_lane_%.lib: flow/lane/views.tcl $(LANE_BUILD)/final.odb $(LANE_DIR)/handoff_spef/lzd_lane.spef \
-    | $(KIT_DIR)/.ready
-	$(call lane_run,flow/lane/views.tcl,handoff_views_$*,VIEW_CORNER=$* LANE_VIEWS=$(abspath $(LANE_HANDOFF_VIEWS)) \
-	  VIEW_SPEF=$(abspath $(LANE_DIR)/handoff_spef/lzd_lane.spef))
-
-$(TOP_HANDOFF_VIEWS)/lzd_top_%.lib: flow/top/views.tcl $(TOP_BUILD)/final.odb $(TOP_DIR)/handoff_spef/lzd_top.spef \
-    $(foreach corner,$(LANE_CORNERS),$(LANE_HANDOFF_VIEWS)/lzd_lane_$(corner).lib) | $(KIT_DIR)/.ready
-	$(call top_run,flow/top/views.tcl,handoff_views_$*,VIEW_CORNER=$* TOP_VIEWS=$(abspath $(TOP_HANDOFF_VIEWS)) \
-	  VIEW_SPEF=$(abspath $(TOP_DIR)/handoff_spef/lzd_top.spef) TOP_LANE_LIB=$(abspath $(LANE_HANDOFF_VIEWS))/lzd_lane_SS.lib)
-
-LANE_HANDOFF_VIEW_FILES := $(foreach corner,$(LANE_CORNERS),$(LANE_HANDOFF_VIEWS)/lzd_lane_$(corner).lib) $(LANE_VIEWS)/lzd_lane.lef
-TOP_HANDOFF_VIEW_FILES := $(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF_VIEWS)/lzd_top_$(corner).lib) $(TOP_VIEWS)/lzd_top.lef
-
-# The top's sign-off times the lanes by their hand-off views.
-signoff-top: $(LANE_HANDOFF_VIEW_FILES)
+# views. The layout keeps its own views, which its top was built on. The
+# log goes beside the view, since the layout folder can belong to another
+# release.
+# $(call handoff_view,SCRIPT,LOG_NAME,ENV)
+define handoff_view
+@mkdir -p $(@D)
+$(HANDOFF_ENV) VIEW_CORNER=$* $(3) $(OPENROAD_EXE) -exit $(1) > $(@D)/$(2).log 2>&1 || { tail -30 $(@D)/$(2).log; exit 1; }
+endef
 
 # Constraints by mode
 # Each mode's committed SDC is read on the routed netlist with the hand-off
@@ -269,52 +284,113 @@ $(HANDOFF_ENV) $(5) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(3) HANDOFF_NETLIST=$(2)/fi
   $(OPENROAD_EXE) -exit scripts/write_handoff_sdc.tcl > $(@D)/$(1)_$(3).log 2>&1 || { tail -20 $(@D)/$(1)_$(3).log; exit 1; }
 endef
 
-$(LANE_DIR)/handoff_sdc/lzd_lane_%.sdc: constraints/lzd_lane_%.sdc scripts/write_handoff_sdc.tcl \
-    $(LANE_BUILD)/final.v $(LANE_DIR)/handoff_spef/lzd_lane.spef | $(KIT_DIR)/.ready
-	$(call handoff_sdc,lzd_lane,$(LANE_BUILD),$*,$(LANE_DIR)/handoff_spef/lzd_lane.spef)
+# Hand-off products of one release
+# The top's parasitics and constraints read the lane's layout views, as its
+# layout did, and its timing views the lane's hand-off views.
+# $(call handoff_rules,RELEASE)
+define handoff_rules
+HANDOFF_LANE_SPEF_$(1) := $(HANDOFF_LANE_DIR_$(1))/handoff_spef/lzd_lane.spef
+HANDOFF_TOP_SPEF_$(1) := $(HANDOFF_TOP_DIR_$(1))/handoff_spef/lzd_top.spef
+HANDOFF_LANE_LAYOUT_VIEWS_$(1) := $(HANDOFF_LANE_VIEWS_$(1))/lzd_lane.lef \
+  $(foreach corner,$(LANE_CORNERS),$(HANDOFF_LANE_VIEWS_$(1))/lzd_lane_$(corner).lib)
+HANDOFF_LANE_ON_TOP_$(1) := TOP_LANE_LEF=$(abspath $(HANDOFF_LANE_VIEWS_$(1))/lzd_lane.lef) \
+  TOP_LANE_LIB=$(abspath $(HANDOFF_LANE_VIEWS_$(1))/lzd_lane_SS.lib)
 
-$(TOP_DIR)/handoff_sdc/lzd_top_%.sdc: constraints/lzd_top_%.sdc scripts/write_handoff_sdc.tcl \
-    $(TOP_BUILD)/final.v $(TOP_DIR)/handoff_spef/lzd_top.spef $(TOP_LANE_VIEW_FILES) | $(KIT_DIR)/.ready
-	$(call handoff_sdc,lzd_top,$(TOP_BUILD),$*,$(TOP_DIR)/handoff_spef/lzd_top.spef,TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_LANE_LIB=$(abspath $(TOP_LANE_LIB)))
+$$(HANDOFF_LANE_SPEF_$(1)): scripts/extract_handoff_spef.tcl $(HANDOFF_LANE_LAYOUT_$(1))/final.def | $(KIT_DIR)/.ready
+	$$(call handoff_spef,lzd_lane,$(HANDOFF_LANE_LAYOUT_$(1)))
 
-HANDOFF_LANE := $(addprefix $(LANE_BUILD)/final.,odb def gds v) $(LANE_DIR)/handoff_spef/lzd_lane.spef $(LANE_HANDOFF_VIEW_FILES) \
-  $(foreach mode,$(HANDOFF_MODES),$(LANE_DIR)/handoff_sdc/lzd_lane_$(mode).sdc)
-HANDOFF_TOP := $(addprefix $(TOP_BUILD)/final.,odb def gds v) $(TOP_DIR)/handoff_spef/lzd_top.spef $(TOP_HANDOFF_VIEW_FILES) \
-  $(foreach mode,$(HANDOFF_MODES),$(TOP_DIR)/handoff_sdc/lzd_top_$(mode).sdc)
+$$(HANDOFF_TOP_SPEF_$(1)): scripts/extract_handoff_spef.tcl $(HANDOFF_TOP_LAYOUT_$(1))/final.def \
+    $$(HANDOFF_LANE_LAYOUT_VIEWS_$(1)) | $(KIT_DIR)/.ready
+	$$(call handoff_spef,lzd_top,$(HANDOFF_TOP_LAYOUT_$(1)),$$(HANDOFF_LANE_ON_TOP_$(1)))
+
+$(HANDOFF_LANE_DIR_$(1))/handoff_views/lzd_lane_%.lib: flow/lane/views.tcl $(HANDOFF_LANE_LAYOUT_$(1))/final.odb \
+    $$(HANDOFF_LANE_SPEF_$(1)) | $(KIT_DIR)/.ready
+	$$(call handoff_view,flow/lane/views.tcl,lzd_lane_$$*,LANE_SDC=$(abspath constraints/lzd_lane_func.sdc) \
+	  LANE_BUILD=$(abspath $(HANDOFF_LANE_LAYOUT_$(1))) LANE_VIEWS=$$(abspath $$(@D)) \
+	  VIEW_SPEF=$$(abspath $$(HANDOFF_LANE_SPEF_$(1))))
+
+$(HANDOFF_TOP_DIR_$(1))/handoff_views/lzd_top_%.lib: flow/top/views.tcl $(HANDOFF_TOP_LAYOUT_$(1))/final.odb \
+    $$(HANDOFF_TOP_SPEF_$(1)) $(HANDOFF_LANE_VIEWS_$(1))/lzd_lane.lef \
+    $(foreach corner,$(LANE_CORNERS),$(HANDOFF_LANE_DIR_$(1))/handoff_views/lzd_lane_$(corner).lib) | $(KIT_DIR)/.ready
+	$$(call handoff_view,flow/top/views.tcl,lzd_top_$$*,TOP_SDC=$(abspath constraints/lzd_top_func.sdc) \
+	  TOP_BUILD=$(abspath $(HANDOFF_TOP_LAYOUT_$(1))) TOP_LANE_LEF=$(abspath $(HANDOFF_LANE_VIEWS_$(1))/lzd_lane.lef) \
+	  TOP_LANE_LIB=$(abspath $(HANDOFF_LANE_DIR_$(1))/handoff_views/lzd_lane_SS.lib) TOP_VIEWS=$$(abspath $$(@D)) \
+	  VIEW_SPEF=$$(abspath $$(HANDOFF_TOP_SPEF_$(1))))
+
+$(HANDOFF_LANE_DIR_$(1))/handoff_sdc/lzd_lane_%.sdc: constraints/lzd_lane_%.sdc scripts/write_handoff_sdc.tcl \
+    $(HANDOFF_LANE_LAYOUT_$(1))/final.v $$(HANDOFF_LANE_SPEF_$(1)) | $(KIT_DIR)/.ready
+	$$(call handoff_sdc,lzd_lane,$(HANDOFF_LANE_LAYOUT_$(1)),$$*,$$(HANDOFF_LANE_SPEF_$(1)))
+
+$(HANDOFF_TOP_DIR_$(1))/handoff_sdc/lzd_top_%.sdc: constraints/lzd_top_%.sdc scripts/write_handoff_sdc.tcl \
+    $(HANDOFF_TOP_LAYOUT_$(1))/final.v $$(HANDOFF_TOP_SPEF_$(1)) $$(HANDOFF_LANE_LAYOUT_VIEWS_$(1)) | $(KIT_DIR)/.ready
+	$$(call handoff_sdc,lzd_top,$(HANDOFF_TOP_LAYOUT_$(1)),$$*,$$(HANDOFF_TOP_SPEF_$(1)),$$(HANDOFF_LANE_ON_TOP_$(1)))
+
+HANDOFF_LANE_VIEW_FILES_$(1) := $(foreach corner,$(LANE_CORNERS),$(HANDOFF_LANE_DIR_$(1))/handoff_views/lzd_lane_$(corner).lib) \
+  $(HANDOFF_LANE_VIEWS_$(1))/lzd_lane.lef
+HANDOFF_TOP_VIEW_FILES_$(1) := $(foreach corner,$(TOP_CORNERS),$(HANDOFF_TOP_DIR_$(1))/handoff_views/lzd_top_$(corner).lib) \
+  $(HANDOFF_TOP_VIEWS_$(1))/lzd_top.lef
+HANDOFF_LANE_$(1) := $(addprefix $(HANDOFF_LANE_LAYOUT_$(1))/final.,odb def gds v) $$(HANDOFF_LANE_SPEF_$(1)) \
+  $$(HANDOFF_LANE_VIEW_FILES_$(1)) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LANE_DIR_$(1))/handoff_sdc/lzd_lane_$(mode).sdc)
+HANDOFF_TOP_$(1) := $(addprefix $(HANDOFF_TOP_LAYOUT_$(1))/final.,odb def v) $(HANDOFF_TOP_GDS_$(1)) $$(HANDOFF_TOP_SPEF_$(1)) \
+  $$(HANDOFF_TOP_VIEW_FILES_$(1)) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP_DIR_$(1))/handoff_sdc/lzd_top_$(mode).sdc)
+endef
+
+$(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_rules,$(release))))
+
+# The released top's sign-off times the lanes by their hand-off views.
+LANE_HANDOFF_VIEWS := $(LANE_DIR)/handoff_views
+TOP_HANDOFF_VIEWS := $(TOP_DIR)/handoff_views
+LANE_HANDOFF_VIEW_FILES := $(HANDOFF_LANE_VIEW_FILES_1.0)
+TOP_HANDOFF_VIEW_FILES := $(HANDOFF_TOP_VIEW_FILES_1.0)
+signoff-top: $(LANE_HANDOFF_VIEW_FILES)
+
+# Hand-off folder of the chosen release
+HANDOFF_LANE := $(HANDOFF_LANE_$(HANDOFF_RELEASE))
+HANDOFF_TOP := $(HANDOFF_TOP_$(HANDOFF_RELEASE))
+HANDOFF_REPORTS := $(HANDOFF_REPORTS_$(HANDOFF_RELEASE))
+
+# $(call handoff_name,LEVEL,FILE)
+handoff_name = $(1)/$(subst final.,$(1).,$(notdir $(2)))
 
 # $(call handoff_copy,LEVEL,FILES)
 define handoff_copy
 mkdir -p $(HANDOFF_DIR)/$(1)
-$(foreach file,$(2),cp $(file) $(HANDOFF_DIR)/$(1)/$(subst final.,$(1).,$(notdir $(file)))
+$(foreach file,$(2),cp $(file) $(HANDOFF_DIR)/$(call handoff_name,$(1),$(file))
 )
 endef
 
 handoff: $(HANDOFF_LANE) $(HANDOFF_TOP)
+	$(if $(HANDOFF_REPORTS),,$(error HANDOFF_RELEASE must be one of $(HANDOFF_RELEASES)))
 	rm -rf $(HANDOFF_DIR)
 	$(call handoff_copy,lzd_lane,$(HANDOFF_LANE))
 	$(call handoff_copy,lzd_top,$(HANDOFF_TOP))
-	python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --commit $(HANDOFF_COMMIT) --signoff $(BUILD)/signoff
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) --commit $(HANDOFF_COMMIT) \
+	  --signoff $(HANDOFF_SIGNOFF) --reports $(HANDOFF_REPORTS) \
+	  $(foreach file,$(HANDOFF_LANE),--source $(call handoff_name,lzd_lane,$(file))=$(file)) \
+	  $(foreach file,$(HANDOFF_TOP),--source $(call handoff_name,lzd_top,$(file))=$(file))
 	@ls -l $(HANDOFF_DIR)/lzd_lane $(HANDOFF_DIR)/lzd_top
 
 # Read-back of the hand-off views
 # Timing views and netlists go through OpenROAD's timer and the GDS through
-# KLayout, as chip integration reads them. The check must also reject each
-# seeded fault.
+# KLayout, as chip integration reads them, against the release's sign-off
+# reports. The check must also reject each seeded fault.
+HANDOFF_READ_BACK := --release $(HANDOFF_RELEASE) --kit $(KIT_DIR) --signoff $(HANDOFF_SIGNOFF) --reports $(HANDOFF_REPORTS) \
+  --threads $(HANDOFF_THREADS) --layout-tool $(OPENROAD_EXE)
+
 handoff-read-back:
-	python3 scripts/read_back_handoff.py --handoff $(HANDOFF_DIR) --kit $(KIT_DIR) --signoff $(BUILD)/signoff \
-	  --work $(BUILD)/handoff_read_back --threads $(HANDOFF_THREADS) --layout-tool $(OPENROAD_EXE)
+	python3 scripts/read_back_handoff.py --handoff $(HANDOFF_DIR) $(HANDOFF_READ_BACK) --work $(BUILD)/handoff_read_back
 
 handoff-read-back-faults:
-	python3 tests/own/handoff_faults.py --handoff $(HANDOFF_DIR) --kit $(KIT_DIR) --signoff $(BUILD)/signoff \
-	  --work $(BUILD)/handoff_faults --threads $(HANDOFF_THREADS) --layout-tool $(OPENROAD_EXE)
+	python3 tests/own/handoff_faults.py --handoff $(HANDOFF_DIR) $(HANDOFF_READ_BACK) --work $(BUILD)/handoff_faults
 
 # Measured tables of the integration notes
-# They are written from the hand-off folder, both sign-off reports and the
-# scan check of one build. Name that build's run record, for example
+# They are written from the hand-off folder, the release's sign-off reports
+# and the scan check of one build. Name that build's run record, for example
 # make integration-figures INTEGRATION_RUN="record 13".
 integration-figures:
 	$(if $(INTEGRATION_RUN),,$(error INTEGRATION_RUN must name the run record of the build))
-	python3 scripts/integration_figures.py --build $(BUILD) --run "$(INTEGRATION_RUN)" --out doc/integration_figures.rst
+	python3 scripts/integration_figures.py --build $(BUILD) --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
+	  --reports $(HANDOFF_REPORTS) --run "$(INTEGRATION_RUN)" --out doc/integration_figures.rst
 
 # No view of the withdrawn SRAM in the kit copy
 # Every file of the copy is searched by name and by content, compressed

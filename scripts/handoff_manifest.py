@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Manifest of the hand-off folder: each view with its level, corner or mode, size and SHA-256."""
+"""Manifest of one release's hand-off folder: each view with its level, corner or mode, size and SHA-256."""
 import argparse
 import datetime
 import hashlib
@@ -14,7 +14,7 @@ MODES = ("func", "shift")
 
 # Design inputs whose state at the recorded commit the views stand for;
 # their documents may differ
-DESIGN_PATHS = ["rtl", "constraints", "flow", "tools", "designs", "design.json", ":(exclude)*.rst"]
+DESIGN_PATHS = ["rtl", "constraints", "flow", "tools", "eco", "designs", "design.json", ":(exclude)*.rst"]
 
 
 def expected_views(level):
@@ -46,10 +46,10 @@ def git(*arguments):
 
 
 # Sign-off's record of the files it judged, by their build paths
-def judged_inputs(signoff_dir):
+def judged_inputs(signoff_dir, reports):
     inputs = {}
-    for level in LEVELS:
-        report = signoff_dir / level / "report.json"
+    for report_name in reports:
+        report = signoff_dir / report_name / "report.json"
         if report.exists():
             data = json.loads(report.read_text())
             for path, digest in data.get("inputs", {}).items():
@@ -57,18 +57,18 @@ def judged_inputs(signoff_dir):
     return inputs
 
 
-def build_path(level, name):
-    if name.endswith((".lef", ".lib")):
-        return f"build/{level}/views/{name}"
-    return f"build/{level}/layout/final.{name.rsplit('.', 1)[1]}"
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, type=pathlib.Path)
+    parser.add_argument("--release", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--signoff", required=True, type=pathlib.Path)
+    parser.add_argument("--reports", nargs=len(LEVELS), default=list(LEVELS), metavar="REPORT",
+                        help="the sign-off report of each level, in the order " + ", ".join(LEVELS))
+    parser.add_argument("--source", action="append", default=[], metavar="VIEW=PATH",
+                        help="the build file that a view was copied from")
     arguments = parser.parse_args()
+    sources = dict(source.split("=", 1) for source in arguments.source)
 
     # The commit must be known, and the design inputs at HEAD must equal it
     commit = git("rev-parse", "--short=7", arguments.commit)
@@ -78,9 +78,10 @@ def main():
         print(f"handoff_manifest: design files differ from {commit}:\n{changed}", file=sys.stderr)
         return 1
 
-    inputs = judged_inputs(arguments.signoff)
+    inputs = judged_inputs(arguments.signoff, arguments.reports)
     if not inputs:
-        print(f"handoff_manifest: no sign-off report under {arguments.signoff}, so no view is marked as judged")
+        print(f"handoff_manifest: no report of {', '.join(arguments.reports)} under {arguments.signoff}, "
+              "so no view is marked as judged")
     rows = []
     missing = []
     for level in LEVELS:
@@ -96,7 +97,7 @@ def main():
                 note = f"from {source}" + (", as judged by sign-off" if judged else
                                            ", not the judged file" if inputs else ", no sign-off report read")
             else:
-                judged_digests = inputs.get(build_path(level, name))
+                judged_digests = inputs.get(sources.get(f"{level}/{name}", ""))
                 if not inputs:
                     note = "no sign-off report read"
                 elif judged_digests is None:
@@ -114,6 +115,7 @@ def main():
     written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     header = [
         "# Hand-off manifest, written by scripts/handoff_manifest.py",
+        f"# Release {arguments.release}, sign-off reports {' and '.join(arguments.reports)}",
         f"# Built from commit {commit} (design files equal at {head}), written {written}",
         "# level\tview\tcorner or mode\tfile\tbytes\tsha256\tsign-off",
     ]
@@ -123,7 +125,8 @@ def main():
 
     for row in rows:
         print(f"{row[3]:28} {row[2]:6} {row[4]:>11}  {row[5][:16]}  {row[6]}")
-    print(f"handoff_manifest: {len(rows)} views of commit {commit} in {arguments.handoff / 'MANIFEST.tsv'}")
+    print(f"handoff_manifest: {len(rows)} views of release {arguments.release}, commit {commit}, "
+          f"in {arguments.handoff / 'MANIFEST.tsv'}")
     return 0
 
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Reads every hand-off view back once, with the tools that chip integration uses, and fails on a missing or mismatching one."""
+"""Reads every hand-off view of a release back once, with the tools that chip integration uses, and fails on a missing or mismatching one."""
 import argparse
+import functools
 import hashlib
 import json
 import math
@@ -59,6 +60,7 @@ class Results:
         return condition
 
 
+@functools.lru_cache(maxsize=None)
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -236,6 +238,10 @@ def check_manifest(arguments, results):
     if not results.check(manifest.is_file(), f"{manifest} exists"):
         return
     lines = manifest.read_text().splitlines()
+    release = next((line for line in lines if line.startswith("# Release ")), None)
+    named = release.split()[2].rstrip(",") if release else None
+    results.check(named == arguments.release,
+                  f"{manifest.name} names release {arguments.release} ({release[2:] if release else 'no release line'})")
     commit = next((line for line in lines if line.startswith("# Built from commit")), None)
     results.check(commit is not None, f"manifest names its commit ({commit[2:] if commit else 'none'})")
     listed = {}
@@ -260,6 +266,25 @@ def check_manifest(arguments, results):
                 continue
             same = path.stat().st_size == int(entry[4]) and sha256(path) == entry[5]
             results.check(same, f"{relative} has the listed size and SHA-256")
+
+
+def report_path(arguments, level):
+    return arguments.signoff / arguments.reports[LEVELS.index(level)] / "report.json"
+
+
+# The routed DEF and the GDS must be the files that the release's sign-off
+# judged. Its report lists each input with its SHA-256. The top's report
+# also lists the lane's GDS, which other checks tell apart from the top's.
+def check_judged(arguments, results, level, name):
+    report = report_path(arguments, level)
+    path = arguments.handoff / level / name
+    if not report.is_file() or not path.is_file():
+        results.check(False, f"{name} is a file that sign-off judged ({report} or {path} missing)")
+        return
+    suffix = path.suffix
+    judged = {digest for key, digest in json.loads(report.read_text()).get("inputs", {}).items() if key.endswith(suffix)}
+    results.check(sha256(path) in judged, f"{name} is the {suffix[1:].upper()} that {report.parent.name} judged "
+                  f"({len(judged)} such inputs in its report)")
 
 
 # The router's database, read back by the router itself
@@ -295,6 +320,7 @@ def check_level_views(arguments, results, level):
     if results.check(die is not None and die[0] == level, f"DEF names design {level} and its die"):
         components = die[2]
         die = die[1]
+        check_judged(arguments, results, level, f"{level}.def")
         check_database(arguments, results, level, die, components)
         print(f"        die ({die[0]:g}, {die[1]:g}) to ({die[2]:g}, {die[3]:g}) um")
     else:
@@ -334,7 +360,7 @@ def check_timing(arguments, results, level):
     print(f"{level}: timing sessions")
     folder = arguments.handoff / level
     kit = arguments.kit
-    report = arguments.signoff / level / "report.json"
+    report = report_path(arguments, level)
     figures = json.loads(report.read_text()).get("figures", {}) if report.is_file() else {}
     lefs, libraries = kit_files(kit, "SS")
     libraries = open_gate_libraries(arguments, results, libraries)
@@ -390,12 +416,12 @@ def check_timing(arguments, results, level):
             key = f"{kind}_slack_{mode}_SS_ns"
             signed = figures.get(key)
             if signed is None:
-                results.check(False, f"{mode}: sign-off figure {key} found")
+                results.check(False, f"{mode}: sign-off figure {key} found in {report}")
                 continue
             difference = slack - signed * 1000
             results.check(abs(difference) <= SLACK_TOLERANCE_PS,
                           f"{mode}: worst {kind} slack {slack:+.1f} ps at SS with {level}_{mode}.sdc, "
-                          f"sign-off {signed * 1000:+.1f} ps ({difference:+.1f} ps apart, at most {SLACK_TOLERANCE_PS:g})")
+                          f"{report.parent.name} {signed * 1000:+.1f} ps ({difference:+.1f} ps apart, at most {SLACK_TOLERANCE_PS:g})")
 
     # The level's own abstract and timing view, placed as one instance
     ports = netlist_ports(folder / f"{level}.v", level) or {}
@@ -438,6 +464,7 @@ def check_gds(arguments, results, level, die, lane_die):
     except RuntimeError as error:
         results.check(False, f"{path.name} reads ({error})")
         return
+    check_judged(arguments, results, level, path.name)
     tops = [cell.name for cell in layout.top_cells()]
     if not results.check(tops == [level], f"{path.name} has one top cell, {', '.join(tops) or 'none'}"):
         return
@@ -496,8 +523,11 @@ def check_gds(arguments, results, level, die, lane_die):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, type=pathlib.Path)
+    parser.add_argument("--release", required=True)
     parser.add_argument("--kit", required=True, type=pathlib.Path)
     parser.add_argument("--signoff", required=True, type=pathlib.Path)
+    parser.add_argument("--reports", nargs=len(LEVELS), default=list(LEVELS), metavar="REPORT",
+                        help="the release's sign-off report of each level, in the order " + ", ".join(LEVELS))
     parser.add_argument("--work", required=True, type=pathlib.Path)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--layout-tool", help="the router, which alone reads its own database")
@@ -518,7 +548,7 @@ def main():
         check_timing(arguments, results, level)
         check_gds(arguments, results, level, dies[level], dies["lzd_lane"])
 
-    print(f"read-back: {results.passed} passed, {results.failed} failed")
+    print(f"read-back of release {arguments.release}: {results.passed} passed, {results.failed} failed")
     return 1 if results.failed else 0
 
 

@@ -46,11 +46,34 @@ def shift_at_functional_period(path):
     relist(path)
 
 
+# The manifest of the other release, as when one release's folder is handed
+# off under the other's name
+def other_release(path):
+    text = path.read_text()
+    named = next(line for line in text.splitlines() if line.startswith("# Release "))
+    release = named.split()[2].rstrip(",")
+    other = RELEASES[(RELEASES.index(release) + 1) % len(RELEASES)] if release in RELEASES else RELEASES[0]
+    path.write_text(text.replace(named, named.replace(f"Release {release}", f"Release {other}")))
+
+
+# A DEF that sign-off did not judge, here the routed DEF with one more line
+# at its end. Its die and design still read as before, and the manifest
+# lists it with its new size and checksum.
+def unjudged_def(path):
+    with open(path, "a") as handle:
+        handle.write("# edited after sign-off\n")
+    relist(path)
+
+
+RELEASES = ("1.0", "1.1")
+
 FAULTS = [
     ("truncated abstract", "lzd_lane/lzd_lane.lef", truncate),
     ("Liberty of the wrong cell", "lzd_lane/lzd_lane_TT.lib", wrong_cell),
     ("missing constraints of one mode", "lzd_lane/lzd_lane_shift.sdc", lambda path: path.unlink()),
     ("shift constraints at the functional period", "lzd_lane/lzd_lane_shift.sdc", shift_at_functional_period),
+    ("manifest of the other release", "MANIFEST.tsv", other_release),
+    ("DEF that sign-off did not judge", "lzd_lane/lzd_lane.def", unjudged_def),
 ]
 
 
@@ -70,8 +93,10 @@ def staged_copy(handoff, work):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, type=pathlib.Path)
+    parser.add_argument("--release", required=True)
     parser.add_argument("--kit", required=True)
     parser.add_argument("--signoff", required=True)
+    parser.add_argument("--reports", nargs=2, required=True)
     parser.add_argument("--work", required=True, type=pathlib.Path)
     parser.add_argument("--threads", default="2")
     parser.add_argument("--layout-tool", required=True)
@@ -87,15 +112,16 @@ def main():
             target.unlink()
             shutil.copyfile(source, target)
         plant(target)
-        result = subprocess.run([sys.executable, str(READ_BACK), "--handoff", str(staged), "--kit", arguments.kit,
-                                 "--signoff", arguments.signoff, "--work", str(staged.parent / "read_back"),
+        result = subprocess.run([sys.executable, str(READ_BACK), "--handoff", str(staged), "--release", arguments.release,
+                                 "--kit", arguments.kit, "--signoff", arguments.signoff, "--reports", *arguments.reports,
+                                 "--work", str(staged.parent / "read_back"),
                                  "--threads", arguments.threads, "--layout-tool", arguments.layout_tool,
                                  "--levels", "lzd_lane"],
                                 capture_output=True, text=True)
         (staged.parent / "read_back.log").write_text(result.stdout + result.stderr)
         view = pathlib.Path(relative).name
         failures = [line.strip() for line in result.stdout.splitlines() if line.startswith("  FAIL") and view in line]
-        total = next((line for line in result.stdout.splitlines() if line.startswith("read-back:")), "no summary")
+        total = next((line for line in result.stdout.splitlines() if line.startswith("read-back")), "no summary")
         if result.returncode != 0 and failures:
             caught += 1
             print(f"caught  {name} ({relative}): {total}")
