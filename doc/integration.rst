@@ -21,12 +21,19 @@ build of record 22.
 Hand-off views
 ==============
 
-``make handoff`` collects the views of both levels under
-``build/handoff/LEVEL/`` from the signed-off databases, and writes
-``build/handoff/MANIFEST.tsv`` (``scripts/handoff_manifest.py``). The
-manifest lists each view with its level, corner or mode, size and SHA-256,
-the commit that the views were built from, and whether the file is the one
-that sign-off judged. ``SHA256SUMS`` beside it serves ``sha256sum -c``.
+``make handoff`` collects the views of both levels of one release under
+``build/handoff/LEVEL/`` from its signed-off databases, and writes
+``build/handoff/MANIFEST.tsv`` (``scripts/handoff_manifest.py``). Release
+1.1, the default, takes the ECO lane and the ECO top. The ECO top is the
+released top's routed database with a GDS of its own, into which the ECO
+lane is merged, and its views are written on the ECO lane's. ``make handoff
+HANDOFF_RELEASE=1.0`` writes the views of release 1.0 into the same folders
+instead. The manifest names the release, the commit that the views were
+built from and the sign-off report of each level, and lists each view with
+its level, corner or mode, size and SHA-256, and whether the file is the
+one that the release's sign-off judged. ``SHA256SUMS`` beside it serves
+``sha256sum -c``. The cell and module names are ``lzd_lane`` and
+``lzd_top`` in both releases.
 
 .. list-table:: Views of each level
    :header-rows: 1
@@ -101,7 +108,10 @@ ones. The processor's own timing supplies the real drivers.
 ``scripts/read_back_handoff.py`` (``make handoff-read-back``) reads every
 view once with the tools that integration uses: the netlists, parasitics,
 constraints and timing views in fresh OpenROAD timing sessions, and the
-GDS in KLayout. Record 18 gives what it read and what matched.
+GDS in KLayout. It compares the slack with the release's own sign-off
+reports, and checks that the manifest names the release and that each
+level's DEF and GDS are the files that the release's sign-off judged.
+Record 18 gives what it read and what matched.
 
 
 Outline and pins
