@@ -57,10 +57,10 @@ Liberty, as in release 1.0. ``HANDOFF_LANE_VIEW_FILES_1.1`` lists the ECO
 lane's hand-off Liberty and LEF, which the ECO top's sign-off should
 depend on, as ``signoff-top`` depends on release 1.0's.
 
-The hand-off Liberty sessions now log beside the views they write
-(``handoff_views/LEVEL_CORNER.log``) and run on ``HANDOFF_THREADS``
-threads, because the layout folder of the ECO top is the released top's
-and its logs must not be overwritten.
+The hand-off Liberty sessions now run on ``HANDOFF_THREADS`` threads and
+log beside the views they write (``handoff_views/LEVEL_CORNER.log``),
+because the ECO top's layout folder is the released top's, whose logs must
+stay as they are.
 
 The manifest (``scripts/handoff_manifest.py``) names the release and the
 sign-off report of each level in its header, beside the commit. It gets
@@ -77,7 +77,9 @@ given, and the DEF and GDS of each level must be files that the level's
 report lists as judged. ``tests/own/handoff_faults.py`` has two new faults
 for them: the manifest of the other release, and the lane's DEF with one
 line added after sign-off (listed again in the manifest, so only the
-judged check can catch it).
+judged check can catch it). The top's report also lists the lane's GDS, so
+the GDS check of the top would pass the lane's GDS under the top's name.
+The check of the GDS's top cell fails on that.
 
 ``make integration-figures`` reads the release's hand-off folder and
 reports and names the release in each table's source. The scan tables still
