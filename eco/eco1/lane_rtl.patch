@@ -25,14 +25,14 @@
 +  // A segment that ends short of its block waits in the assembler for the
 +  // bytes of the next command, one cycle a command. A lone match token has
 +  // no such cycle to spare, so the first command with a copy after an idle
-+  // cycle, a dropped command or the end of a stream sends its word at once.
-+  // Literal commands neither wait nor count, since a long LZ4 literal run
-+  // comes as commands of its own ahead of its copy.
++  // cycle or a dropped command sends its word at once. Literal commands
++  // neither wait nor count, since a long LZ4 literal run comes as commands
++  // of its own ahead of its copy.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      warm <= 1'b0;
 +    end else begin
-+      warm <= current_valid & ~dropping & ~current_last & (warm | (consumed & current_copy));
++      warm <= current_valid & ~dropping & (warm | (consumed & current_copy));
 +    end
 +  end
 +
