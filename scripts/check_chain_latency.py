@@ -18,14 +18,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
     parser.add_argument("--seconds", type=int, default=300)
+    parser.add_argument("--design", default="designs/lzd_lane.json",
+                        help="design file whose RTL and bench run, relative to the root")
+    parser.add_argument("--bench", help="bench file in place of the design file's")
+    parser.add_argument("--run", default=RUN, help="bench run, which reads tests/cases/lane_RUN.hex")
     args = parser.parse_args()
 
-    name = f"lane run {RUN}"
+    run = args.run
+    name = f"lane run {run} of {args.design}" + (f" with {args.bench}" if args.bench else "")
     work = Path(args.work)
 
     # Sources as the design file lists them, the bank model and the clock gate's cell
     try:
-        design = json.loads((ROOT / "designs" / "lzd_lane.json").read_text())
+        design = json.loads((ROOT / args.design).read_text())
+        bench = ROOT / (args.bench or design["bench"]["files"][0])
         sources = []
         for pattern in design["files"]:
             found = sorted(glob.glob(str(ROOT / pattern)))
@@ -35,7 +41,7 @@ def main():
         sources.append(str(ROOT / "tb" / "macros" / "fakeram_256x64.v"))
         sources.extend(str(path) for path in cell_models(work / "cells") if path.name.startswith("asap7sc7p5t_SEQ")
                        and path.name.endswith("_R.v"))
-        for needed in (ROOT / "tb" / "lzd_lane_tb.sv", ROOT / "tests" / "cases" / f"lane_{RUN}.hex"):
+        for needed in (bench, ROOT / "tests" / "cases" / f"lane_{run}.hex"):
             if not needed.is_file():
                 raise FileNotFoundError(f"{needed} is missing")
     except (OSError, KeyError, ValueError) as error:
@@ -43,9 +49,8 @@ def main():
         return 1
 
     # The bench finds its cases under tests/cases, so it runs from the root
-    log = work / f"{RUN}.log"
-    command = [str(SIMULATE), "rtl", "lzd_lane_tb", str(log), str(args.seconds), f"+test={RUN}", *sources,
-               str(ROOT / "tb" / "lzd_lane_tb.sv")]
+    log = work / f"{run}.log"
+    command = [str(SIMULATE), "rtl", "lzd_lane_tb", str(log), str(args.seconds), f"+test={run}", *sources, str(bench)]
     status = subprocess.run(command, cwd=ROOT).returncode
     text = log.read_text() if log.is_file() else ""
     lines = text.splitlines()
@@ -53,7 +58,7 @@ def main():
     for line in lines:
         taken = re.search(r", (\d+) cycles", line) if line.startswith("latency: stream") else None
         over = taken is not None and int(taken.group(1)) > 9
-        if over or line.startswith("latency: chained") or line.startswith("BENCH FAIL"):
+        if over or line.startswith(("latency: chained", "latency: by class", "BENCH FAIL")):
             print(line)
     passed = status == 0 and "BENCH PASS" in lines and not any(line.startswith("BENCH FAIL") for line in lines)
     figure = next((line.split()[-1] for line in lines if line.startswith("FIGURE match_latency_cycles")), "none")

@@ -30,12 +30,15 @@ LANE_SLVT_NETLIST ?= $(firstword $(wildcard $(LANE_FINAL_NETLIST) $(LANE_BUILD)/
 TOP_SLVT_NETLIST ?= $(firstword $(wildcard $(TOP_FINAL_NETLIST) $(TOP_BUILD)/7_place.v) $(TOP_FINAL_NETLIST))
 
 OWN_CHECKS ?= check-scan-lane check-scan-top check-xcheck-lane check-xcheck-top \
-              check-slvt-lane check-slvt-top check-ir-sum check-flat-top check-chain-latency
-OWN_CHECK_FAULTS ?= check-scan-faults check-xcheck-faults check-slvt-faults check-ir-faults check-flat-faults
+              check-slvt-lane check-slvt-top check-ir-sum check-flat-top check-chain-latency \
+              check-chain-latency-eco1
+OWN_CHECK_FAULTS ?= check-scan-faults check-xcheck-faults check-slvt-faults check-ir-faults check-flat-faults \
+                    check-chain-latency-eco1-faults
 
 SIGNOFF_CHECKS += own-checks
 
-.PHONY: own-checks own-check-faults $(OWN_CHECKS) $(OWN_CHECK_FAULTS) check-flat-lane top-stand-in
+.PHONY: own-checks own-check-faults $(OWN_CHECKS) $(OWN_CHECK_FAULTS) check-flat-lane top-stand-in \
+        check-drop-latency-eco1
 
 # Scan shift at 100 MHz through every chain
 check-scan-lane:
@@ -63,9 +66,30 @@ check-xcheck-faults:
 
 # Lane match latency behind further tokens of one input word
 # The run stays out of the sign-off bench's list, because a run that fails on
-# the RTL stops the mutant and gate-level checks of every run.
+# the RTL stops the mutant and gate-level checks of every run. The ECO 1 lane
+# runs it with its own patched bench, which also fails it on the 1.0 RTL.
+ECO1_LANE_DESIGN := designs/lzd_lane_eco1.json
+ECO1_LANE_BENCH := $(BUILD)/eco1/src/tb/lzd_lane_tb.sv
+
 check-chain-latency:
 	python3 scripts/check_chain_latency.py --work $(CHECKS_DIR)/lzd_lane/chain_latency
+
+check-chain-latency-eco1: $(BUILD)/eco1/src/.ready
+	python3 scripts/check_chain_latency.py --design $(ECO1_LANE_DESIGN) --work $(CHECKS_DIR)/lzd_lane_eco1/chain_latency
+
+# The patched bench on the 1.0 RTL must fail on the latency, not on a crash
+check-chain-latency-eco1-faults: $(BUILD)/eco1/src/.ready
+	mkdir -p $(CHECKS_DIR)/lzd_lane_eco1/chain_latency_faults
+	if python3 scripts/check_chain_latency.py --bench $(ECO1_LANE_BENCH) \
+	  --work $(CHECKS_DIR)/lzd_lane_eco1/chain_latency_faults | tee $(CHECKS_DIR)/lzd_lane_eco1/chain_latency_faults/result.txt; \
+	  then exit 1; fi
+	grep -q "without contention, above 9" $(CHECKS_DIR)/lzd_lane_eco1/chain_latency_faults/result.txt
+
+# Lone tokens behind a word that the lane drops after an error, a miss of
+# both releases, kept out of the bench's list for the same reason
+check-drop-latency-eco1: $(BUILD)/eco1/src/.ready
+	python3 scripts/check_chain_latency.py --design $(ECO1_LANE_DESIGN) --run drop_latency \
+	  --work $(CHECKS_DIR)/lzd_lane_eco1/drop_latency
 
 # SLVT share of each level's standard cells
 check-slvt-lane:
