@@ -13,26 +13,30 @@
        item.bank_read = (copy_take != 5'd0) & (current_distance > 17'd96 + {12'd0, middle});
        item.banks = item.bank_read ? (read_window[31:0] | read_window[63:32]) : 32'd0;
 -      item.flush = finishing & ~spare_valid & ~command_valid;
-+      item.flush = finishing & ((~spare_valid & ~command_valid) | (current_copy & ~warm));
++      item.flush = (finishing & ~spare_valid & ~command_valid) | (current_copy & ~warm);
        item.last = finishing & current_last & ~closing_error;
      end else begin
        item.kind = ITEM_FLUSH;
-@@ -315,6 +316,21 @@
+@@ -315,6 +316,25 @@
      end
    end
  
 +  // Word hold after an idle cycle
 +  // A segment that ends short of its block waits in the assembler for the
 +  // bytes of the next command, one cycle a command. A lone match token has
-+  // no such cycle to spare, so the first command with a copy after an idle
-+  // cycle or a dropped command sends its word at once. Literal commands
-+  // neither wait nor count, since a long LZ4 literal run comes as commands
-+  // of its own ahead of its copy.
++  // no such cycle to spare, so every segment of a command with a copy
++  // carries the flush flag until a segment with copy bytes has left after an
++  // idle cycle or a dropped command (warm). The flag changes nothing for a
++  // segment that ends its block. Literal commands neither wait nor count,
++  // because a long LZ4 literal run comes as commands of its own ahead of its
++  // copy. Both terms come from flops of this stage and of the scoreboard
++  // alone, which keeps them off the parser's paths.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      warm <= 1'b0;
 +    end else begin
-+      warm <= current_valid & ~dropping & (warm | (consumed & current_copy));
++      warm <= current_valid & ~dropping
++              & (warm | (~pending_end & item_ready & current_copy & (current_literal_left < space)));
 +    end
 +  end
 +
