@@ -17,7 +17,7 @@
        item.last = finishing & current_last & ~closing_error;
      end else begin
        item.kind = ITEM_FLUSH;
-@@ -315,6 +316,25 @@
+@@ -315,6 +316,24 @@
      end
    end
  
@@ -25,18 +25,17 @@
 +  // A segment that ends short of its block waits in the assembler for the
 +  // bytes of the next command, one cycle a command. A lone match token has
 +  // no such cycle to spare, so every segment of a command with a copy
-+  // carries the flush flag until a segment with copy bytes has left after an
-+  // idle cycle or a dropped command (warm). The flag changes nothing for a
-+  // segment that ends its block. Literal commands neither wait nor count,
-+  // because a long LZ4 literal run comes as commands of its own ahead of its
-+  // copy. Both terms come from flops of this stage and of the scoreboard
-+  // alone, which keeps them off the parser's paths.
++  // carries the flush flag until a segment with copy bytes has been offered
++  // after an idle cycle or a dropped command (warm). The flag changes nothing
++  // for a segment that ends its block. Literal commands neither wait nor
++  // count, because a long LZ4 literal run comes as commands of its own ahead
++  // of its copy. Both terms come from this stage's flops alone, which keeps
++  // them off the parser's paths.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      warm <= 1'b0;
 +    end else begin
-+      warm <= current_valid & ~dropping
-+              & (warm | (~pending_end & item_ready & current_copy & (current_literal_left < space)));
++      warm <= current_valid & ~dropping & (warm | (current_copy & (current_literal_left < space)));
 +    end
 +  end
 +
