@@ -1763,6 +1763,18 @@ def first_word_edges(case, rng):
         gap(stream, 1, 30)
         latency(stream, 1, LATENCY_LONE)
 
+    # a token of 17 to 40 literals, whose literal run leaves ahead of it as
+    # commands of their own, with later tokens in its last input word
+    for literals in (17, 24, 33, 40):
+        for offset in (20, 120):
+            history = next(size for size in range(128, 160) if lz4_token_size(size, 4) % 16 == 0)
+            seq = [("lit", noise(rng, history)), ("copy", 7, 4)]
+            seq += [("lit", noise(rng, literals)), ("copy", offset, 4), ("copy", 40, 4), ("copy", 44, 5),
+                    ("lit", noise(rng, 2))]
+            stream = case.lz4(seq, flags=FLAG_IDLE)
+            gap(stream, lz4_token_size(history, 4) // 16, 30)
+            latency(stream, 1, LATENCY_LONE)
+
     # a later token of the word in error, for each cause: offset 0, above a
     # window of 40, before the stream's first byte, and cut by the last word
     for later, window_limit, cause in (("00 00 00", 65535, 0), ("00 30 00", 40, 1), ("00 50 00", 65535, 2),
