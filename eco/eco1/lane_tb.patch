@@ -14,15 +14,16 @@
    localparam int DRAIN_CYCLES = 50;
  
    // The lane pipes core_rst_n through its own register tree, so its ports
-@@ -31,6 +31,7 @@
+@@ -31,6 +31,8 @@
    localparam int WINDOW_CHECK = 2;
    localparam int WINDOW_SHORT = 4;
    localparam int WINDOW_SHORT_REPORT = 5;
++  // Words inside the short-token windows and this one must all fill
 +  localparam int WINDOW_FULL = 6;
  
    // DUT ports
    logic         core_clk;
-@@ -121,6 +122,7 @@
+@@ -121,6 +123,7 @@
    bit token_lone [TOKENS];
    bit token_exposed [TOKENS];
    bit token_chained [TOKENS];
@@ -30,7 +31,7 @@
    int token_first_word [TOKENS];
    int token_last_word [TOKENS];
    int token_start [TOKENS];
-@@ -206,6 +208,7 @@
+@@ -206,6 +209,7 @@
    int latency_conflict_worst;
    int latency_conflict_count;
    int windows_checked;
@@ -38,7 +39,7 @@
  
    // xorshift, so that every simulator draws the same sequence
    function automatic logic [31:0] step_random();
-@@ -294,8 +297,14 @@
+@@ -294,8 +298,14 @@
               stream, format_name(stream), token_start[token], token_start[token] % 16,
               token_copy[token] - token_start[token], token_offset[token], token_length[token],
               token_accept_cycle[token], cycle, cycles, notes);
@@ -54,7 +55,7 @@
      if (token_stalled[token])
        latency_held++;
      else if (token_behind[token])
-@@ -304,20 +313,19 @@
+@@ -304,20 +314,19 @@
        if (cycles > latency_conflict_worst)
          latency_conflict_worst = cycles;
        latency_conflict_count++;
@@ -87,7 +88,7 @@
        if (cycles > latency_worst)
          latency_worst = cycles;
        latency_count++;
-@@ -394,6 +402,7 @@
+@@ -394,6 +403,7 @@
      latency_conflict_worst = 0;
      latency_conflict_count = 0;
      windows_checked = 0;
@@ -95,7 +96,7 @@
      drive_gap = 0;
      drive_token = 0;
      monitor_token = 0;
-@@ -452,6 +461,10 @@
+@@ -452,6 +462,10 @@
      case_paths.push_back(case_path);
      if ($value$plusargs("also=%s", also_name))
        case_paths.push_back({"tests/cases/lane_", also_name, ".hex"});
@@ -106,7 +107,7 @@
      for (index = 0; index < RECORDS; index++)
        records[index] = {8'hff, 136'd0};
  
-@@ -518,6 +531,7 @@
+@@ -518,6 +532,7 @@
              token_lone[token_count] = records[index][128];
              token_exposed[token_count] = records[index][129];
              token_chained[token_count] = records[index][130];
@@ -114,7 +115,7 @@
              token_last_word[token_count] = int'(payload[31:0]);
              token_copy[token_count] = int'(payload[63:32]);
              token_start[token_count] = int'(payload[63:32]) - int'(payload[79:64]);
-@@ -649,8 +663,15 @@
+@@ -649,8 +664,15 @@
            fail($sformatf("stream %0d: out_count %0d", stream, count));
          if (!out_last && count == 0)
            fail($sformatf("stream %0d: empty word before the last, at byte %0d", stream, monitor_position));
@@ -123,7 +124,7 @@
            short_words++;
 +          for (int index = stream_window_first[stream];
 +               index < stream_window_first[stream] + stream_window_count[stream]; index++)
-+            if (window_kind[index] == WINDOW_FULL && monitor_position >= window_start[index]
++            if (window_kind[index] >= WINDOW_SHORT && monitor_position >= window_start[index]
 +                && monitor_position < window_end[index])
 +              fail($sformatf("stream %0d: word of %0d bytes at byte %0d inside a run whose words must fill", stream,
 +                             count, monitor_position));
@@ -131,7 +132,7 @@
          if (out_error && !out_last)
            fail($sformatf("stream %0d: out_error without out_last, at byte %0d", stream, monitor_position));
          mismatches = 0;
-@@ -926,6 +947,11 @@
+@@ -926,6 +948,11 @@
        cycles = window_end_cycle[index] - window_start_cycle[index];
        rate = cycles > 0 ? real'(window_end[index] - window_start[index]) / real'(cycles) : 0.0;
  
@@ -143,7 +144,7 @@
        // short-token runs
        if (window_kind[index] >= WINDOW_SHORT) begin
          token_rate = cycles > 0 ? real'(window_tokens[index]) / real'(cycles) : 0.0;
-@@ -968,9 +994,9 @@
+@@ -968,9 +995,9 @@
                 latency_count);
        $display("latency: %0d tokens met a bank conflict, %0d met other contention",
                 latency_conflict_count, latency_held + latency_behind);
@@ -155,7 +156,7 @@
        // The latency figures are those of the latency run and its chained
        // cases, so runs that classify their tokens under stress print none.
        if (test_name == "latency" || test_name == "chain_latency") begin
-@@ -984,14 +1010,13 @@
+@@ -984,14 +1011,13 @@
        for (int cycles = 0; cycles < 32; cycles++)
          if (chained_spread[cycles] > 0)
            spread = {spread, $sformatf(" %0d%s: %0d", cycles, cycles == 31 ? " or more" : "", chained_spread[cycles])};
