@@ -114,17 +114,24 @@ Alternatives
        128-bit entries and the assembler's held word, and still needs the
        token's age.
    * - Flag the first copy after an idle cycle (taken)
-     - One new flop and one changed bit, both from this stage's flops. It
-       costs a short word at the head of a burst where a later command
-       would have filled it.
+     - One new flop, and the flush bit of the scoreboard's two entries
+       changes, both from this stage's flops. It costs a short word at the
+       head of a burst where a later command would have filled it.
 
-A first version also cleared ``warm`` at each stream's last command. An
-idle cycle always follows that command before a lone token, so the term was
-taken out again: in the ``random`` runs it had raised the short words from
-12 to 244 (seed 1). A second version set ``warm`` only when the command was
-consumed, and a third gated the set with the scoreboard's ready and the end
-marker. Those terms change only tokens that meet contention, and scratch
-mutants of them passed every run, so the final patch reads neither.
+The patch went through four versions on the branch. The first flagged only
+a command's last segment, set ``warm`` when a command with a copy was
+consumed, and also cleared it at each stream's last command. An idle cycle
+always follows that command before a lone token, so the second took the
+term out: it had raised the short words of the ``random`` run (seed 1) from
+12 to 244, and without it they were 72. The third flagged every segment of
+the command and set ``warm`` from flops alone, gated by the scoreboard's
+ready and the end marker, with 32. Those two gates change only tokens that
+meet contention, and scratch mutants of them passed every run, so the fourth
+reads neither, with the same 32. A scratch version that set ``warm`` at any
+segment of a command with a copy failed 21 population tokens at 10 and 11
+cycles: where a command's literals fill the block, its first match bytes
+come in its second segment, hence the compare of the literals left with the
+space in the block.
 
 Registers
 ---------
@@ -220,10 +227,9 @@ than a stream's last, fails inside the short-token windows of the ``tokens``
 run and inside a new window kind over runs whose words must fill: 512
 chained 5-byte tokens, 512 unchained 4-byte matches at offsets 32 to 47, 512
 Snappy literal elements of 1 to 8 bytes, and short tokens between copies of
-20 to 40 bytes, each after a pause. The fifth of
-five matches at offset 1 is printed on its own line. The record memory limit
-on gaps went from 8,192 to 16,384 and the watchdog from 400,000 to 600,000
-cycles.
+20 to 40 bytes, each after a pause. The fifth of five matches at offset 1
+is printed on its own line. The bench's limit on gaps went from 8,192 to
+16,384 and its watchdog from 400,000 to 600,000 cycles.
 
 ``signoff run -j 4 signoff/lzd_lane_eco1.toml --only lock,design,bench``:
 
@@ -383,9 +389,10 @@ The released bench passes every run on the ECO 1 RTL, ``chain_latency``
 included. Short words grow where bursts start after a pause or a stream
 boundary, and the steady runs keep full words: ``tokens`` sends 345 short
 words where release 1.0 sent 305, and the patched bench finds none inside
-its six short-token windows, the figure's included, on either RTL. A flagged word leaves a short word and the realigning word behind
-it, so each flag costs at most one word a block; the lane still moves one
-word a cycle at most, and the byte rates are unchanged.
+its six short-token windows, the figure's included, on either RTL. A
+flagged word leaves a short word and the realigning word behind it, so each
+flag costs at most one word a block. The lane still moves one word a cycle
+at most, and the byte rates are unchanged.
 
 The patched bench fails on the 1.0 RTL: the ``latency`` run stops after 20
 failures, the first "stream 22: token at byte 32 took 11 cycles without
@@ -400,8 +407,8 @@ Mutants and coverage
 
 .. code-block:: text
 
-   PASS  coverage     3 of 3 items passed, 67 s
-   PASS  mutants      2 of 2 items passed, 340 s
+   PASS  coverage     3 of 3 items passed, 58 s
+   PASS  mutants      2 of 2 items passed, 351 s
            note: survivor 9 (all): lzd_scoreboard.sv:87: u_scoreboard.spare[4] stuck at 0
            note: survivor 24 (all): lzd_out_asm.sv:251: 'emit_full | emit_short' stuck at 1 as the condition of '(emit_full | emit_short) ? merged : held_masked', in the logic of u_out_asm.push_data
 

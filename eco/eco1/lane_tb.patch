@@ -144,7 +144,7 @@
        // short-token runs
        if (window_kind[index] >= WINDOW_SHORT) begin
          token_rate = cycles > 0 ? real'(window_tokens[index]) / real'(cycles) : 0.0;
-@@ -968,9 +995,9 @@
+@@ -968,12 +995,12 @@
                 latency_count);
        $display("latency: %0d tokens met a bank conflict, %0d met other contention",
                 latency_conflict_count, latency_held + latency_behind);
@@ -155,7 +155,11 @@
 +               latency_shared_worst, chained_alone + chained_shared);
        // The latency figures are those of the latency run and its chained
        // cases, so runs that classify their tokens under stress print none.
-       if (test_name == "latency" || test_name == "chain_latency") begin
+-      if (test_name == "latency" || test_name == "chain_latency") begin
++      if (test_name == "latency" || test_name == "chain_latency" || test_name == "drop_latency") begin
+         $display("FIGURE match_latency_cycles %0d", latency_worst);
+         $display("FIGURE match_latency_conflict_cycles %0d", latency_conflict_worst);
+       end
 @@ -984,14 +1011,13 @@
        for (int cycles = 0; cycles < 32; cycles++)
          if (chained_spread[cycles] > 0)
