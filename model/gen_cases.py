@@ -1724,7 +1724,6 @@ def chain_population(case, rng):
         latency(stream, index, LATENCY_CHAINED | (LATENCY_CONFLICT if exposed else 0))
 
 
-
 # Streams of the ECO 1 lane
 # They sit in case files of their own, which only the ECO 1 bench reads
 # behind its run's own file, so the released bench keeps its cases.
@@ -1897,6 +1896,7 @@ def drop_latency():
                 gap(stream, (len(build_lz4(seq)) - 1) // 16 + 1, 30)
             latency(stream, 0)
     return case
+
 
 def history_items(rng, size, lz4):
     """Items that decode to exactly size bytes, mostly copies, ending in a long literal."""
