@@ -495,5 +495,5 @@ Not run
 Synthesis, layout, equivalence, timing and gate-level simulation of the
 patched RTL, which belong to the layout ECO, and the top bench, so the cost
 of the short words at the top's write-back port is not measured here. The
-review of the change (issue section 5) has not seen this patch; the edge
-cases above are the author's own cases with their streams.
+review of the change has not worked through this patch yet, so the edge
+cases above are those written with it.
