@@ -171,6 +171,9 @@ $(ECO1_SRC)/.ready: $(STAMPS)/eco1-sources.sha
 .PHONY: eco1-sources
 eco1-sources: $(ECO1_SRC)/.ready
 
+# The ECO lane's synthesis and its stage on the released routed lane
+-include flow/lane_eco1.mk
+
 # Sign-off
 # The layout targets come from flow/flow.mk and flow/top/top.mk, the further
 # checks (SIGNOFF_CHECKS) from scripts/checks.mk. Both levels are built,
