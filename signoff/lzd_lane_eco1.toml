@@ -58,3 +58,14 @@ min = 1.6
 [[goal]]
 figure = "bench_short_bytes_per_cycle"
 min = 8.0
+
+# ECO on the released routed lane
+# Only the changes that the kept kinds count are listed: the patch's new
+# register, which the clock tree gains as a sink, and the old gates that the
+# patch left without loads. Its other cells (eco1_*) go into free sites and
+# move no released cell.
+[frozen]
+start = "build/lzd_lane/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_segmenter.warm*", "_45176_", "_45174_"]
+reason = "functional ECO of the lane RTL patch: u_segmenter.warm is the patch's new register, clocked from a leaf of the ungated core clock tree; _45176_ and _45174_ made the old flush flag of the scoreboard's command and spare entries and were swept once the patch's cone took their place"
