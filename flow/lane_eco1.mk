@@ -102,6 +102,12 @@ $(LANE_ECO1_HANDOFF_VIEWS)/lzd_lane_%.lib: flow/lane/views.tcl $(LANE_ECO1_BUILD
 LANE_ECO1_HANDOFF_VIEW_FILES := $(foreach corner,$(LANE_CORNERS),$(LANE_ECO1_HANDOFF_VIEWS)/lzd_lane_$(corner).lib) \
   $(LANE_ECO1_VIEWS)/lzd_lane.lef
 
+$(LANE_ECO1_DIR)/handoff_sdc/lzd_lane_%.sdc: constraints/lzd_lane_%.sdc scripts/write_handoff_sdc.tcl \
+    $(LANE_ECO1_BUILD)/final.v $(LANE_ECO1_DIR)/handoff_spef/lzd_lane.spef | $(KIT_DIR)/.ready
+	$(call handoff_sdc,lzd_lane,$(LANE_ECO1_BUILD),$*,$(LANE_ECO1_DIR)/handoff_spef/lzd_lane.spef)
+
+LANE_ECO1_HANDOFF_SDC_FILES := $(foreach mode,func shift,$(LANE_ECO1_DIR)/handoff_sdc/lzd_lane_$(mode).sdc)
+
 # Picture of the ECO lane
 $(LANE_ECO1_STAMPS)/final_picture.sha: flow/common/picture.tcl $(LANE_ECO1_BUILD)/final.def FORCE
 	$(stage_stamp)
@@ -110,6 +116,16 @@ $(LANE_ECO1_BUILD)/final.png: $(LANE_ECO1_STAMPS)/final_picture.sha
 	PLATFORM_DIR=$(KIT_DIR) PICTURE_DEF=$(LANE_ECO1_BUILD)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(LANE_PICTURE_TOOL) -exit flow/common/picture.tcl > $(LANE_ECO1_BUILD)/logs/final_picture.log 2>&1
 
+# The patch's cells are highlighted, which needs the GUI's own session.
+$(LANE_ECO1_STAMPS)/patch_picture.sha: flow/lane_eco1/picture.tcl $(LANE_ECO1_BUILD)/final.def \
+    $(LANE_ECO1_BUILD)/4_repair.odb FORCE
+	$(stage_stamp)
+
+$(LANE_ECO1_BUILD)/final_patch.png: $(LANE_ECO1_STAMPS)/patch_picture.sha
+	PLATFORM_DIR=$(KIT_DIR) PICTURE_DEF=$(LANE_ECO1_BUILD)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  PICTURE_CELLS=$(LANE_ECO1_BUILD)/reports/1_patch.cells.txt \
+	  $(LANE_PICTURE_TOOL) -gui -exit flow/lane_eco1/picture.tcl > $(LANE_ECO1_BUILD)/logs/patch_picture.log 2>&1
+
 # Equivalence of the ECO lane's final netlist with the patched RTL
 equiv-lane-eco1: $(LANE_ECO1_BUILD)/final.v $(LANE_ECO1_SYNTH)
 	$(call prove_equal_in,$(ECO1_SRC),lzd_lane,$(LANE_ECO1_BUILD)/final.v,$(LANE_ECO1_DIR)/synth/stages,$(LANE_ECO1_DIR)/equiv)
@@ -117,7 +133,7 @@ equiv-lane-eco1: $(LANE_ECO1_BUILD)/final.v $(LANE_ECO1_SYNTH)
 .PHONY: lane-eco1-patch lane-eco1-route lane-eco1-final lane-eco1-views lane-eco1-handoff layout-lane-eco1 equiv-lane-eco1
 lane-eco1-patch: $(LANE_ECO1_BUILD)/2_place.odb
 lane-eco1-route: $(LANE_ECO1_BUILD)/4_repair.odb
-lane-eco1-final: $(LANE_ECO1_BUILD)/final.gds $(LANE_ECO1_BUILD)/final.png
+lane-eco1-final: $(LANE_ECO1_BUILD)/final.gds $(LANE_ECO1_BUILD)/final.png $(LANE_ECO1_BUILD)/final_patch.png
 lane-eco1-views: $(LANE_ECO1_VIEW_FILES)
-lane-eco1-handoff: $(LANE_ECO1_HANDOFF_VIEW_FILES) $(LANE_ECO1_DIR)/handoff_spef/lzd_lane.spef
+lane-eco1-handoff: $(LANE_ECO1_HANDOFF_VIEW_FILES) $(LANE_ECO1_DIR)/handoff_spef/lzd_lane.spef $(LANE_ECO1_HANDOFF_SDC_FILES)
 layout-lane-eco1: lane-eco1-final lane-eco1-views lane-eco1-handoff
