@@ -88,24 +88,11 @@ $(LANE_ECO1_VIEWS)/lzd_lane.lef: $(LANE_ECO1_VIEWS)/lzd_lane_SS.lib ;
 
 LANE_ECO1_VIEW_FILES := $(foreach corner,$(LANE_CORNERS),$(LANE_ECO1_VIEWS)/lzd_lane_$(corner).lib) $(LANE_ECO1_VIEWS)/lzd_lane.lef
 
-# Hand-off parasitics and views, as the released lane's
+# Hand-off parasitics, views and constraints
+# Their rules are the release template's in the Makefile, with these paths.
 LANE_ECO1_HANDOFF_VIEWS := $(LANE_ECO1_DIR)/handoff_views
-
-$(LANE_ECO1_DIR)/handoff_spef/lzd_lane.spef: scripts/extract_handoff_spef.tcl $(LANE_ECO1_BUILD)/final.def | $(KIT_DIR)/.ready
-	$(call handoff_spef,lzd_lane,$(LANE_ECO1_BUILD))
-
-$(LANE_ECO1_HANDOFF_VIEWS)/lzd_lane_%.lib: flow/lane/views.tcl $(LANE_ECO1_BUILD)/final.odb \
-    $(LANE_ECO1_DIR)/handoff_spef/lzd_lane.spef | $(KIT_DIR)/.ready
-	$(call lane_eco1_run,flow/lane/views.tcl,handoff_views_$*,VIEW_CORNER=$* \
-	  LANE_VIEWS=$(abspath $(LANE_ECO1_HANDOFF_VIEWS)) VIEW_SPEF=$(abspath $(LANE_ECO1_DIR)/handoff_spef/lzd_lane.spef))
-
 LANE_ECO1_HANDOFF_VIEW_FILES := $(foreach corner,$(LANE_CORNERS),$(LANE_ECO1_HANDOFF_VIEWS)/lzd_lane_$(corner).lib) \
   $(LANE_ECO1_VIEWS)/lzd_lane.lef
-
-$(LANE_ECO1_DIR)/handoff_sdc/lzd_lane_%.sdc: constraints/lzd_lane_%.sdc scripts/write_handoff_sdc.tcl \
-    $(LANE_ECO1_BUILD)/final.v $(LANE_ECO1_DIR)/handoff_spef/lzd_lane.spef | $(KIT_DIR)/.ready
-	$(call handoff_sdc,lzd_lane,$(LANE_ECO1_BUILD),$*,$(LANE_ECO1_DIR)/handoff_spef/lzd_lane.spef)
-
 LANE_ECO1_HANDOFF_SDC_FILES := $(foreach mode,func shift,$(LANE_ECO1_DIR)/handoff_sdc/lzd_lane_$(mode).sdc)
 
 # Picture of the ECO lane
