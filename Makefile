@@ -43,7 +43,7 @@ $(KIT_DIR)/config.mk: $(KIT_DIR)/.ready ;
 
 .PHONY: all kit synth-lane synth-top equiv equiv-lane equiv-lane-synth equiv-top \
         function-lane function-top early-lane early-top early-lane-synth check-kit model-test \
-        signoff signoff-lane signoff-top release handoff ci FORCE
+        signoff signoff-lane signoff-top signoff-lane-eco1 function-lane-eco1 release handoff ci FORCE
 
 all: signoff
 
@@ -124,6 +124,13 @@ function-lane:
 function-top:
 	signoff run -j $(SIGNOFF_CORES) signoff/lzd_top.toml --only $(TOP_FUNCTION_CHECKS) --out $(BUILD)/signoff/lzd_top.function
 
+# The ECO 1 lane's lock, design and bench checks, on the patched sources
+LANE_ECO1_FUNCTION_CHECKS ?= lock,design,bench
+
+function-lane-eco1: $(ECO1_SRC)/.ready
+	signoff run -j $(SIGNOFF_CORES) signoff/lzd_lane_eco1.toml --only $(LANE_ECO1_FUNCTION_CHECKS) \
+	  --out $(BUILD)/signoff/lzd_lane_eco1.function
+
 model-test:
 	python3 -m pytest -q model
 
@@ -179,7 +186,13 @@ eco1-sources: $(ECO1_SRC)/.ready
 # checks (SIGNOFF_CHECKS) from scripts/checks.mk. Both levels are built,
 # views included, before the first sign-off run, and the checks read both
 # runs' reports; .WAIT keeps that order under make -j too.
-signoff: layout-lane layout-top .WAIT signoff-lane signoff-top .WAIT $(SIGNOFF_CHECKS)
+#
+# Release 1.0's levels and the ECO 1 levels of release 1.1 are built and
+# signed off side by side. The two chains share nothing but the released
+# lane's routed database, so make -j 2 runs them at once, each sign-off with
+# SIGNOFF_CORES cores.
+signoff: layout-lane layout-top layout-lane-eco1 layout-top-eco1 .WAIT \
+         signoff-lane signoff-top signoff-lane-eco1 signoff-top-eco1 .WAIT $(SIGNOFF_CHECKS)
 
 # A whole run writes its figures into runs/signoff.csv, which is committed
 # with the run's record. Without --record, the record check would compare a
@@ -193,17 +206,25 @@ signoff-lane: layout-lane
 signoff-top: layout-top signoff-lane
 	signoff run -j $(SIGNOFF_CORES) signoff/lzd_top.toml $(SIGNOFF_RECORD)
 
+signoff-lane-eco1: layout-lane-eco1
+	signoff run -j $(SIGNOFF_CORES) signoff/lzd_lane_eco1.toml $(SIGNOFF_RECORD)
+
 # Release
 # After make signoff has recorded its figures and they are committed, the
-# release runs the whole sign-off of both levels again under the release
-# bars, where an open item fails and every recorded figure is compared, then
-# writes the hand-off views. The read-back and the own checks both run even
-# when one of them fails.
+# release runs the whole sign-off of the ECO 1 levels again under the
+# release bars, where an open item fails and every recorded figure is
+# compared, then writes the hand-off views of release 1.1. The read-back and
+# the own checks both run even when one of them fails. RELEASE_LEVELS=1.0
+# does the same for release 1.0's levels.
+RELEASE_LEVELS ?= 1.1
+RELEASE_SIGNOFF_1.0 := signoff-top
+RELEASE_SIGNOFF_1.1 := signoff-top-eco1
+
 release:
-	$(MAKE) --no-print-directory signoff-top SIGNOFF_RECORD="--release"
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory $(RELEASE_SIGNOFF_$(RELEASE_LEVELS)) SIGNOFF_RECORD="--release"
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=$(RELEASE_LEVELS)
 	@status=0; \
-	  $(MAKE) --no-print-directory handoff-read-back || status=1; \
+	  $(MAKE) --no-print-directory handoff-read-back HANDOFF_RELEASE=$(RELEASE_LEVELS) || status=1; \
 	  $(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
 	  exit $$status
 
@@ -412,7 +433,8 @@ check-kit-views-faults: $(KIT_DIR)/.ready
 # lane as a box, as its early constraint check needs no lane timing.
 CI_STEPS ?= function-lane check-xcheck-lane check-xcheck-top check-xcheck-faults \
             synth-lane lane-place equiv-lane early-lane synth-top early-top check-kit model-test \
-            lane-floorplan-check lane-floorplan-faults
+            lane-floorplan-check lane-floorplan-faults \
+            function-lane-eco1 check-chain-latency-eco1 check-chain-latency-eco1-faults check-emit-flush-eco1
 CI_VARS ?= LANE_SLOW_VIEW=
 
 # The top's function checks take longest, most of it in one thread that

@@ -38,7 +38,7 @@ OWN_CHECK_FAULTS ?= check-scan-faults check-xcheck-faults check-slvt-faults chec
 SIGNOFF_CHECKS += own-checks
 
 .PHONY: own-checks own-check-faults $(OWN_CHECKS) $(OWN_CHECK_FAULTS) check-flat-lane top-stand-in \
-        check-drop-latency-eco1
+        check-drop-latency-eco1 check-emit-flush-eco1
 
 # Scan shift at 100 MHz through every chain
 check-scan-lane:
@@ -84,6 +84,10 @@ check-chain-latency-eco1-faults: $(BUILD)/eco1/src/.ready
 	  --work $(CHECKS_DIR)/lzd_lane_eco1/chain_latency_faults | tee $(CHECKS_DIR)/lzd_lane_eco1/chain_latency_faults/result.txt; \
 	  then exit 1; fi
 	grep -q "without contention, above 9" $(CHECKS_DIR)/lzd_lane_eco1/chain_latency_faults/result.txt
+
+# The assembler's flush branch, proved unreachable on the ECO 1 lane
+check-emit-flush-eco1: $(BUILD)/eco1/src/.ready
+	EMIT_FLUSH_WORK=$(abspath $(CHECKS_DIR))/lzd_lane_eco1/emit_flush $(BUILD)/eco1/src/tb/formal/run_emit_flush.sh all
 
 # Lone tokens behind a word that the lane drops after an error, a miss of
 # both releases, kept out of the bench's list for the same reason
