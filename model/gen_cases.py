@@ -1749,6 +1749,7 @@ def latency_eco1():
     chain_population(case, random.Random(124))
     first_word_edges(case, rng)
     filled_runs(case, rng)
+    flush_review_streams(case, random.Random(135))
     return case
 
 
@@ -1853,6 +1854,7 @@ def reset_eco1():
                 fresh = case.lz4([("lit", noise(rng, 20)), ("copy", 20, 4), ("copy", 20, 4), ("copy", 22, 4),
                                   ("lit", noise(rng, 2))])
             latency(fresh, 0, LATENCY_LONE)
+    flush_review_resets(case)
     return case
 
 
@@ -1873,7 +1875,141 @@ def backpressure_eco1():
             seq += [("lit", noise(rng, rng.randrange(0, 4))), ("copy", rng.randrange(1, 64), rng.randrange(4, 12))]
         stream = case.lz4(seq + [("lit", noise(rng, 3))])
         stream_probes(stream)
+    flush_review_stalls(case, random.Random(136))
     return case
+
+
+# Streams of the review of the ECO 1 flush
+# P128 is one token that gives 128 bytes, so the block grid starts afresh
+# after its pause. WORD_A holds four unchained tokens at offsets 32, 3, 90
+# and 94, whose second token reads the flushed word. STREAM_S is a one-word
+# stream whose first copy comes before 15 bytes are out.
+
+P128 = b"\xf0\x6d" + bytes(range(124)) + b"\x01\x00"
+WORD_A = "10 61 20 00 10 62 03 00 10 63 5a 00 10 64 5e 00"
+STREAM_S = "30 61 62 63 03 00 10 78 05 00 10 79 05 00 10 7a"
+
+
+def after_p128(case, tail, token=1, flags=LATENCY_LONE | LATENCY_REPORT, **options):
+    """P128, a pause, then the given bytes, with a probe on the first token behind the pause."""
+    stream = case.add(P128 + hex_bytes(tail), LZ4, flags=FLAG_IDLE, **options)
+    gap(stream, 8, 20)
+    if token is not None:
+        latency(stream, token, flags)
+    return stream
+
+
+def flush_review_streams(case, rng):
+    """The review's cases of the ECO 1 flush that the latency run can hold."""
+
+    # E1 and E10: the flushed word and its realigning word back to back, with
+    # the second token reading the flushed word at offsets 1 to 15 and the
+    # others near the recent-output register's reach
+    after_p128(case, WORD_A)
+    for second in (1, 2, 5, 8, 11, 15):
+        for third, fourth in ((81, 96), (95, 96), (96, 81), (rng.randrange(81, 97), rng.randrange(81, 97))):
+            body = [("lit", b"a"), ("copy", 32, 4), ("lit", b"b"), ("copy", second, 4), ("lit", b"c"),
+                    ("copy", third, 4), ("lit", b"d"), ("copy", fourth, 4)]
+            after_p128(case, build_lz4(body).hex())
+
+    # E2: the flagged copy in the stream's last word, with a final empty
+    # sequence, with the next stream right behind, and alone
+    after_p128(case, "10 61 20 00 10 62 20 00 00")
+    after_p128(case, "10 61 20 00 10 62 20 00 00")
+    case.add(hex_bytes(STREAM_S), LZ4)
+    after_p128(case, "10 61 20 00")
+
+    # E3 and E5: the first copy after the pause in error, with input behind
+    # it that is dropped, and the next stream right behind the cause-0 case
+    tokens = "10 62 01 00 10 63 01 00 10 64 01 00 "
+    for first, window_limit, cause in (("10 61 00 00", 65535, 0), ("10 61 50 00", 64, 1),
+                                       ("10 61 90 00", 64, 1), ("10 61 90 00", 65536, 2)):
+        after_p128(case, first + tokens + "10 65 01 00" * 4, token=None, window=window_limit, error=cause)
+    case.add(hex_bytes(STREAM_S), LZ4)
+
+    # E4: a cut literal run, and offset 0, right after the flagged copy
+    after_p128(case, "10 61 20 00 10 62 20 00 30 63 64", error=3)
+    after_p128(case, "10 61 20 00 10 62 00 00 10 63 01 00 10 64 01 00", error=0)
+
+    # E6: a stream that starts with a copy, for causes 0 to 2, one Snappy
+    for body, fmt, window_limit, cause in (("00 01 00 10 61 01 00", LZ4, 65535, 2),
+                                           ("00 00 00 10 61 01 00", LZ4, 65535, 0),
+                                           ("00 20 00 10 61 01 00", LZ4, 16, 1),
+                                           ("04 0a 01 00 00 61", SNAPPY, 65535, 2)):
+        case.add(hex_bytes(body), fmt, window=window_limit, flags=FLAG_IDLE, error=cause)
+
+    # E8: a flagged word that completes an 8-byte word of bank 0, and a
+    # later token of the next input word that reads banks 0 and 1
+    prefix512 = b"\xf1\xff\xed" + bytes(index % 256 for index in range(507)) + b"\x01\x00"
+    stream = case.add(prefix512 + hex_bytes("50 61 62 63 64 65 20 00 10 66 20 00 10 67 20 00"
+                                            "10 68 14 01 10 69 20 00 10 6a 20 00 10 6b 20 00"), LZ4, flags=FLAG_IDLE)
+    gap(stream, 32, 20)
+    latency(stream, 1, LATENCY_LONE | LATENCY_REPORT)
+    latency(stream, 4, LATENCY_REPORT)
+
+    # E9: a copy command whose first segment ends the realigning word with
+    # literals only, after a pause flush 13 bytes into the block
+    stream = case.add(P128 + hex_bytes("9b 30 31 32 33 34 35 36 37 38 09 00 10 39 01 00"
+                                       "30 61 62 63 03 00 10 78 20 00 10 79 20 00 10 7a"), LZ4, flags=FLAG_IDLE)
+    gap(stream, 8, 20)
+    gap(stream, 9, 20)
+    latency(stream, 3, LATENCY_LONE | LATENCY_REPORT)
+
+    # E12: the Snappy form, a literal element split by the block's end
+    # with its copy behind it
+    stream = case.add(hex_bytes("1f 34 41 42 43 44 45 46 47 48 49 4a 4b 4c 4d 4e"
+                                "08 61 62 63 0e 03 00 00 78 0e 05 00 00 79 01 02"), SNAPPY, flags=FLAG_IDLE)
+    gap(stream, 1, 20)
+    latency_pair(stream, 2, LATENCY_LONE | LATENCY_REPORT)
+
+    # E13: a 50-byte copy over four blocks, first after the pause
+    after_p128(case, "1f 61 01 00 1f 10 62 20 00 10 63 20 00")
+
+    # E14: input one word every other cycle in a run of short tokens, whose
+    # words must still fill, and every fourth cycle in a run of chained
+    # copies, which leaves a short word at each idle cycle
+    run = 1024
+    seq = [("lit", noise(rng, 32)), ("copy", 16, 4)]
+    seq += [item for _ in range(run) for item in (("lit", noise(rng, 1)), ("copy", rng.randrange(1, 16), 4))]
+    stream = case.lz4(seq + [("lit", noise(rng, 5))], flags=FLAG_IDLE)
+    for words in range(1, len(words_of(stream.data))):
+        exact_gap(stream, words, 1)
+    short_window(stream, WINDOW_FULL, 1, run, 16)
+
+    stream = case.add(prefix(32) + hex_bytes("10 61 0c 00" * 4 * 48), LZ4, flags=FLAG_IDLE)
+    for words in range(1, len(words_of(stream.data))):
+        exact_gap(stream, words, 3)
+
+    # E18: short tokens at offsets 300 to 340, whose reads meet the writes
+    # in their banks and stall the scoreboard inside a run that must fill
+    seq = [("lit", noise(rng, 400))]
+    seq += [item for _ in range(run // 2) for item in (("lit", noise(rng, 1)), ("copy", rng.randrange(300, 341), 4))]
+    stream = case.lz4(seq + [("lit", noise(rng, 5))], flags=FLAG_IDLE)
+    short_window(stream, WINDOW_FULL, 0, run // 2 - 1, 16)
+
+
+def flush_review_resets(case):
+    """E11: a core reset while the flagged word and its realigning word are in
+    flight, then STREAM_S in the first cycle after the release."""
+    for delay in (2, 6):
+        stream = after_p128(case, WORD_A)
+        reset(stream, 9, delay, 4)
+        fresh = case.add(hex_bytes(STREAM_S), LZ4)
+        latency(fresh, 0, LATENCY_LONE | LATENCY_REPORT)
+
+
+def flush_review_stalls(case, rng):
+    """E7 and E18: the flagged word under output stalls, whose tokens the bench
+    classes, and a steady run of short tokens under stalls whose words must
+    fill."""
+    for _ in range(8):
+        after_p128(case, WORD_A, flags=LATENCY_REPORT)
+
+    run = 512
+    seq = [("lit", noise(rng, 32)), ("copy", 16, 4)]
+    seq += [item for _ in range(run) for item in (("lit", noise(rng, 1)), ("copy", rng.randrange(1, 16), 4))]
+    stream = case.lz4(seq + [("lit", noise(rng, 5))])
+    short_window(stream, WINDOW_FULL, 1, run, 16)
 
 
 def drop_latency():
