@@ -506,3 +506,246 @@ estimate be measured again on the changed RTL, which is the clean rebuild of
 record 20. The output assembler's flush branch (``emit_flush``) is reached
 by no input on this RTL, by an argument from the RTL in record 21 that no
 formal proof backs.
+
+Review of the release 1.1 flush
+===============================
+
+The ECO of release 1.1 adds the segmenter flag ``warm`` and raises a
+segment's flush flag also on the first command with a copy after an idle
+cycle of the command stage, so that its first match bytes no longer wait for
+the tokens behind them. This change was reviewed from the requirements, the
+plan, the interface and the patch alone, by working twenty concrete cases
+through it (E1 to E20). The review read an earlier form of the patch, in
+which ``warm`` was set when a command with a copy was consumed and cleared
+at a stream's last command. The patch as it stands sets ``warm`` once a
+segment that carries copy bytes is offered, and no longer clears it at a
+stream's end.
+
+Every case that a stream can hold is now a stream of the ECO 1 lane bench,
+checked byte by byte against the reference model, and each token without
+contention is held to 9 cycles. The streams sit in the ``_eco1`` case files
+that the ``latency``, ``reset`` and ``backpressure`` runs read after their
+own, so the released cases are unchanged. Stream numbers count the run's
+streams in order, its own case file first. Cycle counts are from the
+transfer of the word that holds the token's last byte. All twelve runs pass
+on the ECO 1 RTL (``signoff run --only lock,design,bench`` on
+``signoff/lzd_lane_eco1.toml``, bench 15 of 15 in 23 s, figures unchanged).
+On the release 1.0 RTL the new ``latency`` and ``reset`` streams fail at 10
+and 11 cycles, and the runs whose words must fill pass.
+
+.. list-table:: Release 1.1 flush review findings
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - E1
+     - The first copy after a pause with later tokens in its input word:
+       P128 (``F0 6D``, the bytes 0 to 123, ``01 00``), a pause, then
+       ``10 61 20 00 | 10 62 03 00 | 10 63 5A 00 | 10 64 5E 00`` (W_A,
+       offsets 32, 3, 90 and 94) as the last word.
+     - none
+     - Holds. The word of the first token leaves short, where release 1.0
+       took 11 cycles.
+     - ``latency`` 22 (C4) and 61 (W_A): 8 cycles. Pass.
+   * - E2
+     - The flagged copy in a stream's last word, with a final sequence that
+       adds no byte (``10 61 20 00 | 10 62 20 00 | 00``), with the next
+       stream directly behind it, and the lone last word ``10 61 20 00``.
+     - none
+     - Holds. One last word per stream, no word of the next stream ahead
+       of it.
+     - ``latency`` 27 (C4 as the last word), 86, 87 with 88 behind it, and
+       89: 8 cycles. Pass.
+   * - E3
+     - The first copy after a pause in error, causes 0, 1 (window 64,
+       offsets 80 and 144) and 2, with three more tokens in its word and a
+       further word that is dropped.
+     - low
+     - Holds. Byte 128 leaves once, then one last word with ``out_error``
+       and the expected cause. No count-0 word before the last.
+     - ``latency`` 37 to 40 (a later token in error) and 90 to 93 (the
+       first copy in error). Pass.
+   * - E4
+     - A cut literal run (cause 3) and offset 0 right behind the flagged
+       copy.
+     - low
+     - Holds. The realigning word and the error word follow the flagged
+       word.
+     - ``latency`` 95 and 96: the first token 8 cycles, bytes and causes
+       as the model. Pass.
+   * - E5
+     - The cause-0 case of E3 with a dropped word of ``10 65 01 00`` four
+       times, and a one-word stream right behind it.
+     - low
+     - Holds. Dropped commands make no word, and the next stream's bytes
+       are whole. The latency of a token right behind dropped input is D1.
+     - ``latency`` 53 to 56 (40 and 400 dropped bytes, then a stream at
+       once) and 90 with 94 behind it. Pass.
+   * - E6
+     - A stream that starts with a copy, with a token behind it:
+       ``00 01 00 | 10 61 01 00`` (cause 2), ``00 00 00`` (cause 0),
+       ``00 20 00`` under window 16 (cause 1), and the Snappy
+       ``04 | 0A 01 00 | 00 61`` (cause 2).
+     - low
+     - Holds. A flush with no open bytes makes no word, so each stream
+       closes with one count-0 last word and ``out_error``.
+     - ``errors`` 0 and 13 (the copy alone) and ``latency`` 97 to 100.
+       The legal start after a reset is E11. Pass.
+   * - E7
+     - ``out_ready`` low around the flagged word.
+     - none
+     - Holds. The stalls shape no word and lose no byte.
+     - ``backpressure`` 29 to 36 (C4 shapes) and 45 to 52 (P128, a pause,
+       W_A) under 30% output stalls: in 45 to 52 seven first tokens are
+       held (8 to 35 cycles), one is without contention (8 cycles). Pass.
+   * - E8
+     - A flagged word that completes an 8-byte word of bank 0 while a
+       later token of the next input word (``10 68 14 01``, offset 276)
+       reads banks 0 and 1, after a 512-byte prefix.
+     - low
+     - Holds. The later token meets contention (earlier bytes ahead) and
+       waits for the write. The interface's mark rule, written for flushes
+       at an input pause, does not need the forced flush, because only
+       tokens behind earlier bytes read after such a write.
+     - ``latency`` 26 (the chained population, far bands) and 101:
+       the first token 8 cycles, the later one 13 (behind earlier bytes),
+       bytes as the model. Pass.
+   * - E9
+     - A copy command whose first segment holds literals only and ends the
+       realigning word after a pause flush (P128, then
+       ``9B 30 .. 38 09 00 | 10 39 01 00``, a pause, then
+       ``30 61 62 63 03 00 | 10 78 20 00 | 10 79 20 00 | 10 7A``). If
+       ``warm`` were set by that segment, the copy's word would wait and
+       leave in cycle 12.
+     - high
+     - Settled by the RTL. ``warm`` is set only by a segment that carries
+       copy bytes (the literals left are fewer than the space in the
+       block), so the second segment is flagged.
+     - ``latency`` 29 to 36 (17 to 40 literals with later tokens) and 102:
+       9 cycles, the spare cycle of a split. Pass.
+   * - E10
+     - The flagged word followed at once by the word that realigns its
+       block and reads it: W_A, and the same shape with the second token
+       at offsets 1 to 15 and the others at 81 to 96.
+     - medium
+     - Holds. The recent-output register and the history words are right
+       when the two words follow each other in consecutive cycles.
+     - ``latency`` 41 to 52 (a flush 1 to 12 bytes into a block, then a
+       match with later tokens) and 61 to 85: 8 cycles, bytes as the
+       model. Pass.
+   * - E11
+     - A core reset while the flagged word and its realigning word are in
+       flight, and a stream offered in the first cycle after the release.
+     - none
+     - Holds. ``warm`` resets to 0, and the next stream's first copy is
+       flagged.
+     - ``reset`` 57 to 68 (resets in a run of short tokens) and 69 to 72
+       (reset 2 and 6 cycles after W_A is taken): the next stream's token
+       takes 8 cycles. Pass.
+   * - E12
+     - The Snappy form of E9: a literal element split by the block's end,
+       with its copy and two more pairs behind it.
+     - none
+     - Holds, as E9.
+     - ``latency`` 19 and 20 (Snappy pairs) and 103: 9 cycles. Pass.
+   * - E13
+     - A 50-byte copy over four blocks as the first copy after a pause
+       (``1F 61 01 00 1F | 10 62 20 00 | 10 63 20 00``).
+     - low
+     - Holds. Its first match bytes fill a whole word.
+     - ``latency`` 104: 8 cycles. Copy rates in ``workload`` and
+       ``offsets``. Pass.
+   * - E14
+     - Input one word every other cycle in a run of short tokens, and
+       ``10 61 0C 00`` four times a word, one word every fourth cycle.
+     - low
+     - Holds. With a word every other cycle the input stays ahead and the
+       words fill. At every fourth cycle each idle cycle leaves a short
+       word, as the interface allows.
+     - ``latency`` 105 (1,024 tokens, every word inside the run full) and
+       106 (bytes as the model). Pass. A scratch segmenter that flags
+       every copy fails 105.
+   * - E15
+     - The short-token rates with the patch.
+     - low
+     - Holds. 1.60 tokens and 8.00 bytes a cycle, as in release 1.0.
+     - ``tokens``: no short word inside its six short-token windows, and
+       ``latency`` 57 to 60, runs whose words must fill. Pass.
+   * - E16
+     - The interface and the plan allowed a short word only when no
+       further byte was ready.
+     - medium
+     - Both now name the third exception, the word of the first command
+       with a copy after an idle cycle of the command stage (commit
+       97b6ed7, "State the ECO's flush in the interface and the plan").
+     - The ECO bench's word check: a short word fails only inside a run
+       whose words must fill. All runs pass.
+   * - E17
+     - If the segmenter's clock were gated while it is idle, ``warm``
+       would miss the idle cycle and the fix would do nothing.
+     - medium
+     - ``warm`` is clocked by the segmenter's ungated clock (``core_clk``),
+       unlike its command and spare registers. The layout ECO connects a
+       new register to the nearest leaf net of its clock's source, found
+       through buffers and inverters only, so ``warm`` joins a leaf of the
+       ungated core clock tree.
+     - The RTL runs above. The ECO netlist is held to the RTL by the
+       sign-off equivalence of the ECO lane, and run by its gate
+       simulation, neither run here.
+   * - E18
+     - A stall or back-pressure inside a steady run of short tokens. If the
+       command register emptied during a stall, ``warm`` would clear and
+       each stall would add a short word.
+     - low
+     - Holds. The segmenter keeps its command through a stall, so
+       ``warm`` stays set and the words fill.
+     - ``backpressure`` 53 (512 short tokens under 30% output stalls and
+       input gaps) and ``latency`` 107 (512 short tokens at offsets 300 to
+       340, which stall the scoreboard), every word inside the run full.
+       Pass. A scratch segmenter that clears ``warm`` when the scoreboard
+       does not take the segment fails 53.
+   * - E19
+     - One more flop against the plan's four scan chains of 1,160.
+     - low
+     - The layout ECO adds ``warm`` as a plain flop off the scan chains, so
+       the chains keep their lengths. Open: ``warm`` is the one lane flop
+       that scan can neither set nor observe, and its faults are tested
+       only by function.
+     - Read in the layout ECO's netlist patch. Nothing run here.
+   * - E20
+     - Timing of ``warm`` and of the flush flag's new term.
+     - low
+     - Both terms read flops of the segmenter only, so neither the
+       parser's paths nor the scoreboard's stall reach them.
+     - The ECO lane's sign-off timing (setup at SS, hold at SS and FF),
+       not run here.
+   * - D1
+     - Found while writing the bench: a lone token right after a stream
+       whose failing copy leads its last input word. The parser reads the
+       next stream only after the dropped word, so the token's first match
+       bytes leave 10 to 13 cycles after its last word in release 1.0 and
+       10 or 11 in release 1.1. The interface does not name dropped input
+       as contention.
+     - medium
+     - Open. The delay is in the parser, so no flush can mend it. The
+       requirement's owner must judge whether dropped input is
+       contention.
+     - ``make check-drop-latency-eco1`` (``drop_latency``, 16 streams):
+       fails, worst 11 cycles, a listed miss kept out of the bench's list.
+
+The output assembler's flush branch (``emit_flush``) is proved unreachable
+on the patched lane. A k-induction proof on the segmenter, scoreboard,
+crossbar and assembler of the ECO 1 sources shows that it never fires after
+a reset, with the parser's commands, the bank data and the output credits
+left free. It ends at 4 steps in 5 s, the three faulty tasks fail as they
+must (a dropped fit rule, a dropped scan rule and the scoreboard's
+spare-flag survivor), and the cover task reaches all six cases beside the
+branch. Two input rules are read rather than proved: functional mode, and
+that a merged command's bytes fit the open block. The branch is kept in the
+RTL, because removing it would be a further change to the released
+database and the proof already answers the coverage gap. Coverage of the
+ECO lane still lists it.
