@@ -636,6 +636,31 @@ def case_core_reset_config():
     write_case("core_reset_config", streams, 26)
 
 
+def short_run(rng, ident, literals, lengths, offsets, size=8000):
+    """Short tokens up to size output bytes, behind 32 literals that warm the stream up."""
+    items = [("lit", text(rng, 32)), ("copy", 16, 4)]
+    produced = 36
+    while produced < size:
+        count = rng.randint(*literals)
+        length = rng.randint(*lengths)
+        offset = rng.randint(offsets[0], min(offsets[1], produced + count))
+        items += [("lit", text(rng, count)), ("copy", offset, length)]
+        produced += count + length
+    items.append(("lit", text(rng, 5)))
+    return Stream(ident, build_lz4(items))
+
+
+def case_short_tokens():
+    rng = random.Random(27)
+    # One stream a lane, side by side: the lane's short-token mix (one literal
+    # and a 4-byte match at offsets 1 to 15), 0 to 4 literals with matches of
+    # 4 to 8 bytes, and both again at offsets beyond the word being built
+    streams = [short_run(rng, 0xF0, (1, 1), (4, 4), (1, 15)), short_run(rng, 0xF1, (0, 4), (4, 8), (1, 15)),
+               short_run(rng, 0xF2, (1, 1), (4, 4), (16, 255)), short_run(rng, 0xF3, (0, 4), (4, 8), (16, 4096))]
+    assert all(stream.cause is None and len(stream.output) >= 8000 for stream in streams)
+    write_case("short_tokens", streams, 27)
+
+
 def main(folder=None):
     global FOLDER
     if folder is not None:
@@ -655,6 +680,7 @@ def main(folder=None):
     case_format_bind()
     case_status_latency()
     case_core_reset_config()
+    case_short_tokens()
 
 
 if __name__ == "__main__":
