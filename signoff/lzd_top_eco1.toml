@@ -1,0 +1,73 @@
+include = ["signoff/lzd_top.limits.toml", "signoff/lzd_top.bumps.toml"]
+design = "designs/lzd_top_eco1.json"
+
+# The lane's database before its ECO lands: -D lane=build/lzd_lane
+[vars]
+lane = "build/lzd_lane_eco1"
+
+# The ECO changes only the lane, whose pins, pin order and outline stay as
+# released, so the top's synthesized netlist and routed database are the
+# released ones. Only the GDS is new, with the ECO lane merged in.
+[files]
+synth = "build/lzd_top/synth/synth.v"
+def = "build/lzd_top/layout/final.def"
+gds = "build/lzd_top_eco1/layout/final.gds"
+
+[frozen]
+start = "build/lzd_top/layout/final.def"
+keep = ["netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/lzd_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lzd_top_shift.sdc"]
+
+# Memories
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+# ECO lane, placed four times
+[[macro]]
+name = "lzd_lane"
+lef = "$lane/views/lzd_lane.lef"
+gds = "$lane/layout/final.gds"
+# Timing views written on the lane's hand-off SPEF, which equals sign-off's extraction
+lib = { slow = "$lane/handoff_views/lzd_lane_SS.lib", typical = "$lane/handoff_views/lzd_lane_TT.lib", fast = "$lane/handoff_views/lzd_lane_FF.lib" }
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously at their pins and each passes lzd_reset_sync in its own domain"
+
+# Ring and core handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request", "u_cfg_cdc.acknowledge", "u_stat_cdc.request", "u_stat_cdc.acknowledge", "u_stat_cdc.alive"]
+reason = "request, acknowledge and core-alive levels of the configuration copy and the status snapshot, each into its own lzd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_*", "u_stat_cdc.held_*"]
+reason = "held copies stay still from before the request rises until the acknowledge has returned, and the other side loads them only on its synchronized request"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops and stitched by location during layout, and the lanes' chains are joined to their pins, while the RTL ties scan_out low"
