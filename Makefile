@@ -458,3 +458,6 @@ ci:
 	if [[ -n $$failures ]]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[[ $$failed -eq 0 ]]
+
+# Top level of ECO 1: merged GDS, views and sign-off
+-include flow/top/top_eco1.mk
