@@ -652,11 +652,15 @@ def short_run(rng, ident, literals, lengths, offsets, size=8000):
 
 def case_short_tokens():
     rng = random.Random(27)
-    # One stream a lane, side by side: the lane's short-token mix (one literal
-    # and a 4-byte match at offsets 1 to 15), 0 to 4 literals with matches of
-    # 4 to 8 bytes, and both again at offsets beyond the word being built
-    streams = [short_run(rng, 0xF0, (1, 1), (4, 4), (1, 15)), short_run(rng, 0xF1, (0, 4), (4, 8), (1, 15)),
-               short_run(rng, 0xF2, (1, 1), (4, 4), (16, 255)), short_run(rng, 0xF3, (0, 4), (4, 8), (16, 4096))]
+    # Two rounds of one stream a lane, side by side: the lane's short-token
+    # mix (one literal and a 4-byte match at offsets 1 to 15), 0 to 4
+    # literals with matches of 4 to 8 bytes, and both again at offsets beyond
+    # the word being built
+    streams = []
+    for first in (0xF0, 0xF4):
+        streams += [short_run(rng, first, (1, 1), (4, 4), (1, 15)), short_run(rng, first + 1, (0, 4), (4, 8), (1, 15)),
+                    short_run(rng, first + 2, (1, 1), (4, 4), (16, 255)),
+                    short_run(rng, first + 3, (0, 4), (4, 8), (16, 4096))]
     assert all(stream.cause is None and len(stream.output) >= 8000 for stream in streams)
     write_case("short_tokens", streams, 27)
 
