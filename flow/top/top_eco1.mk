@@ -39,24 +39,10 @@ $(TOP_ECO1_GDS): $(STAMPS)/top-eco1-gds.sha | $(KIT_DIR)/.ready
 	  -rd blocks=$(TOP_ECO1_LANE_GDS) > $(@D)/final_gds.log 2>&1 || { tail -20 $(@D)/final_gds.log; exit 1; }
 	@tail -1 $(@D)/final_gds.log
 
-# Hand-off parasitics
-# The top's wires are the released ones. They are extracted again here, as
-# the hand-off extracts them, because the released SPEF's rule goes by file
-# dates and would be rebuilt in the released folder.
-TOP_ECO1_SPEF := $(TOP_ECO1_DIR)/handoff_spef/lzd_top.spef
-
-$(STAMPS)/top-eco1-spef.sha: scripts/extract_handoff_spef.tcl $(TOP_COMMON) $(TOP_BUILD)/final.def $(TOP_ECO1_LANE_LEF) \
-    $(TOP_ECO1_LANE)/views/lzd_lane_SS.lib FORCE
-	$(content_stamp)
-
-TOP_ECO1_SPEF_ENV := TOP_LANE_LEF=$(abspath $(TOP_ECO1_LANE_LEF)) TOP_LANE_LIB=$(abspath $(TOP_ECO1_LANE))/views/lzd_lane_SS.lib
-
-$(TOP_ECO1_SPEF): $(STAMPS)/top-eco1-spef.sha | $(KIT_DIR)/.ready
-	$(call handoff_spef,lzd_top,$(TOP_BUILD),$(TOP_ECO1_SPEF_ENV))
-
 # Views, one session a corner
 # The layout's views read the layout's extraction and the lane's layout
-# views, the hand-off views the hand-off SPEF and the lane's hand-off views.
+# views. The hand-off SPEF and views are the release template's in the
+# Makefile.
 TOP_ECO1_VIEWS := $(TOP_ECO1_DIR)/views
 TOP_ECO1_HANDOFF_VIEWS := $(TOP_ECO1_DIR)/handoff_views
 TOP_ECO1_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(CURDIR)/$(KIT_DIR) TOP_SDC=$(abspath $(TOP_SDC)) \
@@ -78,17 +64,7 @@ $(TOP_ECO1_VIEWS)/lzd_top_%.lib: $(STAMPS)/top-eco1-views.sha | $(KIT_DIR)/.read
 	$(call top_eco1_run,views_$*,VIEW_CORNER=$* TOP_VIEWS=$(abspath $(TOP_ECO1_VIEWS)) \
 	  TOP_LANE_LIB=$(abspath $(TOP_ECO1_LANE))/views/lzd_lane_SS.lib)
 
-$(STAMPS)/top-eco1-handoff-views.sha: flow/top/views.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/final.odb \
-    $(TOP_ECO1_SPEF) $(TOP_ECO1_LANE_LEF) $(TOP_ECO1_LANE_HANDOFF_VIEWS) FORCE
-	$(content_stamp)
-
-$(TOP_ECO1_HANDOFF_VIEWS)/lzd_top_%.lib: $(STAMPS)/top-eco1-handoff-views.sha | $(KIT_DIR)/.ready
-	$(call top_eco1_run,handoff_views_$*,VIEW_CORNER=$* TOP_VIEWS=$(abspath $(TOP_ECO1_HANDOFF_VIEWS)) \
-	  VIEW_SPEF=$(abspath $(TOP_ECO1_SPEF)) \
-	  TOP_LANE_LIB=$(abspath $(TOP_ECO1_LANE))/handoff_views/lzd_lane_SS.lib)
-
 $(TOP_ECO1_VIEWS)/lzd_top.lef: $(TOP_ECO1_VIEWS)/lzd_top_SS.lib ;
-$(TOP_ECO1_HANDOFF_VIEWS)/lzd_top.lef: $(TOP_ECO1_HANDOFF_VIEWS)/lzd_top_SS.lib ;
 
 TOP_ECO1_VIEW_FILES := $(foreach corner,$(TOP_CORNERS),$(TOP_ECO1_VIEWS)/lzd_top_$(corner).lib) $(TOP_ECO1_VIEWS)/lzd_top.lef
 TOP_ECO1_HANDOFF_VIEW_FILES := $(foreach corner,$(TOP_CORNERS),$(TOP_ECO1_HANDOFF_VIEWS)/lzd_top_$(corner).lib) \
@@ -100,7 +76,7 @@ TOP_ECO1_HANDOFF_VIEW_FILES := $(foreach corner,$(TOP_CORNERS),$(TOP_ECO1_HANDOF
 TOP_ECO1_CONFIG := signoff/lzd_top_eco1.toml -D lane=$(TOP_ECO1_LANE)
 TOP_ECO1_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-signoff-top-eco1: $(TOP_ECO1_GDS) $(TOP_ECO1_LANE_LEF) $(TOP_ECO1_LANE_GDS) $(TOP_ECO1_LANE_HANDOFF_VIEWS) \
+signoff-top-eco1: signoff-lane-eco1 $(TOP_ECO1_GDS) $(TOP_ECO1_LANE_LEF) $(TOP_ECO1_LANE_GDS) $(TOP_ECO1_LANE_HANDOFF_VIEWS) \
     $(TOP_BUILD)/final.def $(TOP_SYNTH) $(ECO1_SRC)/.ready
 	signoff run -j $(SIGNOFF_CORES) $(TOP_ECO1_CONFIG) $(SIGNOFF_RECORD)
 
@@ -121,8 +97,7 @@ bench-top-eco1-released: $(ECO1_SRC)/.ready
 	signoff run -j $(SIGNOFF_CORES) $(TOP_ECO1_RELEASED_BENCH)/lzd_top_eco1.toml -D lane=$(TOP_ECO1_LANE) \
 	  --only design,bench --out $(BUILD)/signoff/lzd_top_eco1.released_bench
 
-.PHONY: top-eco1-gds top-eco1-spef top-eco1-views top-eco1-handoff-views signoff-top-eco1 function-top-eco1 bench-top-eco1-released
+.PHONY: top-eco1-gds top-eco1-views layout-top-eco1 signoff-top-eco1 function-top-eco1 bench-top-eco1-released
 top-eco1-gds: $(TOP_ECO1_GDS)
-top-eco1-spef: $(TOP_ECO1_SPEF)
 top-eco1-views: $(TOP_ECO1_VIEW_FILES)
-top-eco1-handoff-views: $(TOP_ECO1_HANDOFF_VIEW_FILES)
+layout-top-eco1: top-eco1-gds top-eco1-views
