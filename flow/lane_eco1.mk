@@ -4,7 +4,12 @@ LANE_ECO1_DIR := $(BUILD)/lzd_lane_eco1
 LANE_ECO1_SYNTH := $(LANE_ECO1_DIR)/synth/synth.v
 
 # Synthesis of the patched RTL, with the released script
-$(STAMPS)/synth-lane-eco1.sha: $(STAMPS)/eco1-sources.sha tools/synth.tcl $(STAMPS)/kit.sha FORCE
+# Only the released lane RTL and the RTL patch count, so a test patch
+# leaves the ECO lane's netlist and layout alone.
+ECO1_LANE_RTL_PATCH := eco/eco1/lane_rtl.patch
+
+$(STAMPS)/synth-lane-eco1.sha: $(COMMON_RTL) $(LANE_RTL) $(ECO1_LANE_RTL_PATCH) tools/synth.tcl constraints/lzd_lane_func.sdc \
+    $(STAMPS)/kit.sha FORCE
 	$(content_stamp)
 
 $(LANE_ECO1_SYNTH): $(STAMPS)/synth-lane-eco1.sha | $(ECO1_SRC)/.ready $(KIT_DIR)/.ready

@@ -35,9 +35,24 @@ OWN_CHECKS ?= check-scan-lane check-scan-top check-xcheck-lane check-xcheck-top 
 OWN_CHECK_FAULTS ?= check-scan-faults check-xcheck-faults check-slvt-faults check-ir-faults check-flat-faults \
                     check-chain-latency-eco1-faults
 
-SIGNOFF_CHECKS += own-checks
+SIGNOFF_CHECKS += own-checks own-checks-eco1
 
-.PHONY: own-checks own-check-faults $(OWN_CHECKS) $(OWN_CHECK_FAULTS) check-flat-lane top-stand-in \
+# Release 1.1's levels
+# The same checks read the ECO lane's netlist, parasitics and report, the
+# patched RTL, and the top's released netlist and parasitics with the ECO
+# top's report. The drop-latency run is a miss of both releases.
+OWN_CHECKS_ECO1 ?= check-scan-lane check-scan-top check-xcheck-lane check-xcheck-top check-slvt-lane \
+                   check-ir-sum check-flat-top check-chain-latency-eco1 check-emit-flush-eco1 check-drop-latency-eco1
+ECO1_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks_eco1 XCHECK_RTL_ROOT=$(BUILD)/eco1/src \
+  LANE_FINAL_NETLIST=$(BUILD)/lzd_lane_eco1/layout/final.v LANE_SLVT_NETLIST=$(BUILD)/lzd_lane_eco1/layout/final.v \
+  LANE_FINAL_SPEF=$(BUILD)/lzd_lane_eco1/handoff_spef/lzd_lane.spef \
+  TOP_FINAL_SPEF=$(BUILD)/lzd_top_eco1/handoff_spef/lzd_top.spef \
+  LANE_REPORT=$(SIGNOFF_OUT)/lzd_lane_eco1/report.json TOP_REPORT=$(SIGNOFF_OUT)/lzd_top_eco1/report.json
+
+own-checks-eco1: $(BUILD)/eco1/src/.ready
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) own-checks OWN_CHECKS="$(OWN_CHECKS_ECO1)" $(ECO1_CHECK_VARS)
+
+.PHONY: own-checks own-checks-eco1 own-check-faults $(OWN_CHECKS) $(OWN_CHECK_FAULTS) check-flat-lane top-stand-in \
         check-drop-latency-eco1 check-emit-flush-eco1
 
 # Scan shift at 100 MHz through every chain
@@ -54,11 +69,13 @@ check-scan-faults:
 	  $(addprefix --model ,$(LANE_MACRO_MODELS)) --work $(CHECKS_DIR)/lzd_lane/scan_faults
 
 # Four-state RTL runs: control outputs known from reset on
+XCHECK_RTL_ROOT ?= .
+
 check-xcheck-lane:
-	python3 scripts/check_xprop.py --top lzd_lane --work $(CHECKS_DIR)/lzd_lane/xcheck
+	python3 scripts/check_xprop.py --top lzd_lane --rtl-root $(XCHECK_RTL_ROOT) --work $(CHECKS_DIR)/lzd_lane/xcheck
 
 check-xcheck-top:
-	python3 scripts/check_xprop.py --top lzd_top --cycles 3000 --work $(CHECKS_DIR)/lzd_top/xcheck
+	python3 scripts/check_xprop.py --top lzd_top --cycles 3000 --rtl-root $(XCHECK_RTL_ROOT) --work $(CHECKS_DIR)/lzd_top/xcheck
 
 check-xcheck-faults:
 	python3 tests/own/xcheck_faults.py --top lzd_lane --work $(CHECKS_DIR)/lzd_lane/xcheck_faults
