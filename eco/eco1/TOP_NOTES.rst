@@ -73,25 +73,31 @@ by file dates and would rebuild in the released folder of a fresh worktree.
    * - ``top-eco1-gds``
      - ``build/lzd_top_eco1/layout/final.gds``, by the top's own GDS merge
        (``flow/common/stream_gds.py``) with the arguments of its final stage
-   * - ``top-eco1-spef``
-     - the top's hand-off SPEF, extracted again from the released DEF
    * - ``top-eco1-views``
      - the top's abstract and timing views on the ECO lane's views, one
        session a corner
-   * - ``top-eco1-handoff-views``
-     - the same on the hand-off SPEF and the ECO lane's hand-off views
+   * - ``layout-top-eco1``
+     - both of the above
    * - ``signoff-top-eco1``
-     - the whole sign-off of the level
+     - the whole sign-off of the level, after the ECO lane's, whose report
+       the levels check reads
    * - ``function-top-eco1``
      - lock, design, bench, mutants and coverage of the level
    * - ``bench-top-eco1-released``
      - the ECO's top bench on the released RTL, for release 1.0's figures
 
-The top's views carry the lanes' arcs, which is why both sets are written
-again. With the released lane standing in, the merged GDS equals the
-released one in every record but the timestamps, and the hand-off SPEF, the
-three layout views, the three hand-off views and both abstracts equal the
-released files (the SPEF but for its date line).
+The top's views carry the lanes' arcs, which is why they are written again.
+The hand-off SPEF and the hand-off views of the level come from the
+Makefile's hand-off rules of release 1.1, which read the released top's
+database, the merged GDS and the layout views above.
+
+With the released lane standing in, the merged GDS equals the released one
+in every record but the timestamps, and the three layout views and the
+abstract equal the released files. So did a hand-off SPEF and hand-off
+views written by the same scripts (the SPEF but for its date line). With
+the ECO lane's GDS of the lane build in progress at 08:11, the lane cell of
+the merged GDS and that GDS give an empty XOR on all 36 layers, and the ECO
+lane's abstract equals the released lane's.
 
 Short tokens at the write-back port
 -----------------------------------
@@ -141,21 +147,24 @@ of each).
    * -
      - ``short_paced_bytes_per_beat``
      - 23.64
-     - 23.54
+     - 23.68
    * -
      - beats in the window (698 cycles), beats under 64 bytes
      - 656, 642
-     - 659, 626
+     - 655, 629
    * - workload
      - ``engine_bytes_per_cycle``
      - 64.00
      - 64.00
 
-In the steady round both releases run cycle for cycle alike, because the
-command stage never goes idle, so the ECO adds no short word there. Where
-the input runs dry, the ECO sends 3 more beats in 698 cycles and the mean
-beat carries 0.10 bytes less, at the same engine rate, which the input
-bounds. The workload's 64 bytes a cycle holds.
+The ECO's figures are those of the lane patch of commit a60c8ba. In the
+steady round both releases run cycle for cycle alike, because the command
+stage never goes idle, so the ECO adds no short word there. Where the input
+runs dry, the ECO sends one beat fewer in 698 cycles and the mean beat
+carries 0.04 bytes more, at the same engine rate, which the input bounds.
+So the short words cost nothing measurable at the write-back port. (An
+earlier patch, commit e29a731, gave 659 beats at 23.54 bytes.) The
+workload's 64 bytes a cycle holds.
 
 Both releases show that the write-back port limits short tokens at the top,
 which the ECO does not change. Each lane gives 8 bytes a cycle on the first
@@ -176,10 +185,10 @@ Each run used ``-j 4`` or less, with the released build mounted read-only.
    * - Run
      - Result
      - Time
-   * - ``signoff run -j 2 signoff/lzd_top_eco1.toml --only lock,design,bench --out build/signoff/top_eco1_bench``
-       on the patched RTL (lane patch of commit e29a731)
+   * - ``signoff run -j 4 signoff/lzd_top_eco1.toml --only lock,design,bench --out build/signoff/top_eco1_bench``
+       on the patched RTL (lane patch of commit a60c8ba)
      - lock, design, bench PASS (16 of 16)
-     - 159 s; the twelve runs simulate in 9.2 s
+     - 117 s; the twelve runs simulate in 8.1 s
    * - ``make bench-top-eco1-released SIGNOFF_CORES=2``
      - design, bench PASS (16 of 16)
      - 294 s beside the run above
@@ -189,19 +198,24 @@ Each run used ``-j 4`` or less, with the released build mounted read-only.
    * - ``top-eco1-gds`` with the released lane standing in
      - 1,119 cells, 2 empty (the FIFO macros)
      - 4 min 49 s
-   * - ``top-eco1-spef`` and ``top-eco1-handoff-views``
+   * - hand-off SPEF and views with the released lane standing in
      - equal to the released files
      - 2 min 49 s
-   * - ``signoff run -j 4 signoff/lzd_top_eco1.toml --only mutants,coverage --out build/signoff/top_eco1_mutants``
+   * - ``top-eco1-gds`` with the ECO lane build of 08:11
+     - 1,120 cells, 2 empty; lane cell XOR empty
+     - 4 min 41 s
+   * - ``signoff run -j 3 signoff/lzd_top_eco1.toml --only mutants,coverage --out build/signoff/top_eco1_mutants``
+       (lane patch of commit a60c8ba)
      - coverage and mutants PASS
-     - 165 s and 1,480 s
+     - 317 s and 713 s
 
 Coverage reaches 1,700 of 1,707 lines and 647 of 656 branches. The lines
 and branches left are release 1.0's, less one (the parser's branch at
 ``count > 6'd16 || !input_pending`` is now reached), and include the output
 assembler's ``emit_flush`` branch. Mutants: 27 of 30 over all modules and
-19 of 20 in control logic, as in release 1.0. The draw is release 1.0's
-but for one line number, and the survivors are its own:
+19 of 20 in control logic, as in release 1.0. The draw is release 1.0's,
+with the segmenter's line numbers moved by the patch, and the survivors
+are its own:
 
 .. list-table::
    :header-rows: 1
@@ -231,9 +245,10 @@ contention to 9 cycles, are what catch that.
 Not run
 -------
 
-The whole sign-off of the level was not run. The ECO lane's layout had not
-been built when these notes were written, so the GDS, SPEF and views were
-made with the released lane standing in, and the level's timing, merged
-GDS checks (drc, lvs) and levels check on the ECO lane are still to come.
-Gate simulation, equivalence and the rtl check of the level were not run,
-nor mutants with another draw.
+The whole sign-off of the level was not run. The ECO lane's layout views
+did not exist yet, so the top's views were made with the released lane
+standing in and compared only then, and the level's timing, merged GDS
+checks (drc, lvs) and levels check on the finished ECO lane are still to
+come. Gate simulation, equivalence and the rtl check of the level were not
+run, nor mutants with another draw. The same draw on the first lane patch
+(commit e29a731) gave the same counts and survivors.
