@@ -44,7 +44,6 @@ $(TOP_ECO1_GDS): $(STAMPS)/top-eco1-gds.sha | $(KIT_DIR)/.ready
 # views. The hand-off SPEF and views are the release template's in the
 # Makefile.
 TOP_ECO1_VIEWS := $(TOP_ECO1_DIR)/views
-TOP_ECO1_HANDOFF_VIEWS := $(TOP_ECO1_DIR)/handoff_views
 TOP_ECO1_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(CURDIR)/$(KIT_DIR) TOP_SDC=$(abspath $(TOP_SDC)) \
   TOP_BUILD=$(abspath $(TOP_BUILD)) TOP_LANE_LEF=$(abspath $(TOP_ECO1_LANE_LEF)) NUM_THREADS=$(TOP_ECO1_THREADS)
 
@@ -67,8 +66,6 @@ $(TOP_ECO1_VIEWS)/lzd_top_%.lib: $(STAMPS)/top-eco1-views.sha | $(KIT_DIR)/.read
 $(TOP_ECO1_VIEWS)/lzd_top.lef: $(TOP_ECO1_VIEWS)/lzd_top_SS.lib ;
 
 TOP_ECO1_VIEW_FILES := $(foreach corner,$(TOP_CORNERS),$(TOP_ECO1_VIEWS)/lzd_top_$(corner).lib) $(TOP_ECO1_VIEWS)/lzd_top.lef
-TOP_ECO1_HANDOFF_VIEW_FILES := $(foreach corner,$(TOP_CORNERS),$(TOP_ECO1_HANDOFF_VIEWS)/lzd_top_$(corner).lib) \
-  $(TOP_ECO1_HANDOFF_VIEWS)/lzd_top.lef
 
 # Sign-off
 # The top is timed by the ECO lane's hand-off views. The configuration
