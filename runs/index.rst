@@ -267,7 +267,7 @@ runs of record 22, in ``make signoff``.
      - release 1.1, layout ECO on the released lane, make signoff and release run
      - [[FIGURE: lane 1.1 setup at SS]]
      - [[FIGURE: lane 1.1 TNS]]
-     - [[FIGURE: lane 1.1 hold at FF]] (FF)
+     - [[FIGURE: lane 1.1 hold at the worse of SS and FF, with its corner]]
      - [[FIGURE: lane 1.1 overflow]]
      - [[FIGURE: lane 1.1 DRC]]
      - [[FIGURE: lane 1.1 placed cells]]
@@ -276,7 +276,7 @@ runs of record 22, in ``make signoff``.
      - release 1.1, released top with the ECO lane, make signoff and release run
      - [[FIGURE: top 1.1 setup at SS]]
      - [[FIGURE: top 1.1 TNS]]
-     - [[FIGURE: top 1.1 hold at FF]] (FF)
+     - [[FIGURE: top 1.1 hold at the worse of SS and FF, with its corner]]
      - [[FIGURE: top 1.1 overflow]]
      - [[FIGURE: top 1.1 DRC]]
      - [[FIGURE: top 1.1 placed cells]]
