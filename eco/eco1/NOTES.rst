@@ -1,9 +1,9 @@
 ECO 1 lane: the first match word of a lone token leaves at once
 ================================================================
 
-Draft for the record of release 1.1. The lane's RTL change is
-``eco/eco1/lane_rtl.patch`` and its bench change ``eco/eco1/lane_tb.patch``,
-both applied by ``make eco1-sources`` to copies under ``build/eco1/src``.
+The lane's RTL change of release 1.1 is ``eco/eco1/lane_rtl.patch`` and its
+bench change ``eco/eco1/lane_tb.patch``, both applied by ``make
+eco1-sources`` to copies under ``build/eco1/src``.
 
 The change
 ----------
@@ -495,5 +495,6 @@ Not run
 Synthesis, layout, equivalence, timing and gate-level simulation of the
 patched RTL, which belong to the layout ECO, and the top bench, so the cost
 of the short words at the top's write-back port is not measured here. The
-review of the change has not worked through this patch yet, so the edge
-cases above are those written with it.
+edge cases above are those written with the patch. The review of the
+change, in the design review's section "Review of the release 1.1 flush",
+read an earlier form of the patch.
