@@ -34,8 +34,9 @@ cleared by every cycle in which the command register is empty and by every
 dropped command, and is set once a segment that carries copy bytes is
 offered. While ``warm`` is low, every segment of a command with a copy
 carries the flush flag, so the word with the first match bytes goes to the
-port as soon as its segment reaches the assembler. The whole RTL change is
-two lines of the segmenter (``eco/eco1/lane_rtl.patch``):
+port as soon as its segment reaches the assembler. Besides the flop's
+declaration, the RTL change is two lines of the segmenter
+(``eco/eco1/lane_rtl.patch``):
 
 .. code-block:: systemverilog
 
@@ -69,7 +70,7 @@ block, because its first match bytes then come in its second segment.
 The flush bits of the crossbar and assembler only copy the scoreboard's, and
 ``TOKENS_PER_CYCLE`` stays 2. We took this design because both new terms
 read flops of one stage, which keeps them off the parser's late paths, and
-because it adds one flop to a released database. It costs a short word at
+because it adds only one flop to a released database. It costs a short word at
 the head of a burst where a later command would have filled it.
 
 .. list-table:: Alternatives
@@ -91,9 +92,10 @@ the head of a burst where a later command would have filled it.
      - Changes the enables of the output queue and the held word, and still
        needs the token's age.
 
-The patch went through four versions, the last at a60c8ba. The first cleared ``warm`` at a stream's last command and raised
-the short words of the ``random`` run (seed 1) from 12 to 244. Release 1.1
-carries the fourth, with 32 there.
+The patch went through four versions, the last at a60c8ba. The first
+cleared ``warm`` at a stream's last command and raised the short words of
+the ``random`` run (seed 1) from 12 to 244. Release 1.1 carries the fourth,
+with 32 there.
 
 The bench
 ---------
@@ -108,6 +110,7 @@ the first match word at a stream's end, errors, realignment, resets and
 runs whose words must fill. The released case files are unchanged. Any word
 shorter than 16 bytes, other than a stream's last, fails inside the
 short-token windows of ``tokens`` and inside the runs whose words must fill.
+``signoff run --only lock,design,bench`` on the 1.1 lane gave:
 
 .. code-block:: text
 
@@ -186,6 +189,11 @@ the 1.1 RTL, ``chain_latency`` included.
 
 Mutants and coverage
 --------------------
+
+The 1.1 figures below come from ``signoff run --only mutants,coverage`` on
+each ECO level before the release run, the top's on the lane patch of
+a60c8ba. The fresh-clone sign-off gave [[FIGURE: mutants and coverage of
+both ECO levels in the fresh-clone sign-off]].
 
 .. list-table::
    :header-rows: 1
@@ -333,9 +341,9 @@ into play.
      - 64.00
 
 The 1.1 figures are those of the lane patch of a60c8ba. The steady round
-runs cycle for cycle alike in both releases. Where the
-input runs dry, release 1.1 sends one beat fewer at the same engine rate,
-so the short words cost nothing measurable at the write-back port. Both
+runs cycle for cycle alike in both releases. Where the input runs dry,
+release 1.1 sends one beat fewer at the same engine rate, so the short
+words cost nothing measurable at the write-back port. Both
 releases stay well under 32 bytes a cycle on short tokens, because the
 packer closes a beat when its lane has no further word ready. No target
 covers that.
@@ -423,9 +431,9 @@ from the released routed netlist and keeps ports, netlist and clock tree,
 and the DEF carries placement, pins, pin order and outline as released.
 With the released lane standing in, the check found 0 changes. Should the
 top ever need a repair, the repaired DEF becomes the level's DEF and the
-start goes back to the released DEF with all kinds kept. With a development
-build of the ECO lane, the lane cell of the merged GDS and the lane's
-own GDS gave an empty XOR on all 36 layers.
+start goes back to the released DEF with all kinds kept. With a
+development build of the ECO lane, the lane cell of the merged GDS and the
+lane's own GDS gave an empty XOR on all 36 layers.
 
 .. list-table:: Top slack, functional mode
    :header-rows: 1
