@@ -36,8 +36,8 @@ dropped input word still misses, in both releases.
 One `make signoff` in a fresh clone with an empty build folder ended in
 [[FIGURE: verdicts of lzd_lane_eco1 and lzd_top_eco1]] for the ECO levels
 and [[FIGURE: verdicts of lzd_lane and lzd_top]] for release 1.0's levels,
-and the `--release` run of both ECO levels then judged the same build under
-the release bars (record 23). The open items are listed under Closed and
+and the `--release` run of both ECO levels on the same build ended in
+[[FIGURE: verdicts of the release run of both ECO levels]] (record 23). The open items are listed under Closed and
 open.
 
 ## Release 1.1
