@@ -127,7 +127,7 @@ function-top:
 # The ECO 1 lane's lock, design and bench checks, on the patched sources
 LANE_ECO1_FUNCTION_CHECKS ?= lock,design,bench
 
-function-lane-eco1: $(ECO1_SRC)/.ready
+function-lane-eco1: $(BUILD)/eco1/src/.ready
 	signoff run -j $(SIGNOFF_CORES) signoff/lzd_lane_eco1.toml --only $(LANE_ECO1_FUNCTION_CHECKS) \
 	  --out $(BUILD)/signoff/lzd_lane_eco1.function
 
