@@ -69,8 +69,8 @@ value of a register is given to its QN, so polarity is kept without any
 special case.
 
 For this patch the cones of the flag and of ``warm`` came to eight copied
-gates, named ``eco1_cell_*``. Eighteen nets of the cones were found in the
-database, so the walk stopped there. The two gates that had made the old flag (``_45176_``,
+gates, named ``eco1_cell_*``, in front of eighteen nets that the database
+already had. The two gates that had made the old flag (``_45176_`` and
 ``_45174_``) were left without loads and swept.
 
 The new register stays a plain ``DFFHQNx1`` and joins no scan chain. Placing
@@ -112,11 +112,14 @@ under ``except``.
      - 2
      - 0
      - 0
-     - 35
+     - 44
 
-Slack before (the released lane's whole sign-off, ``build/signoff/lzd_lane``)
-and after (``signoff run --only frozen,equiv,rtl,slack,electrical`` on the ECO
-lane), functional mode:
+The route step laid 36 nets again, those whose pins changed. The check
+counts eight more, most likely neighbours whose wires the router moved to
+make way.
+
+Slack before (the released lane's whole sign-off) and after (the ECO lane's
+whole sign-off), functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -128,12 +131,17 @@ lane), functional mode:
      - Hold after
    * - SS
      - +28.2 ps
-     - +28.2 ps
+     - +27.7 ps
      - +54.3 ps
      - +54.3 ps
+   * - TT
+     - +144.8 ps
+     - +145.3 ps
+     - +36.3 ps
+     - +36.3 ps
    * - FF
      - +206.9 ps
-     - +206.1 ps
+     - +206.7 ps
      - +22.3 ps
      - +22.3 ps
 
@@ -148,9 +156,9 @@ A stand-in patch of the same kind (a three-bit age counter that ORs into the
 flag) went through the same stages first, with 16 cells added and the
 released slack kept. It also served to exercise the repair step, which
 neither patch needed: with the hold margin raised to 30 ps it added 3,415
-hold buffers and resized 398 cells in one round, routed 7,404 nets again
-without a violation in 6 s of detailed routing, and moved no locked cell
-(38 resized cells moved, every one of them resized).
+hold buffers and resized 398 cells in one round, and routed 7,404 nets again
+without a violation in 6 s of detailed routing. No cell moved but 38 of the
+resized ones.
 
 Sign-off and checks
 -------------------
@@ -165,6 +173,9 @@ Sign-off and checks
        (``tools/eqcheck/run.sh`` in the patched copy)
      - equivalent
      - 47 s
+   * - Whole sign-off in the fresh clone of record 23, same DEF and netlist
+     - SIGNOFF PASS
+     - 40 min
    * - Whole sign-off on the patch of e29a731, an earlier version with the
        same new register and the same two changed bits
      - 26 checks passed and none failed; drc, mutants, goals and faults had
@@ -177,29 +188,32 @@ Sign-off and checks
      - 5 passed, frozen failed on an ``except`` name that matched no change
      - 24 min 24 s
 
-The whole sign-off of the ECO lane in the fresh clone of record 23, at
-6 cores beside the released top's, took 39 minutes and ended in SIGNOFF PASS
-(29 passed, with antenna, rebuilt, levels, faults and record not
-applicable). Its frozen figures equal those above but for the rerouted nets,
-44 there against 35 in the run on the patch of e29a731, and its slack is
-+27.7 ps of setup at SS, +206.7 ps at FF, and +54.3 ps and +22.3 ps of hold
-at SS and FF. The worst setup path lost 0.5 ps against the released lane's,
-with no cell of the patch on it.
+The whole sign-off of the ECO lane, ``signoff run -j 6
+signoff/lzd_lane_eco1.toml --record``, ran in the fresh clone of record 23 at commit
+63cb9fb on the same patch and ended in SIGNOFF PASS after 40 minutes (drc took
+2,401 s, mutants 2,351 s). Its DEF and netlist are byte for byte those of the
+ECO lane built here at 332cc8d, so it judged this layout. Antenna had nothing
+to judge (the kit has no antenna rules), and rebuilt, levels, faults and
+record had no entry.
 
 .. code-block:: text
 
-   PASS  frozen       7 of 7 items passed, 309 s
-           note: placement: frozen.except allows 2 changes
-           note: clock_tree: frozen.except allows 1 changes
-   PASS  equiv        6 of 6 items passed, 329 s
-   PASS  slack        36 of 36 items passed, 511 s
-   SIGNOFF PASS lzd_lane_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv, rtl, slack, clocks, electrical, drc, lvs, routing, placement
+   PASS  bench, coverage, mutants, gatesim, crossings, power, ir, goals
+   SIGNOFF PASS lzd_lane_eco1
+
+A whole run of our own on this patch was started three times in the
+development build and ended each time before its first results: once when
+the machine ran out of memory with several whole sign-off runs side by
+side, and twice when it was stopped to leave the memory to the fresh clone's
+runs of record 23.
 
 What was not run
 ----------------
 
-The repair step found nothing to do, so its repair of a real miss was seen
-only on the trial above. The new register joins no scan chain, so scan
-reaches it in no mode (design review, E19). The ECO lane's configuration has
-no ``[[fault]]`` of its own. Its synthesized and final netlists are checked
-for the withdrawn SRAM by ``make check-kit`` with the released ones.
+The new register is not on a chain, so scan does not reach it. The scan
+bench shifts the ECO lane's four chains of 1,161 and 1,162 flops
+(``make own-checks-eco1`` in the fresh clone). The repair step found nothing to repair on either patch, so its
+repair path has run only in the trial above. The top's ECO level, which
+merges this lane and times it by its new views, is outside these notes.
