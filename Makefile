@@ -191,9 +191,12 @@ eco1-sources: $(ECO1_SRC)/.ready
 # Release 1.0's levels and the ECO 1 levels of release 1.1 are built and
 # signed off side by side. The two chains share nothing but the released
 # lane's routed database, so make -j 2 runs them at once, each sign-off with
-# SIGNOFF_CORES cores.
+# SIGNOFF_CORES cores. Only the two lanes' sign-offs run together: a top's
+# whole sign-off peaks near 30 GB, and two of them at once ran out of the
+# machine's 48 GB twice, so the ECO top goes first and the released top
+# after it.
 signoff: layout-lane layout-top layout-lane-eco1 layout-top-eco1 .WAIT \
-         signoff-lane signoff-top signoff-lane-eco1 signoff-top-eco1 .WAIT $(SIGNOFF_CHECKS)
+         signoff-lane signoff-lane-eco1 .WAIT signoff-top-eco1 .WAIT signoff-top .WAIT $(SIGNOFF_CHECKS)
 
 # A whole run writes its figures into runs/signoff.csv, which is committed
 # with the run's record. Without --record, the record check would compare a
@@ -201,14 +204,23 @@ signoff: layout-lane layout-top layout-lane-eco1 layout-top-eco1 .WAIT \
 # change that moved them by more than 2%.
 SIGNOFF_RECORD ?= --record
 
+# Release 1.1's levels are signed off under the release bars in the same run
+# (an open item fails), so that one whole run of each ECO level both records
+# its figures and stands as its release run.
+SIGNOFF_ECO1_RECORD ?= $(SIGNOFF_RECORD) --release
+
+# The lanes' sign-offs run side by side under make -j 2, and may take half
+# the cores each while a top takes them all.
+SIGNOFF_LANE_CORES ?= $(SIGNOFF_CORES)
+
 signoff-lane: layout-lane
-	signoff run -j $(SIGNOFF_CORES) signoff/lzd_lane.toml $(SIGNOFF_RECORD)
+	signoff run -j $(SIGNOFF_LANE_CORES) signoff/lzd_lane.toml $(SIGNOFF_RECORD)
 
 signoff-top: layout-top signoff-lane
 	signoff run -j $(SIGNOFF_CORES) signoff/lzd_top.toml $(SIGNOFF_RECORD)
 
 signoff-lane-eco1: layout-lane-eco1
-	signoff run -j $(SIGNOFF_CORES) signoff/lzd_lane_eco1.toml $(SIGNOFF_RECORD)
+	signoff run -j $(SIGNOFF_LANE_CORES) signoff/lzd_lane_eco1.toml $(SIGNOFF_ECO1_RECORD)
 
 # Release
 # After make signoff has recorded its figures and they are committed, the
@@ -222,7 +234,7 @@ RELEASE_SIGNOFF_1.0 := signoff-top
 RELEASE_SIGNOFF_1.1 := signoff-top-eco1
 
 release:
-	$(MAKE) --no-print-directory $(RELEASE_SIGNOFF_$(RELEASE_LEVELS)) SIGNOFF_RECORD="--release"
+	$(MAKE) --no-print-directory $(RELEASE_SIGNOFF_$(RELEASE_LEVELS)) SIGNOFF_RECORD="--release" SIGNOFF_ECO1_RECORD="--release"
 	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=$(RELEASE_LEVELS)
 	@status=0; \
 	  $(MAKE) --no-print-directory handoff-read-back HANDOFF_RELEASE=$(RELEASE_LEVELS) || status=1; \

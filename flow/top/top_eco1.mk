@@ -75,7 +75,7 @@ TOP_ECO1_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-top-eco1: signoff-lane-eco1 $(TOP_ECO1_GDS) $(TOP_ECO1_LANE_LEF) $(TOP_ECO1_LANE_GDS) $(TOP_ECO1_LANE_HANDOFF_VIEWS) \
     $(TOP_BUILD)/final.def $(TOP_SYNTH) $(ECO1_SRC)/.ready
-	signoff run -j $(SIGNOFF_CORES) $(TOP_ECO1_CONFIG) $(SIGNOFF_RECORD)
+	signoff run -j $(SIGNOFF_CORES) $(TOP_ECO1_CONFIG) $(SIGNOFF_ECO1_RECORD)
 
 function-top-eco1: $(ECO1_SRC)/.ready
 	signoff run -j $(SIGNOFF_CORES) $(TOP_ECO1_CONFIG) --only $(TOP_ECO1_FUNCTION_CHECKS) \
