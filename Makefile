@@ -204,10 +204,10 @@ signoff: layout-lane layout-top layout-lane-eco1 layout-top-eco1 .WAIT \
 # change that moved them by more than 2%.
 SIGNOFF_RECORD ?= --record
 
-# Release 1.1's levels are signed off under the release bars in the same run
-# (an open item fails), so that one whole run of each ECO level both records
-# its figures and stands as its release run.
-SIGNOFF_ECO1_RECORD ?= $(SIGNOFF_RECORD) --release
+# The ECO levels take the same flag. The release bars can't ride on a
+# recording run (signoff refuses --release with --record), so make release
+# runs them after the recorded figures stand.
+SIGNOFF_ECO1_RECORD ?= $(SIGNOFF_RECORD)
 
 # The lanes' sign-offs run side by side under make -j 2, and may take half
 # the cores each while a top takes them all.
