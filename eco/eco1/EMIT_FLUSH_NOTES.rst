@@ -221,18 +221,3 @@ Read rather than proved
 The spare-flag mutant now has a decided test in this proof. Sign-off's mutant
 count does not run the project's proofs, however, so survivor 9 will still
 show in the ECO lane's mutant report.
-
-Tools table
------------
-
-Row for the steps table of the tools README:
-
-.. code-block:: text
-
-   Flush-branch proof (ECO 1)            SBY, ``tb/formal/run_emit_flush.sh``
-                                         in the ECO 1 sources
-
-Sentence for its proofs paragraph: the flush-branch proof of ECO 1 runs SBY
-with Yices on the segmenter, scoreboard, crossbar and assembler of the
-patched lane (SBY v0.68, Yosys 0.69) and ends by k-induction in about 5 s.
-Its script, with three faulty tasks and a cover task, takes about 90 s.
