@@ -198,16 +198,13 @@ A real run rebuilds nothing.
 What was not run
 ----------------
 
-- The hand-off of the real ECO levels, its read-back and its faults. Run
-  them once both ECO levels have signed off.
+Record 23 ran the hand-off of the real ECO levels in a fresh clone with an
+empty build folder, and its read-back passed 113 of 113 checks. ``make
+release`` now runs the ECO levels' sign-off under the release bars before
+the hand-off, and the flat timing check of ``make own-checks-eco1`` reads
+the ECO levels' hand-off SPEF. Still not run:
+
+- The read-back's seeded faults on release 1.1's views (they ran on release
+  1.0's).
 - ``make integration-figures`` for release 1.1. Its scan table needs the
   ECO levels' scan check, and reads ``build/checks/LEVEL`` as before.
-- ``make release`` still runs the released top's sign-off, then the hand-off
-  of the default release. It must be brought to the ECO levels with the
-  release run.
-- The flat timing check (``scripts/checks.mk``) reads the released levels'
-  hand-off SPEF. For the ECO levels it should be given
-  ``HANDOFF_LANE_SPEF_1.1`` and ``HANDOFF_TOP_SPEF_1.1``.
-- A fresh clone with an empty build folder. Here the released products were
-  up to date, and the release 1.1 products were written from the released
-  files.

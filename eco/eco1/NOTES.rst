@@ -233,7 +233,10 @@ Snappy literal elements of 1 to 8 bytes, and short tokens between copies of
 is printed on its own line. The bench's limit on gaps went from 8,192 to
 16,384 and its watchdog from 400,000 to 600,000 cycles.
 
-``signoff run -j 4 signoff/lzd_lane_eco1.toml --only lock,design,bench``:
+``signoff run -j 4 signoff/lzd_lane_eco1.toml --only lock,design,bench``,
+on an earlier version of the patch in a development build (the tables below
+are that run's; record 23 in runs/ gives the released patch's, whose
+``latency`` run has 6,454 tokens without contention):
 
 .. code-block:: text
 

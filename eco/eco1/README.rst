@@ -110,9 +110,13 @@ Make targets
    * - ``own-checks-eco1``
      - the project's own checks on the ECO levels
 
-``make signoff`` builds and signs off release 1.0's levels and the ECO
-levels side by side, and ``make release`` and ``make handoff`` take release
-1.1 unless ``RELEASE_LEVELS=1.0`` or ``HANDOFF_RELEASE=1.0`` is given.
+``make signoff`` builds release 1.0's levels and the ECO levels, signs off
+the two lanes side by side and then the two tops one after the other, and
+records every level's figures. ``make release`` runs the ECO levels'
+sign-off again under the release bars, which signoff refuses in a
+recording run, then writes and reads back the hand-off. ``make release``
+and ``make handoff`` take release 1.1 unless ``RELEASE_LEVELS=1.0`` or
+``HANDOFF_RELEASE=1.0`` is given.
 Before the ECO lane is built, ``TOP_ECO1_LANE=$PWD/build/lzd_lane`` lets the
 released lane stand in at the top.
 
