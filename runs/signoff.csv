@@ -17,6 +17,24 @@ lzd_lane,setup_slack_ns,0.028166
 lzd_lane,synth_cells,33320
 lzd_lane,timed_endpoints,23654
 lzd_lane,wire_length_um,568887
+lzd_lane_eco1,bench_copy_bytes_per_cycle,16
+lzd_lane_eco1,bench_literal_bytes_per_cycle,16
+lzd_lane_eco1,bench_match_latency_conflict_cycles,11
+lzd_lane_eco1,bench_match_latency_cycles,9
+lzd_lane_eco1,bench_short_bytes_per_cycle,8
+lzd_lane_eco1,bench_short_tokens_per_cycle,1.6
+lzd_lane_eco1,cell_area_um2,5486.83
+lzd_lane_eco1,core_area_um2,21264.5
+lzd_lane_eco1,die_area_um2,49063.5
+lzd_lane_eco1,excepted_endpoints,0
+lzd_lane_eco1,exceptions,2
+lzd_lane_eco1,hold_slack_ns,0.022287
+lzd_lane_eco1,period_ns,1
+lzd_lane_eco1,power_mw,155.185
+lzd_lane_eco1,setup_slack_ns,0.027663
+lzd_lane_eco1,synth_cells,33922
+lzd_lane_eco1,timed_endpoints,23656
+lzd_lane_eco1,wire_length_um,569099
 lzd_top,bench_engine_bytes_per_cycle,64
 lzd_top,bench_power_window_end_ns,1104.4
 lzd_top,bench_power_window_start_ns,682.4
@@ -33,3 +51,23 @@ lzd_top,setup_slack_ns,0.031696
 lzd_top,synth_cells,28479
 lzd_top,timed_endpoints,60766
 lzd_top,wire_length_um,626119
+lzd_top_eco1,bench_engine_bytes_per_cycle,64
+lzd_top_eco1,bench_power_window_end_ns,1104.4
+lzd_top_eco1,bench_power_window_start_ns,682.4
+lzd_top_eco1,bench_short_bytes_per_beat,25.25
+lzd_top_eco1,bench_short_engine_bytes_per_cycle,25.25
+lzd_top_eco1,bench_short_paced_bytes_per_beat,23.68
+lzd_top_eco1,bench_short_paced_engine_bytes_per_cycle,22.22
+lzd_top_eco1,cell_area_um2,9627.41
+lzd_top_eco1,core_area_um2,267950
+lzd_top_eco1,die_area_um2,276726
+lzd_top_eco1,excepted_endpoints,2012
+lzd_top_eco1,exceptions,18
+lzd_top_eco1,hold_slack_ns,0.00774
+lzd_top_eco1,max_delays_ns,11
+lzd_top_eco1,period_ns,1
+lzd_top_eco1,power_mw,735.7
+lzd_top_eco1,setup_slack_ns,0.031696
+lzd_top_eco1,synth_cells,28479
+lzd_top_eco1,timed_endpoints,60766
+lzd_top_eco1,wire_length_um,626119
