@@ -209,9 +209,12 @@ SIGNOFF_RECORD ?= --record
 # runs them after the recorded figures stand.
 SIGNOFF_ECO1_RECORD ?= $(SIGNOFF_RECORD)
 
-# The lanes' sign-offs run side by side under make -j 2, and may take half
-# the cores each while a top takes them all.
-SIGNOFF_LANE_CORES ?= $(SIGNOFF_CORES)
+# The lanes' sign-offs run side by side under make -j 2, and take at most
+# half the cores each while a top takes them all. A lane's sign-off holds
+# about 3.3 GB a core in its timing checks: at 7 cores each, two lanes
+# started together used up the machine's 47 GB and the kernel killed one
+# (record 23), so the README's command gives them 5 each.
+SIGNOFF_LANE_CORES ?= $(shell echo $$(( $(SIGNOFF_CORES) / 2 )))
 
 signoff-lane: layout-lane
 	signoff run -j $(SIGNOFF_LANE_CORES) signoff/lzd_lane.toml $(SIGNOFF_RECORD)
