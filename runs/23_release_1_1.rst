@@ -12,8 +12,8 @@ order and outline, so the top keeps its released netlist and routed
 database and takes the new lane through its GDS and views. Release 1.0
 stays as it was, locked ``rtl/``, ``tb/`` and ``constraints/`` included, and
 ``make signoff`` builds and signs off both releases side by side. In the
-fresh-clone run the four levels ended in [[RUN: verdicts of lzd_lane,
-lzd_top, lzd_lane_eco1 and lzd_top_eco1]].
+fresh-clone run the four levels ended in SIGNOFF PASS, the ECO levels
+under the release bars.
 
 The change
 ----------
@@ -110,11 +110,11 @@ the first match word at a stream's end, errors, realignment, resets and
 runs whose words must fill. The released case files are unchanged. Any word
 shorter than 16 bytes, other than a stream's last, fails inside the
 short-token windows of ``tokens`` and inside the runs whose words must fill.
-``signoff run --only lock,design,bench`` on the 1.1 lane gave:
+The whole sign-off of the 1.1 lane in the fresh clone gave:
 
 .. code-block:: text
 
-   PASS  bench        15 of 15 items passed, 28 s
+   PASS  bench        15 of 15 items passed, 943 s
    figures: bench_literal_bytes_per_cycle=16 bench_copy_bytes_per_cycle=16 bench_match_latency_cycles=9 bench_match_latency_conflict_cycles=11 bench_short_tokens_per_cycle=1.6 bench_short_bytes_per_cycle=8
 
 .. list-table:: Lane bench, release 1.0 and 1.1
@@ -125,7 +125,7 @@ short-token windows of ``tokens`` and inside the runs whose words must fill.
      - 1.1
    * - Match latency without contention
      - 9 (5,623 tokens)
-     - 9 (6,420 tokens)
+     - 9 (6,454 tokens)
    * - C4, four matches at offset 32
      - 11
      - 8
@@ -164,19 +164,19 @@ short-token windows of ``tokens`` and inside the runs whose words must fill.
      - Without contention
    * - ``latency``
      - 0
-     - 7
+     - 8
      - 724
-     - 6,420, worst 9
+     - 6,454, worst 9
    * - ``reset``
      - 144
      - 0
      - 0
-     - 19, worst 9
+     - 21, worst 9
    * - ``backpressure``
-     - 1,010
+     - 1,017
      - 28
      - 0
-     - 17, worst 9
+     - 18, worst 9
 
 Short words grow only where a burst starts after a pause or a stream
 boundary: ``tokens`` sends 345 short words against 305, ``random`` (seed 1)
@@ -192,8 +192,10 @@ Mutants and coverage
 
 The 1.1 figures below come from ``signoff run --only mutants,coverage`` on
 each ECO level before the release run, the top's on the lane patch of
-a60c8ba. The fresh-clone sign-off gave [[FIGURE: mutants and coverage of
-both ECO levels in the fresh-clone sign-off]].
+a60c8ba. The fresh-clone sign-off gave the same counts: lane 28 of 30 and 20 of 20 with lines
+99.37% (1,109 of 1,116) and branches 99.27% (410 of 413), top 27 of 30 and
+19 of 20 with lines 99.59% (1,700 of 1,707) and branches 98.63% (647 of
+656), and the same survivors.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +368,9 @@ the length and inversion of every later stage of its chain.
 The figures below are from the layout ECO's own run (``signoff run --only
 frozen,equiv,rtl,slack,electrical`` on the ECO lane, 5 passed), with the
 slack before taken from release 1.0's whole sign-off. The fresh-clone
-sign-off must confirm them.
+sign-off gave the same cells, slack within 0.6 ps of the stage's run, and
+counted 44 rerouted nets where
+the stage counted 35.
 
 .. list-table:: Frozen check of the ECO lane against the released lane
    :header-rows: 1
@@ -376,19 +380,19 @@ sign-off must confirm them.
      - Fresh-clone sign-off
    * - Cells added
      - 9 (8 gates of the cone and ``warm``)
-     - [[FIGURE: cells added, lane 1.1 sign-off]]
+     - 9
    * - Cells removed
      - 2 (the old flag's gates ``_45176_``, ``_45174_``)
-     - [[FIGURE: cells removed, lane 1.1 sign-off]]
+     - 2
    * - Cells resized
      - 0
-     - [[FIGURE: cells resized, lane 1.1 sign-off]]
+     - 0
    * - Cells moved
      - 0
-     - [[FIGURE: cells moved, lane 1.1 sign-off]]
+     - 0
    * - Nets rerouted
      - 35
-     - [[FIGURE: nets rerouted, lane 1.1 sign-off]]
+     - 44, counted on the routed databases, which include the nets whose wires the incremental router touched
 
 .. list-table:: Lane slack, functional mode
    :header-rows: 1
@@ -400,19 +404,19 @@ sign-off must confirm them.
    * - Setup at SS
      - +28.2 ps
      - +28.2 ps
-     - [[FIGURE: lane 1.1 setup at SS]]
+     - +27.7 ps
    * - Hold at SS
      - +54.3 ps
      - +54.3 ps
-     - [[FIGURE: lane 1.1 hold at SS]]
+     - +54.3 ps
    * - Setup at FF
      - +206.9 ps
      - +206.1 ps
-     - [[FIGURE: lane 1.1 setup at FF]]
+     - +206.7 ps
    * - Hold at FF
      - +22.3 ps
      - +22.3 ps
-     - [[FIGURE: lane 1.1 hold at FF]]
+     - +22.3 ps
 
 The patch's paths end well inside the clock: on the flow's extraction the
 worst path through its cells has 229 ps of setup at SS, and the worst hold
@@ -443,19 +447,19 @@ lane's own GDS gave an empty XOR on all 36 layers.
      - 1.1, fresh-clone sign-off
    * - Setup at SS
      - +31.7 ps
-     - [[FIGURE: top 1.1 setup at SS]]
+     - +31.7 ps
    * - Hold at SS
      - +27.8 ps
-     - [[FIGURE: top 1.1 hold at SS]]
+     - +27.8 ps
    * - Setup at FF
      - +265.4 ps
-     - [[FIGURE: top 1.1 setup at FF]]
+     - +265.4 ps
    * - Hold at FF
      - +7.7 ps
-     - [[FIGURE: top 1.1 hold at FF]]
+     - +7.7 ps
    * - Frozen check, changes
      - n/a
-     - [[FIGURE: top 1.1 frozen check, changes against the released netlist]]
+     - 0 in ports, netlist and clock tree; 0 cells added, removed or resized
 
 Hand-off
 --------
@@ -473,6 +477,20 @@ caught, and release 1.1's products written from the released files equalled
 How the run went
 ----------------
 
+The run took two tries on machines of 15 cores and 47 GB, each in a clone
+with ``build/`` linked to an empty folder. The first try's machine was
+replaced while the released top's sign-off ran, and its build folder went
+with it. The second try repeated every step in a new clone.
+
+First try
+~~~~~~~~~
+
+The first try was made in a clone of a4af5c4, by the commands that ``make
+signoff`` runs. 790dc83 and 8dce5fc change only the Makefile's sign-off
+targets, and the design files of all three commits are the same. A memory
+watchdog of the session (not part of the project) stopped any run beside a
+top's sign-off when less than 2.5 GB, later 4 GB, was left.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 14 74
@@ -480,42 +498,185 @@ How the run went
    * - Start
      - Commit
      - What it did
-   * - [[RUN: start]]
-     - 752559e
-     - Fresh clone, empty build folder: kit, synthesis and layouts of the
-       released levels, and the released lane's sign-off. [[RUN: times and
-       verdict of the lane]]
-   * - [[RUN: start]]
-     - [[RUN: commit]]
-     - The released top's sign-off, stopped once by lack of memory with
-       other runs beside it, and run again alone. [[RUN: times, the
-       message at the stop, and verdict]]
-   * - [[RUN: start]]
-     - [[COMMIT]]
-     - The same clone after pulling main: the ECO levels built and signed
-       off. [[RUN: layout times of the ECO lane and top, sign-off times
-       and verdicts of both ECO levels]]
-   * - [[RUN: start]]
-     - [[COMMIT]]
-     - ``signoff run --release`` of both ECO levels. [[RUN: times,
-       record check counts and verdicts]]
-   * - [[RUN: start]]
-     - [[COMMIT]]
-     - The own checks of both releases. [[RUN: counts, and which failed
-       as listed]]
-   * - [[RUN: start]]
-     - [[COMMIT]]
-     - ``make handoff`` of release 1.1 and its read-back. [[RUN: manifest
-       commit, read-back count of 113]]
-   * - [[RUN: start]]
-     - [[COMMIT]]
-     - CI. [[RUN: clone, time and step counts]]
+   * - 10:27
+     - a4af5c4
+     - ``make -j 2 layout-lane layout-top layout-lane-eco1
+       layout-top-eco1``: kit, synthesis and layouts of the released
+       levels, the ECO lane's synthesis and stage, the hand-off views and
+       the ECO top's merged GDS, in 25 minutes.
+   * - 10:52
+     - 790dc83
+     - ``make -j 2 signoff SIGNOFF_CORES=12 SIGNOFF_LANE_CORES=7``. The
+       released lane's sign-off ended in SIGNOFF PASS after 41 minutes,
+       its figures equal to record 22's. The ECO lane's stopped at once
+       with "SIGNOFF ERROR: CI and releases compare figures with the
+       record; write it in a run of your own", because that commit gave
+       the ECO levels ``--record --release`` in one run. 8dce5fc gives
+       them ``--record`` alone and leaves the release bars to ``make
+       release``.
+   * - 10:53
+     - 790dc83
+     - ``signoff run -j 7 signoff/lzd_lane_eco1.toml --record``, the
+       command of ``make signoff-lane-eco1``, beside the released lane:
+       SIGNOFF PASS after 43 minutes. The two lanes' sign-offs together
+       reached 42 GB.
+   * - 11:37
+     - 8dce5fc
+     - ``make -o signoff-lane-eco1 signoff-top-eco1 SIGNOFF_CORES=12``:
+       SIGNOFF PASS after 99 minutes.
+   * - 11:37
+     - 8dce5fc
+     - ``signoff run -j 3 signoff/lzd_lane_eco1.toml --release`` (own
+       ``--out``) beside the ECO top, stopped by the watchdog at 11:46 with
+       45.9 GB in use, while the top's mutant check ran.
+   * - 12:03
+     - 8dce5fc
+     - The same at ``-j 4``, after the top's mutant check: SIGNOFF PASS
+       after 63 minutes, the record check 20 of 20.
+   * - 13:17
+     - 8dce5fc
+     - ``make -o signoff-lane signoff-top SIGNOFF_CORES=12``: past its
+       mutant check (passed after 1,205 seconds) and into the power
+       check at 13:56, when the machine was replaced. Its verdict was
+       lost.
+   * - 13:17
+     - 8dce5fc
+     - Beside it: ``make own-checks-eco1``, ``make handoff`` (release
+       1.1) and ``make handoff-read-back``. The own checks of release 1.1
+       passed 9 of 10 in 4 minutes, ``check-drop-latency-eco1`` failing as
+       listed. The hand-off took 2 minutes, with a manifest naming release
+       1.1 and 8dce5fc, and its read-back passed 113 of 113 in 6 minutes.
+   * - 13:37
+     - f6771e7
+     - ``.ci/run`` in a clean clone with an empty build folder, beside the
+       released top's sign-off once its mutant check had ended: 18
+       passed, 0 failed, ``lane-floorplan-check`` open, in 1,120 seconds.
+       The machine peaked at 40 GB. f6771e7 differs from 8dce5fc in one
+       note.
+
+The first try did not run ``make own-checks`` (release 1.0) or the ECO
+top's ``--release`` run. Its clone's ``runs/signoff.csv``, with the 38 rows
+that the ECO levels' recording runs wrote, was recovered from the replaced
+machine, and 73e5255 commits those rows unchanged. The released lane's rows
+of that run equalled record 22's.
+
+Second try
+~~~~~~~~~~
+
+The second try is one command in a clone of 73e5255, whose design files
+equal 8dce5fc's:
 
 .. code-block:: text
 
-   [[RUN: SIGNOFF lines of lzd_lane, lzd_top, lzd_lane_eco1 and lzd_top_eco1]]
-   [[RUN: own check lines of the ECO levels, chain latency, flush branch and drop latency]]
-   [[RUN: read-back line of release 1.1]]
+   make -j 2 signoff SIGNOFF_CORES=12 SIGNOFF_LANE_CORES=7 SIGNOFF_ECO1_RECORD=--release
+
+It builds all four levels, records the released levels' figures, and signs
+off both ECO levels under the release bars, whose record check compares
+every figure with the rows of the first try's recording runs. That joins
+the ECO levels' sign-off in ``make signoff`` and their ``--release`` run
+in one run for each ECO level. That saves a third top sign-off of about 90
+minutes, since two top sign-offs can't share the machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Start
+     - Commit
+     - What it did
+   * - 14:11
+     - 73e5255
+     - The command above. Kit, synthesis and the layouts of all four
+       levels with their views took 16 minutes. The two lanes' sign-offs
+       then started together at 7 cores each; within five minutes they
+       used up the machine's memory (1.4 GB left at 14:32) and the kernel
+       killed the released lane's run. make stopped, and the ECO lane's
+       run was stopped with it. 3027223 makes ``SIGNOFF_LANE_CORES``
+       half of ``SIGNOFF_CORES`` by default.
+   * - 14:33
+     - 3027223
+     - The same command with ``SIGNOFF_LANE_CORES=5``, in the same clone
+       and build folder. No layout stage was redone, since the content of
+       their inputs had not changed. The lanes' sign-offs ended in SIGNOFF
+       PASS after 37 and 38 minutes, with the machine at 34 GB at most.
+       The ECO top's followed at 12 cores: SIGNOFF PASS after 79 minutes,
+       its peak also near 34 GB. The released top's at 12 cores ended in
+       SIGNOFF PASS after 72 minutes, at 17:41, its recorded figures
+       leaving ``runs/signoff.csv`` unchanged. The own checks of both
+       releases then ran side by side in under 3 minutes. Release 1.0's
+       passed 9 of 10: ``check-chain-latency`` failed as listed, at 11
+       cycles on release 1.0's lane, while its run on the 1.1 lane passed
+       at 9. Release 1.1's passed 9 of 10: ``check-drop-latency-eco1``
+       failed as listed, at 11 cycles. make ended with status 2, since an
+       own check that fails returns an error even when it is listed.
+   * - 16:35
+     - 3027223
+     - Beside the released top's sign-off: ``make handoff`` (release 1.1),
+       ``make handoff-read-back`` and ``make handoff-read-back-faults``.
+       The hand-off took 2 minutes, with a manifest naming release 1.1
+       and 3027223, and its read-back passed 113 of 113 in 5 minutes.
+       The read-back caught all six seeded faults on release 1.1's views
+       in 18 minutes more ("hand-off faults: 6 passed, 0 failed").
+
+.. code-block:: text
+
+   SIGNOFF PASS lzd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS lzd_lane_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults    (--release)
+   SIGNOFF PASS lzd_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults             (--release)
+   SIGNOFF PASS lzd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The released lane's recorded figures left ``runs/signoff.csv`` unchanged,
+so they equal record 22's. The record check of the release bars compared 20
+figures of the ECO lane and 20 of the ECO top with the first try's rows,
+each equal to the last digit, and both ECO levels' reports give the same
+frozen, slack, mutant and coverage figures as the first try's:
+
+.. code-block:: text
+
+   lzd_lane_eco1  frozen  ports, pins, pin_order, outline, placement, clock_tree: 0 changes
+                          cells added 9, removed 2, resized 0, moved 0; nets rerouted 44
+                  slack   setup SS +27.7 ps, TT +145.3, FF +206.7; hold SS +54.3, FF +22.3
+   lzd_top_eco1   frozen  ports, netlist, clock_tree: 0 changes; cells added 0, removed 0, resized 0
+                  slack   setup SS +31.7 ps, TT +194.1, FF +265.4; hold SS +27.8, TT +13.7, FF +7.7
+                  levels  build/signoff/lzd_lane_eco1/report.json says PASS
+
+The own checks at the end of the command, those of release 1.1 first
+(make interleaved the two sets; each line is one check's own summary, with
+the paths of the latency checks' logs cut):
+
+.. code-block:: text
+
+   make own-checks-eco1
+   scan_shift lzd_lane: PASS 4 chains of 1161 to 1162 flops shifted at 100 MHz
+   scan_shift lzd_top: PASS 32 chains of 679 to 1164 flops shifted at 100 MHz
+   xcheck lzd_lane: PASS 3 seeds of 4000 cycles, control outputs known from reset on (1834 words in, 2152 words out, 206 streams ended, 109 in error)
+   xcheck lzd_top: PASS 3 seeds of 3000 cycles, control outputs known from reset on (534 beats in (63 LZ4 and 40 Snappy streams), 751 beats out, 100 streams ended, 57 in error, 164 ring words)
+   slvt_share lzd_lane: PASS 13.22% SLVT (at most 32%), 5344 of 40422 standard cells (5741 LVT, 29337 RVT) in build/lzd_lane_eco1/layout/final.v; left out 32 macros and blocks
+   ir_drop_sum: PASS lane + top per rail (at most 2.5%): VDD 0.655 + 1.090 = 1.745%, VSS 0.575 + 1.073 = 1.649%
+   flat_timing lzd_top: PASS flat slack, and its difference from the level's own report: setup func SS 0.032 ns (+0.000), hold func SS 0.027 ns (-0.000), hold func FF 0.008 ns (-0.000), setup shift SS 3.742 ns (-0.001), hold shift SS 0.027 ns (-0.000), hold shift FF 0.008 ns (-0.000)
+   lane run chain_latency of designs/lzd_lane_eco1.json: PASS, worst match latency 9 cycles (at most 9)
+   proof: PASS in 3 s (must be PASS)
+   faulty_fit: FAIL in 3 s (must be FAIL)
+   faulty_scan: FAIL in 15 s (must be FAIL)
+   faulty_spare: FAIL in 17 s (must be FAIL)
+   reach: PASS in 8 s (must be PASS)
+   lane run drop_latency of designs/lzd_lane_eco1.json: FAIL, worst match latency 11 cycles (at most 9)
+   failed: check-drop-latency-eco1
+   9 passed, 1 failed
+
+   make own-checks
+   scan_shift lzd_lane: PASS 4 chains of 1161 to 1162 flops shifted at 100 MHz
+   scan_shift lzd_top: PASS 32 chains of 679 to 1164 flops shifted at 100 MHz
+   xcheck lzd_lane: PASS 3 seeds of 4000 cycles, control outputs known from reset on (1894 words in, 2059 words out, 215 streams ended, 117 in error)
+   xcheck lzd_top: PASS 3 seeds of 3000 cycles, control outputs known from reset on (524 beats in (60 LZ4 and 39 Snappy streams), 723 beats out, 94 streams ended, 42 in error, 164 ring words)
+   slvt_share lzd_lane: PASS 13.22% SLVT (at most 32%), 5344 of 40415 standard cells (5740 LVT, 29331 RVT) in build/lzd_lane/layout/final.v; left out 32 macros and blocks
+   slvt_share lzd_top: PASS 7.66% SLVT (at most 32%), 4801 of 62674 standard cells (4264 LVT, 53609 RVT) in build/lzd_top/layout/final.v; left out 20 macros and blocks
+   ir_drop_sum: PASS lane + top per rail (at most 2.5%): VDD 0.655 + 1.090 = 1.745%, VSS 0.575 + 1.073 = 1.649%
+   flat_timing lzd_top: PASS flat slack, and its difference from the level's own report: setup func SS 0.032 ns (+0.000), hold func SS 0.027 ns (-0.000), hold func FF 0.008 ns (-0.000), setup shift SS 3.742 ns (-0.001), hold shift SS 0.027 ns (-0.000), hold shift FF 0.008 ns (-0.000)
+   lane run chain_latency of designs/lzd_lane.json: FAIL, worst match latency 11 cycles (at most 9)
+   lane run chain_latency of designs/lzd_lane_eco1.json: PASS, worst match latency 9 cycles (at most 9)
+   failed: check-chain-latency
+   9 passed, 1 failed
 
 Not run or not met
 ------------------
@@ -528,9 +689,17 @@ Not run or not met
 - Two hand mutants of ``warm`` survive (``~dropping`` and its reset), as
   described under Mutants and coverage. The draws of sign-off held no
   mutant of the new lines.
-- The flush-branch proof reads the fit rule and functional mode, and was
-  recorded on the patch of e29a731. Coverage still lists the branch.
+- The flush-branch proof reads the fit rule and functional mode as input
+  rules, not proved. Coverage still lists the branch.
 - The top bench passes on the 1.0 RTL too, so only the lane bench catches
   a fault that undoes the ECO.
 - The top's mutants and coverage were run with release 1.0's draw only.
-- [[RUN: what the fresh-clone run left unchecked or failed]]
+- The second try signed off the ECO levels under the release bars only;
+  their recorded figures come from the first try's recording runs at
+  8dce5fc, and the second try's equal them to the last digit.
+- The second try's command ran twice in one clone: the layouts of the first
+  attempt, at 73e5255, stood for the second at 3027223, which differs in
+  the Makefile's default for the lanes' cores alone.
+- The first try's released top never finished; the second try's is the
+  run of record for release 1.0's top in this record.
+- ``make integration-figures`` was not run for release 1.1.

@@ -4,8 +4,9 @@ Runs
 One row for each run that decided something; the records beside this file
 give the paths, the diagnosis and the fix. Timing is at SS with 5% OCV and
 the stated uncertainty; hold is at the worse of SS and FF. ``signoff.csv`` is
-written by the sign-off command's ``--record``: both levels' rows from the
-runs of record 22, in ``make signoff``.
+written by the sign-off command's ``--record``: the ECO levels' rows from
+the recording runs of record 23's first try, and release 1.0's levels' rows
+from its second try, equal to record 22's.
 
 .. list-table::
    :header-rows: 1
@@ -264,19 +265,19 @@ runs of record 22, in ``make signoff``.
      - 62,674 placed cells
    * - 23
      - lane ECO 1
-     - release 1.1, layout ECO on the released lane, make signoff and release run
-     - [[FIGURE: lane 1.1 setup at SS]]
-     - [[FIGURE: lane 1.1 TNS]]
-     - [[FIGURE: lane 1.1 hold at the worse of SS and FF, with its corner]]
-     - [[FIGURE: lane 1.1 overflow]]
-     - [[FIGURE: lane 1.1 DRC]]
-     - [[FIGURE: lane 1.1 placed cells]]
+     - release 1.1, layout ECO on the released lane, whole sign-off and release run
+     - +27.7 ps
+     - 0
+     - +22.3 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 40,422 placed cells
    * - 23
      - top ECO 1
-     - release 1.1, released top with the ECO lane, make signoff and release run
-     - [[FIGURE: top 1.1 setup at SS]]
-     - [[FIGURE: top 1.1 TNS]]
-     - [[FIGURE: top 1.1 hold at the worse of SS and FF, with its corner]]
-     - [[FIGURE: top 1.1 overflow]]
-     - [[FIGURE: top 1.1 DRC]]
-     - [[FIGURE: top 1.1 placed cells]]
+     - release 1.1, released top with the ECO lane, whole sign-off
+     - +31.7 ps
+     - 0
+     - +7.7 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 62,674 placed cells

@@ -199,12 +199,12 @@ What was not run
 ----------------
 
 Record 23 ran the hand-off of the real ECO levels in a fresh clone with an
-empty build folder, and its read-back passed 113 of 113 checks. ``make
-release`` now runs the ECO levels' sign-off under the release bars before
-the hand-off, and the flat timing check of ``make own-checks-eco1`` reads
-the ECO levels' hand-off SPEF. Still not run:
+empty build folder, in both of its tries, and the read-back passed 113 of
+113 checks each time. In the second try, at 3027223, ``make
+handoff-read-back-faults`` on release 1.1's views caught all six seeded
+faults. ``make release`` now runs the ECO levels' sign-off under the
+release bars before the hand-off, and the flat timing check of ``make
+own-checks-eco1`` reads the ECO levels' hand-off SPEF. Still not run:
 
-- The read-back's seeded faults on release 1.1's views (they ran on release
-  1.0's).
 - ``make integration-figures`` for release 1.1. Its scan table needs the
   ECO levels' scan check, and reads ``build/checks/LEVEL`` as before.
