@@ -532,7 +532,7 @@ top's sign-off when less than 2.5 GB, later 4 GB, was left.
    * - 12:03
      - 8dce5fc
      - The same at ``-j 4``, after the top's mutant check: SIGNOFF PASS
-       after 63 minutes, the record check 20 of 20.
+       after 63 minutes, the record check passing all 20 items (18 figures).
    * - 13:17
      - 8dce5fc
      - ``make -o signoff-lane signoff-top SIGNOFF_CORES=12``: past its
@@ -626,9 +626,9 @@ minutes, since two top sign-offs can't share the machine.
    SIGNOFF PASS lzd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The released lane's recorded figures left ``runs/signoff.csv`` unchanged,
-so they equal record 22's. The record check of the release bars compared 20
+so they equal record 22's. The record check of the release bars compared 18
 figures of the ECO lane and 20 of the ECO top with the first try's rows,
-each equal to the last digit, and both ECO levels' reports give the same
+each equal as printed, and both ECO levels' reports give the same
 frozen, slack, mutant and coverage figures as the first try's:
 
 .. code-block:: text
@@ -696,7 +696,7 @@ Not run or not met
 - The top's mutants and coverage were run with release 1.0's draw only.
 - The second try signed off the ECO levels under the release bars only;
   their recorded figures come from the first try's recording runs at
-  8dce5fc, and the second try's equal them to the last digit.
+  8dce5fc, and the second try's equal them as printed.
 - The second try's command ran twice in one clone: the layouts of the first
   attempt, at 73e5255, stood for the second at 3027223, which differs in
   the Makefile's default for the lanes' cores alone.

@@ -46,7 +46,7 @@ open.
 | Release commit | 3027223, whose design files equal those of 8dce5fc, where the ECO levels' figures were first recorded; the commits after it change records and documents only |
 | Change from release 1.0 | the lane RTL patch `eco/eco1/lane_rtl.patch`, two lines of the segmenter, carried into the released routed lane as an ECO; the top's netlist and routed database are release 1.0's (record 23) |
 | `make -j 2 signoff SIGNOFF_CORES=12 SIGNOFF_LANE_CORES=5 SIGNOFF_ECO1_RECORD=--release`, fresh clone, empty build folder | the clone's first command, at 73e5255 with 7 cores a lane, built the four layouts in 16 minutes, and then ran out of memory in the lanes' sign-offs; 3027223 changes only that default, and the command again in the same clone and build folder redid no layout stage and gave SIGNOFF PASS at all four levels: `lzd_lane` 29 passed, `lzd_lane_eco1` 30, `lzd_top_eco1` 31 and `lzd_top` 29, none open (record 23, second try) |
-| `signoff run --release`, both ECO levels | in the same command: both SIGNOFF PASS, the record check 20 of 20 figures at the lane and 20 of 20 at the top equal to the rows that the first try's recording runs wrote at 8dce5fc; the ECO lane's `--release` run of the first try also passed (record 23) |
+| `signoff run --release`, both ECO levels | in the same command: both SIGNOFF PASS, the record check found each of the 18 recorded figures of the lane and the 20 of the top equal, as printed, to the rows that the first try's recording runs wrote at 8dce5fc; the ECO lane's `--release` run of the first try also passed (record 23) |
 | Hand-off views and manifest (`make handoff`) | release 1.1, manifest naming 3027223 and the ECO levels' reports; the read-back passed 113 of 113 checks and caught all six seeded faults (record 23) |
 | Own checks (`scripts/checks.mk`) | at the end of the same command: release 1.1's 9 of 10 and release 1.0's 9 of 10; `check-chain-latency` (release 1.0's lane) and `check-drop-latency-eco1` fail as listed |
 | CI (`.ci/run`) | passed in a clean clone of f6771e7 in record 23's first try: 18 passed, the floorplan check open, 19 minutes, run beside the released top's sign-off; f6771e7's files equal 3027223's but for a note and the Makefile's default for the lanes' cores, which CI does not use |
@@ -164,7 +164,7 @@ Closed at this commit:
   both modes' SDC, with a manifest that names the release, its commit and
   its levels' sign-off reports. `make handoff-read-back` runs 113 checks,
   among them that each DEF and GDS is the one that sign-off judged, and
-  fails on each of six seeded faults (run on release 1.0's views).
+  fails on each of six seeded faults (run on the views of both releases, those of 1.1 in record 23).
 - Integration notes (`doc/integration.rst`), their measured tables written
   by `make integration-figures`.
 - Every surviving mutant of sign-off's draws has a test or a decided proof
@@ -229,6 +229,8 @@ Open:
   every word before the last; the top always sends that.
 - The layout pictures are from the build of record 20. Release 1.1's lane
   differs from it by the ECO's cells alone.
+- `make integration-figures` was not run for release 1.1, so the measured
+  tables of the integration notes are release 1.0's.
 
 ## Building and testing
 
