@@ -617,6 +617,13 @@ minutes, since two top sign-offs can't share the machine.
        and 3027223, and its read-back passed 113 of 113 in 5 minutes.
        The read-back caught all six seeded faults on release 1.1's views
        in 18 minutes more ("hand-off faults: 6 passed, 0 failed").
+   * - 17:51
+     - eeddb59
+     - ``.ci/run`` in a clean clone with an empty build folder, alone on
+       the machine: "18 passed, 0 failed", ``lane-floorplan-check`` open,
+       the steps 1,039 seconds and the whole run 17.5 minutes, the
+       machine at 20 GB at most. eeddb59 differs from 3027223 in
+       documents and records only.
 
 .. code-block:: text
 

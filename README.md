@@ -49,7 +49,7 @@ open.
 | `signoff run --release`, both ECO levels | in the same command: both SIGNOFF PASS, the record check found each of the 18 recorded figures of the lane and the 20 of the top equal, as printed, to the rows that the first try's recording runs wrote at 8dce5fc; the ECO lane's `--release` run of the first try also passed (record 23) |
 | Hand-off views and manifest (`make handoff`) | release 1.1, manifest naming 3027223 and the ECO levels' reports; the read-back passed 113 of 113 checks and caught all six seeded faults (record 23) |
 | Own checks (`scripts/checks.mk`) | at the end of the same command: release 1.1's 9 of 10 and release 1.0's 9 of 10; `check-chain-latency` (release 1.0's lane) and `check-drop-latency-eco1` fail as listed |
-| CI (`.ci/run`) | passed in a clean clone of f6771e7 in record 23's first try: 18 passed, the floorplan check open, 19 minutes, run beside the released top's sign-off; f6771e7's files equal 3027223's but for a note and the Makefile's default for the lanes' cores, which CI does not use |
+| CI (`.ci/run`) | passed in a clean clone of eeddb59 with an empty build folder, alone on the machine: 18 passed, 0 failed, the floorplan check open, 17.5 minutes (record 23, second try); eeddb59 differs from this commit in documents only |
 | Targets met | every row of the table below but those marked open |
 | Targets open | match latency of a lone token right behind a dropped input word (11 cycles in 1.1 and 13 in 1.0, against 9); lane utilization at floorplan (56.1% against 53%) |
 
@@ -249,9 +249,9 @@ withdrawn-SRAM check and the model's tests. For release 1.1 it also runs
 `check-emit-flush-eco1`. The top's function checks, the longest step, run
 beside the others on 7 cores while the others take 8. A step that fails
 while `signoff/pending` lists it under its own name counts as open, not
-failed. `.ci/run` in a clean clone of f6771e7 passed 18 steps with the
-floorplan check open, in 19 minutes, while the released top's sign-off ran
-on the same machine (record 23, first try).
+failed. `.ci/run` in a clean clone of eeddb59 passed 18 steps with the
+floorplan check open, in 17.5 minutes alone on 15 cores (record 23, second
+try), and in 19 minutes at f6771e7 beside a top's sign-off (first try).
 
     make -j 2 signoff SIGNOFF_CORES=12 SIGNOFF_LANE_CORES=5
 
