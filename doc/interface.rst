@@ -299,8 +299,8 @@ without any beat waiting in the dispatcher:
   fetch unit takes each lane's format from the FORMAT registers that it has
   set. The beat of the previous cycle is counted because its binding shows
   only from the cycle after this one.
-* It presents the first beat of a new stream whose ID is still shown on a
-  busy lane only after that lane is shown free.
+* It presents the first beat of a new stream whose ID an earlier stream used
+  only after that earlier stream's lane is shown free.
 
 Because ``in_ready`` still qualifies each transfer, a fetch unit that breaks
 the rule loses no byte. The beat that breaks it waits in the dispatcher's
@@ -331,9 +331,10 @@ beat's bytes are the words' bytes in order, packed from byte 0.
 ``out_count`` is 1 to 64, or 0 only on a last beat of an empty stream, of
 a stream that ended in error with no bytes left to send, or of an LZ4
 stream whose final sequence adds no byte and whose other bytes have all
-been sent (see Lane ports). ``out_error`` is low on such a beat. ``out_error`` is
-high only on a stream's last beat. The beats of one stream leave in stream
-order. Beats of different streams interleave in any order.
+been sent (see Lane ports). ``out_error`` is high on such a beat of an error
+end and low on the other two. ``out_error`` is high only on a stream's last
+beat. The beats of one stream leave in stream order. Beats of different
+streams interleave in any order.
 
 The output has a skid stage behind the ``out_*`` register, and ``out_ready``
 only enables their loads. With ``out_ready`` low the engine holds up to two
@@ -496,7 +497,8 @@ and t+1 with the stream. A
 reset takes hold of the whole lane within 4 cycles after ``core_rst_n``
 falls, and the lane leaves reset within 4 cycles after it rises. In between,
 ``in_ready``, ``out_valid``, ``out_last``, ``out_error`` and ``stat_error``
-are low.
+are low. ``core_rst_n`` stays low for at least two cycles (the top holds it
+low far longer), and ``in_ready`` rises within 5 cycles after it rises.
 
 A stream starts with the first word after a core reset or after an
 ``in_last`` word. ``cfg_format`` and ``cfg_window`` are taken as they are in
@@ -696,7 +698,8 @@ A lane ends a stream in error on the first of these faults in stream order.
      - An offset that reaches before the stream's first output byte.
    * - 3
      - The stream is truncated, because the end of its ``in_last`` word
-       falls inside a token (a header, length bytes, literals or an offset).
+       falls inside a token (a header, length bytes, literals, an offset or a
+       Snappy stream's varint).
 
 Inside one complete token, cause 0 takes precedence over 1, and 1 over 2. A
 token cut off by the end of the input gives cause 3 even when its offset is
@@ -876,7 +879,9 @@ Configuration reaches the core through a copy of all four lanes'
 configuration that repeats without end. Counters and status come back as a
 snapshot of all four lanes, taken in one ``core_clk`` cycle, that also
 repeats without end. Both bounds below assume that both clocks run at their
-functional frequencies and that neither domain is in reset.
+functional frequencies and that neither domain is in reset. After a ring
+reset the bound for reads holds for a read whose data word enters 26
+``ring_clk`` cycles or more after ``ring_rst_n`` rises.
 
 A stream whose first beat transfers at ``in_*`` 16 ``ring_clk`` cycles or
 more after a FORMAT or WINDOW write's data word entered at ``ring_in_*``
@@ -928,7 +933,9 @@ reads before writing.
    * - Registers
      - FORMAT and WINDOW keep their values. The counters, STATUS bits 2:0
        and the core-side configuration copy return to their reset values,
-       and STATUS bit 31 reads 1.
+       and STATUS bit 31 reads 1. Errors of streams whose last beat leaves
+       ``out_*`` within 16 ``ring_clk`` cycles before ``core_rst_n`` falls
+       may not be recorded in STATUS.
      - FORMAT, WINDOW and STATUS return to their reset values. The counters
        keep counting.
    * - Ring access
