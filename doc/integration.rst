@@ -281,8 +281,10 @@ freely. A beat holds one stream's bytes, beats of one stream leave in order,
 and beats of different streams interleave. ``out_count`` can be below 64
 before ``out_last``, and ``out_error`` comes only with ``out_last`` (the
 interface specification, section Output beats). With ``out_ready`` held
-high and no other stream in flight, each output byte leaves within 48
-cycles of the input beat that holds the last byte it depends on. With four
+high and no other stream in flight, no output byte waits for later input.
+When a stream's beats are sent at least four cycles apart, each only once
+every byte that the beats before it allow has left, the first output byte
+that a beat allows leaves within 48 cycles of the beat. With four
 streams in flight the engine sustains 64 bytes a cycle (top bench
 ``workload``, 64.0 in record 22).
 

@@ -340,9 +340,11 @@ The output has a skid stage behind the ``out_*`` register, and ``out_ready``
 only enables their loads. With ``out_ready`` low the engine holds up to two
 beats, and the packer stops sending once both are full.
 
-With ``out_ready`` held high and no other stream in flight, each output byte
-transfers at ``out_*`` within 48 cycles of the transfer of the input beat
-that holds the last input byte it depends on.
+With ``out_ready`` held high and no other stream in flight, no output byte
+waits for later input. When a stream's beats are sent at least four cycles
+apart, each only once every byte that the beats before it allow has
+transferred at ``out_*``, the first output byte that a beat allows transfers
+within 48 cycles of the beat's transfer.
 
 
 Lane ports
@@ -551,7 +553,7 @@ Tokens that follow it, in its own input word or later ones, are never
 contention, even when their bytes share the output word that carries its
 first match bytes. Contention is any of these:
 
-* ``out_ready`` low in a cycle from the transfer of the token's last input
+* ``out_ready`` low in a cycle from the transfer of the token's first input
   word to the transfer of its first match bytes.
 * Bytes of an earlier token still ahead of this one in the lane's pipeline,
   seen at the ports as earlier output bytes not yet transferred when the
@@ -560,6 +562,10 @@ first match bytes. Contention is any of these:
 * A bank conflict: a history read for the token meets a history write to the
   same bank in the same cycle, and the write wins (see Where requests meet).
   This is the one stall the plan allows.
+
+A Snappy varint of more than 8 bytes can delay the tokens of its stream, and
+the first tokens of a stream right behind one cut inside it, beyond the bound
+of 9 cycles and the bound under Output beats.
 
 The testbench cannot see the banks, so it takes bank conflicts from the bank
 mapping of the plan (section History and bank mapping) instead. A token
@@ -590,9 +596,10 @@ literal counts 0 to 64, every output byte alignment modulo 16, and
 match-length fields of 1 to 64 bytes of 255, with and without an input pause
 inside the field. It also holds Snappy copies of all three tags (offsets up
 to 65,536), each measured together with a literal element of up to 16 bytes
-right before it as one token, and the Snappy form of the directed case,
-``05 08 61 62 63 06 03 00``. The bench holds such a pair to the bound,
-although the literal element is an earlier token of the same input word.
+with its length in the tag right before it as one token, and the Snappy
+form of the directed case, ``05 08 61 62 63 06 03 00``. The bench holds
+such a pair to the bound, although the literal element is an earlier token
+of the same input word.
 The chained population holds the four matches at offset 32 of ``00 20 00``
 four times in one word, and the five matches at offset 1 of ``00 01 00``
 five times, whose fifth match sits behind four earlier tokens and so meets
@@ -721,8 +728,8 @@ as the stream's last words, the final one marked ``in_last``, marks the
 stream in error, and accepts and discards the stream's later beats up to and
 including its ``in_last`` beat. The lane decodes what it received. The
 stream's last beat at ``out_*`` has ``out_error`` high whether or not the
-lane found a fault, and the lane's STATUS register records cause 3 whatever
-cause the lane found.
+lane found a fault, and the lane's STATUS register records either cause 3 or
+the cause that the lane found.
 
 Each stream that ends in error updates its lane's STATUS register once, as
 described under Registers. The engine then goes on with the next stream on
