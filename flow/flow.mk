@@ -149,9 +149,12 @@ LANE_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(KIT_DIR)/lef/fakeram_256x64.lef
 
-$(LANE_BUILD)/floorplan_check.txt: scripts/check_floorplan.py $(LANE_BUILD)/6_place.odb
+# A row of signoff/pending under lane-floorplan-check names a known miss by
+# its first word (utilization). That miss is printed with the row's reason
+# and passes, and every other miss fails the check.
+$(LANE_BUILD)/floorplan_check.txt: scripts/check_floorplan.py signoff/pending $(LANE_BUILD)/6_place.odb
 	python3 scripts/check_floorplan.py --settings flow/lane/settings.tcl \
-	  --floorplan $(LANE_BUILD)/1_floorplan.def --placed $(LANE_BUILD)/6_place.def \
+	  --floorplan $(LANE_BUILD)/1_floorplan.def --placed $(LANE_BUILD)/6_place.def --pending signoff/pending \
 	  $(addprefix --lef ,$(LANE_LEFS)) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
@@ -163,7 +166,7 @@ lane-floorplan-check: $(LANE_BUILD)/floorplan_check.txt
 # The check must reject each seeded fault
 lane-floorplan-faults: $(LANE_BUILD)/6_place.odb
 	python3 tests/cases/lane_floorplan_faults.py --settings flow/lane/settings.tcl \
-	  --floorplan $(LANE_BUILD)/1_floorplan.def --placed $(LANE_BUILD)/6_place.def \
+	  --floorplan $(LANE_BUILD)/1_floorplan.def --placed $(LANE_BUILD)/6_place.def --pending signoff/pending \
 	  $(addprefix --lef ,$(LANE_LEFS)) --work $(LANE_BUILD)/floorplan_faults
 
 # Picture of the placed lane

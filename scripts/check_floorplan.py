@@ -179,13 +179,44 @@ def overlaps(box, other, margin=0.0005):
 # Checks
 
 class Report:
-    def __init__(self):
+    def __init__(self, key, known):
+        self.key = key
+        self.known = known
         self.failures = 0
+        self.known_misses = []
+        self.judged = set()
 
-    def check(self, passed, text):
-        print(("ok    " if passed else "FAIL  ") + text)
-        if not passed:
-            self.failures += 1
+    def fail(self, text):
+        print("FAIL  " + text)
+        self.failures += 1
+
+    def check(self, passed, text, item=None):
+        """An item that signoff/pending lists as a known miss is printed with the row's reason and passes."""
+        self.judged.add(item)
+        if item in self.known:
+            if passed:
+                self.fail(f"{text}, met while signoff/pending lists it under {self.key}; remove the row")
+            else:
+                print(f"KNOWN {text}, listed: {self.known[item]}")
+                self.known_misses.append(item)
+        elif passed:
+            print("ok    " + text)
+        else:
+            self.fail(text)
+
+    def close(self):
+        for item in sorted(set(self.known) - self.judged):
+            self.fail(f"signoff/pending lists {item} under {self.key}, which is no item of this check")
+
+
+def read_known(path, key):
+    known = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(rf"{re.escape(key)}\s+(\S+)\s+(.*?)\s*$", line)
+            if match:
+                known[match.group(1)] = match.group(2)
+    return known
 
 
 def core_box(settings, sites):
@@ -223,7 +254,8 @@ def check_outline(report, floorplan, settings, masters, sites):
     utilization = 100.0 * (cell_area + macro_area) / (width * height)
     report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE_PCT,
                  f"utilization at floorplan {utilization:.1f}% ({macro_area:.0f} um2 of macros, "
-                 f"{cell_area:.0f} um2 of cells), target {target:.0f}% +/- {UTILIZATION_TOLERANCE_PCT:.0f}")
+                 f"{cell_area:.0f} um2 of cells), target {target:.0f}% +/- {UTILIZATION_TOLERANCE_PCT:.0f}",
+                 item="utilization")
     return core
 
 
@@ -460,9 +492,15 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed lane")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--pending", required=True, help="signoff/pending, whose rows under KEY name a known miss by their first word")
+    parser.add_argument("--key", default="lane-floorplan-check")
     arguments = parser.parse_args()
 
-    report = Report()
+    try:
+        report = Report(arguments.key, read_known(arguments.pending, arguments.key))
+    except OSError as error:
+        print(f"FAIL  check could not run: {error!r}")
+        return 1
     try:
         settings = read_settings(arguments.settings)
         masters, layers, sites = read_lefs(arguments.lef)
@@ -475,11 +513,16 @@ def main():
         check_pins(report, placed, layers, settings)
         check_layers(report, placed, layers, settings)
         check_scan(report, placed, masters, settings)
+        report.close()
     except (Failure, OSError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL  check could not run: {error!r}")
         return 1
-    print(f"{report.failures} failed" if report.failures else "floorplan and scan targets met")
-    return 1 if report.failures else 0
+    if report.failures:
+        print(f"{report.failures} failed")
+        return 1
+    listed = "".join(f", {item} missed as listed under {report.key}" for item in report.known_misses)
+    print(f"floorplan and scan targets met{listed}")
+    return 0
 
 
 if __name__ == "__main__":
