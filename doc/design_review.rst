@@ -146,6 +146,24 @@ second review's fixes (below). The lane bench gives
      - The ring budget of 5 ns holds in both modes in the locked limits.
      - The sign-off command's sdc check in ``shift``, a timing step. Passes
        at the top in both modes (21 of 21 items, runs, records 07 and 11).
+   * - R12
+     - Found after this review, at the top's first whole sign-off (record
+       07): the plan fed the top's mesh at 28 bump sites a net on a 100 um
+       pitch, and the static drop was 20.1% on VDD. With the top's grid as
+       built (filled M8 and M9, FIFO macro straps) and 16 um pads at those
+       28 sites, the top alone reads 2.37% on VDD and 2.04% on VSS against
+       its 1.5%, or about 3.0% and 2.6% with the lane's drop against 2.5%.
+     - high
+     - The bump map was changed without a review of its own to 52 sites a
+       net on a 50 um pitch with 24 um pads (records 08 and 10), which the
+       requirements do not give. The processor must confirm that bump
+       density, and the drop figures hold only with it.
+     - The top's ir check with the 50 um array (``signoff/lzd_top.toml``
+       and ``signoff/lzd_top_eco1.toml``): 1.09% and 1.07%, summed with the
+       lane 1.75% and 1.65% (record 23). At the plan's 28 sites,
+       ``signoff run --only ir`` on ``signoff/lzd_top_planned_bumps.toml``
+       on release 1.1's top: fails at 2.37% and 2.04%, and the same
+       configuration with ``-D bumps=bumps`` gives 1.09% and 1.07%.
 
 The lane area and utilization, the bank fit, the pin counts, the L4 and L5
 paths, the IR split, the SLVT share and the cell counts were recomputed and

@@ -19,6 +19,19 @@ CHECKS = {"SS": ("setup", "hold"), "FF": ("hold",)}
 # outputs such as a full adder's spare carry have no wire.
 UNANNOTATED_SHARE = 0.001
 
+# Early and late cell derate of the macros, which have a typical view only
+MACRO_DERATE = {"early": 0.90, "late": 1.10}
+
+
+def macro_derates(sdc_text):
+    """Cell-delay derates by library cell name, as write_sdc gives them."""
+    derates = {}
+    pattern = r"^set_timing_derate -cell_delay -(early|late) ([0-9.]+) \[get_lib_cells \{([^}]*)\}\]"
+    for kind, value, cells in re.findall(pattern, sdc_text, re.M):
+        for cell in cells.split():
+            derates.setdefault(cell.split("/")[-1], {})[kind] = float(value)
+    return derates
+
 
 def own_figure(report, kind, mode, corner):
     value = report.get("figures", {}).get(f"{kind}_slack_{mode}_{corner}_ns")
@@ -34,6 +47,7 @@ def main():
     parser.add_argument("--spef", required=True, help="the level's own parasitics")
     parser.add_argument("--block", nargs=2, action="append", default=[], metavar=("INSTANCE", "SPEF"))
     parser.add_argument("--sdc", nargs=2, action="append", required=True, metavar=("MODE", "SDC"))
+    parser.add_argument("--derate", action="append", default=[], help="constraints read after each mode's SDC")
     parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("--report", required=True, help="the level's own sign-off report.json")
     parser.add_argument("--platform", required=True)
@@ -44,7 +58,8 @@ def main():
     name = f"flat_timing {args.top}"
     work = Path(args.work)
     try:
-        for path in [*args.netlist, args.spef, *(spef for _, spef in args.block), *(sdc for _, sdc in args.sdc)]:
+        for path in [*args.netlist, args.spef, *(spef for _, spef in args.block), *(sdc for _, sdc in args.sdc),
+                     *args.derate]:
             if not Path(path).is_file():
                 raise FileNotFoundError(f"{path} is missing")
         report = json.loads(Path(args.report).read_text())
@@ -57,11 +72,14 @@ def main():
     for mode, sdc in args.sdc:
         for corner, kinds in CHECKS.items():
             log = work / f"{mode}_{corner}.log"
+            written = work / f"{mode}_{corner}.sdc"
+            written.unlink(missing_ok=True)
             environment = dict(os.environ, FLAT_CORNER=corner, PLATFORM_DIR=args.platform,
                                FLAT_MACROS=" ".join(args.macro), FLAT_NETLISTS=" ".join(args.netlist),
                                FLAT_TOP=args.top, FLAT_SPEF=args.spef,
                                FLAT_BLOCK_SPEFS=" ".join(f"{instance} {spef}" for instance, spef in args.block),
-                               FLAT_SDC=sdc)
+                               FLAT_SDC=sdc, FLAT_DERATES=" ".join(str(Path(path).resolve()) for path in args.derate),
+                               FLAT_WRITTEN_SDC=str(written.resolve()))
             status = subprocess.run([str(TIMER), str(ROOT / "scripts" / "flat_timing.tcl"), str(log),
                                      str(args.seconds)], env=environment).returncode
             text = log.read_text() if log.is_file() else ""
@@ -78,6 +96,12 @@ def main():
             if int(unannotated.group(1)) > UNANNOTATED_SHARE * float(figures["instances"]):
                 print(f"{name}: FAIL {unannotated.group(1)} drivers without parasitics in {mode} {corner} (see {log})")
                 return 1
+            derates = macro_derates(written.read_text()) if written.is_file() else {}
+            for macro in args.macro:
+                if derates.get(macro) != MACRO_DERATE:
+                    print(f"{name}: FAIL {macro} is timed without its derate of {MACRO_DERATE['early']:.2f} and "
+                          f"{MACRO_DERATE['late']:.2f} in {mode} {corner} (set: {derates.get(macro, 'none')}, see {written})")
+                    return 1
 
             for kind in kinds:
                 flat = float(figures[kind])

@@ -51,7 +51,13 @@ foreach {instance spef} $::env(FLAT_BLOCK_SPEFS) {
 # The port budgets count from the mean clock arrival of the built tree.
 set clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+foreach path $::env(FLAT_DERATES) {
+  read_sdc $path
+}
 set_propagated_clock [all_clocks]
+
+# Constraints as the session holds them, for the check of the macros' derates
+write_sdc -no_timestamp $::env(FLAT_WRITTEN_SDC)
 
 report_parasitic_annotation
 puts "FLAT instances [llength [get_cells -hierarchical *]]"

@@ -25,3 +25,21 @@ set_propagated_clock [all_clocks]
 
 write_sdc -no_timestamp -digits 4 $::env(HANDOFF_SDC)
 puts "write_handoff_sdc: $level $mode from $::env(HANDOFF_SDC_SOURCE)"
+
+# Constraints on cells that this level's session does not load, such as the
+# lanes' banks at the top, are read here only to prove that they parse, and
+# go into the hand-off SDC as written.
+if {[info exists ::env(HANDOFF_SDC_EXTRA)]} {
+  foreach path $::env(HANDOFF_SDC_EXTRA) {
+    read_sdc $path
+    set source [open $path]
+    set text [read $source]
+    close $source
+    set output [open $::env(HANDOFF_SDC) a]
+    puts $output "###############################################################################"
+    puts $output "# From [file tail $path]"
+    puts -nonewline $output $text
+    close $output
+    puts "write_handoff_sdc: $level $mode adds [file tail $path]"
+  }
+}

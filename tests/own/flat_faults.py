@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Runs the flat timing check on the lane alone with a clock 30% too fast, and with the parasitics of one net only."""
+"""Runs the flat timing check on the lane alone with a clock 30% too fast, with the parasitics of one net only, and
+without the banks' derate."""
 
 import argparse
 import re
@@ -55,11 +56,20 @@ def main():
     (work / "fast.sdc").write_text(fast)
     (work / "port_only.spef").write_text(PORT_ONLY_SPEF)
 
+    # The banks at the cells' 5% only
+    plain, count = re.subn(r"^set_timing_derate .*fakeram_256x64.*\n", "", sdc, flags=re.M)
+    if count != 2:
+        print("the lane's SDC does not derate the banks early and late")
+        print("0 passed, 1 failed")
+        return 1
+    (work / "no_bank_derate.sdc").write_text(plain)
+
     # Case: SDC, parasitics, and the failure that the check must give
     cases = {
         "fast_clock": (str(work / "fast.sdc"), args.spef, "FAIL flat slack"),
         "no_parasitics": (str(ROOT / "constraints" / "lzd_lane_func.sdc"), str(work / "port_only.spef"),
                           "drivers without parasitics"),
+        "no_bank_derate": (str(work / "no_bank_derate.sdc"), args.spef, "fakeram_256x64 is timed without its derate"),
     }
     escaped = 0
     for case, (case_sdc, case_spef, expected) in cases.items():
