@@ -20,6 +20,7 @@ that refer to it, and one end record closes the file.
 | 05 latency | bit 0: alone in the lane, bit 1: exposed to a bank conflict, bit 2: one of a population with further tokens in its input word, judged as a whole, bit 3: latency printed on its own line (ECO 1 bench) | [31:0] input word that holds the match token's last byte, [63:32] index of the copy's first output byte, [79:64] literal count, [87:80] input words from the token's first to its last, [104:88] offset, [127:105] match length |
 | 06 reset | 0 | [31:0] input words accepted before core_rst_n falls, [63:32] cycles after that acceptance, [95:64] cycles held low |
 | 07 input gap | bit 0: exactly this long, and no output check | [31:0] input words accepted before the gap, [63:32] shortest gap in cycles, [95:64] output bytes due by the gap's end |
+| 08 output bound | 0 | [31:0] input word whose acceptance starts the count, [63:32] output byte of the stream, [95:64] cycles by which that byte must leave, with out_ready high (ECO 2 bench) |
 | ff end | 0 | 0 |
 
 Output bytes of a stream that ends in error are the bytes written before the
@@ -47,6 +48,7 @@ KIND_WINDOW = 0x04
 KIND_LATENCY = 0x05
 KIND_RESET = 0x06
 KIND_GAP = 0x07
+KIND_BOUND = 0x08
 KIND_END = 0xFF
 
 WINDOW_LITERAL = 0
@@ -2088,9 +2090,409 @@ def window_cases():
     return case
 
 
+# Streams of the ECO 2 parser mends
+# Each set sits in a case file of its own, which the ECO 2 bench reads behind
+# the snappy or the latency run's files, or alone with +cases.
+
+def output_bound(stream, word, position, cycles=48):
+    """Output byte position of the stream must leave within cycles of the acceptance of input word word."""
+    if not 0 <= position < len(stream.result.output):
+        raise ValueError(f"bound on output byte {position} outside the stream")
+    stream.probes.append((KIND_BOUND, 0, word | position << 32 | cycles << 64))
+
+
+def snappy_head(rng, position):
+    """Snappy bytes that put the next tag at input byte position (1 to 16): a preamble, and a literal element from 3 on."""
+    if position == 1:
+        return build_snappy([])
+    if position == 2:
+        return build_snappy([], length=128)
+    return build_snappy([("lit", noise(rng, position - 2))])
+
+
+def snappy_length_eco2():
+    """Snappy literal elements whose four length bytes ff ff ff ff give 2**32
+    bytes, cut by in_last after 0 to 300 of them with the tag at every input
+    alignment, each followed at once by a clean stream; and lengths of
+    2**32 - 1 and 2**24 cut the same way."""
+    case = CaseFile("snappy_length_eco2")
+    rng = random.Random(141)
+
+    def clean(number):
+        literals = noise(rng, rng.randrange(1, 20))
+        seq = [("lit", literals), ("copy", rng.randrange(1, min(len(literals), 3) + 1), rng.randrange(4, 40)),
+               ("lit", noise(rng, 3))]
+        stream = case.lz4(seq) if number % 2 else case.snappy(seq)
+        if stream.result.error is not None:
+            raise AssertionError("a stream behind a long literal must be clean")
+
+    number = 0
+    for count in (0, 1, 15, 16, 47, 48, 64, 100, 300):
+        for position in rng.sample(range(1, 17), 6):
+            case.add(snappy_head(rng, position) + hex_bytes("fc ff ff ff ff") + noise(rng, count), SNAPPY, error=3)
+            clean(number)
+            number += 1
+
+    # history and a copy ahead of the element
+    for count in (1, 47, 200):
+        seq = [("lit", noise(rng, 30)), ("copy", 7, 50)]
+        case.add(build_snappy(seq) + hex_bytes("fc ff ff ff ff") + noise(rng, count), SNAPPY, error=3)
+        clean(number)
+        number += 1
+
+    # the largest lengths that fit 32 bits, and three length bytes of 255
+    for length in ("fc fe ff ff ff", "f8 ff ff ff"):
+        for count in (0, 15, 64):
+            case.add(snappy_head(rng, rng.randrange(1, 17)) + hex_bytes(length) + noise(rng, count), SNAPPY, error=3)
+            clean(number)
+            number += 1
+
+    # short literal elements of 2 to 16 bytes cut by in_last, with the next
+    # stream's first word waiting behind the cut
+    for size in range(2, 17):
+        for count in sorted({1, size // 2, size - 1}):
+            case.add(snappy_head(rng, rng.randrange(1, 17)) + bytes([(size - 1) << 2]) + noise(rng, count), SNAPPY,
+                     error=3)
+            clean(number)
+            number += 1
+    return case
+
+
+def lz4_head(rng, alignment):
+    """LZ4 sequences that give output and end at input alignment (0 to 15): (bytes, output length)."""
+    if alignment == 0:
+        return b"", 0
+    literals = next(size for size in range(1, 64) if lz4_token_size(size, 4) % 16 == alignment)
+    return build_lz4([("lit", noise(rng, literals)), ("copy", 1, 4)]), literals + 4
+
+
+def literal_field_eco2():
+    """LZ4 literal-length fields of 255s: the first literal behind fields of 16,
+    256 and 1,024 bytes held to the output bound, a 64 KB literal run behind a
+    long copy held to 16 bytes a cycle, streams cut inside a long field with a
+    lone match token right behind, and fields of 1 to 40 bytes, some with an
+    input pause inside them."""
+    case = CaseFile("literal_field_eco2")
+    rng = random.Random(142)
+
+    # The first literal of a token cut by in_last 100 literals on, after an idle lane
+    for field in (16, 256, 1024):
+        for alignment in (0, 3, 9, 14, 15):
+            head, produced = lz4_head(rng, alignment)
+            data = head + b"\xf0" + b"\xff" * field + bytes([rng.randrange(255)]) + noise(rng, 100)
+            stream = case.add(data, LZ4, flags=FLAG_IDLE, error=3)
+            output_bound(stream, (len(head) + field + 2) // 16, produced)
+
+    # A literal run of 65,536 bytes, whose field holds 257 bytes, behind a copy
+    # of 1,024 bytes in which the parser takes the field
+    literals = noise(rng, 65536)
+    stream = case.lz4([("lit", noise(rng, 64)), ("copy", 16, 1024), ("lit", literals), ("copy", 1, 4),
+                       ("lit", noise(rng, 5))])
+    if len(build_lz4([("lit", literals), ("copy", 1, 4)])) != 65536 + 260:
+        raise AssertionError("the literal run's field is not 257 bytes")
+    window(stream, WINDOW_CHECK, 64 + 256, 64 + 1024 + 65536 - 1024)
+
+    # A stream cut inside its literal-length field after an idle lane, then at
+    # once a stream whose first token is alone
+    for field in (64, 65, 100, 255, 1000):
+        for shape in range(3):
+            case.add(b"\xf0" + b"\xff" * field, LZ4, flags=FLAG_IDLE, error=3)
+            if shape == 0:
+                seq = [("lit", b"abc"), ("copy", 3, 4)]
+            elif shape == 1:
+                seq = [("lit", b"\x00"), ("copy", 1, 64)]
+            else:
+                size = rng.randrange(1, 14)
+                seq = [("lit", noise(rng, size)), ("copy", rng.randrange(1, size + 1), rng.randrange(4, 40))]
+            stream = case.lz4(seq + [("lit", noise(rng, 5))])
+            latency(stream, 0, LATENCY_LONE)
+
+    # Fields of 1 to 24, 33 and 40 bytes at varied input alignments, some with a pause inside
+    seq = [("lit", noise(rng, 32)), ("copy", 8, 20)]
+    pauses = []
+    for field in list(range(1, 25)) + [33, 40]:
+        closing = rng.randrange(255)
+        size = 15 + 255 * field + closing
+        seq += [("lit", noise(rng, rng.randrange(16))), ("copy", rng.randrange(1, 9), rng.randrange(4, 30))]
+        start = len(build_lz4(seq))
+        if field >= 17 and rng.random() < 0.5:
+            pauses.append((start + 2 + 15) // 16)
+        seq += [("lit", noise(rng, size)), ("copy", rng.randrange(1, 65), rng.randrange(4, 30))]
+    seq.append(("lit", noise(rng, 5)))
+    stream = case.lz4(seq)
+    for words in sorted(set(pauses)):
+        gap(stream, words, 20)
+    return case
+
+
+def snappy_pair_eco2():
+    """Snappy copies of each tag behind a 16-byte literal element (tag 3c) that
+    starts its input word after a pause, so that the copy lies in the next
+    word, at every output alignment, each measured with the literal as one
+    token."""
+    case = CaseFile("snappy_pair_eco2")
+    rng = random.Random(143)
+    seq = [("lit", noise(rng, 4096))]
+    in_position = len(build_snappy(seq + [("copy", 1, 4, 1)])) - 2
+    out_position = 4096
+    tokens = 1
+    pauses = []
+    measured = []
+    for number in range(16 * 3 * 4):
+        alignment = number % 16
+        kind = 1 + number // 16 % 3
+        filler, size, produced = snappy_filler(rng, in_position, out_position, alignment)
+        seq += filler
+        tokens += 2
+        in_position += size
+        out_position += produced
+        if kind == 1:
+            offset, length = rng.randrange(1, 2048), rng.randrange(4, 12)
+        else:
+            offset = rng.randrange(1, 97) if rng.random() < 0.4 else rng.randrange(97, 4096)
+            length = rng.randrange(1, 65)
+        if conflict_exposed(out_position, 16, offset, length):
+            continue
+        pauses.append(in_position // 16)
+        seq += [("lit", noise(rng, 16), 0), ("copy", offset, length, kind)]
+        measured.append(tokens + 1)
+        tokens += 2
+        in_position += 17 + {1: 2, 2: 3, 3: 5}[kind]
+        out_position += 16 + length
+        pauses.append(in_position // 16 + 1)
+    seq.append(("lit", noise(rng, 5)))
+    stream = case.snappy(seq, window=65536)
+    for words in sorted(set(pauses)):
+        gap(stream, words, 20)
+    outputs = stream.token_outputs()
+    for index in measured:
+        literal, _ = outputs[index - 1]
+        if literal.start % 16 or stream.data[literal.start] != 0x3C or outputs[index][0].start // 16 != literal.start // 16 + 1:
+            raise AssertionError(f"pair {index} does not start its input word with tag 3c and its copy in the next")
+        latency_pair(stream, index, LATENCY_LONE)
+    cut_elements(case, random.Random(144))
+    return case
+
+
+def cut_elements(case, rng):
+    """Literal elements of 2 to 16 bytes whose input word ends 1 to 13 bytes into
+    their literals, before an input pause of 60 cycles: the literals that
+    arrived leave within the output bound, without waiting for the next word."""
+    seq = [("lit", noise(rng, 64))]
+    # the preamble takes two bytes for 128 to 16,383 bytes out
+    in_position = len(build_snappy(seq, length=128))
+    out_position = 64
+    bounds = []
+    for size in range(2, 17):
+        for arrived in sorted({1, size // 2, size - 1} & set(range(1, 14))):
+            filler, filler_size, produced = snappy_filler(rng, in_position, out_position, rng.randrange(16))
+            seq += filler
+            in_position += filler_size
+            out_position += produced
+            lead = 14 - arrived
+            length = rng.randrange(4, 12)
+            seq += [("lit", noise(rng, lead), 0), ("lit", noise(rng, size), 0), ("copy", rng.randrange(1, 9), length, 1)]
+            bounds.append((in_position // 16, out_position + lead, size, arrived))
+            in_position += 1 + lead + 1 + size + 2
+            out_position += lead + size + length
+    seq.append(("lit", noise(rng, 5)))
+    if not 128 <= stream_length(seq) < 16384:
+        raise AssertionError("the preamble of the cut elements' stream is not two bytes")
+    stream = case.snappy(seq, flags=FLAG_IDLE)
+    for word, position, size, arrived in bounds:
+        if stream.data[16 * word + 15 - arrived] != (size - 1) << 2:
+            raise AssertionError(f"the element of {size} bytes does not end its word {arrived} bytes into its literals")
+        exact_gap(stream, word + 1, 60)
+        output_bound(stream, word, position)
+
+
+# Streams of the ECO 2 lane: the drop after a failing copy
+# Streams behind one in error come right behind it, so the parser can reach
+# the second stream after it while the segmenter still drops its commands.
+
+SNAPPY_HEAD = [("lit", bytes(range(0x30, 0x3b))), ("copy", 11, 21, 2)]
+
+
+def failing_word(fmt, cause, lead, tail, rng):
+    """Last input word of an error stream that has given 32 bytes: a token of
+    lead literals whose copy fails by the cause, then tail bytes, and the
+    window that the cause needs."""
+    offset, window_limit = ((0, 65535), (100, 64), (200, 65535))[cause]
+    if fmt == LZ4:
+        word = build_lz4([("lit", noise(rng, lead)), ("copy", offset, 4)])
+    else:
+        word = build_snappy([("lit", noise(rng, lead)), ("copy", offset, 4, 2)], length=0)[1:]
+    word += noise(rng, tail)
+    if len(word) > 16:
+        raise AssertionError("the failing copy and its tail must share one input word")
+    return word, window_limit
+
+
+def error_stream(case, fmt, cause, lead, tail, rng, flags=0):
+    """An error stream of two input words whose failing copy is in the second."""
+    word, window_limit = failing_word(fmt, cause, lead, tail, rng)
+    head = prefix(32) if fmt == LZ4 else build_snappy(SNAPPY_HEAD)
+    if len(head) != 16:
+        raise AssertionError("the head must fill the first input word")
+    return case.add(head + word, fmt, window=window_limit, flags=flags, error=cause)
+
+
+# One input word that makes one command: LZ4 cut inside its literals, a
+# final literal, an empty final sequence, and Snappy's varint alone and with
+# one literal element
+ONE_COMMAND_STREAMS = ((LZ4, "d0 61 62 63", 3), (LZ4, "10 66", None), (LZ4, "00", None),
+                       (SNAPPY, "00", None), (SNAPPY, "03 08 61 62 63", None))
+
+
+def third_stream(case, rng, fmt, cause):
+    """The stream two behind the error stream, clean (cause None) or faulty."""
+    build = case.lz4 if fmt == LZ4 else case.snappy
+    if cause is None:
+        items, _ = random_items(rng, 0, rng.randrange(2, 6), max_offset=64, lz4=fmt == LZ4)
+        return build(items + [("lit", noise(rng, 4))])
+    seq = [("lit", noise(rng, 7)), ("copy", 7, 9)]
+    if cause == 3:
+        data = (build_lz4 if fmt == LZ4 else build_snappy)(seq + [("lit", noise(rng, 30))])
+        return case.add(data[:-10], fmt, error=3)
+    offset, window_limit = ((0, 65535), (40, 20), (30, 65535))[cause]
+    return build(seq + [("lit", noise(rng, 3)), ("copy", offset, 6), ("raw", noise(rng, 5))], window=window_limit,
+                 error=cause)
+
+
+def drop_stream_eco2():
+    """Error streams whose failing copy has bytes behind it in its last word, for
+    each cause and format, each followed at once by a one-command stream and
+    a clean or faulty stream."""
+    case = CaseFile("drop_stream_eco2")
+    rng = random.Random(201)
+    index = 0
+    for fmt in (LZ4, SNAPPY):
+        for cause in (0, 1, 2):
+            for lead, tail in ((2, 2), (2, 1), (0, 2), (0, 12), (5, 6), (9, 2)):
+                for faulty in (False, True):
+                    error_stream(case, fmt, cause, lead, tail, rng)
+                    one_fmt, body, one_cause = ONE_COMMAND_STREAMS[index % len(ONE_COMMAND_STREAMS)]
+                    case.add(hex_bytes(body), one_fmt, error=one_cause)
+                    third_fmt = (LZ4, SNAPPY)[index // 5 % 2]
+                    if not faulty and index % 3 == 0:
+                        case.lz4([("lit", noise(rng, 5)), ("copy", 3, 20), ("lit", noise(rng, 4))])
+                    else:
+                        third_stream(case, rng, third_fmt, index % 4 if faulty else None)
+                    index += 1
+    case.lz4([("lit", noise(rng, 5)), ("copy", 3, 20), ("lit", noise(rng, 4))])
+    return case
+
+
+# Error streams of one input word whose failing copy leads the word, by
+# format and cause, with the window that the cause needs
+LEADING_FAILURES = ((LZ4, "0f 00 00 00", 65535, 0), (LZ4, "0f 64 00 00", 64, 1), (LZ4, "0f 05 00 00", 65535, 2),
+                    (SNAPPY, "13 0e 00 00", 65535, 0), (SNAPPY, "13 0e 64 00", 64, 1),
+                    (SNAPPY, "13 0e 05 00", 65535, 2))
+
+
+def drop_next_eco2():
+    """The first match token of a stream behind an error stream whose failing
+    copy leads its last input word. With the copy as the error stream's only
+    command: up to eight one-word streams without bytes between and a first
+    token of 17 literals, and right behind it a first token that shares its
+    input word with later tokens. With a copy at offset 0 whose command
+    carries no literals and bytes behind it: right behind it a first token
+    that lies in one input word."""
+    case = CaseFile("drop_next_eco2")
+    rng = random.Random(204)
+    index = 0
+    for between in range(9):
+        for fmt in (LZ4, SNAPPY):
+            head_fmt, head, window_limit, cause = LEADING_FAILURES[index % len(LEADING_FAILURES)]
+            index += 1
+            case.add(hex_bytes(head), head_fmt, window=window_limit, flags=FLAG_IDLE, error=cause)
+            for _ in range(between):
+                case.add(hex_bytes("00"), fmt)
+            seq = [("lit", noise(rng, 17)), ("copy", rng.randrange(1, 18), 4), ("lit", noise(rng, 5))]
+            latency(case.lz4(seq), 0, LATENCY_LONE)
+
+    for head_fmt, head, window_limit, cause in LEADING_FAILURES:
+        for literals in (4, 7):
+            case.add(hex_bytes(head), head_fmt, window=window_limit, flags=FLAG_IDLE, error=cause)
+            seq = [("lit", noise(rng, literals)), ("copy", 4, 4), ("copy", 4, 4), ("copy", 8, 4),
+                   ("lit", noise(rng, 2))]
+            latency(case.lz4(seq), 0, LATENCY_LONE)
+
+    # A copy at offset 0 that leads its word with 5 or 12 bytes behind it, in
+    # each form whose command carries no literals, and right behind it a first
+    # token that lies in one input word
+    forms = [(LZ4, "0f 00 00 00"), (SNAPPY, "13 01 00"), (SNAPPY, "13 0e 00 00"), (SNAPPY, "13 0f 00 00 00 00")]
+    forms += [(SNAPPY, build_snappy(SNAPPY_HEAD).hex() + body) for body in ("01 00", "0f 00 00 00 00")]
+    forms += [(LZ4, prefix(32).hex() + "e0" + noise(rng, 14).hex() + "00 00"),
+              (LZ4, prefix(32).hex() + "0f 00 00" + "ff" * 13 + "ff ff 05")]
+    fills = (lambda size: bytes(size), lambda size: b"\xff" * size, lambda size: noise(rng, size))
+    for index, (fmt, body) in enumerate(forms):
+        for tail in (5, 12):
+            data = hex_bytes(body)
+            data += fills[(index + tail) % 3](min(tail, 15 - (len(data) - 1) % 16))
+            stream = case.add(data, fmt, flags=FLAG_IDLE, error=0)
+            for words in range(1, (len(data) - 1) // 16 + 1):
+                gap(stream, words, 30)
+            literals = (1, 4, 9, 13)[(index + tail) % 4]
+            seq = [("lit", noise(rng, literals)), ("copy", rng.randrange(1, min(literals, 4) + 1), 4),
+                   ("lit", noise(rng, 2)), ("copy", rng.randrange(1, 20), 4), ("lit", noise(rng, 3))]
+            latency(case.lz4(seq), 0, LATENCY_LONE)
+    return case
+
+
+def drop_token_eco2():
+    """The first match token of a stream right behind an error stream whose
+    failing copy leads its last input word with bytes behind it: a copy at
+    offset 0 with 7 to 12 bytes behind it and a first token of 16 to 24
+    literals that reaches into its second word; the copy's other forms, some
+    behind a word of 32 bytes and a pause; and copies above the window or
+    before the stream's first byte. Most of these tokens leave after 10 or 11
+    cycles, so the run stays out of the bench's list."""
+    case = CaseFile("drop_token_eco2")
+    rng = random.Random(202)
+    fills = (lambda size: bytes(size), lambda size: b"\xff" * size, lambda size: noise(rng, size))
+    for tail in range(7, 13):
+        for literals in (16, 18, 20, 22, 24):
+            fill = fills[(tail + literals // 2) % 3]
+            case.add(hex_bytes("0f 00 00 00") + fill(tail), LZ4, flags=FLAG_IDLE, error=0)
+            seq = [("lit", noise(rng, literals)), ("copy", rng.randrange(1, 9), 4), ("lit", noise(rng, 2)),
+                   ("copy", rng.randrange(1, 20), 4), ("lit", noise(rng, 3)), ("copy", rng.randrange(1, 30), 6),
+                   ("lit", noise(rng, 4))]
+            latency(case.lz4(seq), 0, LATENCY_LONE)
+
+    # Snappy copies of each tag in a one-word stream, and behind a word of 32
+    # bytes; LZ4 copies behind a literal run that a pause cut, and behind a
+    # match-length field that the word before leaves open
+    forms = [(SNAPPY, "13 01 00"), (SNAPPY, "13 0e 00 00"), (SNAPPY, "13 0f 00 00 00 00")]
+    forms += [(SNAPPY, build_snappy(SNAPPY_HEAD).hex() + body) for body in ("01 00", "0e 00 00", "0f 00 00 00 00")]
+    forms += [(LZ4, prefix(32).hex() + "e0" + noise(rng, 14).hex() + "00 00"),
+              (LZ4, prefix(32).hex() + "0f 00 00" + "ff" * 13 + "ff ff 05")]
+    for fmt, body in forms:
+        for tail in (3, 9):
+            data = hex_bytes(body)
+            data += noise(rng, min(tail, 15 - (len(data) - 1) % 16))
+            stream = case.add(data, fmt, flags=FLAG_IDLE, error=0)
+            for words in range(1, (len(data) - 1) // 16 + 1):
+                gap(stream, words, 30)
+            seq = [("lit", noise(rng, 16 + tail)), ("copy", rng.randrange(1, 9), 4), ("lit", noise(rng, 4))]
+            latency(case.lz4(seq), 0, LATENCY_LONE)
+
+    for fmt, head, window_limit, cause in LEADING_FAILURES:
+        if cause == 0:
+            continue
+        for tail in (1, 4, 12):
+            for literals in (4, 12, 16, 24):
+                fill = b"\xff" * tail if literals % 8 else noise(rng, tail)
+                case.add(hex_bytes(head) + fill, fmt, window=window_limit, flags=FLAG_IDLE, error=cause)
+                seq = [("lit", noise(rng, literals)), ("copy", rng.randrange(1, 5), 4), ("lit", noise(rng, 4))]
+                latency(case.lz4(seq), 0, LATENCY_LONE)
+    return case
+
+
 RUNS = (workload, latency_cases, offsets, errors, snappy_cases, backpressure, reset_cases, random_cases,
         short_cases, token_alignment, window_cases, chain_latency, latency_eco1, reset_eco1, backpressure_eco1,
-        drop_latency)
+        drop_latency, snappy_length_eco2, literal_field_eco2, snappy_pair_eco2, drop_stream_eco2, drop_next_eco2,
+        drop_token_eco2)
 
 
 def main(folder=ROOT / "tests" / "cases"):

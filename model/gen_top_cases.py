@@ -24,6 +24,8 @@ streams, field 2 the number of lines. Line 1+s describes stream s:
 | 10 | first line of the input gap table |
 | 11 | number of input gaps |
 | 12 | flags: bit 0, the result is the same for any window of 64 or more; bit 1, the last beat may hold no byte |
+| 13 | output bytes ahead of the long run, which a throughput window skips |
+| 14 | cycles from the stream's first beat to that of the next stream of its set, or 0 to release both at once |
 
 The gap table holds eight 64-bit entries a line: bits 31:0 the beat after
 which the fetch unit pauses, bits 63:32 the output bytes that the input up to
@@ -124,8 +126,10 @@ def near_tokens(rng, count):
 
 
 class Stream:
-    def __init__(self, ident, data, fmt=LZ4, window=65536, short=None, gaps=(), any_window=False):
+    def __init__(self, ident, data, fmt=LZ4, window=65536, short=None, gaps=(), any_window=False, lead=0, spacing=0):
         self.ident = ident
+        self.lead = lead
+        self.spacing = spacing
         self.data = bytes(data)
         self.fmt = fmt
         self.window = window
@@ -199,7 +203,8 @@ def write_case(name, streams, seed, folder=None):
         descriptors.append(fields([
             stream.ident, stream.fmt, stream.window, len(stream.data), input_line, len(stream.output), output_line,
             NONE if stream.cause is None else stream.cause, short_beat, short_count, gap_line, len(stream.gaps),
-            (ANY_WINDOW if stream.any_window else 0) | (EMPTY_END if stream.empty_end else 0)]))
+            (ANY_WINDOW if stream.any_window else 0) | (EMPTY_END if stream.empty_end else 0), stream.lead,
+            stream.spacing]))
     lines = [fields([MAGIC, len(streams), base + len(body)])] + descriptors + body
     path = folder / f"top_{name}.hex"
     with open(path, "w") as out:
@@ -665,6 +670,69 @@ def case_short_tokens():
     write_case("short_tokens", streams, 27)
 
 
+def case_late_free_eco2():
+    rng = random.Random(28)
+    # W stays open on lane 0. Each A_n fails at a zero offset in its first
+    # beat, so its last out beat leaves long before its in_last beat of n
+    # bytes; B, C and D follow on lanes 1 to 3 and E waits for a free lane
+    streams = [Stream(0x10, encode_lz4(binary(rng, 400)))]
+    streams += [Stream(0x12 + k, encode_lz4(binary(rng, 200))) for k in range(4)]
+    head = build_lz4([("lit", text(rng, 40)), ("copy", 8, 6), ("lit", text(rng, 4)), ("copy", 0, 8)])
+    assert len(head) < 64
+    for size in range(1, 65):
+        filler = text(rng, 11 * LINE + size - len(head))
+        streams.append(Stream(0x11, head + filler))
+    assert all(len(stream.data) > 3 * LINE and stream.cause is None for stream in streams[:5])
+    assert all(stream.cause == 0 and len(stream.data) == 11 * LINE + size
+               for size, stream in enumerate(streams[5:], 1))
+    write_case("late_free_eco2", streams, 28)
+
+
+def literal_run_stream(rng, ident, prefix, run, spacing):
+    """Prefix literals and a 4-byte match at offset 1, then one literal run and 3 final literals."""
+    return Stream(ident, build_lz4([("lit", text(rng, prefix)), ("copy", 1, 4), ("lit", text(rng, run)),
+                                    ("lit", text(rng, 3))]), lead=prefix + 4, spacing=spacing)
+
+
+def case_literal_rate_eco2():
+    rng = random.Random(29)
+    # Four streams a set, one per lane, whose prefixes set the alignment of
+    # the four literal runs. Each set goes twice: released together, so the
+    # fetch unit binds the lanes in consecutive cycles, and with first beats
+    # two cycles apart, so every lane is bound in the same phase of
+    # in_lane_space. A dispatcher whose busy lanes show space in every other
+    # cycle from their binding on keeps all four in that phase, and the
+    # engine then falls to one beat every two cycles.
+    sets = [(28, 26, 33, 10), (16, 21, 34, 3), (12, 12, 12, 12)]
+    sets += [tuple(rng.randint(1, 64) for _ in range(4)) for _ in range(3)]
+    streams = []
+    for spacing in (0, 2):
+        for prefixes in sets:
+            for lane, prefix in enumerate(prefixes):
+                ident = 0x20 + len(streams) % 32
+                streams.append(literal_run_stream(rng, ident, prefix, 8192, spacing if lane < 3 else 0))
+    assert all(stream.cause is None for stream in streams)
+    write_case("literal_rate_eco2", streams, 29)
+
+
+def case_relay_error_eco2():
+    rng = random.Random(30)
+    # One stream at a time on lane 0: literals and a match, a zero offset
+    # later in beat 0, whole beats, then a short beat with in_last low
+    streams = []
+    for literals in (44, 52):
+        for short_beat in range(1, 9):
+            for count in (1, 63):
+                head = build_lz4([("lit", text(rng, literals)), ("copy", 12, 5), ("lit", text(rng, 2)),
+                                  ("copy", 0, 8)])
+                assert len(head) < 64
+                data = head + text(rng, (short_beat + 3) * LINE - len(head))
+                stream = Stream(0x30 + len(streams) % 16, data, short=(short_beat, count))
+                assert stream.cause == 3 and len(stream.output) == literals + 7
+                streams.append(stream)
+    write_case("relay_error_eco2", streams, 30)
+
+
 def main(folder=None):
     global FOLDER
     if folder is not None:
@@ -685,6 +753,9 @@ def main(folder=None):
     case_status_latency()
     case_core_reset_config()
     case_short_tokens()
+    case_late_free_eco2()
+    case_literal_rate_eco2()
+    case_relay_error_eco2()
 
 
 if __name__ == "__main__":

@@ -1,6 +1,7 @@
 import pathlib
 
 import gen_cases
+import lzd_model
 
 CASES = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases"
 
@@ -39,3 +40,25 @@ def test_final_sequence_without_bytes_is_flagged():
     assert stream.flags & gen_cases.FLAG_EMPTY_END
     stream = gen_cases.Stream(bytes.fromhex("10 61 01 00 10 62"), gen_cases.LZ4, 65535, 0)
     assert not stream.flags & gen_cases.FLAG_EMPTY_END
+
+
+def test_snappy_literal_of_two_to_the_32_keeps_what_arrived():
+    # ff ff ff ff holds the length less one, so the element is 2**32 bytes
+    # long, and a cut after three of them keeps the three
+    result = gen_cases.decode(bytes.fromhex("00 fc ff ff ff ff 61 62 63"), gen_cases.SNAPPY)
+    assert (result.output, result.error) == (b"abc", lzd_model.TRUNCATED)
+    causes = {stream.result.error for stream in gen_cases.snappy_length_eco2().streams}
+    assert causes == {None, lzd_model.TRUNCATED}
+
+
+def test_output_bounds_fall_on_the_first_literal():
+    case = gen_cases.literal_field_eco2()
+    bounded = [stream for stream in case.streams if any(kind == gen_cases.KIND_BOUND for kind, _, _ in stream.probes)]
+    assert len(bounded) == 15
+    for stream in bounded:
+        _, _, payload = stream.probes[0]
+        word, position = payload & 0xFFFFFFFF, payload >> 32 & 0xFFFFFFFF
+        first = stream.data.index(b"\xf0" + b"\xff" * 16)
+        field = len(stream.data[first + 1:]) - len(stream.data[first + 1:].lstrip(b"\xff"))
+        assert word == (first + field + 2) // 16
+        assert stream.result.output[position:position + 100] == stream.data[first + field + 2:]
