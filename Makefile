@@ -182,21 +182,47 @@ eco1-sources: $(ECO1_SRC)/.ready
 # The ECO lane's synthesis and its stage on the released routed lane
 -include flow/lane_eco1.mk
 
+# Release 1.2: the functional ECO of issue 20
+# Its patches apply on top of ECO 1's, to a copy of its own, which the ECO 2
+# levels' synthesis, benches and sign-off read.
+ECO2_DIR := $(BUILD)/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+
+$(STAMPS)/eco2-sources.sha: $(ECO1_RELEASED) $(ECO1_PATCHES) $(ECO2_PATCHES) FORCE
+	$(content_stamp)
+
+$(ECO2_SRC)/.ready: $(STAMPS)/eco2-sources.sha
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl tb constraints $(ECO2_SRC)/
+	for patch in $(abspath $(ECO1_PATCHES) $(ECO2_PATCHES)); do patch -s -d $(ECO2_SRC) -p1 --no-backup-if-mismatch -i $$patch; done
+	touch $@
+
+.PHONY: eco2-sources
+eco2-sources: $(ECO2_SRC)/.ready
+
+-include flow/lane_eco2.mk
+
 # Sign-off
-# The layout targets come from flow/flow.mk and flow/top/top.mk, the further
-# checks (SIGNOFF_CHECKS) from scripts/checks.mk. Both levels are built,
-# views included, before the first sign-off run, and the checks read both
-# runs' reports; .WAIT keeps that order under make -j too.
+# The layout targets come from flow/flow.mk, flow/top/top.mk and the ECO
+# includes, the further checks from scripts/checks.mk. Each release's levels
+# are built, views included, before its first sign-off run, and its own checks
+# read both runs' reports; .WAIT keeps that order under make -j too.
 #
-# Release 1.0's levels and the ECO 1 levels of release 1.1 are built and
-# signed off side by side. The two chains share nothing but the released
-# lane's routed database, so make -j 2 runs them at once, each sign-off with
-# SIGNOFF_CORES cores. Only the two lanes' sign-offs run together: a top's
-# whole sign-off peaks near 30 GB, and two of them at once ran out of the
-# machine's 48 GB twice, so the ECO top goes first and the released top
-# after it.
-signoff: layout-lane layout-top layout-lane-eco1 layout-top-eco1 .WAIT \
-         signoff-lane signoff-lane-eco1 .WAIT signoff-top-eco1 .WAIT signoff-top .WAIT $(SIGNOFF_CHECKS)
+# make signoff signs off release 1.2, whose levels are built from the
+# released layouts of 1.0 and 1.1. SIGNOFF_RELEASES="1.0 1.1 1.2" signs off
+# all three. A top's whole sign-off peaks near 34 GB, so no two run at once:
+# the lanes of 1.0 and 1.1 run side by side under make -j 2, then each top.
+SIGNOFF_RELEASES ?= 1.2
+
+signoff-1.0: layout-lane layout-top .WAIT signoff-lane .WAIT signoff-top .WAIT own-checks
+signoff-1.1: layout-lane-eco1 layout-top-eco1 .WAIT signoff-lane-eco1 .WAIT signoff-top-eco1 .WAIT own-checks-eco1
+signoff-1.2: layout-lane-eco2 layout-top-eco2 .WAIT signoff-lane-eco2 .WAIT signoff-top-eco2 .WAIT own-checks-eco2
+
+signoff: $(foreach release,$(SIGNOFF_RELEASES),.WAIT signoff-$(release))
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
 
 # A whole run writes its figures into runs/signoff.csv, which is committed
 # with the run's record. Without --record, the record check would compare a
@@ -208,6 +234,7 @@ SIGNOFF_RECORD ?= --record
 # recording run (signoff refuses --release with --record), so make release
 # runs them after the recorded figures stand.
 SIGNOFF_ECO1_RECORD ?= $(SIGNOFF_RECORD)
+SIGNOFF_ECO2_RECORD ?= $(SIGNOFF_RECORD)
 
 # The lanes' sign-offs run side by side under make -j 2, and take at most
 # half the cores each while a top takes them all. A lane's sign-off holds
@@ -227,21 +254,26 @@ signoff-lane-eco1: layout-lane-eco1
 
 # Release
 # After make signoff has recorded its figures and they are committed, the
-# release runs the whole sign-off of the ECO 1 levels again under the
-# release bars, where an open item fails and every recorded figure is
-# compared, then writes the hand-off views of release 1.1. The read-back and
-# the own checks both run even when one of them fails. RELEASE_LEVELS=1.0
-# does the same for release 1.0's levels.
-RELEASE_LEVELS ?= 1.1
+# release runs the whole sign-off of its levels again under the release
+# bars, where an open item fails and every recorded figure is compared, then
+# writes and reads back the hand-off views and runs its own checks. The
+# read-back and the checks both run even when one of them fails.
+# RELEASE_LEVELS=1.0 or 1.1 does the same for an earlier release.
+RELEASE_LEVELS ?= 1.2
 RELEASE_SIGNOFF_1.0 := signoff-top
 RELEASE_SIGNOFF_1.1 := signoff-top-eco1
+RELEASE_SIGNOFF_1.2 := signoff-top-eco2
+RELEASE_CHECKS_1.0 := own-checks
+RELEASE_CHECKS_1.1 := own-checks-eco1
+RELEASE_CHECKS_1.2 := own-checks-eco2
 
 release:
-	$(MAKE) --no-print-directory $(RELEASE_SIGNOFF_$(RELEASE_LEVELS)) SIGNOFF_RECORD="--release" SIGNOFF_ECO1_RECORD="--release"
+	$(MAKE) --no-print-directory $(RELEASE_SIGNOFF_$(RELEASE_LEVELS)) SIGNOFF_RECORD="--release" \
+	  SIGNOFF_ECO1_RECORD="--release" SIGNOFF_ECO2_RECORD="--release"
 	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=$(RELEASE_LEVELS)
 	@status=0; \
 	  $(MAKE) --no-print-directory handoff-read-back HANDOFF_RELEASE=$(RELEASE_LEVELS) || status=1; \
-	  $(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
+	  $(MAKE) --no-print-directory $(RELEASE_CHECKS_$(RELEASE_LEVELS)) || status=1; \
 	  exit $$status
 
 # Hand-off
@@ -251,10 +283,10 @@ release:
 # parasitics and the constraints of each mode. The manifest lists them with
 # the release and the commit that they were built from.
 #
-# make handoff writes the current release. HANDOFF_RELEASE=1.0 writes the
-# released levels' views instead, which stay buildable.
-HANDOFF_RELEASE ?= 1.1
-HANDOFF_RELEASES := 1.0 1.1
+# make handoff writes the current release. HANDOFF_RELEASE=1.0 or 1.1
+# writes an earlier release's views instead, which stay buildable.
+HANDOFF_RELEASE ?= 1.2
+HANDOFF_RELEASES := 1.0 1.1 1.2
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_SIGNOFF := $(BUILD)/signoff
 HANDOFF_MODES := func shift
@@ -265,9 +297,9 @@ HANDOFF_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(CURDIR)/$(KIT_DIR) NUM_THR
 # Levels of each release
 # Each release names its levels' sign-off reports, the folders that its
 # hand-off products go into, and the layouts and layout views that they are
-# written from. Release 1.1's lane is the ECO lane. Its top keeps the
+# written from. Release 1.1's lane is the ECO 1 lane. Its top keeps the
 # released routed database, so only the GDS, with the ECO lane merged in,
-# and the views are its own. Any of these can be pointed elsewhere on the
+# and the views are its own. Both levels of release 1.2 are ECO 2's. Any of these can be pointed elsewhere on the
 # command line, for example at the released files while the ECO levels are
 # being built.
 HANDOFF_REPORTS_1.0 := lzd_lane lzd_top
@@ -287,6 +319,15 @@ HANDOFF_TOP_DIR_1.1 := $(BUILD)/lzd_top_eco1
 HANDOFF_TOP_LAYOUT_1.1 := $(TOP_BUILD)
 HANDOFF_TOP_GDS_1.1 := $(BUILD)/lzd_top_eco1/layout/final.gds
 HANDOFF_TOP_VIEWS_1.1 := $(BUILD)/lzd_top_eco1/views
+
+HANDOFF_REPORTS_1.2 := lzd_lane_eco2 lzd_top_eco2
+HANDOFF_LANE_DIR_1.2 := $(BUILD)/lzd_lane_eco2
+HANDOFF_LANE_LAYOUT_1.2 := $(BUILD)/lzd_lane_eco2/layout
+HANDOFF_LANE_VIEWS_1.2 := $(BUILD)/lzd_lane_eco2/views
+HANDOFF_TOP_DIR_1.2 := $(BUILD)/lzd_top_eco2
+HANDOFF_TOP_LAYOUT_1.2 := $(BUILD)/lzd_top_eco2/layout
+HANDOFF_TOP_GDS_1.2 := $(BUILD)/lzd_top_eco2/layout/final.gds
+HANDOFF_TOP_VIEWS_1.2 := $(BUILD)/lzd_top_eco2/views
 
 # Parasitics
 # The routed DEF is extracted again in OpenROAD's extractor, with the
@@ -323,6 +364,10 @@ $(HANDOFF_ENV) $(5) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(3) HANDOFF_NETLIST=$(2)/fi
   HANDOFF_SDC_SOURCE=constraints/$(1)_$(3).sdc HANDOFF_SDC=$@ \
   $(OPENROAD_EXE) -exit scripts/write_handoff_sdc.tcl > $(@D)/$(1)_$(3).log 2>&1 || { tail -20 $(@D)/$(1)_$(3).log; exit 1; }
 endef
+
+# The top's SDCs derate only its own macros. The lanes' banks get their derate
+# from a file of its own, which matches nothing where the lanes are views.
+HANDOFF_TOP_SDC_EXTRA := scripts/lane_bank_derate.sdc
 
 # Hand-off products of one release
 # The top's parasitics and constraints read the lane's layout views, as its
@@ -362,8 +407,9 @@ $(HANDOFF_LANE_DIR_$(1))/handoff_sdc/lzd_lane_%.sdc: constraints/lzd_lane_%.sdc 
 	$$(call handoff_sdc,lzd_lane,$(HANDOFF_LANE_LAYOUT_$(1)),$$*,$$(HANDOFF_LANE_SPEF_$(1)))
 
 $(HANDOFF_TOP_DIR_$(1))/handoff_sdc/lzd_top_%.sdc: constraints/lzd_top_%.sdc scripts/write_handoff_sdc.tcl \
-    $(HANDOFF_TOP_LAYOUT_$(1))/final.v $$(HANDOFF_TOP_SPEF_$(1)) $$(HANDOFF_LANE_LAYOUT_VIEWS_$(1)) | $(KIT_DIR)/.ready
-	$$(call handoff_sdc,lzd_top,$(HANDOFF_TOP_LAYOUT_$(1)),$$*,$$(HANDOFF_TOP_SPEF_$(1)),$$(HANDOFF_LANE_ON_TOP_$(1)))
+    $(HANDOFF_TOP_SDC_EXTRA) $(HANDOFF_TOP_LAYOUT_$(1))/final.v $$(HANDOFF_TOP_SPEF_$(1)) $$(HANDOFF_LANE_LAYOUT_VIEWS_$(1)) \
+    | $(KIT_DIR)/.ready
+	$$(call handoff_sdc,lzd_top,$(HANDOFF_TOP_LAYOUT_$(1)),$$*,$$(HANDOFF_TOP_SPEF_$(1)),$$(HANDOFF_LANE_ON_TOP_$(1)) HANDOFF_SDC_EXTRA="$(abspath $(HANDOFF_TOP_SDC_EXTRA))")
 
 HANDOFF_LANE_VIEW_FILES_$(1) := $(foreach corner,$(LANE_CORNERS),$(HANDOFF_LANE_DIR_$(1))/handoff_views/lzd_lane_$(corner).lib) \
   $(HANDOFF_LANE_VIEWS_$(1))/lzd_lane.lef
@@ -445,35 +491,37 @@ check-kit-views-faults: $(KIT_DIR)/.ready
 
 # Continuous integration
 # Every step runs even after a failure, and the last line counts them.
-# CI stops short of the lane's routing, so the top is synthesized with the
-# lane as a box, as its early constraint check needs no lane timing.
-CI_STEPS ?= function-lane check-xcheck-lane check-xcheck-top check-xcheck-faults \
+# CI stops short of the lanes' routing, so the top is synthesized with the
+# lane as a box, as its early constraint check needs no lane timing. The
+# function checks are release 1.2's. The lane flow runs through placement
+# twice: release 1.0's, which the floorplan check and its seeded faults
+# judge, and ECO 2's inside the floorplan whose pins come from release 1.1's
+# routed lane, so that lane is routed and patched first.
+CI_STEPS ?= function-lane-eco2 check-xcheck-eco2 check-xcheck-faults \
             synth-lane lane-place equiv-lane early-lane synth-top early-top check-kit model-test \
             lane-floorplan-check lane-floorplan-faults \
-            function-lane-eco1 check-chain-latency-eco1 check-chain-latency-eco1-faults check-emit-flush-eco1
+            lane-eco2-place equiv-lane-eco2-place check-chain-latency-eco2 check-emit-flush-eco2
 CI_VARS ?= LANE_SLOW_VIEW=
 
 # The top's function checks take longest, most of it in one thread that
 # prepares the mutant proofs, so they run beside the steps above. They get
 # 7 cores and the steps above 8, which fills the 15 of the CI machine.
-CI_BESIDE_STEPS ?= function-top
+CI_BESIDE_STEPS ?= function-top-eco2
 CI_BESIDE_VARS ?= SIGNOFF_CORES=7
 CI_LOGS := $(BUILD)/ci
 
-# A step that fails while signoff/pending lists it under its own name is
-# counted as open, not failed, as the sign-off command treats its own pending
-# rows. It is printed with the row's reason and leaves CI green.
+# Every failed step fails CI. A step with a listed miss takes the pending
+# row of that item itself and passes with it, as the floorplan check does,
+# because a failed step can't tell its listed miss from a new one or a crash.
 # $(call ci_count,STEP,RESULT,SECONDS)
 define ci_count
 if [[ $(2) == passed ]]; then passed=$$((passed + 1)); \
-elif grep -q "^$(1)[[:space:]]" signoff/pending; then \
-  opened="$$opened $(1)"; echo "--- $(1) open: $$(grep "^$(1)[[:space:]]" signoff/pending | sed 's/^[^[:space:]]*[[:space:]]*//')"; \
 else failed=$$((failed + 1)); failures="$$failures $(1)"; fi; \
 echo "--- $(1) $(2) ($(3) s)"
 endef
 
 ci:
-	@passed=0; failed=0; failures=""; opened=""; begin=$$SECONDS; \
+	@passed=0; failed=0; failures=""; begin=$$SECONDS; \
 	mkdir -p $(CI_LOGS); \
 	for step in $(CI_BESIDE_STEPS); do \
 	  rm -f $(CI_LOGS)/$$step.log $(CI_LOGS)/$$step.result; \
@@ -495,10 +543,12 @@ ci:
 	  $(call ci_count,$$step,$$result,$$seconds); \
 	done; \
 	echo "--- all steps took $$((SECONDS - begin)) s"; \
-	if [[ -n $$opened ]]; then echo "open, listed in signoff/pending:$$opened"; fi; \
 	if [[ -n $$failures ]]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[[ $$failed -eq 0 ]]
 
 # Top level of ECO 1: merged GDS, views and sign-off
 -include flow/top/top_eco1.mk
+
+# Top level of ECO 2: the patch on the released routed top
+-include flow/top/top_eco2.mk

@@ -255,8 +255,9 @@ shown free and not already claimed by a first beat of the previous cycle.
 The lane state comes from registers and lags the port: a first beat that
 transfers in cycle t shows its lane busy from cycle t+2, and a lane whose
 stream's ``in_last`` beat transfers in cycle t and whose last output beat
-leaves in cycle u is first shown free in cycle t+3 or u+6, whichever is
-later. The top bench checks these latencies in its ``status_latency`` test.
+leaves in cycle u is first shown free in cycle t+5 or u+6, whichever is
+later. The top bench checks these latencies in its ``status_latency`` and
+``late_free`` tests.
 
 ``in_ready`` still qualifies every transfer, so a fetch unit that breaks
 the rule loses no byte, but the beat that breaks it blocks all later beats
@@ -404,6 +405,14 @@ pad is 24 um square over M9 and joined to the M9 straps of its net. Sign-off
 feeds each pad as points every 2 um along the straps under it
 (``signoff/lzd_top.bumps.toml``).
 
+The requirements give no bump density, so this array is an assumption that
+the processor must confirm, and the drop figures below hold only with it.
+At the plan's first sites, 28 a net on a 100 um pitch (VDD at x = 25, 125,
+225 and 325 um, VSS 50 um east of each, rows from 45 to 645 um) with 16 um
+pads, release 1.1's top alone reads 2.37% on VDD and 2.04% on VSS, over its
+1.5% (``signoff run --only ir`` on ``signoff/lzd_top_planned_bumps.toml``,
+which gives 1.09% and 1.07% with ``-D bumps=bumps``).
+
 .. include:: integration_figures.rst
    :start-after: .. begin supplies
    :end-before: .. end supplies
@@ -436,9 +445,12 @@ The engine holds 144 macros: 32 ``fakeram_256x64`` history banks in each
 lane and 8 ``fakeregfile_128x64`` and 8 ``fakeregfile_64x64`` at the top.
 They have a typical Liberty view only, so every corner times them with
 that view and a derate of 10% early and late (0.90 and 1.10 on cell
-delay), twice the 5% OCV derate of the cells and nets. The committed and
-hand-off SDCs set these derates on the macros' library cells, and a flat
-run with the netlists must keep them. Every port of both levels is
+delay), twice the 5% OCV derate of the cells and nets. Each level's SDC
+sets the derate on its own macros' library cells. The top's hand-off SDCs
+also set it on the lanes' banks, in a guarded form that sets nothing where
+the lanes are timing views. A flat run with the netlists must keep all of
+them, and ``make check-flat-top`` fails on a macro timed without its
+derate. Every port of both levels is
 registered, so no arc of the engine's timing views passes through a macro.
 Every figure that rests on a macro path is an estimate until the memory
 release gives corner views.

@@ -275,14 +275,18 @@ from cycle t+2.
 
 ``in_lane_space[i]`` is high when lane i is free, or when a beat of its
 stream sent in this cycle would move into the lane's beat buffer without
-waiting, given the beats already counted. While the lane is busy the bit is
-never high in two cycles in a row, which leaves at most one uncounted beat
-on the lane. In steady state, with the lane taking a word a cycle, it shows
-space once every four cycles.
+waiting, given the beats already counted, in a cycle of the lane's phase.
+Busy lanes 0 and 2 can show space only in every other cycle, and lanes 1 and
+3 only in the cycles between, so a busy lane's bit is never high in two
+cycles in a row and at most one beat on the lane is uncounted. In steady
+state, with the lane taking a word a cycle, it shows space once every four
+cycles.
 
 Under the rule, when a stream's ``in_last`` beat transfers in cycle t and its
 last beat transfers at ``out_*`` in cycle u, its lane's ``in_lane_busy`` bit
-is first low in cycle t+3 or u+6, whichever is later.
+is first low in cycle t+5 or u+6, whichever is later. The first term is t+3
+when the dispatcher discards that beat after an earlier short beat of the
+stream.
 
 ``in_lane_busy``, ``in_lane_stream`` and ``in_lane_space`` keep their reset
 values until ``in_ready`` first rises after a core reset.

@@ -48,12 +48,18 @@ endef
 LANE_STAMPS := $(LANE_BUILD)/stamps
 LANE_STAGE_INPUTS := $(LANE_COMMON) $(LANE_SDC)
 
-$(LANE_STAMPS)/1_floorplan.sha: flow/lane/floorplan.tcl $(LANE_NETLIST) $(LANE_STAGE_INPUTS) FORCE
+# A later release can run its own floorplan script around this one, with
+# further inputs and settings (flow/lane_eco2.mk).
+LANE_FLOORPLAN_SCRIPT ?= flow/lane/floorplan.tcl
+LANE_FLOORPLAN_INPUTS ?=
+LANE_FLOORPLAN_ENV ?=
+
+$(LANE_STAMPS)/1_floorplan.sha: flow/lane/floorplan.tcl $(LANE_FLOORPLAN_INPUTS) $(LANE_NETLIST) $(LANE_STAGE_INPUTS) FORCE
 	$(stage_stamp)
 
 $(LANE_BUILD)/1_floorplan.odb: $(LANE_STAMPS)/1_floorplan.sha | $(KIT_DIR)/config.mk
 	@rm -f $(LANE_BUILD)/logs/times.txt
-	$(call lane_run,flow/lane/floorplan.tcl,1_floorplan)
+	$(call lane_run,$(LANE_FLOORPLAN_SCRIPT),1_floorplan,$(LANE_FLOORPLAN_ENV))
 
 $(LANE_STAMPS)/2_grid.sha: flow/lane/grid.tcl $(LANE_STAGE_INPUTS) $(LANE_BUILD)/1_floorplan.odb FORCE
 	$(stage_stamp)

@@ -22,6 +22,7 @@ def main():
                         help="design file whose RTL and bench run, relative to the root")
     parser.add_argument("--bench", help="bench file in place of the design file's")
     parser.add_argument("--run", default=RUN, help="bench run, which reads tests/cases/lane_RUN.hex")
+    parser.add_argument("--cases", help="the run's case file under tests/cases, where it is not lane_RUN.hex")
     args = parser.parse_args()
 
     run = args.run
@@ -41,7 +42,7 @@ def main():
         sources.append(str(ROOT / "tb" / "macros" / "fakeram_256x64.v"))
         sources.extend(str(path) for path in cell_models(work / "cells") if path.name.startswith("asap7sc7p5t_SEQ")
                        and path.name.endswith("_R.v"))
-        for needed in (bench, ROOT / "tests" / "cases" / f"lane_{run}.hex"):
+        for needed in (bench, ROOT / "tests" / "cases" / (args.cases or f"lane_{run}.hex")):
             if not needed.is_file():
                 raise FileNotFoundError(f"{needed} is missing")
     except (OSError, KeyError, ValueError) as error:

@@ -35,7 +35,6 @@ OWN_CHECKS ?= check-scan-lane check-scan-top check-xcheck-lane check-xcheck-top 
 OWN_CHECK_FAULTS ?= check-scan-faults check-xcheck-faults check-slvt-faults check-ir-faults check-flat-faults \
                     check-chain-latency-eco1-faults
 
-SIGNOFF_CHECKS += own-checks own-checks-eco1
 
 # Release 1.1's levels
 # The same checks read the ECO lane's netlist, parasitics and report, the
@@ -52,8 +51,24 @@ ECO1_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks_eco1 XCHECK_RTL_ROOT=$(BUILD)/eco1/
 own-checks-eco1: $(BUILD)/eco1/src/.ready
 	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) own-checks OWN_CHECKS="$(OWN_CHECKS_ECO1)" $(ECO1_CHECK_VARS)
 
-.PHONY: own-checks own-checks-eco1 own-check-faults $(OWN_CHECKS) $(OWN_CHECK_FAULTS) check-flat-lane top-stand-in \
-        check-drop-latency-eco1 check-emit-flush-eco1
+# Release 1.2's levels
+# Both levels are ECO 2's: the lane laid out again inside its released
+# floorplan and the top patched on its released routed database. The
+# drop-latency runs hold the tokens behind an error stream that still miss.
+OWN_CHECKS_ECO2 ?= check-scan-lane check-scan-top check-xcheck-lane check-xcheck-top check-slvt-lane check-slvt-top \
+                   check-ir-sum check-flat-top check-chain-latency-eco2 check-emit-flush-eco2 check-drop-latency-eco2
+ECO2_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks_eco2 XCHECK_RTL_ROOT=$(BUILD)/eco2/src \
+  LANE_FINAL_NETLIST=$(BUILD)/lzd_lane_eco2/layout/final.v LANE_SLVT_NETLIST=$(BUILD)/lzd_lane_eco2/layout/final.v \
+  TOP_FINAL_NETLIST=$(BUILD)/lzd_top_eco2/layout/final.v TOP_SLVT_NETLIST=$(BUILD)/lzd_top_eco2/layout/final.v \
+  LANE_FINAL_SPEF=$(BUILD)/lzd_lane_eco2/handoff_spef/lzd_lane.spef \
+  TOP_FINAL_SPEF=$(BUILD)/lzd_top_eco2/handoff_spef/lzd_top.spef \
+  LANE_REPORT=$(SIGNOFF_OUT)/lzd_lane_eco2/report.json TOP_REPORT=$(SIGNOFF_OUT)/lzd_top_eco2/report.json
+
+own-checks-eco2: $(BUILD)/eco2/src/.ready
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) own-checks OWN_CHECKS="$(OWN_CHECKS_ECO2)" $(ECO2_CHECK_VARS)
+
+.PHONY: own-checks own-checks-eco1 own-checks-eco2 own-check-faults $(OWN_CHECKS) $(OWN_CHECK_FAULTS) check-flat-lane top-stand-in \
+        check-drop-latency-eco1 check-emit-flush-eco1 check-xcheck-eco2 check-chain-latency-eco2 check-emit-flush-eco2 check-drop-latency-eco2
 
 # Scan shift at 100 MHz through every chain
 check-scan-lane:
@@ -76,6 +91,13 @@ check-xcheck-lane:
 
 check-xcheck-top:
 	python3 scripts/check_xprop.py --top lzd_top --cycles 3000 --rtl-root $(XCHECK_RTL_ROOT) --work $(CHECKS_DIR)/lzd_top/xcheck
+
+# Both four-state runs on the ECO 2 sources
+check-xcheck-eco2: $(BUILD)/eco2/src/.ready
+	status=0; \
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-xcheck-lane check-xcheck-top XCHECK_RTL_ROOT=$(BUILD)/eco2/src \
+	  CHECKS_DIR=$(BUILD)/checks_eco2 || status=1; \
+	exit $$status
 
 check-xcheck-faults:
 	python3 tests/own/xcheck_faults.py --top lzd_lane --work $(CHECKS_DIR)/lzd_lane/xcheck_faults
@@ -112,6 +134,26 @@ check-drop-latency-eco1: $(BUILD)/eco1/src/.ready
 	python3 scripts/check_chain_latency.py --design $(ECO1_LANE_DESIGN) --run drop_latency \
 	  --work $(CHECKS_DIR)/lzd_lane_eco1/drop_latency
 
+# The same runs on the ECO 2 lane. Its bench reads the drop-path cases
+# behind an error stream from a case file of their own.
+ECO2_LANE_DESIGN := designs/lzd_lane_eco2.json
+
+check-chain-latency-eco2: $(BUILD)/eco2/src/.ready
+	python3 scripts/check_chain_latency.py --design $(ECO2_LANE_DESIGN) --work $(CHECKS_DIR)/lzd_lane_eco2/chain_latency
+
+check-emit-flush-eco2: $(BUILD)/eco2/src/.ready
+	EMIT_FLUSH_WORK=$(abspath $(CHECKS_DIR))/lzd_lane_eco2/emit_flush $(BUILD)/eco2/src/tb/formal/run_emit_flush.sh all
+
+# Lone tokens behind a stream whose failing copy has bytes after it in its
+# last word, a listed miss: the D1 streams, then the drop_token population
+check-drop-latency-eco2: $(BUILD)/eco2/src/.ready
+	status=0; \
+	python3 scripts/check_chain_latency.py --design $(ECO2_LANE_DESIGN) --run drop_latency \
+	  --work $(CHECKS_DIR)/lzd_lane_eco2/drop_latency || status=1; \
+	python3 scripts/check_chain_latency.py --design $(ECO2_LANE_DESIGN) --run drop_token --cases lane_drop_token_eco2.hex \
+	  --work $(CHECKS_DIR)/lzd_lane_eco2/drop_token || status=1; \
+	exit $$status
+
 # SLVT share of each level's standard cells
 check-slvt-lane:
 	python3 scripts/check_slvt_share.py --top lzd_lane $(LANE_SLVT_NETLIST)
@@ -134,10 +176,14 @@ check-ir-faults:
 FLAT_TIMING_ARGS = --sdc func constraints/$(1)_func.sdc --sdc shift constraints/$(1)_shift.sdc \
   --platform $(CHECKS_KIT) --work $(CHECKS_DIR)/$(1)/flat
 
+# The top's SDC derates only its own macros, so the lanes' banks take theirs
+# from a file of their own.
+FLAT_TOP_DERATES ?= scripts/lane_bank_derate.sdc
+
 check-flat-top: $(LANE_FINAL_SPEF) $(TOP_FINAL_SPEF)
 	python3 scripts/check_flat_timing.py --top lzd_top --netlist $(LANE_FINAL_NETLIST) --netlist $(TOP_FINAL_NETLIST) \
 	  --spef $(TOP_FINAL_SPEF) $(foreach lane,$(LANE_INSTANCES),--block $(lane) $(LANE_FINAL_SPEF)) \
-	  --macro fakeram_256x64 --macro fakeregfile_128x64 --macro fakeregfile_64x64 \
+	  --macro fakeram_256x64 --macro fakeregfile_128x64 --macro fakeregfile_64x64 $(addprefix --derate ,$(FLAT_TOP_DERATES)) \
 	  --report $(TOP_REPORT) $(call FLAT_TIMING_ARGS,lzd_top)
 
 # The lane alone against its own report, which tries the flat run where no top exists

@@ -1,5 +1,4 @@
 # Functional patch of the released routed lane
-source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/lane_eco1/common.tcl
 set clock_tree_built 1
 stage_setup
@@ -10,7 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set build $::env(LANE_BUILD)
+set build $::eco_build
 set reports $build/reports
 file mkdir $reports
 
@@ -38,7 +37,8 @@ foreach inst [$block getInsts] {
   if {[string match TAPCELL* [$master getName]]} {
     continue
   }
-  puts $dump "I\t[$inst getName]\t[$master getName]"
+  set box [$inst getBBox]
+  puts $dump "I\t[$inst getName]\t[$master getName]\t[expr {([$box xMin] + [$box xMax]) / 2}]\t[expr {([$box yMin] + [$box yMax]) / 2}]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -59,6 +59,7 @@ close $dump
 # Edits from the new netlist
 exec python3 $::env(FLOW_DIR)/lane_eco1/patch_netlist.py --dump $reports/1_patch.dump.tsv \
   --netlist $::env(ECO_NETLIST) --registers $::env(ECO_REGISTERS) --changed $::env(ECO_CHANGED) \
+  --top $eco_design --prefix $eco_prefix --copies $eco_copies \
   --liberty $::env(PLATFORM_DIR)/lib/NLDM --edits $reports/1_patch.edits.tcl --summary $reports/1_patch.summary.txt >@ stdout 2>@ stderr
 
 set new_cells {}
@@ -176,7 +177,7 @@ proc neighbour_mean {inst} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < $eco_place_rounds} {incr round} {
   foreach inst $new_cells {
     set place [neighbour_mean $inst]
     if {$place eq {}} {
@@ -195,8 +196,10 @@ foreach inst $new_cells {
 }
 
 # Clocks of the new registers
-# A new register joins the leaf net of its clock, gated or not, whose
-# driver stands nearest.
+# A new register joins a leaf net of its clock, gated or not, that already
+# clocks registers of its own module, and of those the one whose driver
+# stands nearest. Leaves that clock only macros belong to their own trees,
+# which are balanced to the macros' insertion delay, and are passed over.
 proc clock_leaf_nets {source} {
   set leaves {}
   set queue [list $source]
@@ -214,8 +217,8 @@ proc clock_leaf_nets {source} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[$master isSequential]} {
-        if {![string match ICG* [$master getName]]} {
+      if {[$master isSequential] || [$master isBlock]} {
+        if {![string match ICG* [$master getName]] && ![$master isBlock]} {
           incr sinks
         }
       } elseif {[regexp {^(BUF|INV)x} [$master getName]]} {
@@ -241,9 +244,25 @@ foreach entry $new_clocks {
     set root [[[eco_inst $source] findITerm $pin] getNet]
   }
   lassign [cell_center $inst] x y
+  set module [regsub {\.[^.]*$} [$inst getName] {}]
+  set leaves [clock_leaf_nets $root]
+  set own {}
+  foreach leaf $leaves {
+    foreach iterm [$leaf getITerms] {
+      set sink [$iterm getInst]
+      if {![$iterm isOutputSignal] && [[$sink getMaster] isSequential]
+          && [regsub {\.[^.]*$} [$sink getName] {}] eq $module} {
+        lappend own $leaf
+        break
+      }
+    }
+  }
+  if {[llength $own] > 0} {
+    set leaves $own
+  }
   set best ""
   set best_distance 0
-  foreach leaf [clock_leaf_nets $root] {
+  foreach leaf $leaves {
     foreach iterm [$leaf getITerms] {
       if {[$iterm isOutputSignal]} {
         lassign [cell_center [$iterm getInst]] leaf_x leaf_y

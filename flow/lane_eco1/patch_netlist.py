@@ -8,7 +8,12 @@ database as Tcl edits. Where a net of the new cone already has a twin in the
 database, the cone ends there, and only the gates in front of it are copied.
 Twins are found by simulating both netlists from the same random register,
 macro and port values; the equivalence checks then prove each pairing. Gates
-of the old cones that drive nothing afterwards are swept.
+of the old cones that drive nothing afterwards are swept. The same signatures
+compare every other register input, macro input and output port of the two
+designs, and a difference that the list of changes leaves out stops the
+patch. A name that ends in * lists every register that it begins, and
+macro pins and output ports can be listed as "pin INSTANCE/PIN" and
+"port NAME".
 """
 
 import argparse
@@ -145,6 +150,7 @@ def read_dump(path):
     masters = {}
     cells = {}
     ports = {}
+    places = {}
     current = None
     for line in open(path):
         fields = line.rstrip('\n').split('\t')
@@ -157,11 +163,13 @@ def read_dump(path):
         elif kind == 'I':
             current = fields[1]
             cells[current] = (fields[2], {})
+            if len(fields) > 4:
+                places[current] = (int(fields[3]), int(fields[4]))
         elif kind == 'P':
             cells[current][1][fields[1]] = fields[2]
         elif kind == 'B':
             ports[fields[1]] = (fields[2], fields[3])
-    return masters, cells, ports
+    return masters, cells, ports, places
 
 
 class Design:
@@ -258,17 +266,40 @@ def main():
     parser.add_argument('--scan-enable', default='scan_en')
     parser.add_argument('--liberty', required=True, help='folder of the slow Liberty files')
     parser.add_argument('--inverter', default='INVx1_ASAP7_75t_R')
+    parser.add_argument('--copies', choices=('root', 'nearest'), default='root',
+                        help='net of a buffer tree that a new gate takes')
     parser.add_argument('--edits', required=True, help='Tcl edits to write')
     parser.add_argument('--summary', required=True)
     args = parser.parse_args()
 
-    masters, db_cells, db_ports = read_dump(args.dump)
+    masters, db_cells, db_ports, places = read_dump(args.dump)
     db = Design(masters, db_cells, db_ports)
 
     new_ports, _, new_cells = parse_verilog(args.netlist, args.top)
     missing = sorted({m for m, _ in new_cells.values()} - set(masters))
     if missing:
         sys.exit(f'patch_netlist: the database has no master {missing[:5]}')
+
+    # Registers renamed by their flop's kind
+    # Synthesis ends a register's name with its kind ($_DFFE_PP_ with an
+    # enable, $_DFF_P_ without), so a patch that drops a register's enable
+    # renames it. Such a register takes its released name, and both designs
+    # pair it as one register with a changed next state.
+    def register_name(cell):
+        return re.sub(r'\$_[A-Z0-9_]+_$', '', cell)
+
+    db_by_name = defaultdict(list)
+    for cell, (master, _) in db_cells.items():
+        if masters[master]['sequential']:
+            db_by_name[register_name(cell)].append(cell)
+    renamed = {}
+    for cell, (master, _) in new_cells.items():
+        if cell in db_cells or not masters[master]['sequential']:
+            continue
+        twins = db_by_name.get(register_name(cell), [])
+        if len(twins) == 1 and twins[0] not in new_cells:
+            renamed[cell] = twins[0]
+    new_cells = {renamed.get(cell, cell): value for cell, value in new_cells.items()}
     new_port_nets = {name: ('INPUT' if d == 'input' else 'OUTPUT', name) for name, d in new_ports.items()}
     new = Design(masters, new_cells, new_port_nets)
 
@@ -284,17 +315,34 @@ def main():
         source = fields[0]
         if fields[1] == 'kept':
             instance = odb_name('\\' + fields[2])
+            instance = renamed.get(instance, instance)
             instance_of[source].append(instance)
             instance_of[re.sub(r'\[\d+\]$', '', source)].append(instance)
         else:
             dropped.add(source)
             dropped.add(re.sub(r'\[\d+\]$', '', source))
 
-    summary = []
+    summary = [f'renamed\t{cell}\t{name}' for cell, name in sorted(renamed.items())]
     changed = []
+    changed_pins = []
     for line in open(args.changed):
         name = line.split('#')[0].strip()
         if not name:
+            continue
+        # A macro's input pin or an output port, whose cone changed
+        if name.startswith('pin '):
+            cell, _, pin = name[4:].strip().rpartition('/')
+            changed_pins.append((odb_name(cell) if cell.startswith('\\') else cell, pin))
+            continue
+        if name.startswith('port '):
+            changed_pins.append(('port', name[5:].strip()))
+            continue
+        # A trailing * takes every register whose name begins so.
+        if name.endswith('*'):
+            matches = sorted(s for s in instance_of if s.startswith(name[:-1]))
+            if not matches:
+                sys.exit(f'patch_netlist: no register of the new netlist matches {name}')
+            changed.extend(sorted({i for s in matches for i in instance_of[s]}))
             continue
         if name not in instance_of:
             if name in dropped:
@@ -352,6 +400,72 @@ def main():
         if value not in twins or (root(net) == net and root(twins[value]) != twins[value]):
             twins[value] = net
 
+    # Every other end must be unchanged
+    # Each input of a register or macro that both designs have, and each
+    # output port, is compared by its signature. A difference that the list
+    # does not name would be left out of the patch, so it stops the patch.
+    # Clock and scan pins are the layout's.
+    listed = set(changed) | set(changed_pins)
+    unlisted = []
+    for cell, (master, pins) in sorted(new_cells.items()):
+        if not new.is_leaf_cell(cell) or cell not in db_cells:
+            continue
+        for pin, new_net in sorted(pins.items()):
+            if new.direction(cell, pin) != 'INPUT' or pin in ('CLK', 'SE', 'SI') or pin.startswith('scan_'):
+                continue
+            db_net = db_cells[cell][1].get(pin)
+            if db_net is None or db_evaluate(db_net) == new_evaluate(new_net):
+                continue
+            if cell not in listed and (cell, pin) not in listed:
+                unlisted.append(f'{cell}/{pin}' if masters[master]['block'] else cell)
+    for port, (direction, _) in sorted(new_port_nets.items()):
+        if direction != 'OUTPUT' or port.startswith('scan_') or port not in db_ports:
+            continue
+        if db_evaluate(db_ports[port][1]) != new_evaluate(port) and ('port', port) not in listed:
+            unlisted.append(f'port {port}')
+    if unlisted:
+        with open(args.summary, 'w') as handle:
+            handle.write('# ends that differ from the database and are not listed\n')
+            handle.write('\n'.join(f'unlisted\t{name}' for name in unlisted) + '\n')
+        sys.exit(f'patch_netlist: {len(unlisted)} ends differ from the database but are not listed in '
+                 f'{args.changed}, for example {", ".join(unlisted[:8])}')
+
+    # Copies of a buffered net
+    # The layout buffers long and wide nets (a reset, an enable) into trees.
+    # With --copies nearest a new gate takes the net of that tree whose
+    # driver stands nearest the register that its cone feeds, so that it
+    # neither loads the root nor draws a wire across the block. ECO 1 was
+    # laid out with the roots (--copies root), which keeps it as released.
+    anchor = [None]
+
+    def nearest_copy(net):
+        if args.copies == 'root' or anchor[0] is None:
+            return net
+        copies = [net]
+        queue = [net]
+        while queue:
+            for load_cell, _ in db.loads.get(queue.pop(), ()):
+                if load_cell == 'port' or not BUFFER.match(base_of(db_cells[load_cell][0])):
+                    continue
+                out = db_cells[load_cell][1].get('Y')
+                if out is not None and out not in copies:
+                    copies.append(out)
+                    queue.append(out)
+        if len(copies) == 1:
+            return net
+        ax, ay = anchor[0]
+
+        def distance(copy):
+            driver = db.driver.get(copy)
+            if driver is None or driver[0] == 'port' or driver[0] not in places:
+                return float('inf')
+            x, y = places[driver[0]]
+            return abs(x - ax) + abs(y - ay)
+        best = min(copies, key=distance)
+        if best != net:
+            counts['nets taken from a nearer copy'] += 1
+        return best
+
     # Leaves and cones
     mapped = {}
     counts = defaultdict(int)
@@ -369,7 +483,7 @@ def main():
                 (load_cell, load_pin), = loads
                 if load_cell != 'port' and BUFFER.match(base_of(db_cells[load_cell][0])):
                     net = db_cells[load_cell][1].get('Y', net)
-            return net
+            return nearest_copy(net)
         if cell not in db_cells:
             if cell in added:
                 return None
@@ -381,7 +495,7 @@ def main():
             edits.append(f'eco_connect {braced(cell)} {pin} {braced(net)}')
             db.attach(cell, pin, net)
             db_cells[cell][1][pin] = net
-        return net
+        return nearest_copy(net)
 
     def map_net(new_net):
         if new_net in mapped:
@@ -390,28 +504,29 @@ def main():
         if driver is None:
             sys.exit(f'patch_netlist: net {new_net} of the new netlist has no driver')
         cell, pin = driver
+        # Leaves are not kept, since a wide one depends on the cone's register.
         if cell == 'port' or new.is_leaf_cell(cell):
             net = leaf_net(new_net)
             if net is None:
                 net = mapped[new_net]
-            mapped[new_net] = net
             return net
         value = new_evaluate(new_net)
         if value not in (0, MASK):
             if value in twins:
                 counts['nets paired'] += 1
-                mapped[new_net] = twins[value]
-                return twins[value]
+                mapped[new_net] = nearest_copy(twins[value])
+                return mapped[new_net]
             if value ^ MASK in twins:
                 counts['inverters added'] += 1
                 inverter = fresh('cell')
                 net = fresh('net')
+                source = nearest_copy(twins[value ^ MASK])
                 edits.append(f'eco_cell {braced(inverter)} {args.inverter}')
                 edits.append(f'eco_net {braced(net)}')
-                edits.append(f'eco_connect {braced(inverter)} A {braced(twins[value ^ MASK])}')
+                edits.append(f'eco_connect {braced(inverter)} A {braced(source)}')
                 edits.append(f'eco_connect {braced(inverter)} Y {braced(net)}')
-                db_cells[inverter] = (args.inverter, {'A': twins[value ^ MASK], 'Y': net})
-                db.attach(inverter, 'A', twins[value ^ MASK])
+                db_cells[inverter] = (args.inverter, {'A': source, 'Y': net})
+                db.attach(inverter, 'A', source)
                 db.attach(inverter, 'Y', net)
                 twins[value] = net
                 mapped[new_net] = net
@@ -474,6 +589,7 @@ def main():
         master, pins = new_cells[cell]
         if 'D' not in pins:
             sys.exit(f'patch_netlist: {cell} has no data input')
+        anchor[0] = places.get(cell)
         net = map_net(pins['D'])
         old = db_cells[cell][1].get('D')
         if old is not None and (root(old) == root(net) or db_evaluate(old) == new_evaluate(pins['D'])):
@@ -489,6 +605,35 @@ def main():
         if cell not in added:
             summary.append(f'changed\t{cell}')
 
+    # Roots on macro pins and output ports
+    # An output port takes its new cone through the buffer that drives it.
+    for cell, pin in changed_pins:
+        if cell == 'port':
+            if pin not in new_port_nets or pin not in db_ports:
+                sys.exit(f'patch_netlist: {pin} is no output port of both designs')
+            net = map_net(pin)
+            driver = db.driver.get(db_ports[pin][1])
+            if driver is None or driver[0] == 'port' or not BUFFER.match(base_of(db_cells[driver[0]][0])):
+                sys.exit(f'patch_netlist: port {pin} has no buffer in front of it to take its new cone')
+            cell, pin = driver[0], 'A'
+        else:
+            if cell not in new_cells or cell not in db_cells or pin not in new_cells[cell][1]:
+                sys.exit(f'patch_netlist: {cell}/{pin} is no macro pin of both designs')
+            anchor[0] = places.get(cell)
+            net = map_net(new_cells[cell][1][pin])
+        old = db_cells[cell][1].get(pin)
+        if old is not None and root(old) == root(net):
+            summary.append(f'unchanged\t{cell}/{pin}')
+            continue
+        if old is not None:
+            edits.append(f'eco_disconnect {braced(cell)} {pin}')
+            db.detach(cell, pin, old)
+            rewired.append(old)
+        edits.append(f'eco_connect {braced(cell)} {pin} {braced(net)}')
+        db_cells[cell][1][pin] = net
+        db.attach(cell, pin, net)
+        summary.append(f'changed\t{cell}/{pin}')
+
     # Clocks of the new registers: the clock gate's output, or the clock
     # port, whose leaf net patch.tcl picks by distance
     for cell in added:
@@ -499,17 +644,40 @@ def main():
             edits.append(f'eco_clock {braced(cell)} {braced(source_cell)} {source_pin}')
 
     # Removed registers leave the scan chain, which closes behind them.
+    # The chain may run from the register through buffers that the layout
+    # put on it; such a buffer is moved over with the next stage's pin.
+    def scan_pin(load_pin):
+        return load_pin == 'SI' or load_pin.startswith('scan_in')
+
+    def reaches_scan(net, depth=0):
+        for load_cell, load_pin in db.loads.get(net, ()):
+            if load_cell == 'port' or scan_pin(load_pin):
+                return True
+            if depth < 64 and BUFFER.match(base_of(db_cells[load_cell][0])):
+                out = db_cells[load_cell][1].get('Y')
+                if out is not None and reaches_scan(out, depth + 1):
+                    return True
+        return False
+
     for cell in removed:
         pins = db_cells[cell][1]
         scan_in = pins.get('SI')
         scan_out = pins.get('QN')
         if scan_out is not None:
             for load_cell, load_pin in sorted(db.loads.get(scan_out, set())):
-                if load_cell != 'port' and load_pin == 'SI' and scan_in is not None:
-                    edits.append(f'eco_disconnect {braced(load_cell)} SI')
-                    edits.append(f'eco_connect {braced(load_cell)} SI {braced(scan_in)}')
-                    db.detach(load_cell, 'SI', scan_out)
-                    db.attach(load_cell, 'SI', scan_in)
+                on_chain = load_cell == 'port' or scan_pin(load_pin) or (
+                    BUFFER.match(base_of(db_cells[load_cell][0]))
+                    and reaches_scan(db_cells[load_cell][1].get('Y')))
+                if not on_chain:
+                    continue
+                # A chain that ends on the removed register would need its
+                # port moved to another net, which the patch does not do.
+                if load_cell == 'port' or scan_in is None:
+                    sys.exit(f'patch_netlist: the removed register {cell} ends a scan chain at {load_pin}')
+                edits.append(f'eco_disconnect {braced(load_cell)} {load_pin}')
+                edits.append(f'eco_connect {braced(load_cell)} {load_pin} {braced(scan_in)}')
+                db.detach(load_cell, load_pin, scan_out)
+                db.attach(load_cell, load_pin, scan_in)
         for pin, net in pins.items():
             db.detach(cell, pin, net)
             if db.direction(cell, pin) == 'INPUT':
@@ -549,7 +717,8 @@ def main():
     figures = (f'registers changed {sum(1 for s in summary if s.startswith("changed"))}, '
                f'added {len(added)}, removed {len(removed)}; gates copied {counts["gates copied"]}, '
                f'nets paired {counts["nets paired"]}, inverters added {counts["inverters added"]}, '
-               f'buffers passed {counts["buffers passed"]}, swept {swept}')
+               f'buffers passed {counts["buffers passed"]}, '
+               f'nets taken from a nearer copy {counts["nets taken from a nearer copy"]}, swept {swept}')
     with open(args.summary, 'w') as handle:
         handle.write('# ' + figures + '\n')
         handle.write('\n'.join(summary) + '\n')

@@ -1,10 +1,18 @@
-# Close view of the patch's cells and nets, highlighted over the routed lane
+# Close view of the patch's cells and nets, highlighted over the routed level
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+# At the top the lanes and FIFO macros stand in for the banks.
+if {[info exists ::env(TOP_LANE_LEF)]} {
+  foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+    read_lef $platform/lef/$macro.lef
+  }
+  read_lef $::env(TOP_LANE_LEF)
+} else {
+  read_lef $platform/lef/fakeram_256x64.lef
+}
 read_def $::env(PICTURE_DEF)
 
 set block [ord::get_db_block]

@@ -1,11 +1,10 @@
 # Legal places for the patch's cells, every other cell locked
-source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/lane_eco1/common.tcl
 set clock_tree_built 1
 load_stage 1_patch 1
 
 set block [ord::get_db_block]
-set reports $::env(LANE_BUILD)/reports
+set reports $::eco_build/reports
 
 set movable [dict create]
 foreach name [patch_cells added] {

@@ -1,47 +1,78 @@
 # Repair of what the patch broke, on the extracted wires
-source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/lane_eco1/common.tcl
 set clock_tree_built 1
 load_stage 3_route 1
 
 set block [ord::get_db_block]
-set build $::env(LANE_BUILD)
+set build $::eco_build
 set reports $build/reports
+file delete {*}[glob -nocomplain $reports/4_repair.*]
 
-# Margins
-# Only ends that the patch pushed under the released lane's own slack are
-# repaired: the released lane kept 18 ps of setup at SS and 22.8 ps of hold
-# at FF on this extraction, so margins below those leave its paths alone.
-set eco_setup_margin 10
-set eco_hold_margin 20
-
-# The clock tree stays as released.
+# Repair stays on the patch
+# Every start cell and every net that the patch left alone is held, so that
+# repair sizes and buffers only the patch's own cells and nets. The clock
+# tree and the released paths keep what they had, and repair's padding
+# of ends that meet hold narrowly stays off them. Start cells are also
+# locked for the whole step, since repair legalizes its new buffers by
+# itself and moved 14 start cells of the top by a site or two.
+set patch_nets [dict create]
+foreach name [patch_cells net] {
+  dict set patch_nets $name 1
+}
+set patch_insts [dict create]
+foreach name [patch_cells added] {
+  dict set patch_insts $name 1
+}
+set held {}
+set start_locked {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match clkbuf_* [$inst getName]] || [string match ICG* $master]} {
-    set_dont_touch $inst
+  if {[dict exists $patch_insts [$inst getName]]} {
+    continue
+  }
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend start_locked $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $patch_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
   }
 }
 
 proc extracted_timing {name} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(LANE_BUILD)/$name.spef
-  read_spef $::env(LANE_BUILD)/$name.spef
-  report_corner_slack $::env(LANE_BUILD)/reports/$name.slack.rpt
-  set ::electrical_report $::env(LANE_BUILD)/reports/$name.electrical.rpt
+  write_spef $::eco_build/$name.spef
+  read_spef $::eco_build/$name.spef
+  report_corner_slack $::eco_build/reports/$name.slack.rpt
+  set ::electrical_report $::eco_build/reports/$name.electrical.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::electrical_report
 }
 
-proc needs_repair {} {
+proc setup_short {} {
+  return [expr {[worst_slack_at $::analysis_corner max] < $::eco_setup_margin}]
+}
+
+proc hold_short {} {
   foreach corner $::timing_corners {
-    if {[worst_slack_at $corner max] < $::eco_setup_margin && $corner eq $::analysis_corner} {
-      return 1
-    }
     if {[worst_slack_at $corner min] < $::eco_hold_margin} {
       return 1
     }
   }
+  return 0
+}
+
+proc electrical_short {} {
   return [regexp {VIOLATED} [read_text $::electrical_report]]
+}
+
+proc needs_repair {} {
+  return [expr {[setup_short] || [hold_short] || [electrical_short]}]
 }
 
 # Netlist before a repair round: each cell's master and each net's pins
@@ -70,12 +101,18 @@ set removed {}
 set resized {}
 set rerouted 0
 
-for {set round 1} {$round <= 2 && [needs_repair]} {incr round} {
+for {set round 1} {$round <= $eco_repair_rounds && [needs_repair]} {incr round} {
   lassign [netlist_snapshot] cells_before nets_before
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_last_gasp
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  if {[electrical_short]} {
+    repair_design
+  }
+  if {[setup_short]} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_last_gasp
+  }
+  if {[hold_short]} {
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  }
 
   # New and resized cells are placed, every other cell stays locked.
   set movable [dict create]
@@ -134,14 +171,21 @@ for {set round 1} {$round <= 2 && [needs_repair]} {incr round} {
   extracted_timing 4_repair.round$round
 }
 
+foreach object $held {
+  $object setDoNotTouch 0
+}
+foreach inst $start_locked {
+  $inst setPlacementStatus PLACED
+}
+
 # Repair cells take the patch's prefix, so that the frozen check can name
 # them apart from the released lane's own repair cells.
 set handle [open $reports/4_repair.cells.txt w]
 foreach name [lsort -unique $added] {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
-    if {![string match eco1_* $name]} {
-      $inst rename eco1_repair_$name
+    if {![string match ${eco_prefix}_* $name]} {
+      $inst rename ${eco_prefix}_repair_$name
     }
     puts $handle "added\t[$inst getName]\t[[$inst getMaster] getName]"
   }

@@ -1,11 +1,10 @@
 # Routes of the nets that the patch touched
-source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/lane_eco1/common.tcl
 set clock_tree_built 1
 load_stage 2_place 1
 
 set block [ord::get_db_block]
-set reports $::env(LANE_BUILD)/reports
+set reports $::eco_build/reports
 
 global_route -start_incremental
 set rerouted [destroy_wires [patch_cells net]]

@@ -1,0 +1,14 @@
+# ECO 2 of the top, on the released routed top
+set eco_level top
+set eco_prefix eco2
+set eco_copies nearest
+
+# The place of a new cell settles over about as many rounds as its cone is
+# deep from the start's cells.
+set eco_place_rounds 30
+set eco_repair_rounds 4
+
+# The released top kept 22.8 ps of setup at SS and 7.0 ps of hold at FF on
+# its own extraction, so hold is repaired to 5 ps only.
+set eco_setup_margin 10
+set eco_hold_margin 5
