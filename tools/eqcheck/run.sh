@@ -73,6 +73,14 @@ PY
 
 cp -r "$stages" "$work/in/stages"
 
+# The stages of the top name the lane, which only the reference's box file
+# declares; without it eqcheck reads no stage and proves the top unguided.
+if [[ ${#boxes[@]} -gt 0 ]]; then
+  for stage in "$work"/in/stages/*.v; do
+    cat "$work/in/ref.v.boxes" >> "$stage"
+  done
+fi
+
 # An x that the RTL writes, or a read past the end of a vector, may take any
 # value in the netlist
 golden_x=free
