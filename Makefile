@@ -149,7 +149,9 @@ early-top: $(TOP_SYNTH)
 
 # Withdrawn SRAM
 KIT_CHECKED_NETLISTS ?= $(LANE_SYNTH) $(TOP_SYNTH) $(LANE_PLACED_NETLIST) $(wildcard $(LANE_BUILD)/final.v $(TOP_BUILD)/final.v) \
-  $(wildcard $(BUILD)/lzd_lane_eco1/synth/synth.v $(BUILD)/lzd_lane_eco1/layout/final.v)
+  $(wildcard $(BUILD)/lzd_lane_eco1/synth/synth.v $(BUILD)/lzd_lane_eco1/layout/final.v) \
+  $(wildcard $(BUILD)/lzd_lane_eco2/synth/synth.v $(BUILD)/lzd_lane_eco2/layout/final.v) \
+  $(wildcard $(BUILD)/lzd_top_eco2/synth/synth.v $(BUILD)/lzd_top_eco2/layout/final.v)
 
 check-kit: $(KIT_CHECKED_NETLISTS)
 	scripts/check_no_256x128.sh $(KIT_CHECKED_NETLISTS)

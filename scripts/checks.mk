@@ -94,10 +94,8 @@ check-xcheck-top:
 
 # Both four-state runs on the ECO 2 sources
 check-xcheck-eco2: $(BUILD)/eco2/src/.ready
-	status=0; \
 	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-xcheck-lane check-xcheck-top XCHECK_RTL_ROOT=$(BUILD)/eco2/src \
-	  CHECKS_DIR=$(BUILD)/checks_eco2 || status=1; \
-	exit $$status
+	  CHECKS_DIR=$(BUILD)/checks_eco2
 
 check-xcheck-faults:
 	python3 tests/own/xcheck_faults.py --top lzd_lane --work $(CHECKS_DIR)/lzd_lane/xcheck_faults
