@@ -512,6 +512,10 @@ CI_BESIDE_STEPS ?= function-top-eco2
 CI_BESIDE_VARS ?= SIGNOFF_CORES=7
 CI_LOGS := $(BUILD)/ci
 
+# The patched sources are made once before the steps start, since two steps
+# that made them at once would remove each other's copy.
+CI_SOURCES ?= eco1-sources eco2-sources
+
 # Every failed step fails CI. A step with a listed miss takes the pending
 # row of that item itself and passes with it, as the floorplan check does,
 # because a failed step can't tell its listed miss from a new one or a crash.
@@ -525,6 +529,7 @@ endef
 ci:
 	@passed=0; failed=0; failures=""; begin=$$SECONDS; \
 	mkdir -p $(CI_LOGS); \
+	$(MAKE) --no-print-directory $(CI_SOURCES) > $(CI_LOGS)/sources.log 2>&1 || { cat $(CI_LOGS)/sources.log; echo "0 passed, 1 failed"; exit 1; }; \
 	for step in $(CI_BESIDE_STEPS); do \
 	  rm -f $(CI_LOGS)/$$step.log $(CI_LOGS)/$$step.result; \
 	  echo "=== $$step, beside the other steps, output in $(CI_LOGS)/$$step.log"; \
