@@ -6,6 +6,8 @@
 set eco_level lane
 set eco_prefix eco1
 set eco_copies root
+set eco_pairing signatures
+set eco_patterns 512
 set eco_place_rounds 3
 set eco_repair_rounds 2
 # Only ends that the patch pushed under the start's own slack are repaired:

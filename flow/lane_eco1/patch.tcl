@@ -59,7 +59,7 @@ close $dump
 # Edits from the new netlist
 exec python3 $::env(FLOW_DIR)/lane_eco1/patch_netlist.py --dump $reports/1_patch.dump.tsv \
   --netlist $::env(ECO_NETLIST) --registers $::env(ECO_REGISTERS) --changed $::env(ECO_CHANGED) \
-  --top $eco_design --prefix $eco_prefix --copies $eco_copies \
+  --top $eco_design --prefix $eco_prefix --copies $eco_copies --pairing $eco_pairing --patterns $eco_patterns \
   --liberty $::env(PLATFORM_DIR)/lib/NLDM --edits $reports/1_patch.edits.tcl --summary $reports/1_patch.summary.txt >@ stdout 2>@ stderr
 
 set new_cells {}

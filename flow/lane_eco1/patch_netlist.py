@@ -25,6 +25,9 @@ import zlib
 from collections import defaultdict
 
 BUFFER = re.compile(r'^BUF$|^HB\d$')
+# A copy of a net is taken through plain buffers only, since a hold
+# buffer's output comes late by design.
+COPY_BUFFER = re.compile(r'^BUF$')
 
 
 def base_of(master):
@@ -256,6 +259,7 @@ def simulate(design, functions, known):
 
 
 def main():
+    global GROUP, WIDTH, MASK
     parser = argparse.ArgumentParser()
     parser.add_argument('--dump', required=True, help='cells, pins and ports of the routed database')
     parser.add_argument('--netlist', required=True, help='new synthesized netlist')
@@ -268,9 +272,15 @@ def main():
     parser.add_argument('--inverter', default='INVx1_ASAP7_75t_R')
     parser.add_argument('--copies', choices=('root', 'nearest'), default='root',
                         help='net of a buffer tree that a new gate takes')
+    parser.add_argument('--pairing', choices=('signatures', 'registers'), default='signatures',
+                        help='which database nets a copied cone may end on')
+    parser.add_argument('--patterns', type=int, default=GROUP, help='random patterns at each density')
     parser.add_argument('--edits', required=True, help='Tcl edits to write')
     parser.add_argument('--summary', required=True)
     args = parser.parse_args()
+    GROUP = args.patterns
+    WIDTH = GROUP * len(DENSITIES)
+    MASK = (1 << WIDTH) - 1
 
     masters, db_cells, db_ports, places = read_dump(args.dump)
     db = Design(masters, db_cells, db_ports)
@@ -445,7 +455,7 @@ def main():
         queue = [net]
         while queue:
             for load_cell, _ in db.loads.get(queue.pop(), ()):
-                if load_cell == 'port' or not BUFFER.match(base_of(db_cells[load_cell][0])):
+                if load_cell == 'port' or not COPY_BUFFER.match(base_of(db_cells[load_cell][0])):
                     continue
                 out = db_cells[load_cell][1].get('Y')
                 if out is not None and out not in copies:
@@ -511,7 +521,7 @@ def main():
                 net = mapped[new_net]
             return net
         value = new_evaluate(new_net)
-        if value not in (0, MASK):
+        if value not in (0, MASK) and args.pairing == 'signatures':
             if value in twins:
                 counts['nets paired'] += 1
                 mapped[new_net] = nearest_copy(twins[value])
