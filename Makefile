@@ -471,6 +471,11 @@ handoff-read-back:
 handoff-read-back-faults:
 	python3 tests/own/handoff_faults.py --handoff $(HANDOFF_DIR) $(HANDOFF_READ_BACK) --work $(BUILD)/handoff_faults
 
+# Own checks' folder of each release, whose scan check gives the chains
+INTEGRATION_CHECKS_1.0 := $(BUILD)/checks
+INTEGRATION_CHECKS_1.1 := $(BUILD)/checks_eco1
+INTEGRATION_CHECKS_1.2 := $(BUILD)/checks_eco2
+
 # Measured tables of the integration notes
 # They are written from the hand-off folder, the release's sign-off reports
 # and the scan check of one build. Name that build's run record, for example
@@ -478,7 +483,8 @@ handoff-read-back-faults:
 integration-figures:
 	$(if $(INTEGRATION_RUN),,$(error INTEGRATION_RUN must name the run record of the build))
 	python3 scripts/integration_figures.py --build $(BUILD) --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
-	  --reports $(HANDOFF_REPORTS) --run "$(INTEGRATION_RUN)" --out doc/integration_figures.rst
+	  --reports $(HANDOFF_REPORTS) --checks $(INTEGRATION_CHECKS_$(HANDOFF_RELEASE)) --run "$(INTEGRATION_RUN)" \
+	  --out doc/integration_figures.rst
 
 # No view of the withdrawn SRAM in the kit copy
 # Every file of the copy is searched by name and by content, compressed

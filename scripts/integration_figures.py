@@ -101,11 +101,11 @@ def obstructed(lef):
     return [layer for layer in re.findall(r"LAYER\s+(M\d+)", block.group(1))]
 
 
-def chains(build, level):
-    path = build / "checks" / level / "scan" / "chains.f"
+def chains(checks, level):
+    path = checks / level / "scan" / "chains.f"
     need(path.is_file(), f"no scan chain record {path}")
     lengths = [int(value) for value in re.findall(r"\+length\d+=(\d+)", path.read_text())]
-    log = build / "checks" / level / "scan" / "simulation.log"
+    log = checks / level / "scan" / "simulation.log"
     need(log.is_file() and "SCAN PASS" in log.read_text(), f"{log} does not end in SCAN PASS")
     return lengths
 
@@ -117,12 +117,14 @@ def main():
     parser.add_argument("--signoff", type=pathlib.Path, help="the sign-off reports' folder, by default the build's")
     parser.add_argument("--reports", nargs=len(LEVELS), default=list(LEVELS), metavar="REPORT",
                         help="the sign-off report of each level, in the order " + ", ".join(LEVELS))
+    parser.add_argument("--checks", type=pathlib.Path, help="the own checks' folder of the release, by default the build's checks")
     parser.add_argument("--run", required=True, help="the run record that the build belongs to")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     arguments = parser.parse_args()
     build = arguments.build
     handoff = arguments.handoff or build / "handoff"
     signoff = arguments.signoff or build / "signoff"
+    checks = arguments.checks or build / "checks"
 
     try:
         manifest = handoff / "MANIFEST.tsv"
@@ -218,8 +220,8 @@ def main():
                            [14, 14, 20, 14, 38]))
 
         # Scan
-        top_chains = chains(build, "lzd_top")
-        lane_chains = chains(build, "lzd_lane")
+        top_chains = chains(checks, "lzd_top")
+        lane_chains = chains(checks, "lzd_lane")
         need(len(top_chains) == 32 and len(lane_chains) == 4, "unexpected chain count")
         rows = [
             ["0 to 15", "``core_clk``", f"{min(top_chains[:16])} to {max(top_chains[:16])}",
