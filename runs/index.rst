@@ -4,9 +4,10 @@ Runs
 One row for each run that decided something; the records beside this file
 give the paths, the diagnosis and the fix. Timing is at SS with 5% OCV and
 the stated uncertainty; hold is at the worse of SS and FF. ``signoff.csv`` is
-written by the sign-off command's ``--record``: the ECO levels' rows from
-the recording runs of record 23's first try, and release 1.0's levels' rows
-from its second try, equal to record 22's.
+written by the sign-off command's ``--record``: the ECO 1 levels' rows from
+the recording runs of record 23's first try, release 1.0's levels' rows
+from its second try, equal to record 22's, and the ECO 2 levels' rows from
+record 24.
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +282,30 @@ from its second try, equal to record 22's.
      - 0
      - 0 beyond stock
      - 62,674 placed cells
+   * - 24
+     - lane ECO 2
+     - release 1.2, cell-level patch of release 1.1's routed lane (first try)
+     - -1,587 ps (placement)
+     - not read
+     - not read
+     - 157% near (80, 72) um
+     - 33,546 after the router's first pass
+     - 2,104 cells added
+   * - 24
+     - lane ECO 2
+     - release 1.2, lane flow inside release 1.1's floorplan, whole recording sign-off
+     - +34.3 ps
+     - 0
+     - +19.5 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 41,058 placed cells
+   * - 24
+     - top ECO 2
+     - release 1.2, patch of the released routed top, whole recording sign-off
+     - +2.4 ps
+     - 0
+     - +7.7 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 62,691 placed cells

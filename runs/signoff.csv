@@ -35,6 +35,24 @@ lzd_lane_eco1,setup_slack_ns,0.027663
 lzd_lane_eco1,synth_cells,33922
 lzd_lane_eco1,timed_endpoints,23656
 lzd_lane_eco1,wire_length_um,569099
+lzd_lane_eco2,bench_copy_bytes_per_cycle,16
+lzd_lane_eco2,bench_literal_bytes_per_cycle,16
+lzd_lane_eco2,bench_match_latency_conflict_cycles,11
+lzd_lane_eco2,bench_match_latency_cycles,9
+lzd_lane_eco2,bench_short_bytes_per_cycle,8
+lzd_lane_eco2,bench_short_tokens_per_cycle,1.6
+lzd_lane_eco2,cell_area_um2,5562.36
+lzd_lane_eco2,core_area_um2,21264.5
+lzd_lane_eco2,die_area_um2,49063.5
+lzd_lane_eco2,excepted_endpoints,0
+lzd_lane_eco2,exceptions,2
+lzd_lane_eco2,hold_slack_ns,0.019485
+lzd_lane_eco2,period_ns,1
+lzd_lane_eco2,power_mw,154.856
+lzd_lane_eco2,setup_slack_ns,0.034287
+lzd_lane_eco2,synth_cells,33711
+lzd_lane_eco2,timed_endpoints,23678
+lzd_lane_eco2,wire_length_um,562693
 lzd_top,bench_engine_bytes_per_cycle,64
 lzd_top,bench_power_window_end_ns,1104.4
 lzd_top,bench_power_window_start_ns,682.4
@@ -71,3 +89,23 @@ lzd_top_eco1,setup_slack_ns,0.031696
 lzd_top_eco1,synth_cells,28479
 lzd_top_eco1,timed_endpoints,60766
 lzd_top_eco1,wire_length_um,626119
+lzd_top_eco2,bench_engine_bytes_per_cycle,64
+lzd_top_eco2,bench_power_window_end_ns,1101.4
+lzd_top_eco2,bench_power_window_start_ns,660.4
+lzd_top_eco2,bench_short_bytes_per_beat,25.3
+lzd_top_eco2,bench_short_engine_bytes_per_cycle,25.3
+lzd_top_eco2,bench_short_paced_bytes_per_beat,23.66
+lzd_top_eco2,bench_short_paced_engine_bytes_per_cycle,22.46
+lzd_top_eco2,cell_area_um2,9629.11
+lzd_top_eco2,core_area_um2,267950
+lzd_top_eco2,die_area_um2,276726
+lzd_top_eco2,excepted_endpoints,2012
+lzd_top_eco2,exceptions,18
+lzd_top_eco2,hold_slack_ns,0.00774
+lzd_top_eco2,max_delays_ns,11
+lzd_top_eco2,period_ns,1
+lzd_top_eco2,power_mw,734.464
+lzd_top_eco2,setup_slack_ns,0.002357
+lzd_top_eco2,synth_cells,28489
+lzd_top_eco2,timed_endpoints,60768
+lzd_top_eco2,wire_length_um,626422

@@ -110,13 +110,12 @@ Make targets
    * - ``own-checks-eco1``
      - the project's own checks on the ECO levels
 
-``make signoff`` builds release 1.0's levels and the ECO levels, signs off
-the two lanes side by side and then the two tops one after the other, and
-records every level's figures. ``make release`` runs the ECO levels'
-sign-off again under the release bars, which signoff refuses in a
-recording run, then writes and reads back the hand-off. ``make release``
-and ``make handoff`` take release 1.1 unless ``RELEASE_LEVELS=1.0`` or
-``HANDOFF_RELEASE=1.0`` is given.
+``make signoff-1.1`` (or ``make signoff SIGNOFF_RELEASES=1.1``) builds the
+ECO levels, signs off the lane and then the top, records their figures and
+runs their own checks. ``make release RELEASE_LEVELS=1.1`` runs the ECO
+levels' sign-off again under the release bars, which signoff refuses in a
+recording run, then writes and reads back the hand-off, which ``make
+handoff HANDOFF_RELEASE=1.1`` writes alone.
 Before the ECO lane is built, ``TOP_ECO1_LANE=$PWD/build/lzd_lane`` lets the
 released lane stand in at the top.
 

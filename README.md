@@ -19,218 +19,214 @@ macros in all: 128 `fakeram_256x64` history banks and 16 FIFO register files.
 *The routed top, 400 x 691 um: the four lanes in one column, input FIFOs
 and dispatcher in the west strip, output FIFOs and packer in the east strip,
 ring, resets and relays in the north strip, and no wire across the channels
-(the clean rebuild of record 20, commit 6478f7b). Release 1.1 keeps this
-placement and routing. The lane alone is in `doc/images/lzd_lane_layout.png`.*
+(the clean rebuild of record 20, commit 6478f7b). Releases 1.1 and 1.2 keep
+this placement and routing; release 1.2 adds the dispatcher's and packer's
+patch cells (`doc/images/lzd_top_eco2_patch.png`). Release 1.2's lane is in
+`doc/images/lzd_lane_eco2_layout.png`.*
 
-**Release 1.1.** Release 1.1 makes one functional change to release 1.0.
-In 1.0 a match token whose first match bytes shared an output word with
-later tokens of its input word waited for them, and left after up to 11
-cycles against the bound of 9. The lane's segmenter now sends the word that
-holds the first match bytes of the first copy after an idle cycle at once,
-by the flush flag and one new flop (`warm`). The change is an ECO on the
-released routed lane, whose pins, pin order and outline stay as released, so the top keeps its
-released netlist and routed database and takes the new lane through its GDS
-and views. The tokens that share their first match word with later tokens
-now leave within 9 cycles like the lone ones. A lone token right behind a
-dropped input word still misses, in both releases.
-In a fresh clone with an empty build folder, `make -j 2 signoff` built
-all four levels and ended in SIGNOFF PASS for release 1.0's
-lane and top and for both ECO levels, which it signed off under the release bars
-of `--release` (record 23). The open items are listed under Closed and
-open.
+**Release 1.2.** Release 1.2 makes one functional change to release 1.1,
+ECO 2 (`eco/eco2/README.rst`). It mends eight defects that release 1.1
+showed at the lane's and the engine's ports. A stream two behind an error
+stream was dropped without any sign, one corrupt Snappy literal hung a
+lane, a fetch unit that follows the binding rule could stop the engine for
+good, four literal streams ran at 36 bytes a cycle, and match tokens behind
+a long or cut literal-length field, behind an error stream or behind a
+16-byte Snappy literal left later than their bounds. The lane is laid out again by its own flow
+inside release 1.1's floorplan, with every pin where 1.1 has it, and the
+top is patched on its released routed database. Both ECO 2 levels ended in
+SIGNOFF PASS in whole recording runs (record 24). The first token behind
+some error streams still takes 10 or 11 cycles, and the lane's utilization
+at floorplan stays above its band; both are listed under Closed and open.
 
-## Release 1.1
+## Release 1.2
 
 | Item | State |
 | --- | --- |
-| Release commit | 3027223, whose design files equal those of 8dce5fc, where the ECO levels' figures were first recorded; the commits after it change records and documents only |
-| Change from release 1.0 | the lane RTL patch `eco/eco1/lane_rtl.patch`, two lines of the segmenter, carried into the released routed lane as an ECO; the top's netlist and routed database are release 1.0's (record 23) |
-| `make -j 2 signoff SIGNOFF_CORES=12 SIGNOFF_LANE_CORES=5 SIGNOFF_ECO1_RECORD=--release`, fresh clone, empty build folder | the clone's first command, at 73e5255 with 7 cores a lane, built the four layouts in 16 minutes, and then ran out of memory in the lanes' sign-offs; 3027223 changes only that default, and the command again in the same clone and build folder redid no layout stage and gave SIGNOFF PASS at all four levels: `lzd_lane` 29 passed, `lzd_lane_eco1` 30, `lzd_top_eco1` 31 and `lzd_top` 29, none open (record 23, second try) |
-| `signoff run --release`, both ECO levels | in the same command: both SIGNOFF PASS, the record check found each of the 18 recorded figures of the lane and the 20 of the top equal, as printed, to the rows that the first try's recording runs wrote at 8dce5fc; the ECO lane's `--release` run of the first try also passed (record 23) |
-| Hand-off views and manifest (`make handoff`) | release 1.1, manifest naming 3027223 and the ECO levels' reports; the read-back passed 113 of 113 checks and caught all six seeded faults (record 23) |
-| Own checks (`scripts/checks.mk`) | at the end of the same command: release 1.1's 9 of 10 and release 1.0's 9 of 10; `check-chain-latency` (release 1.0's lane) and `check-drop-latency-eco1` fail as listed |
-| CI (`.ci/run`) | passed in a clean clone of eeddb59 with an empty build folder, alone on the machine: 18 passed, 0 failed, the floorplan check open, 17.5 minutes (record 23, second try); eeddb59 differs from this commit in documents only |
+| Release commit | e7d125b, where the ECO 2 top was built and signed off; the lane was signed off at ac47813, whose lane flow and sources e7d125b keeps, and the commits after e7d125b change records and documents only |
+| Change from release 1.1 | the RTL patches `eco/eco2/lane_rtl.patch` (parser, segmenter) and `eco/eco2/top_rtl.patch` (dispatcher, packer, one assertion), with test patches and cases for each defect |
+| Sign-off, both ECO 2 levels with `--record` | `make signoff SIGNOFF_CORES=12 SIGNOFF_LANE_CORES=6` at ac47813 built the ECO 2 levels from the released layouts, rebuilt from an empty build folder before it, and signed off `lzd_lane_eco2`: SIGNOFF PASS, 29 passed. Its top run failed equivalence on `u_dispatch.in_lane_space[3]`; after the patch's mend at e7d125b, `make layout-top-eco2` redid the top's stages and `signoff run -j 12 signoff/lzd_top_eco2.toml -D lane=build/lzd_lane_eco2 --record`, the command that `make signoff` runs for the top, gave SIGNOFF PASS, 30 passed, in 49 minutes (record 24) |
+| Release bars (`--release`) | not run for release 1.2; the recorded figures in `runs/signoff.csv` are the first of these levels |
+| Hand-off views and manifest (`make handoff`) | release 1.2, manifest naming e7d125b and the ECO 2 levels' reports; the read-back passed 113 of 113 checks and caught all six seeded faults (record 24) |
+| Own checks (`make own-checks-eco2`) | 10 of 11 after the sign-off runs: scan shift, four-state, SLVT, IR sum, flat timing, chain latency (9 cycles) and the flush-branch proof pass; `check-drop-latency-eco2` fails as listed (the D1 streams at 9 and 10 cycles, and `drop_token` at 10 until the bench stops at its 20th failure) |
+| CI (`.ci/run`) | passed in a clean clone of 560cd82 with an empty build folder: 18 passed, 0 failed, 17.3 minutes, beside the lane's sign-off on 6 cores (record 24) |
 | Targets met | every row of the table below but those marked open |
-| Targets open | match latency of a lone token right behind a dropped input word (11 cycles in 1.1 and 13 in 1.0, against 9); lane utilization at floorplan (56.1% against 53%) |
+| Targets open | match latency of the first token behind some error streams (10 or 11 cycles against 9); lane utilization at floorplan (56.1% against 53%); static drop at the plan's bump sites (met only with the assumed 50 um bump array) |
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` run of record 23 (fresh
-clone, empty build folder) on the release 1.1 levels, at the commit that
-the row names, unless the row names another run. The SRAM and
-register-file macros have typical timing views only, so paths through them
-are estimates with a 10% derate.
+Every figure below comes from the sign-off runs of record 24 on the release
+1.2 levels (the lane's at ac47813, the top's at e7d125b), unless the row
+names another run.
+The SRAM and register-file macros have typical timing views only, so paths
+through them are estimates with a 10% derate.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Lane setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +27.7 ps at SS (+145.3 at TT, +206.7 at FF) | 23, sign-off, 3027223 |
-| Lane hold at SS and FF | slack >= 0 | +54.3 ps at SS, +22.3 ps at FF | 23, sign-off, 3027223 |
-| Top setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +31.7 ps at SS (+194.1 at TT, +265.4 at FF), as in release 1.0; lanes timed by their hand-off views | 23, sign-off, 3027223 |
-| Top hold at SS and FF | slack >= 0 | +27.8 ps at SS, +7.7 ps at FF | 23, sign-off, 3027223 |
-| Flat timing across both levels | slack >= 0 | +32 ps setup at SS, +8 ps hold at FF, equal to the top's own report within 1 ps, on the hand-off SPEF of both ECO levels | 23, `make own-checks-eco1`, 3027223 |
-| West, east, ring port budgets | 400 ps, 450 ps, 5 ns outside | in the SDC of both modes, as released; the sign-off's SDC check passed 20 of 20 items at the lane and 21 of 21 at the top | 23, sign-off, 3027223 |
-| Port register skew | 5% of the period or 30 ps | lane 5.5 ps, top 20.5 ps at SS | 23, sign-off, 3027223 |
-| Match latency, lane input to output | 9 cycles or fewer, without contention | 9 over 6,454 tokens without contention in the `latency` run, among them 5,623 lone tokens, the two directed cases, the chained-token streams and 768 tokens with 1 to 3 further tokens in their input word; 8 for the four matches at offset 32 in one word (11 in 1.0); 10 for the fifth of five matches at offset 1, which is behind four earlier tokens; 11 for 724 tokens marked for a bank conflict; 10 or 11 behind a dropped input word (open) | 23, lane bench `latency`, `make check-chain-latency-eco1`, `check-drop-latency-eco1`, 3027223 |
-| Lane throughput, literal runs | 16 bytes a cycle | 16.0 | 23, lane bench `workload`, 3027223 |
-| Lane throughput, long bank-disjoint copies | 16 bytes a cycle | 16.0 (offsets 1 to 65,535) | 23, lane bench `workload`, `offsets`, 3027223 |
-| Tokens parsed per cycle | planned 3, accepted 2 to 4 | `TOKENS_PER_CYCLE` = 2 (run 04); 1.60 tokens and 8.00 bytes a cycle on a run of short tokens, with no short word inside the run | 23, lane bench `tokens`, 3027223 |
-| Engine throughput, four streams | 64 bytes a cycle | 64.0 | 23, top bench `workload`, 3027223 |
-| Scoreboard hit and stall decision | one cycle | assertion in `lzd_scoreboard`, which holds in every bench run | 23, sign-off bench, 3027223 |
-| SLVT share | at most 32% at each level | lane 13.22% of standard cells (5,344 of 40,422); top 7.66% (4,801 of 62,674), the released netlist | 23, `make own-checks-eco1` and `make own-checks`, 3027223 |
-| Static IR drop, per rail | 2.5% in all (1.0% lane, 1.5% top) | lane 0.65% on VDD and 0.58% on VSS, top 1.09% and 1.07%; summed 1.75% on VDD and 1.65% on VSS | 23, sign-off, `make own-checks-eco1`, 3027223 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over at every corner and mode; worst slew 0.239 ns in the lane and 0.119 ns at the top, at SS, against 0.32 ns | 23, sign-off, 3027223 |
-| Clock slew at the pins | 60 ps at TT | 33.0 ps in the lane and at the top | 23, sign-off, 3027223 |
-| Lane starting utilization | 53% | 56.1% at floorplan, outside the check's band of 50% to 56% (open); the ECO keeps the released placement | 20, `make lane-floorplan-check` |
-| Outlines | lane at most 49,100 um2, top at most 277,000 um2 | lane 49,064 um2 (312.2 x 157.1 um), top 276,726 um2 (400.4 x 691.2 um), both as released and kept by the frozen checks | 23, sign-off goals and frozen check, 3027223 |
-| Channels between lanes | 12 um at most, plain | 10.092 um, no cell and no signal wire across; the top's placement and routing are release 1.0's | 13 |
-| No netlist instantiates `fakeram_256x128` | none | none; the ECO adds standard cells only | 20, `make check-kit`, `check-kit-views` |
-| Cells | lane about 26,000, top about 16,000 (limits allow twice) | lane 33,922 synthesized and 40,422 routed (40,415 in 1.0); top 28,479 synthesized and 62,674 routed, as released; engine 224,362 routed | 23, sign-off size and placement, 3027223 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | lane 28 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | 23, sign-off, 3027223 |
-| Workload power, typical | none | lane 155.19 mW, top 735.7 mW | 23, sign-off, 3027223 |
+| Lane setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +34.3 ps at SS (+137.4 at TT, +194.6 at FF) | 24, sign-off |
+| Lane hold at SS and FF | slack >= 0 | +56.7 ps at SS, +19.5 ps at FF | 24, sign-off |
+| Top setup at SS, 5% OCV | slack >= 0 at 1.0 ns | +2.4 ps at SS (+194.1 at TT, +265.4 at FF), where release 1.1 had +31.7; the worst path runs from `u_lane0/in_ready` to the patched `u_dispatch.in_lane_space[0]`; lanes timed by their hand-off views | 24, sign-off |
+| Top hold at SS and FF | slack >= 0 | +27.8 ps at SS, +7.7 ps at FF | 24, sign-off |
+| Flat timing across both levels | slack >= 0 | +4 ps setup at SS, +8 ps hold at FF, within 2 ps of the top's own report, on the hand-off SPEF of both ECO 2 levels and with the lanes' history banks at their 10% derate | 24, `make own-checks-eco2` |
+| West, east, ring port budgets | 400 ps, 450 ps, 5 ns outside | in the SDC of both modes, as released; the sign-off's SDC check passed 20 of 20 items at the lane and 21 of 21 at the top | 24, sign-off |
+| Port register skew | 5% of the period or 30 ps | lane 5.0 ps at SS, top 20.5 ps at SS | 24, sign-off |
+| Match latency, lane input to output | 9 cycles or fewer, without contention | 9 over 6,641 tokens without contention in the `latency` run, which now also holds the literal-field and Snappy-pair cases; 8 and 9 for the 46 first tokens behind an error stream (`drop_next`); 11 for 724 tokens marked for a bank conflict; 9 or 10 in the D1 streams and up to 11 in the `drop_token` population (open) | 24, lane bench, `make check-drop-latency-eco2` |
+| Lane throughput, literal runs | 16 bytes a cycle | 16.0, and 16.00 on a 64 KB run behind a 257-byte length field | 24, lane bench `workload`, `latency` |
+| Lane throughput, long bank-disjoint copies | 16 bytes a cycle | 16.0 (offsets 1 to 65,535) | 24, lane bench `workload`, `offsets` |
+| Tokens parsed per cycle | planned 3, accepted 2 to 4 | `TOKENS_PER_CYCLE` = 2 (run 04); 1.60 tokens and 8.00 bytes a cycle on a run of short tokens | 24, lane bench `tokens` |
+| Engine throughput, four streams | 64 bytes a cycle | 64.0 in the workload, and 64.00 over four literal runs at twelve alignments (`literal_rate`) | 24, top bench `workload`, `rule_broken,literal_rate` |
+| Scoreboard hit and stall decision | one cycle | assertion in `lzd_scoreboard`, which holds in every bench run | 24, sign-off bench |
+| SLVT share | at most 32% at each level | lane 7.42% of standard cells (3,048 of 41,058); top 7.66% (4,801 of 62,691) | 24, `make own-checks-eco2` |
+| Static IR drop, per rail | 2.5% in all (1.0% lane, 1.5% top) | lane 0.74% on VDD and 0.62% on VSS, top 1.09% and 1.07%; summed 1.83% on VDD and 1.69% on VSS. These assume 52 bump sites a net on a 50 um pitch with 24 um pads, which the processor must confirm. At the plan's 28 sites a net on a 100 um pitch with 16 um pads, release 1.1's top reads 2.37% on VDD and 2.04% on VSS (open) | 24, sign-off, `make own-checks-eco2`; the plan's sites: `signoff run --only ir` on `signoff/lzd_top_planned_bumps.toml`, 8687066 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over at every corner and mode; worst slew 0.256 ns in the lane and 0.119 ns at the top, at SS, against 0.32 ns | 24, sign-off |
+| Clock slew at the pins | 60 ps at TT | 39.7 ps in the lane, 33.0 ps at the top | 24, sign-off |
+| Lane starting utilization | 53% | 56.1% at floorplan, outside the check's band of 50% to 56% (open); release 1.2's lane takes the same floorplan | 24, CI, `make lane-floorplan-check` |
+| Outlines | lane at most 49,100 um2, top at most 277,000 um2 | lane 49,064 um2 (312.2 x 157.1 um), top 276,726 um2 (400.4 x 691.2 um), both as released and kept by the frozen checks | 24, sign-off goals and frozen check |
+| Channels between lanes | 12 um at most, plain | 10.092 um, no cell and no signal wire across; the top's placement and routing are release 1.0's but for the patch's cells in the strips | 13 |
+| No netlist instantiates `fakeram_256x128` | none | none | 24, `make check-kit` in CI |
+| Cells | lane about 26,000, top about 16,000 (limits allow twice) | lane 33,711 synthesized and 41,058 placed; top 28,489 synthesized and 62,691 placed; engine 226,923 placed | 24, sign-off size and placement |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | lane 28 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | 24, sign-off |
+| Workload power, typical | none | lane 154.86 mW, top 734.5 mW | 24, sign-off |
 
 ## Latency and throughput beside the pre-release plan
 
 Each measured figure comes from a bench run inside the whole sign-off of
-record 23. The plan's figure is the one it gave before the 256x128 macro
+record 24. The plan's figure is the one it gave before the 256x128 macro
 was withdrawn (doc/plan.rst, Latency and throughput against the plan).
 
-| Figure | Pre-release plan | Measured | Bench run and commit |
+| Figure | Pre-release plan | Measured | Bench run |
 | --- | --- | --- | --- |
-| Match latency, worst over tokens without contention | 9 cycles at most (8 planned) | 9 (6,454 tokens, lone and with later tokens in their input word) | lane `latency`, 3027223 |
-| Match latency of tokens marked for a bank conflict | no figure (the read waits) | 11 (724 tokens) | lane `latency`, 3027223 |
-| Lane throughput inside literal runs | 16 bytes a cycle | 16.0 | lane `workload`, 3027223 |
-| Lane throughput inside long bank-disjoint copies | 16 bytes a cycle | 16.0 | lane `workload`, `offsets`, 3027223 |
-| Engine throughput, four streams | 64 bytes a cycle | 64.0 | top `workload`, 3027223 |
-| Short-token rate | 3 tokens a cycle (`TOKENS_PER_CYCLE` = 3) | 1.60 tokens and 8.00 bytes a cycle, with `TOKENS_PER_CYCLE` = 2 | lane `tokens`, 3027223 |
-| Engine rate on short tokens in all four lanes | no figure | 25.25 bytes a cycle and 25.25 bytes a beat with input as fast as allowed; 22.22 and 23.68 with the fetch unit idle in 70% of cycles (1.0: 22.22 and 23.64) | top `mixed`, `short_tokens`, 3027223 |
+| Match latency, worst over tokens without contention | 9 cycles at most (8 planned) | 9 (6,641 tokens, lone and with later tokens in their input word) | lane `latency` |
+| Match latency of tokens marked for a bank conflict | no figure (the read waits) | 11 (724 tokens) | lane `latency` |
+| Lane throughput inside literal runs | 16 bytes a cycle | 16.0 | lane `workload` |
+| Lane throughput inside long bank-disjoint copies | 16 bytes a cycle | 16.0 | lane `workload`, `offsets` |
+| Engine throughput, four streams | 64 bytes a cycle | 64.0, and 64.00 over four literal runs at every alignment tried | top `workload`, `literal_rate` |
+| Short-token rate | 3 tokens a cycle (`TOKENS_PER_CYCLE` = 3) | 1.60 tokens and 8.00 bytes a cycle, with `TOKENS_PER_CYCLE` = 2 | lane `tokens` |
+| Engine rate on short tokens in all four lanes | no figure | 25.30 bytes a cycle and 25.30 a beat with input as fast as allowed; 22.46 and 23.66 with the fetch unit idle in 70% of cycles (release 1.1: 25.25, 22.22 and 23.68) | top `mixed`, `short_tokens` |
 
 ## Closed and open
 
 Closed at this commit:
-- The chained-token match latency (token-chaining review C4, latency review
-  L1). The interface bounds every match token without contention, and a
-  later token is never contention. Release 1.1's lane meets 9 cycles over
-  the chain-latency streams and the wider population, where release 1.0
-  gave 11 (record 23). `make check-chain-latency` keeps release 1.0's miss
-  for its lane, listed in `signoff/pending`.
-- Review C5 is answered: a Snappy element is that format's token, and
-  Snappy's 1.60 elements a cycle equal LZ4's 1.60 tokens a cycle.
+- Issue 20's defects, each mended at its cause and each with a test that
+  fails on release 1.1 and passes on release 1.2 (record 24,
+  `eco/eco2/README.rst`): no stream behind an error stream is dropped (a
+  two-bit stream count), a Snappy literal of 2^32 bytes ends in error with
+  its literals, a first beat bound under the binding rule never waits and
+  its binding shows at t+2, four literal streams hold 64 bytes a cycle at
+  every alignment tried, the LZ4 literal-length field is taken at up to 16
+  bytes a cycle, `warm` no longer stays set into later streams and the drop
+  starts a cycle sooner (the 46 tokens of `drop_next` meet 9 cycles), a
+  16-byte Snappy literal and its copy meet 9, and `relay_caught_up` holds
+  on legal input.
+- The interface's statements of issue 21 (Output beats, Errors, Latency and
+  throughput, Lane binding, Resets, Clock-domain crossings, Lane ports) and
+  the lane-state timing after the dispatcher's change (t+5 or u+6).
+- The floorplan check takes the listed utilization miss as a known item and
+  fails on any other floorplan or scan miss, with six new seeded faults;
+  every failed CI step fails CI.
+- Flat timing and the top's hand-off SDC derate the lanes' history banks by
+  10%, and the flat check fails on a macro timed without its derate.
+- The flops that ECO 1 and ECO 2 add to the lane (`warm`, the stream counts,
+  `literal_carry`) are on its scan chains, since the lane's own flow swaps
+  and stitches every flop of release 1.2's netlist.
+- The chained-token match latency (C4, L1) stays closed: 9 cycles over the
+  chain-latency streams on release 1.2's lane (`make
+  check-chain-latency-eco2`).
 - The output assembler's flush branch (`emit_flush`) is proved unreachable
-  on release 1.1's lane, and on release 1.0's RTL, by k-induction on the
-  segmenter, scoreboard, crossbar and assembler (`make
-  check-emit-flush-eco1`, three faulty tasks and a cover task). The branch
-  is kept in the RTL, because removing it would be a further change to the
-  released database. Coverage still lists it. The proof reads two input
-  rules: functional mode, and that a merged command's bytes fit the open
-  block.
+  on release 1.2's lane by k-induction (`make check-emit-flush-eco2`, three
+  faulty tasks and a cover task). The branch stays in the RTL and coverage
+  lists it.
 - Specification (`doc/plan.rst`, `doc/interface.rst`) and the review tables
-  (`doc/design_review.rst`): the first review's R1 to R11, the second
-  review's S1 to S6, the token-chaining review's C1 to C8, the latency
-  changes' review L1 to L6 and the release 1.1 flush review E1 to E20, each
-  tied to a test or a run. Every case of the flush review that a stream can
-  hold runs in the lane bench of release 1.1.
+  (`doc/design_review.rst`): R1 to R12, S1 to S6, C1 to C8, L1 to L6 and
+  E1 to E20, each tied to a test or a run. R12 enters the bump map's change
+  from the plan.
 - Reference model with its own tests (`model/`), and both testbenches,
-  twelve runs each, passing in the simulator and under sign-off. The lane
-  bench of release 1.1 classes every measured token by the interface's
-  contention rules, holds every token without contention to 9 cycles as it
-  is measured, and fails a short word inside a run whose words must fill.
-  The top bench's `short_tokens` test measures short tokens in all four
-  lanes at the write-back port.
+  twelve runs each within sign-off's limit, passing in the simulator and
+  under sign-off. Issue 20's cases ride on existing runs.
 - Full RTL of both levels, with `TOKENS_PER_CYCLE` = 2 (run 04), frozen at
-  88bd598 and changed up to release 1.0 as its records give. Release 1.1
-  adds one patch (`eco/eco1/lane_rtl.patch`), applied to a copy under
+  88bd598 and changed up to release 1.0 as its records give. Releases 1.1
+  and 1.2 add patches (`eco/eco1/`, `eco/eco2/`), applied to copies under
   `build/`, while `rtl/`, `tb/` and `constraints/` stay as released.
-- Constraints for `func` and `shift` at both levels; synthesis, scan swap
-  and stitching, floorplan, power grid, placement, clock tree, routing, ECO
-  and finishing stages for both levels, and the functional ECO stage of the
-  lane on its released routed database (`make layout-lane-eco1`), each
-  stage redone only when the content of its inputs changes.
-- Whole sign-off runs of release 1.0's levels and release 1.1's levels in
-  a fresh clone with an empty build folder by `make -j 2 signoff`, SIGNOFF
-  PASS at all four levels, the released levels' figures recorded in
-  `runs/signoff.csv` and the ECO levels signed off under the release bars
-  against the figures of the first try's recording runs (record 23, which
-  gives both tries and why the first was cut short).
-- The project's own checks of both releases (`scripts/checks.mk`): scan
-  shift through every chain, four-state reset checks, SLVT share, IR sum,
-  flat timing, the chain-latency check and the flush-branch proof.
-  Release 1.0's (`make own-checks`) passed 9 of 10 in record 23, the
-  chain-latency check failing as listed on 1.0's lane while its run on the
-  1.1 lane passed at 9 cycles. Release 1.1's (`make own-checks-eco1`)
-  passed 9 of 10: scan shift through the lane's 4 chains and the top's 32, both four-state checks on the patched RTL, the lane's SLVT share, the IR sum, flat timing, the chain-latency check at 9 cycles and the flush-branch proof; the drop-latency check failed at 11 cycles, as listed.
-- Hand-off: `make handoff` writes release 1.1 by default and release 1.0
-  with `HANDOFF_RELEASE=1.0`, from one set of rules: each level's routed
-  database (and DEF), GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and
-  both modes' SDC, with a manifest that names the release, its commit and
-  its levels' sign-off reports. `make handoff-read-back` runs 113 checks,
-  among them that each DEF and GDS is the one that sign-off judged, and
-  fails on each of six seeded faults (run on the views of both releases, those of 1.1 in record 23).
+- Constraints for `func` and `shift` at both levels; every layout stage of
+  both levels, ECO 1's patch of the routed lane, and ECO 2's lane flow inside
+  the released floorplan and patch of the routed top, each stage redone only
+  when the content of its inputs changes.
+- Whole recording sign-off runs of both release 1.2 levels, SIGNOFF PASS at
+  the lane and SIGNOFF PASS at the top (record 24). Releases 1.0 and
+  1.1 stay buildable and signed off as record 23 gives (`make signoff
+  SIGNOFF_RELEASES="1.0 1.1"`).
+- The project's own checks of release 1.2 (`make own-checks-eco2`):
+  scan shift through the lane's 4 chains and the top's 32, both four-state
+  checks on the patched RTL, the SLVT share of both levels, the IR sum, flat
+  timing, the chain-latency check at 9 cycles and the flush-branch proof
+  passed; the drop-latency check failed as listed, 10 of 11 (record 24).
+- Hand-off: `make handoff` writes release 1.2 by default, and 1.0 or 1.1
+  with `HANDOFF_RELEASE`, from one set of rules, with a manifest that names
+  the release, its commit and its levels' sign-off reports. `make
+  handoff-read-back` runs its checks and fails on each of six seeded
+  faults. On release 1.2's views: 113 of 113 checks, six of six faults caught (record 24).
 - Integration notes (`doc/integration.rst`), their measured tables written
-  by `make integration-figures`.
-- Every surviving mutant of sign-off's draws has a test or a decided proof
-  (record 15). The ECO adds no survivor at either level.
-- CI (`make ci`) runs both levels' mutants and both four-state checks, and
-  the ECO lane's lock, design and bench checks, its chain-latency check with
-  its fault, and the flush-branch proof.
+  by `make integration-figures` from record 24's build of release 1.2.
+- CI (`make ci`) runs release 1.2's function checks at both levels, the
+  four-state checks on its sources, release 1.0's lane flow through
+  placement with its floorplan check, ECO 2's lane flow through placement
+  with its equivalence proof, the early constraint checks, the chain-latency
+  check and the flush-branch proof.
 
 Open:
-- A lone token right behind a stream whose failing copy leads its last
-  input word waits for the parser to drop the rest of that word. Its first
-  match bytes leave after 10 to 13 cycles in release 1.0 and 10 or 11 in
-  release 1.1, against 9 (flush review D1). No flush can shorten a delay in
-  the parser, and the interface does not name dropped input as contention,
-  so the requirement's owner must judge it. `make check-drop-latency-eco1`
-  runs the 16 streams and fails, listed in `signoff/pending`.
-- Release 1.0's lane keeps its chained-token miss: 11 cycles for the first
-  of four matches at offset 32, and 10 or 11 for 54 of 153 tokens that
-  share their output word (`make check-chain-latency`, listed).
-- A lone token whose copy meets a bank conflict with the history writes of
-  its own literals takes up to 11 cycles (latency review L2). The
-  contention definition counts every bank conflict, so
-  `match_latency_conflict_cycles` (11) has no bound.
+- The first match token of a stream right behind an error stream whose
+  failing copy has bytes after it in that stream's last input word still
+  waits while the parser passes the rest of that word, when the token
+  reaches into its second input word. Behind a literal-free copy at offset
+  0 it takes 10 cycles (9 within one word); behind an offset above the
+  window or before the stream's first byte, 9 or 10 within one word and 10
+  or 11 reaching the second word, against 9 (D1, issue 20 item 6). Draining
+  the window in the cycle of the judgement gave 9 in a trial but loads the
+  parser-to-window loop. `make check-drop-latency-eco2` runs the D1 streams
+  (9 and 10) and the `drop_token` population (up to 11) and fails, listed
+  in `signoff/pending`. Releases 1.0 and 1.1 keep their larger figures
+  (`check-drop-latency-eco1`, listed).
+- The static drop figures assume 52 bump sites a net on a 50 um pitch with
+  24 um pads. The specification gives no bump density, so the processor
+  must confirm it. At the plan's 28 sites a net on a 100 um pitch with 16 um
+  pads the top reads 2.37% on VDD and 2.04% on VSS, against its 1.5%
+  (design review R12).
 - The lane's utilization at floorplan is 56.1%, outside the floorplan
   check's band around the specification's 53%, because the parser's
   whole-length lookups added about 1,100 cells inside the outline fixed at
-  RTL freeze. Listed in `signoff/pending`; CI counts it as open.
+  RTL freeze. Listed in `signoff/pending` under `lane-floorplan-check`; the
+  check prints it with its reason and passes, and fails on any other miss.
+- Release 1.0's lane keeps its chained-token miss (`make
+  check-chain-latency`, listed).
+- A lone token whose copy meets a bank conflict with the history writes of
+  its own literals takes up to 11 cycles (L2). The contention definition
+  counts every bank conflict, so `match_latency_conflict_cycles` (11) has
+  no bound.
 - `TOKENS_PER_CYCLE` is 2, not the planned 3: at 3 synthesis missed 1.0 ns
   by 8 ps and at 4 by 130 ps (run 04).
-- The new flop `warm` is on no scan chain, because a new stage would change
-  the length and inversion of every later stage of its chain. Scan can
-  neither set nor observe it, and its faults are tested by function alone.
-- The top's frozen check starts from the released routed netlist, not the
-  released DEF, because the check refuses a start that equals the final
-  layout and the top's final DEF is the released file. It keeps ports,
-  netlist and clock tree, while placement, pins, pin order and outline are
-  the released DEF's own.
-- Mutant survivors in sign-off's counts, which leave out RTL assertions and
-  the project's formal proofs: in the lane's draw the spare entry's flush
-  flag and the push-data select; in the top's draw three lane mutants that
-  RTL assertions catch when applied by hand (2, 4 and 10) and the
-  assembler's byte-10 select (93), which the held-bytes proof covers. That
-  proof rests on input rules read in the RTL, not proved. The draws hold no
-  mutant of `warm`. Of nine hand mutants of the new lines, two survive:
-  `~dropping` stuck at 1, which only moves the tokens of the listed
-  drop-latency miss, and a lost reset of `warm`, which the empty command
-  register clears anyway.
-- The top bench passes on release 1.0's RTL too, so only the lane bench
-  catches a fault that undoes the ECO.
-- Hold at the top is thin: +7.7 ps at FF in release 1.0, on a scan link
-  between two clock gates of the packer, and +7.7 ps
-  in release 1.1.
-- The routed engine holds 224,362
-  cells against the estimate of 120,000, most of the excess hold buffers on
-  scan links, FIFO macro pins and ports and buffers on the strips' long
-  wires (doc/plan.rst, Size as built). The synthesized netlists are within
-  the limits.
+- ECO 2's lane is not a cell-level patch of release 1.1's routed lane: that
+  patch copied the window's byte shifter and could not be placed or routed
+  (record 24). Its frozen check holds ports, pins, pin order and outline,
+  while its cells, clock tree and routing are new. The top's new register
+  `u_dispatch.space_phase` is on no scan chain.
+- The `literal_rate` test catches the packer half of the four-stream mend
+  at two of its twelve alignments only. The carry of a 2^32-byte Snappy
+  literal matters only at its 2^32nd byte, so no run reaches it and a
+  mutant of it survives.
+- The release bars (`--release`) and the CI, hand-off and read-back runs
+  were made once for release 1.2; the release bars not at all.
+- Mutant survivors in sign-off's counts: the lane's draw keeps the spare
+  entry's flush flag and the push-data select, as released; the top's draw keeps release 1.1's four: lane mutants 2, 4 and 10 and the assembler's byte-10 select (93). Record 15 gives their tests and proof on release 1.0's RTL; they were not applied again by hand on release 1.2.
+- Hold at the top is thin: +7.7 ps at FF, as in releases 1.0 and 1.1, on a scan link between two rows of the packer. Setup at the top is thin too: +2.4 ps at SS on the patched space bit of lane 0, whose path starts at the lane's `in_ready` pin.
+- The routed engine holds 226,923 cells against the estimate of 120,000, most of the excess hold buffers on scan links, FIFO macro pins
+  and ports and buffers on the strips' long wires (doc/plan.rst, Size as
+  built). The synthesized netlists are within the limits.
 - A stream of a format that no lane is set to waits at the head and blocks
   the port, and a fetch unit that breaks the binding rule can stop the
   engine for good; both are stated in the interface, not prevented.
 - The lane reads `in_count` on every word, so the interface requires 16 on
   every word before the last; the top always sends that.
-- The layout pictures are from the build of record 20. Release 1.1's lane
-  differs from it by the ECO's cells alone.
-- `make integration-figures` was not run for release 1.1, so the measured
-  tables of the integration notes are release 1.0's.
+- The top's picture is from the build of record 20; release 1.2 adds the
+  patch's cells in its west and east strips.
 
 ## Building and testing
 
@@ -238,62 +234,54 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock, design, bench, mutant and coverage checks of the sign-off
-command on both levels, the four-state checks of both levels and their seeded
-faults, the lane's flow through placement with its equivalence proof and
-floorplan check (and the check's seeded faults), the early constraint checks
-of both levels (the top synthesized with the lane as a box), the
-withdrawn-SRAM check and the model's tests. For release 1.1 it also runs
-`function-lane-eco1` (the ECO lane's lock, design and bench),
-`check-chain-latency-eco1` and `check-chain-latency-eco1-faults`, and
-`check-emit-flush-eco1`. The top's function checks, the longest step, run
-beside the others on 7 cores while the others take 8. A step that fails
-while `signoff/pending` lists it under its own name counts as open, not
-failed. `.ci/run` in a clean clone of eeddb59 passed 18 steps with the
-floorplan check open, in 17.5 minutes alone on 15 cores (record 23, second
-try), and in 19 minutes at f6771e7 beside a top's sign-off (first try).
+It first makes the patched sources, then runs the lock, design, bench,
+mutant and coverage checks of the sign-off command on both release 1.2
+levels, the four-state checks on release 1.2's sources and their seeded
+faults, release 1.0's lane flow through placement with its equivalence
+proof and floorplan check (and the check's seeded faults), the early
+constraint checks of both levels (the top synthesized with the lane as a
+box), the withdrawn-SRAM check, the model's tests, and release 1.2's lane
+flow through placement with its equivalence proof, chain-latency check and
+flush-branch proof. That lane's floorplan takes its pins from release 1.1's
+routed lane, so CI also routes release 1.0's lane and patches it as ECO 1
+does. The top's function checks, the longest step, run beside the others on
+7 cores while the others take 8. Every failed step fails CI. `.ci/run` in a
+clean clone of 560cd82 passed 18 steps in 17.3 minutes, beside a lane's
+sign-off on 6 cores (record 24).
 
-    make -j 2 signoff SIGNOFF_CORES=12 SIGNOFF_LANE_CORES=5
+    make signoff SIGNOFF_CORES=12 SIGNOFF_LANE_CORES=6
 
-rebuilds release 1.0's levels and release 1.1's ECO levels from a clean
-checkout to GDS with their views, runs the whole sign-off of each with
-`--record` (which writes `runs/signoff.csv`) and then the own checks of
-both releases. The ECO lane is built from the released routed lane, and the
-ECO top from the released top's routed database, so the released layouts
-come first. The two lanes' sign-offs run side by side with
-`SIGNOFF_LANE_CORES` each, then the ECO top's and the released top's one
-after the other with `SIGNOFF_CORES`: a top's whole sign-off takes up to
-about 30 GB, and two at once ran out of the machine's 47 GB. A lane's
-takes about 3.3 GB a core: at 7 cores each, two lanes started together used
-up the machine and the kernel killed one, while at 5 each they peaked at
-34 GB (record 23). `SIGNOFF_LANE_CORES` defaults to half of
-`SIGNOFF_CORES`. With `SIGNOFF_ECO1_RECORD=--release` the ECO levels are
-signed off under the release bars instead, against the figures already in
-`runs/signoff.csv`, as in record 23's second try. After a recording run,
-commit `runs/signoff.csv`, then
+rebuilds release 1.2's levels from a clean checkout to GDS with their views,
+runs the whole sign-off of each with `--record` (which writes
+`runs/signoff.csv`) and then release 1.2's own checks. Its lane is laid out
+inside release 1.1's floorplan and its top patched on release 1.0's routed
+top, so those layouts are built first. A top's whole sign-off takes up to
+about 34 GB and a lane's about 3.3 GB a core, so no two tops run at once.
+`SIGNOFF_RELEASES="1.0 1.1 1.2"` signs off all three releases, one after
+the other, with the lanes of a release before its top. In record 24 on 15
+cores the layouts of all three releases took 16 for releases 1.0 and 1.1 and 13 more for release 1.2 minutes from an
+empty build folder, the ECO 2 lane's sign-off 24 and the top's 49.
+After a recording run, commit `runs/signoff.csv`, then
 
     make release
 
-runs the whole sign-off of both ECO levels again with `--release`, which
-compares every recorded figure with the committed `runs/signoff.csv`,
-builds and reads back the hand-off of release 1.1, and runs the own checks. `make release
-RELEASE_LEVELS=1.0` does the same for release 1.0's levels. In record 23's
-second try, on 15 cores, the layouts of all four levels took 16 minutes, the
-two lanes' sign-offs side by side 37 and 38, the ECO top's 79 and the
-released top's 72, and the own checks of both releases under 3; the
-hand-off and its read-back took 7 minutes more.
+runs the whole sign-off of both release 1.2 levels again with `--release`,
+which compares every recorded figure with the committed `runs/signoff.csv`,
+builds and reads back the hand-off of release 1.2, and runs its own checks.
+`make release RELEASE_LEVELS=1.0` or `1.1` does the same for an earlier
+release.
 
-`make handoff` collects the hand-off views of release 1.1 under
-`build/handoff/` with a manifest, and `make handoff HANDOFF_RELEASE=1.0`
-those of release 1.0. `make handoff-read-back` reads them back in OpenROAD
-and KLayout, with the same `HANDOFF_RELEASE`. The integration notes are in
-`doc/integration.rst`, and the ECO's own notes and make targets in
-`eco/eco1/README.rst`.
+`make handoff` collects the hand-off views of release 1.2 under
+`build/handoff/` with a manifest, and `make handoff HANDOFF_RELEASE=1.0` or
+`1.1` those of an earlier release. `make handoff-read-back` reads them back
+in OpenROAD and KLayout, with the same `HANDOFF_RELEASE`. The integration
+notes are in `doc/integration.rst`, and the ECOs' own notes and make targets
+in `eco/eco1/README.rst` and `eco/eco2/README.rst`.
 
 The project needs the `signoff` command (sign-off), the four tools listed in
 `tools/README.rst` (synthesis, layout, simulation, equivalence), OpenROAD and
 KLayout for pictures, the GDS merge, the hand-off SPEF and the read-back,
-Verilator, SymbiYosys for three proofs, `patch` for the ECO's sources, and
+Verilator, SymbiYosys for three proofs, `patch` for the ECOs' sources, and
 Python 3 with pytest, lz4 and python-snappy (`.ci/run` installs the Python
 packages). `build/` holds every result and is never committed.
 
@@ -303,30 +291,46 @@ packages). `build/` holds every result and is never committed.
 | --- | --- |
 | `rtl/` | SystemVerilog of release 1.0, locked: `common/` wrappers, `lane/` the partition, `top/` the top |
 | `tb/` | Testbenches, macro models, scan and four-state benches, two formal proofs, locked |
-| `eco/` | Release 1.1's ECO: the lane RTL patch, the test patches, the changed registers and the ECO's notes |
-| `designs/` | Design files of the lane and of both ECO levels, which the sign-off configurations name (the top's is `design.json`) |
+| `eco/` | The ECOs of releases 1.1 (`eco1/`) and 1.2 (`eco2/`): RTL and test patches, changed registers and notes |
+| `designs/` | Design files of the lane and of the ECO levels, which the sign-off configurations name (the top's is `design.json`) |
 | `model/` | Reference decoder, stream builders, case generators and their tests |
 | `tests/` | Generated cases (`cases/`) and the own checks' bad inputs (`own/`) |
 | `constraints/` | SDC by level and mode, locked |
-| `flow/` | Kit set-up, the layout stages of both levels and the lane's ECO stages |
+| `flow/` | Kit set-up, the layout stages of both levels and the ECO stages |
 | `tools/` | Everything that names the tools, with their versions |
-| `signoff/` | Sign-off configurations of both releases, locked limits and the pending list |
+| `signoff/` | Sign-off configurations of all three releases, locked limits and the pending list |
 | `scripts/` | The project's own checks, hand-off manifest and read-back |
 | `doc/` | Plan, interface, integration notes, review tables |
 | `runs/` | Run table and records |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit b6ea46d (record 22). Its `rtl/`, `tb/` and
-`constraints/` are the locked folders of this repository, and `make
-signoff` still builds and signs off its levels beside release 1.1's.
+Release 1.1 is commit 3027223 (record 23). It changes release 1.0's lane by
+ECO 1 (`eco/eco1/`), which flags the first copy after an idle cycle so that
+a match token whose first match bytes share an output word with later
+tokens leaves within 9 cycles. Its top is release 1.0's netlist and routed
+database with the ECO 1 lane merged in.
 
 | Item | State |
 | --- | --- |
-| `make signoff`, fresh clone, empty build folder | both levels SIGNOFF PASS at f58d443, figures recorded (record 22); again at 3027223 beside release 1.1's levels, both SIGNOFF PASS with the recorded figures unchanged (record 23) |
+| `make -j 2 signoff`, fresh clone, empty build folder | SIGNOFF PASS at all four levels of releases 1.0 and 1.1, the ECO levels under the release bars (record 23) |
+| Hand-off read-back | 113 of 113 checks, and all six seeded faults caught (record 23) |
+| Lane | setup +27.7 ps at SS, hold +22.3 ps at FF, 40,422 routed cells, mutants 28 of 30 and 20 of 20 |
+| Top | setup +31.7 ps at SS, hold +7.7 ps at FF, 62,674 routed cells, mutants 27 of 30 and 19 of 20 |
+| IR drop summed | 1.75% on VDD, 1.65% on VSS |
+| Targets open | the drop-latency miss (10 or 11 cycles); lane utilization at floorplan; and the defects that issue 20 found and release 1.2 mends |
+
+## Release 1.0
+
+Release 1.0 is commit b6ea46d (record 22). Its `rtl/`, `tb/` and
+`constraints/` are the locked folders of this repository.
+
+| Item | State |
+| --- | --- |
+| `make signoff`, fresh clone, empty build folder | both levels SIGNOFF PASS at f58d443, figures recorded (record 22); again at 3027223 beside release 1.1's levels, with the recorded figures unchanged (record 23) |
 | `signoff run --release`, both levels | both SIGNOFF PASS at b6ea46d, every recorded figure within its bar of the record (record 22) |
-| Hand-off read-back | 108 of 108 checks at b6ea46d (record 22); 113 of 113 with the checks of release 1.1's read-back, on the build of record 22's commit |
+| Hand-off read-back | 108 of 108 checks at b6ea46d (record 22); 113 of 113 with release 1.1's checks |
 | Lane | setup +28.2 ps at SS, hold +22.3 ps at FF, 40,415 routed cells, mutants 28 of 30 and 20 of 20 |
 | Top | setup +31.7 ps at SS, hold +7.7 ps at FF, 62,674 routed cells, mutants 27 of 30 and 19 of 20 |
 | IR drop summed | 1.75% on VDD, 1.65% on VSS |
-| Targets open | match latency of a token that shares its output word with later tokens (11 cycles against 9), fixed in release 1.1; the drop-latency miss; lane utilization at floorplan (56.1% against 53%) |
+| Targets open | the chained-token latency (11 cycles), fixed in release 1.1; the drop-latency miss; lane utilization at floorplan |
