@@ -184,7 +184,7 @@ eco1-sources: $(ECO1_SRC)/.ready
 # The ECO lane's synthesis and its stage on the released routed lane
 -include flow/lane_eco1.mk
 
-# Release 1.2: the functional ECO of issue 20
+# Release 1.2: ECO 2 of the lane and the top
 # Its patches apply on top of ECO 1's, to a copy of its own, which the ECO 2
 # levels' synthesis, benches and sign-off read.
 ECO2_DIR := $(BUILD)/eco2

@@ -161,7 +161,7 @@ failed. The flat run and the top's hand-off SDC derate the lanes' banks by
 drop at the plan's 28 bump sites a net on a 100 um pitch with 16 um pads is
 2.37% on VDD and 2.04% on VSS at the top alone, against 1.5%, so the 50 um
 array stays as an assumption for the processor to confirm (design review
-R12). The commits of section 9 of issue 20 give the runs.
+R12). The commits of these three changes give their runs.
 
 Sign-off
 --------
@@ -276,7 +276,10 @@ other's copy. CI now makes the patched sources before its steps start. The
 second trial, in a clean clone of 560cd82 with an empty build folder,
 passed 18 of 18 in 17.3 minutes beside the lane's sign-off on 6 cores: the
 ECO 2 lane flow through placement took 432 s, since it routes release 1.0's
-lane and patches it first, and the top's function checks 995 s.
+lane and patches it first, and the top's function checks 995 s. A third
+trial, in a clean clone of cfc64e1 after the top patch's mend, which
+changed the shared ECO scripts, passed 18 of 18 in 15.8 minutes beside the
+hand-off's seeded-fault run.
 
 What was not run
 ----------------

@@ -48,7 +48,7 @@ at floorplan stays above its band; both are listed under Closed and open.
 | Release bars (`--release`) | not run for release 1.2; the recorded figures in `runs/signoff.csv` are the first of these levels |
 | Hand-off views and manifest (`make handoff`) | release 1.2, manifest naming e7d125b and the ECO 2 levels' reports; the read-back passed 113 of 113 checks and caught all six seeded faults (record 24) |
 | Own checks (`make own-checks-eco2`) | 10 of 11 after the sign-off runs: scan shift, four-state, SLVT, IR sum, flat timing, chain latency (9 cycles) and the flush-branch proof pass; `check-drop-latency-eco2` fails as listed (the D1 streams at 9 and 10 cycles, and `drop_token` at 10 until the bench stops at its 20th failure) |
-| CI (`.ci/run`) | passed in a clean clone of 560cd82 with an empty build folder: 18 passed, 0 failed, 17.3 minutes, beside the lane's sign-off on 6 cores (record 24) |
+| CI (`.ci/run`) | passed in a clean clone of cfc64e1 with an empty build folder: 18 passed, 0 failed, 15.8 minutes, beside the hand-off's seeded-fault run (record 24); later commits change documents and records only |
 | Targets met | every row of the table below but those marked open |
 | Targets open | match latency of the first token behind some error streams (10 or 11 cycles against 9); lane utilization at floorplan (56.1% against 53%); static drop at the plan's bump sites (met only with the assumed 50 um bump array) |
 
@@ -106,7 +106,7 @@ was withdrawn (doc/plan.rst, Latency and throughput against the plan).
 ## Closed and open
 
 Closed at this commit:
-- Issue 20's defects, each mended at its cause and each with a test that
+- The defects of release 1.1 that ECO 2 mends, each at its cause and each with a test that
   fails on release 1.1 and passes on release 1.2 (record 24,
   `eco/eco2/README.rst`): no stream behind an error stream is dropped (a
   two-bit stream count), a Snappy literal of 2^32 bytes ends in error with
@@ -117,7 +117,7 @@ Closed at this commit:
   starts a cycle sooner (the 46 tokens of `drop_next` meet 9 cycles), a
   16-byte Snappy literal and its copy meet 9, and `relay_caught_up` holds
   on legal input.
-- The interface's statements of issue 21 (Output beats, Errors, Latency and
+- The interface's corrected statements and closed gaps (Output beats, Errors, Latency and
   throughput, Lane binding, Resets, Clock-domain crossings, Lane ports) and
   the lane-state timing after the dispatcher's change (t+5 or u+6).
 - The floorplan check takes the listed utilization miss as a known item and
@@ -141,7 +141,7 @@ Closed at this commit:
   from the plan.
 - Reference model with its own tests (`model/`), and both testbenches,
   twelve runs each within sign-off's limit, passing in the simulator and
-  under sign-off. Issue 20's cases ride on existing runs.
+  under sign-off. ECO 2's cases ride on existing runs.
 - Full RTL of both levels, with `TOKENS_PER_CYCLE` = 2 (run 04), frozen at
   88bd598 and changed up to release 1.0 as its records give. Releases 1.1
   and 1.2 add patches (`eco/eco1/`, `eco/eco2/`), applied to copies under
@@ -179,7 +179,7 @@ Open:
   reaches into its second input word. Behind a literal-free copy at offset
   0 it takes 10 cycles (9 within one word); behind an offset above the
   window or before the stream's first byte, 9 or 10 within one word and 10
-  or 11 reaching the second word, against 9 (D1, issue 20 item 6). Draining
+  or 11 reaching the second word, against 9 (D1). Draining
   the window in the cycle of the judgement gave 9 in a trial but loads the
   parser-to-window loop. `make check-drop-latency-eco2` runs the D1 streams
   (9 and 10) and the `drop_token` population (up to 11) and fails, listed
@@ -246,8 +246,7 @@ flush-branch proof. That lane's floorplan takes its pins from release 1.1's
 routed lane, so CI also routes release 1.0's lane and patches it as ECO 1
 does. The top's function checks, the longest step, run beside the others on
 7 cores while the others take 8. Every failed step fails CI. `.ci/run` in a
-clean clone of 560cd82 passed 18 steps in 17.3 minutes, beside a lane's
-sign-off on 6 cores (record 24).
+clean clone of cfc64e1 passed 18 steps in 15.8 minutes (record 24).
 
     make signoff SIGNOFF_CORES=12 SIGNOFF_LANE_CORES=6
 
@@ -318,7 +317,7 @@ database with the ECO 1 lane merged in.
 | Lane | setup +27.7 ps at SS, hold +22.3 ps at FF, 40,422 routed cells, mutants 28 of 30 and 20 of 20 |
 | Top | setup +31.7 ps at SS, hold +7.7 ps at FF, 62,674 routed cells, mutants 27 of 30 and 19 of 20 |
 | IR drop summed | 1.75% on VDD, 1.65% on VSS |
-| Targets open | the drop-latency miss (10 or 11 cycles); lane utilization at floorplan; and the defects that issue 20 found and release 1.2 mends |
+| Targets open | the drop-latency miss (10 or 11 cycles); lane utilization at floorplan; and the defects that release 1.2 mends |
 
 ## Release 1.0
 
