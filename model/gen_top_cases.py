@@ -39,7 +39,8 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from lzd_model import LZ4, SNAPPY, build_lz4, build_snappy, decode, encode_lz4, encode_snappy, stream_length  # noqa: E402
+from lzd_model import (LZ4, SNAPPY, build_lz4, build_snappy, decode, encode_lz4, encode_snappy,  # noqa: E402
+                       stream_length, varint)
 
 MAGIC = 0x4C5A4454
 NONE = 0xFFFFFFFF
@@ -733,6 +734,32 @@ def case_relay_error_eco2():
     write_case("relay_error_eco2", streams, 30)
 
 
+def case_lane_cases_eco2():
+    rng = random.Random(31)
+    # One stream at a time on lane 0, each failing stream followed by a clean
+    # one. LZ4 first: the token f0 with a literal-length field of n bytes of
+    # ff, its closing byte and 100 literals, cut by in_last inside the run.
+    # The fetch unit pauses after the beat that holds the closing byte, so the
+    # literals in that beat meet the flush bound.
+    streams = []
+    for size in (16, 256, 1024):
+        data = b"\xf0" + b"\xff" * size + bytes([rng.randint(0, 254)]) + text(rng, 100)
+        streams.append(Stream(0x40 + len(streams), data, gaps=[(size + 1) // LINE]))
+        streams.append(Stream(0x40 + len(streams), encode_lz4(text(rng, 300))))
+
+    # Snappy: the literal tag fc with the length bytes ff ff ff ff (2^32),
+    # n literals and in_last
+    for count in (1, 15, 47, 64, 200):
+        data = varint(1 << 32) + b"\xfc\xff\xff\xff\xff" + binary(rng, count)
+        streams.append(Stream(0x40 + len(streams), data, fmt=SNAPPY))
+        streams.append(Stream(0x40 + len(streams), encode_snappy(text(rng, 300)), fmt=SNAPPY))
+
+    for failing, clean in zip(streams[::2], streams[1::2]):
+        assert failing.cause == 3 and len(failing.output) in (1, 15, 47, 64, 100, 200) and clean.cause is None
+    assert all(stream.gaps[0][1] > 0 for stream in streams[:6:2])
+    write_case("lane_cases_eco2", streams, 31)
+
+
 def main(folder=None):
     global FOLDER
     if folder is not None:
@@ -756,6 +783,7 @@ def main(folder=None):
     case_late_free_eco2()
     case_literal_rate_eco2()
     case_relay_error_eco2()
+    case_lane_cases_eco2()
 
 
 if __name__ == "__main__":

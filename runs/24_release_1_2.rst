@@ -62,6 +62,15 @@ Each test below failed on the release 1.1 sources and passed on ECO 2's
      - the assertion accepts a last word that carries its own error
      - ``relay_error``: fails in 4 of 32 streams; pass
 
+The lane's cases of the 2^32-byte Snappy literal and of the long LZ4
+literal-length fields also run at the engine's ports, in the top bench's
+``lane_cases`` test outside sign-off's list (``make check-lane-cases-eco2``).
+On release 1.1's sources the 256- and 1,024-byte fields left their first
+bytes 262 and 982 cycles after the closing beat, the cut literals of 1 and
+15 bytes were lost and the stream of 47 hung the engine (5 bench errors); on
+release 1.2's the first bytes left after 22 cycles and every stream and the
+clean one behind it came out right.
+
 Two tests were strengthened after a first try. With the ECO 2 lane the
 literal field no longer fills the input FIFOs, so the first
 ``literal_rate`` cases passed with the released dispatcher. The cases now

@@ -56,7 +56,8 @@ own-checks-eco1: $(BUILD)/eco1/src/.ready
 # floorplan and the top patched on its released routed database. The
 # drop-latency runs hold the tokens behind an error stream that still miss.
 OWN_CHECKS_ECO2 ?= check-scan-lane check-scan-top check-xcheck-lane check-xcheck-top check-slvt-lane check-slvt-top \
-                   check-ir-sum check-flat-top check-chain-latency-eco2 check-emit-flush-eco2 check-drop-latency-eco2
+                   check-ir-sum check-flat-top check-chain-latency-eco2 check-emit-flush-eco2 check-drop-latency-eco2 \
+                   check-lane-cases-eco2
 ECO2_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks_eco2 XCHECK_RTL_ROOT=$(BUILD)/eco2/src \
   LANE_FINAL_NETLIST=$(BUILD)/lzd_lane_eco2/layout/final.v LANE_SLVT_NETLIST=$(BUILD)/lzd_lane_eco2/layout/final.v \
   TOP_FINAL_NETLIST=$(BUILD)/lzd_top_eco2/layout/final.v TOP_SLVT_NETLIST=$(BUILD)/lzd_top_eco2/layout/final.v \
@@ -68,7 +69,8 @@ own-checks-eco2: $(BUILD)/eco2/src/.ready
 	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) own-checks OWN_CHECKS="$(OWN_CHECKS_ECO2)" $(ECO2_CHECK_VARS)
 
 .PHONY: own-checks own-checks-eco1 own-checks-eco2 own-check-faults $(OWN_CHECKS) $(OWN_CHECK_FAULTS) check-flat-lane top-stand-in \
-        check-drop-latency-eco1 check-emit-flush-eco1 check-xcheck-eco2 check-chain-latency-eco2 check-emit-flush-eco2 check-drop-latency-eco2
+        check-drop-latency-eco1 check-emit-flush-eco1 check-xcheck-eco2 check-chain-latency-eco2 check-emit-flush-eco2 check-drop-latency-eco2 \
+        check-lane-cases-eco2
 
 # Scan shift at 100 MHz through every chain
 check-scan-lane:
@@ -151,6 +153,33 @@ check-drop-latency-eco2: $(BUILD)/eco2/src/.ready
 	python3 scripts/check_chain_latency.py --design $(ECO2_LANE_DESIGN) --run drop_token --cases lane_drop_token_eco2.hex \
 	  --work $(CHECKS_DIR)/lzd_lane_eco2/drop_token || status=1; \
 	exit $$status
+
+# Lane defects at the engine's ports, a run outside the sign-off bench's list:
+# Snappy literals of length 2^32 and long LZ4 literal-length fields, each
+# failing stream with a clean one behind it on lane 0. The sources come from
+# the ECO 2 top's design file, rooted at LANE_CASES_SOURCES.
+ECO2_TOP_DESIGN := designs/lzd_top_eco2.json
+LANE_CASES_SOURCES ?= $(BUILD)/eco2/src
+LANE_CASES_WORK ?= $(CHECKS_DIR)/lzd_top_eco2/lane_cases
+LANE_CASES_CELLS := $(ASAP7_SOURCE)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+check-lane-cases-eco2: $(BUILD)/eco2/src/.ready
+	@mkdir -p $(LANE_CASES_WORK)
+	@log=$(LANE_CASES_WORK)/lane_cases.log; \
+	sources=$$(python3 -c 'import glob, json, sys; design = json.load(open(sys.argv[1])); \
+	  found = [sorted(glob.glob(pattern.replace("build/eco2/src", sys.argv[2], 1))) for pattern in design["files"]]; \
+	  missing = [pattern for pattern, paths in zip(design["files"], found) if not paths]; \
+	  sys.exit(f"nothing matches {missing}") if missing else print(" ".join(dict.fromkeys(sum(found, []))))' \
+	  $(ECO2_TOP_DESIGN) $(LANE_CASES_SOURCES)) || { echo "lane cases of $(ECO2_TOP_DESIGN): FAIL, no sources"; exit 1; }; \
+	for needed in $(LANE_CASES_SOURCES)/tb/lzd_top_tb.sv tests/cases/top_lane_cases_eco2.hex $(LANE_CASES_CELLS); do \
+	  [[ -f $$needed ]] || { echo "lane cases of $(ECO2_TOP_DESIGN): FAIL, $$needed is missing"; exit 1; }; done; \
+	status=0; \
+	tools/sim/run.sh rtl lzd_top_tb $$log 300 +test=lane_cases $$sources $(TOP_MACRO_MODELS) $(LANE_CASES_CELLS) \
+	  $(LANE_CASES_SOURCES)/tb/lzd_top_tb.sv || status=$$?; \
+	grep -E "^(BENCH|lane cases|simulation of)" $$log | head -60 || true; \
+	if [[ $$status -eq 0 ]] && grep -qx "BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then \
+	  echo "lane cases on $(LANE_CASES_SOURCES): PASS, log $$log"; \
+	else echo "lane cases on $(LANE_CASES_SOURCES): FAIL (simulator status $$status), log $$log"; exit 1; fi
 
 # SLVT share of each level's standard cells
 check-slvt-lane:

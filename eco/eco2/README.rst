@@ -74,7 +74,9 @@ Patches
        cases, and the output-bound probe
    * - ``top_tb.patch``
      - the top bench's ``late_free``, ``literal_rate`` and ``relay_error``
-       tests
+       tests, and ``lane_cases``, the Snappy 2^32 literal and the long LZ4
+       literal-length fields at the engine's ports, which
+       ``check-lane-cases-eco2`` runs outside sign-off's list
    * - ``formal_tb.patch``
      - the flush-branch proof's harness, for the two-bit stream ports
 
@@ -124,8 +126,9 @@ Make targets
    * - ``function-lane-eco2``, ``function-top-eco2``
      - lock, design, bench, mutants and coverage of each level
    * - ``check-chain-latency-eco2``, ``check-emit-flush-eco2``,
-       ``check-drop-latency-eco2``
+       ``check-drop-latency-eco2``, ``check-lane-cases-eco2``
      - the chain-latency run, the flush-branch proof and the listed
-       drop-latency runs on the ECO 2 lane
+       drop-latency runs on the ECO 2 lane, and the lane cases at the
+       engine's ports
    * - ``own-checks-eco2``
      - the project's own checks on the ECO 2 levels

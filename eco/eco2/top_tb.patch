@@ -133,7 +133,7 @@
        st_open_cycle[s] = core_cycle;
        st_open_time[s] = $realtime;
      end
-@@ -2189,6 +2199,133 @@
+@@ -2189,6 +2199,166 @@
      check_registers("short tokens");
    endtask
  
@@ -264,16 +264,50 @@
 +    check_registers("stream error relayed");
 +  endtask
 +
++  // One stream at a time, so each goes to lane 0 and the clean stream behind a failing one runs on the lane
++  // it left. The LZ4 streams cut a literal run after a long literal-length field, and their gap after the
++  // beat that closes the field holds the literals of that beat to the flush bound. The Snappy streams cut a
++  // literal of length 2^32.
++  task automatic test_lane_cases();
++    string what;
++    load_case("lane_cases_eco2");
++    for (int s = 0; s < stream_total; s++) begin
++      what = $sformatf("lane cases, stream %0d", s);
++      if (s == 0 || st_format[s] != st_format[s - 1]) begin
++        configure(st_format[s], st_window[s]);
++        settle_config();
++      end
++      release_stream(s);
++      wait_done(4000, what);
++      expect_lane(s, 0, what);
++      $display("%s (ID %0d, format %0d): first beat in cycle %0d, in_last in %0d, first out in %0d, done in %0d, %0d bytes",
++               what, st_id[s], st_format[s], st_first_cycle[s], st_last_cycle[s], st_first_out[s], st_done_cycle[s],
++               st_received[s]);
++      if (st_gap_total[s] > 0)
++        $display("%s: first out beat %0d cycles after the beat before the input gap", what,
++                 st_first_out[s] - (st_hold_until[s] - GAP_HOLD_CYCLES));
++      wait_lanes_free(what);
++      if (st_cause[s] != NONE) begin
++        repeat (CDC_RING_CYCLES + 2) @(posedge ring_clk);
++        ring_check(0, REG_STATUS, {29'b0, 2'(st_cause[s]), 1'b1}, what);
++        ring_write(0, REG_STATUS, 32'h0000_0001);
++        expect_error[0] = 1'b0;
++      end
++    end
++    check_registers("lane cases");
++  endtask
++
    // Watchdog
    initial begin
      #(100_000.0);
-@@ -2215,6 +2352,9 @@
+@@ -2215,6 +2385,10 @@
        "status_latency":    test_status_latency();
        "core_reset_config": test_core_reset_config();
        "short_tokens":      test_short_tokens();
 +      "late_free":         test_late_free();
 +      "literal_rate":      test_literal_rate();
 +      "relay_error":       test_relay_error();
++      "lane_cases":        test_lane_cases();
        default:             fail($sformatf("unknown test %s", name));
      endcase
      wait_cycles(100);

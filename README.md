@@ -116,7 +116,10 @@ Closed at this commit:
   bytes a cycle, `warm` no longer stays set into later streams and the drop
   starts a cycle sooner (the 46 tokens of `drop_next` meet 9 cycles), a
   16-byte Snappy literal and its copy meet 9, and `relay_caught_up` holds
-  on legal input.
+  on legal input. The 2^32-byte Snappy literal and the long LZ4
+  literal-length fields are also run at the engine's ports (`make
+  check-lane-cases-eco2`: pass on release 1.2, 5 bench errors and a hang
+  on release 1.1's sources).
 - The interface's corrected statements and closed gaps (Output beats, Errors, Latency and
   throughput, Lane binding, Resets, Clock-domain crossings, Lane ports) and
   the lane-state timing after the dispatcher's change (t+5 or u+6).
@@ -159,6 +162,8 @@ Closed at this commit:
   checks on the patched RTL, the SLVT share of both levels, the IR sum, flat
   timing, the chain-latency check at 9 cycles and the flush-branch proof
   passed; the drop-latency check failed as listed, 10 of 11 (record 24).
+  The lane-cases check at the engine's ports, added to the list after that
+  run, passed on its own.
 - Hand-off: `make handoff` writes release 1.2 by default, and 1.0 or 1.1
   with `HANDOFF_RELEASE`, from one set of rules, with a manifest that names
   the release, its commit and its levels' sign-off reports. `make
