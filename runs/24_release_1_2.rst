@@ -288,13 +288,17 @@ ECO 2 lane flow through placement took 432 s, since it routes release 1.0's
 lane and patches it first, and the top's function checks 995 s. A third
 trial, in a clean clone of cfc64e1 after the top patch's mend, which
 changed the shared ECO scripts, passed 18 of 18 in 15.8 minutes beside the
-hand-off's seeded-fault run.
+hand-off's seeded-fault run, and a fourth, of df234bc with the engine-level
+lane cases in the top bench, 18 of 18 in 15.5 minutes beside the lane's
+release run.
 
 What was not run
 ----------------
 
-The release bars (``--release``) were not run on the ECO 2 levels, so their
-recorded figures have not been compared with a second build. The project's
+``signoff run -j 6 signoff/lzd_lane_eco2.toml --release`` on the same build
+at df234bc ended in SIGNOFF PASS, 30 passed, with 'record 20 of 20 items
+passed'. The release bars were not run on the top, and no recorded figure
+has been compared with a second build. The project's
 own equivalence run of the patched top (``make equiv-top-eco2``) was stopped
 unfinished; the sign-off's equivalence check proved that netlist. The
 layouts of releases 1.0 and 1.1 were rebuilt, but their levels were not

@@ -45,10 +45,10 @@ at floorplan stays above its band; both are listed under Closed and open.
 | Release commit | e7d125b, where the ECO 2 top was built and signed off; the lane was signed off at ac47813, whose lane flow and sources e7d125b keeps, and the commits after e7d125b change records and documents only |
 | Change from release 1.1 | the RTL patches `eco/eco2/lane_rtl.patch` (parser, segmenter) and `eco/eco2/top_rtl.patch` (dispatcher, packer, one assertion), with test patches and cases for each defect |
 | Sign-off, both ECO 2 levels with `--record` | `make signoff SIGNOFF_CORES=12 SIGNOFF_LANE_CORES=6` at ac47813 built the ECO 2 levels from the released layouts, rebuilt from an empty build folder before it, and signed off `lzd_lane_eco2`: SIGNOFF PASS, 29 passed. Its top run failed equivalence on `u_dispatch.in_lane_space[3]`; after the patch's mend at e7d125b, `make layout-top-eco2` redid the top's stages and `signoff run -j 12 signoff/lzd_top_eco2.toml -D lane=build/lzd_lane_eco2 --record`, the command that `make signoff` runs for the top, gave SIGNOFF PASS, 30 passed, in 49 minutes (record 24) |
-| Release bars (`--release`) | not run for release 1.2; the recorded figures in `runs/signoff.csv` are the first of these levels |
+| Release bars (`--release`) | `signoff run -j 6 signoff/lzd_lane_eco2.toml --release` on the same build at df234bc: SIGNOFF PASS, 30 passed, the record check finding all 20 of its items as recorded (record 24); not run on the top |
 | Hand-off views and manifest (`make handoff`) | release 1.2, manifest naming e7d125b and the ECO 2 levels' reports; the read-back passed 113 of 113 checks and caught all six seeded faults (record 24) |
 | Own checks (`make own-checks-eco2`) | 10 of 11 after the sign-off runs: scan shift, four-state, SLVT, IR sum, flat timing, chain latency (9 cycles) and the flush-branch proof pass; `check-drop-latency-eco2` fails as listed (the D1 streams at 9 and 10 cycles, and `drop_token` at 10 until the bench stops at its 20th failure) |
-| CI (`.ci/run`) | passed in a clean clone of cfc64e1 with an empty build folder: 18 passed, 0 failed, 15.8 minutes, beside the hand-off's seeded-fault run (record 24); later commits change documents and records only |
+| CI (`.ci/run`) | passed in clean clones with an empty build folder of cfc64e1 (18 passed, 0 failed, 15.8 minutes) and of df234bc (18 passed, 0 failed, 15.5 minutes, beside the lane's release run) (record 24) |
 | Targets met | every row of the table below but those marked open |
 | Targets open | match latency of the first token behind some error streams (10 or 11 cycles against 9); lane utilization at floorplan (56.1% against 53%); static drop at the plan's bump sites (met only with the assumed 50 um bump array) |
 
@@ -217,8 +217,8 @@ Open:
   at two of its twelve alignments only. The carry of a 2^32-byte Snappy
   literal matters only at its 2^32nd byte, so no run reaches it and a
   mutant of it survives.
-- The release bars (`--release`) and the CI, hand-off and read-back runs
-  were made once for release 1.2; the release bars not at all.
+- The release bars (`--release`) ran on the ECO 2 lane alone, not on the
+  ECO 2 top, and the hand-off and read-back were made once.
 - Mutant survivors in sign-off's counts: the lane's draw keeps the spare
   entry's flush flag and the push-data select, as released; the top's draw keeps release 1.1's four: lane mutants 2, 4 and 10 and the assembler's byte-10 select (93). Record 15 gives their tests and proof on release 1.0's RTL; they were not applied again by hand on release 1.2.
 - Hold at the top is thin: +7.7 ps at FF, as in releases 1.0 and 1.1, on a scan link between two rows of the packer. Setup at the top is thin too: +2.4 ps at SS on the patched space bit of lane 0, whose path starts at the lane's `in_ready` pin.
@@ -251,7 +251,7 @@ flush-branch proof. That lane's floorplan takes its pins from release 1.1's
 routed lane, so CI also routes release 1.0's lane and patches it as ECO 1
 does. The top's function checks, the longest step, run beside the others on
 7 cores while the others take 8. Every failed step fails CI. `.ci/run` in a
-clean clone of cfc64e1 passed 18 steps in 15.8 minutes (record 24).
+clean clone of df234bc passed 18 steps in 15.5 minutes (record 24).
 
     make signoff SIGNOFF_CORES=12 SIGNOFF_LANE_CORES=6
 
