@@ -470,9 +470,10 @@ byte.
        its copy as one command.
      - medium
      - The interface now says that the bench measures a Snappy copy with a
-       literal element of up to 16 bytes right before it as one token and
-       holds it to the bound. The definition of "alone" is unchanged and
-       the question stays with the requirement's owner.
+       literal element of up to 16 bytes with its length in the tag right
+       before it as one token and holds it to the bound. The definition of
+       "alone" is unchanged and the question stays with the requirement's
+       owner.
      - Lane ``latency``: the stream above takes 8 cycles, and 1,015 lone
        pairs with copies of all three tags (offsets up to 65,536) take 9 at
        most. Pass.

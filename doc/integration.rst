@@ -257,8 +257,9 @@ The lane state comes from registers and lags the port: a first beat that
 transfers in cycle t shows its lane busy from cycle t+2, and a lane whose
 stream's ``in_last`` beat transfers in cycle t and whose last output beat
 leaves in cycle u is first shown free in cycle t+5 or u+6, whichever is
-later. The top bench checks these latencies in its ``status_latency`` and
-``late_free`` tests.
+later (t+3 in place of t+5 when the dispatcher discards that beat after an
+earlier short beat of the stream). The top bench checks these latencies in
+its ``status_latency`` and ``late_free`` tests.
 
 ``in_ready`` still qualifies every transfer, so a fetch unit that breaks
 the rule loses no byte, but the beat that breaks it blocks all later beats

@@ -211,10 +211,10 @@ made on the first copy, and when it fails, the tokens chained behind it are
 dropped with it, literals included, so the output ends with the first
 token's literals.
 
-Snappy elements are not chained. A Snappy literal of up to 16 bytes and the
-copy element behind it leave as one command, so a run of short Snappy pairs
-moves about half as many bytes a cycle as the same data in LZ4 (4.00
-against 8.00 in run 19).
+Snappy elements are not chained. A Snappy literal of up to 16 bytes with its
+length in the tag and the copy element behind it leave as one command, so a
+run of short Snappy pairs moves about half as many bytes a cycle as the same
+data in LZ4 (4.00 against 8.00 in run 19).
 
 ``TOKENS_PER_CYCLE`` is accepted from 2 to 4 and set to 2 in ``lzd_lane``.
 We chose it from the lane's synthesis with the project's script at the slow
