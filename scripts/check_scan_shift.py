@@ -63,13 +63,15 @@ def main():
         print(f"{name}: FAIL {error}")
         return 1
 
-    # Every scan flop sits on a chain
+    # Every flop sits on a chain
+    # A plain flop passes only as a stage of a chain's path, as the lanes'
+    # port stages do.
     lengths = [len(flops) for flops, _ in chains]
     on_chains = {flop for flops, _ in chains for flop in flops}
-    off_chains = [flop for flop in design.scan_flops() if flop not in on_chains]
+    off_chains = [flop for flop in design.scan_flops() + design.plain_flops() if flop not in on_chains]
     if off_chains or 0 in lengths:
         where = "/".join([step for step, _ in off_chains[0][0]] + [off_chains[0][1]]) if off_chains else ""
-        print(f"{name}: FAIL {len(off_chains)} scan flops on no chain {where}, shortest chain {min(lengths)} flops")
+        print(f"{name}: FAIL {len(off_chains)} flops on no chain {where}, shortest chain {min(lengths)} flops")
         return 1
 
     plusargs = work / "chains.f"

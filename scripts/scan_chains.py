@@ -154,16 +154,20 @@ class Design:
             if len(flops) > 1_000_000:
                 raise netlist.NetlistError(f"chain {chain} loops")
 
-    def scan_flops(self, path=()):
+    def scan_flops(self, path=(), pattern=SCAN_FLOP):
         """Every scan flop of the design, hierarchy expanded."""
         module = self.modules[self.module_of(path)]
         found = []
         for instance in module.instances:
             if instance.cell in self.modules:
-                found.extend(self.scan_flops(path + ((instance.name, instance.cell),)))
-            elif SCAN_FLOP.match(instance.cell):
+                found.extend(self.scan_flops(path + ((instance.name, instance.cell),), pattern))
+            elif pattern.match(instance.cell):
                 found.append((path, instance.name))
         return found
+
+    def plain_flops(self):
+        """Every plain rising-edge flop, which only a chain's path may hold."""
+        return self.scan_flops(pattern=PLAIN_FLOP)
 
 
 def main():
@@ -186,7 +190,7 @@ def main():
     if len(set(on_chains)) != len(on_chains):
         print(f"scan_chains {args.top}: FAIL a flop sits on two chains")
         return 1
-    missing = set(every_flop) - set(on_chains)
+    missing = set(every_flop + design.plain_flops()) - set(on_chains)
     lines = []
     for chain, (flops, inverted) in enumerate(chains):
         first = "/".join([name for name, _ in flops[0][0]] + [flops[0][1]]) if flops else "-"
@@ -199,7 +203,7 @@ def main():
 
     lengths = [len(flops) for flops, _ in chains]
     if missing or 0 in lengths:
-        print(f"scan_chains {args.top}: FAIL {len(missing)} scan flops on no chain, shortest chain {min(lengths)}")
+        print(f"scan_chains {args.top}: FAIL {len(missing)} flops on no chain, shortest chain {min(lengths)}")
         return 1
     print(f"scan_chains {args.top}: PASS {args.chains} chains of {min(lengths)} to {max(lengths)} flops, "
           f"{len(on_chains)} flops on chains")

@@ -23,6 +23,21 @@ def tie_pin(text, cell_pattern, pin, skip=0):
     return text[:match.start(3)] + body + text[match.end(3):], match.group(2)
 
 
+def add_plain_flop(text, top):
+    """Adds a plain flop on the clock of the first scan flop of the top, on no chain."""
+    module = re.search(r"^module " + re.escape(top) + r"\b.*?^endmodule", text, re.M | re.S)
+    if module is None:
+        raise SystemExit(f"no module {top} to seed")
+    flop = re.search(r"^ SDF[HL]x\w+\s+\S+\s+\((.*?)\);", module.group(0), re.M | re.S)
+    clock = re.search(r"\.CLK\(([^()]*)\)", flop.group(1)) if flop else None
+    if clock is None:
+        raise SystemExit(f"no clocked scan flop in {top} to seed")
+    name = "seeded_plain_flop"
+    cell = f" DFFHQNx1_ASAP7_75t_R {name} (.CLK({clock.group(1)}), .D(1'b0), .QN());\n"
+    end = module.end() - len("endmodule")
+    return text[:end] + cell + text[end:], name
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -38,16 +53,18 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     # One scan flop that never sees scan_en, one clock gate whose test pin is
-    # held low, and a scan input cut from its chain.
+    # held low, a scan input cut from its chain, and a plain flop on no chain.
     faults = {
         "scan_enable_low": tie_pin(text, r"SDF[HL]x\w+", "SE", skip=500),
         "gate_test_low": tie_pin(text, r"ICGx\w+", "SE"),
         "chain_cut": tie_pin(text, r"SDF[HL]x\w+", "SI", skip=1500),
+        "plain_flop": add_plain_flop(text, args.top),
     }
 
-    # The first two pass the trace and must fail in simulation; the cut fails the trace.
+    # The first two pass the trace and must fail in simulation; the cut and the
+    # plain flop fail the trace.
     expected = {"scan_enable_low": r"FAIL chain \d+ length", "gate_test_low": r"FAIL chain \d+ length",
-                "chain_cut": r"FAIL chain \d+ stops"}
+                "chain_cut": r"FAIL chain \d+ stops", "plain_flop": r"FAIL 1 flops on no chain"}
 
     escaped = 0
     for fault, (faulty, instance) in faults.items():
