@@ -206,25 +206,47 @@ eco2-sources: $(ECO2_SRC)/.ready
 
 -include flow/lane_eco2.mk
 
+# Release 1.3: ECO 3 of the lane and the top
+# Its patches apply on top of ECO 1's and ECO 2's, to a copy of its own.
+ECO3_DIR := $(BUILD)/eco3
+ECO3_SRC := $(ECO3_DIR)/src
+ECO3_PATCHES := $(sort $(wildcard eco/eco3/*.patch))
+
+$(STAMPS)/eco3-sources.sha: $(ECO1_RELEASED) $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) FORCE
+	$(content_stamp)
+
+$(ECO3_SRC)/.ready: $(STAMPS)/eco3-sources.sha
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC)
+	cp -r rtl tb constraints $(ECO3_SRC)/
+	for patch in $(abspath $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES)); do patch -s -d $(ECO3_SRC) -p1 --no-backup-if-mismatch -i $$patch; done
+	touch $@
+
+.PHONY: eco3-sources
+eco3-sources: $(ECO3_SRC)/.ready
+
+-include flow/lane_eco3.mk
+
 # Sign-off
 # The layout targets come from flow/flow.mk, flow/top/top.mk and the ECO
 # includes, the further checks from scripts/checks.mk. Each release's levels
 # are built, views included, before its first sign-off run, and its own checks
 # read both runs' reports; .WAIT keeps that order under make -j too.
 #
-# make signoff signs off release 1.2, whose levels are built from the
-# released layouts of 1.0 and 1.1. SIGNOFF_RELEASES="1.0 1.1 1.2" signs off
-# all three. A top's whole sign-off peaks near 34 GB, so no two run at once:
+# make signoff signs off release 1.3, whose levels are built from the
+# released layouts of 1.0, 1.1 and 1.2. SIGNOFF_RELEASES="1.0 1.1 1.2 1.3"
+# signs off all four. A top's whole sign-off peaks near 34 GB, so no two run at once:
 # the lanes of 1.0 and 1.1 run side by side under make -j 2, then each top.
-SIGNOFF_RELEASES ?= 1.2
+SIGNOFF_RELEASES ?= 1.3
 
 signoff-1.0: layout-lane layout-top .WAIT signoff-lane .WAIT signoff-top .WAIT own-checks
 signoff-1.1: layout-lane-eco1 layout-top-eco1 .WAIT signoff-lane-eco1 .WAIT signoff-top-eco1 .WAIT own-checks-eco1
 signoff-1.2: layout-lane-eco2 layout-top-eco2 .WAIT signoff-lane-eco2 .WAIT signoff-top-eco2 .WAIT own-checks-eco2
+signoff-1.3: layout-lane-eco3 layout-top-eco3 .WAIT signoff-lane-eco3 .WAIT signoff-top-eco3 .WAIT own-checks-eco3
 
 signoff: $(foreach release,$(SIGNOFF_RELEASES),.WAIT signoff-$(release))
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 
 # A whole run writes its figures into runs/signoff.csv, which is committed
 # with the run's record. Without --record, the record check would compare a
@@ -237,6 +259,7 @@ SIGNOFF_RECORD ?= --record
 # runs them after the recorded figures stand.
 SIGNOFF_ECO1_RECORD ?= $(SIGNOFF_RECORD)
 SIGNOFF_ECO2_RECORD ?= $(SIGNOFF_RECORD)
+SIGNOFF_ECO3_RECORD ?= $(SIGNOFF_RECORD)
 
 # The lanes' sign-offs run side by side under make -j 2, and take at most
 # half the cores each while a top takes them all. A lane's sign-off holds
@@ -260,18 +283,20 @@ signoff-lane-eco1: layout-lane-eco1
 # bars, where an open item fails and every recorded figure is compared, then
 # writes and reads back the hand-off views and runs its own checks. The
 # read-back and the checks both run even when one of them fails.
-# RELEASE_LEVELS=1.0 or 1.1 does the same for an earlier release.
-RELEASE_LEVELS ?= 1.2
+# RELEASE_LEVELS=1.0, 1.1 or 1.2 does the same for an earlier release.
+RELEASE_LEVELS ?= 1.3
 RELEASE_SIGNOFF_1.0 := signoff-top
 RELEASE_SIGNOFF_1.1 := signoff-top-eco1
 RELEASE_SIGNOFF_1.2 := signoff-top-eco2
+RELEASE_SIGNOFF_1.3 := signoff-top-eco3
 RELEASE_CHECKS_1.0 := own-checks
 RELEASE_CHECKS_1.1 := own-checks-eco1
 RELEASE_CHECKS_1.2 := own-checks-eco2
+RELEASE_CHECKS_1.3 := own-checks-eco3
 
 release:
 	$(MAKE) --no-print-directory $(RELEASE_SIGNOFF_$(RELEASE_LEVELS)) SIGNOFF_RECORD="--release" \
-	  SIGNOFF_ECO1_RECORD="--release" SIGNOFF_ECO2_RECORD="--release"
+	  SIGNOFF_ECO1_RECORD="--release" SIGNOFF_ECO2_RECORD="--release" SIGNOFF_ECO3_RECORD="--release"
 	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=$(RELEASE_LEVELS)
 	@status=0; \
 	  $(MAKE) --no-print-directory handoff-read-back HANDOFF_RELEASE=$(RELEASE_LEVELS) || status=1; \
@@ -285,10 +310,10 @@ release:
 # parasitics and the constraints of each mode. The manifest lists them with
 # the release and the commit that they were built from.
 #
-# make handoff writes the current release. HANDOFF_RELEASE=1.0 or 1.1
+# make handoff writes the current release. HANDOFF_RELEASE=1.0, 1.1 or 1.2
 # writes an earlier release's views instead, which stay buildable.
-HANDOFF_RELEASE ?= 1.2
-HANDOFF_RELEASES := 1.0 1.1 1.2
+HANDOFF_RELEASE ?= 1.3
+HANDOFF_RELEASES := 1.0 1.1 1.2 1.3
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_SIGNOFF := $(BUILD)/signoff
 HANDOFF_MODES := func shift
@@ -301,7 +326,8 @@ HANDOFF_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(CURDIR)/$(KIT_DIR) NUM_THR
 # hand-off products go into, and the layouts and layout views that they are
 # written from. Release 1.1's lane is the ECO 1 lane. Its top keeps the
 # released routed database, so only the GDS, with the ECO lane merged in,
-# and the views are its own. Both levels of release 1.2 are ECO 2's. Any of these can be pointed elsewhere on the
+# and the views are its own. Both levels of release 1.2 are ECO 2's, and
+# both of release 1.3 ECO 3's. Any of these can be pointed elsewhere on the
 # command line, for example at the released files while the ECO levels are
 # being built.
 HANDOFF_REPORTS_1.0 := lzd_lane lzd_top
@@ -330,6 +356,15 @@ HANDOFF_TOP_DIR_1.2 := $(BUILD)/lzd_top_eco2
 HANDOFF_TOP_LAYOUT_1.2 := $(BUILD)/lzd_top_eco2/layout
 HANDOFF_TOP_GDS_1.2 := $(BUILD)/lzd_top_eco2/layout/final.gds
 HANDOFF_TOP_VIEWS_1.2 := $(BUILD)/lzd_top_eco2/views
+
+HANDOFF_REPORTS_1.3 := lzd_lane_eco3 lzd_top_eco3
+HANDOFF_LANE_DIR_1.3 := $(BUILD)/lzd_lane_eco3
+HANDOFF_LANE_LAYOUT_1.3 := $(BUILD)/lzd_lane_eco3/layout
+HANDOFF_LANE_VIEWS_1.3 := $(BUILD)/lzd_lane_eco3/views
+HANDOFF_TOP_DIR_1.3 := $(BUILD)/lzd_top_eco3
+HANDOFF_TOP_LAYOUT_1.3 := $(BUILD)/lzd_top_eco3/layout
+HANDOFF_TOP_GDS_1.3 := $(BUILD)/lzd_top_eco3/layout/final.gds
+HANDOFF_TOP_VIEWS_1.3 := $(BUILD)/lzd_top_eco3/views
 
 # Parasitics
 # The routed DEF is extracted again in OpenROAD's extractor, with the
@@ -475,6 +510,7 @@ handoff-read-back-faults:
 INTEGRATION_CHECKS_1.0 := $(BUILD)/checks
 INTEGRATION_CHECKS_1.1 := $(BUILD)/checks_eco1
 INTEGRATION_CHECKS_1.2 := $(BUILD)/checks_eco2
+INTEGRATION_CHECKS_1.3 := $(BUILD)/checks_eco3
 
 # Measured tables of the integration notes
 # They are written from the hand-off folder, the release's sign-off reports
@@ -501,26 +537,26 @@ check-kit-views-faults: $(KIT_DIR)/.ready
 # Every step runs even after a failure, and the last line counts them.
 # CI stops short of the lanes' routing, so the top is synthesized with the
 # lane as a box, as its early constraint check needs no lane timing. The
-# function checks are release 1.2's. The lane flow runs through placement
+# function checks are release 1.3's. The lane flow runs through placement
 # twice: release 1.0's, which the floorplan check and its seeded faults
-# judge, and ECO 2's inside the floorplan whose pins come from release 1.1's
+# judge, and ECO 3's inside the floorplan whose pins come from release 1.1's
 # routed lane, so that lane is routed and patched first.
-CI_STEPS ?= function-lane-eco2 check-xcheck-eco2 check-xcheck-faults \
+CI_STEPS ?= function-lane-eco3 check-xcheck-eco3 check-xcheck-faults \
             synth-lane lane-place equiv-lane early-lane synth-top early-top check-kit model-test \
             lane-floorplan-check lane-floorplan-faults \
-            lane-eco2-place equiv-lane-eco2-place check-chain-latency-eco2 check-emit-flush-eco2
+            lane-eco3-place equiv-lane-eco3-place check-chain-latency-eco3 check-emit-flush-eco3
 CI_VARS ?= LANE_SLOW_VIEW=
 
 # The top's function checks take longest, most of it in one thread that
 # prepares the mutant proofs, so they run beside the steps above. They get
 # 7 cores and the steps above 8, which fills the 15 of the CI machine.
-CI_BESIDE_STEPS ?= function-top-eco2
+CI_BESIDE_STEPS ?= function-top-eco3
 CI_BESIDE_VARS ?= SIGNOFF_CORES=7
 CI_LOGS := $(BUILD)/ci
 
 # The patched sources are made once before the steps start, since two steps
 # that made them at once would remove each other's copy.
-CI_SOURCES ?= eco1-sources eco2-sources
+CI_SOURCES ?= eco1-sources eco2-sources eco3-sources
 
 # Every failed step fails CI. A step with a listed miss takes the pending
 # row of that item itself and passes with it, as the floorplan check does,
@@ -565,3 +601,6 @@ ci:
 
 # Top level of ECO 2: the patch on the released routed top
 -include flow/top/top_eco2.mk
+
+# Top level of ECO 3: the patch on release 1.2's routed top
+-include flow/top/top_eco3.mk

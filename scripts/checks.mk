@@ -68,9 +68,26 @@ ECO2_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks_eco2 XCHECK_RTL_ROOT=$(BUILD)/eco2/
 own-checks-eco2: $(BUILD)/eco2/src/.ready
 	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) own-checks OWN_CHECKS="$(OWN_CHECKS_ECO2)" $(ECO2_CHECK_VARS)
 
-.PHONY: own-checks own-checks-eco1 own-checks-eco2 own-check-faults $(OWN_CHECKS) $(OWN_CHECK_FAULTS) check-flat-lane top-stand-in \
+# Release 1.3's levels
+# Both levels are ECO 3's: the lane laid out again inside its released
+# floorplan and the top patched on release 1.2's routed database.
+OWN_CHECKS_ECO3 ?= check-scan-lane check-scan-top check-xcheck-lane check-xcheck-top check-slvt-lane check-slvt-top \
+                   check-ir-sum check-flat-top check-chain-latency-eco3 check-emit-flush-eco3 check-drop-latency-eco3 \
+                   check-lane-cases-eco3
+ECO3_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks_eco3 XCHECK_RTL_ROOT=$(BUILD)/eco3/src \
+  LANE_FINAL_NETLIST=$(BUILD)/lzd_lane_eco3/layout/final.v LANE_SLVT_NETLIST=$(BUILD)/lzd_lane_eco3/layout/final.v \
+  TOP_FINAL_NETLIST=$(BUILD)/lzd_top_eco3/layout/final.v TOP_SLVT_NETLIST=$(BUILD)/lzd_top_eco3/layout/final.v \
+  LANE_FINAL_SPEF=$(BUILD)/lzd_lane_eco3/handoff_spef/lzd_lane.spef \
+  TOP_FINAL_SPEF=$(BUILD)/lzd_top_eco3/handoff_spef/lzd_top.spef \
+  LANE_REPORT=$(SIGNOFF_OUT)/lzd_lane_eco3/report.json TOP_REPORT=$(SIGNOFF_OUT)/lzd_top_eco3/report.json
+
+own-checks-eco3: $(BUILD)/eco3/src/.ready
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) own-checks OWN_CHECKS="$(OWN_CHECKS_ECO3)" $(ECO3_CHECK_VARS)
+
+.PHONY: own-checks own-checks-eco1 own-checks-eco2 own-checks-eco3 own-check-faults $(OWN_CHECKS) $(OWN_CHECK_FAULTS) check-flat-lane top-stand-in \
         check-drop-latency-eco1 check-emit-flush-eco1 check-xcheck-eco2 check-chain-latency-eco2 check-emit-flush-eco2 check-drop-latency-eco2 \
-        check-lane-cases-eco2
+        check-lane-cases-eco2 check-xcheck-eco3 check-chain-latency-eco3 check-emit-flush-eco3 check-drop-latency-eco3 \
+        check-lane-cases-eco3
 
 # Scan shift at 100 MHz through every chain
 check-scan-lane:
@@ -98,6 +115,11 @@ check-xcheck-top:
 check-xcheck-eco2: $(BUILD)/eco2/src/.ready
 	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-xcheck-lane check-xcheck-top XCHECK_RTL_ROOT=$(BUILD)/eco2/src \
 	  CHECKS_DIR=$(BUILD)/checks_eco2
+
+# Both four-state runs on the ECO 3 sources
+check-xcheck-eco3: $(BUILD)/eco3/src/.ready
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-xcheck-lane check-xcheck-top XCHECK_RTL_ROOT=$(BUILD)/eco3/src \
+	  CHECKS_DIR=$(BUILD)/checks_eco3
 
 check-xcheck-faults:
 	python3 tests/own/xcheck_faults.py --top lzd_lane --work $(CHECKS_DIR)/lzd_lane/xcheck_faults
@@ -152,6 +174,25 @@ check-drop-latency-eco2: $(BUILD)/eco2/src/.ready
 	  --work $(CHECKS_DIR)/lzd_lane_eco2/drop_latency || status=1; \
 	python3 scripts/check_chain_latency.py --design $(ECO2_LANE_DESIGN) --run drop_token --cases lane_drop_token_eco2.hex \
 	  --work $(CHECKS_DIR)/lzd_lane_eco2/drop_token || status=1; \
+	exit $$status
+
+# The same runs on the ECO 3 lane
+ECO3_LANE_DESIGN := designs/lzd_lane_eco3.json
+
+check-chain-latency-eco3: $(BUILD)/eco3/src/.ready
+	python3 scripts/check_chain_latency.py --design $(ECO3_LANE_DESIGN) --work $(CHECKS_DIR)/lzd_lane_eco3/chain_latency
+
+check-emit-flush-eco3: $(BUILD)/eco3/src/.ready
+	EMIT_FLUSH_WORK=$(abspath $(CHECKS_DIR))/lzd_lane_eco3/emit_flush $(BUILD)/eco3/src/tb/formal/run_emit_flush.sh all
+
+# Lone tokens behind a stream whose failing copy has bytes after it in its
+# last word: the D1 streams, then the drop_token population
+check-drop-latency-eco3: $(BUILD)/eco3/src/.ready
+	status=0; \
+	python3 scripts/check_chain_latency.py --design $(ECO3_LANE_DESIGN) --run drop_latency \
+	  --work $(CHECKS_DIR)/lzd_lane_eco3/drop_latency || status=1; \
+	python3 scripts/check_chain_latency.py --design $(ECO3_LANE_DESIGN) --run drop_token --cases lane_drop_token_eco2.hex \
+	  --work $(CHECKS_DIR)/lzd_lane_eco3/drop_token || status=1; \
 	exit $$status
 
 # Lane defects at the engine's ports, a run outside the sign-off bench's list:

@@ -282,6 +282,11 @@ foreach entry $new_clocks {
   puts "patch: [$inst getName] clocked by [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
 }
 
+# Edits of the ECO's own on the patched database, given by its make include
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+  source $::env(ECO_EDITS)
+}
+
 global_connect
 
 # Lists for the later steps and the frozen table
