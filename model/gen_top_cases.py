@@ -23,9 +23,10 @@ streams, field 2 the number of lines. Line 1+s describes stream s:
 | 9 | byte count of that short beat |
 | 10 | first line of the input gap table |
 | 11 | number of input gaps |
-| 12 | flags: bit 0, the result is the same for any window of 64 or more; bit 1, the last beat may hold no byte |
-| 13 | output bytes ahead of the long run, which a throughput window skips |
+| 12 | flags: bit 0, the result is the same for any window of 64 or more; bit 1, the last beat may hold no byte; bit 2, presented right behind the stream before it, on the same lane |
+| 13 | output bytes ahead of the long run, which a throughput window skips, or ahead of the first match byte |
 | 14 | cycles from the stream's first beat to that of the next stream of its set, or 0 to release both at once |
+| 15 | 1 + the stream whose first-match latency this one must meet, or 0 |
 
 The gap table holds eight 64-bit entries a line: bits 31:0 the beat after
 which the fetch unit pauses, bits 63:32 the output bytes that the input up to
@@ -46,6 +47,7 @@ MAGIC = 0x4C5A4454
 NONE = 0xFFFFFFFF
 ANY_WINDOW = 1
 EMPTY_END = 2
+CHAINED = 4
 LINE = 64
 
 WORDS = ("the of and to in is that for it as with was on be by this are from at or an have not which "
@@ -127,8 +129,11 @@ def near_tokens(rng, count):
 
 
 class Stream:
-    def __init__(self, ident, data, fmt=LZ4, window=65536, short=None, gaps=(), any_window=False, lead=0, spacing=0):
+    def __init__(self, ident, data, fmt=LZ4, window=65536, short=None, gaps=(), any_window=False, lead=0, spacing=0,
+                 chained=False, reference=None):
         self.ident = ident
+        self.chained = chained
+        self.reference = reference
         self.lead = lead
         self.spacing = spacing
         self.data = bytes(data)
@@ -204,8 +209,9 @@ def write_case(name, streams, seed, folder=None):
         descriptors.append(fields([
             stream.ident, stream.fmt, stream.window, len(stream.data), input_line, len(stream.output), output_line,
             NONE if stream.cause is None else stream.cause, short_beat, short_count, gap_line, len(stream.gaps),
-            (ANY_WINDOW if stream.any_window else 0) | (EMPTY_END if stream.empty_end else 0), stream.lead,
-            stream.spacing]))
+            (ANY_WINDOW if stream.any_window else 0) | (EMPTY_END if stream.empty_end else 0) |
+            (CHAINED if stream.chained else 0), stream.lead, stream.spacing,
+            0 if stream.reference is None else stream.reference + 1]))
     lines = [fields([MAGIC, len(streams), base + len(body)])] + descriptors + body
     path = folder / f"top_{name}.hex"
     with open(path, "w") as out:
@@ -760,6 +766,104 @@ def case_lane_cases_eco2():
     write_case("lane_cases_eco2", streams, 31)
 
 
+def case_round_robin_eco3():
+    rng = random.Random(32)
+    # Fourteen LZ4 streams of one literal run each, started one after another
+    # as lanes show free, for the packer's order under a slow write-back unit
+    streams = [Stream(0x50 + k, build_lz4([("lit", text(rng, rng.randint(3000, 4000)))])) for k in range(14)]
+    assert all(stream.cause is None and 3000 <= len(stream.output) <= 4000 for stream in streams)
+    write_case("round_robin_eco3", streams, 32)
+
+
+def case_literal_rate_eco3():
+    rng = random.Random(33)
+    # Four literal runs a set, as in literal_rate_eco2, at many more
+    # alignments: random prefixes of 1 to 64 bytes, and first beats released
+    # together or 1 to 3 cycles apart, which bind the lanes in every phase of
+    # the dispatcher's and the packer's cycles
+    streams = []
+    for _ in range(120):
+        for lane in range(4):
+            spacing = rng.choice((0, 1, 2, 3)) if lane < 3 else 0
+            ident = 0x20 + len(streams) % 32
+            streams.append(literal_run_stream(rng, ident, rng.randint(1, 64), 6144, spacing))
+    assert all(stream.cause is None for stream in streams)
+    write_case("literal_rate_eco3", streams, 33)
+
+
+def failing_copy(rng, fmt):
+    """A stream whose first element is a copy before the stream's first byte, or for Snappy also beyond the
+    window, followed by 1 to 9 bytes that the lane drops."""
+    length = rng.randint(4, 18)
+    if fmt == LZ4:
+        head = bytes([min(length - 4, 15)]) + rng.randint(1, 65535).to_bytes(2, "little")
+        if length - 4 >= 15:
+            head += bytes([length - 19])
+    elif rng.randint(0, 1):
+        head = varint(length) + bytes([(length - 1) << 2 | 2]) + rng.randint(1, 65535).to_bytes(2, "little")
+    else:
+        head = varint(length) + bytes([(length - 1) << 2 | 3]) + rng.randint(65537, 1 << 20).to_bytes(4, "little")
+    return head + binary(rng, rng.randint(1, 9))
+
+
+def case_lane_cases_eco3():
+    rng = random.Random(34)
+    # Chains of streams that run one after another on lane 0, each presented
+    # right behind the in_last beat of the one before, so that it waits for
+    # the lane to be freed and enters it at once. Each chain ends in a clean
+    # stream whose first match byte is held to the same stream's figure on a
+    # drained lane. The lone clean streams come first and give that figure.
+    clean = {
+        "one word": (bytes.fromhex("4f61626364030000206566"), LZ4, 4),
+        "two words": (b"\xf2\x02" + text(rng, 17) + bytes.fromhex("050030") + text(rng, 3), LZ4, 17),
+        "Snappy, two words": (varint(26) + bytes([16 << 2]) + text(rng, 17) + bytes([(6 - 4) << 2 | 1, 5]) + b"\x08" +
+                              text(rng, 3), SNAPPY, 17),
+    }
+
+    # LZ4 streams that fail at a copy before the stream's first byte with
+    # bytes after it in their word, one behind whole dropped words, and one
+    # with a byte-less stream between
+    copy_before_start = bytes.fromhex("05140001020304")
+    lz4_chains = [("one word", [copy_before_start]), ("one word", [copy_before_start] * 2),
+                  ("one word", [copy_before_start] * 3),
+                  ("two words", [bytes.fromhex("00ffff") + binary(rng, 20)]),
+                  ("one word", [bytes.fromhex("00ffff00010201010102"), b"\x00"])]
+
+    # LZ4 streams cut at in_last inside a literal-length field, inside a
+    # match-length field, and inside a long match-length field after output
+    # bytes that have all been sent
+    lz4_chains += [("two words", [bytes.fromhex("f0ffffffff")]), ("one word", [bytes.fromhex("f0ffffffff")]),
+                   ("two words", [bytes.fromhex("0f0500") + b"\xff" * 6]),
+                   ("two words", [b"\x4f" + text(rng, 4) + bytes.fromhex("0300") + b"\xff" * 40]),
+                   ("two words", [bytes.fromhex("f0ffffffff"), bytes.fromhex("0f0500ffff")])]
+
+    # Snappy streams cut inside a short literal's bytes, inside the varint
+    # and inside a literal's length byte
+    snappy_chains = [("Snappy, two words", [bytes.fromhex("0408")]), ("Snappy, two words", [bytes.fromhex("8081")]),
+                     ("Snappy, two words", [bytes.fromhex("04f005")]),
+                     ("Snappy, two words", [bytes.fromhex("0408"), bytes.fromhex("8081"), bytes.fromhex("04f005")])]
+
+    # Random chains of one to six failing copies
+    for _ in range(4):
+        lz4_chains.append(("one word", [failing_copy(rng, LZ4) for _ in range(rng.randint(1, 6))]))
+        snappy_chains.append(("Snappy, two words", [failing_copy(rng, SNAPPY) for _ in range(rng.randint(1, 6))]))
+
+    streams = []
+    lone = {}
+    for name, (data, fmt, lead) in clean.items():
+        lone[name] = len(streams)
+        streams.append(Stream(0x60 + len(streams), data, fmt=fmt, lead=lead))
+    for chains in (lz4_chains, snappy_chains):
+        for name, failing in chains:
+            data, fmt, lead = clean[name]
+            for k, stream_data in enumerate(failing):
+                streams.append(Stream(0x60 + len(streams) % 32, stream_data, fmt=fmt, chained=k > 0))
+                assert streams[-1].cause in (1, 2, 3) or stream_data == b"\x00"
+            streams.append(Stream(0x60 + len(streams) % 32, data, fmt=fmt, lead=lead, chained=True,
+                                  reference=lone[name]))
+            assert streams[-1].cause is None
+    write_case("lane_cases_eco3", streams, 34)
+
 def main(folder=None):
     global FOLDER
     if folder is not None:
@@ -784,6 +888,9 @@ def main(folder=None):
     case_literal_rate_eco2()
     case_relay_error_eco2()
     case_lane_cases_eco2()
+    case_round_robin_eco3()
+    case_literal_rate_eco3()
+    case_lane_cases_eco3()
 
 
 if __name__ == "__main__":
