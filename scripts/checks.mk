@@ -222,6 +222,30 @@ check-lane-cases-eco2: $(BUILD)/eco2/src/.ready
 	  echo "lane cases on $(LANE_CASES_SOURCES): PASS, log $$log"; \
 	else echo "lane cases on $(LANE_CASES_SOURCES): FAIL (simulator status $$status), log $$log"; exit 1; fi
 
+# The same run on the ECO 3 sources, which also chains error and cut
+# streams on one lane ahead of a clean stream
+ECO3_TOP_DESIGN := designs/lzd_top_eco3.json
+LANE_CASES_ECO3_SOURCES ?= $(BUILD)/eco3/src
+LANE_CASES_ECO3_WORK ?= $(CHECKS_DIR)/lzd_top_eco3/lane_cases
+
+check-lane-cases-eco3: $(BUILD)/eco3/src/.ready
+	@mkdir -p $(LANE_CASES_ECO3_WORK)
+	@log=$(LANE_CASES_ECO3_WORK)/lane_cases.log; \
+	sources=$$(python3 -c 'import glob, json, sys; design = json.load(open(sys.argv[1])); \
+	  found = [sorted(glob.glob(pattern.replace("build/eco3/src", sys.argv[2], 1))) for pattern in design["files"]]; \
+	  missing = [pattern for pattern, paths in zip(design["files"], found) if not paths]; \
+	  sys.exit(f"nothing matches {missing}") if missing else print(" ".join(dict.fromkeys(sum(found, []))))' \
+	  $(ECO3_TOP_DESIGN) $(LANE_CASES_ECO3_SOURCES)) || { echo "lane cases of $(ECO3_TOP_DESIGN): FAIL, no sources"; exit 1; }; \
+	for needed in $(LANE_CASES_ECO3_SOURCES)/tb/lzd_top_tb.sv tests/cases/top_lane_cases_eco2.hex tests/cases/top_lane_cases_eco3.hex $(LANE_CASES_CELLS); do \
+	  [[ -f $$needed ]] || { echo "lane cases of $(ECO3_TOP_DESIGN): FAIL, $$needed is missing"; exit 1; }; done; \
+	status=0; \
+	tools/sim/run.sh rtl lzd_top_tb $$log 300 +test=lane_cases $$sources $(TOP_MACRO_MODELS) $(LANE_CASES_CELLS) \
+	  $(LANE_CASES_ECO3_SOURCES)/tb/lzd_top_tb.sv || status=$$?; \
+	grep -E "^(BENCH|lane cases|simulation of)" $$log | head -60 || true; \
+	if [[ $$status -eq 0 ]] && grep -qx "BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then \
+	  echo "lane cases on $(LANE_CASES_ECO3_SOURCES): PASS, log $$log"; \
+	else echo "lane cases on $(LANE_CASES_ECO3_SOURCES): FAIL (simulator status $$status), log $$log"; exit 1; fi
+
 # SLVT share of each level's standard cells
 check-slvt-lane:
 	python3 scripts/check_slvt_share.py --top lzd_lane $(LANE_SLVT_NETLIST)

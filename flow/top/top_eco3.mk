@@ -56,7 +56,7 @@ define top_eco3_run
   echo "$(2) $$(( $$(date +%s) - start )) s" >> $(TOP_ECO3_BUILD)/logs/times.txt
 endef
 
-$(TOP_ECO3_STAMPS)/1_patch.sha: flow/lane_eco1/patch.tcl flow/lane_eco1/patch_netlist.py flow/top_eco3/scan.tcl $(TOP_ECO3_COMMON) \
+$(TOP_ECO3_STAMPS)/1_patch.sha: flow/lane_eco1/patch.tcl flow/lane_eco1/patch_netlist.py flow/top_eco3/edits.tcl flow/top_eco3/scan.tcl flow/top_eco3/lane_ports.tcl $(TOP_ECO3_COMMON) \
     $(TOP_ECO3_START)/final.odb $(TOP_ECO3_START)/final.spef $(TOP_ECO3_SYNTH) $(ECO3_TOP_CHANGED) FORCE
 	$(stage_stamp)
 
@@ -65,7 +65,7 @@ $(TOP_ECO3_BUILD)/1_patch.odb: $(TOP_ECO3_STAMPS)/1_patch.sha
 	$(call top_eco3_run,flow/lane_eco1/patch.tcl,1_patch,ECO_START=$(abspath $(TOP_ECO3_START)/final.odb) \
 	  ECO_START_SPEF=$(abspath $(TOP_ECO3_START)/final.spef) ECO_NETLIST=$(abspath $(TOP_ECO3_SYNTH)) \
 	  ECO_REGISTERS=$(abspath $(TOP_ECO3_DIR)/synth/registers.tsv) ECO_CHANGED=$(abspath $(ECO3_TOP_CHANGED)) \
-	  ECO_EDITS=$(CURDIR)/flow/top_eco3/scan.tcl)
+	  ECO_EDITS=$(CURDIR)/flow/top_eco3/edits.tcl)
 
 $(TOP_ECO3_STAMPS)/2_place.sha: flow/lane_eco1/place.tcl $(TOP_ECO3_COMMON) $(TOP_ECO3_BUILD)/1_patch.odb FORCE
 	$(stage_stamp)

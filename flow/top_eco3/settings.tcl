@@ -19,3 +19,8 @@ set eco_repair_rounds 4
 # end of the start under these margins stays as it was.
 set eco_setup_margin 10
 set eco_hold_margin 5
+
+# Nets at the lanes' pins under this much hold slack at FF go to repair
+# with the patch's own. The layout's lane views time the lane's outputs
+# about 5 ps sooner than its hand-off views, which sign-off reads.
+set eco_port_hold_margin 5
