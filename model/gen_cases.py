@@ -39,7 +39,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from lzd_model import (LZ4, SNAPPY, build_lz4, build_snappy, decode, encode_lz4,  # noqa: E402
-                       encode_snappy, stream_length)
+                       encode_snappy, stream_length, varint)
 
 KIND_STREAM = 0x01
 KIND_INPUT = 0x02
@@ -2489,10 +2489,257 @@ def drop_token_eco2():
     return case
 
 
+
+# Streams of the ECO 3 lane
+# The first match token right behind error streams and cut streams that
+# leave no output byte behind them, measured against 9 cycles. Each set sits
+# in a case file of its own, which the ECO 3 bench reads behind the latency
+# or the workload run's files.
+
+# One input word: four literals, a 19-byte copy at offset 3 and two literals
+ONE_WORD_TOKEN = "4f 61 62 63 64 03 00 00 20 65 66"
+
+
+def two_word_token(rng):
+    """17 literals, a 6-byte copy at offset 5 and three literals: 25 bytes, so the
+    first token reaches into the stream's second input word."""
+    return hex_bytes("f2 02") + noise(rng, 17) + hex_bytes("05 00 30 78 79 7a")
+
+
+def measured_stream(case, rng, shape):
+    """A clean stream right behind, whose first match token is held to 9 cycles."""
+    if shape == 0:
+        stream = case.add(hex_bytes(ONE_WORD_TOKEN), LZ4)
+    elif shape == 1:
+        stream = case.add(two_word_token(rng), LZ4)
+    elif shape == 2:
+        literals = rng.randrange(1, 25)
+        seq = [("lit", noise(rng, literals)), ("copy", rng.randrange(1, literals + 1), rng.randrange(4, 40)),
+               ("lit", noise(rng, rng.randrange(1, 6)))]
+        stream = case.lz4(seq)
+    else:
+        literals = rng.randrange(1, 17)
+        seq = [("lit", noise(rng, literals)), ("copy", rng.randrange(1, literals + 1), rng.randrange(4, 12), 1),
+               ("lit", noise(rng, 3))]
+        stream = case.snappy(seq)
+        latency_pair(stream, 1, LATENCY_LONE)
+        return stream
+    latency(stream, 0, LATENCY_LONE)
+    return stream
+
+
+def fill_bytes(rng, size):
+    """Dropped bytes: zeros, bytes of 255 or noise."""
+    return rng.choice((bytes(size), b"\xff" * size, noise(rng, size)))
+
+
+def failing_copy(rng, fmt, cause, produced=0):
+    """A token whose copy fails by the cause behind produced output bytes, with no
+    literal of its own, and the window that the cause needs: (bytes, window)."""
+    kind = rng.choice((1, 2, 3)) if fmt == SNAPPY else None
+    reach = 2047 if kind == 1 else 65535
+    if cause == 0:
+        offset, window_limit = 0, 65535
+    elif cause == 1:
+        window_limit = rng.randrange(max(produced, 1), reach)
+        offset = rng.randrange(window_limit + 1, reach + 1)
+    else:
+        offset = rng.randrange(produced + 1, reach + 1)
+        window_limit = rng.randrange(offset, 65536)
+    if fmt == LZ4:
+        return build_lz4([("copy", offset, rng.randrange(4, 19))]), window_limit
+    length = rng.randrange(4, 12) if kind == 1 else rng.randrange(1, 65)
+    return build_snappy([("copy", offset, length, kind)], length=0)[1:], window_limit
+
+
+def byteless_failure(case, rng, fmt, cause, dropped, flags=0):
+    """An error stream of one input word whose failing copy leads it and gives
+    no byte, with dropped bytes behind it."""
+    body, window_limit = failing_copy(rng, fmt, cause)
+    if fmt == SNAPPY:
+        body = varint(rng.randrange(1, 100)) + body
+    data = body + fill_bytes(rng, min(dropped, 16 - len(body)))
+    return case.add(data, fmt, window=window_limit, flags=flags, error=cause)
+
+
+def drop_chain_eco3():
+    """The first match token right behind back-to-back error streams that give no
+    byte: the one-word streams of issue's kind, one to three deep; a failing
+    copy with whole dropped words behind it, or with a byte-less stream
+    between; 240 random chains of one to six error streams (LZ4 and Snappy,
+    causes 1 and 2, 1 to 9 dropped bytes) and 60 more with cause 0 and
+    byte-less clean streams among them; and failing copies behind output bytes
+    that a pause has let leave. Streams that hold the parser's offset checks
+    to the segmenter's at their edges follow, checked for their bytes."""
+    case = CaseFile("drop_chain_eco3")
+    rng = random.Random(301)
+    lead = hex_bytes("05 14 00 01 02 03 04")
+
+    # Issue's chains, with a one-word and a two-word token behind
+    for shape in (0, 1):
+        for depth in (1, 2, 3):
+            for number in range(depth):
+                case.add(lead, LZ4, flags=FLAG_IDLE if number == 0 else 0, error=2)
+            measured_stream(case, rng, shape)
+
+    # Whole dropped words behind the failing copy, and a byte-less stream between
+    for shape in (1, 0):
+        case.add(hex_bytes("00 ff ff") + noise(rng, 20), LZ4, flags=FLAG_IDLE, error=2)
+        measured_stream(case, rng, shape)
+    case.add(hex_bytes("00 ff ff 00 01 02 01 01 01 02"), LZ4, flags=FLAG_IDLE, error=2)
+    case.add(hex_bytes("00"), LZ4)
+    measured_stream(case, rng, 0)
+    for number in range(24):
+        fmt = (LZ4, SNAPPY)[number % 2]
+        body, window_limit = failing_copy(rng, fmt, number // 2 % 3)
+        if fmt == SNAPPY:
+            body = varint(rng.randrange(1, 100)) + body
+        data = body + fill_bytes(rng, rng.randrange(14, 45))
+        case.add(data, fmt, window=window_limit, flags=FLAG_IDLE, error=number // 2 % 3)
+        if number % 3 == 0:
+            case.add(hex_bytes("00"), (LZ4, SNAPPY)[number // 3 % 2])
+        measured_stream(case, rng, number % 4)
+
+    # Random chains
+    for number in range(300):
+        depth = rng.randrange(1, 7)
+        for link in range(depth):
+            fmt = rng.choice((LZ4, SNAPPY))
+            cause = rng.choice((1, 2)) if number < 240 else rng.choice((0, 1, 2))
+            byteless_failure(case, rng, fmt, cause, rng.randrange(1, 10), flags=FLAG_IDLE if link == 0 else 0)
+            if number >= 240 and rng.random() < 0.3:
+                case.add(hex_bytes("00"), rng.choice((LZ4, SNAPPY)))
+        measured_stream(case, rng, rng.randrange(4))
+
+    # Failing copies behind 32 output bytes that a pause has let leave, in
+    # the last word and ahead of whole dropped words
+    for number in range(24):
+        fmt = (LZ4, SNAPPY)[number % 2]
+        cause = 1 + number // 2 % 2
+        head = prefix(32) if fmt == LZ4 else build_snappy(SNAPPY_HEAD)
+        body, window_limit = failing_copy(rng, fmt, cause, produced=32)
+        if number % 4 >= 2:
+            body += fill_bytes(rng, rng.randrange(16, 30))
+        else:
+            body += fill_bytes(rng, rng.randrange(1, 17 - len(body)))
+        stream = case.add(head + body, fmt, window=window_limit, flags=FLAG_IDLE, error=cause)
+        gap(stream, 1, 30)
+        measured_stream(case, rng, number % 3)
+
+    edge_streams(case, rng)
+    return case
+
+
+def edge_streams(case, rng):
+    """Copies right at the edges of the offset checks: at the stream's first byte
+    and one before it, at the window and one above, behind literals in the
+    same token and behind more than 65,536 output bytes, some of these in
+    long match-length fields of more than 65,536 bytes."""
+    for produced in (1, 4, 15, 16, 17, 31, 255, 256, 4095, 4096):
+        for literals in (0, 3, 15, 20):
+            for over in (0, 1):
+                lz4 = (produced + literals + over) % 2 == 0
+                head = [("lit", noise(rng, min(produced, 8))), ("copy", 1, produced - 8)] if produced > 8 \
+                    else [("lit", noise(rng, produced))]
+                seq = head + [("lit", noise(rng, literals)), ("copy", produced + literals + over, 5),
+                              ("lit", noise(rng, 3))]
+                build = case.lz4 if lz4 else case.snappy
+                build([item for item in seq if item[0] != "lit" or item[1]], error=2 if over else None)
+    for window_limit in (16, 300, 4096, 65535):
+        for over in (0, 1):
+            seq = [("lit", noise(rng, 20)), ("copy", 1, window_limit + 40), ("lit", noise(rng, 2)),
+                   ("copy", window_limit + over, 6), ("lit", noise(rng, 3))]
+            if window_limit + over <= 0xFFFF:
+                case.lz4(seq, window=window_limit, error=1 if over else None)
+            case.snappy(seq, window=window_limit, error=1 if over else None)
+
+    # Far streams: the count holds at 65,536 and no offset is before the start
+    seq = [("lit", noise(rng, 16)), ("copy", 1, 70000), ("copy", 65535, 8), ("lit", noise(rng, 4)),
+           ("copy", 65535, 30), ("lit", noise(rng, 2))]
+    case.lz4(seq)
+    seq = [("lit", noise(rng, 5)), ("copy", 5, 65600), ("copy", 65536, 7, 3), ("lit", noise(rng, 2)),
+           ("copy", 65537, 7, 3)]
+    case.snappy(seq, window=65536, error=1)
+
+
+
+# Cut streams of one input word that give no byte, by the element that the
+# cut leaves open: the Snappy varint, Snappy literal tags with 0 to 4 length
+# bytes and no literal, and LZ4 literal-length and match-length fields
+CUT_WORDS = ((SNAPPY, "80"), (SNAPPY, "80 81"), (SNAPPY, "ff ff ff"), (SNAPPY, "80 80 80 80 80 80 80"),
+             (SNAPPY, "04 08"), (SNAPPY, "04 3c"), (SNAPPY, "04 f0 05"), (SNAPPY, "04 f4 05 00"),
+             (SNAPPY, "04 f8 05 00 00"), (SNAPPY, "04 fc 05 00 00 00"), (SNAPPY, "04 f4 05"),
+             (LZ4, "f0"), (LZ4, "f0 05"), (LZ4, "f0 ff"), (LZ4, "f0 ff ff ff ff"), (LZ4, "f0" + " ff" * 15),
+             (LZ4, "0f 05"), (LZ4, "0f 05 00"), (LZ4, "0f 05 00 ff"), (LZ4, "0f 05 00 ff ff ff ff"),
+             (LZ4, "0f 05 00" + " ff" * 13))
+
+
+def cut_end_eco3():
+    """The first match token right behind a stream cut at its end (cause 3) that
+    leaves no output byte behind it: one-word streams cut in each element,
+    streams whose last word holds only the open length field after a word of
+    255s, and streams whose output a pause has let leave before a last word
+    cut inside a long match-length field or an offset. Streams cut with
+    literals in their last word follow, checked for their bytes and their
+    end."""
+    case = CaseFile("cut_end_eco3")
+    rng = random.Random(302)
+
+    for shape in (0, 1, 2, 3):
+        for fmt, body in CUT_WORDS:
+            case.add(hex_bytes(body), fmt, flags=FLAG_IDLE, error=3)
+            measured_stream(case, rng, shape)
+
+    # The field open over two or three words, the last word taken in S_LENGTH or S_MATCH
+    for number in range(16):
+        field = 15 + number + 16 * (number % 2)
+        if number % 4 < 2:
+            data = b"\xf0" + b"\xff" * field
+        else:
+            data = hex_bytes("0f 05 00") + b"\xff" * field
+        case.add(data, LZ4, flags=FLAG_IDLE, error=3)
+        measured_stream(case, rng, number % 4)
+
+    # Output bytes that a pause has let leave, then a last word cut inside a
+    # long match-length field, an offset or a Snappy copy
+    tails = ("0f 05 00 ff", "0f 05 00 ff ff ff ff", "0f 05 00" + " ff" * 13, "0f 05", "10")
+    for number in range(20):
+        tail = hex_bytes(tails[number % len(tails)])
+        if number % 2 == 0:
+            stream = case.add(prefix(32) + tail, LZ4, flags=FLAG_IDLE, error=3)
+        else:
+            snappy_tail = (hex_bytes("01"), hex_bytes("0e 05"), hex_bytes("0f 05 00 00"))[number % 3]
+            stream = case.add(build_snappy(SNAPPY_HEAD) + snappy_tail, SNAPPY, flags=FLAG_IDLE, error=3)
+        gap(stream, 1, 30)
+        measured_stream(case, rng, number % 4)
+
+    # A match-length field that runs on from a word of 255s into a last word
+    for number in range(8):
+        stream = case.add(prefix(32) + hex_bytes("0f 05 00") + b"\xff" * (13 + 1 + number), LZ4, flags=FLAG_IDLE,
+                          error=3)
+        gap(stream, 1, 30)
+        measured_stream(case, rng, number % 4)
+
+    # Cuts with literals in the last word, or long literal runs cut
+    for number in range(120):
+        fmt = rng.choice((LZ4, SNAPPY))
+        items, _ = random_items(rng, 0, rng.randrange(1, 5), max_offset=64, lz4=fmt == LZ4)
+        if rng.random() < 0.3:
+            items.append(("lit", noise(rng, rng.randrange(17, 300))))
+            items.append(("copy", 1, rng.randrange(4, 300)))
+        data = (build_lz4 if fmt == LZ4 else build_snappy)(items)
+        cut = rng.randrange(max(1, len(data) - 40), len(data))
+        if ambiguous_cut(data, fmt, cut, 65535) or decode(data[:cut], fmt, 65535).error != 3:
+            continue
+        case.add(data[:cut], fmt)
+        case.lz4([("lit", noise(rng, 7))])
+    return case
+
+
 RUNS = (workload, latency_cases, offsets, errors, snappy_cases, backpressure, reset_cases, random_cases,
         short_cases, token_alignment, window_cases, chain_latency, latency_eco1, reset_eco1, backpressure_eco1,
         drop_latency, snappy_length_eco2, literal_field_eco2, snappy_pair_eco2, drop_stream_eco2, drop_next_eco2,
-        drop_token_eco2)
+        drop_token_eco2, drop_chain_eco3, cut_end_eco3)
 
 
 def main(folder=ROOT / "tests" / "cases"):

@@ -62,3 +62,41 @@ def test_output_bounds_fall_on_the_first_literal():
         field = len(stream.data[first + 1:]) - len(stream.data[first + 1:].lstrip(b"\xff"))
         assert word == (first + field + 2) // 16
         assert stream.result.output[position:position + 100] == stream.data[first + field + 2:]
+
+
+def byteless_runs(case):
+    """Each measured stream with the streams from the last idle wait up to it."""
+    run = []
+    for stream in case.streams:
+        if stream.flags & gen_cases.FLAG_IDLE:
+            run = []
+        run.append(stream)
+        if any(kind == gen_cases.KIND_LATENCY for kind, _, _ in stream.probes):
+            yield run[:-1], stream
+            run = []
+
+
+def test_measured_tokens_have_no_earlier_bytes():
+    # Every stream ahead of a measured token gives no byte after its last
+    # pause, so the token meets no contention from earlier output
+    for case in (gen_cases.drop_chain_eco3(), gen_cases.cut_end_eco3()):
+        for ahead, _ in byteless_runs(case):
+            assert ahead, case.name
+            for stream in ahead:
+                pauses = [payload & 0xFFFFFFFF for kind, _, payload in stream.probes if kind == gen_cases.KIND_GAP]
+                before = 16 * max(pauses, default=0)
+                sent = lzd_model.decode(stream.data[:before], stream.fmt, stream.window).output if before else b""
+                assert stream.result.output == sent, case.name
+
+
+def test_error_chains_cover_the_issue_population():
+    case = gen_cases.drop_chain_eco3()
+    depths = set()
+    for ahead, _ in byteless_runs(case):
+        errors = [stream for stream in ahead if stream.result.error is not None]
+        depths.add(len(errors))
+    assert {1, 2, 3, 4, 5, 6} <= depths
+    causes = {stream.result.error for stream in case.streams}
+    assert causes == {None, 0, 1, 2}
+    causes = {stream.result.error for stream in gen_cases.cut_end_eco3().streams}
+    assert causes == {None, lzd_model.TRUNCATED}
