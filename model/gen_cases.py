@@ -2733,6 +2733,18 @@ def cut_end_eco3():
             continue
         case.add(data[:cut], fmt)
         case.lz4([("lit", noise(rng, 7))])
+
+    # Snappy literal elements with 0 to 4 length bytes cut after 1 to 16 of
+    # their literals, which leave with the end marker
+    for extra in range(5):
+        for arrived in range(1, 17):
+            if extra == 0 and arrived == 16:
+                continue
+            element = build_snappy([("lit", noise(rng, 60 if extra else 16), extra)], length=0)[1:]
+            head = snappy_head(rng, rng.randrange(1, 17))
+            size = len(element) - (60 if extra else 16) + arrived
+            case.add(head + element[:size], SNAPPY, error=3)
+            case.lz4([("lit", noise(rng, 7))])
     return case
 
 
