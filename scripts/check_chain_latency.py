@@ -62,8 +62,14 @@ def main():
         if over or line.startswith(("latency: chained", "latency: by class", "BENCH FAIL")):
             print(line)
     passed = status == 0 and "BENCH PASS" in lines and not any(line.startswith("BENCH FAIL") for line in lines)
-    figure = next((line.split()[-1] for line in lines if line.startswith("FIGURE match_latency_cycles")), "none")
-    print(f"{name}: {'PASS' if passed else 'FAIL'}, worst match latency {figure} cycles (at most 9), log {log}")
+    figure = next((line.split()[-1] + " cycles" for line in lines if line.startswith("FIGURE match_latency_cycles")), None)
+    # A run that prints no figure gives its worst from the summary by class
+    if figure is None:
+        summary = next((re.search(r"(\d+) without contention \(worst (\d+) cycles\)", line) for line in lines
+                        if line.startswith("latency: by class")), None)
+        figure = f"{summary.group(2)} cycles over {summary.group(1)} tokens" if summary else "none"
+        passed = passed and summary is not None and int(summary.group(1)) > 0 and int(summary.group(2)) <= 9
+    print(f"{name}: {'PASS' if passed else 'FAIL'}, worst match latency {figure} (at most 9), log {log}")
     return 0 if passed else 1
 
 
