@@ -864,6 +864,38 @@ def case_lane_cases_eco3():
             assert streams[-1].cause is None
     write_case("lane_cases_eco3", streams, 34)
 
+def failed_behind_commands(rng, ident, input_bytes, short_tokens=12):
+    """A 4,000-byte copy, short tokens enough to fill the lane's command queue, a zero offset, then filler.
+
+    A lane that judges each copy as its parser issues it drops the rest of a
+    stream as soon as the failing copy is issued. Behind the short tokens the
+    failing copy waits in the parser until the long copy has nearly left, so
+    the rest of the stream is queued in the input FIFO when the error end
+    leaves and the lane is freed ahead of its discards.
+    """
+    items = [("lit", text(rng, 16)), ("copy", 16, 4000)]
+    for _ in range(short_tokens):
+        items += [("lit", text(rng, 1)), ("copy", rng.randint(1, 4), 4)]
+    items += [("lit", text(rng, 8)), ("copy", 0, 8)]
+    head = build_lz4(items)
+    assert len(head) < 2 * LINE
+    stream = Stream(ident, head + text(rng, input_bytes - len(head)))
+    assert stream.cause == 0 and len(stream.output) == 4024 + 5 * short_tokens
+    return stream
+
+
+def case_freed_lane_eco3():
+    rng = random.Random(35)
+    streams = []
+    # As case_freed_lane, with the failing copy behind the short tokens
+    for input_bytes, first in ((2048, 0x10), (4096, 0x15)):
+        streams.append(failed_behind_commands(rng, first, input_bytes))
+        streams += [Stream(first + 1 + k, encode_lz4(binary(rng, 250))) for k in range(3)]
+        streams.append(Stream(first + 4, encode_lz4(text(rng, 40))))
+        assert len(streams[-1].data) <= 64 and streams[-1].cause is None
+    write_case("freed_lane_eco3", streams, 35)
+
+
 def main(folder=None):
     global FOLDER
     if folder is not None:
@@ -891,6 +923,7 @@ def main(folder=None):
     case_round_robin_eco3()
     case_literal_rate_eco3()
     case_lane_cases_eco3()
+    case_freed_lane_eco3()
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 diff --git a/tb/lzd_top_tb.sv b/tb/lzd_top_tb.sv
-index c37a3ee..b0e5cb2 100644
+index c37a3ee..47061e9 100644
 --- a/tb/lzd_top_tb.sv
 +++ b/tb/lzd_top_tb.sv
 @@ -4,8 +4,8 @@
@@ -104,6 +104,15 @@ index c37a3ee..b0e5cb2 100644
      mismatches = 0;
      for (int k = 0; k < count && k < 64; k++) begin
        if (st_received[s] + k >= st_out_bytes[s]) begin
+@@ -1974,7 +1994,7 @@ module lzd_top_tb;
+   endtask
+ 
+   task automatic test_freed_lane();
+-    load_case("freed_lane");
++    load_case("freed_lane_eco3");
+     freed_lane_round(0, "failed stream queued whole");
+     freed_lane_round(5, "failed stream longer than the input FIFO");
+   endtask
 @@ -2259,20 +2279,27 @@ module lzd_top_tb;
      check_registers("late free");
    endtask
