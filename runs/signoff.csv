@@ -53,6 +53,24 @@ lzd_lane_eco2,setup_slack_ns,0.034287
 lzd_lane_eco2,synth_cells,33711
 lzd_lane_eco2,timed_endpoints,23678
 lzd_lane_eco2,wire_length_um,562693
+lzd_lane_eco3,bench_copy_bytes_per_cycle,16
+lzd_lane_eco3,bench_literal_bytes_per_cycle,16
+lzd_lane_eco3,bench_match_latency_conflict_cycles,11
+lzd_lane_eco3,bench_match_latency_cycles,9
+lzd_lane_eco3,bench_short_bytes_per_cycle,8
+lzd_lane_eco3,bench_short_tokens_per_cycle,1.6
+lzd_lane_eco3,cell_area_um2,5690.79
+lzd_lane_eco3,core_area_um2,21264.5
+lzd_lane_eco3,die_area_um2,49063.5
+lzd_lane_eco3,excepted_endpoints,0
+lzd_lane_eco3,exceptions,2
+lzd_lane_eco3,hold_slack_ns,0.015682
+lzd_lane_eco3,period_ns,1
+lzd_lane_eco3,power_mw,152.192
+lzd_lane_eco3,setup_slack_ns,0.039817
+lzd_lane_eco3,synth_cells,35314
+lzd_lane_eco3,timed_endpoints,23834
+lzd_lane_eco3,wire_length_um,572077
 lzd_top,bench_engine_bytes_per_cycle,64
 lzd_top,bench_power_window_end_ns,1104.4
 lzd_top,bench_power_window_start_ns,682.4
@@ -109,3 +127,23 @@ lzd_top_eco2,setup_slack_ns,0.002357
 lzd_top_eco2,synth_cells,28489
 lzd_top_eco2,timed_endpoints,60768
 lzd_top_eco2,wire_length_um,626422
+lzd_top_eco3,bench_engine_bytes_per_cycle,64
+lzd_top_eco3,bench_power_window_end_ns,1101.4
+lzd_top_eco3,bench_power_window_start_ns,660.4
+lzd_top_eco3,bench_short_bytes_per_beat,25.3
+lzd_top_eco3,bench_short_engine_bytes_per_cycle,25.3
+lzd_top_eco3,bench_short_paced_bytes_per_beat,23.66
+lzd_top_eco3,bench_short_paced_engine_bytes_per_cycle,22.46
+lzd_top_eco3,cell_area_um2,9629.62
+lzd_top_eco3,core_area_um2,267950
+lzd_top_eco3,die_area_um2,276726
+lzd_top_eco3,excepted_endpoints,2012
+lzd_top_eco3,exceptions,18
+lzd_top_eco3,hold_slack_ns,0.00774
+lzd_top_eco3,max_delays_ns,11
+lzd_top_eco3,period_ns,1
+lzd_top_eco3,power_mw,723.81
+lzd_top_eco3,setup_slack_ns,0.031696
+lzd_top_eco3,synth_cells,28530
+lzd_top_eco3,timed_endpoints,60770
+lzd_top_eco3,wire_length_um,626449
