@@ -94,8 +94,12 @@ The top patch changes the two ``last_grant`` registers. It is carried into
 release 1.2's routed top by the ECO scripts under ``flow/lane_eco1/`` with
 the settings of ``flow/top_eco3/settings.tcl``, and the patch step then
 gives ``u_dispatch.space_phase`` its scan twin between two credit flops of
-the dispatcher on chain 20. The top takes the ECO 3 lane through its
-abstract, GDS and views.
+the dispatcher on chain 20. The ECO 3 lane drives its outputs up to 25 ps
+sooner than release 1.2's at FF, so nets at the lanes' pins with less than
+5 ps of hold at FF also join the patch's nets
+(``flow/top_eco3/lane_ports.tcl``), and repair buffers them with the
+patch's own. The top takes the ECO 3 lane through its abstract, GDS and
+views.
 
 Make targets
 ------------
