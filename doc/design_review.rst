@@ -750,11 +750,14 @@ and 11 cycles, and the runs whose words must fill pass.
        10 or 11 in release 1.1. The interface does not name dropped input
        as contention.
      - medium
-     - Open. The delay is in the parser, so no flush can mend it. The
-       requirement's owner must judge whether dropped input is
-       contention.
-     - ``make check-drop-latency-eco1`` (``drop_latency``, 16 streams):
-       fails, worst 11 cycles, a listed miss kept out of the bench's list.
+     - Mended in release 1.3. The delay is in the parser, so no flush can
+       mend it: ECO 3's parser judges each copy as it issues it and ends
+       or drops a failing stream at once, so the next stream's words enter
+       the window without waiting for the segmenter's request.
+     - ``make check-drop-latency-eco3`` and the lane bench's ``offsets``
+       and ``tokens`` runs: 9 cycles. ``make check-drop-latency-eco1`` and
+       ``-eco2`` fail on releases 1.0 to 1.2, listed misses of those
+       releases.
 
 The output assembler's flush branch (``emit_flush``) is proved unreachable
 on the patched lane. A k-induction proof on the segmenter, scoreboard,

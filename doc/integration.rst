@@ -15,7 +15,7 @@ title rather than repeat them.
 The measured tables below are written by ``make integration-figures`` from
 one build's hand-off views, sign-off reports and scan check, and each names
 its run and commit. The tables in this revision come from the build of
-release 1.2 in record 24.
+release 1.3 in record 25.
 
 
 Hand-off views
@@ -24,12 +24,12 @@ Hand-off views
 ``make handoff`` collects the views of both levels of one release under
 ``build/handoff/LEVEL/`` from its signed-off databases, and writes
 ``build/handoff/MANIFEST.tsv`` (``scripts/handoff_manifest.py``). Release
-1.2, the default, takes the ECO 2 lane, laid out again inside release 1.1's
-floorplan with the same pins, and the ECO 2 top, the released top's routed
-database with the patch of ECO 2, into whose GDS the ECO 2 lane is merged
-and whose views are written on the ECO 2 lane's. ``make handoff
-HANDOFF_RELEASE=1.0`` or ``1.1`` writes the views of an earlier release
-into the same folders instead. The manifest names the release, the commit that the views were
+1.3, the default, takes the ECO 3 lane, laid out again inside the released
+floorplan with the same pins, and the ECO 3 top, release 1.2's routed
+database with the patch of ECO 3, into whose GDS the ECO 3 lane is merged
+and whose views are written on the ECO 3 lane's. ``make handoff
+HANDOFF_RELEASE=1.0``, ``1.1`` or ``1.2`` writes the views of an earlier
+release into the same folders instead. The manifest names the release, the commit that the views were
 built from and the sign-off report of each level, and lists each view with
 its level, corner or mode, size and SHA-256, and whether the file is the
 one that the release's sign-off judged. ``SHA256SUMS`` beside it serves
@@ -289,7 +289,10 @@ When a stream's beats are sent at least four cycles apart, each only once
 every byte that the beats before it allow has left, the first output byte
 that a beat allows leaves within 48 cycles of the beat. With four
 streams in flight the engine sustains 64 bytes a cycle (top bench
-``workload``, 64.0 in record 24).
+``workload``, 64.0 in record 25). Under back pressure the packer sends the
+lanes' beats in round-robin order, so a lane with a beat waiting gets one
+of every four beats, whatever pattern ``out_ready`` follows (top bench
+``round_robin``, record 25).
 
 
 Register ring
@@ -477,11 +480,11 @@ lane blocks M1 to M6 and the top crosses the lanes on M7 and its mesh.
 Open items
 ==========
 
-Both levels of release 1.2 end in SIGNOFF PASS in the recording runs of
-record 24; the release bars have not been run on them. ``signoff/pending``
-holds four rows, all of them the project's own checks, and the README lists
-further open items. These are the ones integration should know
-about.
+Both levels of release 1.3 end in SIGNOFF PASS in the recording runs of
+record 25. ``signoff/pending`` holds four rows, all of them the project's
+own checks and three of them misses of earlier releases only, and the
+README lists further open items. These are the ones integration should
+know about.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -489,13 +492,8 @@ about.
 
    * - Item
      - What it means for integration
-   * - ``check-drop-latency-eco2`` (pending): the first match token of a
-       stream right behind an error stream whose failing copy has bytes after
-       it in its last input word takes up to 11 cycles, against 9, when it
-       reaches into its second input word (record 24).
-     - Latency only, after a stream in error. Throughput is not affected.
    * - ``lane-floorplan-check`` (pending): the lane's utilization at
-       floorplan is 56.1% against the specification's 53%.
+       floorplan is 56.5% against the specification's 53%.
      - None. The outline is the one fixed at RTL freeze, and the lane routes
        and signs off.
    * - Tokens that meet a bank conflict take up to 11 cycles (724 tokens in
@@ -503,15 +501,17 @@ about.
      - Latency only. The plan allows this stall.
    * - ``TOKENS_PER_CYCLE`` is 2, not the planned 3 (run 04).
      - Streams of short tokens run at 1.60 tokens and 8.00 bytes a cycle per
-       lane (lane ``tokens``, record 24).
-   * - Thin margins at the top: setup +2.4 ps at SS and hold +7.7 ps at FF
-       (record 24).
+       lane (lane ``tokens``, record 25).
+   * - A thin hold margin at the top: +7.7 ps at FF on a scan link of the
+       packer (record 25). Setup at SS has +31.7 ps.
      - The port budgets above are met, with little margin inside.
-   * - Mutant survivors in sign-off's counts: two in the lane's draw and
-       four in the top's, each answered by an RTL assertion or a formal
-       proof that sign-off's count leaves out (record 15).
+   * - Mutant survivors in sign-off's counts: three in the lane's draw and
+       four in the top's. Six are answered by an RTL assertion or a formal
+       proof that sign-off's count leaves out (record 15), and the lane's
+       third, ECO 3's ``emit_last`` of a cut preamble, changes nothing that
+       a port shows (record 25).
      - None is visible at the ports under legal input.
-   * - The routed engine holds 226,923 cells against an estimate of
+   * - The routed engine holds 234,771 cells against an estimate of
        120,000, most of the excess hold buffers and repair buffers.
      - None beyond area and leakage.
    * - A stream of a format that no lane is set to, or a fetch unit that
