@@ -6,8 +6,8 @@ give the paths, the diagnosis and the fix. Timing is at SS with 5% OCV and
 the stated uncertainty; hold is at the worse of SS and FF. ``signoff.csv`` is
 written by the sign-off command's ``--record``: the ECO 1 levels' rows from
 the recording runs of record 23's first try, release 1.0's levels' rows
-from its second try, equal to record 22's, and the ECO 2 levels' rows from
-record 24.
+from its second try, equal to record 22's, the ECO 2 levels' rows from
+record 24 and the ECO 3 levels' rows from record 25.
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +309,30 @@ record 24.
      - 0
      - 0 beyond stock
      - 62,691 placed cells
+   * - 25
+     - lane ECO 3
+     - release 1.3, lane flow inside the released floorplan, whole recording sign-off
+     - +39.8 ps
+     - 0
+     - +15.7 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 43,019 placed cells
+   * - 25
+     - top ECO 3
+     - release 1.3, patch of release 1.2's routed top, first whole run stopped on the bench's freed_lane premise
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - 62,695 placed cells
+   * - 25
+     - top ECO 3
+     - release 1.3, patch of release 1.2's routed top, whole recording sign-off
+     - +31.7 ps
+     - 0
+     - +7.7 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 62,695 placed cells
