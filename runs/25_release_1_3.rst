@@ -190,7 +190,9 @@ summary, fails where no token was counted, and still fails on release 1.2
 of 18 steps in 922 s, among them the function checks of both ECO 3 levels
 (the top's 921 s beside the others), ECO 3's lane flow through placement
 with its equivalence proof, and the chain-latency and flush-branch checks.
-The lane's release run started in its last six minutes.
+The lane's release run started in its last six minutes. A second clean
+clone, of 0adf1cd after the records and documents had landed, passed 18 of
+18 in 922 s as well.
 
 Hand-off
 --------
