@@ -289,9 +289,10 @@ When a stream's beats are sent at least four cycles apart, each only once
 every byte that the beats before it allow has left, the first output byte
 that a beat allows leaves within 48 cycles of the beat. With four
 streams in flight the engine sustains 64 bytes a cycle (top bench
-``workload``, 64.0 in record 25). Under back pressure the packer sends the
-lanes' beats in round-robin order, so a lane with a beat waiting gets one
-of every four beats, whatever pattern ``out_ready`` follows (top bench
+``workload``, 64.0 in record 25). Under back pressure a lane with a beat
+waiting waits behind at most three beats of other lanes, whatever pattern
+``out_ready`` follows; with two or three lanes waiting their shares can
+differ, up to three beats in four for one of two lanes (top bench
 ``round_robin``, record 25).
 
 

@@ -326,8 +326,10 @@ Output beats
 ============
 
 A beat holds words of one lane only. The packer reads each lane's output
-FIFO and sends beats of the lanes in round-robin order, one beat a cycle at
-most. A beat carries up to four 16-byte words of its lane. A short word or a
+FIFO and sends one beat a cycle at most. A lane with a beat waiting waits
+behind at most three beats of other lanes; with two or three lanes waiting
+their shares can differ, up to three beats in four for one of two lanes. A
+beat carries up to four 16-byte words of its lane. A short word or a
 last word closes the beat. The packer also closes a beat when its lane has
 no further word ready, which keeps bytes from waiting for later input. The
 beat's bytes are the words' bytes in order, packed from byte 0.

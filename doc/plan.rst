@@ -426,8 +426,10 @@ Top units
    * - ``lzd_packer``
      - A prefetch buffer per lane of two rows of four 16-byte words, filled
        by FIFO reads on credits. A row is one beat of one lane. Rows leave
-       round robin, tagged with the lane's stream, into the ``out_*``
-       register, or into a skid register while ``out_*`` waits.
+       one a cycle, from a start lane that moves on by one in each cycle in
+       which the skid register is empty, tagged with the lane's stream, into
+       the ``out_*`` register, or into a skid register while ``out_*``
+       waits.
    * - ``lzd_ring_node``
      - Ring input and output registers, frame decode, the FORMAT, WINDOW and
        STATUS registers.

@@ -26,11 +26,11 @@ the strips (`doc/images/lzd_top_eco2_patch.png`,
 `doc/images/lzd_lane_eco3_layout.png`.*
 
 **Release 1.3.** Release 1.3 makes one functional change to release 1.2,
-ECO 3 (`eco/eco3/README.rst`). It mends the packer's round robin, which
-let one lane take every beat under a periodic `out_ready`, and three
-latency misses of the lane: the first token right behind back-to-back
-error streams, behind an error stream whose failing copy has bytes after
-it, and behind a stream cut inside an element. It also puts ECO 2's
+ECO 3 (`eco/eco3/README.rst`). It mends the packer's order under back
+pressure, which let one lane take every beat under a periodic `out_ready`,
+and three latency misses of the lane: the first token right behind
+back-to-back error streams, behind an error stream whose failing copy
+has bytes after it, and behind a stream cut inside an element. It also puts ECO 2's
 dispatcher register `u_dispatch.space_phase` on a scan chain. The lane is
 laid out again by its own flow inside its released floorplan, with every
 pin where release 1.2 has it, and the top is patched on release 1.2's
@@ -75,7 +75,7 @@ through them are estimates with a 10% derate.
 | Lane throughput, long bank-disjoint copies | 16 bytes a cycle | 16.0 (offsets 1 to 65,535) | 25, lane bench `workload`, `offsets` |
 | Tokens parsed per cycle | planned 3, accepted 2 to 4 | `TOKENS_PER_CYCLE` = 2 (run 04); 1.60 tokens and 8.00 bytes a cycle on a run of short tokens | 25, lane bench `tokens` |
 | Engine throughput, four streams | 64 bytes a cycle | 64.0 in the workload, and 64.00 over four literal runs at each of 132 alignments (`literal_rate`) | 25, top bench `workload`, `rule_broken,literal_rate` |
-| Output beats in round-robin order | each lane with a beat waiting gets one of every four beats | at most 3 beats of other lanes ahead of a waiting lane, and no run of four beats without one of the four busy lanes, with `out_ready` high one cycle in four, one in two and at random in 30% to 70% of cycles | 25, top bench `backpressure,round_robin` |
+| Output beats under back pressure | a lane with a beat waiting waits behind at most three beats of other lanes | at most 3 beats of other lanes ahead of a waiting lane, and no run of four beats without one of the four busy lanes, with `out_ready` high one cycle in four, one in two and at random in 30% to 70% of cycles | 25, top bench `backpressure,round_robin` |
 | Scoreboard hit and stall decision | one cycle | assertion in `lzd_scoreboard`, which holds in every bench run | 25, sign-off bench |
 | SLVT share | at most 32% at each level | lane 14.00% of standard cells (6,022 of 43,019); top 7.66% (4,801 of 62,695) | 25, `make own-checks-eco3` |
 | Static IR drop, per rail | 2.5% in all (1.0% lane, 1.5% top) | lane 0.53% on VDD and 0.53% on VSS, top 1.09% and 1.07%; summed 1.62% on VDD and 1.60% on VSS. These assume 52 bump sites a net on a 50 um pitch with 24 um pads, which the processor must confirm. At the plan's 28 sites a net on a 100 um pitch with 16 um pads, release 1.1's top reads 2.37% on VDD and 2.04% on VSS (open) | 25, sign-off, `make own-checks-eco3`; the plan's sites: `signoff run --only ir` on `signoff/lzd_top_planned_bumps.toml`, 8687066 |
@@ -111,10 +111,10 @@ was withdrawn (doc/plan.rst, Latency and throughput against the plan).
 Closed at this commit:
 - The defects of release 1.2 that ECO 3 mends, each at its cause and each
   with a test that fails on release 1.2 and passes on release 1.3 (record
-  25, `eco/eco3/README.rst`): the packer sends beats in round-robin order
-  under any `out_ready` pattern tried and still holds 64 bytes a cycle
-  over 132 alignments of four literal runs (`round_robin`,
-  `literal_rate`); the first token right behind one or more error streams
+  25, `eco/eco3/README.rst`): a lane with a beat waiting waits behind at
+  most three beats of other lanes under any `out_ready` pattern tried, and
+  the engine still holds 64 bytes a cycle over 132 alignments of four
+  literal runs (`round_robin`, `literal_rate`); the first token right behind one or more error streams
   (`drop_chain`, `drop_latency`, `drop_token`) and right behind a stream
   cut inside an element (`cut_end`) meets 9 cycles; and
   `u_dispatch.space_phase` is on scan chain 20. The scan check now fails
@@ -220,12 +220,9 @@ Open:
   routed lane: a patch of the window's byte shifter could not be placed or
   routed (record 24). Their frozen checks hold ports, pins, pin order and
   outline, while cells, clock tree and routing are new.
-- The round robin meets the interface's bound (a waiting lane gets one of
-  every four beats), but with two or three lanes waiting the shares are
-  uneven: with lanes 0 and 3 waiting, lane 3 takes three beats in four
-  (worked out from the RTL, not simulated). The `round_robin` check at the
-  ports counts waits only while all four lanes are past their stream's
-  eighth beat, since the ports can't show whether a lane has a row ready.
+- The `round_robin` check of the packer's order at the ports counts
+  waits only while all four lanes are past their stream's eighth beat,
+  since the ports can't show whether a lane has a row ready.
 - The lane cases at the engine's ports can't show the lane's latency
   misses, since a lane is bound again about 7 cycles after its stream's
   last beat has left, so the tests that fail before ECO 3's lane mend are
@@ -335,10 +332,10 @@ packages). `build/` holds every result and is never committed.
 
 Release 1.2 is commit e7d125b (record 24). It changes release 1.1's lane
 and top by ECO 2 (`eco/eco2/`), which mends eight defects of release 1.1.
-Its packer's round robin lets one lane take every beat under a periodic
-`out_ready`, its register `u_dispatch.space_phase` is on no scan chain, and
-the first token right behind back-to-back error streams or a cut stream
-takes up to 12 cycles; release 1.3 mends these.
+Its packer lets one lane take every beat under a periodic `out_ready`,
+its register `u_dispatch.space_phase` is on no scan chain, and the first
+token right behind back-to-back error streams or a cut stream takes up
+to 12 cycles; release 1.3 mends these.
 
 | Item | State |
 | --- | --- |
