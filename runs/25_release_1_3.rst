@@ -2,9 +2,9 @@ Release 1.3: ECO 3 of the lane and the top
 ==========================================
 
 Release 1.3 is release 1.2 with one functional change, ECO 3. It mends the
-packer's round robin, which ECO 2 broke under a periodic ``out_ready``, and
-three latency misses of the lane right behind error streams and cut
-streams. It also puts ECO 2's dispatcher register ``u_dispatch.space_phase``
+packer's order under back pressure, which ECO 2 broke under a periodic
+``out_ready``, and three latency misses of the lane right behind error
+streams and cut streams. It also puts ECO 2's dispatcher register ``u_dispatch.space_phase``
 on a scan chain. The RTL and test changes are patches in ``eco/eco3``,
 applied after ECO 1's and ECO 2's. We laid the change out once: the lane
 again inside its released floorplan, the top as a patch of release 1.2's

@@ -48,7 +48,7 @@ Changes
      - a first beat waited and the engine could stop for good
    * - ``lzd_dispatch``, ``lzd_packer``
      - Busy lanes show space in two phases (lanes 0 and 2, then 1 and 3,
-       by ``space_phase``), and the packer's round-robin start steps every
+       by ``space_phase``), and the packer's start lane steps every
        cycle.
      - four literal streams ran at 36 bytes a cycle
    * - ``lzd_top``

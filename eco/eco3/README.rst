@@ -1,10 +1,11 @@
-ECO 3: packer round robin and lane drop latency
-===============================================
+ECO 3: packer order under back pressure and lane drop latency
+=============================================================
 
 ECO 3 is the one functional change of release 1.3. It mends the packer's
-round robin, which ECO 2 broke under a periodic ``out_ready``, and three
-latency misses of the lane behind error streams and cut streams. It also
-puts ECO 2's dispatcher register ``u_dispatch.space_phase`` on a scan
+order under back pressure, which ECO 2 broke under a periodic
+``out_ready`` (with ECO 3 a lane with a beat waiting waits behind at most
+three beats of other lanes), and three latency misses of the lane behind
+error streams and cut streams. It also puts ECO 2's dispatcher register ``u_dispatch.space_phase`` on a scan
 chain. The released ``rtl/``, ``tb/`` and ``constraints/`` stay as locked,
 and every change is a patch in this folder, applied after ECO 1's and ECO
 2's.

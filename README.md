@@ -114,9 +114,10 @@ Closed at this commit:
   25, `eco/eco3/README.rst`): a lane with a beat waiting waits behind at
   most three beats of other lanes under any `out_ready` pattern tried, and
   the engine still holds 64 bytes a cycle over 132 alignments of four
-  literal runs (`round_robin`, `literal_rate`); the first token right behind one or more error streams
-  (`drop_chain`, `drop_latency`, `drop_token`) and right behind a stream
-  cut inside an element (`cut_end`) meets 9 cycles; and
+  literal runs (`round_robin`, `literal_rate`); the first token right
+  behind one or more error streams (`drop_chain`, `drop_latency`,
+  `drop_token`) and right behind a stream cut inside an element
+  (`cut_end`) meets 9 cycles; and
   `u_dispatch.space_phase` is on scan chain 20. The scan check now fails
   on any plain flop off every chain, as it does on release 1.2's top.
 - No token of any lane run misses its latency bound, so release 1.3 lists
