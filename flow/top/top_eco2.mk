@@ -38,6 +38,9 @@ ECO2_TOP_CHANGED ?= eco/eco2/top_changed_registers.txt
 TOP_ECO2_BUILD := $(TOP_ECO2_DIR)/layout
 TOP_ECO2_STAMPS := $(TOP_ECO2_BUILD)/stamps
 TOP_ECO2_SDC := $(ECO2_SRC)/constraints/lzd_top_func.sdc
+# The patched SDC is made with the patched sources, so that a build folder
+# that starts empty gets them before any stage hashes its inputs
+$(TOP_ECO2_SDC): $(ECO2_SRC)/.ready ;
 TOP_ECO2_COMMON := $(TOP_COMMON) flow/lane_eco1/common.tcl flow/top_eco2/settings.tcl $(TOP_ECO2_SDC) \
   $(TOP_ECO2_LANE_LEF) $(TOP_ECO2_LANE_VIEWS)
 TOP_ECO2_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(CURDIR)/$(KIT_DIR) ECO_SETTINGS=$(CURDIR)/flow/top_eco2/settings.tcl \

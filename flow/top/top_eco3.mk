@@ -38,6 +38,9 @@ ECO3_TOP_CHANGED ?= eco/eco3/top_changed_registers.txt
 TOP_ECO3_BUILD := $(TOP_ECO3_DIR)/layout
 TOP_ECO3_STAMPS := $(TOP_ECO3_BUILD)/stamps
 TOP_ECO3_SDC := $(ECO3_SRC)/constraints/lzd_top_func.sdc
+# The patched SDC is made with the patched sources, so that a build folder
+# that starts empty gets them before any stage hashes its inputs
+$(TOP_ECO3_SDC): $(ECO3_SRC)/.ready ;
 TOP_ECO3_COMMON := $(TOP_COMMON) flow/lane_eco1/common.tcl flow/top_eco3/settings.tcl $(TOP_ECO3_SDC) \
   $(TOP_ECO3_LANE_LEF) $(TOP_ECO3_LANE_VIEWS)
 TOP_ECO3_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(CURDIR)/$(KIT_DIR) ECO_SETTINGS=$(CURDIR)/flow/top_eco3/settings.tcl \
