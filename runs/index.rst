@@ -7,7 +7,8 @@ the stated uncertainty; hold is at the worse of SS and FF. ``signoff.csv`` is
 written by the sign-off command's ``--record``: the ECO 1 levels' rows from
 the recording runs of record 23's first try, release 1.0's levels' rows
 from its second try, equal to record 22's, the ECO 2 levels' rows from
-record 24 and the ECO 3 levels' rows from record 25.
+record 24 and the ECO 3 levels' rows from record 25, which record 26's
+rebuild wrote again unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -330,6 +331,24 @@ record 24 and the ECO 3 levels' rows from record 25.
    * - 25
      - top ECO 3
      - release 1.3, patch of release 1.2's routed top, whole recording sign-off
+     - +31.7 ps
+     - 0
+     - +7.7 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 62,695 placed cells
+   * - 26
+     - lane ECO 3
+     - release 1.3 rebuilt by ``make signoff`` from an empty build folder, whole recording sign-off
+     - +39.8 ps
+     - 0
+     - +15.7 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 43,019 placed cells
+   * - 26
+     - top ECO 3
+     - release 1.3 rebuilt by ``make signoff`` from an empty build folder, whole recording sign-off
      - +31.7 ps
      - 0
      - +7.7 ps (FF)

@@ -43,10 +43,12 @@ stays above its band and is listed under Closed and open.
 
 | Item | State |
 | --- | --- |
-| Release commit | c541b30, where the ECO 3 top was signed off; the lane was signed off at d32155d, whose lane sources and flow c541b30 keeps, and the commits after c541b30 change records, notes and documents only |
+| Release commit | c541b30, where the ECO 3 top was signed off; the lane was signed off at d32155d, whose lane sources and flow c541b30 keeps, and the commits after c541b30 change records, notes, documents and, at 86679cc, two make rules that give the patched tops' SDC files a rule, not any stage's inputs |
 | Change from release 1.2 | the RTL patches `eco/eco3/lane_rtl.patch` (parser) and `eco/eco3/top_rtl.patch` (packer), with test patches and cases for each defect, and the top's patch step, which gives every plain register its scan twin in a chain |
 | Sign-off, both ECO 3 levels with `--record` | `make signoff-lane-eco3 SIGNOFF_LANE_CORES=6` at d32155d: SIGNOFF PASS, 29 passed, in 20 minutes. `signoff run -j 12 signoff/lzd_top_eco3.toml -D lane=build/lzd_lane_eco3 --record`, the command that `make signoff` runs for the top, at c541b30: SIGNOFF PASS, 30 passed, in 39 minutes. A first top run at 4fbe118 failed the top bench's own premise in `freed_lane` and was stopped; c541b30 gives that test cases that still build its premise (record 25) |
 | Release bars (`--release`) | `signoff run -j 6 signoff/lzd_lane_eco3.toml --release` at e874520: SIGNOFF PASS, 30 passed, the record check finding all 20 of its items as recorded; `signoff run -j 12 signoff/lzd_top_eco3.toml -D lane=build/lzd_lane_eco3 --release` at e0f0888: SIGNOFF PASS, 31 passed, all 22 recorded items as recorded (record 25); both on the same build, whose design files equal c541b30's |
+| `make signoff`, one command, empty build folder | `make signoff SIGNOFF_CORES=12 SIGNOFF_LANE_CORES=6` in a clean clone of 86679cc: exit status 0 in 86 minutes; both levels SIGNOFF PASS with `--record` (lane 28 passed, top 29 passed, with `lock` not applicable in a clone outside the working copy), setup and hold as above, `runs/signoff.csv` rewritten unchanged, own checks 12 of 12. At 6ef4b32 the same command stopped at the ECO 2 top for want of a make rule, which 86679cc adds (record 26) |
+| Own equivalence of the routed netlists | `make equiv-lane-eco3` and `make equiv-top-eco3`: both equivalent to the patched RTL (record 26) |
 | Hand-off views and manifest (`make handoff`) | release 1.3, manifest naming e0f0888, whose design files equal c541b30's, and the ECO 3 levels' reports; the read-back passed 113 of 113 checks and caught all six seeded faults (record 25) |
 | Own checks (`make own-checks-eco3`) | 12 of 12 after the sign-off runs: scan shift through the lane's 4 chains and the top's 32 (`u_dispatch.space_phase` included), four-state, SLVT, IR sum, flat timing, chain latency, drop latency (9 cycles over the D1 streams and 94 `drop_token` tokens), the flush-branch proof and the lane cases at the engine's ports |
 | CI (`.ci/run`) | passed in clean clones with an empty build folder of fc73bb5 (18 passed, 0 failed, in 15.4 minutes, the last of them beside the lane's release run) and of 0adf1cd, whose later commits change records and documents only (18 passed, 0 failed, 15.4 minutes) (record 25) |
@@ -168,8 +170,10 @@ Closed at this commit:
   flows inside the released floorplan, and their patches of the routed top
   (ECO 2's on release 1.0's, ECO 3's on release 1.2's), each stage redone
   only when the content of its inputs changes.
-- Whole recording sign-off runs of both release 1.3 levels, SIGNOFF PASS at the lane and SIGNOFF PASS at the top
-  (record 25). Releases 1.0 to 1.2 stay buildable and were signed off as
+- Whole recording sign-off runs of both release 1.3 levels, SIGNOFF PASS
+  at the lane and SIGNOFF PASS at the top (record 25), and again by `make
+  signoff` as one command from an empty build folder, with every recorded
+  figure the same (record 26). Releases 1.0 to 1.2 stay buildable and were signed off as
   records 23 and 24 give (`make signoff SIGNOFF_RELEASES="1.0 1.1 1.2"`).
 - The project's own checks of release 1.3 (`make own-checks-eco3`):
   scan shift through the lane's 4 chains and the top's 32, both four-state
@@ -248,6 +252,13 @@ Open:
   engine for good; both are stated in the interface, not prevented.
 - The lane reads `in_count` on every word, so the interface requires 16 on
   every word before the last; the top always sends that.
+- A rebuild names 25 of the top's clock buffers anew: the tree step names
+  each buffer that it puts ahead of a tree's root after the flow's clock
+  counter. Record 26's rebuild matched record 25's build in every other
+  line of the tops' DEFs of releases 1.0, 1.2 and 1.3, and in every
+  recorded figure; the lane's DEF was the same file. A stable name changes
+  every top's stage inputs, so it waits for a run that signs off all four
+  releases' tops again.
 - The top's picture is from the build of record 20; releases 1.2 and 1.3
   add the patches' cells in its west and east strips.
 
@@ -281,10 +292,12 @@ on release 1.2's routed top, which is itself release 1.0's with ECO 2's
 patch, so those layouts are built first. A top's whole sign-off takes up to
 about 34 GB and a lane's about 3.3 GB a core, so no two tops run at once.
 `SIGNOFF_RELEASES="1.0 1.1 1.2 1.3"` signs off all four releases, one after
-the other, with the lanes of a release before its top. In record 25 on 15
-cores the layouts of releases 1.0 to 1.2 took 12 minutes from an empty
-build folder and the ECO 3 levels about 10 more, the ECO 3 lane's
-sign-off 20 minutes and the top's 39.
+the other, with the lanes of a release before its top. In record 26 on 15
+cores, from a clean clone with an empty build folder, the command took 86
+minutes: 26 for the layouts of releases 1.0 to 1.2 and the ECO 3 levels on
+one make job, 22 for the lane's sign-off, 37 for the top's and 2 for the
+own checks.
+
 After a recording run, commit `runs/signoff.csv`, then
 
     make release
