@@ -90,5 +90,10 @@ What was not run
   release runs and hand-off stand.
 - Releases 1.0 to 1.2 were not signed off again (``SIGNOFF_RELEASES``);
   their layouts were rebuilt as inputs of release 1.3 and not judged.
-- CI was not run in a clean clone for these commits, which change the
-  records, the documents and two make rules.
+
+CI
+--
+
+``.ci/run`` in a clean clone of 98867a2 with no build folder passed 18 of
+18 steps in 14.6 minutes, the top's function checks (876 s) beside the
+others.

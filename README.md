@@ -51,7 +51,7 @@ stays above its band and is listed under Closed and open.
 | Own equivalence of the routed netlists | `make equiv-lane-eco3` and `make equiv-top-eco3`: both equivalent to the patched RTL (record 26) |
 | Hand-off views and manifest (`make handoff`) | release 1.3, manifest naming e0f0888, whose design files equal c541b30's, and the ECO 3 levels' reports; the read-back passed 113 of 113 checks and caught all six seeded faults (record 25) |
 | Own checks (`make own-checks-eco3`) | 12 of 12 after the sign-off runs: scan shift through the lane's 4 chains and the top's 32 (`u_dispatch.space_phase` included), four-state, SLVT, IR sum, flat timing, chain latency, drop latency (9 cycles over the D1 streams and 94 `drop_token` tokens), the flush-branch proof and the lane cases at the engine's ports |
-| CI (`.ci/run`) | passed in clean clones with an empty build folder of fc73bb5 (18 passed, 0 failed, in 15.4 minutes, the last of them beside the lane's release run) and of 0adf1cd, whose later commits change records and documents only (18 passed, 0 failed, 15.4 minutes) (record 25) |
+| CI (`.ci/run`) | passed in clean clones with an empty build folder of fc73bb5 (18 passed, 0 failed, in 15.4 minutes, the last of them beside the lane's release run) and of 0adf1cd, whose later commits change records and documents only (18 passed, 0 failed, 15.4 minutes) (record 25); and of 98867a2, after the make rules of 86679cc (18 passed, 0 failed, 14.6 minutes; record 26) |
 | Targets met | every row of the table below but those marked open |
 | Targets open | lane utilization at floorplan (56.5% against 53%); static drop at the plan's bump sites (met only with the assumed 50 um bump array) |
 
