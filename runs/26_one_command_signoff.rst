@@ -83,6 +83,13 @@ are in ``tools/logs/equiv_release_1_3.txt``. The lane's run starts from
 eight clock cycles of reset; at the top, which has two clocks, the proof
 starts from both resets applied at once, with no clock cycle counted.
 
+CI
+--
+
+``.ci/run`` in a clean clone of 98867a2 with no build folder passed 18 of
+18 steps in 14.6 minutes, the top's function checks (876 s) beside the
+others.
+
 What was not run
 ----------------
 
@@ -90,10 +97,3 @@ What was not run
   release runs and hand-off stand.
 - Releases 1.0 to 1.2 were not signed off again (``SIGNOFF_RELEASES``);
   their layouts were rebuilt as inputs of release 1.3 and not judged.
-
-CI
---
-
-``.ci/run`` in a clean clone of 98867a2 with no build folder passed 18 of
-18 steps in 14.6 minutes, the top's function checks (876 s) beside the
-others.
